@@ -1,0 +1,27 @@
+# Vote tile partition
+include = "signoff/vote_tile.limits.toml"
+design = "designs/vote_tile.json"
+patience = 2
+
+[files]
+synth = "build/vote_tile/1_synth.v"
+def = "build/vote_tile/final.def"
+gds = "build/vote_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vote_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vote_tile.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
