@@ -28,13 +28,13 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name = "vote_tile"
 lef = "build/vote_tile/vote_tile.lef"
 gds = "build/vote_tile/final.gds"
-lib = { slow = "build/vote_tile/vote_tile_ss.lib", fast = "build/vote_tile/vote_tile_ff.lib" }
+lib = { slow = "build/vote_tile/vote_tile_ss.lib", typical = "build/vote_tile/vote_tile_tt.lib", fast = "build/vote_tile/vote_tile_ff.lib" }
 
 [[macro]]
 name = "verifier"
 lef = "build/verifier/verifier.lef"
 gds = "build/verifier/final.gds"
-lib = { slow = "build/verifier/verifier_ss.lib", fast = "build/verifier/verifier_ff.lib" }
+lib = { slow = "build/verifier/verifier_ss.lib", typical = "build/verifier/verifier_tt.lib", fast = "build/verifier/verifier_ff.lib" }
 
 # Register port crossings
 [[crossing]]

@@ -1,0 +1,96 @@
+# Verifier constraints
+
+# Select the mode
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+}
+
+# Core clock
+if {$mode eq "shift"} {
+  create_clock -name clk -period 10000 [get_ports clk]
+} else {
+  create_clock -name clk -period 1000 [get_ports clk]
+}
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The memory has a typical view only, so its access and checks get 10% instead of 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# Scan enable
+if {$mode eq "shift"} {
+  # Hold scan enable high, since scan shift is timed alone and no capture cycle is timed
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  # Hold scan enable low in functional mode
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Port drivers and loads
+# The timing views are written without drivers, since the top times its own nets into the pins.
+if {![info exists ::env(TIMING_VIEW)] || !$::env(TIMING_VIEW)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# Port budgets against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+if {$mode eq "shift"} {
+  set budget 3000
+} else {
+  set budget 700
+}
+proc budget_inputs {outside budget ports} {
+  set_input_delay {*}$outside -max $budget $ports
+  set_input_delay {*}$outside -min 0 $ports
+}
+proc budget_outputs {outside budget ports} {
+  set_output_delay {*}$outside -max $budget $ports
+  set_output_delay {*}$outside -min 0 $ports
+}
+
+# Reset and scan
+budget_inputs $outside $budget [get_ports {rst_n scan_en scan_in[*]}]
+budget_outputs $outside $budget [get_ports {scan_out[*]}]
+
+# Position records from the tiles
+budget_inputs $outside $budget [get_ports {pos_valid[*] pos_data[*]}]
+budget_outputs $outside $budget [get_ports {pos_ready[*]}]
+
+# Segment records from the tiles
+budget_inputs $outside $budget [get_ports {seg_valid[*] seg_data[*]}]
+budget_outputs $outside $budget [get_ports {seg_ready[*]}]
+
+# Configuration snapshot
+budget_inputs $outside $budget [get_ports {cfg_cx[*] cfg_cy[*] cfg_dist_shift[*] cfg_solid_frac[*] cfg_angle_tol[*] cfg_corner_radius[*] cfg_fall_frac[*]}]
+
+# Sequencing
+budget_inputs $outside $budget [get_ports {ctl_pass2 ctl_hist_clear}]
+budget_outputs $outside $budget [get_ports {sts_hist_ready sts_pos_idle sts_busy}]
+
+# Candidate records to the result queue
+budget_inputs $outside $budget [get_ports res_ready]
+budget_outputs $outside $budget [get_ports {res_valid res_data[*]}]
+
+# Line table read
+# The read passes the verifier without a register, from the top's address register to its data register.
+# Each side of the top gets 350 ps, which leaves the read the same 270 ps inside as a registered port.
+if {$mode eq "shift"} {
+  set line_budget $budget
+} else {
+  set line_budget 350
+}
+budget_inputs $outside $line_budget [get_ports {sts_line_addr[*]}]
+budget_outputs $outside $line_budget [get_ports {sts_line_data[*]}]

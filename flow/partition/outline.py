@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+"""Partition outline from the synthesized area."""
+
+import argparse
+import math
+import re
+import sys
+
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+
+
+def read_sizes(lef_files):
+    sizes = {}
+    for path in lef_files:
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def count_cells(netlist, sizes):
+    counts = {}
+    instance = re.compile(r"^\s*(\S+)\s+\\?\S+\s*\($")
+    with open(netlist) as text:
+        for line in text:
+            match = instance.match(line)
+            if match and match.group(1) in sizes:
+                counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+    return counts
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--utilization", type=float, required=True)
+    parser.add_argument("--aspect", type=float, required=True, help="height over width")
+    parser.add_argument("--column", type=int, default=0,
+                        help="macros stacked in the tallest column")
+    parser.add_argument("--pin_strip", type=float, default=0.0,
+                        help="height left below a macro column for pin wiring (um)")
+    parser.add_argument("--core_space", type=float, default=1.08)
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    sizes = read_sizes(args.lef)
+    counts = count_cells(args.netlist, sizes)
+    macros = {name: count for name, count in counts.items() if sizes[name][1] > 10 * ROW_HEIGHT}
+    cells = {name: count for name, count in counts.items() if name not in macros}
+    if not macros:
+        sys.exit("outline: no macro found in the netlist")
+
+    # Sum the areas
+    cell_area = sum(sizes[name][0] * sizes[name][1] * count for name, count in cells.items())
+    macro_area = sum(sizes[name][0] * sizes[name][1] * count for name, count in macros.items())
+    core_area = (cell_area + macro_area) / args.utilization
+
+    # Take the height from the aspect, but never below the macro column
+    height = math.sqrt(core_area * args.aspect)
+    tallest = max(sizes[name][1] for name in macros)
+    height = max(height, args.column * tallest + args.pin_strip)
+    rows = 2 * math.ceil(height / ROW_HEIGHT / 2)
+    height = rows * ROW_HEIGHT
+    sites = math.ceil(core_area / height / SITE_WIDTH)
+    width = sites * SITE_WIDTH
+
+    print(f"outline: {sum(cells.values())} cells of {cell_area:.1f} um2, "
+          f"{sum(macros.values())} macros of {macro_area:.1f} um2")
+    print(f"outline: core {width:.3f} x {height:.3f} um, utilization "
+          f"{100 * (cell_area + macro_area) / (width * height):.1f}%")
+    with open(args.output, "w") as out:
+        out.write(f"# Core outline at {100 * args.utilization:.0f}% utilization\n")
+        out.write(f"set core_sites {sites}\n")
+        out.write(f"set core_rows {rows}\n")
+        out.write(f"set core_space {args.core_space}\n")
+        out.write(f"set cell_area {cell_area:.3f}\n")
+        out.write(f"set macro_area {macro_area:.3f}\n")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,33 @@
+# Partition placement
+
+source flow/common/settings.tcl
+source flow/common/checks.tcl
+
+read_views
+read_libraries ss
+read_db $build_dir/2_2_pdn.odb
+read_constraints func
+set_layers
+run_hook place
+
+# Place globally with the timing of the functional mode
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Stitch the chains by location
+source flow/common/scan_stitch.tcl
+
+# Repair slew, load and fanout, the scan enable included, then setup
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup
+
+# Legalize and join the new cells to the grid
+detailed_placement
+global_connect
+
+# Check and save
+check_placement
+check_supplies
+check_macros
+check_constrained
+save_stage 3_place

@@ -1,0 +1,27 @@
+# Top placement
+
+source flow/common/settings.tcl
+
+read_views
+read_libraries ss
+read_db $build_dir/2_2_pdn.odb
+read_constraints func
+set_routing_layers -signal M2-M7 -clock M4-M7
+source $platform_dir/setRC.tcl
+run_hook place
+
+# Place globally with the timing of the functional mode
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Stitch the top's own chains by location
+source flow/common/scan_stitch.tcl
+
+# Repair slew, load and fanout, the scan enable included, then setup
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup
+
+# Legalize
+detailed_placement
+check_placement
+save_stage 3_place
