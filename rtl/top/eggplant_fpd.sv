@@ -33,6 +33,7 @@ module eggplant_fpd (
 
   // Resets
   logic core_rst_n;
+  logic port_core_rst_n;
   logic port_rst_n;
 
   // Input stage and sequencer
@@ -172,6 +173,13 @@ module eggplant_fpd (
     .sync_rst_n  (port_rst_n)
   );
 
+  // Bring the core reset into reg_clk, so that reg_ack stays low while the core is in reset
+  reset_sync u_port_core_reset_sync (
+    .clk         (reg_clk),
+    .async_rst_n (rst_n),
+    .sync_rst_n  (port_core_rst_n)
+  );
+
   // Take edge records in
   top_edge_input u_edge_input (
     .clk              (clk),
@@ -293,7 +301,7 @@ module eggplant_fpd (
   top_register_port u_register_port (
     .reg_clk           (reg_clk),
     .rst_n             (port_rst_n),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (port_core_rst_n),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),

@@ -95,9 +95,10 @@ module top_register_port (
     end
   end
 
-  // Drop the acknowledge at once under either reset. An acknowledge that the core
-  // reset hides is not lost: the requester still holds reg_req, so the access is
-  // taken again and completes after the core leaves reset.
+  // Drop the acknowledge at once under either reset. core_rst_n is the core reset
+  // as seen in reg_clk. An acknowledge that the core reset hides is not lost: the
+  // requester still holds reg_req, so the access is taken again and completes
+  // after the core leaves reset.
   assign port_open = rst_n & core_rst_n;
   assign reg_ack = ack_q & port_open;
   assign reg_rdata = rdata_q & {32{port_open}};

@@ -9,6 +9,7 @@ module top_register_crossing_tb;
   logic        rst_n = 1'b0;
   logic        reg_rst_n = 1'b0;
   logic        core_rst_n;
+  logic        port_core_rst_n;
   logic        port_rst_n;
 
   logic        reg_req = 1'b0;
@@ -68,10 +69,16 @@ module top_register_crossing_tb;
     .sync_rst_n  (port_rst_n)
   );
 
+  reset_sync u_port_core_reset_sync (
+    .clk         (reg_clk),
+    .async_rst_n (rst_n),
+    .sync_rst_n  (port_core_rst_n)
+  );
+
   top_register_port u_register_port (
     .reg_clk           (reg_clk),
     .rst_n             (port_rst_n),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (port_core_rst_n),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),
