@@ -3,6 +3,7 @@
 include flow/settings.mk
 include tools/tools.mk
 -include flow/top/top.mk
+-include mk/ci.mk
 
 PARTITIONS := vote_tile verifier
 LEVELS := $(PARTITIONS) eggplant_fpd

@@ -24,6 +24,8 @@ foreach layer [[ord::get_db_tech] getLayers] {
     odb::dbObstruction_create $block $layer $notch_left $notch_bottom $notch_right $notch_top
   }
 }
+
+# Route the top's nets up to M7, leaving M8 and M9 to the supply
 set_routing_layers -signal M2-M7 -clock M4-M7
 run_hook floorplan
 
