@@ -1,0 +1,1 @@
+"""Eggplant-FPD reference model."""

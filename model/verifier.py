@@ -1,0 +1,198 @@
+"""Verifier: histograms, L pairing, module period and size snap."""
+
+from dataclasses import dataclass
+
+from . import geometry
+from .records import Candidate
+
+LINES = 32
+MAX_CANDIDATES = 8
+MAX_LAG = 64
+HIST_MAX = 255
+
+SQUARE_SIZES = [10, 12, 14, 16, 18, 20, 22, 24, 26, 32, 36, 40, 44, 48, 52, 64, 72, 80, 88, 96, 104, 120, 132, 144]
+RECTANGLE_SIZES = [(8, 18), (18, 8), (8, 32), (32, 8), (12, 26), (26, 12), (12, 36), (36, 12),
+                   (16, 36), (36, 16), (16, 48), (48, 16)]
+SYMBOL_SIZES = [(size, size) for size in SQUARE_SIZES] + RECTANGLE_SIZES
+
+
+@dataclass(frozen=True)
+class Period:
+    multiple: int
+    lag: int
+
+    @property
+    def q4(self):
+        return (16 * self.lag) // self.multiple
+
+
+@dataclass(frozen=True)
+class LShape:
+    arm_a: int
+    arm_b: int
+    corner: tuple
+    far_a: tuple
+    far_b: tuple
+
+
+def autocorrelation(histogram):
+    size = len(histogram)
+    return [sum(histogram[n] * histogram[n + lag] for n in range(size - lag)) for lag in range(MAX_LAG + 1)]
+
+
+def first_largest(correlation, lags):
+    best = None
+    for lag in lags:
+        if best is None or correlation[lag] > correlation[best]:
+            best = lag
+    return best
+
+
+def find_period(correlation, fall_frac):
+    """Return the refined Period of a dashed side, or None."""
+    threshold = (correlation[0] * fall_frac) >> 4
+
+    # Find the first fall below the threshold
+    fall = next((lag for lag in range(1, MAX_LAG + 1) if correlation[lag] < threshold), None)
+    if fall is None:
+        return None
+
+    # Find the first region back at or above the threshold
+    region_start = next((lag for lag in range(fall + 1, MAX_LAG + 1) if correlation[lag] >= threshold), None)
+    if region_start is None:
+        return None
+    region_end = region_start
+    while region_end < MAX_LAG and correlation[region_end + 1] >= threshold:
+        region_end += 1
+    lag = first_largest(correlation, range(region_start, region_end + 1))
+
+    # Refine through multiples of the period
+    multiple = 1
+    while True:
+        period_q4 = (16 * lag) // multiple
+        next_lag = (16 * lag + period_q4 + 8) >> 4
+        if next_lag + 1 > MAX_LAG:
+            break
+
+        # Stop when the next window would not lie past the current lag, since the loop never ends otherwise
+        if next_lag - 1 <= lag:
+            break
+        multiple += 1
+        lag = first_largest(correlation, range(next_lag - 1, next_lag + 2))
+    return Period(multiple, lag)
+
+
+def module_count(length, period):
+    """Return the Q.4 module count along an arm of the given length in position bins."""
+    return (32 * length * period.multiple) // period.lag
+
+
+def snap_size(modules_a, modules_b):
+    best = None
+    best_error = None
+    for rows, cols in SYMBOL_SIZES:
+        error = abs(16 * rows - modules_a) + abs(16 * cols - modules_b)
+        if best_error is None or error < best_error:
+            best, best_error = (rows, cols), error
+    return best
+
+
+def signed_bin_difference(first, second):
+    return ((first - second + 64) % geometry.ANGLE_BINS) - 64
+
+
+class Verifier:
+    def __init__(self, config):
+        self.config = config
+        self.histograms = [[0] * geometry.POS_BINS for _ in range(LINES)]
+        self.lines = []
+
+    # Histograms
+    def add_position(self, line, position_bin):
+        histogram = self.histograms[line]
+        histogram[position_bin] = min(histogram[position_bin] + 1, HIST_MAX)
+
+    def set_lines(self, segments):
+        self.lines = list(segments)
+
+    # Pairing
+    def solid(self, line):
+        segment = self.lines[line]
+        return (segment.present and segment.has_run
+                and segment.run * 16 >= segment.length * self.config.solid_frac)
+
+    def perpendicular(self, first, second):
+        delta = (self.lines[first].angle_bin - self.lines[second].angle_bin) % geometry.ANGLE_BINS
+        return abs(delta - 64) <= self.config.angle_tol
+
+    def corner(self, first, second):
+        """Return (corner, far end of first, far end of second) or None."""
+        a = self.lines[first]
+        b = self.lines[second]
+        radius = self.config.corner_radius
+        for point_a, other_a in ((a.start, a.end), (a.end, a.start)):
+            for point_b, other_b in ((b.start, b.end), (b.end, b.start)):
+                if max(abs(point_a[0] - point_b[0]), abs(point_a[1] - point_b[1])) <= radius:
+                    return point_a, other_a, other_b
+        return None
+
+    def l_shapes(self):
+        solid = [self.solid(line) for line in range(LINES)]
+        shapes = []
+        for first in range(LINES):
+            for second in range(first + 1, LINES):
+                if not (solid[first] and solid[second] and self.perpendicular(first, second)):
+                    continue
+                corner = self.corner(first, second)
+                if corner is None:
+                    continue
+                shapes.append(LShape(first, second, *corner))
+                if len(shapes) == MAX_CANDIDATES:
+                    return shapes
+        return shapes
+
+    def dashed_side(self, arm, other_arm, far_point):
+        """Return the first present line parallel to arm that passes far_point, or None."""
+        config = self.config
+        arm_bin = self.lines[arm].angle_bin
+        for line, segment in enumerate(self.lines):
+            if line in (arm, other_arm) or not segment.present:
+                continue
+            if abs(signed_bin_difference(segment.angle_bin, arm_bin)) > config.angle_tol:
+                continue
+            d = geometry.distance_bin(far_point[0], far_point[1], segment.angle_bin,
+                                      config.cx, config.cy, config.dist_shift)
+            if geometry.distance_valid(d) and abs(d - segment.d) <= 1:
+                return line
+        return None
+
+    # Period and size
+    def period(self, line):
+        if line is None:
+            return None
+        return find_period(autocorrelation(self.histograms[line]), self.config.fall_frac)
+
+    def modules(self, arm, period):
+        return module_count(self.lines[arm].length, period)
+
+    def candidates(self):
+        shapes = self.l_shapes()
+        if not shapes:
+            return [Candidate(empty=True, last=True)]
+        records = []
+        for index, shape in enumerate(shapes):
+            period_a = self.period(self.dashed_side(shape.arm_a, shape.arm_b, shape.far_b))
+            period_b = self.period(self.dashed_side(shape.arm_b, shape.arm_a, shape.far_a))
+            size_valid = period_a is not None and period_b is not None
+            rows = cols = modules_a = modules_b = 0
+            if size_valid:
+                modules_a = self.modules(shape.arm_a, period_a)
+                modules_b = self.modules(shape.arm_b, period_b)
+                rows, cols = snap_size(modules_a, modules_b)
+            records.append(Candidate(
+                corner=shape.corner, far_a=shape.far_a, far_b=shape.far_b,
+                line_a=shape.arm_a, line_b=shape.arm_b, rows=rows, cols=cols,
+                period_a=period_a.q4 if period_a else 0, period_b=period_b.q4 if period_b else 0,
+                size_valid=size_valid, index=index, last=index == len(shapes) - 1,
+                modules_a=modules_a, modules_b=modules_b))
+        return records

@@ -1,0 +1,74 @@
+# Module period from the dashed-side histogram
+
+import pytest
+
+from model.verifier import Period, autocorrelation, find_period, module_count, snap_size
+
+SAMPLES = 8
+
+
+def dashed_histogram(period, first=40, periods=None, weight=1, profile=(1,)):
+    """Histogram of a dashed side: dark for the first half of every period, sampled 8 times a bin."""
+    periods = periods or max(4, 320 // period)
+    histogram = [0] * 512
+    for sample in range(period * periods * SAMPLES):
+        position = (sample + 0.5) / SAMPLES
+        if position % period < period / 2:
+            histogram[first + int(position)] += weight
+    spread = [0] * 512
+    half = len(profile) // 2
+    for index, value in enumerate(histogram):
+        for offset, factor in enumerate(profile):
+            target = index + offset - half
+            if value and 0 <= target < 512:
+                spread[target] += value * factor
+    return [min(value, 255) for value in spread]
+
+
+@pytest.mark.parametrize("period", [2, 3, 8, 64])
+def test_period_found(period):
+    found = find_period(autocorrelation(dashed_histogram(period)), 8)
+    assert found is not None
+    assert found.q4 == 16 * period
+
+
+def test_spread_edge_profile():
+    histogram = dashed_histogram(8, profile=(1, 2, 3, 2, 1))
+    correlation = autocorrelation(histogram)
+    assert correlation[1] > correlation[0] // 2
+    assert find_period(correlation, 8).q4 == 128
+
+
+def test_fractional_period_refined_through_multiples():
+    found = find_period(autocorrelation(dashed_histogram(17, periods=14)), 8)
+    assert found.multiple == 3
+    assert found.q4 == 16 * 17
+
+
+def test_no_period_for_solid_or_empty():
+    assert find_period(autocorrelation([0] * 512), 8) is None
+    solid = [0] * 100 + [3] * 60 + [0] * 352
+    assert find_period(autocorrelation(solid), 8) is None
+
+
+def test_refinement_stops_when_it_cannot_advance():
+    # Without the stop the window stays at lags 4..6 for ever while the multiple grows
+    correlation = [100, 10, 60, 55, 50, 0] + [0] * 59
+    assert find_period(correlation, 8) == Period(3, 4)
+
+
+def test_module_count_is_two_per_period():
+    assert module_count(192, Period(4, 64)) == 16 * 24
+    assert snap_size(16 * 24, 16 * 24) == (24, 24)
+
+
+def test_snap_table_order_and_ties():
+    assert snap_size(16 * 17, 16 * 17) == (16, 16)
+    assert snap_size(16 * 16, 16 * 48) == (16, 48)
+    assert snap_size(16 * 48, 16 * 16) == (48, 16)
+    assert snap_size(16 * 8, 16 * 18) == (8, 18)
+
+
+def test_check_fails_on_a_wrong_period():
+    found = find_period(autocorrelation(dashed_histogram(8)), 8)
+    assert found.q4 != 16 * 3

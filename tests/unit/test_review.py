@@ -1,0 +1,151 @@
+# Design review cases through the whole model
+
+import math
+
+import pytest
+
+from model import geometry
+from model.config import FrameConfig
+from model.frame import run_frame
+from model.pattern import FinderPattern, line_edges, raster_order
+
+from helpers import (FirstMaximumVerifier, OneModuleVerifier, RasterTracker, UnrefinedVerifier, arm_segments,
+                     corner_candidates, diagonal_pattern, square_sizes_at_corner, symbol_frame, twelve_bit_offsets)
+
+SLOPE_ONE_IN_TEN = math.degrees(math.atan(0.1))
+
+
+def oriented_sizes(result, pattern):
+    """Return (size, expected size) for every candidate at the corner, with rows along arm A."""
+    column_bin, row_bin = pattern.arm_bins()
+    pairs = []
+    for candidate in corner_candidates(result, pattern.corner):
+        arm_bin = result.segments[candidate.line_a].angle_bin
+        along_column = abs(((arm_bin - column_bin + 64) % 128) - 64) <= abs(((arm_bin - row_bin + 64) % 128) - 64)
+        expected = (pattern.rows, pattern.cols) if along_column else (pattern.cols, pattern.rows)
+        pairs.append(((candidate.rows, candidate.cols), expected))
+    return pairs
+
+
+# R1: module count is twice the arm length over the period
+@pytest.mark.parametrize("pattern", [
+    FinderPattern(10, 10, 6, 1.0, (1480, 1730)),
+    FinderPattern(24, 24, 8, 0.0, (2000, 2200)),
+    FinderPattern(24, 24, 4.25, -1.0, (2210, 2405)),
+    FinderPattern(64, 64, 2, 10.0, (1805, 2310)),
+    FinderPattern(16, 48, 3, -10.0, (2400, 1700)),
+], ids=["10x10", "24x24_m8", "24x24_m4.25", "64x64", "16x48"])
+def test_r1_known_sizes(pattern):
+    pairs = oriented_sizes(symbol_frame(pattern), pattern)
+    assert pairs
+    for size, expected in pairs:
+        assert size == expected
+
+
+def test_r1_one_module_reading_fails():
+    pattern = FinderPattern(24, 24, 8, 0.0, (2000, 2200))
+    result = symbol_frame(pattern, verifier_class=OneModuleVerifier)
+    assert square_sizes_at_corner(result, pattern) == {(12, 12)}
+
+
+# R2: tilted and thick arms give full-length segments
+@pytest.mark.parametrize("thickness", [1, 2])
+@pytest.mark.parametrize("tilt", [1, -1, 10, -10, 30, -30])
+def test_r2_full_segments(tilt, thickness):
+    pattern = FinderPattern(14, 14, 6, tilt, (2000, 2100), thickness=thickness)
+    arms = arm_segments(symbol_frame(pattern), pattern)
+    assert set(arms) == {"column", "row"}
+    for segment in arms.values():
+        assert segment.length >= 14 * 6 - 4
+
+
+@pytest.mark.parametrize("tilt", [1, 10])
+def test_r2_raster_order_tracker_breaks(tilt):
+    pattern = FinderPattern(14, 14, 6, tilt, (2000, 2100))
+    arms = arm_segments(symbol_frame(pattern, tracker_class=RasterTracker), pattern)
+    assert arms["row"].length < 14 * 6 - 4
+
+
+@pytest.mark.xfail(strict=True, reason="listed miss: thin 30-degree dashed sides give a wrong period at fall_frac 8")
+@pytest.mark.parametrize("tilt", [30, -30])
+def test_r2_thin_thirty_degree_sizes(tilt):
+    pattern = FinderPattern(14, 14, 6, tilt, (2000, 2100))
+    assert square_sizes_at_corner(symbol_frame(pattern), pattern) == {(14, 14)}
+
+
+# R12: edges at the image corners with the centre far off the image centre
+def corner_frame():
+    near = raster_order(line_edges((3, 61), (3, 2)), line_edges((3, 61), (62, 61)))
+    far = raster_order(line_edges((4093, 4093), (4093, 4034)), line_edges((4093, 4093), (4034, 4093)))
+    config = FrameConfig(cx=1000, cy=1200, dist_shift=6, pos_shift=4, gap=8)
+    return run_frame(config, raster_order(near, far))
+
+
+def corners_found(result):
+    return {corner for corner in ((3, 61), (4093, 4093)) if corner_candidates(result, corner)}
+
+
+def test_r12_corner_edges():
+    result = corner_frame()
+    assert corners_found(result) == {(3, 61), (4093, 4093)}
+    far = corner_candidates(result, (4093, 4093))[0]
+    assert result.segments[far.line_a].d > 128 + (3000 >> 6) - 2
+
+
+def test_r12_twelve_bit_offsets_fail(monkeypatch):
+    monkeypatch.setattr(geometry, "offsets", twelve_bit_offsets)
+    assert (4093, 4093) not in corners_found(corner_frame())
+
+
+# Second review: slope 1 in 10 with gap 4
+def test_slope_one_in_ten_gives_full_segment():
+    pattern = FinderPattern(20, 20, 4, SLOPE_ONE_IN_TEN, (1900, 2000))
+    result = symbol_frame(pattern, gap=4)
+    arms = arm_segments(result, pattern)
+    assert arms["row"].length >= 80 - 2
+    assert square_sizes_at_corner(result, pattern) == {(20, 20)}
+
+
+def test_slope_one_in_ten_breaks_raster_tracker():
+    pattern = FinderPattern(20, 20, 4, SLOPE_ONE_IN_TEN, (1900, 2000))
+    arms = arm_segments(symbol_frame(pattern, gap=4, tracker_class=RasterTracker), pattern)
+    assert arms["row"].length < 20
+
+
+# Second review: 4.25-pixel modules snap to 24
+def test_fractional_module_snaps_to_24():
+    pattern = FinderPattern(24, 24, 4.25, -1.0, (2210, 2405))
+    assert square_sizes_at_corner(symbol_frame(pattern), pattern) == {(24, 24)}
+
+
+def test_fractional_module_without_refinement_fails():
+    pattern = FinderPattern(24, 24, 4.25, -1.0, (2210, 2405))
+    sizes = square_sizes_at_corner(symbol_frame(pattern, verifier_class=UnrefinedVerifier), pattern)
+    assert sizes and (24, 24) not in sizes
+
+
+# Second review: 45 degrees with 10-bin modules
+@pytest.mark.xfail(strict=True, reason="listed miss: pixel ripple passes the fall threshold at fall_frac 8")
+@pytest.mark.parametrize("size", [16, 24])
+def test_diagonal_at_reset_fall_fraction(size):
+    pattern = diagonal_pattern(size)
+    assert square_sizes_at_corner(symbol_frame(pattern, solid_frac=11), pattern) == {(size, size)}
+
+
+def test_diagonal_thin_arms_are_not_solid_at_reset():
+    pattern = diagonal_pattern(24)
+    assert not any(symbol_frame(pattern).solid)
+
+
+def test_diagonal_with_fall_fraction_ten():
+    pattern = diagonal_pattern(24)
+    result = symbol_frame(pattern, solid_frac=11, fall_frac=10)
+    assert square_sizes_at_corner(result, pattern) == {(24, 24)}
+    assert {(candidate.period_a, candidate.period_b) for candidate in result.candidates} == {(320, 320)}
+
+
+def test_diagonal_first_maximum_rule_fails():
+    pattern = diagonal_pattern(24)
+    result = symbol_frame(pattern, solid_frac=11, fall_frac=10, verifier_class=FirstMaximumVerifier)
+    sizes = square_sizes_at_corner(result, pattern)
+    assert sizes and (24, 24) not in sizes
