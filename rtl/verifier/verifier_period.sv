@@ -1,0 +1,258 @@
+// Module period and module count
+
+module verifier_period (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic [3:0]  fall_frac,
+  input  logic [9:0]  arm_length,
+
+  output logic [6:0]  lag_index,
+  input  logic [24:0] lag_value,
+
+  output logic        done,
+  output logic        has_period,
+  output logic [10:0] period,
+  output logic [11:0] module_count
+);
+
+  typedef enum logic [3:0] {
+    PERIOD_IDLE,
+    PERIOD_THRESHOLD_READ,
+    PERIOD_THRESHOLD,
+    PERIOD_SCAN_READ,
+    PERIOD_SCAN,
+    PERIOD_DIVIDE_START,
+    PERIOD_DIVIDE,
+    PERIOD_STEP,
+    PERIOD_PICK_READ,
+    PERIOD_PICK,
+    PERIOD_COUNT_MULTIPLY,
+    PERIOD_COUNT_START,
+    PERIOD_COUNT_DIVIDE,
+    PERIOD_FINISH
+  } period_state_t;
+
+  typedef enum logic [1:0] {
+    SCAN_FALL,
+    SCAN_RISE,
+    SCAN_REGION
+  } scan_phase_t;
+
+  period_state_t state;
+  scan_phase_t   phase;
+  logic [3:0]    fall_frac_q;
+  logic [9:0]    length_q;
+  logic [24:0]   value_q;
+  logic [6:0]    index;
+  logic [6:0]    pick_last;
+  logic [2:0]    bit_count;
+  logic [28:0]   threshold_sum;
+  logic [24:0]   threshold;
+  logic          below;
+  logic [24:0]   best_value;
+  logic [6:0]    best_lag;
+  logic          best_empty;
+  logic [6:0]    lag;
+  logic [6:0]    multiple;
+  logic [10:0]   period_q4;
+  logic [7:0]    next_lag;
+  logic [16:0]   length_product;
+
+  logic          divide_start;
+  logic [20:0]   divide_dividend;
+  logic [6:0]    divide_divisor;
+  logic          divide_done;
+  logic [20:0]   quotient;
+
+  assign lag_index = index;
+  assign threshold = threshold_sum[28:4];
+  assign below = value_q < threshold;
+  assign next_lag = 8'(({1'b0, lag, 4'd0} + {1'b0, period_q4} + 12'd8) >> 4);
+
+  always_ff @(posedge clk) begin
+    value_q <= lag_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= PERIOD_IDLE;
+      done <= 1'b0;
+      divide_start <= 1'b0;
+      has_period <= 1'b0;
+      period <= 11'd0;
+      module_count <= 12'd0;
+    end else begin
+      done <= 1'b0;
+      divide_start <= 1'b0;
+      case (state)
+        PERIOD_IDLE: begin
+          if (start) begin
+            state <= PERIOD_THRESHOLD_READ;
+            index <= 7'd0;
+            fall_frac_q <= fall_frac;
+            length_q <= arm_length;
+            has_period <= 1'b0;
+            period <= 11'd0;
+            module_count <= 12'd0;
+          end
+        end
+
+        // Threshold (R(0) * fall_frac) >> 4 by shift and add
+        PERIOD_THRESHOLD_READ: begin
+          state <= PERIOD_THRESHOLD;
+          bit_count <= 3'd0;
+          threshold_sum <= 29'd0;
+        end
+        PERIOD_THRESHOLD: begin
+          if (fall_frac_q[bit_count[1:0]]) begin
+            threshold_sum <= threshold_sum + ({4'd0, value_q} << bit_count[1:0]);
+          end
+          bit_count <= bit_count + 3'd1;
+          if (bit_count == 3'd3) begin
+            state <= PERIOD_SCAN_READ;
+            index <= 7'd1;
+            phase <= SCAN_FALL;
+          end
+        end
+
+        // Fall below the threshold, rise back, then the largest R of that region
+        PERIOD_SCAN_READ: begin
+          state <= PERIOD_SCAN;
+        end
+        PERIOD_SCAN: begin
+          state <= PERIOD_SCAN_READ;
+          index <= index + 7'd1;
+          case (phase)
+            SCAN_FALL: begin
+              if (below) begin
+                phase <= SCAN_RISE;
+              end
+            end
+            SCAN_RISE: begin
+              if (!below) begin
+                phase <= SCAN_REGION;
+                best_value <= value_q;
+                best_lag <= index;
+              end
+            end
+            default: begin
+              if (below) begin
+                state <= PERIOD_DIVIDE_START;
+                lag <= best_lag;
+                multiple <= 7'd1;
+              end else if (value_q > best_value) begin
+                best_value <= value_q;
+                best_lag <= index;
+              end
+            end
+          endcase
+          if (index == 7'd64) begin
+            if (phase == SCAN_REGION) begin
+              state <= PERIOD_DIVIDE_START;
+              lag <= (!below && value_q > best_value) ? index : best_lag;
+              multiple <= 7'd1;
+            end else if (phase == SCAN_RISE && !below) begin
+              state <= PERIOD_DIVIDE_START;
+              lag <= index;
+              multiple <= 7'd1;
+            end else begin
+              state <= PERIOD_FINISH;
+            end
+          end
+        end
+
+        // P16 = floor(16 L / m)
+        PERIOD_DIVIDE_START: begin
+          state <= PERIOD_DIVIDE;
+          divide_start <= 1'b1;
+          divide_dividend <= {10'd0, lag, 4'd0};
+          divide_divisor <= multiple;
+        end
+        PERIOD_DIVIDE: begin
+          if (divide_done) begin
+            state <= PERIOD_STEP;
+            period_q4 <= quotient[10:0];
+          end
+        end
+
+        // Next multiple near L + P, unless it passes lag 64
+        PERIOD_STEP: begin
+          if (next_lag >= 8'd64 || multiple == 7'd64) begin
+            state <= PERIOD_COUNT_MULTIPLY;
+            has_period <= 1'b1;
+            period <= period_q4;
+            length_product <= 17'd0;
+            bit_count <= 3'd0;
+          end else begin
+            state <= PERIOD_PICK_READ;
+            multiple <= multiple + 7'd1;
+            index <= (next_lag == 8'd1) ? 7'd1 : 7'(next_lag - 8'd1);
+            pick_last <= 7'(next_lag + 8'd1);
+            best_empty <= 1'b1;
+          end
+        end
+        PERIOD_PICK_READ: begin
+          state <= PERIOD_PICK;
+        end
+        PERIOD_PICK: begin
+          if (best_empty || value_q > best_value) begin
+            best_value <= value_q;
+            best_lag <= index;
+          end
+          best_empty <= 1'b0;
+          if (index == pick_last) begin
+            state <= PERIOD_DIVIDE_START;
+            lag <= (best_empty || value_q > best_value) ? index : best_lag;
+          end else begin
+            state <= PERIOD_PICK_READ;
+            index <= index + 7'd1;
+          end
+        end
+
+        // Module count floor(32 len M / LM), saturated for the size search
+        PERIOD_COUNT_MULTIPLY: begin
+          if (multiple[bit_count]) begin
+            length_product <= length_product + ({7'd0, length_q} << bit_count);
+          end
+          bit_count <= bit_count + 3'd1;
+          if (bit_count == 3'd6) begin
+            state <= PERIOD_COUNT_START;
+          end
+        end
+        PERIOD_COUNT_START: begin
+          state <= PERIOD_COUNT_DIVIDE;
+          divide_start <= 1'b1;
+          divide_dividend <= {length_product[15:0], 5'd0};
+          divide_divisor <= lag;
+        end
+        PERIOD_COUNT_DIVIDE: begin
+          if (divide_done) begin
+            state <= PERIOD_FINISH;
+            module_count <= (quotient > 21'd4095) ? 12'd4095 : quotient[11:0];
+          end
+        end
+
+        PERIOD_FINISH: begin
+          state <= PERIOD_IDLE;
+          done <= 1'b1;
+        end
+
+        default: begin
+          state <= PERIOD_IDLE;
+        end
+      endcase
+    end
+  end
+
+  verifier_divider u_divider (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .start    (divide_start),
+    .dividend (divide_dividend),
+    .divisor  (divide_divisor),
+    .done     (divide_done),
+    .quotient (quotient)
+  );
+
+endmodule

@@ -1,0 +1,1467 @@
+// Eggplant-FPD top-level testbench
+
+module eggplant_fpd_tb;
+
+  // Case memory sizes
+  localparam int EDGE_CAPACITY = 1 << 19;
+  localparam int CAND_CAPACITY = 1 << 14;
+  localparam int FRAME_CAPACITY = 512;
+  localparam int LINE_WORDS = 128;
+
+  // Bench timing
+  localparam real REG_PERIOD_NS = 5.0;
+  localparam real REG_PHASE_NS = 1.37;
+  localparam real SETTLE_NS = 0.01;
+  localparam real RESET_SKEW_NS = 0.003;
+  localparam int CLEAR_CYCLES = 256;
+  localparam int STEADY_SKIP = 32;
+  localparam int STEADY_MIN = 96;
+  localparam int STALL_CYCLES = 200000;
+  localparam int REG_ACK_TIMEOUT = 4000;
+  localparam int ERROR_LIMIT = 20;
+
+  // Register map
+  localparam logic [7:0] ADDR_CENTER = 8'h00;
+  localparam logic [7:0] ADDR_SHIFT = 8'h01;
+  localparam logic [7:0] ADDR_FLOOR = 8'h02;
+  localparam logic [7:0] ADDR_GAP = 8'h03;
+  localparam logic [7:0] ADDR_VERIFY = 8'h04;
+  localparam logic [7:0] ADDR_STATUS = 8'h08;
+  localparam logic [7:0] ADDR_DISCARDS = 8'h09;
+  localparam logic [7:0] ADDR_FRAMES = 8'h0A;
+  localparam logic [7:0] ADDR_LINE_A = 8'h40;
+
+  // Candidate ready modes
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_HELD_LOW = 1;
+  localparam int READY_RANDOM = 2;
+
+  // Ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_clk = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic edge_valid = 1'b0;
+  logic edge_ready;
+  logic [39:0] edge_data = '0;
+  logic edge_pass = 1'b0;
+  logic edge_first = 1'b0;
+  logic edge_last = 1'b0;
+  logic cand_valid;
+  logic cand_ready = 1'b0;
+  logic [127:0] cand_data;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic [11:0] scan_in = '0;
+  logic [11:0] scan_out;
+
+  eggplant_fpd dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .edge_valid (edge_valid),
+    .edge_ready (edge_ready),
+    .edge_data  (edge_data),
+    .edge_pass  (edge_pass),
+    .edge_first (edge_first),
+    .edge_last  (edge_last),
+    .cand_valid (cand_valid),
+    .cand_ready (cand_ready),
+    .cand_data  (cand_data),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Case memories
+  logic [63:0] frame_memory [0:FRAME_CAPACITY-1];
+  logic [31:0] config_memory [0:5*FRAME_CAPACITY-1];
+  logic [43:0] edge_memory [0:EDGE_CAPACITY-1];
+  logic [127:0] cand_memory [0:CAND_CAPACITY-1];
+  logic [31:0] line_memory [0:LINE_WORDS*FRAME_CAPACITY-1];
+  int frame_total = 0;
+  int edge_base [0:FRAME_CAPACITY-1];
+  int edge_count [0:FRAME_CAPACITY-1];
+  int pass_one_count [0:FRAME_CAPACITY-1];
+  int cand_base [0:FRAME_CAPACITY-1];
+  int cand_count [0:FRAME_CAPACITY-1];
+
+  // Run state
+  string test_name = "frames";
+  string set_name = "";
+  string wait_reason = "start";
+  int error_count = 0;
+  longint cycle = 0;
+  longint last_progress_cycle = 0;
+  longint max_cycles = 4000000;
+  bit checks_on = 1'b0;
+  longint core_quiet_until = 0;
+  realtime core_release_time = 0.0;
+  logic [31:0] random_state = 32'h2545_F491;
+
+  // Sample the ports just after each falling edge, as they stand at the next rising edge. Simulators differ in
+  // whether a process resumed by a rising edge sees the flops before or after that edge.
+  logic s_rst_n = 1'b0;
+  logic s_edge_valid = 1'b0;
+  logic s_edge_ready = 1'b0;
+  logic s_cand_valid = 1'b0;
+  logic s_cand_ready = 1'b0;
+  logic [127:0] s_cand_data = '0;
+  logic [11:0] s_scan_out = '0;
+  logic s_reg_rst_n = 1'b0;
+  logic s_reg_req = 1'b0;
+  logic s_reg_ack = 1'b0;
+  logic [31:0] s_reg_rdata = '0;
+
+  // Edge source
+  typedef struct packed {
+    logic [42:0] record;
+    logic        wait_config;
+    logic [15:0] frame;
+  } source_item_t;
+
+  source_item_t source_queue [$];
+  source_item_t source_current = '0;
+  bit source_offering = 1'b0;
+  longint edges_accepted = 0;
+  longint source_popped = 0;
+  longint frame_starts = 0;
+  longint last_accept_cycle = 0;
+  int config_tokens = 0;
+  int gap_percent = 0;
+  int gap_max = 1;
+  bit random_reserved = 1'b0;
+
+  // Throughput of each measured pass
+  int pass_index = 0;
+  longint steady_cycle = 0;
+  real rate_value [$];
+  int rate_frame [$];
+  int rate_pass [$];
+  int rate_records [$];
+
+  // Candidate sink
+  int cand_mode = READY_ALWAYS;
+  int cand_ready_percent = 50;
+  int cand_expect [$];
+  int cand_pushed = 0;
+  longint cands_received = 0;
+  logic prev_cand_valid = 1'b0;
+  logic prev_cand_ready = 1'b0;
+  logic [127:0] prev_cand_data = '0;
+  logic prev_rst_n = 1'b0;
+
+  // Register port
+  bit reg_busy = 1'b0;
+  realtime reg_drive_time = -1.0;
+  longint reg_acks = 0;
+  logic [31:0] reg_ack_data = '0;
+  bit reg_req_pending = 1'b0;
+  logic prev_reg_ack = 1'b0;
+
+  // Pipelined frame runs
+  int pipeline_order [$];
+  int pipeline_targets [$];
+  longint pipeline_starts_before = 0;
+  realtime held_write_ack_time = 0.0;
+  int held_write_frame = 0;
+  string pipeline_label = "";
+  bit pipeline_writer_done = 1'b0;
+  bit pipeline_reader_done = 1'b0;
+
+  // Clocks
+  real clk_half_ns = 0.5;
+
+  initial begin : core_clock
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      clk_half_ns = period_ns / 2.0;
+    end
+    forever begin
+      #(clk_half_ns);
+      clk = ~clk;
+    end
+  end
+
+  initial begin : register_clock
+    #(REG_PHASE_NS);
+    forever begin
+      #(REG_PERIOD_NS / 2.0);
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  // Random numbers, the same in every simulator
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    logic [31:0] word;
+    word = random_word();
+    return int'(word % 32'(limit));
+  endfunction
+
+  // Reporting
+  task automatic finish_bench();
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors, test=%s)", error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    error_count++;
+    $display("ERROR at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+    if (error_count >= ERROR_LIMIT) begin
+      $display("stopping after %0d errors", error_count);
+      finish_bench();
+    end
+  endtask
+
+  function automatic string candidate_fields(input logic [127:0] value);
+    string geometry;
+    string size;
+    geometry = $sformatf("corner (%0d,%0d) far A (%0d,%0d) far B (%0d,%0d) lines %0d,%0d", value[11:0],
+                         value[23:12], value[35:24], value[47:36], value[59:48], value[71:60], value[76:72],
+                         value[81:77]);
+    size = $sformatf("size %0dx%0d periods %0d,%0d size_valid %0d index %0d empty %0d last %0d", value[89:82],
+                     value[97:90], value[108:98], value[119:109], value[120], value[123:121], value[126],
+                     value[127]);
+    return {geometry, " ", size};
+  endfunction
+
+  function automatic string register_name(input logic [7:0] address);
+    string bank;
+    case (address)
+      ADDR_CENTER: return "CENTER";
+      ADDR_SHIFT: return "SHIFT";
+      ADDR_FLOOR: return "FLOOR";
+      ADDR_GAP: return "GAP";
+      ADDR_VERIFY: return "VERIFY";
+      ADDR_STATUS: return "STATUS";
+      ADDR_DISCARDS: return "DISCARDS";
+      ADDR_FRAMES: return "FRAMES";
+      default: begin
+        if (address >= 8'h40 && address < 8'hC0) begin
+          case (address[7:5])
+            3'd2: bank = "LINE_A";
+            3'd3: bank = "LINE_B";
+            3'd4: bank = "LINE_C";
+            default: bank = "LINE_D";
+          endcase
+          return $sformatf("%s[%0d]", bank, address[4:0]);
+        end
+        return $sformatf("0x%02h", address);
+      end
+    endcase
+  endfunction
+
+  function automatic string access_name(input bit write);
+    if (write) begin
+      return "write";
+    end
+    return "read";
+  endfunction
+
+  // Sample the clk side just after the falling edge
+  always @(negedge clk) begin
+    #(SETTLE_NS);
+    s_rst_n = rst_n;
+    s_edge_valid = edge_valid;
+    s_edge_ready = edge_ready;
+    s_cand_valid = cand_valid;
+    s_cand_ready = cand_ready;
+    s_cand_data = cand_data;
+    s_scan_out = scan_out;
+  end
+
+  // Sample the reg_clk side just after the falling edge
+  always @(negedge reg_clk) begin
+    #(SETTLE_NS);
+    s_reg_rst_n = reg_rst_n;
+    s_reg_req = reg_req;
+    s_reg_ack = reg_ack;
+    s_reg_rdata = reg_rdata;
+  end
+
+  // Check the clk side at each rising edge
+  always @(posedge clk) begin
+    int expected_index;
+    cycle = cycle + 1;
+
+    // Count accepted edge records
+    if (s_edge_valid && s_edge_ready) begin
+      edges_accepted++;
+      last_accept_cycle = cycle;
+      last_progress_cycle = cycle;
+    end
+
+    // Compare accepted candidate records
+    if (s_cand_valid && s_cand_ready) begin
+      last_progress_cycle = cycle;
+      if (cand_expect.size() == 0) begin
+        fail($sformatf("unexpected candidate record %032h (%s)", s_cand_data, candidate_fields(s_cand_data)));
+      end else begin
+        expected_index = cand_expect.pop_front();
+        if (s_cand_data !== cand_memory[expected_index]) begin
+          fail($sformatf("candidate record %0d of cands.hex: expected %032h got %032h\n  expected %s\n  got      %s",
+                         expected_index, cand_memory[expected_index], s_cand_data,
+                         candidate_fields(cand_memory[expected_index]), candidate_fields(s_cand_data)));
+        end
+      end
+      cands_received++;
+    end
+
+    // Hold a stalled candidate record
+    if (checks_on && prev_rst_n && s_rst_n && prev_cand_valid && !prev_cand_ready) begin
+      if (s_cand_valid !== 1'b1) begin
+        fail("cand_valid fell while cand_ready was low");
+      end else if (s_cand_data !== prev_cand_data) begin
+        fail($sformatf("cand_data changed while stalled: %032h became %032h", prev_cand_data, s_cand_data));
+      end
+    end
+
+    // Keep both ports closed in reset and while the core clears
+    if (checks_on && (!s_rst_n || cycle <= core_quiet_until)) begin
+      if (s_edge_ready !== 1'b0) begin
+        fail("edge_ready high while the core is in reset or clearing");
+      end
+      if (s_cand_valid !== 1'b0) begin
+        fail("cand_valid high while the core is in reset or clearing");
+      end
+    end
+
+    // Look for unknown control outputs
+    if (checks_on) begin
+      if ($isunknown(s_edge_ready) || $isunknown(s_cand_valid)) begin
+        fail($sformatf("unknown control output: edge_ready %b cand_valid %b", s_edge_ready, s_cand_valid));
+      end
+      if (s_cand_valid === 1'b1 && $isunknown(s_cand_data)) begin
+        fail($sformatf("unknown bits in cand_data %032h", s_cand_data));
+      end
+    end
+
+    prev_cand_valid = s_cand_valid;
+    prev_cand_ready = s_cand_ready;
+    prev_cand_data = s_cand_data;
+    prev_rst_n = s_rst_n;
+
+    // Watchdog
+    if (cycle - last_progress_cycle > STALL_CYCLES) begin
+      fail($sformatf("watchdog: no transfer for %0d cycles while waiting for %s", STALL_CYCLES, wait_reason));
+      finish_bench();
+    end
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: run longer than %0d cycles while waiting for %s", max_cycles, wait_reason));
+      finish_bench();
+    end
+  end
+
+  // Check the reg_clk side at each rising edge
+  always @(posedge reg_clk) begin
+    if (checks_on && $isunknown(s_reg_ack)) begin
+      fail("reg_ack unknown");
+    end
+    if (s_reg_ack === 1'b1) begin
+      if (checks_on && prev_reg_ack === 1'b1) begin
+        fail("reg_ack high for more than one cycle");
+      end
+      if (checks_on && !s_reg_rst_n) begin
+        fail("reg_ack high while reg_rst_n is asserted");
+      end
+      if (checks_on && !reg_req_pending) begin
+        fail("reg_ack without a request");
+      end
+      if (checks_on && $isunknown(s_reg_rdata)) begin
+        fail($sformatf("unknown bits in reg_rdata %08h", s_reg_rdata));
+      end
+      reg_acks++;
+      reg_ack_data = s_reg_rdata;
+      reg_req_pending = 1'b0;
+      last_progress_cycle = cycle;
+    end else begin
+      if (checks_on && s_reg_rdata !== 32'd0) begin
+        fail($sformatf("reg_rdata is %08h outside the acknowledge cycle", s_reg_rdata));
+      end
+      if (s_reg_req === 1'b1) begin
+        reg_req_pending = 1'b1;
+      end
+    end
+    if (!s_reg_rst_n) begin
+      reg_req_pending = 1'b0;
+    end
+    prev_reg_ack = s_reg_ack;
+  end
+
+  // Drive edge records on the falling edge
+  initial begin : edge_source
+    longint seen;
+    int gap_left;
+    bit gap_taken;
+    logic [31:0] junk;
+    seen = 0;
+    gap_left = 0;
+    gap_taken = 1'b0;
+    forever begin
+      @(negedge clk);
+
+      // Retire the record taken at the last rising edge
+      if (source_offering && edges_accepted != seen) begin
+        source_offering = 1'b0;
+        void'(source_queue.pop_front());
+        source_popped++;
+        if (source_current.record[41] && !source_current.record[40]) begin
+          frame_starts++;
+        end
+        note_throughput(source_current);
+        if (source_current.record[42] && source_current.record[40]) begin
+          $display("source: frame %0d streamed, cycle %0d", int'(source_current.frame) + 1, last_accept_cycle);
+        end
+      end
+      seen = edges_accepted;
+
+      // Choose the next record or a gap
+      if (!source_offering) begin
+        if (gap_left > 0) begin
+          gap_left--;
+        end else if (source_queue.size() > 0 && (!source_queue[0].wait_config || config_tokens > 0)) begin
+          if (!gap_taken && gap_percent > 0 && random_below(100) < gap_percent) begin
+            gap_left = random_below(gap_max);
+            gap_taken = 1'b1;
+          end else begin
+            source_current = source_queue[0];
+            if (random_reserved) begin
+              junk = random_word();
+              source_current.record[38:31] = junk[7:0];
+            end
+            if (source_current.wait_config) begin
+              config_tokens--;
+            end
+            source_offering = 1'b1;
+            gap_taken = 1'b0;
+          end
+        end
+      end
+
+      // Drive the record, or junk with valid low
+      if (source_offering) begin
+        edge_valid = 1'b1;
+        edge_last = source_current.record[42];
+        edge_first = source_current.record[41];
+        edge_pass = source_current.record[40];
+        edge_data = source_current.record[39:0];
+      end else begin
+        junk = random_word();
+        edge_valid = 1'b0;
+        edge_last = junk[31];
+        edge_first = junk[30];
+        edge_pass = junk[29];
+        edge_data = {junk[7:0], random_word()};
+      end
+    end
+  end
+
+  // Drive cand_ready on the falling edge
+  initial begin : candidate_sink
+    forever begin
+      @(negedge clk);
+      case (cand_mode)
+        READY_ALWAYS: cand_ready = 1'b1;
+        READY_HELD_LOW: cand_ready = 1'b0;
+        default: cand_ready = random_below(100) < cand_ready_percent;
+      endcase
+    end
+  end
+
+  // Measure cycles per edge record over the steady part of each pass
+  task automatic note_throughput(input source_item_t item);
+    real rate;
+    if (item.record[41]) begin
+      pass_index = 0;
+    end
+    if (pass_index == STEADY_SKIP) begin
+      steady_cycle = last_accept_cycle;
+    end
+    pass_index++;
+    if (item.record[42] && pass_index >= STEADY_MIN) begin
+      rate = real'(last_accept_cycle - steady_cycle) / real'(pass_index - 1 - STEADY_SKIP);
+      rate_value.push_back(rate);
+      rate_frame.push_back(int'(item.frame));
+      rate_pass.push_back(int'(item.record[40]));
+      rate_records.push_back(pass_index);
+    end
+  endtask
+
+  // Case loading
+  task automatic load_cases(input string folder, input string variant);
+    int edge_total;
+    int cand_total;
+    int index;
+    for (int frame = 0; frame < FRAME_CAPACITY; frame++) begin
+      frame_memory[frame] = '1;
+    end
+    $readmemh({folder, "/frames", variant, ".hex"}, frame_memory);
+    frame_total = 0;
+    while (frame_total < FRAME_CAPACITY && frame_memory[frame_total][63:48] === 16'd0) begin
+      frame_total++;
+    end
+    if (frame_total == 0) begin
+      fail($sformatf("no frames in %s/frames%s.hex", folder, variant));
+      finish_bench();
+    end
+
+    edge_total = 0;
+    cand_total = 0;
+    for (int frame = 0; frame < frame_total; frame++) begin
+      edge_base[frame] = edge_total;
+      edge_count[frame] = int'(frame_memory[frame][15:0]);
+      cand_base[frame] = cand_total;
+      cand_count[frame] = int'(frame_memory[frame][31:16]);
+      edge_total += edge_count[frame];
+      cand_total += cand_count[frame];
+    end
+    if (edge_total > EDGE_CAPACITY || cand_total > CAND_CAPACITY) begin
+      fail($sformatf("case set too large: %0d records, %0d candidate records", edge_total, cand_total));
+      finish_bench();
+    end
+
+    for (int entry = 0; entry < EDGE_CAPACITY; entry++) begin
+      edge_memory[entry] = '1;
+    end
+    $readmemh({folder, "/config.hex"}, config_memory);
+    $readmemh({folder, "/edges.hex"}, edge_memory);
+    $readmemh({folder, "/cands", variant, ".hex"}, cand_memory);
+    $readmemh({folder, "/lines", variant, ".hex"}, line_memory);
+
+    // Check the stream's markers and find the end of each pass one
+    for (int frame = 0; frame < frame_total; frame++) begin
+      pass_one_count[frame] = 0;
+      for (int record = 0; record < edge_count[frame]; record++) begin
+        index = edge_base[frame] + record;
+        if (edge_memory[index][43] !== 1'b0) begin
+          fail($sformatf("edges.hex line %0d is missing or malformed", index + 1));
+          finish_bench();
+        end
+        if (edge_memory[index][40] == 1'b0) begin
+          pass_one_count[frame]++;
+        end
+      end
+      index = edge_base[frame];
+      if (edge_count[frame] < 2 || edge_memory[index][41:40] !== 2'b10
+          || edge_memory[index + edge_count[frame] - 1][42] !== 1'b1
+          || edge_memory[index + edge_count[frame] - 1][40] !== 1'b1) begin
+        fail($sformatf("frame %0d of %s does not start with pass one and end with pass two", frame, folder));
+      end
+      if (cand_count[frame] < 1 || cand_memory[cand_base[frame] + cand_count[frame] - 1][127] !== 1'b1) begin
+        fail($sformatf("frame %0d of %s has no last candidate record", frame, folder));
+      end
+    end
+    $display("cases %s%s: %0d frames, %0d edge records, %0d candidate records", folder, variant, frame_total,
+             edge_total, cand_total);
+  endtask
+
+  function automatic logic [42:0] frame_record(input int frame, input int record);
+    return edge_memory[edge_base[frame] + record][42:0];
+  endfunction
+
+  function automatic logic [31:0] frame_config(input int frame, input int index);
+    return config_memory[5 * frame + index];
+  endfunction
+
+  function automatic logic [31:0] config_mask(input int index);
+    case (index)
+      0: return 32'h0FFF_0FFF;
+      1: return 32'h0000_0077;
+      2: return 32'h0000_00FF;
+      3: return 32'h0000_0FFF;
+      default: return 32'hF0FF_0F0F;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] config_reset_value(input int index);
+    case (index)
+      0: return 32'h0800_0800;
+      1: return 32'h0000_0003;
+      2: return 32'h0000_0010;
+      3: return 32'h0000_0004;
+      default: return 32'h8006_020C;
+    endcase
+  endfunction
+
+  // Choose a frame whose passes both hold a few records, else any other frame
+  function automatic int pick_frame(input int avoid);
+    for (int frame = 0; frame < frame_total; frame++) begin
+      if (frame != avoid && pass_one_count[frame] >= 3 && edge_count[frame] - pass_one_count[frame] >= 2) begin
+        return frame;
+      end
+    end
+    for (int frame = 0; frame < frame_total; frame++) begin
+      if (frame != avoid) begin
+        return frame;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Edge source queue
+  task automatic push_record(input int frame, input logic [42:0] record, input bit wait_config);
+    source_item_t item;
+    item.record = record;
+    item.wait_config = wait_config;
+    item.frame = 16'(frame);
+    source_queue.push_back(item);
+  endtask
+
+  task automatic push_range(input int frame, input int first, input int count, input bit wait_config);
+    for (int record = first; record < first + count; record++) begin
+      push_record(frame, frame_record(frame, record), wait_config && record == first);
+    end
+  endtask
+
+  task automatic push_frame(input int frame, input bit wait_config);
+    push_range(frame, 0, edge_count[frame], wait_config);
+  endtask
+
+  task automatic wait_source_drained(input string reason);
+    wait_reason = reason;
+    while (source_queue.size() > 0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_popped(input longint target, input string reason);
+    wait_reason = reason;
+    while (source_popped < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Candidate expectations
+  function automatic int expect_frame(input int frame);
+    for (int record = 0; record < cand_count[frame]; record++) begin
+      cand_expect.push_back(cand_base[frame] + record);
+    end
+    cand_pushed += cand_count[frame];
+    return cand_pushed;
+  endfunction
+
+  task automatic wait_candidates(input int target, input string reason);
+    wait_reason = reason;
+    while (cands_received < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Register port transfer: drives on the falling edge of reg_clk, or at once after a reset release
+  task automatic reg_transfer(input bit write, input logic [7:0] address, input logic [31:0] value,
+                              output logic [31:0] read_value, input int idle_cycles, input bit drive_now);
+    longint acks_before;
+    int waited;
+    logic [31:0] junk;
+    while (reg_busy) begin
+      @(negedge reg_clk);
+    end
+    reg_busy = 1'b1;
+    if (!drive_now && $realtime != reg_drive_time) begin
+      @(negedge reg_clk);
+    end
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    junk = random_word();
+    reg_wdata = write ? value : junk;
+    acks_before = reg_acks;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited == REG_ACK_TIMEOUT) begin
+        fail($sformatf("no reg_ack for the %s of %s", access_name(write), register_name(address)));
+        finish_bench();
+      end
+    end while (reg_acks == acks_before);
+    reg_drive_time = $realtime;
+    read_value = reg_ack_data;
+
+    // Hold the request for a back-to-back transfer, else go idle
+    if (idle_cycles > 0) begin
+      junk = random_word();
+      reg_req = 1'b0;
+      reg_write = junk[31];
+      reg_addr = junk[7:0];
+      reg_wdata = random_word();
+      repeat (idle_cycles - 1) begin
+        @(negedge reg_clk);
+      end
+      reg_drive_time = -1.0;
+    end
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic reg_read_word(input logic [7:0] address, output logic [31:0] value);
+    reg_transfer(1'b0, address, 32'd0, value, 1, 1'b0);
+  endtask
+
+  task automatic check_register(input logic [7:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                                input string label);
+    logic [31:0] value;
+    reg_read_word(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: %s reads %08h, expected %08h (mask %08h)", label, register_name(address), value,
+                     expected, mask));
+    end
+  endtask
+
+  task automatic write_config(input int frame, input bit drive_now);
+    logic [31:0] unused;
+    for (int index = 0; index < 5; index++) begin
+      reg_transfer(1'b1, 8'(index), frame_config(frame, index), unused, index == 4 ? 1 : 0, drive_now && index == 0);
+    end
+    config_tokens++;
+  endtask
+
+  task automatic write_junk_config(input int frame, input string label);
+    logic [31:0] value;
+    logic [31:0] unused;
+    for (int index = 0; index < 5; index++) begin
+      value = (frame_config(frame, index) ^ 32'hA5A5_A5A5 ^ (random_word() & 32'h0101_0101)) & config_mask(index);
+      if (index == 2) begin
+        value = ~frame_config(frame, index) & 32'hFF;
+      end
+      reg_transfer(1'b1, 8'(index), value, unused, index == 4 ? 1 : 0, 1'b0);
+    end
+    check_register(ADDR_FLOOR, ~frame_config(frame, 2) & 32'hFF, 32'hFF, label);
+  endtask
+
+  // Read LINE_A..LINE_D and compare with the frame, or with the next frame where an update may land
+  task automatic check_lines(input int frame, input int alternate, input string label);
+    logic [31:0] value;
+    logic [31:0] expected;
+    int mismatches;
+    int from_alternate;
+    mismatches = 0;
+    from_alternate = 0;
+    for (int word = 0; word < LINE_WORDS; word++) begin
+      reg_transfer(1'b0, 8'(ADDR_LINE_A + word), 32'd0, value, word == LINE_WORDS - 1 ? 1 : 0, 1'b0);
+      expected = line_memory[LINE_WORDS * frame + word];
+      if (value === expected) begin
+        continue;
+      end
+      if (alternate >= 0 && value === line_memory[LINE_WORDS * alternate + word]) begin
+        from_alternate++;
+        continue;
+      end
+      mismatches++;
+      fail($sformatf("%s: frame %0d %s reads %08h, expected %08h", label, frame + 1,
+                     register_name(8'(ADDR_LINE_A + word)), value, expected));
+    end
+    if (mismatches > 0) begin
+      $display("%s: frame %0d of %0d: %0d line table words differ, cycle %0d", label, frame + 1, frame_total,
+               mismatches, cycle);
+    end else if (from_alternate > 0) begin
+      $display("%s: frame %0d of %0d: line table matches (%0d words already from the next frame), cycle %0d",
+               label, frame + 1, frame_total, from_alternate, cycle);
+    end else begin
+      $display("%s: frame %0d of %0d: line table matches, cycle %0d", label, frame + 1, frame_total, cycle);
+    end
+  endtask
+
+  // Core and register-port resets
+  task automatic core_reset_assert();
+    @(negedge clk);
+    #(RESET_SKEW_NS);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_release();
+    @(negedge reg_clk);
+    #(RESET_SKEW_NS);
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+    core_quiet_until = cycle + CLEAR_CYCLES;
+    reg_drive_time = $realtime;
+  endtask
+
+  task automatic apply_initial_reset();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (8) begin
+      @(negedge reg_clk);
+    end
+    checks_on = 1'b1;
+    repeat (2) begin
+      @(negedge reg_clk);
+    end
+    #(RESET_SKEW_NS);
+    reg_rst_n = 1'b1;
+    core_reset_release();
+    last_progress_cycle = cycle;
+  endtask
+
+  // Start an access, assert reg_rst_n in the middle of it, and release the reset on a falling edge
+  task automatic reg_reset_during(input bit write, input logic [7:0] address, input logic [31:0] value,
+                                  input int cycles_into, input int reset_cycles);
+    longint acks_before;
+    while (reg_busy) begin
+      @(negedge reg_clk);
+    end
+    reg_busy = 1'b1;
+    if ($realtime != reg_drive_time) begin
+      @(negedge reg_clk);
+    end
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = value;
+    acks_before = reg_acks;
+    repeat (cycles_into) begin
+      @(negedge reg_clk);
+      if (reg_acks != acks_before) begin
+        reg_req = 1'b0;
+      end
+    end
+    #(RESET_SKEW_NS);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    if (reg_acks != acks_before) begin
+      $display("%s: reg_rst_n asserted %0d cycles into the %s of %s, after its acknowledge", test_name,
+               cycles_into, access_name(write), register_name(address));
+    end else begin
+      $display("%s: reg_rst_n asserted %0d cycles into the %s of %s", test_name, cycles_into, access_name(write),
+               register_name(address));
+    end
+    repeat (reset_cycles) begin
+      @(negedge reg_clk);
+    end
+    #(RESET_SKEW_NS);
+    reg_rst_n = 1'b1;
+    reg_drive_time = $realtime;
+    reg_busy = 1'b0;
+  endtask
+
+  // One frame at a time: configure, stream, collect candidates, read the line table
+  task automatic run_frame_serial(input int frame, input string label);
+    int target;
+    $display("%s: frame %0d of %0d: %0d records, %0d candidate records", label, frame + 1, frame_total,
+             edge_count[frame], cand_count[frame]);
+    write_config(frame, 1'b0);
+    target = expect_frame(frame);
+    push_frame(frame, 1'b1);
+    wait_candidates(target, $sformatf("the candidates of frame %0d", frame + 1));
+    check_lines(frame, -1, label);
+  endtask
+
+  // Frames back to back: each frame's configuration is written once the frame before it has started
+  task automatic run_frames_pipelined(input string label);
+    int count;
+    count = pipeline_order.size();
+    pipeline_label = label;
+    pipeline_targets.delete();
+    pipeline_writer_done = 1'b0;
+    pipeline_reader_done = 1'b0;
+    pipeline_starts_before = frame_starts;
+    write_config(pipeline_order[0], 1'b0);
+    for (int position = 0; position < count; position++) begin
+      pipeline_targets.push_back(expect_frame(pipeline_order[position]));
+      push_frame(pipeline_order[position], 1'b1);
+    end
+    fork
+      begin : config_writer
+        for (int position = 1; position < pipeline_order.size(); position++) begin
+          while (frame_starts < pipeline_starts_before + position) begin
+            @(negedge clk);
+          end
+          write_config(pipeline_order[position], 1'b0);
+        end
+        pipeline_writer_done = 1'b1;
+      end
+      begin : line_reader
+        for (int position = 0; position < pipeline_order.size(); position++) begin
+          wait_candidates(pipeline_targets[position], $sformatf("the candidates of frame %0d",
+                                                                pipeline_order[position] + 1));
+          $display("%s: frame %0d of %0d: %0d candidate records received, %0d errors so far, cycle %0d",
+                   pipeline_label, pipeline_order[position] + 1, frame_total, cand_count[pipeline_order[position]],
+                   error_count, cycle);
+          check_lines(pipeline_order[position],
+                      position + 1 < pipeline_order.size() ? pipeline_order[position + 1] : -1, pipeline_label);
+        end
+        pipeline_reader_done = 1'b1;
+      end
+    join_none
+    while (!(pipeline_writer_done && pipeline_reader_done)) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic check_counters(input int frames, input int discards, input string label);
+    check_register(ADDR_FRAMES, 32'(frames), 32'hFFFF, label);
+    check_register(ADDR_DISCARDS, 32'(discards), 32'hFFFF, label);
+  endtask
+
+  // test=frames: the next frame's pass one streams while the line table is read, its pass two waits for the reads
+  task automatic test_frames();
+    int target;
+    longint starts_before;
+    starts_before = frame_starts;
+    write_config(0, 1'b0);
+    push_range(0, 0, pass_one_count[0], 1'b1);
+    for (int frame = 0; frame < frame_total; frame++) begin
+      $display("frames: frame %0d of %0d: %0d records, %0d candidate records, cycle %0d", frame + 1, frame_total,
+               edge_count[frame], cand_count[frame], cycle);
+      target = expect_frame(frame);
+      push_range(frame, pass_one_count[frame], edge_count[frame] - pass_one_count[frame], 1'b0);
+      wait_reason = $sformatf("the start of frame %0d", frame + 1);
+      while (frame_starts <= starts_before + frame) begin
+        @(negedge clk);
+      end
+      if (frame + 1 < frame_total) begin
+        write_config(frame + 1, 1'b0);
+      end
+      wait_candidates(target, $sformatf("the candidates of frame %0d", frame + 1));
+      $display("frames: frame %0d of %0d: %0d candidate records received, %0d errors so far, cycle %0d", frame + 1,
+               frame_total, cand_count[frame], error_count, cycle);
+      if (frame + 1 < frame_total) begin
+        push_range(frame + 1, 0, pass_one_count[frame + 1], 1'b1);
+      end
+      check_lines(frame, -1, "frames");
+    end
+    check_counters(frame_total, 0, "frames");
+  endtask
+
+  // test=workload
+  task automatic test_workload();
+    real worst;
+    int worst_position;
+    pipeline_order.delete();
+    for (int frame = 0; frame < frame_total; frame++) begin
+      pipeline_order.push_back(frame);
+    end
+    rate_value.delete();
+    rate_frame.delete();
+    rate_pass.delete();
+    rate_records.delete();
+    run_frames_pipelined("workload");
+    check_counters(frame_total, 0, "workload");
+
+    worst = 0.0;
+    worst_position = -1;
+    for (int position = 0; position < rate_value.size(); position++) begin
+      $display("workload: frame %0d pass %0d: %0d records, %0.3f cycles per edge record in steady state",
+               rate_frame[position] + 1, rate_pass[position] + 1, rate_records[position], rate_value[position]);
+      if (rate_value[position] > worst) begin
+        worst = rate_value[position];
+        worst_position = position;
+      end
+    end
+    if (worst_position < 0) begin
+      fail($sformatf("no pass of %0d records or more to measure", STEADY_MIN));
+    end else begin
+      $display("workload: slowest pass is pass %0d of frame %0d", rate_pass[worst_position] + 1,
+               rate_frame[worst_position] + 1);
+      $display("FIGURE worst_cycles_per_edge %0.3f", worst);
+    end
+  endtask
+
+  // test=reset_core
+  task automatic test_reset_core();
+    int first;
+    int second;
+    int target;
+    longint popped_target;
+    first = pick_frame(-1);
+    second = pick_frame(first);
+
+    run_frame_serial(first, "reset_core");
+
+    // Core reset in pass one
+    write_config(second, 1'b0);
+    popped_target = source_popped + (pass_one_count[second] > 1 ? pass_one_count[second] / 2 : 1);
+    push_frame(second, 1'b1);
+    wait_popped(popped_target, "the middle of pass one");
+    $display("reset_core: rst_n asserted after record %0d of pass one of frame %0d", pass_one_count[second] / 2,
+             second + 1);
+    core_reset_assert();
+    repeat (12) begin
+      @(negedge clk);
+    end
+    core_reset_release();
+    if (!source_offering || !edge_valid) begin
+      fail("no edge record offered in the first cycle after the core reset");
+    end
+    write_config(first, 1'b1);
+    target = expect_frame(first);
+    push_frame(first, 1'b1);
+    wait_candidates(target, "the candidates of the frame after the reset in pass one");
+    check_lines(first, -1, "reset_core");
+    check_counters(1, 1, "reset_core after the reset in pass one");
+
+    // Core reset in pass two, with a register write waiting through it
+    write_config(second, 1'b0);
+    popped_target = source_popped + pass_one_count[second]
+                    + ((edge_count[second] - pass_one_count[second]) > 1
+                       ? (edge_count[second] - pass_one_count[second]) / 2 : 1);
+    push_frame(second, 1'b1);
+    wait_popped(popped_target, "the middle of pass two");
+    $display("reset_core: rst_n asserted in the middle of pass two of frame %0d", second + 1);
+    core_reset_assert();
+    held_write_ack_time = 0.0;
+    held_write_frame = second;
+    fork
+      begin : write_in_reset
+        logic [31:0] ignored;
+        repeat (2) begin
+          @(negedge reg_clk);
+        end
+        reg_transfer(1'b1, ADDR_CENTER, frame_config(held_write_frame, 0), ignored, 0, 1'b0);
+        held_write_ack_time = $realtime;
+        for (int index = 1; index < 5; index++) begin
+          reg_transfer(1'b1, 8'(index), frame_config(held_write_frame, index), ignored, index == 4 ? 1 : 0, 1'b0);
+        end
+        config_tokens++;
+      end
+    join_none
+    repeat (30) begin
+      @(negedge clk);
+    end
+    core_reset_release();
+    wait_reason = "the register write held through the reset";
+    while (held_write_ack_time == 0.0 || reg_busy) begin
+      @(negedge clk);
+    end
+    if (held_write_ack_time < core_release_time) begin
+      fail("a register write issued during the core reset was acknowledged before the reset ended");
+    end
+    check_register(ADDR_CENTER, frame_config(second, 0), 32'hFFFF_FFFF, "reset_core write held through reset");
+    target = expect_frame(second);
+    push_frame(second, 1'b1);
+    wait_candidates(target, "the candidates of the frame after the reset in pass two");
+    check_lines(second, -1, "reset_core");
+    check_counters(1, 0, "reset_core after the reset in pass two");
+  endtask
+
+  // test=reset_reg
+  task automatic test_reset_reg();
+    int first;
+    int second;
+    int target;
+    longint starts_before;
+    logic [31:0] value;
+    logic [31:0] unused;
+    first = pick_frame(-1);
+    second = pick_frame(first);
+
+    write_config(first, 1'b0);
+    target = expect_frame(first);
+    starts_before = frame_starts;
+    push_frame(first, 1'b1);
+    wait_reason = "the start of the first frame";
+    while (frame_starts == starts_before) begin
+      @(negedge clk);
+    end
+
+    // Read interrupted, then a read in the first cycle after the reset
+    reg_reset_during(1'b0, ADDR_FLOOR, 32'd0, 2, 4);
+    reg_transfer(1'b0, ADDR_FLOOR, 32'd0, value, 1, 1'b1);
+    if (value !== frame_config(first, 2)) begin
+      fail($sformatf("reset_reg: FLOOR read after the reset gives %08h, expected %08h", value,
+                     frame_config(first, 2)));
+    end
+
+    // Write interrupted, then a write in the first cycle after the reset and a read back to back
+    reg_reset_during(1'b1, ADDR_GAP, frame_config(first, 3) ^ 32'h0000_0A5A, 6, 3);
+    reg_transfer(1'b1, ADDR_GAP, frame_config(second, 3), unused, 0, 1'b1);
+    reg_transfer(1'b0, ADDR_GAP, 32'd0, value, 1, 1'b0);
+    if (value !== frame_config(second, 3)) begin
+      fail($sformatf("reset_reg: GAP reads %08h after the write that followed the reset, expected %08h", value,
+                     frame_config(second, 3)));
+    end
+
+    // Reset after the core has answered
+    reg_reset_during(1'b0, ADDR_FRAMES, 32'd0, 12, 2);
+    reg_transfer(1'b0, ADDR_CENTER, 32'd0, value, 1, 1'b1);
+    if (value !== frame_config(first, 0)) begin
+      fail($sformatf("reset_reg: CENTER reads %08h after the reset, expected %08h", value, frame_config(first, 0)));
+    end
+
+    wait_candidates(target, "the candidates of the first frame");
+    check_lines(first, -1, "reset_reg");
+
+    // Second frame with a reset in the middle of a write while it streams
+    write_config(second, 1'b0);
+    target = expect_frame(second);
+    starts_before = frame_starts;
+    push_frame(second, 1'b1);
+    wait_reason = "the start of the second frame";
+    while (frame_starts == starts_before) begin
+      @(negedge clk);
+    end
+    reg_reset_during(1'b1, ADDR_VERIFY, ~frame_config(second, 4) & config_mask(4), 4, 5);
+    reg_transfer(1'b1, ADDR_VERIFY, frame_config(second, 4), unused, 0, 1'b1);
+    reg_transfer(1'b0, ADDR_VERIFY, 32'd0, value, 1, 1'b0);
+    if (value !== frame_config(second, 4)) begin
+      fail($sformatf("reset_reg: VERIFY reads %08h, expected %08h", value, frame_config(second, 4)));
+    end
+    wait_candidates(target, "the candidates of the second frame");
+    check_lines(second, -1, "reset_reg");
+    check_counters(2, 0, "reset_reg");
+  endtask
+
+  // test=markers
+  task automatic test_markers();
+    int first;
+    int second;
+    int target;
+    int middle;
+    int discards;
+    longint starts_before;
+    logic [42:0] record;
+    first = pick_frame(-1);
+    second = pick_frame(first);
+    discards = 0;
+
+    // Pass two with no pass one: its first record is dropped in SYNC
+    $display("markers: pass two of frame %0d sent alone after reset", first + 1);
+    push_range(first, pass_one_count[first], edge_count[first] - pass_one_count[first], 1'b0);
+    wait_source_drained("the lone pass two");
+    discards++;
+    check_counters(0, discards, "markers after a lone pass two");
+    run_frame_serial(first, "markers");
+    check_counters(1, discards, "markers");
+
+    // Last marker of pass two dropped: the next frame's first record abandons pass two and starts its frame
+    $display("markers: frame %0d with the last marker of pass two dropped", second + 1);
+    write_config(second, 1'b0);
+    starts_before = frame_starts;
+    push_range(second, 0, edge_count[second] - 1, 1'b1);
+    record = frame_record(second, edge_count[second] - 1);
+    record[42] = 1'b0;
+    push_record(second, record, 1'b0);
+    target = expect_frame(first);
+    push_frame(first, 1'b1);
+    wait_reason = "the start of the frame with the dropped marker";
+    while (frame_starts == starts_before) begin
+      @(negedge clk);
+    end
+    write_config(first, 1'b0);
+    wait_candidates(target, "the candidates of the frame after the dropped pass-two marker");
+    check_lines(first, -1, "markers");
+    discards++;
+    check_counters(2, discards, "markers after a dropped pass-two last marker");
+
+    // Last marker of pass one dropped: pass two's first record abandons pass one and is itself dropped in SYNC,
+    // so both passes count
+    $display("markers: frame %0d with the last marker of pass one dropped", second + 1);
+    write_config(second, 1'b0);
+    starts_before = frame_starts;
+    push_range(second, 0, pass_one_count[second] - 1, 1'b1);
+    record = frame_record(second, pass_one_count[second] - 1);
+    record[42] = 1'b0;
+    push_record(second, record, 1'b0);
+    push_range(second, pass_one_count[second], edge_count[second] - pass_one_count[second], 1'b0);
+    target = expect_frame(first);
+    push_frame(first, 1'b1);
+    wait_reason = "the start of the frame with the dropped marker";
+    while (frame_starts == starts_before) begin
+      @(negedge clk);
+    end
+    write_config(first, 1'b0);
+    wait_candidates(target, "the candidates of the frame after the dropped pass-one marker");
+    check_lines(first, -1, "markers");
+    discards += 2;
+    check_counters(3, discards, "markers after a dropped pass-one last marker");
+
+    // Empty flag inside pass one: pass one is abandoned, pass two's first record is dropped in SYNC
+    middle = pass_one_count[second] > 2 ? pass_one_count[second] / 2 : pass_one_count[second] - 1;
+    $display("markers: frame %0d with the empty flag on record %0d of pass one", second + 1, middle);
+    write_config(second, 1'b0);
+    starts_before = frame_starts;
+    push_range(second, 0, middle, 1'b1);
+    record = frame_record(second, middle);
+    record[39] = 1'b1;
+    push_record(second, record, 1'b0);
+    push_range(second, middle + 1, edge_count[second] - middle - 1, 1'b0);
+    target = expect_frame(second);
+    push_frame(second, 1'b1);
+    wait_reason = "the start of the frame with the misplaced empty flag";
+    while (frame_starts == starts_before) begin
+      @(negedge clk);
+    end
+    write_config(second, 1'b0);
+    wait_candidates(target, "the candidates of the frame after the misplaced empty flag");
+    check_lines(second, -1, "markers");
+    discards += 2;
+    check_counters(4, discards, "markers after a misplaced empty flag");
+  endtask
+
+  // test=registers
+  task automatic test_registers();
+    logic [31:0] model [0:4];
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [31:0] unused;
+    logic [31:0] line_before;
+    logic [31:0] status_before;
+    logic [7:0] address;
+    logic [7:0] unknown [0:11];
+    int index;
+    int operation;
+    bit write;
+
+    // Reset values
+    for (index = 0; index < 5; index++) begin
+      model[index] = config_reset_value(index);
+      check_register(8'(index), model[index], 32'hFFFF_FFFF, "registers reset value");
+    end
+    check_counters(0, 0, "registers reset value");
+
+    // Unknown addresses read zero, before and after writes to them
+    unknown = '{8'h05, 8'h06, 8'h07, 8'h0B, 8'h0C, 8'h10, 8'h20, 8'h3F, 8'hC0, 8'hD5, 8'hFE, 8'hFF};
+    for (int position = 0; position < 12; position++) begin
+      check_register(unknown[position], 32'd0, 32'hFFFF_FFFF, "registers unknown address");
+      reg_transfer(1'b1, unknown[position], 32'hFFFF_FFFF, unused, 0, 1'b0);
+      reg_transfer(1'b0, unknown[position], 32'd0, value, 1, 1'b0);
+      if (value !== 32'd0) begin
+        fail($sformatf("registers: unknown address %s reads %08h after a write", register_name(unknown[position]),
+                       value));
+      end
+    end
+
+    // Writes to read-only registers are ignored
+    reg_read_word(ADDR_LINE_A + 8'd5, line_before);
+    reg_read_word(ADDR_STATUS, status_before);
+    reg_transfer(1'b1, ADDR_STATUS, ~status_before, unused, 0, 1'b0);
+    reg_transfer(1'b1, ADDR_DISCARDS, 32'hFFFF_FFFF, unused, 0, 1'b0);
+    reg_transfer(1'b1, ADDR_FRAMES, 32'h0000_1234, unused, 0, 1'b0);
+    reg_transfer(1'b1, ADDR_LINE_A + 8'd5, ~line_before, unused, 1, 1'b0);
+    check_register(ADDR_STATUS, status_before, 32'hFFFF_FFFF, "registers STATUS after a write");
+    check_register(ADDR_LINE_A + 8'd5, line_before, 32'hFFFF_FFFF, "registers LINE_A after a write");
+    check_counters(0, 0, "registers after writes to read-only registers");
+    for (index = 0; index < 5; index++) begin
+      check_register(8'(index), model[index], 32'hFFFF_FFFF, "registers after other writes");
+    end
+
+    // Back-to-back writes, then back-to-back reads, with no idle cycle
+    for (index = 0; index < 5; index++) begin
+      model[index] = random_word() & config_mask(index);
+      reg_transfer(1'b1, 8'(index), model[index], unused, 0, 1'b0);
+    end
+    for (index = 0; index < 5; index++) begin
+      reg_transfer(1'b0, 8'(index), 32'd0, value, index == 4 ? 1 : 0, 1'b0);
+      if (value !== model[index]) begin
+        fail($sformatf("registers: back-to-back read of %s gives %08h, expected %08h", register_name(8'(index)),
+                       value, model[index]));
+      end
+    end
+
+    // Read after write of each register, with and without an idle cycle
+    for (index = 4; index >= 0; index--) begin
+      model[index] = random_word() & config_mask(index);
+      reg_transfer(1'b1, 8'(index), model[index], unused, index % 2, 1'b0);
+      reg_transfer(1'b0, 8'(index), 32'd0, value, 1, 1'b0);
+      if (value !== model[index]) begin
+        fail($sformatf("registers: read after write of %s gives %08h, expected %08h", register_name(8'(index)),
+                       value, model[index]));
+      end
+    end
+
+    // Random accesses with 0 to 2 idle cycles between them
+    for (int access = 0; access < 60; access++) begin
+      operation = random_below(6);
+      write = operation < 2 || operation == 4;
+      case (operation)
+        0, 1, 2, 3: address = 8'(random_below(5));
+        4: address = 8'(8'hC0 + random_below(64));
+        default: address = 8'(random_below(2) == 0 ? ADDR_DISCARDS : 8'h0D);
+      endcase
+      written = random_word();
+      reg_transfer(write, address, written, value, random_below(3), 1'b0);
+      if (address < 8'd5 && write) begin
+        model[address[2:0]] = written & config_mask(int'(address));
+      end
+      if (!write) begin
+        if (address < 8'd5 && value !== model[address[2:0]]) begin
+          fail($sformatf("registers: random read of %s gives %08h, expected %08h", register_name(address), value,
+                         model[address[2:0]]));
+        end
+        if (address == 8'h0D && value !== 32'd0) begin
+          fail($sformatf("registers: unknown address 0x0d reads %08h", value));
+        end
+        if (address == ADDR_DISCARDS && value[15:0] !== 16'd0) begin
+          fail($sformatf("registers: DISCARDS reads %08h", value));
+        end
+      end
+    end
+    reg_transfer(1'b0, ADDR_STATUS, 32'd0, value, 1, 1'b0);
+    $display("registers: %0d accesses checked, STATUS %08h", reg_acks, value);
+
+    // The registers still configure a frame
+    run_frame_serial(pick_frame(-1), "registers");
+    check_counters(1, 0, "registers");
+  endtask
+
+  // test=config_during_verify
+  task automatic test_config_during_verify();
+    int first;
+    int second;
+    int first_target;
+    int second_target;
+    int waited;
+    first = pick_frame(-1);
+    second = pick_frame(first);
+
+    // Stream the first frame with cand_ready held low
+    cand_mode = READY_HELD_LOW;
+    $display("config_during_verify: frame %0d streamed with cand_ready held low", first + 1);
+    write_config(first, 1'b0);
+    first_target = expect_frame(first);
+    push_frame(first, 1'b1);
+    wait_source_drained("the records of the first frame");
+
+    // Rewrite every configuration register while the frame is verified
+    write_junk_config(first, "config_during_verify write during verification");
+    if (cands_received != 0) begin
+      fail("config_during_verify: a candidate record passed while cand_ready was low");
+    end
+
+    // Start the next frame's pass one behind the stalled candidates
+    write_config(second, 1'b0);
+    second_target = expect_frame(second);
+    push_range(second, 0, pass_one_count[second], 1'b1);
+    waited = 0;
+    while (source_queue.size() > 0 && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (source_queue.size() > 0) begin
+      $display("config_during_verify: note: pass one of frame %0d waits for the stalled candidates", second + 1);
+    end
+    waited = 0;
+    while (s_cand_valid !== 1'b1 && waited < 50000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (s_cand_valid !== 1'b1) begin
+      fail("config_during_verify: no candidate record offered while cand_ready was held low");
+    end
+    repeat (100) begin
+      @(negedge clk);
+    end
+
+    // Release the candidates: they must carry the first frame's settings
+    cand_mode = READY_ALWAYS;
+    wait_candidates(first_target, "the candidates of the first frame");
+    wait_source_drained("pass one of the second frame");
+    check_lines(first, -1, "config_during_verify");
+
+    // Rewrite the configuration between pass one and pass two
+    $display("config_during_verify: configuration rewritten between the passes of frame %0d", second + 1);
+    write_junk_config(second, "config_during_verify write between passes");
+    push_range(second, pass_one_count[second], edge_count[second] - pass_one_count[second], 1'b0);
+    wait_candidates(second_target, "the candidates of the second frame");
+    check_lines(second, -1, "config_during_verify");
+
+    // The registers configure the next frame again
+    run_frame_serial(first, "config_during_verify");
+    check_counters(3, 0, "config_during_verify");
+  endtask
+
+  // test=backpressure
+  task automatic test_backpressure();
+    gap_percent = 30;
+    gap_max = 6;
+    random_reserved = 1'b1;
+    cand_mode = READY_RANDOM;
+    cand_ready_percent = 40;
+    pipeline_order.delete();
+    pipeline_order.push_back(pick_frame(-1));
+    pipeline_order.push_back(pick_frame(pick_frame(-1)));
+    pipeline_order.push_back(pick_frame(-1));
+    run_frames_pipelined("backpressure");
+    check_counters(3, 0, "backpressure");
+  endtask
+
+  initial begin : main
+    string cases_root;
+    string variant;
+    int seed;
+    longint limit;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "frames";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = random_state ^ 32'(seed * 32'h9E37_79B9);
+      if (random_state == 32'd0) begin
+        random_state = 32'h2545_F491;
+      end
+    end
+    if (!$value$plusargs("cases=%s", cases_root)) begin
+      cases_root = "tests/cases";
+    end
+    if (!$value$plusargs("set=%s", set_name)) begin
+      if (test_name == "frames" || test_name == "workload") begin
+        set_name = test_name;
+      end else begin
+        set_name = "small";
+      end
+    end
+    // Expected outputs of a variant (frames_s2.hex and so on for the wider peak suppression)
+    if ($value$plusargs("expect=%s", variant)) begin
+      variant = {"_", variant};
+    end else begin
+      variant = "";
+    end
+    if ($value$plusargs("max_cycles=%d", limit)) begin
+      max_cycles = limit;
+    end
+    $display("test=%s on case set %s", test_name, set_name);
+
+    load_cases({cases_root, "/", set_name}, variant);
+    cand_mode = READY_ALWAYS;
+    apply_initial_reset();
+
+    case (test_name)
+      "frames": test_frames();
+      "workload": test_workload();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "markers": test_markers();
+      "registers": test_registers();
+      "config_during_verify": test_config_during_verify();
+      "backpressure": test_backpressure();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Nothing may be left over
+    repeat (50) begin
+      @(negedge clk);
+    end
+    if (cand_expect.size() != 0) begin
+      fail($sformatf("%0d expected candidate records never came", cand_expect.size()));
+    end
+    if (source_queue.size() != 0) begin
+      fail($sformatf("%0d edge records never accepted", source_queue.size()));
+    end
+    finish_bench();
+  end
+
+endmodule
