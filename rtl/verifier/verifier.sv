@@ -63,7 +63,7 @@ module verifier (
   logic [11:0]  lane_pop;
   logic [11:0]  lane_head_valid;
   logic [143:0] lane_head_data;
-  logic [11:0]  lane_push;
+  logic [11:0]  lane_transfer;
   logic [11:0]  lane_empty;
   logic         accept_enable;
 
@@ -148,9 +148,16 @@ module verifier (
   logic [7:0]   snap_rows;
   logic [7:0]   snap_cols;
 
+  // Register the reset input like every other input; the layout buffers its fanout
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Control pulses enter through registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       pass2_q <= 1'b0;
       hist_clear_q <= 1'b0;
     end else begin
@@ -161,7 +168,7 @@ module verifier (
 
   // Copy the frame configuration when pass two starts
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       frame_cx <= 12'h800;
       frame_cy <= 12'h800;
       frame_dist_shift <= 3'd3;
@@ -196,7 +203,7 @@ module verifier (
   for (genvar lane = 0; lane < 12; lane++) begin : g_lane
     verifier_pos_lane u_lane (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (reset_n),
       .accept_enable (accept_enable),
       .pos_valid     (pos_valid[lane]),
       .pos_ready     (pos_ready[lane]),
@@ -204,7 +211,7 @@ module verifier (
       .pop           (lane_pop[lane]),
       .head_valid    (lane_head_valid[lane]),
       .head_data     (lane_head_data[12*lane +: 12]),
-      .push          (lane_push[lane]),
+      .transfer      (lane_transfer[lane]),
       .empty         (lane_empty[lane])
     );
   end
@@ -217,7 +224,7 @@ module verifier (
       .SLOT (3'(bank))
     ) u_bank (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (reset_n),
       .scan_en        (scan_en),
       .head_valid     (lane_head_valid),
       .head_data      (lane_head_data),
@@ -249,7 +256,7 @@ module verifier (
 
   verifier_hist_clear u_clear (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (reset_n),
     .request (clear_request),
     .idle    (clear_idle),
     .active  (clear_active),
@@ -262,7 +269,7 @@ module verifier (
   assign accept_enable = !clear_pending & !clear_active & !clear_request;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       hist_dirty <= 1'b0;
     end else if (pass2_q || any_grant) begin
       hist_dirty <= 1'b1;
@@ -273,13 +280,13 @@ module verifier (
 
   // Status outputs
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       sts_hist_ready <= 1'b0;
       sts_pos_idle <= 1'b0;
       sts_busy <= 1'b0;
     end else begin
       sts_hist_ready <= !hist_dirty & !pass2_q & !clear_pending & !clear_active & !hist_in_use & !clear_request;
-      sts_pos_idle <= (&lane_empty) & !(|lane_push) & !(|bank_stages_busy);
+      sts_pos_idle <= (&lane_empty) & !(|lane_transfer) & !(|bank_stages_busy);
       sts_busy <= busy | clear_active;
     end
   end
@@ -289,7 +296,7 @@ module verifier (
 
   verifier_line_table u_line_table (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .seg_valid        (seg_valid),
     .seg_ready        (seg_ready),
     .seg_data         (seg_data),
@@ -315,7 +322,7 @@ module verifier (
   // Verification units
   verifier_pairing u_pairing (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .start         (pair_start),
     .angle_tol     (verify_angle_tol),
     .corner_radius (verify_corner_radius),
@@ -336,7 +343,7 @@ module verifier (
 
   verifier_dashed u_dashed (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .start         (dash_start),
     .arm_bin       (dash_bin),
     .point_x       (dash_x),
@@ -359,7 +366,7 @@ module verifier (
 
   verifier_autocorr u_autocorr (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .start          (auto_start),
     .line           (auto_line),
     .stream_read    (stream_read),
@@ -373,7 +380,7 @@ module verifier (
 
   verifier_period u_period (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .start        (period_start),
     .fall_frac    (verify_fall_frac),
     .arm_length   (period_length),
@@ -387,7 +394,7 @@ module verifier (
 
   verifier_size_snap u_size_snap (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .start     (snap_start),
     .modules_a (snap_modules_a),
     .modules_b (snap_modules_b),
@@ -398,7 +405,7 @@ module verifier (
 
   verifier_control u_control (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .all_in           (all_in),
     .segments_started (segments_started),
     .pos_idle         (pos_idle),

@@ -65,6 +65,7 @@ module verifier_control (
   typedef enum logic [3:0] {
     CTRL_COLLECT,
     CTRL_PAIR,
+    CTRL_SETUP,
     CTRL_SETUP_A,
     CTRL_SETUP_B,
     CTRL_DASH,
@@ -117,7 +118,6 @@ module verifier_control (
   assign collect_enable = state == CTRL_COLLECT;
   assign table_restart = state == CTRL_FINISH;
   assign busy = (state != CTRL_COLLECT) | segments_started;
-  assign setup_index = (state == CTRL_SETUP_B) ? line_b : line_a;
 
   // Dashed side of arm A passes the far end of B, and the other way round
   assign dash_bin = side ? bin_b : bin_a;
@@ -174,14 +174,19 @@ module verifier_control (
               hist_in_use <= 1'b0;
               hist_release <= 1'b1;
             end else begin
-              state <= CTRL_SETUP_A;
+              state <= CTRL_SETUP;
             end
           end
         end
 
-        // Corner and far ends from the two arms
+        // Corner and far ends from the two arms, each line index registered a cycle ahead
+        CTRL_SETUP: begin
+          state <= CTRL_SETUP_A;
+          setup_index <= line_a;
+        end
         CTRL_SETUP_A: begin
           state <= CTRL_SETUP_B;
+          setup_index <= line_b;
           bin_a <= read_bin;
           length_a <= read_length;
           if (corner_select[1]) begin
@@ -304,7 +309,7 @@ module verifier_control (
             if (candidates == 4'd0 || last_candidate) begin
               state <= CTRL_FINISH;
             end else begin
-              state <= CTRL_SETUP_A;
+              state <= CTRL_SETUP;
               candidate <= candidate + 3'd1;
             end
           end

@@ -57,10 +57,15 @@ module verifier_dashed
   logic               partial_candidate;
   logic [4:0]         partial_line;
   logic [7:0]         partial_distance;
-  logic signed [19:0] cos_low;
-  logic signed [18:0] cos_high;
-  logic signed [19:0] sin_low;
-  logic signed [18:0] sin_high;
+  logic signed [14:0] cos_digit [6];
+  logic signed [14:0] sin_digit [6];
+
+  logic               slice_valid;
+  logic               slice_candidate;
+  logic [4:0]         slice_line;
+  logic [7:0]         slice_distance;
+  logic signed [16:0] cos_slice [3];
+  logic signed [16:0] sin_slice [3];
 
   logic               term_valid;
   logic               term_candidate;
@@ -163,7 +168,7 @@ module verifier_dashed
     table_sin <= sin_coeff(fetch_bin);
   end
 
-  // Stage 3: partial products, coefficient split at bit 6
+  // Stage 3: one partial product per 2-bit coefficient digit, the top digit signed
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       partial_valid <= 1'b0;
@@ -176,30 +181,51 @@ module verifier_dashed
     partial_candidate <= table_candidate;
     partial_line <= table_line;
     partial_distance <= table_distance;
-    cos_low <= offset_x * $signed({1'b0, table_cos[5:0]});
-    cos_high <= offset_x * $signed(table_cos[11:6]);
-    sin_low <= offset_y * $signed({1'b0, table_sin[5:0]});
-    sin_high <= offset_y * $signed(table_sin[11:6]);
+    for (int digit = 0; digit < 5; digit++) begin
+      cos_digit[digit] <= (table_cos[2*digit] ? 15'(offset_x) : 15'sd0) + (table_cos[2*digit+1] ? (15'(offset_x) <<< 1) : 15'sd0);
+      sin_digit[digit] <= (table_sin[2*digit] ? 15'(offset_y) : 15'sd0) + (table_sin[2*digit+1] ? (15'(offset_y) <<< 1) : 15'sd0);
+    end
+    cos_digit[5] <= (table_cos[10] ? 15'(offset_x) : 15'sd0) - (table_cos[11] ? (15'(offset_x) <<< 1) : 15'sd0);
+    sin_digit[5] <= (table_sin[10] ? 15'(offset_y) : 15'sd0) - (table_sin[11] ? (15'(offset_y) <<< 1) : 15'sd0);
   end
 
-  // Stage 4: one product per offset
+  // Stage 4: 4-bit slices
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      term_valid <= 1'b0;
+      slice_valid <= 1'b0;
     end else begin
-      term_valid <= partial_valid;
+      slice_valid <= partial_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    term_candidate <= partial_candidate;
-    term_line <= partial_line;
-    term_distance <= partial_distance;
-    term_x <= 26'(cos_low) + (26'(cos_high) <<< 6);
-    term_y <= 26'(sin_low) + (26'(sin_high) <<< 6);
+    slice_candidate <= partial_candidate;
+    slice_line <= partial_line;
+    slice_distance <= partial_distance;
+    for (int slice = 0; slice < 3; slice++) begin
+      cos_slice[slice] <= 17'(cos_digit[2*slice]) + (17'(cos_digit[2*slice+1]) <<< 2);
+      sin_slice[slice] <= 17'(sin_digit[2*slice]) + (17'(sin_digit[2*slice+1]) <<< 2);
+    end
   end
 
-  // Stage 5: rho_raw
+  // Stage 5: one product per offset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      term_valid <= 1'b0;
+    end else begin
+      term_valid <= slice_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    term_candidate <= slice_candidate;
+    term_line <= slice_line;
+    term_distance <= slice_distance;
+    term_x <= 26'(cos_slice[0]) + (26'(cos_slice[1]) <<< 4) + (26'(cos_slice[2]) <<< 8);
+    term_y <= 26'(sin_slice[0]) + (26'(sin_slice[1]) <<< 4) + (26'(sin_slice[2]) <<< 8);
+  end
+
+  // Stage 6: rho_raw
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rho_valid <= 1'b0;
@@ -215,7 +241,7 @@ module verifier_dashed
     rho_raw <= term_x + term_y;
   end
 
-  // Stage 6: distance bin
+  // Stage 7: distance bin
   assign rho_shifted = 16'(rho_raw >>> (5'd10 + {2'd0, dist_shift}));
 
   always_ff @(posedge clk) begin
@@ -233,7 +259,7 @@ module verifier_dashed
     distance_full <= 17'(rho_shifted) + 17'sd128;
   end
 
-  // Stage 7: range and tolerance test, first hit in line order
+  // Stage 8: range and tolerance test, first hit in line order
   assign distance_error = $signed({1'b0, distance_full[8:0]}) - $signed({2'b0, bin_distance});
   assign hit = bin_valid & bin_candidate & (distance_full[16:8] == 9'd0)
                & (distance_error <= 10'sd1) & (distance_error >= -10'sd1);

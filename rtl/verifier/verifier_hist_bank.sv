@@ -27,8 +27,7 @@ module verifier_hist_bank #(
   logic [1:0]  round_robin;
   logic [1:0]  winner_tile;
   logic        winner_valid;
-  logic [1:0]  winner_lane;
-  logic [3:0]  winner_index;
+  logic [11:0] lane_first;
   logic        grant_allowed;
   logic        grant_any;
   logic [8:0]  grant_position;
@@ -40,18 +39,15 @@ module verifier_hist_bank #(
   logic        fetch_valid;
   logic [7:0]  fetch_address;
   logic [2:0]  fetch_byte;
-  logic        modify_valid;
-  logic [7:0]  modify_address;
-  logic [2:0]  modify_byte;
   logic        write_valid;
 
   logic        port_enable;
   logic        port_write;
   logic [7:0]  port_address;
   logic [63:0] port_data;
-  logic        read_issued;
   logic [63:0] sram_data;
   logic        forward;
+  logic [63:0] fetched_word;
 
   logic [7:0]  count_old;
   logic [7:0]  count_new;
@@ -80,29 +76,24 @@ module verifier_hist_bank #(
     end
   end
 
-  always_comb begin
-    winner_lane = 2'd2;
-    if (request[3*winner_tile]) begin
-      winner_lane = 2'd0;
-    end else if (request[3*winner_tile + 1]) begin
-      winner_lane = 2'd1;
-    end
+  for (genvar tile = 0; tile < 4; tile++) begin : g_lane_first
+    assign lane_first[3*tile] = request[3*tile];
+    assign lane_first[3*tile + 1] = request[3*tile + 1] & !request[3*tile];
+    assign lane_first[3*tile + 2] = request[3*tile + 2] & !request[3*tile + 1] & !request[3*tile];
   end
 
-  // A read may not land on a write slot, which follows its read by three cycles
-  assign grant_allowed = update_enable & !clear_active & !stream_read & !read_valid & !modify_valid;
+  // A read may not land on a write slot, which follows its read by two cycles
+  assign grant_allowed = update_enable & !clear_active & !stream_read & !fetch_valid;
   assign grant_any = winner_valid & grant_allowed;
 
-  assign winner_index = 4'(winner_tile) * 4'd3 + 4'(winner_lane);
+  for (genvar lane = 0; lane < 12; lane++) begin : g_grant
+    assign grant[lane] = grant_allowed & lane_first[lane] & (winner_tile == 2'(lane / 3));
+  end
 
   always_comb begin
-    grant = '0;
     grant_position = 9'd0;
     for (int lane = 0; lane < 12; lane++) begin
-      if (winner_index == 4'(lane)) begin
-        grant[lane] = grant_any;
-        grant_position = head_data[12*lane + 3 +: 9];
-      end
+      grant_position = grant_position | ({9{lane_first[lane] & (winner_tile == 2'(lane / 3))}} & head_data[12*lane + 3 +: 9]);
     end
   end
 
@@ -116,18 +107,16 @@ module verifier_hist_bank #(
     end
   end
 
-  // Update pipeline: read, fetch, modify, write
+  // Update pipeline: read, fetch and modify, write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       fetch_valid <= 1'b0;
-      modify_valid <= 1'b0;
       write_valid <= 1'b0;
     end else begin
       read_valid <= grant_any;
       fetch_valid <= read_valid;
-      modify_valid <= fetch_valid;
-      write_valid <= modify_valid;
+      write_valid <= fetch_valid;
     end
   end
 
@@ -136,20 +125,22 @@ module verifier_hist_bank #(
     read_byte <= grant_position[2:0];
     fetch_address <= read_address;
     fetch_byte <= read_byte;
-    modify_address <= fetch_address;
-    modify_byte <= fetch_byte;
   end
 
-  assign busy = read_valid | fetch_valid | modify_valid | write_valid;
-  assign stages_busy = read_valid | fetch_valid | modify_valid;
+  assign busy = read_valid | fetch_valid | write_valid;
+  assign stages_busy = read_valid | fetch_valid;
+
+  // Take the word being written when this read met the write of the update just before it
+  assign forward = port_enable & port_write & (port_address == fetch_address);
+  assign fetched_word = forward ? port_data : sram_data;
 
   // Increment the selected count, saturating at 255
-  assign count_old = read_word[8*modify_byte +: 8];
+  assign count_old = fetched_word[8*fetch_byte +: 8];
   assign count_new = (count_old == 8'hFF) ? count_old : count_old + 8'd1;
 
   always_comb begin
-    merged_word = read_word;
-    merged_word[8*modify_byte +: 8] = count_new;
+    merged_word = fetched_word;
+    merged_word[8*fetch_byte +: 8] = count_new;
   end
 
   // Memory port, driven from registers
@@ -158,8 +149,8 @@ module verifier_hist_bank #(
       port_enable <= 1'b0;
       port_write <= 1'b0;
     end else begin
-      port_enable <= clear_active | stream_read | modify_valid | grant_any;
-      port_write <= clear_active | (modify_valid & !stream_read);
+      port_enable <= clear_active | stream_read | fetch_valid | grant_any;
+      port_write <= clear_active | (fetch_valid & !stream_read);
     end
   end
 
@@ -169,8 +160,8 @@ module verifier_hist_bank #(
       port_data <= '0;
     end else if (stream_read) begin
       port_address <= stream_address;
-    end else if (modify_valid) begin
-      port_address <= modify_address;
+    end else if (fetch_valid) begin
+      port_address <= fetch_address;
       port_data <= merged_word;
     end else if (grant_any) begin
       port_address <= grant_address;
@@ -187,21 +178,7 @@ module verifier_hist_bank #(
     .read_data    (sram_data)
   );
 
-  // Capture read data; take the word being written when a read met a pending write
-  assign forward = fetch_valid & port_enable & port_write & (port_address == fetch_address);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_issued <= 1'b0;
-    end else begin
-      read_issued <= port_enable & !port_write;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_issued) begin
-      read_word <= forward ? port_data : sram_data;
-    end
-  end
+  // The macro holds its read data until the next access, which the stream relies on
+  assign read_word = sram_data;
 
 endmodule

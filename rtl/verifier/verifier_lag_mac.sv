@@ -12,6 +12,10 @@ module verifier_lag_mac (
   logic [11:0] product_low;
   logic [11:0] product_high;
   logic [15:0] product;
+  logic [16:0] low_next;
+  logic [15:0] sum_low;
+  logic        carry;
+  logic [8:0]  sum_high;
 
   // Stage 1: lagged operand, in step with the shared sample register
   always_ff @(posedge clk) begin
@@ -29,13 +33,21 @@ module verifier_lag_mac (
     product <= {4'd0, product_low} + {product_high, 4'd0};
   end
 
-  // Stage 4: accumulate
+  // Stage 4: accumulate in two halves; the carry reaches the upper half a cycle later
+  assign low_next = {1'b0, sum_low} + {1'b0, product};
+
   always_ff @(posedge clk) begin
     if (clear) begin
-      sum <= 25'd0;
+      sum_low <= 16'd0;
+      carry <= 1'b0;
+      sum_high <= 9'd0;
     end else begin
-      sum <= sum + {9'd0, product};
+      sum_low <= low_next[15:0];
+      carry <= low_next[16];
+      sum_high <= sum_high + {8'd0, carry};
     end
   end
+
+  assign sum = {sum_high, sum_low};
 
 endmodule

@@ -33,6 +33,13 @@ module verifier_line_table (
   logic [3:0]   received [4];
   logic [3:0]   outstanding [4];
 
+  logic [3:0]   part_valid;
+  logic [4:0]   part_line [4];
+  logic         part_candidate [4];
+  logic [11:0]  part_low [4];
+  logic [13:0]  part_high [4];
+  logic [9:0]   part_run [4];
+
   logic [3:0]   judge_valid;
   logic [4:0]   judge_line [4];
   logic         judge_candidate [4];
@@ -89,20 +96,32 @@ module verifier_line_table (
       end
     end
 
-    // Solid test inputs, one cycle behind the write
+    // Length times solid_frac in two steps, behind the write
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        part_valid[tile] <= 1'b0;
         judge_valid[tile] <= 1'b0;
       end else begin
-        judge_valid[tile] <= in_valid[tile];
+        part_valid[tile] <= in_valid[tile];
+        judge_valid[tile] <= part_valid[tile];
       end
     end
 
     always_ff @(posedge clk) begin
-      judge_line[tile] <= {2'(tile), in_data[tile][2:0]};
-      judge_candidate[tile] <= in_data[tile][3] & in_data[tile][4];
-      judge_product[tile] <= in_data[tile][85:76] * solid_frac;
-      judge_run[tile] <= in_data[tile][95:86];
+      part_line[tile] <= {2'(tile), in_data[tile][2:0]};
+      part_candidate[tile] <= in_data[tile][3] & in_data[tile][4];
+      part_low[tile] <= (solid_frac[0] ? {2'd0, in_data[tile][85:76]} : 12'd0)
+                        + (solid_frac[1] ? {1'b0, in_data[tile][85:76], 1'b0} : 12'd0);
+      part_high[tile] <= (solid_frac[2] ? {2'd0, in_data[tile][85:76], 2'd0} : 14'd0)
+                         + (solid_frac[3] ? {1'b0, in_data[tile][85:76], 3'd0} : 14'd0);
+      part_run[tile] <= in_data[tile][95:86];
+    end
+
+    always_ff @(posedge clk) begin
+      judge_line[tile] <= part_line[tile];
+      judge_candidate[tile] <= part_candidate[tile];
+      judge_product[tile] <= {2'd0, part_low[tile]} + part_high[tile];
+      judge_run[tile] <= part_run[tile];
     end
 
   end
@@ -155,7 +174,7 @@ module verifier_line_table (
     all_in = 1'b1;
     started = 1'b0;
     for (int tile = 0; tile < 4; tile++) begin
-      if (received[tile] != 4'd8 || in_valid[tile] || judge_valid[tile]) begin
+      if (received[tile] != 4'd8 || in_valid[tile] || part_valid[tile] || judge_valid[tile]) begin
         all_in = 1'b0;
       end
       if (received[tile] != 4'd0 || in_valid[tile]) begin

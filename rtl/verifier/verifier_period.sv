@@ -176,9 +176,9 @@ module verifier_period (
           end
         end
 
-        // Next multiple near L + P, unless it passes lag 64
+        // Next multiple near L + P; stop past lag 64, or when the window would not move past L
         PERIOD_STEP: begin
-          if (next_lag >= 8'd64 || multiple == 7'd64) begin
+          if (next_lag >= 8'd64 || next_lag <= {1'b0, lag} + 8'd1) begin
             state <= PERIOD_COUNT_MULTIPLY;
             has_period <= 1'b1;
             period <= period_q4;
@@ -187,7 +187,7 @@ module verifier_period (
           end else begin
             state <= PERIOD_PICK_READ;
             multiple <= multiple + 7'd1;
-            index <= (next_lag == 8'd1) ? 7'd1 : 7'(next_lag - 8'd1);
+            index <= 7'(next_lag - 8'd1);
             pick_last <= 7'(next_lag + 8'd1);
             best_empty <= 1'b1;
           end

@@ -17,8 +17,7 @@ module verifier_size_snap (
   logic [5:0]         index;
   logic [2:0]         drain_count;
   logic               draining;
-  logic [7:0]         table_rows;
-  logic [7:0]         table_cols;
+  logic [15:0]        table_entry;
 
   logic               size_valid;
   logic [7:0]         size_rows;
@@ -40,46 +39,44 @@ module verifier_size_snap (
 
   // Legal sizes: squares, then rectangles, in search order
   always_comb begin
-    table_rows = 8'd0;
-    table_cols = 8'd0;
     case (index)
-      6'd0:  begin table_rows = 8'd10;  table_cols = 8'd10;  end
-      6'd1:  begin table_rows = 8'd12;  table_cols = 8'd12;  end
-      6'd2:  begin table_rows = 8'd14;  table_cols = 8'd14;  end
-      6'd3:  begin table_rows = 8'd16;  table_cols = 8'd16;  end
-      6'd4:  begin table_rows = 8'd18;  table_cols = 8'd18;  end
-      6'd5:  begin table_rows = 8'd20;  table_cols = 8'd20;  end
-      6'd6:  begin table_rows = 8'd22;  table_cols = 8'd22;  end
-      6'd7:  begin table_rows = 8'd24;  table_cols = 8'd24;  end
-      6'd8:  begin table_rows = 8'd26;  table_cols = 8'd26;  end
-      6'd9:  begin table_rows = 8'd32;  table_cols = 8'd32;  end
-      6'd10: begin table_rows = 8'd36;  table_cols = 8'd36;  end
-      6'd11: begin table_rows = 8'd40;  table_cols = 8'd40;  end
-      6'd12: begin table_rows = 8'd44;  table_cols = 8'd44;  end
-      6'd13: begin table_rows = 8'd48;  table_cols = 8'd48;  end
-      6'd14: begin table_rows = 8'd52;  table_cols = 8'd52;  end
-      6'd15: begin table_rows = 8'd64;  table_cols = 8'd64;  end
-      6'd16: begin table_rows = 8'd72;  table_cols = 8'd72;  end
-      6'd17: begin table_rows = 8'd80;  table_cols = 8'd80;  end
-      6'd18: begin table_rows = 8'd88;  table_cols = 8'd88;  end
-      6'd19: begin table_rows = 8'd96;  table_cols = 8'd96;  end
-      6'd20: begin table_rows = 8'd104; table_cols = 8'd104; end
-      6'd21: begin table_rows = 8'd120; table_cols = 8'd120; end
-      6'd22: begin table_rows = 8'd132; table_cols = 8'd132; end
-      6'd23: begin table_rows = 8'd144; table_cols = 8'd144; end
-      6'd24: begin table_rows = 8'd8;   table_cols = 8'd18;  end
-      6'd25: begin table_rows = 8'd18;  table_cols = 8'd8;   end
-      6'd26: begin table_rows = 8'd8;   table_cols = 8'd32;  end
-      6'd27: begin table_rows = 8'd32;  table_cols = 8'd8;   end
-      6'd28: begin table_rows = 8'd12;  table_cols = 8'd26;  end
-      6'd29: begin table_rows = 8'd26;  table_cols = 8'd12;  end
-      6'd30: begin table_rows = 8'd12;  table_cols = 8'd36;  end
-      6'd31: begin table_rows = 8'd36;  table_cols = 8'd12;  end
-      6'd32: begin table_rows = 8'd16;  table_cols = 8'd36;  end
-      6'd33: begin table_rows = 8'd36;  table_cols = 8'd16;  end
-      6'd34: begin table_rows = 8'd16;  table_cols = 8'd48;  end
-      6'd35: begin table_rows = 8'd48;  table_cols = 8'd16;  end
-      default: begin table_rows = 8'd0; table_cols = 8'd0; end
+      6'd0: table_entry = {8'd10, 8'd10};
+      6'd1: table_entry = {8'd12, 8'd12};
+      6'd2: table_entry = {8'd14, 8'd14};
+      6'd3: table_entry = {8'd16, 8'd16};
+      6'd4: table_entry = {8'd18, 8'd18};
+      6'd5: table_entry = {8'd20, 8'd20};
+      6'd6: table_entry = {8'd22, 8'd22};
+      6'd7: table_entry = {8'd24, 8'd24};
+      6'd8: table_entry = {8'd26, 8'd26};
+      6'd9: table_entry = {8'd32, 8'd32};
+      6'd10: table_entry = {8'd36, 8'd36};
+      6'd11: table_entry = {8'd40, 8'd40};
+      6'd12: table_entry = {8'd44, 8'd44};
+      6'd13: table_entry = {8'd48, 8'd48};
+      6'd14: table_entry = {8'd52, 8'd52};
+      6'd15: table_entry = {8'd64, 8'd64};
+      6'd16: table_entry = {8'd72, 8'd72};
+      6'd17: table_entry = {8'd80, 8'd80};
+      6'd18: table_entry = {8'd88, 8'd88};
+      6'd19: table_entry = {8'd96, 8'd96};
+      6'd20: table_entry = {8'd104, 8'd104};
+      6'd21: table_entry = {8'd120, 8'd120};
+      6'd22: table_entry = {8'd132, 8'd132};
+      6'd23: table_entry = {8'd144, 8'd144};
+      6'd24: table_entry = {8'd8, 8'd18};
+      6'd25: table_entry = {8'd18, 8'd8};
+      6'd26: table_entry = {8'd8, 8'd32};
+      6'd27: table_entry = {8'd32, 8'd8};
+      6'd28: table_entry = {8'd12, 8'd26};
+      6'd29: table_entry = {8'd26, 8'd12};
+      6'd30: table_entry = {8'd12, 8'd36};
+      6'd31: table_entry = {8'd36, 8'd12};
+      6'd32: table_entry = {8'd16, 8'd36};
+      6'd33: table_entry = {8'd36, 8'd16};
+      6'd34: table_entry = {8'd16, 8'd48};
+      6'd35: table_entry = {8'd48, 8'd16};
+      default: table_entry = 16'd0;
     endcase
   end
 
@@ -123,8 +120,8 @@ module verifier_size_snap (
   end
 
   always_ff @(posedge clk) begin
-    size_rows <= table_rows;
-    size_cols <= table_cols;
+    size_rows <= table_entry[15:8];
+    size_cols <= table_entry[7:0];
   end
 
   // Stage 2: signed errors in Q.4 modules

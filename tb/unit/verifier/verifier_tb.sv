@@ -119,6 +119,9 @@ module verifier_tb;
   int  ready_rate = 60;
   bit  hold_results = 1'b0;
   int  cycle_count = 0;
+  int  transfers = 0;
+  int  first_transfer = 0;
+  int  last_transfer = 0;
   int  verify_cycles = 0;
   int  verify_started = 0;
 
@@ -147,9 +150,11 @@ module verifier_tb;
         slot = int'(pos_data[12*lane +: 3]);
         position = int'(pos_data[12*lane + 3 +: 9]);
         line = 8 * (lane / 3) + slot;
-        if ($test$plusargs("trace") && cycle_count < 2000) begin
-          $display("    cycle %0d lane %0d takes line %0d bin %0d", cycle_count, lane, line, position);
+        if (transfers == 0) begin
+          first_transfer = cycle_count;
         end
+        transfers++;
+        last_transfer = cycle_count;
         if (hist[line][position] < 255) begin
           hist[line][position]++;
         end
@@ -316,11 +321,11 @@ module verifier_tb;
       int low;
       p16 = (16 * lag) / m;
       c = (16 * lag + p16 + 8) >> 4;
-      if (c + 1 > LAGS || m == 64) begin
+      if (c + 1 > LAGS || c - 1 <= lag) begin
         break;
       end
       m++;
-      low = (c - 1 < 1) ? 1 : c - 1;
+      low = c - 1;
       lag = low;
       for (int l = low; l <= c + 1; l++) begin
         if (r[l] > r[lag]) begin
@@ -617,7 +622,8 @@ module verifier_tb;
     d = distance_bin(px, py, angle, frame_cx, frame_cy, frame_ds) + error;
     random_segment(line);
     lines[line].bin = angle;
-    lines[line].d = (d < 0) ? 0 : ((d > 255) ? 255 : d);
+    // Out of range, keep the low bits, which must still never pass
+    lines[line].d = d & 255;
     add_periodic(line);
   endtask
 
@@ -774,7 +780,7 @@ module verifier_tb;
   endtask
 
   // Frame kinds: 0 random L frame, 1 empty, 2 saturation and bank contention, 3 overlap with the next frame,
-  // 4 more L shapes than the list holds
+  // 4 more L shapes than the list holds, 5 a burst of position records into one tile
   task automatic run_frame(input int kind, input int frame);
     int used [LINES];
     int order [LINES];
@@ -794,6 +800,17 @@ module verifier_tb;
         random_segment(order[l]);
         lines[order[l]].has_run = 1'b0;
         add_noise(order[l], 50);
+      end
+    end else if (kind == 5) begin
+      // Tile 0 at its sustained peak: 8 matches per edge over its 3 lanes
+      pos_rate = 100;
+      for (int edge_index = 0; edge_index < 300; edge_index++) begin
+        for (int slot = 0; slot < 8; slot++) begin
+          int lane;
+          lane = (8 * edge_index + slot) % 3;
+          lane_store[lane][lane_tail[lane] % STORE] = int'({9'(random_range(0, BINS - 1)), 3'(slot)});
+          lane_tail[lane]++;
+        end
       end
     end else if (kind == 4) begin
       // More L shapes than the list holds
@@ -828,7 +845,15 @@ module verifier_tb;
       end
       $display("    %0d position records queued", total);
     end
+    transfers = 0;
     wait_positions();
+    if (kind == 5) begin
+      $display("  burst: %0d records in %0d cycles (%0.3f per cycle, 8 per 3 cycles needed)", transfers,
+               last_transfer - first_transfer + 1, real'(transfers) / real'(last_transfer - first_transfer + 1));
+      if (3 * transfers < 8 * (last_transfer - first_transfer + 1)) begin
+        fail("position records slower than 8 matches per 3 cycles");
+      end
+    end
     check_histograms();
     if ($test$plusargs("dump")) begin
       for (int l = 0; l < LINES; l++) begin
@@ -939,6 +964,7 @@ module verifier_tb;
         2: kind = 2;
         3: kind = 3;
         4: kind = 4;
+        5: kind = 5;
         default: begin
           int draw;
           draw = random_range(0, 9);

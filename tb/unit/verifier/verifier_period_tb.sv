@@ -1,0 +1,218 @@
+// Period, module count and size snap testbench
+
+`timescale 1ns / 1ps
+
+module verifier_period_tb;
+
+  localparam int LAGS = 64;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+
+  logic        period_start = 1'b0;
+  logic [3:0]  fall_frac = 4'd8;
+  logic [9:0]  arm_length = 10'd0;
+  logic [6:0]  lag_index;
+  logic [24:0] lag_value;
+  logic        period_done;
+  logic        has_period;
+  logic [10:0] period;
+  logic [11:0] module_count;
+
+  logic        snap_start = 1'b0;
+  logic [11:0] modules_a = 12'd0;
+  logic [11:0] modules_b = 12'd0;
+  logic        snap_done;
+  logic [7:0]  rows;
+  logic [7:0]  cols;
+
+  longint      correlation [LAGS+1];
+  int          errors = 0;
+  int          cases = 0;
+
+  always #0.5 clk = !clk;
+
+  assign lag_value = (lag_index <= 7'(LAGS)) ? 25'(correlation[lag_index]) : 25'd0;
+
+  verifier_period u_period (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (period_start),
+    .fall_frac    (fall_frac),
+    .arm_length   (arm_length),
+    .lag_index    (lag_index),
+    .lag_value    (lag_value),
+    .done         (period_done),
+    .has_period   (has_period),
+    .period       (period),
+    .module_count (module_count)
+  );
+
+  verifier_size_snap u_snap (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (snap_start),
+    .modules_a (modules_a),
+    .modules_b (modules_b),
+    .done      (snap_done),
+    .rows      (rows),
+    .cols      (cols)
+  );
+
+  // Autocorrelation of a histogram, lags 0..64
+  task automatic correlate(input int histogram [512]);
+    for (int lag = 0; lag <= LAGS; lag++) begin
+      correlation[lag] = 0;
+      for (int n = 0; n + lag < 512; n++) begin
+        correlation[lag] += longint'(histogram[n]) * longint'(histogram[n + lag]);
+      end
+    end
+  endtask
+
+  task automatic check_period(input string name, input int frac, input int length,
+                              input bit want_period, input int want_q4, input int want_count);
+    int cycles;
+    @(negedge clk);
+    fall_frac = 4'(frac);
+    arm_length = 10'(length);
+    period_start = 1'b1;
+    @(negedge clk);
+    period_start = 1'b0;
+    cycles = 1;
+    while (!period_done) begin
+      @(negedge clk);
+      cycles++;
+    end
+    cases++;
+    if (has_period !== want_period || period !== 11'(want_q4) || module_count !== 12'(want_count)) begin
+      errors++;
+      $display("FAIL %s: got period %0d q4 %0d count %0d, want %0d q4 %0d count %0d", name,
+               has_period, period, module_count, want_period, want_q4, want_count);
+    end else begin
+      $display("ok   %s: period %0d q4 %0d count %0d in %0d cycles", name, has_period, period, module_count, cycles);
+    end
+  endtask
+
+  task automatic check_snap(input int count_a, input int count_b, input int want_rows, input int want_cols);
+    @(negedge clk);
+    modules_a = 12'(count_a);
+    modules_b = 12'(count_b);
+    snap_start = 1'b1;
+    @(negedge clk);
+    snap_start = 1'b0;
+    while (!snap_done) begin
+      @(negedge clk);
+    end
+    cases++;
+    if (rows !== 8'(want_rows) || cols !== 8'(want_cols)) begin
+      errors++;
+      $display("FAIL snap %0d %0d: got %0d x %0d, want %0d x %0d", count_a, count_b, rows, cols, want_rows, want_cols);
+    end else begin
+      $display("ok   snap %0d %0d: %0d x %0d", count_a, count_b, rows, cols);
+    end
+  endtask
+
+  initial begin
+    int histogram [512];
+
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+
+    // Clean period of 8 lags: refined to 7 multiples at lag 56
+    correlation[0] = 2000;
+    for (int lag = 1; lag <= LAGS; lag++) begin
+      correlation[lag] = (lag % 8 == 0) ? 1000 : 100;
+    end
+    check_period("period 8", 8, 100, 1'b1, 128, 400);
+
+    // Spikes at round(6.5 k): refined to 4 multiples at lag 52
+    for (int n = 0; n < 512; n++) begin
+      histogram[n] = 0;
+    end
+    for (int k = 0; 13 * k + 1 < 1024; k++) begin
+      histogram[(13 * k + 1) / 2] = 5 + (k % 3);
+    end
+    correlate(histogram);
+    check_period("period 6.5", 9, 300, 1'b1, 208, 738);
+
+    // Never falls below the threshold
+    correlation[0] = 2000;
+    for (int lag = 1; lag <= LAGS; lag++) begin
+      correlation[lag] = 1500;
+    end
+    check_period("no fall", 8, 50, 1'b0, 0, 0);
+
+    // Falls and never rises again
+    for (int lag = 1; lag <= LAGS; lag++) begin
+      correlation[lag] = 1000 - 10 * lag;
+    end
+    check_period("no rise", 8, 50, 1'b0, 0, 0);
+
+    // Region made of lag 64 alone
+    for (int lag = 1; lag <= LAGS; lag++) begin
+      correlation[lag] = (lag == LAGS) ? 1500 : 100;
+    end
+    check_period("region at 64", 8, 1023, 1'b1, 1024, 511);
+
+    // Refinement window stops moving past L at M = 5, LM = 7
+    correlation[0] = 100;
+    correlation[1] = 10;
+    correlation[2] = 60;
+    correlation[3] = 40;
+    for (int lag = 4; lag <= LAGS; lag++) begin
+      correlation[lag] = 50 - lag;
+    end
+    check_period("window stall", 8, 100, 1'b1, 22, 2285);
+
+    // Saturated counts every 11 bins, sums near the 25-bit range
+    for (int n = 0; n < 512; n++) begin
+      histogram[n] = 0;
+    end
+    for (int n = 3; n < 512; n += 11) begin
+      histogram[n] = 255;
+      if (n + 1 < 512) begin
+        histogram[n + 1] = 200;
+      end
+    end
+    correlate(histogram);
+    check_period("saturated", 12, 1023, 1'b1, 176, 2976);
+
+    // Equal maxima in the region: the first lag wins
+    correlation[0] = 1000;
+    correlation[1] = 100;
+    correlation[2] = 600;
+    correlation[3] = 600;
+    for (int lag = 4; lag <= LAGS; lag++) begin
+      correlation[lag] = 100;
+    end
+    check_period("tie in region", 8, 77, 1'b1, 21, 1848);
+
+    // Size snap, ties to the first entry in table order
+    check_snap(384, 384, 24, 24);
+    check_snap(256, 768, 16, 48);
+    check_snap(176, 176, 10, 10);
+    check_snap(128, 288, 8, 18);
+    check_snap(4095, 4095, 144, 144);
+    check_snap(0, 0, 10, 10);
+    check_snap(130, 520, 8, 32);
+    check_snap(2976, 2285, 144, 144);
+    check_snap(600, 200, 36, 12);
+    check_snap(1000, 260, 48, 16);
+
+    if (errors == 0) begin
+      $display("PASS verifier_period_tb (%0d cases)", cases);
+    end else begin
+      $display("FAIL verifier_period_tb: %0d of %0d cases", errors, cases);
+      $error("verifier_period_tb failed");
+    end
+    $finish;
+  end
+
+  initial begin
+    #1ms;
+    $display("FAIL verifier_period_tb: time-out");
+    $error("verifier_period_tb time-out");
+    $finish;
+  end
+
+endmodule
