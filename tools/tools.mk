@@ -11,3 +11,10 @@ export SYNTH_EFFORT
 # $(call run_layout,SCRIPT,LOG)
 run_layout = $(LAYOUT) $(1) > $(2) 2>&1 || { grep -h "ERROR\|Error" $(2) | head; tail -20 $(2); exit 1; }; \
   ! grep -H "WARNING STA-[0-9]*\] .* not found" $(2) || { echo "$(2): the constraints name objects that do not exist"; exit 1; }
+
+# Options of the router's own, passed to the flow's OpenROAD commands
+# Skew and slew bound the tree in the tree builder itself; without a bound it spends skew on timing.
+LAYOUT_CTS_OPTIONS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
+# Buffer the scan enable too, which case analysis holds constant in both modes
+LAYOUT_REPAIR_DESIGN_OPTIONS := -case_ports
+export LAYOUT_CTS_OPTIONS LAYOUT_REPAIR_DESIGN_OPTIONS
