@@ -1,0 +1,83 @@
+# Checks beyond sign-off: scan shift, four-state run and flat timing
+
+CHECKS2_DIR = $(BUILD)/checks2
+CHECK_THREADS ?= 4
+CHECK_LEVELS := vote_tile verifier eggplant_fpd
+CHECK_PARTITIONS := vote_tile verifier
+CHECK_TOP := eggplant_fpd
+
+# The simulator runs through its wrapper, and the router's command runs the database and timing scripts
+CHECK_SIMULATE := tools/sim/simulate.sh
+CHECK_LAYOUT = $(LAYOUT)
+
+# Views of the kit, the memories and the partitions
+CHECK_MACRO_LEFS = $(foreach level,$(CHECK_PARTITIONS),$(call macro_lefs,$(level)))
+CHECK_MACRO_LIBS = $(foreach level,$(CHECK_PARTITIONS),$(call macro_libs,$(level)))
+CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(CHECK_MACRO_LEFS)
+CHECK_BLOCK_LEFS = $(foreach level,$(CHECK_PARTITIONS),$(BUILD)/$(level)/$(level).lef)
+CHECK_BLOCK_LIBS = $(foreach level,$(CHECK_PARTITIONS),$(BUILD)/$(level)/$(level)_ss.lib)
+CHECK_MODELS = $(wildcard tb/cells/*.sv tb/macros/*.sv)
+
+# Each level's newest layout: the final DEF once it exists, else the placed one.
+# CHECK_DEPENDS=0 runs the checks on the layouts as they stand, without bringing them up to date first.
+CHECK_DEPENDS ?= 1
+check_def = $(firstword $(wildcard $(BUILD)/$(1)/6_final.def) $(BUILD)/$(1)/3_place.def)
+check_layout = $(if $(filter 1,$(CHECK_DEPENDS)),$(patsubst %.def,%.odb,$(call check_def,$(1))))
+
+.PHONY: checks2 scan-sim scan-sim-test fourstate fourstate-test flat-timing flat-timing-test
+checks2: scan-sim fourstate flat-timing
+scan-sim: $(addprefix scan-sim-,$(CHECK_LEVELS))
+
+# Scan shift through every chain. The top is simulated with the partitions' netlists, so its chains 0 to 9
+# are shifted through the partitions end to end.
+SCAN_PARTITIONS_$(CHECK_TOP) = $(foreach level,$(CHECK_PARTITIONS),--partition $(level) $(call check_def,$(level)))
+SCAN_DEPENDS_$(CHECK_TOP) = $(foreach level,$(CHECK_PARTITIONS),$(call check_layout,$(level)))
+define scan_sim_rules
+.PHONY: scan-sim-$(1)
+scan-sim-$(1): $(call check_layout,$(1)) $(SCAN_DEPENDS_$(1))
+	$(PYTHON) scripts/scan/scan_sim.py --level $(1) $(call check_def,$(1)) $(SCAN_PARTITIONS_$(1)) \
+	  --lefs $(CHECK_LEFS) $(if $(SCAN_PARTITIONS_$(1)),--block_lefs $(CHECK_BLOCK_LEFS)) \
+	  --liberty $(SS_LIBS) --models $(CHECK_MODELS) --simulate $(CHECK_SIMULATE) \
+	  --trace_tool "$(CHECK_LAYOUT)" --threads $(CHECK_THREADS) --build $(CHECKS2_DIR)/scan/$(1)
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call scan_sim_rules,$(level))))
+
+# Scan check on a small design with a cut chain, a flop without scan enable and a flop without clock
+scan-sim-test:
+	$(PYTHON) scripts/scan/test_scan_sim.py --lefs $(TECH_LEF) $(CELL_LEFS) --liberty $(SS_LIBS) \
+	  --models $(CHECK_MODELS) --simulate $(CHECK_SIMULATE) --trace_tool "$(CHECK_LAYOUT)" \
+	  --build $(CHECKS2_DIR)/scan_test
+
+# Four-state run of the RTL top with the testbench
+fourstate:
+	$(PYTHON) scripts/sim/fourstate.py --simulate $(CHECK_SIMULATE) --threads $(CHECK_THREADS) \
+	  --build $(CHECKS2_DIR)/fourstate
+
+# Four-state check with a partition port forced to X
+fourstate-test:
+	$(PYTHON) scripts/sim/test_fourstate.py --simulate $(CHECK_SIMULATE) --build $(CHECKS2_DIR)/fourstate_test
+
+# Flat timing of the routed views once every level has them, else of the placed layouts with estimated wires.
+# The final stage extracts one SPEF, which serves both corners, unless FLAT_SPEF names one per corner.
+FLAT_SPEF ?= 6_final.spef
+flat_routed = $(if $(strip $(foreach level,$(CHECK_LEVELS),\
+  $(if $(wildcard $(BUILD)/$(level)/6_final.v),,missing))),,1)
+FLAT_VIEWS = $(if $(flat_routed),\
+  $(foreach level,$(CHECK_LEVELS),--routed $(level) $(BUILD)/$(level)/6_final.v $(BUILD)/$(level)/$(FLAT_SPEF)),\
+  $(foreach level,$(CHECK_LEVELS),--placed $(level) $(BUILD)/$(level)/3_place.def) \
+  --lefs $(CHECK_LEFS) --block_lefs $(CHECK_BLOCK_LEFS) --block_libs $(CHECK_BLOCK_LIBS) --rc $(PLATFORM_DIR)/setRC.tcl)
+FLAT_DEPENDS = $(if $(filter 1,$(CHECK_DEPENDS)),$(if $(flat_routed),\
+  $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/6_final.odb),\
+  $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/3_place.odb)))
+FLAT_ARGUMENTS = --top $(CHECK_TOP) $(FLAT_VIEWS) --libs ss "$(SS_LIBS) $(CHECK_MACRO_LIBS)" \
+  --libs ff "$(FF_LIBS) $(CHECK_MACRO_LIBS)" --tool "$(CHECK_LAYOUT)" --views_tool "$(CHECK_LAYOUT)" \
+  --threads $(CHECK_THREADS)
+
+flat-timing: $(FLAT_DEPENDS)
+	$(PYTHON) scripts/timing/flat_timing.py $(FLAT_ARGUMENTS) --sdc constraints/$(CHECK_TOP).sdc \
+	  --build $(CHECKS2_DIR)/flat_timing
+
+# Flat timing check with the core clock cut to a tenth, in the functional mode
+flat-timing-test: $(FLAT_DEPENDS)
+	$(PYTHON) scripts/timing/test_flat_timing.py $(FLAT_ARGUMENTS) --modes func --sdc constraints/$(CHECK_TOP).sdc \
+	  --build $(CHECKS2_DIR)/flat_timing_test
