@@ -60,6 +60,7 @@ module vote_tile #(
   logic        scan_start;
   logic        pass_two_start;
   logic        segments_start;
+  logic        frame_reset;
   logic        flush;
   logic        clear_active;
   logic [6:0]  clear_address;
@@ -144,6 +145,8 @@ module vote_tile #(
   logic [2:0][11:0]           record_data;
   logic [7:0]                 track_valid;
   logic [7:0][13:0]           track_position;
+  logic [7:0][15:0]           track_reach_low;
+  logic [7:0][15:0]           track_reach_high;
   logic [11:0]                track_x;
   logic [11:0]                track_y;
   logic                       positions_idle;
@@ -184,6 +187,7 @@ module vote_tile #(
     .scan_start      (scan_start),
     .pass_two_start  (pass_two_start),
     .segments_start  (segments_start),
+    .frame_reset     (frame_reset),
     .flush           (flush),
     .clear_active    (clear_active),
     .clear_address   (clear_address),
@@ -366,7 +370,7 @@ module vote_tile #(
     .clk            (clk),
     .rst_n          (rst_n),
     .clear          (scan_start),
-    .frame_reset    (flush),
+    .frame_reset    (frame_reset),
     .pass_two_start (pass_two_start),
     .in_stage_valid (sorted_stage_valid),
     .in_final       (sorted_final),
@@ -431,26 +435,29 @@ module vote_tile #(
   );
 
   vote_tile_positions u_positions (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .flush          (flush),
-    .tile_id        (tile_index),
-    .center_x       (center_x),
-    .center_y       (center_y),
-    .pos_shift      (pos_shift),
-    .peak_column    (peak_column),
-    .unit_valid     (unit_valid),
-    .unit_slot      (unit_slot),
-    .unit_x         (unit_x),
-    .unit_y         (unit_y),
-    .record_valid   (record_valid),
-    .record_data    (record_data),
-    .record_drop    (record_drop),
-    .track_valid    (track_valid),
-    .track_position (track_position),
-    .track_x        (track_x),
-    .track_y        (track_y),
-    .idle           (positions_idle)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .flush            (flush),
+    .tile_id          (tile_index),
+    .center_x         (center_x),
+    .center_y         (center_y),
+    .pos_shift        (pos_shift),
+    .gap              (gap),
+    .peak_column      (peak_column),
+    .unit_valid       (unit_valid),
+    .unit_slot        (unit_slot),
+    .unit_x           (unit_x),
+    .unit_y           (unit_y),
+    .record_valid     (record_valid),
+    .record_data      (record_data),
+    .record_drop      (record_drop),
+    .track_valid      (track_valid),
+    .track_position   (track_position),
+    .track_reach_low  (track_reach_low),
+    .track_reach_high (track_reach_high),
+    .track_x          (track_x),
+    .track_y          (track_y),
+    .idle             (positions_idle)
   );
 
   for (genvar unit = 0; unit < 3; unit++) begin : g_pos_queue
@@ -470,26 +477,28 @@ module vote_tile #(
   end
 
   // Segment trackers
-  assign tracker_reset = flush || pass_two_start;
+  assign tracker_reset = frame_reset || pass_two_start;
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_tracker
     vote_tile_tracker u_tracker (
-      .clk             (clk),
-      .rst_n           (rst_n),
-      .clear           (tracker_reset),
-      .gap             (gap),
-      .update_valid    (track_valid[slot]),
-      .update_position (track_position[slot]),
-      .update_x        (track_x),
-      .update_y        (track_y),
-      .offer_first     (offer_first),
-      .offer_second    (offer_second),
-      .busy            (tracker_busy[slot]),
-      .best_valid      (best_valid[slot]),
-      .best_length     (best_length[slot]),
-      .best_start      (best_start[slot]),
-      .best_end        (best_end[slot]),
-      .best_run        (best_run[slot])
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .clear             (tracker_reset),
+      .gap               (gap),
+      .update_valid      (track_valid[slot]),
+      .update_position   (track_position[slot]),
+      .update_reach_low  (track_reach_low[slot]),
+      .update_reach_high (track_reach_high[slot]),
+      .update_x          (track_x),
+      .update_y          (track_y),
+      .offer_first       (offer_first),
+      .offer_second      (offer_second),
+      .busy              (tracker_busy[slot]),
+      .best_valid        (best_valid[slot]),
+      .best_length       (best_length[slot]),
+      .best_start        (best_start[slot]),
+      .best_end          (best_end[slot]),
+      .best_run          (best_run[slot])
     );
   end
 

@@ -11,6 +11,7 @@ module vote_tile_control (
   output logic       scan_start,
   output logic       pass_two_start,
   output logic       segments_start,
+  output logic       frame_reset,
   output logic       flush,
   output logic       clear_active,
   output logic [6:0] clear_address,
@@ -38,7 +39,9 @@ module vote_tile_control (
     end
   end
 
+  // Drop every edge in flight on either pulse
   assign flush = clear_request | frame_reset_request;
+  assign frame_reset = frame_reset_request;
 
   // Sweep every word of every bank once
   // The clear of pass two leaves edge input open, because pass two does not vote.

@@ -8,6 +8,7 @@ module vote_tile_positions (
   input  logic [11:0]        center_x,
   input  logic [11:0]        center_y,
   input  logic [2:0]         pos_shift,
+  input  logic [11:0]        gap,
   input  logic [7:0][4:0]    peak_column,
   input  logic [2:0]         unit_valid,
   input  logic [2:0][2:0]    unit_slot,
@@ -18,6 +19,8 @@ module vote_tile_positions (
   output logic [2:0]         record_drop,
   output logic [7:0]         track_valid,
   output logic [7:0][13:0]   track_position,
+  output logic [7:0][15:0]   track_reach_low,
+  output logic [7:0][15:0]   track_reach_high,
   output logic [11:0]        track_x,
   output logic [11:0]        track_y,
   output logic               idle
@@ -63,6 +66,8 @@ module vote_tile_positions (
   logic [2:0]          final_track;
   logic [2:0][7:0]     final_slot_select;
   logic [2:0][13:0]    final_position;
+  logic [2:0][15:0]    final_reach_low;
+  logic [2:0][15:0]    final_reach_high;
 
   // Take the dispatched matches
   always_ff @(posedge clk) begin
@@ -178,6 +183,8 @@ module vote_tile_positions (
     for (int unit = 0; unit < 3; unit++) begin
       record_data[unit] <= {~scaled[unit][8], scaled[unit][7:0], along_slot[unit]};
       final_position[unit] <= along_position[unit];
+      final_reach_low[unit] <= 16'($signed(along_position[unit])) - 16'({4'd0, gap});
+      final_reach_high[unit] <= 16'($signed(along_position[unit])) + 16'({4'd0, gap});
       for (int slot = 0; slot < 8; slot++) begin
         final_slot_select[unit][slot] <= (along_slot[unit] == 3'(slot));
       end
@@ -187,14 +194,20 @@ module vote_tile_positions (
   end
 
   // Route each update to the tracker of its slot
+  // The position is sent with the gap already taken off and added, so that the tracker's
+  // interval tests are plain comparisons.
   always_comb begin
     track_valid = '0;
     track_position = '0;
+    track_reach_low = '0;
+    track_reach_high = '0;
     for (int slot = 0; slot < 8; slot++) begin
       for (int unit = 0; unit < 3; unit++) begin
         if (final_track[unit] && final_slot_select[unit][slot]) begin
           track_valid[slot] = 1'b1;
           track_position[slot] = track_position[slot] | final_position[unit];
+          track_reach_low[slot] = track_reach_low[slot] | final_reach_low[unit];
+          track_reach_high[slot] = track_reach_high[slot] | final_reach_high[unit];
         end
       end
     end

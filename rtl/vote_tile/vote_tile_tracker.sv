@@ -7,6 +7,8 @@ module vote_tile_tracker (
   input  logic [11:0]        gap,
   input  logic               update_valid,
   input  logic [13:0]        update_position,
+  input  logic [15:0]        update_reach_low,
+  input  logic [15:0]        update_reach_high,
   input  logic [11:0]        update_x,
   input  logic [11:0]        update_y,
   input  logic               offer_first,
@@ -31,6 +33,8 @@ module vote_tile_tracker (
   logic                     compare_valid;
   logic                     apply_valid;
   logic signed [13:0]       position;
+  logic signed [15:0]       reach_low;
+  logic signed [15:0]       reach_high;
   logic [23:0]              point;
 
   // Comparisons registered between the two cycles
@@ -86,13 +90,15 @@ module vote_tile_tracker (
   always_ff @(posedge clk) begin
     if (update_valid) begin
       position <= $signed(update_position);
+      reach_low <= $signed(update_reach_low);
+      reach_high <= $signed(update_reach_high);
       point <= {update_y, update_x};
     end
   end
 
   // Compare the update with both intervals
-  // Each gap test is the sign of one sum of three or four terms, so that no adder output
-  // feeds a second carry chain.
+  // The update comes with the position minus and plus the gap. The tests between the two
+  // intervals are each the sign of one sum, so that no adder output feeds a second carry chain.
   always_comb begin
     for (int index = 0; index < 2; index++) begin
       length[index] = 15'(16'(high[index]) - 16'(low[index]));
@@ -101,8 +107,8 @@ module vote_tile_tracker (
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 2; index++) begin
-      near_low[index] <= $signed(17'(low[index]) - 17'(position) - {5'd0, gap} - 17'd1) < 17'sd0;
-      near_high[index] <= $signed(17'(position) - {5'd0, gap} - 17'(high[index]) - 17'd1) < 17'sd0;
+      near_low[index] <= 16'(low[index]) <= reach_high;
+      near_high[index] <= reach_low <= 16'(high[index]);
       extends_low[index] <= position < low[index];
       extends_high[index] <= position > high[index];
       reaches_low[index] <= position <= low[index];

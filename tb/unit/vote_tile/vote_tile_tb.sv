@@ -2,8 +2,8 @@
 
 module vote_tile_tb;
 
-  localparam int VOTE_LANES = 4;
-  localparam int SUPPRESS = 1;
+  parameter int VOTE_LANES = 4;
+  parameter int SUPPRESS = 1;
 
   // Clock and reset
   logic clk = 1'b0;

@@ -10,6 +10,8 @@ module vote_tile_tracker_tb;
   logic [11:0] gap;
   logic        update_valid;
   logic [13:0] update_position;
+  logic [15:0] update_reach_low;
+  logic [15:0] update_reach_high;
   logic [11:0] update_x;
   logic [11:0] update_y;
   logic        offer_first;
@@ -28,6 +30,8 @@ module vote_tile_tracker_tb;
     .gap             (gap),
     .update_valid    (update_valid),
     .update_position (update_position),
+    .update_reach_low  (update_reach_low),
+    .update_reach_high (update_reach_high),
     .update_x        (update_x),
     .update_y        (update_y),
     .offer_first     (offer_first),
@@ -135,6 +139,8 @@ module vote_tile_tracker_tb;
     track(t, point, g);
     update_valid = 1'b1;
     update_position = 14'(t);
+    update_reach_low = 16'(t - g);
+    update_reach_high = 16'(t + g);
     update_x = point[11:0];
     update_y = point[23:12];
     @(negedge clk);
@@ -216,6 +222,8 @@ module vote_tile_tracker_tb;
       track(t, point, g);
       update_valid = 1'b1;
       update_position = 14'(t);
+    update_reach_low = 16'(t - g);
+    update_reach_high = 16'(t + g);
       update_x = point[11:0];
       update_y = point[23:12];
       @(negedge clk);
@@ -256,6 +264,8 @@ module vote_tile_tracker_tb;
     gap = '0;
     update_valid = 1'b0;
     update_position = '0;
+    update_reach_low = '0;
+    update_reach_high = '0;
     update_x = '0;
     update_y = '0;
     offer_first = 1'b0;
