@@ -1,7 +1,7 @@
 // Vote tile partition
 
 module vote_tile #(
-  parameter int VOTE_LANES = 4,
+  parameter int VOTE_LANES = 3,
   parameter int SUPPRESS = 1
 ) (
   input  logic         clk,
