@@ -4,14 +4,16 @@ include flow/settings.mk
 include tools/tools.mk
 -include flow/top/top.mk
 -include mk/ci.mk
+-include mk/checks.mk
 
 PARTITIONS := vote_tile verifier
 LEVELS := $(PARTITIONS) eggplant_fpd
 
-.PHONY: all synth place views FORCE
+.PHONY: all synth place layout views FORCE
 all: place
 synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix place-,$(PARTITIONS))
+layout: $(addprefix layout-,$(PARTITIONS))
 views: $(addprefix views-,$(PARTITIONS))
 
 # Sources of each level, the coefficient package first
@@ -31,17 +33,46 @@ UTILIZATION_vote_tile := 0.54
 ASPECT_vote_tile := 2.2
 COLUMN_vote_tile := 4
 UTILIZATION_verifier := 0.52
-ASPECT_verifier := 0.91
-COLUMN_verifier := 2
+ASPECT_verifier := 1.36
+COLUMN_verifier := 4
 PIN_STRIP := 6.48
 PLACE_DENSITY_vote_tile := 0.62
-PLACE_DENSITY_verifier := 0.60
+PLACE_DENSITY_verifier := 0.50
 
 # Corners of the partitions' timing views, each written in a session of its own
 CORNERS := ss tt ff
 
 # Two chains per partition, both on the core clock
 SCAN_CHAINS := {clk {scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+
+# Clock tree, skew and slew bounds in ps as the constraints. LVT buffers cut the insertion delay from
+# about 350 to 230 ps, and with it the 5% derate that every port path pays on its launch and capture.
+CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_L
+CTS_BUFFERS := BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+CTS_MAX_SKEW := 25
+CTS_MAX_SLEW := 60
+
+# Repair margins after the tree, in ps. Hold keeps room for the flat reading at the top.
+SETUP_MARGIN := 5
+HOLD_MARGIN := 10
+
+# Room for the wider peak test: free sites beside each register of the tile's peak test
+ECO_ROOM_vote_tile := u_peak_test.* 3
+ECO_ROOM_verifier :=
+
+# Global route: share of each layer's tracks held back
+GRT_ADJUSTMENT := 0.25
+
+# Fillers after routing in each threshold flavour, since a filler takes its neighbours' implant.
+# No decaps: their metal could meet the wires.
+FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# Cell layouts for the GDS; the memories have only abstracts and stay empty there
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ALLOW_EMPTY := fakeregfile_* fakeram_*
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # Stage keys hold a digest of a stage's inputs and are rewritten only when it changes,
 # so that a stage is redone when the content of its inputs changes, not their dates.
@@ -59,11 +90,22 @@ $(BUILD)/$(1)/%: export BUILD_DIR := $(BUILD)/$(1)
 $(BUILD)/$(1)/%: export SDC_FILE := constraints/$(1).sdc
 $(BUILD)/$(1)/%: export MACRO_LIBS := $(call macro_libs,$(1))
 $(BUILD)/$(1)/%: export MACRO_LEFS := $(call macro_lefs,$(1))
+$(BUILD)/$(1)/%: export ECO_ROOM := $(ECO_ROOM_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_environment,$(level))))
 export PLATFORM_DIR SS_LIBS TT_LIBS FF_LIBS TECH_LEF CELL_LEFS DONT_USE LAYOUT_DONT_USE THREADS SCAN_CHAINS SCAN_EXCLUDE FLOW_HOOKS
+export CTS_ROOT_BUFFER CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN GRT_ADJUSTMENT FILL_CELLS
 
 FLOW_COMMON := $(wildcard flow/common/*.tcl) flow/settings.mk tools/tools.mk
+
+# Hooks of the named flow points that exist
+hooks = $(wildcard $(foreach point,$(1),tools/hooks/$(point).tcl))
+
+# A partition stage is keyed on the values of the settings it reads rather than on the files that
+# hold them, so that a new setting redoes only the stage that reads it and those after it
+PARTITION_COMMON := $(wildcard flow/common/*.tcl)
+LAYOUT_SETTINGS = $(LAYOUT) $(PLATFORM_DIR) $(SS_LIBS) $(TT_LIBS) $(FF_LIBS) $(TECH_LEF) $(CELL_LEFS) \
+  $(LAYOUT_DONT_USE) $(THREADS)
 
 # Synthesis
 define synth_rules
@@ -83,7 +125,7 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 # Partition layout: floorplan, power grid, placement, report, pictures and views
 define layout_rules
 $(BUILD)/$(1)/floorplan.key: $(BUILD)/$(1)/1_synth.v FORCE
-	$$(call stage_key,$$@,$$< flow/partition/outline.py flow/partition/floorplan.tcl flow/partition/$(1)_macros.tcl flow/partition/$(1)_pins.tcl constraints/$(1).sdc $(FLOW_COMMON),$(UTILIZATION_$(1)) $(ASPECT_$(1)) $(COLUMN_$(1)) $(PIN_STRIP))
+	$$(call stage_key,$$@,$$< flow/partition/outline.py flow/partition/floorplan.tcl $$(call hooks,floorplan) flow/partition/$(1)_macros.tcl flow/partition/$(1)_pins.tcl constraints/$(1).sdc $(PARTITION_COMMON),$(UTILIZATION_$(1)) $(ASPECT_$(1)) $(COLUMN_$(1)) $(PIN_STRIP) $(SCAN_EXCLUDE) $(LAYOUT_SETTINGS))
 $(BUILD)/$(1)/2_1_floorplan.odb: $(BUILD)/$(1)/floorplan.key
 	$(PYTHON) flow/partition/outline.py --netlist $(BUILD)/$(1)/1_synth.v --lef $(CELL_LEFS) $(call macro_lefs,$(1)) \
 	  --utilization $(UTILIZATION_$(1)) --aspect $(ASPECT_$(1)) --column $(COLUMN_$(1)) --pin_strip $(PIN_STRIP) \
@@ -91,17 +133,17 @@ $(BUILD)/$(1)/2_1_floorplan.odb: $(BUILD)/$(1)/floorplan.key
 	$(call run_layout,flow/partition/floorplan.tcl,$(BUILD)/$(1)/2_1_floorplan.log)
 
 $(BUILD)/$(1)/pdn.key: $(BUILD)/$(1)/2_1_floorplan.odb FORCE
-	$$(call stage_key,$$@,$$< flow/partition/pdn.tcl $(FLOW_COMMON),)
+	$$(call stage_key,$$@,$$< flow/partition/pdn.tcl $(PARTITION_COMMON),$(LAYOUT_SETTINGS))
 $(BUILD)/$(1)/2_2_pdn.odb: $(BUILD)/$(1)/pdn.key
 	$(call run_layout,flow/partition/pdn.tcl,$(BUILD)/$(1)/2_2_pdn.log)
 
 $(BUILD)/$(1)/place.key: $(BUILD)/$(1)/2_2_pdn.odb FORCE
-	$$(call stage_key,$$@,$$< flow/partition/place.tcl constraints/$(1).sdc $(FLOW_COMMON),$(PLACE_DENSITY_$(1)) $(SCAN_CHAINS))
+	$$(call stage_key,$$@,$$< flow/partition/place.tcl $$(call hooks,place) constraints/$(1).sdc $(PARTITION_COMMON),$(PLACE_DENSITY_$(1)) $(SCAN_CHAINS) $(ECO_ROOM_$(1)) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS))
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.key
 	PLACE_DENSITY=$(PLACE_DENSITY_$(1)) $(call run_layout,flow/partition/place.tcl,$(BUILD)/$(1)/3_place.log)
 
 $(BUILD)/$(1)/report.key: $(BUILD)/$(1)/3_place.odb FORCE
-	$$(call stage_key,$$@,$$< flow/partition/report.tcl constraints/$(1).sdc $(FLOW_COMMON),)
+	$$(call stage_key,$$@,$$< flow/partition/report.tcl $$(call hooks,report) constraints/$(1).sdc $(PARTITION_COMMON),$(LAYOUT_SETTINGS))
 $(BUILD)/$(1)/timing_func.log $(BUILD)/$(1)/timing_shift.log &: $(BUILD)/$(1)/report.key
 	REPORT_MODE=func $(call run_layout,flow/partition/report.tcl,$(BUILD)/$(1)/timing_func.log)
 	REPORT_MODE=shift $(call run_layout,flow/partition/report.tcl,$(BUILD)/$(1)/timing_shift.log)
@@ -110,17 +152,56 @@ $(BUILD)/$(1)/timing_func.log $(BUILD)/$(1)/timing_shift.log &: $(BUILD)/$(1)/re
 $(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.odb flow/partition/image.tcl
 	STAGE=$$* $(PICTURE) flow/partition/image.tcl > $(BUILD)/$(1)/$$*_image.log 2>&1 || { tail $(BUILD)/$(1)/$$*_image.log; exit 1; }
 
-$(BUILD)/$(1)/views.key: $(BUILD)/$(1)/3_place.odb FORCE
-	$$(call stage_key,$$@,$$< flow/partition/views.tcl constraints/$(1).sdc $(FLOW_COMMON),)
-$(BUILD)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) &: $(BUILD)/$(1)/views.key
+# Clock tree, global and detailed route, fill
+$(BUILD)/$(1)/cts.key: $(BUILD)/$(1)/3_place.odb FORCE
+	$$(call stage_key,$$@,$$< flow/partition/cts.tcl $$(call hooks,cts) constraints/$(1).sdc $(PARTITION_COMMON),$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(LAYOUT_CTS_OPTIONS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ECO_ROOM_$(1)) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS))
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.key
+	$(call run_layout,flow/partition/cts.tcl,$(BUILD)/$(1)/4_cts.log)
+	@grep -h "^summary\|^wns\|^tns\|^worst\|^Design area" $(BUILD)/$(1)/4_cts.log
+
+$(BUILD)/$(1)/grt.key: $(BUILD)/$(1)/4_cts.odb FORCE
+	$$(call stage_key,$$@,$$< flow/partition/grt.tcl $$(call hooks,grt) constraints/$(1).sdc $(PARTITION_COMMON),$(GRT_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ECO_ROOM_$(1)) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS))
+$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/grt.key
+	$(call run_layout,flow/partition/grt.tcl,$(BUILD)/$(1)/5_1_grt.log)
+	@grep -h "^summary\|^wns\|^tns\|^worst\|^Design area\|overflow" $(BUILD)/$(1)/5_1_grt.log
+
+$(BUILD)/$(1)/route.key: $(BUILD)/$(1)/5_1_grt.odb FORCE
+	$$(call stage_key,$$@,$$< flow/partition/route.tcl $$(call hooks,route route_repair) constraints/$(1).sdc $(PARTITION_COMMON),$(SETUP_MARGIN) $(HOLD_MARGIN) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS))
+$(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/route.key
+	$(call run_layout,flow/partition/route.tcl,$(BUILD)/$(1)/5_2_route.log)
+
+$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/5_2_route.odb FORCE
+	$$(call stage_key,$$@,$$< flow/partition/final.tcl $$(call hooks,final) constraints/$(1).sdc $(PARTITION_COMMON),$(FILL_CELLS) $(LAYOUT_SETTINGS))
+$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v &: $(BUILD)/$(1)/final.key
+	$(call run_layout,flow/partition/final.tcl,$(BUILD)/$(1)/6_final.log)
+	@grep -h "^summary\|^wns\|^tns\|^worst\|^Design area" $(BUILD)/$(1)/6_final.log
+
+# GDS from the final DEF and the kit's cell layouts
+$(BUILD)/$(1)/gds.key: $(BUILD)/$(1)/6_final.def FORCE
+	$$(call stage_key,$$@,$$< flow/common/gds.py,$(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS) $(CELL_GDS) $(GDS_ALLOW_EMPTY))
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/gds.key
+	$(PYTHON) flow/common/gds.py --def $(BUILD)/$(1)/6_final.def --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) --gds $(CELL_GDS) --allow_empty $(GDS_ALLOW_EMPTY) \
+	  --output $(BUILD)/$(1)/6_final.gds > $(BUILD)/$(1)/6_final_gds.log 2>&1 || { tail $(BUILD)/$(1)/6_final_gds.log; exit 1; }
+
+# Views for the top from the routed layout: abstract, netlist, and Liberty and SPEF per corner
+$(BUILD)/$(1)/views.key: $(BUILD)/$(1)/6_final.odb FORCE
+	$$(call stage_key,$$@,$$< flow/partition/views.tcl constraints/$(1).sdc $(PARTITION_COMMON),$(CORNERS) $(LAYOUT_SETTINGS))
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).v $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib $(BUILD)/$(1)/$(1)_$(corner).spef) &: $(BUILD)/$(1)/views.key
 	$(foreach corner,$(CORNERS),CORNER=$(corner) $(call run_layout,flow/partition/views.tcl,$(BUILD)/$(1)/views_$(corner).log)
 	)
 
-.PHONY: floorplan-$(1) pdn-$(1) place-$(1) views-$(1)
+.PHONY: floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) views-$(1) layout-$(1)
 floorplan-$(1): $(BUILD)/$(1)/2_1_floorplan.odb $(BUILD)/$(1)/2_1_floorplan.png
 pdn-$(1): $(BUILD)/$(1)/2_2_pdn.odb $(BUILD)/$(1)/2_2_pdn.png
 place-$(1): floorplan-$(1) pdn-$(1) $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/3_place.png $(BUILD)/$(1)/timing_func.log
-views-$(1): $(BUILD)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
+cts-$(1): place-$(1) $(BUILD)/$(1)/4_cts.odb $(BUILD)/$(1)/4_cts.png
+grt-$(1): cts-$(1) $(BUILD)/$(1)/5_1_grt.odb $(BUILD)/$(1)/5_1_grt.png
+route-$(1): grt-$(1) $(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/5_2_route.png
+final-$(1): route-$(1) $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.png
+gds-$(1): final-$(1) $(BUILD)/$(1)/6_final.gds
+views-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).v $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib $(BUILD)/$(1)/$(1)_$(corner).spef)
+layout-$(1): gds-$(1) views-$(1)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call layout_rules,$(level))))
 

@@ -95,3 +95,8 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks reg_clk]
 # Drop hold from the core clock to the register clock, which are asynchronous
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# Core reset into the register-clock copy of it
+# rst_n clears the reg_clk copy of the core reset at once, and the two synchronizer stages retime its release,
+# so this path is bounded by one register-clock period rather than by the core period of the crossings above.
+set_max_delay -ignore_clock_latency [get_property [get_clocks reg_clk] period] -from [get_ports rst_n] -to [get_cells {u_port_core_reset_sync.stage*}]

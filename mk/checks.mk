@@ -24,8 +24,8 @@ CHECK_DEPENDS ?= 1
 check_def = $(firstword $(wildcard $(BUILD)/$(1)/6_final.def) $(BUILD)/$(1)/3_place.def)
 check_layout = $(if $(filter 1,$(CHECK_DEPENDS)),$(patsubst %.def,%.odb,$(call check_def,$(1))))
 
-.PHONY: checks2 scan-sim scan-sim-test fourstate fourstate-test flat-timing flat-timing-test
-checks2: scan-sim fourstate flat-timing
+.PHONY: project-checks scan-sim scan-sim-test fourstate fourstate-test flat-timing flat-timing-test
+project-checks: scan-sim fourstate flat-timing
 scan-sim: $(addprefix scan-sim-,$(CHECK_LEVELS))
 
 # Scan shift through every chain. The top is simulated with the partitions' netlists, so its chains 0 to 9
@@ -58,15 +58,16 @@ fourstate-test:
 	$(PYTHON) scripts/sim/test_fourstate.py --simulate $(CHECK_SIMULATE) --build $(CHECKS2_DIR)/fourstate_test
 
 # Flat timing of the routed views once every level has them, else of the placed layouts with estimated wires.
-# The final stage extracts one SPEF, which serves both corners, unless FLAT_SPEF names one per corner.
+# The final stage extracts one SPEF, which serves both corners, unless FLAT_SPEF names one per corner
+# ({corner} stands for ss or ff). FLAT_ROUTED= times the placed layouts even where routed views exist.
 FLAT_SPEF ?= 6_final.spef
-flat_routed = $(if $(strip $(foreach level,$(CHECK_LEVELS),\
+FLAT_ROUTED ?= $(if $(strip $(foreach level,$(CHECK_LEVELS),\
   $(if $(wildcard $(BUILD)/$(level)/6_final.v),,missing))),,1)
-FLAT_VIEWS = $(if $(flat_routed),\
+FLAT_VIEWS = $(if $(FLAT_ROUTED),\
   $(foreach level,$(CHECK_LEVELS),--routed $(level) $(BUILD)/$(level)/6_final.v $(BUILD)/$(level)/$(FLAT_SPEF)),\
   $(foreach level,$(CHECK_LEVELS),--placed $(level) $(BUILD)/$(level)/3_place.def) \
   --lefs $(CHECK_LEFS) --block_lefs $(CHECK_BLOCK_LEFS) --block_libs $(CHECK_BLOCK_LIBS) --rc $(PLATFORM_DIR)/setRC.tcl)
-FLAT_DEPENDS = $(if $(filter 1,$(CHECK_DEPENDS)),$(if $(flat_routed),\
+FLAT_DEPENDS = $(if $(filter 1,$(CHECK_DEPENDS)),$(if $(FLAT_ROUTED),\
   $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/6_final.odb),\
   $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/3_place.odb)))
 FLAT_ARGUMENTS = --top $(CHECK_TOP) $(FLAT_VIEWS) --libs ss "$(SS_LIBS) $(CHECK_MACRO_LIBS)" \
