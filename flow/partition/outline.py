@@ -9,6 +9,16 @@ import sys
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 
+# Flip-flops are swapped for their scan twins after the floorplan, so size the core for the twins
+SCAN_TWIN = re.compile(r"^DFFHQNx(\d)_ASAP7_75t_(\w+)$")
+
+
+def scan_twin(name):
+    match = SCAN_TWIN.match(name)
+    if match:
+        return f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}"
+    return name
+
 
 def read_sizes(lef_files):
     sizes = {}
@@ -56,8 +66,11 @@ def main():
     if not macros:
         sys.exit("outline: no macro found in the netlist")
 
-    # Sum the areas
-    cell_area = sum(sizes[name][0] * sizes[name][1] * count for name, count in cells.items())
+    # Sum the areas, each flip-flop at its scan twin's size
+    cell_area = 0.0
+    for name, count in cells.items():
+        width, height = sizes.get(scan_twin(name), sizes[name])
+        cell_area += width * height * count
     macro_area = sum(sizes[name][0] * sizes[name][1] * count for name, count in macros.items())
     core_area = (cell_area + macro_area) / args.utilization
 
