@@ -5,8 +5,8 @@ patience = 2
 
 [files]
 synth = "build/verifier/1_synth.v"
-def = "build/verifier/final.def"
-gds = "build/verifier/final.gds"
+def = "build/verifier/6_final.def"
+gds = "build/verifier/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -5,8 +5,8 @@ patience = 2
 
 [files]
 synth = "build/vote_tile/1_synth.v"
-def = "build/vote_tile/final.def"
-gds = "build/vote_tile/final.gds"
+def = "build/vote_tile/6_final.def"
+gds = "build/vote_tile/6_final.gds"
 
 [[mode]]
 name = "func"

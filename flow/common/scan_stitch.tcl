@@ -64,7 +64,8 @@ proc drive_scan_output {name source} {
       remove_unloaded $driver
     }
   }
-  set buffer [odb::dbInst_create [ord::get_db_block] $::buffer_master "scan_buffer_$name"]
+  # Keep brackets out of the instance name, which the parasitics' name map would escape
+  set buffer [odb::dbInst_create [ord::get_db_block] $::buffer_master "scan_buffer_[string map {[ _ ] {}} $name]"]
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]

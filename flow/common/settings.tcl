@@ -28,6 +28,38 @@ proc read_constraints {mode} {
   read_sdc $::env(SDC_FILE)
 }
 
+# Read the cell libraries of several corners, and the memories' typical views once
+proc read_corner_libraries {corners} {
+  foreach corner $corners {
+    foreach library $::env([string toupper $corner]_LIBS) {
+      read_liberty $library
+    }
+  }
+  foreach library $::env(MACRO_LIBS) {
+    read_liberty $library
+  }
+  set_dont_use $::env(LAYOUT_DONT_USE)
+}
+
+# Read each mode's constraints and time every mode at every corner, as scenes named MODE_CORNER.
+# Called again once the tree is built, so that the port budgets count from its mean arrival.
+proc read_scenes {modes corners} {
+  foreach mode $modes {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc -mode $mode $::env(SDC_FILE)
+  }
+  if {[info exists ::scenes_defined]} {
+    return
+  }
+  foreach mode $modes {
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode \
+        -liberty [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)]
+    }
+  }
+  set ::scenes_defined 1
+}
+
 # Run a hook of the team's tools, if there is one for this point of the flow
 proc run_hook {name} {
   if {[info exists ::env(FLOW_HOOKS)]} {
@@ -48,4 +80,35 @@ proc save_stage {name} {
 proc set_layers {} {
   set_routing_layers -signal M2-M6 -clock M4-M6
   source $::platform_dir/setRC.tcl
+}
+
+# Keep free sites beside the registers of the logic that a planned change will grow, given in
+# ECO_ROOM as {PATTERN SITES}, so that the change finds room beside the logic it joins
+proc reserve_eco_room {} {
+  if {![info exists ::env(ECO_ROOM)] || [llength $::env(ECO_ROOM)] != 2} {
+    return
+  }
+  lassign $::env(ECO_ROOM) pattern sites
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  if {![llength $found]} {
+    error "eco room: no instance matches $pattern"
+  }
+  set_placement_padding -instances [get_cells $found] -left $sites -right $sites
+  puts "eco room: $sites free sites kept on each side of [llength $found] cells matching $pattern"
+}
+
+# Print the worst setup and hold slack and their totals over every scene
+proc report_summary {stage} {
+  puts "summary: $stage"
+  report_wns -digits 1
+  report_tns -digits 1
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_design_area
 }

@@ -8,6 +8,7 @@ read_libraries ss
 read_db $build_dir/2_2_pdn.odb
 read_constraints func
 set_layers
+reserve_eco_room
 run_hook place
 
 # Place globally with the timing of the functional mode
@@ -16,9 +17,12 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # Stitch the chains by location
 source flow/common/scan_stitch.tcl
 
-# Repair slew, load and fanout, the scan enable included, then setup
+# Put a buffer on every input port, so that no port meets logic directly
 estimate_parasitics -placement
-repair_design -case_ports
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# Repair slew, load and fanout, the scan enable included, then setup
+repair_design {*}$::env(LAYOUT_REPAIR_DESIGN_OPTIONS)
 repair_timing -setup
 
 # Legalize and join the new cells to the grid

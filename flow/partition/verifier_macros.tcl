@@ -1,7 +1,9 @@
 # Verifier memories
 
-# Stand the histogram banks in four columns of two, flush with the top of the core: one on each side
-# edge and two back to back in the middle, each turned so that its pins face the logic beside it.
+# Stand the histogram banks in a column of four on each side edge, flush with the top of the core,
+# each turned so that its pins face the logic in the middle. Columns of two with a pair in the middle
+# walled off M2 and M4 across the die's centre, and the east-west traffic between the banks and the
+# shared units overflowed global routing beside them.
 set banks [find_macros]
 if {[llength $banks] != 8} {
   error "verifier: expected 8 memories, found [llength $banks]"
@@ -11,10 +13,13 @@ set core_left [expr {[$core xMin] / 1000.0}]
 set core_right [expr {[$core xMax] / 1000.0}]
 set core_top [expr {[$core yMax] / 1000.0}]
 set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / 1000.0}]
-set middle [expr {$core_left + [snap_down [expr {($core_right - $core_left) / 2}] 0.054]}]
-set east [expr {$core_left + [snap_down [expr {$core_right - $bank_width - $core_left}] 0.054]}]
 
-stack_column [lrange $banks 0 1] $core_left $core_top MY
-stack_column [lrange $banks 2 3] [expr {$middle - $bank_width}] $core_top R0
-stack_column [lrange $banks 4 5] $middle $core_top MY
-stack_column [lrange $banks 6 7] $east $core_top R0
+# Keep three M4 tracks between banks. Their obstructions cover M4 to the edge, and the wire into
+# the lowest pin of a bank broke the spacing to the bank below when they touched.
+# Keep each column's pins, 12 nm inside its inner edge, off the M5 tracks.
+set pin_x 0.012
+set west [between_tracks $core_left [expr {$bank_width - $pin_x}] 1 M5]
+stack_column [lrange $banks 0 3] $west $core_top MY 0.144
+set east [expr {$core_left + [snap_down [expr {$core_right - $bank_width - $core_left}] 0.054]}]
+set east [between_tracks $east $pin_x -1 M5]
+stack_column [lrange $banks 4 7] $east $core_top R0 0.144

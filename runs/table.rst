@@ -1,0 +1,32 @@
+Runs
+====
+
+Each row is one run of a partition's flow, or one sign-off run of its result. Setup and hold are the
+worst slack over both modes at the slow and the fast corner: the router's own figure for a flow
+run, the sign-off's after its own extraction for a sign-off run. Overflow is that of global routing
+beyond the raw tracks. DRC counts the detailed router's markers, or for a sign-off run the deck's
+markers outside the rules that stock blocks break too. Area is that of the cells and memories and
+its share of the core. The records named in the last column give the paths, causes and fixes.
+
+====  ==========  ==========================  ========  ========  =========  ===========  =====  ============  ==========================
+Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overflow     DRC    Area (um2)    Record
+====  ==========  ==========================  ========  ========  =========  ===========  =====  ============  ==========================
+1     vote_tile   4_cts, RVT tree             -25.1     -3369     +5.6       .            .      8,379 (61%)   ``vote_tile_clock_tree``
+2     vote_tile   6_final, GDS, views         +12.8     0         +14.3      0            0      8,407 (61%)   ``vote_tile_route``
+3     vote_tile   sign-off of run 2: FAIL     +17.5     0         +12.7      .            0      8,407 (61%)   ``vote_tile_signoff``
+4     vote_tile   5_2_route, not closed       .         .         .          0            1,383  .             ``vote_tile_route``
+5     vote_tile   5_2_route, not closed       .         .         .          0            417    .             ``vote_tile_route``
+6     vote_tile   6_final, GDS, views         +10.6     0         +13.8      0            0      8,354 (57%)   ``vote_tile_route``
+7     vote_tile   sign-off of run 6           .         .         .          .            .      .             ``vote_tile_signoff``
+8     verifier    5_1_grt, failed             +1.5      0         +10.0      224,268      .      13,193 (59%)  ``verifier_floorplan``
+9     verifier    3_place, route trial        0.0       0         -10.1      39% of die   .      .             ``verifier_floorplan``
+10    verifier    6_final, not closed         +19.2     0         +13.8      0            6      13,137 (58%)  ``verifier_route``
+11    verifier    6_final, GDS, views         +19.0     0         +11.0      0            0      13,046 (58%)  ``verifier_route``
+12    verifier    6_final, GDS, views         +17.9     0         +11.7      0            0      13,099 (55%)  ``verifier_route``
+13    verifier    sign-off of run 12          .         .         .          .            .      .             ``verifier_signoff``
+====  ==========  ==========================  ========  ========  =========  ===========  =====  ============  ==========================
+
+Runs 1 to 3 and 8 to 11 are on the RTL as it stood before the changes that landed during this work
+(among them ``VOTE_LANES`` = 3 and outlines sized for the scan flops), runs 4 to 7, 12 and 13 on the
+RTL after them. Run 9 was placed and routed globally without a clock tree, and its overflow is the
+share of the die that asked for more tracks than detailed routing can fill.

@@ -1,0 +1,53 @@
+Vote tile sign-off
+==================
+
+First run
+---------
+
+The first whole sign-off run of the vote tile (``signoff run signoff/vote_tile.toml -j 4
+--record``) judged the routed database of run 2 and took 64 minutes, most of it in the mutants,
+DRC and the gate-level simulations. It ended in ``SIGNOFF FAIL``, with 21 checks passed:
+
+.. code-block:: text
+
+   FAIL  parasitics   4 of 42300 loaded nets have no or partial parasitics (unrouted or open?):
+                      scan_out[0], scan_out[1], net2469, net2909
+   FAIL  electrical   port_buffers: 3 ports meet logic with no buffer or pad between:
+                      ctl_pass2, ctl_scan, seg_ready
+   ERROR power, ir    the parasitics do not fit the layout (instance scan_buffer_scan_out\[0\]:Y not found)
+   FAIL  rtl          2033 of 7234 registers' next states differ from the RTL
+   FAIL  mutants      66.667 % (at least 85), 20 of 30 caught
+
+Timing, clocks, routing, DRC and LVS passed:
+
+========================================  ===========
+Figure                                    Value
+========================================  ===========
+Setup slack, func at SS                   +17.5 ps
+Hold slack, func at FF                    +12.7 ps
+Clock latency at SS (mean)                231 ps
+Clock skew                                11.0 ps
+Port skew                                 5.4 ps
+DRC markers outside the stock rules       0 (17,359 in stock rules)
+Wire length                               381,368 um
+========================================  ===========
+
+Diagnosis and fixes
+-------------------
+
+The scan stitching named the buffers at the scan outputs after their ports
+(``scan_buffer_scan_out[0]``). The extracted parasitics escape the brackets of such an instance
+name, and the timer then finds neither the buffer's pins nor, with them, the two nets on each side.
+That one fault failed ``parasitics`` and stopped ``power`` and ``ir``. The buffers are now named
+without brackets (``scan_buffer_scan_out_0``).
+
+Three inputs drove a single gate each, and the repairs had left them without a buffer. Placement
+now puts a ``BUFx2`` on every input port (``buffer_ports -inputs``) before it repairs the design.
+
+The ``rtl`` check compared the netlist with RTL that had changed after the netlist was synthesized
+(``vote_tile_tracker.sv`` and ``vote_tile_positions.sv`` at 10:40, ``vote_tile.sv`` at 11:04,
+against synthesis at 10:25). The equivalence of the final and the synthesized netlist passed, so
+the layout kept the logic, and a run from the current RTL answers it.
+
+The mutants are the testbench's: ten of thirty survived, in the scan, the peak test, the peak sort,
+the position queues, the trackers and the peak list. No flow change can catch them.
