@@ -24,9 +24,20 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 11    verifier    6_final, GDS, views         +19.0     0         +11.0      0            0      13,046 (58%)  ``verifier_route``
 12    verifier    6_final, GDS, views         +17.9     0         +11.7      0            0      13,099 (55%)  ``verifier_route``
 13    verifier    sign-off of run 12          .         .         .          .            .      .             ``verifier_signoff``
+14    top         5_1_grt, failed             .         .         .          446,901      .      .             ``top_route``
+15    top         6_final, GDS, merged        -2445.5   -4890.9   +10.5      0            0      .             ``top_route``
+16    top         6_final, GDS, merged        -2437.4   -4874.7   +12.6      0            0      84,207 (57%)  ``top_route``
+17    top         sign-off of run 16: FAIL    +1.7      0         +12.0      .            .      3,480         ``top_signoff``
+18    top         6_final, GDS, merged        +83.9     0         +16.0      0            0      89,300 (57%)  ``top_route``
+19    top         sign-off of run 18, no DRC  +79.1     0         +14.3      .            .      3,468         ``top_signoff``
 ====  ==========  ==========================  ========  ========  =========  ===========  =====  ============  ==========================
 
 Runs 1 to 3 and 8 to 11 are on the RTL as it stood before the changes that landed during this work
 (among them ``VOTE_LANES`` = 3 and outlines sized for the scan flops), runs 4 to 7, 12 and 13 on the
 RTL after them. Run 9 was placed and routed globally without a clock tree, and its overflow is the
 share of the die that asked for more tracks than detailed routing can fill.
+
+The level ``top`` is ``eggplant_fpd``, whose area counts the partitions' blocks; a sign-off row gives
+the top's own cell area. Run 14 used the partitions' placed views. Runs 15 and 16 carry the
+router's figure for ``rst_n`` into the register clock's reset synchronizer in ``shift``, which
+sign-off does not time against the 1 ns bound (run 17); it went once the port had a buffer.

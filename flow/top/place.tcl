@@ -10,15 +10,18 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 source $platform_dir/setRC.tcl
 run_hook place
 
+# Buffer the ports, so that every port meets a buffer before any logic
+buffer_ports
+
 # Place globally with the timing of the functional mode
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # Stitch the top's own chains by location
-source flow/common/scan_stitch.tcl
+source flow/top/scan_stitch.tcl
 
 # Repair slew, load and fanout, the scan enable included, then setup
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$::env(LAYOUT_REPAIR_DESIGN_OPTIONS)
 repair_timing -setup
 
 # Legalize

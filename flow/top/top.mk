@@ -4,11 +4,14 @@ TOP := eggplant_fpd
 TOP_DIR = $(BUILD)/$(TOP)
 TOP_BLOCK_LEFS = $(BUILD)/vote_tile/vote_tile.lef $(BUILD)/verifier/verifier.lef
 TOP_BLOCK_LIBS = $(BUILD)/vote_tile/vote_tile_ss.lib $(BUILD)/verifier/verifier_ss.lib
-TOP_FLOW := flow/top/floorplan.py flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/place.tcl flow/top/top.mk
+TOP_FLOW := flow/top/floorplan.py flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/place.tcl
 TOP_PLACE_DENSITY := 0.55
 
 # The top's own chains: chain 10 on the core clock, chain 11 on the register clock
 TOP_SCAN_CHAINS := {clk {scan_in[10] scan_out[10]}} {reg_clk {scan_in[11] scan_out[11]}}
+
+# Height of the bands along which the top's chains run, eight rows
+TOP_SCAN_BAND := 2.16
 
 # Give the top's stages the partitions as blocks. Settings on a target outrank those on the level's pattern.
 TOP_STAGES = $(TOP_DIR)/2_1_floorplan.odb $(TOP_DIR)/2_2_pdn.odb $(TOP_DIR)/3_place.odb
@@ -16,6 +19,7 @@ $(TOP_STAGES): export MACRO_LEFS = $(TOP_BLOCK_LEFS)
 $(TOP_STAGES): export MACRO_LIBS = $(TOP_BLOCK_LIBS)
 $(TOP_STAGES): export SCAN_CHAINS = $(TOP_SCAN_CHAINS)
 $(TOP_STAGES): export PLACE_DENSITY = $(TOP_PLACE_DENSITY)
+$(TOP_STAGES): export SCAN_BAND_HEIGHT = $(TOP_SCAN_BAND)
 
 # $(call run_logged,COMMAND,LOG) shows the log and keeps the command's exit status
 run_logged = { $(1); } > $(2) 2>&1; status=$$?; cat $(2); test $$status -eq 0
@@ -38,7 +42,7 @@ $(TOP_DIR)/2_2_pdn.odb: $(TOP_DIR)/pdn.key
 
 # Placement
 $(TOP_DIR)/place.key: $(TOP_DIR)/2_2_pdn.odb FORCE
-	$(call stage_key,$@,$< flow/top/place.tcl constraints/$(TOP).sdc $(FLOW_COMMON),$(TOP_PLACE_DENSITY) $(TOP_SCAN_CHAINS))
+	$(call stage_key,$@,$< flow/top/place.tcl flow/top/scan_stitch.tcl constraints/$(TOP).sdc $(FLOW_COMMON),$(TOP_PLACE_DENSITY) $(TOP_SCAN_CHAINS) $(TOP_SCAN_BAND))
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.key
 	$(call run_layout,flow/top/place.tcl,$(TOP_DIR)/3_place.log)
 
@@ -46,6 +50,80 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.key
 floorplan-$(TOP): $(TOP_DIR)/2_1_floorplan.odb
 pdn-$(TOP): $(TOP_DIR)/2_2_pdn.odb
 place-$(TOP): $(TOP_DIR)/3_place.odb
+
+# Stages after placement time both corners with the partitions' views of each corner
+TOP_BLOCK_VIEWS = $(TOP_BLOCK_LEFS) $(foreach corner,ss ff,$(BUILD)/vote_tile/vote_tile_$(corner).lib \
+  $(BUILD)/verifier/verifier_$(corner).lib)
+TOP_LAYOUT_STAGES = $(foreach stage,4_1_cts 4_2_repair 4_3_hold 5_1_grt 5_2_route 5_3_fill 6_final,$(TOP_DIR)/$(stage).odb)
+$(TOP_LAYOUT_STAGES) $(TOP_DIR)/%.png: export MACRO_LEFS = $(TOP_BLOCK_LEFS)
+$(TOP_LAYOUT_STAGES): export BLOCK_LIBS_SS = $(BUILD)/vote_tile/vote_tile_ss.lib $(BUILD)/verifier/verifier_ss.lib
+$(TOP_LAYOUT_STAGES): export BLOCK_LIBS_FF = $(BUILD)/vote_tile/vote_tile_ff.lib $(BUILD)/verifier/verifier_ff.lib
+$(TOP_LAYOUT_STAGES): export CTS_BLOCK_BALANCE = $(TOP_BLOCK_BALANCE)
+
+# Global route: share of each layer's tracks held back. The top's rows are sparse, so its cells need
+# fewer tracks for pin access than the partitions' settings keep; M2 keeps more, since the pins land there.
+TOP_GRT_ADJUSTMENTS := M2 0.20 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10
+$(TOP_DIR)/5_1_grt.odb: export TOP_GRT_ADJUSTMENTS := $(TOP_GRT_ADJUSTMENTS)
+
+# Share of each slew limit that the top's repairs keep in hand for the routed wires, in percent
+TOP_SLEW_MARGIN := 30
+$(TOP_LAYOUT_STAGES): export TOP_SLEW_MARGIN := $(TOP_SLEW_MARGIN)
+
+# Largest gap in ps between the clock at the partitions' registers and at the top's own
+TOP_BLOCK_BALANCE := 30
+
+# $(call top_stage,STAGE,SCRIPT,FROM,SETTINGS,HOOKS): a stage that starts from the database FROM.
+# Settings are passed as $$(NAME), since the Makefile sets some of them after this file.
+define top_stage
+$(TOP_DIR)/$(1).key: $(TOP_DIR)/$(3).odb $(TOP_BLOCK_VIEWS) FORCE
+	$$(call stage_key,$$@,$$(filter-out FORCE,$$^) flow/top/$(2) flow/top/settings.tcl \
+	  $$(call hooks,$(5)) constraints/$(TOP).sdc $$(FLOW_COMMON),$(4))
+$(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).key
+	$$(call run_layout,flow/top/$(2),$(TOP_DIR)/$(1).log)
+	@grep -h "^summary\|^wns\|^tns\|^worst\|^slack:\|^balance\|^\[INFO GRT-9010\]\|^Total  \|^\[INFO DRT-0199\]" $(TOP_DIR)/$(1).log || true
+endef
+$(eval $(call top_stage,4_1_cts,cts.tcl,3_place,$$(CTS_ROOT_BUFFER) $$(CTS_BUFFERS) $$(LAYOUT_CTS_OPTIONS) $(TOP_BLOCK_BALANCE),cts))
+$(eval $(call top_stage,4_2_repair,repair.tcl,4_1_cts,$$(SETUP_MARGIN) $$(LAYOUT_REPAIR_DESIGN_OPTIONS) $(TOP_SLEW_MARGIN),repair))
+$(eval $(call top_stage,4_3_hold,hold.tcl,4_2_repair,$$(HOLD_MARGIN),hold))
+$(eval $(call top_stage,5_1_grt,grt.tcl,4_3_hold,$(TOP_GRT_ADJUSTMENTS) $$(SETUP_MARGIN) $$(HOLD_MARGIN) $(TOP_SLEW_MARGIN),grt))
+$(eval $(call top_stage,5_2_route,route.tcl,5_1_grt,$$(SETUP_MARGIN) $$(HOLD_MARGIN),route route_repair))
+$(eval $(call top_stage,5_3_fill,fill.tcl,5_2_route,$$(FILL_CELLS),fill))
+$(eval $(call top_stage,6_final,final.tcl,5_3_fill,$(TOP_BLOCK_BALANCE),final))
+
+# Pictures of each stage from its DEF
+$(TOP_DIR)/%.png: $(TOP_DIR)/%.odb flow/top/image.tcl
+	STAGE=$* $(PICTURE) flow/top/image.tcl > $(TOP_DIR)/$*_image.log 2>&1 || { tail $(TOP_DIR)/$*_image.log; exit 1; }
+
+# GDS of the top's own layout, then the partitions' layouts merged into their placeholders
+TOP_BLOCK_GDS = $(BUILD)/vote_tile/6_final.gds $(BUILD)/verifier/6_final.gds
+$(TOP_DIR)/gds.key: $(TOP_DIR)/6_final.odb $(TOP_BLOCK_GDS) FORCE
+	$(call stage_key,$@,$(TOP_DIR)/6_final.def $(TOP_BLOCK_GDS) flow/common/gds.py flow/top/merge_gds.py flow/settings.mk,$(CELL_GDS) $(GDS_ALLOW_EMPTY))
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/gds.key
+	$(PYTHON) flow/common/gds.py --def $(TOP_DIR)/6_final.def --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_BLOCK_LEFS) --gds $(CELL_GDS) --allow_empty $(GDS_ALLOW_EMPTY) vote_tile verifier \
+	  --output $(TOP_DIR)/6_final_top.gds > $(TOP_DIR)/6_final_gds.log 2>&1 || { tail $(TOP_DIR)/6_final_gds.log; exit 1; }
+	$(PYTHON) flow/top/merge_gds.py --top $(TOP_DIR)/6_final_top.gds --blocks $(TOP_BLOCK_GDS) \
+	  --allow_empty $(GDS_ALLOW_EMPTY) --output $@ >> $(TOP_DIR)/6_final_gds.log 2>&1 || { tail $(TOP_DIR)/6_final_gds.log; exit 1; }
+	@grep -h "^merge" $(TOP_DIR)/6_final_gds.log
+
+# Top nets may cross a partition only north to south on M7
+$(TOP_DIR)/crossings.log: $(TOP_DIR)/6_final.odb flow/top/check_crossings.py
+	$(call run_logged,$(PYTHON) flow/top/check_crossings.py --def $(TOP_DIR)/6_final.def --lef $(TOP_BLOCK_LEFS),$@.new)
+	@mv $@.new $@
+
+# The same check on a layout with one east-west M7 wire over a tile, which it must refuse
+checks-crossings-bad-case: $(TOP_DIR)/6_final.odb
+	$(PYTHON) flow/top/check_crossings.py --def $(TOP_DIR)/6_final.def --lef $(TOP_BLOCK_LEFS) --add_bad_wire \
+	  > $(TOP_DIR)/crossings_bad_case.log 2>&1; test $$? -eq 1 || { cat $(TOP_DIR)/crossings_bad_case.log; exit 1; }
+	@grep "crossings: FAIL, 1 shapes" $(TOP_DIR)/crossings_bad_case.log || { cat $(TOP_DIR)/crossings_bad_case.log; exit 1; }
+
+.PHONY: cts-$(TOP) grt-$(TOP) route-$(TOP) final-$(TOP) gds-$(TOP) layout-$(TOP) checks-crossings-bad-case
+cts-$(TOP): place-$(TOP) $(foreach stage,4_1_cts 4_2_repair 4_3_hold,$(TOP_DIR)/$(stage).odb $(TOP_DIR)/$(stage).png)
+grt-$(TOP): cts-$(TOP) $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_1_grt.png
+route-$(TOP): grt-$(TOP) $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.png
+final-$(TOP): route-$(TOP) $(TOP_DIR)/5_3_fill.odb $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.png $(TOP_DIR)/crossings.log
+gds-$(TOP): final-$(TOP) $(TOP_DIR)/6_final.gds
+layout-$(TOP): gds-$(TOP)
 
 # Checks of the floorplan and scan targets, each level on its placed DEF
 CHECKS_DIR = $(BUILD)/checks

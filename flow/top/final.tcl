@@ -1,0 +1,32 @@
+# Top final database
+
+source flow/top/settings.tcl
+
+open_top_stage 5_3_fill
+run_hook final
+check_placement
+check_supplies
+check_macros
+
+# Save before extraction, which drops the router's patches
+save_stage 6_final
+write_verilog $build_dir/6_final.v
+
+# Extract and time every mode at both corners
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
+report_summary "final, extracted"
+report_scene_slacks {func_ss func_ff shift_ss shift_ff}
+report_clock_skew -digits 1
+report_clock_skew -hold -digits 1
+report_block_balance clk {ss ff} $::env(CTS_BLOCK_BALANCE)
+foreach scene {func_ss func_ff shift_ss shift_ff} {
+  puts "scene: $scene"
+  report_checks -path_delay max -scenes $scene -group_path_count 5 -format end -digits 1
+  report_checks -path_delay min -scenes $scene -group_path_count 5 -format end -digits 1
+}
+report_checks -path_delay max -digits 1 -fields {fanout cap slew}
+report_checks -path_delay min -digits 1 -fields {fanout cap slew}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+check_constrained

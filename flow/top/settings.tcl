@@ -1,0 +1,184 @@
+# Top session settings
+
+source flow/common/settings.tcl
+source flow/common/checks.tcl
+
+# Read the cells and the partitions' timing views of each corner
+proc read_top_libraries {corners} {
+  foreach corner $corners {
+    set tag [string toupper $corner]
+    foreach library [concat $::env(${tag}_LIBS) $::env(BLOCK_LIBS_$tag)] {
+      read_liberty $library
+    }
+  }
+  set_dont_use $::env(LAYOUT_DONT_USE)
+
+  # Free the RVT hold buffers, which the rule against weak drives bars. Most hold misses at the top are
+  # on paths from a partition's outputs, and one of these pads a path where a chain of buffers would.
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+}
+
+# Time every mode at every corner, each corner with the partitions' views of that corner.
+# Called again once the tree is built, so that the port budgets count from its mean arrival.
+proc read_top_scenes {modes corners} {
+  foreach mode $modes {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc -mode $mode $::env(SDC_FILE)
+  }
+  if {[info exists ::scenes_defined]} {
+    return
+  }
+  foreach mode $modes {
+    foreach corner $corners {
+      set tag [string toupper $corner]
+      define_scene ${mode}_$corner -mode $mode -liberty [concat $::env(${tag}_LIBS) $::env(BLOCK_LIBS_$tag)]
+    }
+  }
+  set ::scenes_defined 1
+}
+
+# Read a stage's database with both corners and both modes
+proc open_top_stage {stage} {
+  read_views
+  read_top_libraries {ss ff}
+  read_db $::build_dir/$stage.odb
+  set ::clock_tree_built 1
+  read_top_scenes {func shift} {ss ff}
+  set_top_layers
+}
+
+# Route the top's signals up to M7 and price its wires
+proc set_top_layers {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# Return the clock tree delay inside a partition at a clock slew, from the max_clock_tree_path arc of its
+# view. The arc's table is indexed by the slew at the pin.
+proc block_latency {library_file pin slew} {
+  set channel [open $library_file]
+  set text [read $channel]
+  close $channel
+  set at [string first "pin(\"$pin\")" $text]
+  if {$at < 0} {
+    error "block latency: no pin $pin in $library_file"
+  }
+  set at [string first "max_clock_tree_path" $text $at]
+  if {$at < 0 || ![regexp -start $at {cell_rise\s*\(\s*(\w+)\s*\)\s*\{\s*values\s*\(\s*"([^"]*)"} $text -> template values]} {
+    error "block latency: no max_clock_tree_path arc on $pin in $library_file"
+  }
+  set values [split [string map {" " ""} $values] ,]
+  if {[llength $values] == 1} {
+    return [lindex $values 0]
+  }
+  if {![regexp [format {lu_table_template\(%s\)[^"]*index_1\s*\(\s*"([^"]*)"} $template] $text -> index]} {
+    error "block latency: no index of template $template in $library_file"
+  }
+  set index [split [string map {" " ""} $index] ,]
+
+  # Interpolate along the slew index, holding the ends
+  if {$slew <= [lindex $index 0]} {
+    return [lindex $values 0]
+  }
+  for {set point 1} {$point < [llength $index]} {incr point} {
+    set high [lindex $index $point]
+    if {$slew <= $high} {
+      set low [lindex $index $point-1]
+      set share [expr {double($slew - $low) / ($high - $low)}]
+      return [expr {[lindex $values $point-1] + $share * ([lindex $values $point] - [lindex $values $point-1])}]
+    }
+  }
+  return [lindex $values end]
+}
+
+# Return the late rising slew at a pin in one scene
+proc clock_slew {pin scene} {
+  with_output_to_variable text { report_slews -scenes $scene -digits 3 $pin }
+  if {![regexp {\^ \S+:(\S+)} $text -> slew]} {
+    error "clock slew: none at [get_full_name $pin] in $scene"
+  }
+  return $slew
+}
+
+# Return the late arrival of the rising clock at a pin in one scene
+proc clock_arrival {clock pin scene} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+  if {![regexp "\\($clock \\^\\) r \\S+:(\\S+)" $text -> late]} {
+    error "clock arrival: no rising $clock at [get_full_name $pin] in $scene"
+  }
+  return $late
+}
+
+# Return the mean arrival of a clock at the top's own registers in one scene
+proc register_arrival {clock scene} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} {
+      continue
+    }
+    set total [expr {$total + [clock_arrival $clock $pin $scene]}]
+    incr count
+  }
+  if {!$count} {
+    error "register arrival: no register on $clock"
+  }
+  expr {$total / $count}
+}
+
+# Print the clock at each partition's pin, plus its own tree, against the top's registers, per scene,
+# and return the largest gap. A gap over the limit is printed as a miss.
+proc report_block_balance {clock corners limit} {
+  set worst 0.0
+  foreach corner $corners {
+    set scene func_$corner
+    set tag [string toupper $corner]
+    set top [register_arrival $clock $scene]
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set library [lsearch -inline -glob $::env(BLOCK_LIBS_$tag) "*/${master}_$corner.lib"]
+      set pin [get_pins [$inst getName]/clk]
+      set at_pin [clock_arrival $clock $pin $scene]
+      set inside [block_latency $library clk [clock_slew $pin $scene]]
+      set gap [expr {$at_pin + $inside - $top}]
+      puts [format "balance: %-2s %-10s pin %6.1f + inside %6.1f = %6.1f, top registers %6.1f, gap %+6.1f ps" \
+        $corner [$inst getName] $at_pin $inside [expr {$at_pin + $inside}] $top $gap]
+      set worst [expr {max($worst, abs($gap))}]
+    }
+  }
+  if {$worst > $limit} {
+    puts [format "balance: MISS, the partitions' registers are clocked up to %.1f ps from the top's, limit %.1f ps" $worst $limit]
+  } else {
+    puts [format "balance: the partitions' registers are clocked within %.1f ps of the top's" $worst]
+  }
+  return $worst
+}
+
+# Print the worst setup and hold slack of each scene, over all path groups
+proc report_scene_slacks {scenes} {
+  foreach scene $scenes {
+    set worst {}
+    foreach delay {max min} {
+      with_output_to_variable text { report_checks -path_delay $delay -scenes $scene -format end -group_path_count 1 -digits 1 }
+      set slacks [lmap {match slack} [regexp -all -inline {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text] {set slack}]
+      if {![llength $slacks]} {
+        error "scene slacks: no $delay path in $scene"
+      }
+      lappend worst [tcl::mathfunc::min {*}$slacks]
+    }
+    puts [format "slack: %-8s setup %7.1f hold %7.1f ps" $scene {*}$worst]
+  }
+}
+
+# Repair slew, load and fanout with the scan enable released from its case analysis, then hold it again.
+# A net held constant shows the repair no slew, but sign-off still holds its slew to the limit. The margin
+# covers the routed wires, since sign-off read 0.45 ns at the enable's loads where the estimate met 0.32 ns.
+proc repair_design_with_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::env(TOP_SLEW_MARGIN) {*}$::env(LAYOUT_REPAIR_DESIGN_OPTIONS)
+  read_top_scenes {func shift} {ss ff}
+}

@@ -1,0 +1,90 @@
+Top level sign-off
+==================
+
+The top level was judged on the final database of the build in the route record, with the
+partitions' routed views and GDS of 12:13 (tile) and 12:14 (verifier). The function checks
+(``design``, ``bench``, ``coverage``, ``mutants``, ``gatesim``) were left out, since they judge the
+RTL and the testbench and run in the function runs; ``drc`` ran alone afterwards.
+
+First run
+---------
+
+The first run (``--only`` the logic, timing, layout, LVS and project checks) ended in
+``SIGNOFF FAIL`` with 13 checks passed:
+
+.. code-block:: text
+
+   FAIL  structure    10 constant outputs (scan_out[0..9]), 12 unread inputs (edge_data[31..38], ...)
+   FAIL  crossings    73 crossings with no [[crossing]] entry: rst_n to u_port_core_reset_sync, ...
+   FAIL  grid         fed/VDD, fed/VSS: no block pin and no power.sources
+   FAIL  parasitics   4 of 25500 loaded nets have no or partial parasitics: scan_out[10], scan_out[11], ...
+   FAIL  electrical   slew: 21 pins over, u_config.cx[3]$_DFFE_PP_/SE 0.4521 ns (at most 0.32);
+                      port_buffers: 74 ports meet logic with no buffer or pad between
+   ERROR power, ir    instance scan_buffer_scan_out\[10\]:Y not found
+   FAIL  lvs          verifier is not drawn as in its library
+
+The configuration now lists the reset, handshake and held-data crossings of the register port, the
+reserved edge bits and write-data bits that no field holds, and the partitions' scan outputs,
+which their RTL ties low. It feeds each rail at the bumps. The flow fixes are in the route record
+(scan-output buffer names, port buffers, the scan enable's slew). The LVS miss came from the
+verifier, which was routed again after the top's GDS was merged.
+
+Last run
+--------
+
+After the fixes and a build on the new partition views, every check of the run passed but
+``levels``, which needs the partitions' own passing runs on these GDS files, and ``goals``, whose
+figure comes from the left-out bench:
+
+========================================  ===========
+Figure                                    Value
+========================================  ===========
+Setup slack, func at SS                   +79.1 ps
+Hold slack, func at FF                    +14.3 ps
+Clock latency at SS (mean)                453 ps
+Clock skew                                37.0 ps
+Port skew (limit 50 ps)                   13.7 ps
+Clock slew at TT                          39.2 ps
+Power, top only                           8.48 mW
+IR drop, top only                         0.74%
+Wire length                               361,198 um
+Placed cells (top's own)                  23,579
+========================================  ===========
+
+The worst setup path runs from ``cand_ready`` into the result queue's read pointer; the worst hold
+path is a scan link between two stream repeaters.
+
+IR drop with the partitions
+---------------------------
+
+The partitions' power enters the top's IR drop only once their own runs have passed, and until
+then the drop holds the top's 8.5 mW alone. A trial with 30 mW for each tile and 35 mW for the
+verifier put in by hand (163 mW in all) read 2.68% on VDD with one feed point a bump, and 1.68%
+(VDD) and 1.72% (VSS) with each bump taken as a 16 um pad over five points of its M9 strap, the
+worst at the middle of ``u_tile0`` and ``u_verifier``, against the top's share of 1%. The
+configuration now models the pads so; the grid above the partitions (M7 every 10.8 um, M8 and M9
+1.6 um wide every 21.6 um) will need more metal once the partitions' power is known.
+
+DRC
+---
+
+The deck checks the top on 324 windows, which takes about two hours at four jobs. The run was
+stopped after 40 windows. Beyond the rules that stock blocks break, they held:
+
+=============  =======  ==================================================
+Rule           Markers  Place
+=============  =======  ==================================================
+GCUT.AUX.1     60       cells in the south band and the channel under the verifier
+M5.W.5         12       ends of M5 signal wires at y = 208.8 um
+M2.A.1         10       small M2 shapes in the channel and the south band
+M3.A.1         4        small M3 shapes
+V1.M2.EN.2     3        V1 enclosure in the channel
+M4.W.5         2        ends of M4 signal wires
+M7.W.5         2        end of an M7 signal wire at y = 208.8 um
+=============  =======  ==================================================
+
+Not checked here
+----------------
+
+The function checks, the faults and the record were not run at this level, and the DRC did not run
+to its end.
