@@ -6,10 +6,10 @@ CI_DIR = $(BUILD)/ci
 CI_THREADS ?= 8
 SIGNOFF_DIR := build/signoff
 
-# Mutants join the function checks once the testbench passes: make CI_MUTANTS=1
+# Mutants joined once the testbench passed, and coverage at RTL freeze; CI_MUTANTS=0 leaves mutants out
 comma := ,
-CI_MUTANTS ?= 0
-CI_FUNCTION_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+CI_MUTANTS ?= 1
+CI_FUNCTION_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 .PHONY: ci ci-signoff-function test-model ci-place ci-equivalence ci-early ci-early-inputs ci-targets
 ci: ci-signoff-function test-model ci-place ci-equivalence ci-early ci-targets
