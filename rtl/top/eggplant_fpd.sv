@@ -460,7 +460,7 @@ module eggplant_fpd (
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
     .scan_in             (scan_in[1:0]),
-    .scan_out            (),
+    .scan_out            (scan_out[1:0]),
     .tile_id             (2'd0),
     .dist_valid          (dist_valid[0]),
     .dist_ready          (dist_ready[0]),
@@ -500,7 +500,7 @@ module eggplant_fpd (
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
     .scan_in             (scan_in[3:2]),
-    .scan_out            (),
+    .scan_out            (scan_out[3:2]),
     .tile_id             (2'd1),
     .dist_valid          (dist_valid[1]),
     .dist_ready          (dist_ready[1]),
@@ -540,7 +540,7 @@ module eggplant_fpd (
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
     .scan_in             (scan_in[5:4]),
-    .scan_out            (),
+    .scan_out            (scan_out[5:4]),
     .tile_id             (2'd2),
     .dist_valid          (dist_valid[2]),
     .dist_ready          (dist_ready[2]),
@@ -580,7 +580,7 @@ module eggplant_fpd (
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
     .scan_in             (scan_in[7:6]),
-    .scan_out            (),
+    .scan_out            (scan_out[7:6]),
     .tile_id             (2'd3),
     .dist_valid          (dist_valid[3]),
     .dist_ready          (dist_ready[3]),
@@ -621,7 +621,7 @@ module eggplant_fpd (
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .scan_in           (scan_in[9:8]),
-    .scan_out          (),
+    .scan_out          (scan_out[9:8]),
     .pos_valid         (verifier_pos_valid),
     .pos_ready         (verifier_pos_ready),
     .pos_data          (verifier_pos_data),
@@ -649,7 +649,7 @@ module eggplant_fpd (
 
   // verilator lint_on PINCONNECTEMPTY
 
-  // Scan chains are stitched in layout, so the RTL ties the outputs low
-  assign scan_out = '0;
+  // Tie the top's own scan outputs low; its chains are stitched in layout
+  assign scan_out[11:10] = '0;
 
 endmodule
