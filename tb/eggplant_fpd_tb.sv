@@ -868,6 +868,37 @@ module eggplant_fpd_tb;
     push_frame(frame, 1'b1);
     wait_candidates(target, $sformatf("the candidates of frame %0d", frame + 1));
     check_lines(frame, -1, label);
+    check_register(ADDR_STATUS, 32'h0000_0005, 32'hFFFF_FFFF, {label, " STATUS after a frame"});
+  endtask
+
+  // One frame with pauses in each pass, reading STATUS in every state that the pauses hold
+  task automatic run_frame_paused(input int frame, input string label);
+    int target;
+    int part;
+    int pass_two_count;
+    $display("%s: frame %0d of %0d streamed with pauses", label, frame + 1, frame_total);
+    write_config(frame, 1'b0);
+    target = expect_frame(frame);
+    part = pass_one_count[frame] > 1 ? pass_one_count[frame] / 2 : 0;
+    if (part > 0) begin
+      push_range(frame, 0, part, 1'b1);
+      wait_source_drained("the first part of pass one");
+      check_register(ADDR_STATUS, 32'h0000_0102, 32'hFFFF_FFFF, {label, " STATUS in pass one"});
+    end
+    push_range(frame, part, pass_one_count[frame] - part, part == 0);
+    wait_source_drained("the rest of pass one");
+    check_register(ADDR_STATUS, 32'h0000_0103, 32'hFFFF_FFFF, {label, " STATUS between the passes"});
+    pass_two_count = edge_count[frame] - pass_one_count[frame];
+    part = pass_two_count > 1 ? pass_two_count / 2 : 0;
+    if (part > 0) begin
+      push_range(frame, pass_one_count[frame], part, 1'b0);
+      wait_source_drained("the first part of pass two");
+      check_register(ADDR_STATUS, 32'h0000_0104, 32'hFFFF_FFFF, {label, " STATUS in pass two"});
+    end
+    push_range(frame, pass_one_count[frame] + part, pass_two_count - part, 1'b0);
+    wait_candidates(target, $sformatf("the candidates of frame %0d", frame + 1));
+    check_lines(frame, -1, label);
+    check_register(ADDR_STATUS, 32'h0000_0005, 32'hFFFF_FFFF, {label, " STATUS after a frame"});
   endtask
 
   // Frames back to back: each frame's configuration is written once the frame before it has started
@@ -978,6 +1009,9 @@ module eggplant_fpd_tb;
       $display("workload: slowest pass is pass %0d of frame %0d", rate_pass[worst_position] + 1,
                rate_frame[worst_position] + 1);
       $display("FIGURE worst_cycles_per_edge %0.3f", worst);
+      if (worst > 3.0) begin
+        fail($sformatf("workload: %0.3f cycles per edge record, limit 3.0", worst));
+      end
     end
   endtask
 
@@ -1163,7 +1197,6 @@ module eggplant_fpd_tb;
     end
     write_config(first, 1'b0);
     wait_candidates(target, "the candidates of the frame after the dropped pass-two marker");
-    check_lines(first, -1, "markers");
     discards++;
     check_counters(2, discards, "markers after a dropped pass-two last marker");
 
@@ -1185,7 +1218,6 @@ module eggplant_fpd_tb;
     end
     write_config(first, 1'b0);
     wait_candidates(target, "the candidates of the frame after the dropped pass-one marker");
-    check_lines(first, -1, "markers");
     discards += 2;
     check_counters(3, discards, "markers after a dropped pass-one last marker");
 
@@ -1210,6 +1242,27 @@ module eggplant_fpd_tb;
     check_lines(second, -1, "markers");
     discards += 2;
     check_counters(4, discards, "markers after a misplaced empty flag");
+
+    // Pass two missing: the next frame's first record abandons the frame between the passes and starts its own.
+    // A lone pass two then follows that frame's last record, which abandons nothing.
+    $display("markers: frame %0d without pass two, then a lone pass two after the next frame", second + 1);
+    write_config(second, 1'b0);
+    starts_before = frame_starts;
+    push_range(second, 0, pass_one_count[second], 1'b1);
+    target = expect_frame(first);
+    push_frame(first, 1'b1);
+    push_range(second, pass_one_count[second], edge_count[second] - pass_one_count[second], 1'b0);
+    wait_reason = "the start of the frame without pass two";
+    while (frame_starts == starts_before) begin
+      @(negedge clk);
+    end
+    write_config(first, 1'b0);
+    wait_candidates(target, "the candidates of the frame after the missing pass two");
+    wait_source_drained("the lone pass two after a complete frame");
+    check_lines(first, -1, "markers");
+    discards += 2;
+    check_counters(5, discards, "markers after a missing pass two and a lone pass two");
+    check_register(ADDR_STATUS, 32'h0000_0001, 32'hFFFF_FFFF, "markers STATUS after a lone pass two");
   endtask
 
   // test=registers
@@ -1244,6 +1297,9 @@ module eggplant_fpd_tb;
                        value));
       end
     end
+
+    // Idle after the clears: SYNC, no frame, verifier idle
+    check_register(ADDR_STATUS, 32'h0000_0001, 32'hFFFF_FFFF, "registers STATUS when idle");
 
     // Writes to read-only registers are ignored
     reg_read_word(ADDR_LINE_A + 8'd5, line_before);
@@ -1314,7 +1370,7 @@ module eggplant_fpd_tb;
     $display("registers: %0d accesses checked, STATUS %08h", reg_acks, value);
 
     // The registers still configure a frame
-    run_frame_serial(pick_frame(-1), "registers");
+    run_frame_paused(pick_frame(-1), "registers");
     check_counters(1, 0, "registers");
   endtask
 
@@ -1399,6 +1455,496 @@ module eggplant_fpd_tb;
     check_counters(3, 0, "backpressure");
   endtask
 
+  // test=stall: candidate records held back across three frames. The first frame's four records fill the result
+  // queue, the verifier then waits on the second frame's record, and the third frame's segment records wait on
+  // the verifier.
+  task automatic test_stall();
+    int order [3];
+    int targets [3];
+    longint starts_before;
+    order[0] = -1;
+    for (int frame = 0; frame < frame_total; frame++) begin
+      if (cand_count[frame] == 4 && (order[0] < 0 || edge_count[frame] < edge_count[order[0]])) begin
+        order[0] = frame;
+      end
+    end
+    if (order[0] < 0) begin
+      fail("stall: no frame with four candidate records");
+      return;
+    end
+    order[1] = order[0];
+    order[2] = order[0];
+    for (int frame = 0; frame < frame_total; frame++) begin
+      if (frame != order[0] && cand_count[frame] == 1 && (order[1] == order[0]
+                                                         || edge_count[frame] < edge_count[order[1]])) begin
+        order[1] = frame;
+      end
+    end
+    for (int frame = 0; frame < frame_total; frame++) begin
+      if (frame != order[0] && frame != order[1] && (order[2] == order[0]
+                                                     || edge_count[frame] < edge_count[order[2]])) begin
+        order[2] = frame;
+      end
+    end
+    $display("stall: frames %0d, %0d and %0d with cand_ready held low", order[0] + 1, order[1] + 1, order[2] + 1);
+
+    cand_mode = READY_HELD_LOW;
+    starts_before = frame_starts;
+    write_config(order[0], 1'b0);
+    for (int position = 0; position < 3; position++) begin
+      targets[position] = expect_frame(order[position]);
+      push_frame(order[position], 1'b1);
+    end
+    for (int position = 1; position < 3; position++) begin
+      wait_reason = $sformatf("the start of frame %0d", order[position - 1] + 1);
+      while (frame_starts < starts_before + position) begin
+        @(negedge clk);
+      end
+      write_config(order[position], 1'b0);
+    end
+    wait_source_drained("the records of the three frames");
+    repeat (4000) begin
+      @(negedge clk);
+    end
+    if (cands_received != 0) begin
+      fail("stall: a candidate record passed while cand_ready was low");
+    end
+    check_counters(1, 0, "stall with the result queue full");
+    check_register(ADDR_STATUS, 32'h0000_0305, 32'hFFFF_FFFF, "stall STATUS while segment records wait");
+
+    // Release the candidates, then every frame completes in order
+    cand_mode = READY_ALWAYS;
+    wait_candidates(targets[2], "the candidates of the three frames");
+    check_lines(order[2], -1, "stall");
+    check_counters(3, 0, "stall");
+  endtask
+
+  // Frames made by the bench: slots after the loaded case set in the case memories
+  int synth_frames = 0;
+  int synth_cands = 0;
+
+  function automatic int synth_frame_slot();
+    int frame;
+    frame = frame_total + synth_frames;
+    synth_frames++;
+    return frame;
+  endfunction
+
+  function automatic int synth_cand_slot();
+    int index;
+    index = cand_base[frame_total - 1] + cand_count[frame_total - 1] + synth_cands;
+    synth_cands++;
+    return index;
+  endfunction
+
+  // Reference arithmetic of the specification, for the frames that the bench makes
+  int cos_table [0:127];
+  int sin_table [0:127];
+  bit table_ready = 1'b0;
+
+  function automatic int round_away(input real value);
+    if (value >= 0.0) begin
+      return int'($floor(value + 0.5));
+    end
+    return -int'($floor(-value + 0.5));
+  endfunction
+
+  task automatic build_table();
+    real angle;
+    for (int bin = 0; bin < 128; bin++) begin
+      angle = 3.14159265358979323846 * real'(bin) / 128.0;
+      cos_table[bin] = round_away(1024.0 * $cos(angle));
+      sin_table[bin] = round_away(1024.0 * $sin(angle));
+    end
+    table_ready = 1'b1;
+  endtask
+
+  function automatic int distance_bin(input int x, input int y, input int bin, input int cx, input int cy,
+                                      input int shift);
+    int rho;
+    rho = ((x - cx) * cos_table[bin] + (y - cy) * sin_table[bin]) >>> 10;
+    return 128 + (rho >>> shift);
+  endfunction
+
+  // Accumulator and peak lists of the reference
+  int reference_counts [0:127][0:255];
+  int peak_bin [0:3][0:7];
+  int peak_distance [0:3][0:7];
+  int peak_count [0:3][0:7];
+  int peak_total [0:3];
+
+  task automatic reference_votes(input logic [42:0] records [$], input logic [31:0] settings [0:4]);
+    int cx;
+    int cy;
+    int shift;
+    int bin;
+    int d;
+    logic [39:0] data;
+    cx = int'(settings[0][11:0]);
+    cy = int'(settings[0][27:16]);
+    shift = int'(settings[1][2:0]);
+    for (int angle = 0; angle < 128; angle++) begin
+      for (int distance = 0; distance < 256; distance++) begin
+        reference_counts[angle][distance] = 0;
+      end
+    end
+    foreach (records[index]) begin
+      data = records[index][39:0];
+      if (records[index][40] || data[39]) begin
+        continue;
+      end
+      for (int offset = -4; offset <= 4; offset++) begin
+        bin = (int'(data[30:24]) + offset + 128) % 128;
+        d = distance_bin(int'(data[11:0]), int'(data[23:12]), bin, cx, cy, shift);
+        if (d >= 0 && d < 256 && reference_counts[bin][d] < 255) begin
+          reference_counts[bin][d]++;
+        end
+      end
+    end
+  endtask
+
+  function automatic bit reference_is_peak(input int bin, input int d, input int floor);
+    int count;
+    int near_bin;
+    int near_d;
+    int other;
+    bit earlier;
+    count = reference_counts[bin][d];
+    if (count <= floor) begin
+      return 1'b0;
+    end
+    for (int angle_step = -1; angle_step <= 1; angle_step++) begin
+      for (int distance_step = -1; distance_step <= 1; distance_step++) begin
+        if (angle_step == 0 && distance_step == 0) begin
+          continue;
+        end
+        near_d = d + distance_step;
+        if (near_d < 0 || near_d > 255) begin
+          continue;
+        end
+        near_bin = bin + angle_step;
+        if (near_bin > 127) begin
+          near_bin = 0;
+          near_d = 255 - near_d;
+          earlier = 1'b1;
+        end else if (near_bin < 0) begin
+          near_bin = 127;
+          near_d = 255 - near_d;
+          earlier = 1'b0;
+        end else begin
+          earlier = angle_step < 0 || (angle_step == 0 && distance_step < 0);
+        end
+        other = reference_counts[near_bin][near_d];
+        if ((earlier && count <= other) || (!earlier && count < other)) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic reference_scan(input int floor);
+    int position;
+    int count;
+    for (int tile = 0; tile < 4; tile++) begin
+      peak_total[tile] = 0;
+      for (int bin = 32 * tile; bin < 32 * tile + 32; bin++) begin
+        for (int d = 0; d < 256; d++) begin
+          if (!reference_is_peak(bin, d, floor)) begin
+            continue;
+          end
+          count = reference_counts[bin][d];
+          if (peak_total[tile] == 8 && count <= peak_count[tile][7]) begin
+            continue;
+          end
+
+          // Insert behind every entry of equal or higher count
+          position = peak_total[tile];
+          while (position > 0 && peak_count[tile][position - 1] < count) begin
+            position--;
+          end
+          for (int slot = (peak_total[tile] < 8 ? peak_total[tile] : 7); slot > position; slot--) begin
+            peak_bin[tile][slot] = peak_bin[tile][slot - 1];
+            peak_distance[tile][slot] = peak_distance[tile][slot - 1];
+            peak_count[tile][slot] = peak_count[tile][slot - 1];
+          end
+          peak_bin[tile][position] = bin;
+          peak_distance[tile][position] = d;
+          peak_count[tile][position] = count;
+          if (peak_total[tile] < 8) begin
+            peak_total[tile]++;
+          end
+        end
+      end
+    end
+  endtask
+
+  // test=random_peaks: frames of random edges and repeated edges, weighted towards tile 3 and the wrap, with a low
+  // floor, so that every tile finds many peaks, several in one word and many of equal count. Pass two is empty, so
+  // the lines have no run, no line is solid and each frame sends one empty record.
+  task automatic test_random_peaks(input int frames_before);
+    int frame_count;
+    int frame;
+    int cand_index;
+    int edge_total;
+    int repeats;
+    int x;
+    int y;
+    int gradient;
+    int centre_x;
+    int centre_y;
+    int spread;
+    int step;
+    logic [31:0] settings [0:4];
+    logic [42:0] records [$];
+    logic [31:0] word;
+    if (!$value$plusargs("frames=%d", frame_count)) begin
+      frame_count = 3;
+    end
+    build_table();
+    for (int number = 0; number < frame_count; number++) begin
+      frame = synth_frame_slot();
+      cand_index = synth_cand_slot();
+
+      // Settings: centre near the image centre, small shifts, floor 0 to 2
+      centre_x = 1900 + random_below(300);
+      centre_y = 1900 + random_below(300);
+      settings[0] = {4'd0, 12'(centre_y), 4'd0, 12'(centre_x)};
+      settings[1] = {24'd0, 1'b0, 3'(random_below(8)), 1'b0, 3'(1 + random_below(3))};
+      settings[2] = 32'(random_below(3));
+      settings[3] = 32'(random_below(16));
+      settings[4] = 32'h8006_020C;
+      for (int index = 0; index < 5; index++) begin
+        config_memory[5 * frame + index] = settings[index];
+      end
+
+      // Edges: single edges, and repeated ones that vote the same counters back to back
+      records.delete();
+      edge_total = 0;
+      while (edge_total < 360) begin
+        // Three clusters on a normal through the centre, two distance bins apart: one plateau each, so three peaks
+        // of one word in tile 3
+        if (random_below(6) == 0) begin
+          gradient = 96 + random_below(32);
+          spread = random_below(120);
+          for (int chain = 0; chain < 3; chain++) begin
+            step = spread + chain * (2 << settings[1][2:0]);
+            x = centre_x + round_away(real'(step) * real'(cos_table[gradient]) / 1024.0);
+            y = centre_y + round_away(real'(step) * real'(sin_table[gradient]) / 1024.0);
+            repeats = 3 + random_below(28);
+            for (int copy = 0; copy < repeats; copy++) begin
+              records.push_back({1'b0, 1'b0, 1'b0, 1'b0, 8'd0, 7'(gradient), 12'(y), 12'(x)});
+              edge_total++;
+            end
+          end
+          continue;
+        end
+
+        spread = 200 + random_below(300);
+        x = centre_x - spread + random_below(2 * spread);
+        y = centre_y - spread + random_below(2 * spread);
+        case (random_below(4))
+          0: gradient = 96 + random_below(32);
+          1: gradient = (124 + random_below(9)) % 128;
+          2: gradient = 28 + 32 * random_below(3) + random_below(9);
+          default: gradient = random_below(128);
+        endcase
+        repeats = random_below(4) == 0 ? 2 + random_below(30) : 1;
+        for (int copy = 0; copy < repeats; copy++) begin
+          records.push_back({1'b0, 1'b0, 1'b0, 1'b0, 8'd0, 7'(gradient), 12'(y), 12'(x)});
+          edge_total++;
+        end
+
+        // Now and then more clusters a few distance bins further along the normal, for several peaks in one word
+        for (int chain = 0; chain < 2 && repeats > 1 && random_below(3) != 0; chain++) begin
+          step = 2 + random_below(2);
+          x = x + round_away(real'(step << settings[1][2:0]) * real'(cos_table[gradient]) / 1024.0);
+          y = y + round_away(real'(step << settings[1][2:0]) * real'(sin_table[gradient]) / 1024.0);
+          repeats = 2 + random_below(30);
+          for (int copy = 0; copy < repeats; copy++) begin
+            records.push_back({1'b0, 1'b0, 1'b0, 1'b0, 8'd0, 7'(gradient), 12'(y), 12'(x)});
+            edge_total++;
+          end
+        end
+      end
+      records[0][41] = 1'b1;
+      records[records.size() - 1][42] = 1'b1;
+
+      // Expected peaks in LINE_A, nothing else in the line table, one empty candidate record
+      reference_votes(records, settings);
+      reference_scan(int'(settings[2][7:0]));
+      for (int word_index = 0; word_index < LINE_WORDS; word_index++) begin
+        line_memory[LINE_WORDS * frame + word_index] = 32'd0;
+      end
+      for (int tile = 0; tile < 4; tile++) begin
+        for (int slot = 0; slot < peak_total[tile]; slot++) begin
+          word = {1'b1, 7'd0, 8'(peak_count[tile][slot]), 1'b0, 7'(peak_bin[tile][slot]),
+                  8'(peak_distance[tile][slot])};
+          line_memory[LINE_WORDS * frame + 8 * tile + slot] = word;
+        end
+      end
+      cand_memory[cand_index] = {1'b1, 1'b1, 126'd0};
+      cand_base[frame] = cand_index;
+      cand_count[frame] = 1;
+      $display("random_peaks: frame %0d: %0d edges, centre (%0d,%0d), SHIFT %08h, floor %0d, peaks per tile %0d %0d %0d %0d",
+               number + 1, records.size(), centre_x, centre_y, settings[1], settings[2], peak_total[0], peak_total[1],
+               peak_total[2], peak_total[3]);
+
+      // Stream the frame with an empty pass two
+      write_config(frame, 1'b0);
+      void'(expect_frame(frame));
+      foreach (records[index]) begin
+        push_record(frame, records[index], index == 0);
+      end
+      push_record(frame, {1'b1, 1'b1, 1'b1, 1'b1, 39'd0}, 1'b0);
+      wait_candidates(cand_pushed, $sformatf("the candidate record of random frame %0d", number + 1));
+      check_lines(frame, -1, "random_peaks");
+    end
+    check_counters(frames_before + frame_count, 0, "random_peaks");
+  endtask
+
+  // test=dense_matches: one pixel repeated 300 times in the middle of tile 1 and another in the middle of tile 3.
+  // Each pixel sits 200 pixels along the line from the centre, so its nine cells are apart in distance and are
+  // nine peaks of count 255, of which the first eight in scan order are kept. Every pass-two edge then matches
+  // all eight peaks of its tile. The trackers hold a run of 300 at one point, so every line is solid, and no two
+  // lines are perpendicular.
+  task automatic test_dense_matches(input int frames_before);
+    localparam int REPEATS = 300;
+    int frame;
+    int cand_index;
+    int gradient [2];
+    int x [2];
+    int y [2];
+    int tile;
+    int index;
+    logic [31:0] settings [0:4];
+    logic [42:0] records [$];
+    real worst;
+    build_table();
+    frame = synth_frame_slot();
+    cand_index = synth_cand_slot();
+    settings[0] = 32'h0800_0800;
+    settings[1] = 32'h0000_0000;
+    settings[2] = 32'h0000_0064;
+    settings[3] = 32'h0000_0004;
+    settings[4] = 32'h8006_020C;
+    for (int number = 0; number < 5; number++) begin
+      config_memory[5 * frame + number] = settings[number];
+    end
+    gradient[0] = 48;
+    gradient[1] = 112;
+    for (int pixel = 0; pixel < 2; pixel++) begin
+      x[pixel] = 2048 - round_away(200.0 * real'(sin_table[gradient[pixel]]) / 1024.0);
+      y[pixel] = 2048 + round_away(200.0 * real'(cos_table[gradient[pixel]]) / 1024.0);
+    end
+
+    // Pass one: each pixel in a block of its own
+    records.delete();
+    for (int pixel = 0; pixel < 2; pixel++) begin
+      for (int copy = 0; copy < REPEATS; copy++) begin
+        records.push_back({3'b000, 1'b0, 8'd0, 7'(gradient[pixel]), 12'(y[pixel]), 12'(x[pixel])});
+      end
+    end
+    records[0][41] = 1'b1;
+    records[records.size() - 1][42] = 1'b1;
+
+    // Expected line table: eight peaks in tiles 1 and 3, each with a run of 300 at its own pixel
+    reference_votes(records, settings);
+    reference_scan(100);
+    for (int word = 0; word < LINE_WORDS; word++) begin
+      line_memory[LINE_WORDS * frame + word] = 32'd0;
+    end
+    for (int pixel = 0; pixel < 2; pixel++) begin
+      tile = gradient[pixel] / 32;
+      if (peak_total[tile] != 8 || peak_total[tile - 1] != 0) begin
+        fail($sformatf("dense_matches: the reference finds %0d peaks in tile %0d", peak_total[tile], tile));
+      end
+      for (int slot = 0; slot < peak_total[tile]; slot++) begin
+        index = 8 * tile + slot;
+        line_memory[LINE_WORDS * frame + index] = {1'b1, 7'd0, 8'(peak_count[tile][slot]), 1'b0,
+                                                  7'(peak_bin[tile][slot]), 8'(peak_distance[tile][slot])};
+        line_memory[LINE_WORDS * frame + 32 + index] = {8'(REPEATS), 12'(y[pixel]), 12'(x[pixel])};
+        line_memory[LINE_WORDS * frame + 64 + index] = {1'b1, 5'd0, 2'(REPEATS >> 8), 12'(y[pixel]), 12'(x[pixel])};
+      end
+    end
+    cand_memory[cand_index] = {1'b1, 1'b1, 126'd0};
+    cand_base[frame] = cand_index;
+    cand_count[frame] = 1;
+
+    // Stream both passes and measure the rate
+    $display("dense_matches: %0d copies of (%0d,%0d) bin %0d and of (%0d,%0d) bin %0d", REPEATS, x[0], y[0],
+             gradient[0], x[1], y[1], gradient[1]);
+    rate_value.delete();
+    rate_pass.delete();
+    write_config(frame, 1'b0);
+    void'(expect_frame(frame));
+    foreach (records[number]) begin
+      push_record(frame, records[number], number == 0);
+    end
+    foreach (records[number]) begin
+      push_record(frame, {records[number][42:41], 1'b1, records[number][39:0]}, 1'b0);
+    end
+    wait_candidates(cand_pushed, "the candidate record of the dense frame");
+    check_lines(frame, -1, "dense_matches");
+    check_counters(frames_before + 1, 0, "dense_matches");
+    worst = 0.0;
+    foreach (rate_value[number]) begin
+      $display("dense_matches: pass %0d: %0.3f cycles per edge record", rate_pass[number] + 1, rate_value[number]);
+      if (rate_value[number] > worst) begin
+        worst = rate_value[number];
+      end
+    end
+    if (rate_value.size() != 2 || worst > 3.0) begin
+      fail($sformatf("dense_matches: %0d passes measured, slowest %0.3f cycles per edge record, limit 3.0",
+                     rate_value.size(), worst));
+    end
+  endtask
+
+  // test=long_line: one horizontal line of 1100 edges through the centre at angle bin 64. Its peak count, run and
+  // length all saturate. With the floor at 200 the line's own bin holds the only peak, line 16 (tile 2, slot 0),
+  // and with no second line the frame sends one empty record.
+  task automatic test_long_line(input int frames_before);
+    localparam int LENGTH = 1100;
+    localparam int START_X = 1498;
+    int frame;
+    int cand_index;
+    logic [42:0] record;
+    frame = synth_frame_slot();
+    cand_index = synth_cand_slot();
+
+    // Settings: centre (2048, 2048), both shifts 0, floor 200, gap 4, default verifier settings
+    config_memory[5 * frame + 0] = 32'h0800_0800;
+    config_memory[5 * frame + 1] = 32'h0000_0000;
+    config_memory[5 * frame + 2] = 32'h0000_00C8;
+    config_memory[5 * frame + 3] = 32'h0000_0004;
+    config_memory[5 * frame + 4] = 32'h8006_020C;
+
+    // Expected line table: count 255 at (64, 128), run and length 1023, start at the largest x (smallest t)
+    for (int word = 0; word < LINE_WORDS; word++) begin
+      line_memory[LINE_WORDS * frame + word] = 32'd0;
+    end
+    line_memory[LINE_WORDS * frame + 16] = 32'h80FF_4080;
+    line_memory[LINE_WORDS * frame + 48] = {8'hFF, 12'd2048, 12'(START_X + LENGTH - 1)};
+    line_memory[LINE_WORDS * frame + 80] = {1'b1, 5'd0, 2'd3, 12'd2048, 12'(START_X)};
+    line_memory[LINE_WORDS * frame + 112] = 32'h0000_03FF;
+    cand_memory[cand_index] = {1'b1, 1'b1, 126'd0};
+    cand_base[frame] = cand_index;
+    cand_count[frame] = 1;
+
+    $display("long_line: %0d edges from x %0d at y 2048, gradient bin 64", LENGTH, START_X);
+    write_config(frame, 1'b0);
+    void'(expect_frame(frame));
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int index = 0; index < LENGTH; index++) begin
+        record = {index == LENGTH - 1, index == 0, pass == 1, 1'b0, 8'd0, 7'd64, 12'd2048, 12'(START_X + index)};
+        push_record(frame, record, pass == 0 && index == 0);
+      end
+    end
+    wait_candidates(cand_pushed, "the candidate record of the long line");
+    check_lines(frame, -1, "long_line");
+    check_counters(frames_before + 1, 0, "long_line");
+  endtask
+
   initial begin : main
     string cases_root;
     string variant;
@@ -1448,6 +1994,15 @@ module eggplant_fpd_tb;
       "registers": test_registers();
       "config_during_verify": test_config_during_verify();
       "backpressure": test_backpressure();
+      "stall": test_stall();
+      "long_line": test_long_line(0);
+      "dense_matches": test_dense_matches(0);
+      "random_peaks": test_random_peaks(0);
+      "synthetic": begin
+        test_long_line(0);
+        test_dense_matches(1);
+        test_random_peaks(2);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1,0 +1,107 @@
+# Eggplant-FPD
+
+Eggplant-FPD is the Data Matrix finder-pattern detector of a handheld imager SoC. The imager DMA streams
+each frame's edge list twice. In pass one every edge votes into a line accumulator of 128 angle bins by
+256 distance bins, and a scan keeps the eight strongest local peaks of each of four vote tiles. In pass
+two every edge on a peak extends that peak's segment and adds its position along the line to a
+histogram. The verifier pairs solid perpendicular segments into L candidates, finds the module pitch on
+the dashed sides opposite them, snaps rows and columns to a legal symbol size and sends one 128-bit
+candidate record per L.
+
+The design is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) in three levels: the top
+`eggplant_fpd`, four instances of the hardened partition `vote_tile` and one hardened `verifier`, with
+40 SRAMs. It is **not signed off**: the open items are listed below and in `signoff/pending` and
+`tb/pending`.
+
+![Top-level layout](runs/eggplant_fpd_final.png)
+
+The die is an L whose notch, the northeast quarter of the bounding box, holds the image-sensor PHY.
+The four tiles stand in a row over a band of top logic along the south edge, and the verifier sits
+above tiles 0 and 1.
+
+## Targets and results
+
+Each figure names the run that made it; `runs/table.rst` lists the runs and `runs/*.rst` their
+records. "Tile" is the sign-off run of the vote tile of 13:34 (`runs/vote_tile_signoff.rst`), "top"
+the top's last sign-off run without DRC (`runs/top_signoff.rst`), "flat" the flat timing run of 13:31
+(`runs/flat_timing.rst`), "bench" the testbench in Verilator.
+
+| Target (specification) | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.0 ns, slack >= 0 | tile +16.0 ps, top +79.1 ps, flat +14.4 ps | tile, top, flat |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +12.3 ps, top +14.3 ps, flat +11.7 ps | tile, top, flat |
+| Scan shift at 100 MHz | slack >= 0 | tile +6.7 ns setup, flat +585 ps setup, +11.7 ps hold | tile, flat |
+| Sustained edge rate, slower pass, all edges in one tile | <= 3.0 cycles per edge | 3.000 | bench (test=workload) |
+| SLVT share of cells | <= 28% | tile 6.0%, verifier 7.4%, top 3.6% | final netlists, `scripts/checks/slvt_share.py` |
+| Starting utilization | tile 54%, verifier 52% | 53.8%, 52.2% | placed DEFs, `scripts/checks/utilization.py` |
+| Channels between partitions | <= 12 um | 4.374 um between tiles, 11.988 um under the verifier | top final DEF, `scripts/checks/channel_widths.py` |
+| Channel nets against tracks | < 60% | 59.9% in the channel under the verifier | top placed DEF, `scripts/checks/channel_nets.py` |
+| Routing layers | partitions M1-M6, top M7, M8-M9 power | met; top nets cross partitions on M7 north to south only | tile, top, `flow/top/check_crossings.py` |
+| Static IR drop | 2% per partition, 1% top | tile 0.27%; top 0.74% on its own power, 1.7% with the partitions' power added by hand (estimate) | tile, top |
+| DRC, LVS | no class beyond a stock block's | tile clean (0 new markers, LVS pass); top DRC not finished | tile, top |
+| Cells per level (estimates) | tile 22,000, verifier 20,000, top 10,000 | 34,853, 39,789, 16,493 synthesized | synthesis |
+| Wider suppression (design review R10) | < 4% of tile cells | +1.2% to +2.6% by trial synthesis | synthesis |
+| Coverage (all runs) | 90% lines and branches | 99.2% lines, 96.0% branches | tile |
+| Mutants | 26 of 30, 14 of 20 in control | 20 of 30, 15 of 20 | tile |
+
+## Status
+
+RTL freeze is declared (`doc/plan.rst`, section RTL freeze), with the outlines taken from the
+utilization targets: the tile is 83.754 x 182.520 um, the verifier 134.676 x 182.520 um, and the
+L-shaped die has a bounding box of 350.568 x 448.740 um with the northeast quarter as its notch
+(117,985 um2).
+
+Every level has a routed database and a GDS, and the top's GDS is merged with the partitions'.
+The vote tile's whole sign-off run fails only on mutants. The verifier's whole run and the top's
+DRC were not through when this state was recorded. What is open, each with its figure, stands in
+`signoff/pending` and `tb/pending`:
+
+- Mutants: the testbench catches 20 of the 30 drawn mutants (at least 26 needed); the survivors
+  need better tests.
+- IR drop at the top with the partitions' power is estimated at 1.7% against its 1% share; the
+  grid above the partitions needs more metal.
+- Top DRC: the first 40 of 324 windows hold markers beyond a stock block's, not yet diagnosed.
+- A thin symbol at 45 degrees sizes wrong at the reset fall fraction (second review case S2).
+- The synthesized cell counts exceed the estimates (the trackers, the line table and the stored
+  correlation values take most of it); they stay under the locked ceilings.
+
+The ECO that widens peak suppression to two distance bins has not been made yet. The tile keeps free
+sites beside its peak-test registers for it (`runs/vote_tile_route.rst`).
+
+Own checks that stand beside the sign-off: scan shift through every chain (`make scan-sim`),
+the four-state run (`make fourstate`), flat timing (`make flat-timing`) and the floorplan targets
+(`make checks`). Each was seen to fail on a bad input.
+
+## Building
+
+You need the installed tools that `tools/README.rst` lists (synthesis, place and route, the simulator
+and the equivalence checker), OpenROAD and KLayout for pictures and the GDS merge, Verilator, Python 3
+with pytest and NumPy, and the sign-off command `signoff`, which is the project's sign-off. Make
+`build/` a link to a roomy folder before the first run if you like; the flow writes only there.
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the test command: sign-off function checks (lock, design, bench), model unit tests, the tile through placement, equivalence of that netlist with the RTL, early sign-off checks of every level, and the floorplan and scan targets |
+| `make place` | synthesis, scan swap, floorplan, power grid and placement of both partitions |
+| `make layout-eggplant_fpd` | every level to its routed database and the merged GDS |
+| `make views` | each partition's abstract, Liberty per corner, netlist and SPEF |
+| `make project-checks` | scan shift through every chain, the four-state run and flat timing |
+| `make checks` | utilization, channel widths, SLVT share, channel nets and the floorplan targets |
+| `python3 tests/cases/gen_cases.py` | regenerates the test frames and the model's expected outputs |
+| `signoff run signoff/LEVEL.toml` | the sign-off of one level (run one whole run at a time) |
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog: `common` (wrappers and the coefficient package), `vote_tile`, `verifier`, `top` |
+| `tb/` | the self-checking top-level testbench, macro models, unit benches |
+| `model/` | the Python reference model |
+| `tests/` | generated frames (`tests/cases`) and the model's unit tests (`tests/unit`) |
+| `constraints/` | one SDC per level, both modes |
+| `flow/` | the flow's own stages for the partitions and the top |
+| `tools/` | everything that names the team's tools |
+| `scripts/` | own checks: floorplan targets, scan shift, four-state run, flat timing |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `doc/` | the specification (`plan.rst`), the interfaces (`interface.rst`) and the review table |
+| `runs/` | the run table, run records and layout pictures |
