@@ -140,7 +140,11 @@ module verifier_hist_bank #(
 
   always_comb begin
     merged_word = fetched_word;
-    merged_word[8*fetch_byte +: 8] = count_new;
+    for (int byte_index = 0; byte_index < 8; byte_index++) begin
+      if (fetch_byte == 3'(byte_index)) begin
+        merged_word[8*byte_index +: 8] = count_new;
+      end
+    end
   end
 
   // Memory port, driven from registers
