@@ -42,6 +42,11 @@ PLACE_DENSITY_verifier := 0.50
 # Corners of the partitions' timing views, each written in a session of its own
 CORNERS := ss tt ff
 
+# Ports that get a buffer at placement. The verifier's line-table read leaves it through logic,
+# so its outputs get one too; the tile's outputs come from registers or repair buffers.
+PORT_BUFFERS_vote_tile := -inputs
+PORT_BUFFERS_verifier := -inputs -outputs
+
 # Two chains per partition, both on the core clock
 SCAN_CHAINS := {clk {scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
 
@@ -91,6 +96,7 @@ $(BUILD)/$(1)/%: export SDC_FILE := constraints/$(1).sdc
 $(BUILD)/$(1)/%: export MACRO_LIBS := $(call macro_libs,$(1))
 $(BUILD)/$(1)/%: export MACRO_LEFS := $(call macro_lefs,$(1))
 $(BUILD)/$(1)/%: export ECO_ROOM := $(ECO_ROOM_$(1))
+$(BUILD)/$(1)/%: export PORT_BUFFERS := $(PORT_BUFFERS_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_environment,$(level))))
 export PLATFORM_DIR SS_LIBS TT_LIBS FF_LIBS TECH_LEF CELL_LEFS DONT_USE LAYOUT_DONT_USE THREADS SCAN_CHAINS SCAN_EXCLUDE FLOW_HOOKS
@@ -138,7 +144,7 @@ $(BUILD)/$(1)/2_2_pdn.odb: $(BUILD)/$(1)/pdn.key
 	$(call run_layout,flow/partition/pdn.tcl,$(BUILD)/$(1)/2_2_pdn.log)
 
 $(BUILD)/$(1)/place.key: $(BUILD)/$(1)/2_2_pdn.odb FORCE
-	$$(call stage_key,$$@,$$< flow/partition/place.tcl $$(call hooks,place) constraints/$(1).sdc $(PARTITION_COMMON),$(PLACE_DENSITY_$(1)) $(SCAN_CHAINS) $(ECO_ROOM_$(1)) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS))
+	$$(call stage_key,$$@,$$< flow/partition/place.tcl $$(call hooks,place) constraints/$(1).sdc $(PARTITION_COMMON),$(PLACE_DENSITY_$(1)) $(SCAN_CHAINS) $(ECO_ROOM_$(1)) $(PORT_BUFFERS_$(1)) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS))
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.key
 	PLACE_DENSITY=$(PLACE_DENSITY_$(1)) $(call run_layout,flow/partition/place.tcl,$(BUILD)/$(1)/3_place.log)
 

@@ -15,6 +15,17 @@ Run of 13:31 on the final databases of 12:12 (tile), 12:14 (verifier) and 12:22 
    shift  ss          584.7         0.0       44.2        0.0
    shift  ff          791.7         0.0       11.7        0.0
 
+A second run at 14:07, on the top rebuilt after its RTL connected the partitions' scan outputs
+to its ports, gave the same worst setup and hold:
+
+.. code-block:: text
+
+   mode   corner  setup WNS   setup TNS   hold WNS   hold TNS   (ps)
+   func   ss           14.4         0.0       40.7        0.0
+   func   ff          190.4         0.0       11.7        0.0
+   shift  ss          744.4         0.0       40.7        0.0
+   shift  ff          881.0         0.0       11.7        0.0
+
 The worst setup path lies inside tile 2 (a lane multiplier). The worst paths through partition pins
 have 84 ps or more: the segment stream of tile 1 into its repeater, and the wrap link from tile 3 to
 tile 0.

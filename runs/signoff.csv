@@ -1,14 +1,29 @@
 name,figure,value
+verifier,bench_cycles,110896
+verifier,bench_worst_cycles_per_edge,3
+verifier,cell_area_um2,7411.7
+verifier,core_area_um2,23900.6
+verifier,die_area_um2,24581.1
+verifier,excepted_endpoints,0
+verifier,exceptions,2
+verifier,hold_slack_ns,0.01116
+verifier,period_ns,1
+verifier,power_mw,34.884
+verifier,setup_slack_ns,0.017516
+verifier,synth_cells,39781
+verifier,timed_endpoints,43134
+verifier,wire_length_um,634697
 vote_tile,bench_cycles,110896
 vote_tile,bench_worst_cycles_per_edge,3
-vote_tile,cell_area_um2,6101.38
-vote_tile,core_area_um2,13826.6
-vote_tile,die_area_um2,14379.3
+vote_tile,cell_area_um2,6046.27
+vote_tile,core_area_um2,14716.3
+vote_tile,die_area_um2,15286.8
 vote_tile,excepted_endpoints,0
 vote_tile,exceptions,2
-vote_tile,hold_slack_ns,0.012687
+vote_tile,hold_slack_ns,0.012319
 vote_tile,period_ns,1
-vote_tile,setup_slack_ns,0.017531
-vote_tile,synth_cells,35902
-vote_tile,timed_endpoints,31438
-vote_tile,wire_length_um,381368
+vote_tile,power_mw,25.7202
+vote_tile,setup_slack_ns,0.015964
+vote_tile,synth_cells,34853
+vote_tile,timed_endpoints,32168
+vote_tile,wire_length_um,394723

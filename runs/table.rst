@@ -30,6 +30,8 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 17    top         sign-off of run 16: FAIL    +1.7      0         +12.0      .            .      3,480         ``top_signoff``
 18    top         6_final, GDS, merged        +83.9     0         +16.0      0            0      89,300 (57%)  ``top_route``
 19    top         sign-off of run 18, no DRC  +79.1     0         +14.3      .            .      3,468         ``top_signoff``
+20    top         3_place, scan joined        -279.9    .         .          .            .      .             ``top_route``
+21    top         6_final, GDS, merged        +48.5     0         +12.7      0            0      .             ``flat_timing``
 ====  ==========  ==========================  ========  ========  =========  ===========  =====  ============  ==========================
 
 Runs 1 to 3 and 8 to 11 are on the RTL as it stood before the changes that landed during this work
@@ -41,3 +43,8 @@ The level ``top`` is ``eggplant_fpd``, whose area counts the partitions' blocks;
 the top's own cell area. Run 14 used the partitions' placed views. Runs 15 and 16 carry the
 router's figure for ``rst_n`` into the register clock's reset synchronizer in ``shift``, which
 sign-off does not time against the 1 ns bound (run 17); it went once the port had a buffer.
+
+Runs 20 and 21 rebuilt the top after its RTL connected the partitions' scan outputs to its ports.
+At placement the repair stopped early on the sequencer's path from ``phase`` to ``hold_count``
+(-279.9 ps); the repair after the clock tree closed it. Flat timing on run 21 passed in both modes
+(+14.4 ps setup at SS, +11.7 ps hold at FF).

@@ -51,3 +51,40 @@ the layout kept the logic, and a run from the current RTL answers it.
 
 The mutants are the testbench's: ten of thirty survived, in the scan, the peak test, the peak sort,
 the position queues, the trackers and the peak list. No flow change can catch them.
+
+Second run
+----------
+
+The second whole run judged run 6 of the run table (the current RTL, the named scan buffers, a
+buffer on every input and the macro columns clear of the M5 tracks). It took 71 minutes and passed
+26 checks, every one of the layout, timing, decks and logic groups among them. Only the mutants
+failed, with the same 20 of 30 caught (66.7%, at least 85% asked) and the same survivors, so the
+verdict is ``SIGNOFF FAIL``, and ``SIGNOFF OPEN`` once the miss stands in the pending list.
+
+========================================  ===========  ===========
+Figure                                    First run    Second run
+========================================  ===========  ===========
+Setup slack, func at SS                   +17.5 ps     +16.0 ps
+Hold slack, func at FF                    +12.7 ps     +12.3 ps
+Hold slack, func at SS                    +26.8 ps     +24.0 ps
+Clock latency at SS (mean)                231 ps       276 ps
+Clock skew                                11.0 ps      8.6 ps
+Port skew                                 5.4 ps       4.0 ps
+Clock slew at TT                          .            39.7 ps
+Power on the workload                     not run      25.7 mW
+Static IR drop                            not run      0.27% (1.9 mV)
+DRC markers outside the stock rules       0            0
+Router markers                            0            0
+Wire length                               381,368 um   394,723 um
+Placed cells                              .            38,446
+Utilization (cells and memories)          .            56.8%
+========================================  ===========  ===========
+
+The memories' power (13.6 of the 25.7 mW) rests on their typical-only view and the stated
+1.5 mW each, so power and IR drop are estimates. DRC ran on 36 of the die's 171 windows.
+
+Left open
+---------
+
+``vote_tile:mutants:all`` stands in the pending list with its figure. The surviving mutants need
+testbench cases, which are outside the layout flow.

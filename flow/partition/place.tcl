@@ -17,9 +17,9 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # Stitch the chains by location
 source flow/common/scan_stitch.tcl
 
-# Put a buffer on every input port, so that no port meets logic directly
+# Put a buffer on the ports, so that no port meets logic directly
 estimate_parasitics -placement
-buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+buffer_ports {*}$::env(PORT_BUFFERS) -buffer_cell BUFx2_ASAP7_75t_R
 
 # Repair slew, load and fanout, the scan enable included, then setup
 repair_design {*}$::env(LAYOUT_REPAIR_DESIGN_OPTIONS)

@@ -23,8 +23,11 @@ above tiles 0 and 1.
 
 Each figure names the run that made it; `runs/table.rst` lists the runs and `runs/*.rst` their
 records. "Tile" is the sign-off run of the vote tile of 13:34 (`runs/vote_tile_signoff.rst`), "top"
-the top's last sign-off run without DRC (`runs/top_signoff.rst`), "flat" the flat timing run of 13:31
-(`runs/flat_timing.rst`), "bench" the testbench in Verilator.
+the top's last sign-off run without DRC (`runs/top_signoff.rst`), "flat" the flat timing runs of 13:31 and 14:07
+(`runs/flat_timing.rst`), "bench" the testbench in Verilator. The top was rebuilt once more after
+those runs, when its RTL connected the partitions' scan outputs to its ports; the rebuilt top routes
+at +48.5 ps setup and +12.7 ps hold by the router's own timing, flat timing on it gave the same
+worst slacks (run of 14:07), and its sign-off was not repeated.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,7 +45,7 @@ the top's last sign-off run without DRC (`runs/top_signoff.rst`), "flat" the fla
 | Cells per level (estimates) | tile 22,000, verifier 20,000, top 10,000 | 34,853, 39,789, 16,493 synthesized | synthesis |
 | Wider suppression (design review R10) | < 4% of tile cells | +1.2% to +2.6% by trial synthesis | synthesis |
 | Coverage (all runs) | 90% lines and branches | 99.2% lines, 96.0% branches | tile |
-| Mutants | 26 of 30, 14 of 20 in control | 20 of 30, 15 of 20 | tile |
+| Mutants | 26 of 30, 14 of 20 in control | tile draw 20 of 30 and 15 of 20; top draw 22 of 30 and 18 of 20 | tile; top mutants run |
 
 ## Status
 
@@ -56,8 +59,14 @@ The vote tile's whole sign-off run fails only on mutants. The verifier's whole r
 DRC were not through when this state was recorded. What is open, each with its figure, stands in
 `signoff/pending` and `tb/pending`:
 
-- Mutants: the testbench catches 20 of the 30 drawn mutants (at least 26 needed); the survivors
-  need better tests.
+- Mutants: the testbench catches 22 of the 30 mutants of the top's draw and 20 of the tile's (at
+  least 26 needed); the survivors need better tests, and five of them no input reaches.
+- The verifier's histogram bank wrote its byte through a part select with a variable offset, which
+  the mutant flow's reading of the RTL turned into a negative offset, so every update outside
+  byte 0 was lost there and its run without mutants failed. The bank now writes through constant
+  byte indices. The layouts in the records predate that change, and whether synthesis read the old
+  form right is answered by the verifier's own sign-off (its rtl and gatesim checks), which was not
+  through.
 - IR drop at the top with the partitions' power is estimated at 1.7% against its 1% share; the
   grid above the partitions needs more metal.
 - Top DRC: the first 40 of 324 windows hold markers beyond a stock block's, not yet diagnosed.
@@ -81,7 +90,7 @@ with pytest and NumPy, and the sign-off command `signoff`, which is the project'
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off function checks (lock, design, bench), model unit tests, the tile through placement, equivalence of that netlist with the RTL, early sign-off checks of every level, and the floorplan and scan targets |
+| `bash .ci/run` | the test command (about 19 minutes on this machine's 15 cores): sign-off function checks (lock, design, bench, coverage, mutants), model unit tests, the tile through placement, equivalence of that netlist with the RTL, early sign-off checks of every level, and the floorplan and scan targets |
 | `make place` | synthesis, scan swap, floorplan, power grid and placement of both partitions |
 | `make layout-eggplant_fpd` | every level to its routed database and the merged GDS |
 | `make views` | each partition's abstract, Liberty per corner, netlist and SPEF |
