@@ -22,7 +22,8 @@ above tiles 0 and 1.
 ## Targets and results
 
 Each figure names the run that made it; `runs/table.rst` lists the runs and `runs/*.rst` their
-records. "Tile" is the sign-off run of the vote tile of 13:34 (`runs/vote_tile_signoff.rst`), "top"
+records. "Tile" is the sign-off run of the vote tile of 13:34 (`runs/vote_tile_signoff.rst`), "verifier"
+the verifier's of 14:29 (`runs/verifier_signoff.rst`), "top"
 the top's last sign-off run without DRC (`runs/top_signoff.rst`), "flat" the flat timing runs of 13:31 and 14:07
 (`runs/flat_timing.rst`), "bench" the testbench in Verilator. The top was rebuilt once more after
 those runs, when its RTL connected the partitions' scan outputs to its ports; the rebuilt top routes
@@ -31,8 +32,8 @@ worst slacks (run of 14:07), and its sign-off was not repeated.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.0 ns, slack >= 0 | tile +16.0 ps, top +79.1 ps, flat +14.4 ps | tile, top, flat |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +12.3 ps, top +14.3 ps, flat +11.7 ps | tile, top, flat |
+| Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.0 ns, slack >= 0 | tile +16.0 ps, verifier +17.5 ps, top +79.1 ps, flat +14.4 ps | tile, verifier, top, flat |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +12.3 ps, verifier +11.2 ps, top +14.3 ps, flat +11.7 ps | tile, verifier, top, flat |
 | Scan shift at 100 MHz | slack >= 0 | tile +6.7 ns setup, flat +585 ps setup, +11.7 ps hold | tile, flat |
 | Sustained edge rate, slower pass, all edges in one tile | <= 3.0 cycles per edge | 3.000 | bench (test=workload) |
 | SLVT share of cells | <= 28% | tile 6.0%, verifier 7.4%, top 3.6% | final netlists, `scripts/checks/slvt_share.py` |
@@ -40,11 +41,11 @@ worst slacks (run of 14:07), and its sign-off was not repeated.
 | Channels between partitions | <= 12 um | 4.374 um between tiles, 11.988 um under the verifier | top final DEF, `scripts/checks/channel_widths.py` |
 | Channel nets against tracks | < 60% | 59.9% in the channel under the verifier | top placed DEF, `scripts/checks/channel_nets.py` |
 | Routing layers | partitions M1-M6, top M7, M8-M9 power | met; top nets cross partitions on M7 north to south only | tile, top, `flow/top/check_crossings.py` |
-| Static IR drop | 2% per partition, 1% top | tile 0.27%; top 0.74% on its own power, 1.7% with the partitions' power added by hand (estimate) | tile, top |
-| DRC, LVS | no class beyond a stock block's | tile clean (0 new markers, LVS pass); top DRC not finished | tile, top |
+| Static IR drop | 2% per partition, 1% top | tile 0.27%, verifier 0.57%; top 0.74% on its own power, 1.7% with the partitions' power added by hand (estimate) | tile, top |
+| DRC, LVS | no class beyond a stock block's | tile and verifier clean (0 new markers, LVS pass); top DRC not finished | tile, verifier, top |
 | Cells per level (estimates) | tile 22,000, verifier 20,000, top 10,000 | 34,853, 39,789, 16,493 synthesized | synthesis |
 | Wider suppression (design review R10) | < 4% of tile cells | +1.2% to +2.6% by trial synthesis | synthesis |
-| Coverage (all runs) | 90% lines and branches | 99.2% lines, 96.0% branches | tile |
+| Coverage (all runs) | 90% lines and branches | 99.2% lines, 96.0% branches (tile); 98.7%, 97.6% (verifier) | tile, verifier |
 | Mutants | 26 of 30, 14 of 20 in control | tile draw 20 of 30 and 15 of 20; top draw 22 of 30 and 18 of 20 | tile; top mutants run |
 
 ## Status
@@ -55,8 +56,10 @@ L-shaped die has a bounding box of 350.568 x 448.740 um with the northeast quart
 (117,985 um2).
 
 Every level has a routed database and a GDS, and the top's GDS is merged with the partitions'.
-The vote tile's whole sign-off run fails only on mutants. The verifier's whole run and the top's
-DRC were not through when this state was recorded. What is open, each with its figure, stands in
+The vote tile's whole sign-off run fails only on mutants. The verifier's whole run
+(`runs/verifier_signoff.rst`) fails on mutants and on port buffers of its line-table outputs, both
+fixed in the sources since and not yet rerun; it passed timing (+17.5 ps setup, +11.2 ps hold), IR
+drop (0.57%), DRC and LVS. The top's DRC was not through when this state was recorded. What is open, each with its figure, stands in
 `signoff/pending` and `tb/pending`:
 
 - Mutants: the testbench catches 22 of the 30 mutants of the top's draw and 20 of the tile's (at
@@ -64,9 +67,8 @@ DRC were not through when this state was recorded. What is open, each with its f
 - The verifier's histogram bank wrote its byte through a part select with a variable offset, which
   the mutant flow's reading of the RTL turned into a negative offset, so every update outside
   byte 0 was lost there and its run without mutants failed. The bank now writes through constant
-  byte indices. The layouts in the records predate that change, and whether synthesis read the old
-  form right is answered by the verifier's own sign-off (its rtl and gatesim checks), which was not
-  through.
+  byte indices. The verifier's sign-off showed that synthesis read the old form as the testbench
+  does (its rtl and gatesim checks passed).
 - IR drop at the top with the partitions' power is estimated at 1.7% against its 1% share; the
   grid above the partitions needs more metal.
 - Top DRC: the first 40 of 324 windows hold markers beyond a stock block's, not yet diagnosed.
