@@ -17,13 +17,13 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 4     vote_tile   5_2_route, not closed       .         .         .          0            1,383  .             ``vote_tile_route``
 5     vote_tile   5_2_route, not closed       .         .         .          0            417    .             ``vote_tile_route``
 6     vote_tile   6_final, GDS, views         +10.6     0         +13.8      0            0      8,354 (57%)   ``vote_tile_route``
-7     vote_tile   sign-off of run 6           .         .         .          .            .      .             ``vote_tile_signoff``
+7     vote_tile   sign-off of run 6: FAIL     +16.0     0         +12.3      .            0      8,294 (57%)   ``vote_tile_signoff``
 8     verifier    5_1_grt, failed             +1.5      0         +10.0      224,268      .      13,193 (59%)  ``verifier_floorplan``
 9     verifier    3_place, route trial        0.0       0         -10.1      39% of die   .      .             ``verifier_floorplan``
 10    verifier    6_final, not closed         +19.2     0         +13.8      0            6      13,137 (58%)  ``verifier_route``
 11    verifier    6_final, GDS, views         +19.0     0         +11.0      0            0      13,046 (58%)  ``verifier_route``
 12    verifier    6_final, GDS, views         +17.9     0         +11.7      0            0      13,099 (55%)  ``verifier_route``
-13    verifier    sign-off of run 12          .         .         .          .            .      .             ``verifier_signoff``
+13    verifier    sign-off of run 12: FAIL    +17.5     0         +11.2      .            0      13,030 (55%)  ``verifier_signoff``
 14    top         5_1_grt, failed             .         .         .          446,901      .      .             ``top_route``
 15    top         6_final, GDS, merged        -2445.5   -4890.9   +10.5      0            0      .             ``top_route``
 16    top         6_final, GDS, merged        -2437.4   -4874.7   +12.6      0            0      84,207 (57%)  ``top_route``
@@ -32,12 +32,13 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 19    top         sign-off of run 18, no DRC  +79.1     0         +14.3      .            .      3,468         ``top_signoff``
 20    top         3_place, scan joined        -279.9    .         .          .            .      .             ``top_route``
 21    top         6_final, GDS, merged        +48.5     0         +12.7      0            0      .             ``flat_timing``
+22    verifier    6_final, output buffers     +10.5     0         +11.9      0            0      13,150 (55%)  ``verifier_signoff``
 ====  ==========  ==========================  ========  ========  =========  ===========  =====  ============  ==========================
 
 Runs 1 to 3 and 8 to 11 are on the RTL as it stood before the changes that landed during this work
-(among them ``VOTE_LANES`` = 3 and outlines sized for the scan flops), runs 4 to 7, 12 and 13 on the
-RTL after them. Run 9 was placed and routed globally without a clock tree, and its overflow is the
-share of the die that asked for more tracks than detailed routing can fill.
+(among them ``VOTE_LANES`` = 3 and outlines sized for the scan flops), runs 4 to 7, 12, 13 and 22
+on the RTL after them. Run 9 was placed and routed globally without a clock tree, and its overflow
+is the share of the die that asked for more tracks than detailed routing can fill.
 
 The level ``top`` is ``eggplant_fpd``, whose area counts the partitions' blocks; a sign-off row gives
 the top's own cell area. Run 14 used the partitions' placed views. Runs 15 and 16 carry the

@@ -1,32 +1,64 @@
 Verifier sign-off
 =================
 
-The first whole sign-off run of the verifier (``signoff run signoff/verifier.toml -j 4 --record``)
-judged the routed database of run 12 and ended at 14:29 in ``SIGNOFF FAIL``. Every check passed
-but two:
+Whole run
+---------
+
+The whole sign-off run of the verifier (``signoff run signoff/verifier.toml -j 4 --record``)
+judged run 12 of the run table and took 56 minutes. It passed 25 checks, among them every check of
+the layout, timing and decks groups but one, and ended in ``SIGNOFF FAIL``:
 
 .. code-block:: text
 
-   FAIL   electrical  port_buffers: 22 ports meet logic with no buffer or pad between:
-                      sts_line_data[0], sts_line_data[10], ... and 17 more
-   ERROR  mutants     with no mutant on, run test=frames does not pass on the RTL as Yosys reads it:
-                      candidate record 0: expected 811722e4..., got 812f05e0...
+   FAIL  electrical   port_buffers: 22 ports meet logic with no buffer or pad between:
+                      sts_line_data[0], sts_line_data[10], sts_line_data[11], ... and 17 more
+   ERROR mutants      with no mutant on, run test=frames of eggplant_fpd_tb does not pass on the RTL
+                      as Yosys reads it: BENCH FAIL (17 errors, test=frames), after: ERROR at
+                      7899.500 ns, cycle 7900: candidate record 0 of cands.hex:
+                      expected 811722e42829006c06036865c76c15c8 got 812f05e02829006c06036865c76c15c8
 
 ========================================  ===========
 Figure                                    Value
 ========================================  ===========
 Setup slack, func at SS                   +17.5 ps
 Hold slack, func at FF                    +11.2 ps
-Power                                     34.9 mW
-IR drop                                   0.57%
-Coverage                                  98.7% lines, 97.6% branches
-DRC markers outside the stock rules       0
+Hold slack, func at SS                    +43.2 ps
+Clock latency at SS (mean)                268 ps
+Clock skew                                19.8 ps
+Port skew                                 9.7 ps
+Clock slew at TT                          46.0 ps
+Power on the workload                     34.9 mW
+Static IR drop                            0.57% (4.0 mV)
+DRC markers outside the stock rules       0 (32,993 in stock rules)
+Router markers                            0
+Wire length                               634,697 um
+Placed cells                              44,980
+Utilization (cells and memories)          54.8%
 ========================================  ===========
 
-The ``rtl`` and ``gatesim`` checks passed, so synthesis read the histogram bank as the testbench
-does. The line-table read leaves the verifier through logic, and placement buffered only the
-inputs; it now buffers the verifier's outputs too (``PORT_BUFFERS_verifier`` in the Makefile). A
-placement with that setting (14:32) met timing at +14.5 ps. The mutant flow's own reading of the
-bank's variable part select lost every update outside byte 0, which made the candidate's period
-23.5 instead of 11.5625; the bank now writes through constant byte indices, and all testbench runs
-pass on it. Neither fix has been through a new routed database and sign-off run yet.
+The memories' power (17.7 of the 34.9 mW) rests on their typical-only view and the stated 2.0 mW
+each, so power and IR drop are estimates. DRC ran on 54 of the die's 266 windows.
+
+Diagnosis and fix
+-----------------
+
+The line-table read (``sts_line_addr`` to ``sts_line_data``) passes the verifier without a
+register, as the specification has it, so its outputs leave through logic. Placement buffered only
+the inputs. The verifier now also gets a ``BUFx2`` on every output (``PORT_BUFFERS_verifier`` in
+the Makefile); the tile's outputs all come from registers or repair buffers and keep none.
+
+The mutants could not start: the testbench's ``frames`` run fails on the RTL as the mutation tool
+reads it, with no mutant in, while it passes in Verilator (``bench`` passed). The first candidate
+record differs only in its two period fields (bits 108:98 and 119:109), so the autocorrelation or
+the period refinement reads differently there. Neither the RTL nor the
+testbench use delays, so ``[[mutants.keep]]`` does not apply, and the difference lies in how the
+verifier's RTL is read, not in the layout.
+
+Rebuild with output buffers
+---------------------------
+
+Run 22 of the run table rebuilt the verifier from synthesis with the output buffers. It routed
+clean, and the router read +10.5 ps of setup and +11.9 ps of hold after extraction, against
++17.9 and +11.7 ps before. The worst paths now run from the segment inputs into the line table
+(``u_line_table.in_data``), where the new placement lost the few picoseconds, while the outputs'
+paths keep their slack. The cells cover 13,150 um2, 55% of the core with the memories.

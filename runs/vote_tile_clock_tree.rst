@@ -53,9 +53,11 @@ against 36,089), whose placed slack was 0 ps instead of -8 ps, so the gain is no
 A one-stage trial on the same placement gave -38.9 ps before repair with RVT and -25.7 ps with LVT
 (TNS -4063 against -781), which isolates the tree.
 
-Left open
+Later RTL
 ---------
 
-``tile_id`` reaches the coefficient registers of ``u_positions`` and the lane queues through
-about 140 ps of logic without a register at the port. It is the worst port path at every stage,
-and a register at the port in the RTL would take it out of the budget.
+``tile_id`` then reached the coefficient registers of ``u_positions`` and the lane queues through
+about 140 ps of logic without a register at the port, and was the worst port path at every stage.
+The RTL registers it now. The worst setup paths at sign-off still start at ports (``pos_ready``
+into the position queues' pointers, +16.0 ps at SS), since every port path pays the derate on the
+tree at both its ends.
