@@ -199,16 +199,6 @@ reason = "scan flops are swapped in and stitched by location after placement"
 
 # Coverage points that no input reaches
 [[coverage.exclude]]
-module = "top_sequencer"
-text = ["default: phase_condition = 1'b0;", "default: begin"]
-reason = "the phase register holds only the phases that each state assigns on entry and on its own arms (ABORT uses DRAIN and CLEAR, BETWEEN uses DRAIN, SCAN, RUN and START, SYNC and FINISH never SCAN), and the state register never leaves the seven coded states, so these defaults are never selected"
-
-[[coverage.exclude]]
-module = "top_sequencer"
-text = ["end else if (hold_count != HOLD_CYCLES) begin"]
-reason = "hold_count stays at HOLD_CYCLES only where a phase condition holds and the phase does not move on, which is a pass start with a target queue full; every pass start follows a drain or a flush and SYNC queues nothing, so the queues are empty there"
-
-[[coverage.exclude]]
 module = "top_register_file"
 text = ["default: access_next = ACCESS_IDLE;"]
 reason = "the access state resets to ACCESS_IDLE and the next-state logic assigns only the six coded states"
@@ -219,16 +209,6 @@ text = ["default: begin"]
 reason = "the control state resets to CTRL_COLLECT and every arm assigns one of the fifteen coded states, so the sixteenth code never occurs"
 
 [[coverage.exclude]]
-module = "verifier_period"
-text = ["default: begin"]
-reason = "the period state resets to PERIOD_IDLE and every arm assigns one of the fourteen coded states, so the two spare codes never occur"
-
-[[coverage.exclude]]
 module = "vote_tile_segments"
 text = ["default: state <= IDLE;"]
 reason = "the segment state resets to IDLE and every arm assigns one of the seven coded states, so the eighth code never occurs"
-
-[[coverage.exclude]]
-module = "vote_tile_tracker"
-text = ["if (merge_into_second && !(second_low_wins", "if (merge_into_second && !(second_high_wins", "run[1] <= merge_into_second ? merged_run"]
-reason = "an update goes to interval 0 whenever it lies within the gap of interval 0, and open intervals are always more than the gap apart, so an update that extends interval 1 can never bring it within the gap of interval 0 and a merge into interval 1 never happens"
