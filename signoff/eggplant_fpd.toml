@@ -64,131 +64,302 @@ names = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4
 reason = "the partitions' scan outputs, which their RTL ties low and their layouts stitch; at this level the partitions stand as their RTL"
 
 # Supply bumps, 43.2 um apart for each rail and interleaved, the notch left out. Each bump is a pad
-# of about 16 um, so it feeds five points along the M9 strap under it rather than one.
+# of about 16 um, so it feeds five points along each M9 strap of its rail under it rather than one.
 [power]
+# Sources written by scripts/power_sources.py from the top's grid; do not edit by hand
 sources.VDD = [
-  ["M9", 8.28, 14.4], ["M9", 8.28, 18.0], ["M9", 8.28, 21.6], ["M9", 8.28, 25.2], ["M9", 8.28, 28.8],
-  ["M9", 8.28, 57.6], ["M9", 8.28, 61.2], ["M9", 8.28, 64.8], ["M9", 8.28, 68.4], ["M9", 8.28, 72.0],
-  ["M9", 8.28, 100.8], ["M9", 8.28, 104.4], ["M9", 8.28, 108.0], ["M9", 8.28, 111.6], ["M9", 8.28, 115.2],
-  ["M9", 8.28, 144.0], ["M9", 8.28, 147.6], ["M9", 8.28, 151.2], ["M9", 8.28, 154.8], ["M9", 8.28, 158.4],
-  ["M9", 8.28, 187.2], ["M9", 8.28, 190.8], ["M9", 8.28, 194.4], ["M9", 8.28, 198.0], ["M9", 8.28, 201.6],
-  ["M9", 8.28, 230.4], ["M9", 8.28, 234.0], ["M9", 8.28, 237.6], ["M9", 8.28, 241.2], ["M9", 8.28, 244.8],
-  ["M9", 8.28, 273.6], ["M9", 8.28, 277.2], ["M9", 8.28, 280.8], ["M9", 8.28, 284.4], ["M9", 8.28, 288.0],
-  ["M9", 8.28, 316.8], ["M9", 8.28, 320.4], ["M9", 8.28, 324.0], ["M9", 8.28, 327.6], ["M9", 8.28, 331.2],
-  ["M9", 8.28, 360.0], ["M9", 8.28, 363.6], ["M9", 8.28, 367.2], ["M9", 8.28, 370.8], ["M9", 8.28, 374.4],
-  ["M9", 8.28, 403.2], ["M9", 8.28, 406.8], ["M9", 8.28, 410.4], ["M9", 8.28, 414.0], ["M9", 8.28, 417.6],
-  ["M9", 51.48, 14.4], ["M9", 51.48, 18.0], ["M9", 51.48, 21.6], ["M9", 51.48, 25.2], ["M9", 51.48, 28.8],
-  ["M9", 51.48, 57.6], ["M9", 51.48, 61.2], ["M9", 51.48, 64.8], ["M9", 51.48, 68.4], ["M9", 51.48, 72.0],
-  ["M9", 51.48, 100.8], ["M9", 51.48, 104.4], ["M9", 51.48, 108.0], ["M9", 51.48, 111.6], ["M9", 51.48, 115.2],
-  ["M9", 51.48, 144.0], ["M9", 51.48, 147.6], ["M9", 51.48, 151.2], ["M9", 51.48, 154.8], ["M9", 51.48, 158.4],
-  ["M9", 51.48, 187.2], ["M9", 51.48, 190.8], ["M9", 51.48, 194.4], ["M9", 51.48, 198.0], ["M9", 51.48, 201.6],
-  ["M9", 51.48, 230.4], ["M9", 51.48, 234.0], ["M9", 51.48, 237.6], ["M9", 51.48, 241.2], ["M9", 51.48, 244.8],
-  ["M9", 51.48, 273.6], ["M9", 51.48, 277.2], ["M9", 51.48, 280.8], ["M9", 51.48, 284.4], ["M9", 51.48, 288.0],
-  ["M9", 51.48, 316.8], ["M9", 51.48, 320.4], ["M9", 51.48, 324.0], ["M9", 51.48, 327.6], ["M9", 51.48, 331.2],
-  ["M9", 51.48, 360.0], ["M9", 51.48, 363.6], ["M9", 51.48, 367.2], ["M9", 51.48, 370.8], ["M9", 51.48, 374.4],
-  ["M9", 51.48, 403.2], ["M9", 51.48, 406.8], ["M9", 51.48, 410.4], ["M9", 51.48, 414.0], ["M9", 51.48, 417.6],
-  ["M9", 94.68, 14.4], ["M9", 94.68, 18.0], ["M9", 94.68, 21.6], ["M9", 94.68, 25.2], ["M9", 94.68, 28.8],
-  ["M9", 94.68, 57.6], ["M9", 94.68, 61.2], ["M9", 94.68, 64.8], ["M9", 94.68, 68.4], ["M9", 94.68, 72.0],
-  ["M9", 94.68, 100.8], ["M9", 94.68, 104.4], ["M9", 94.68, 108.0], ["M9", 94.68, 111.6], ["M9", 94.68, 115.2],
-  ["M9", 94.68, 144.0], ["M9", 94.68, 147.6], ["M9", 94.68, 151.2], ["M9", 94.68, 154.8], ["M9", 94.68, 158.4],
-  ["M9", 94.68, 187.2], ["M9", 94.68, 190.8], ["M9", 94.68, 194.4], ["M9", 94.68, 198.0], ["M9", 94.68, 201.6],
-  ["M9", 94.68, 230.4], ["M9", 94.68, 234.0], ["M9", 94.68, 237.6], ["M9", 94.68, 241.2], ["M9", 94.68, 244.8],
-  ["M9", 94.68, 273.6], ["M9", 94.68, 277.2], ["M9", 94.68, 280.8], ["M9", 94.68, 284.4], ["M9", 94.68, 288.0],
-  ["M9", 94.68, 316.8], ["M9", 94.68, 320.4], ["M9", 94.68, 324.0], ["M9", 94.68, 327.6], ["M9", 94.68, 331.2],
-  ["M9", 94.68, 360.0], ["M9", 94.68, 363.6], ["M9", 94.68, 367.2], ["M9", 94.68, 370.8], ["M9", 94.68, 374.4],
-  ["M9", 94.68, 403.2], ["M9", 94.68, 406.8], ["M9", 94.68, 410.4], ["M9", 94.68, 414.0], ["M9", 94.68, 417.6],
-  ["M9", 137.88, 14.4], ["M9", 137.88, 18.0], ["M9", 137.88, 21.6], ["M9", 137.88, 25.2], ["M9", 137.88, 28.8],
-  ["M9", 137.88, 57.6], ["M9", 137.88, 61.2], ["M9", 137.88, 64.8], ["M9", 137.88, 68.4], ["M9", 137.88, 72.0],
-  ["M9", 137.88, 100.8], ["M9", 137.88, 104.4], ["M9", 137.88, 108.0], ["M9", 137.88, 111.6], ["M9", 137.88, 115.2],
-  ["M9", 137.88, 144.0], ["M9", 137.88, 147.6], ["M9", 137.88, 151.2], ["M9", 137.88, 154.8], ["M9", 137.88, 158.4],
-  ["M9", 137.88, 187.2], ["M9", 137.88, 190.8], ["M9", 137.88, 194.4], ["M9", 137.88, 198.0], ["M9", 137.88, 201.6],
-  ["M9", 137.88, 230.4], ["M9", 137.88, 234.0], ["M9", 137.88, 237.6], ["M9", 137.88, 241.2], ["M9", 137.88, 244.8],
-  ["M9", 137.88, 273.6], ["M9", 137.88, 277.2], ["M9", 137.88, 280.8], ["M9", 137.88, 284.4], ["M9", 137.88, 288.0],
-  ["M9", 137.88, 316.8], ["M9", 137.88, 320.4], ["M9", 137.88, 324.0], ["M9", 137.88, 327.6], ["M9", 137.88, 331.2],
-  ["M9", 137.88, 360.0], ["M9", 137.88, 363.6], ["M9", 137.88, 367.2], ["M9", 137.88, 370.8], ["M9", 137.88, 374.4],
-  ["M9", 137.88, 403.2], ["M9", 137.88, 406.8], ["M9", 137.88, 410.4], ["M9", 137.88, 414.0], ["M9", 137.88, 417.6],
-  ["M9", 181.08, 14.4], ["M9", 181.08, 18.0], ["M9", 181.08, 21.6], ["M9", 181.08, 25.2], ["M9", 181.08, 28.8],
-  ["M9", 181.08, 57.6], ["M9", 181.08, 61.2], ["M9", 181.08, 64.8], ["M9", 181.08, 68.4], ["M9", 181.08, 72.0],
-  ["M9", 181.08, 100.8], ["M9", 181.08, 104.4], ["M9", 181.08, 108.0], ["M9", 181.08, 111.6], ["M9", 181.08, 115.2],
-  ["M9", 181.08, 144.0], ["M9", 181.08, 147.6], ["M9", 181.08, 151.2], ["M9", 181.08, 154.8], ["M9", 181.08, 158.4],
-  ["M9", 181.08, 187.2], ["M9", 181.08, 190.8], ["M9", 181.08, 194.4], ["M9", 181.08, 198.0], ["M9", 181.08, 201.6],
-  ["M9", 224.28, 14.4], ["M9", 224.28, 18.0], ["M9", 224.28, 21.6], ["M9", 224.28, 25.2], ["M9", 224.28, 28.8],
-  ["M9", 224.28, 57.6], ["M9", 224.28, 61.2], ["M9", 224.28, 64.8], ["M9", 224.28, 68.4], ["M9", 224.28, 72.0],
-  ["M9", 224.28, 100.8], ["M9", 224.28, 104.4], ["M9", 224.28, 108.0], ["M9", 224.28, 111.6], ["M9", 224.28, 115.2],
-  ["M9", 224.28, 144.0], ["M9", 224.28, 147.6], ["M9", 224.28, 151.2], ["M9", 224.28, 154.8], ["M9", 224.28, 158.4],
-  ["M9", 224.28, 187.2], ["M9", 224.28, 190.8], ["M9", 224.28, 194.4], ["M9", 224.28, 198.0], ["M9", 224.28, 201.6],
-  ["M9", 267.48, 14.4], ["M9", 267.48, 18.0], ["M9", 267.48, 21.6], ["M9", 267.48, 25.2], ["M9", 267.48, 28.8],
-  ["M9", 267.48, 57.6], ["M9", 267.48, 61.2], ["M9", 267.48, 64.8], ["M9", 267.48, 68.4], ["M9", 267.48, 72.0],
-  ["M9", 267.48, 100.8], ["M9", 267.48, 104.4], ["M9", 267.48, 108.0], ["M9", 267.48, 111.6], ["M9", 267.48, 115.2],
-  ["M9", 267.48, 144.0], ["M9", 267.48, 147.6], ["M9", 267.48, 151.2], ["M9", 267.48, 154.8], ["M9", 267.48, 158.4],
-  ["M9", 267.48, 187.2], ["M9", 267.48, 190.8], ["M9", 267.48, 194.4], ["M9", 267.48, 198.0], ["M9", 267.48, 201.6],
-  ["M9", 310.68, 14.4], ["M9", 310.68, 18.0], ["M9", 310.68, 21.6], ["M9", 310.68, 25.2], ["M9", 310.68, 28.8],
-  ["M9", 310.68, 57.6], ["M9", 310.68, 61.2], ["M9", 310.68, 64.8], ["M9", 310.68, 68.4], ["M9", 310.68, 72.0],
-  ["M9", 310.68, 100.8], ["M9", 310.68, 104.4], ["M9", 310.68, 108.0], ["M9", 310.68, 111.6], ["M9", 310.68, 115.2],
-  ["M9", 310.68, 144.0], ["M9", 310.68, 147.6], ["M9", 310.68, 151.2], ["M9", 310.68, 154.8], ["M9", 310.68, 158.4],
-  ["M9", 310.68, 187.2], ["M9", 310.68, 190.8], ["M9", 310.68, 194.4], ["M9", 310.68, 198.0], ["M9", 310.68, 201.6],
+  ["M9", 13.180, 14.4], ["M9", 13.180, 18.0], ["M9", 13.180, 21.6], ["M9", 13.180, 25.2], ["M9", 13.180, 28.8],
+  ["M9", 7.780, 14.4], ["M9", 7.780, 18.0], ["M9", 7.780, 21.6], ["M9", 7.780, 25.2], ["M9", 7.780, 28.8],
+  ["M9", 56.380, 14.4], ["M9", 56.380, 18.0], ["M9", 56.380, 21.6], ["M9", 56.380, 25.2], ["M9", 56.380, 28.8],
+  ["M9", 50.980, 14.4], ["M9", 50.980, 18.0], ["M9", 50.980, 21.6], ["M9", 50.980, 25.2], ["M9", 50.980, 28.8],
+  ["M9", 45.580, 14.4], ["M9", 45.580, 18.0], ["M9", 45.580, 21.6], ["M9", 45.580, 25.2], ["M9", 45.580, 28.8],
+  ["M9", 99.580, 14.4], ["M9", 99.580, 18.0], ["M9", 99.580, 21.6], ["M9", 99.580, 25.2], ["M9", 99.580, 28.8],
+  ["M9", 94.180, 14.4], ["M9", 94.180, 18.0], ["M9", 94.180, 21.6], ["M9", 94.180, 25.2], ["M9", 94.180, 28.8],
+  ["M9", 88.780, 14.4], ["M9", 88.780, 18.0], ["M9", 88.780, 21.6], ["M9", 88.780, 25.2], ["M9", 88.780, 28.8],
+  ["M9", 142.780, 14.4], ["M9", 142.780, 18.0], ["M9", 142.780, 21.6], ["M9", 142.780, 25.2], ["M9", 142.780, 28.8],
+  ["M9", 137.380, 14.4], ["M9", 137.380, 18.0], ["M9", 137.380, 21.6], ["M9", 137.380, 25.2], ["M9", 137.380, 28.8],
+  ["M9", 131.980, 14.4], ["M9", 131.980, 18.0], ["M9", 131.980, 21.6], ["M9", 131.980, 25.2], ["M9", 131.980, 28.8],
+  ["M9", 185.980, 14.4], ["M9", 185.980, 18.0], ["M9", 185.980, 21.6], ["M9", 185.980, 25.2], ["M9", 185.980, 28.8],
+  ["M9", 180.580, 14.4], ["M9", 180.580, 18.0], ["M9", 180.580, 21.6], ["M9", 180.580, 25.2], ["M9", 180.580, 28.8],
+  ["M9", 175.180, 14.4], ["M9", 175.180, 18.0], ["M9", 175.180, 21.6], ["M9", 175.180, 25.2], ["M9", 175.180, 28.8],
+  ["M9", 229.180, 14.4], ["M9", 229.180, 18.0], ["M9", 229.180, 21.6], ["M9", 229.180, 25.2], ["M9", 229.180, 28.8],
+  ["M9", 223.780, 14.4], ["M9", 223.780, 18.0], ["M9", 223.780, 21.6], ["M9", 223.780, 25.2], ["M9", 223.780, 28.8],
+  ["M9", 218.380, 14.4], ["M9", 218.380, 18.0], ["M9", 218.380, 21.6], ["M9", 218.380, 25.2], ["M9", 218.380, 28.8],
+  ["M9", 272.380, 14.4], ["M9", 272.380, 18.0], ["M9", 272.380, 21.6], ["M9", 272.380, 25.2], ["M9", 272.380, 28.8],
+  ["M9", 266.980, 14.4], ["M9", 266.980, 18.0], ["M9", 266.980, 21.6], ["M9", 266.980, 25.2], ["M9", 266.980, 28.8],
+  ["M9", 261.580, 14.4], ["M9", 261.580, 18.0], ["M9", 261.580, 21.6], ["M9", 261.580, 25.2], ["M9", 261.580, 28.8],
+  ["M9", 315.580, 14.4], ["M9", 315.580, 18.0], ["M9", 315.580, 21.6], ["M9", 315.580, 25.2], ["M9", 315.580, 28.8],
+  ["M9", 310.180, 14.4], ["M9", 310.180, 18.0], ["M9", 310.180, 21.6], ["M9", 310.180, 25.2], ["M9", 310.180, 28.8],
+  ["M9", 304.780, 14.4], ["M9", 304.780, 18.0], ["M9", 304.780, 21.6], ["M9", 304.780, 25.2], ["M9", 304.780, 28.8],
+  ["M9", 13.180, 57.6], ["M9", 13.180, 61.2], ["M9", 13.180, 64.8], ["M9", 13.180, 68.4], ["M9", 13.180, 72.0],
+  ["M9", 7.780, 57.6], ["M9", 7.780, 61.2], ["M9", 7.780, 64.8], ["M9", 7.780, 68.4], ["M9", 7.780, 72.0],
+  ["M9", 56.380, 57.6], ["M9", 56.380, 61.2], ["M9", 56.380, 64.8], ["M9", 56.380, 68.4], ["M9", 56.380, 72.0],
+  ["M9", 50.980, 57.6], ["M9", 50.980, 61.2], ["M9", 50.980, 64.8], ["M9", 50.980, 68.4], ["M9", 50.980, 72.0],
+  ["M9", 45.580, 57.6], ["M9", 45.580, 61.2], ["M9", 45.580, 64.8], ["M9", 45.580, 68.4], ["M9", 45.580, 72.0],
+  ["M9", 99.580, 57.6], ["M9", 99.580, 61.2], ["M9", 99.580, 64.8], ["M9", 99.580, 68.4], ["M9", 99.580, 72.0],
+  ["M9", 94.180, 57.6], ["M9", 94.180, 61.2], ["M9", 94.180, 64.8], ["M9", 94.180, 68.4], ["M9", 94.180, 72.0],
+  ["M9", 88.780, 57.6], ["M9", 88.780, 61.2], ["M9", 88.780, 64.8], ["M9", 88.780, 68.4], ["M9", 88.780, 72.0],
+  ["M9", 142.780, 57.6], ["M9", 142.780, 61.2], ["M9", 142.780, 64.8], ["M9", 142.780, 68.4], ["M9", 142.780, 72.0],
+  ["M9", 137.380, 57.6], ["M9", 137.380, 61.2], ["M9", 137.380, 64.8], ["M9", 137.380, 68.4], ["M9", 137.380, 72.0],
+  ["M9", 131.980, 57.6], ["M9", 131.980, 61.2], ["M9", 131.980, 64.8], ["M9", 131.980, 68.4], ["M9", 131.980, 72.0],
+  ["M9", 185.980, 57.6], ["M9", 185.980, 61.2], ["M9", 185.980, 64.8], ["M9", 185.980, 68.4], ["M9", 185.980, 72.0],
+  ["M9", 180.580, 57.6], ["M9", 180.580, 61.2], ["M9", 180.580, 64.8], ["M9", 180.580, 68.4], ["M9", 180.580, 72.0],
+  ["M9", 175.180, 57.6], ["M9", 175.180, 61.2], ["M9", 175.180, 64.8], ["M9", 175.180, 68.4], ["M9", 175.180, 72.0],
+  ["M9", 229.180, 57.6], ["M9", 229.180, 61.2], ["M9", 229.180, 64.8], ["M9", 229.180, 68.4], ["M9", 229.180, 72.0],
+  ["M9", 223.780, 57.6], ["M9", 223.780, 61.2], ["M9", 223.780, 64.8], ["M9", 223.780, 68.4], ["M9", 223.780, 72.0],
+  ["M9", 218.380, 57.6], ["M9", 218.380, 61.2], ["M9", 218.380, 64.8], ["M9", 218.380, 68.4], ["M9", 218.380, 72.0],
+  ["M9", 272.380, 57.6], ["M9", 272.380, 61.2], ["M9", 272.380, 64.8], ["M9", 272.380, 68.4], ["M9", 272.380, 72.0],
+  ["M9", 266.980, 57.6], ["M9", 266.980, 61.2], ["M9", 266.980, 64.8], ["M9", 266.980, 68.4], ["M9", 266.980, 72.0],
+  ["M9", 261.580, 57.6], ["M9", 261.580, 61.2], ["M9", 261.580, 64.8], ["M9", 261.580, 68.4], ["M9", 261.580, 72.0],
+  ["M9", 315.580, 57.6], ["M9", 315.580, 61.2], ["M9", 315.580, 64.8], ["M9", 315.580, 68.4], ["M9", 315.580, 72.0],
+  ["M9", 310.180, 57.6], ["M9", 310.180, 61.2], ["M9", 310.180, 64.8], ["M9", 310.180, 68.4], ["M9", 310.180, 72.0],
+  ["M9", 304.780, 57.6], ["M9", 304.780, 61.2], ["M9", 304.780, 64.8], ["M9", 304.780, 68.4], ["M9", 304.780, 72.0],
+  ["M9", 13.180, 100.8], ["M9", 13.180, 104.4], ["M9", 13.180, 108.0], ["M9", 13.180, 111.6], ["M9", 13.180, 115.2],
+  ["M9", 7.780, 100.8], ["M9", 7.780, 104.4], ["M9", 7.780, 108.0], ["M9", 7.780, 111.6], ["M9", 7.780, 115.2],
+  ["M9", 56.380, 100.8], ["M9", 56.380, 104.4], ["M9", 56.380, 108.0], ["M9", 56.380, 111.6], ["M9", 56.380, 115.2],
+  ["M9", 50.980, 100.8], ["M9", 50.980, 104.4], ["M9", 50.980, 108.0], ["M9", 50.980, 111.6], ["M9", 50.980, 115.2],
+  ["M9", 45.580, 100.8], ["M9", 45.580, 104.4], ["M9", 45.580, 108.0], ["M9", 45.580, 111.6], ["M9", 45.580, 115.2],
+  ["M9", 99.580, 100.8], ["M9", 99.580, 104.4], ["M9", 99.580, 108.0], ["M9", 99.580, 111.6], ["M9", 99.580, 115.2],
+  ["M9", 94.180, 100.8], ["M9", 94.180, 104.4], ["M9", 94.180, 108.0], ["M9", 94.180, 111.6], ["M9", 94.180, 115.2],
+  ["M9", 88.780, 100.8], ["M9", 88.780, 104.4], ["M9", 88.780, 108.0], ["M9", 88.780, 111.6], ["M9", 88.780, 115.2],
+  ["M9", 142.780, 100.8], ["M9", 142.780, 104.4], ["M9", 142.780, 108.0], ["M9", 142.780, 111.6], ["M9", 142.780, 115.2],
+  ["M9", 137.380, 100.8], ["M9", 137.380, 104.4], ["M9", 137.380, 108.0], ["M9", 137.380, 111.6], ["M9", 137.380, 115.2],
+  ["M9", 131.980, 100.8], ["M9", 131.980, 104.4], ["M9", 131.980, 108.0], ["M9", 131.980, 111.6], ["M9", 131.980, 115.2],
+  ["M9", 185.980, 100.8], ["M9", 185.980, 104.4], ["M9", 185.980, 108.0], ["M9", 185.980, 111.6], ["M9", 185.980, 115.2],
+  ["M9", 180.580, 100.8], ["M9", 180.580, 104.4], ["M9", 180.580, 108.0], ["M9", 180.580, 111.6], ["M9", 180.580, 115.2],
+  ["M9", 175.180, 100.8], ["M9", 175.180, 104.4], ["M9", 175.180, 108.0], ["M9", 175.180, 111.6], ["M9", 175.180, 115.2],
+  ["M9", 229.180, 100.8], ["M9", 229.180, 104.4], ["M9", 229.180, 108.0], ["M9", 229.180, 111.6], ["M9", 229.180, 115.2],
+  ["M9", 223.780, 100.8], ["M9", 223.780, 104.4], ["M9", 223.780, 108.0], ["M9", 223.780, 111.6], ["M9", 223.780, 115.2],
+  ["M9", 218.380, 100.8], ["M9", 218.380, 104.4], ["M9", 218.380, 108.0], ["M9", 218.380, 111.6], ["M9", 218.380, 115.2],
+  ["M9", 272.380, 100.8], ["M9", 272.380, 104.4], ["M9", 272.380, 108.0], ["M9", 272.380, 111.6], ["M9", 272.380, 115.2],
+  ["M9", 266.980, 100.8], ["M9", 266.980, 104.4], ["M9", 266.980, 108.0], ["M9", 266.980, 111.6], ["M9", 266.980, 115.2],
+  ["M9", 261.580, 100.8], ["M9", 261.580, 104.4], ["M9", 261.580, 108.0], ["M9", 261.580, 111.6], ["M9", 261.580, 115.2],
+  ["M9", 315.580, 100.8], ["M9", 315.580, 104.4], ["M9", 315.580, 108.0], ["M9", 315.580, 111.6], ["M9", 315.580, 115.2],
+  ["M9", 310.180, 100.8], ["M9", 310.180, 104.4], ["M9", 310.180, 108.0], ["M9", 310.180, 111.6], ["M9", 310.180, 115.2],
+  ["M9", 304.780, 100.8], ["M9", 304.780, 104.4], ["M9", 304.780, 108.0], ["M9", 304.780, 111.6], ["M9", 304.780, 115.2],
+  ["M9", 13.180, 144.0], ["M9", 13.180, 147.6], ["M9", 13.180, 151.2], ["M9", 13.180, 154.8], ["M9", 13.180, 158.4],
+  ["M9", 7.780, 144.0], ["M9", 7.780, 147.6], ["M9", 7.780, 151.2], ["M9", 7.780, 154.8], ["M9", 7.780, 158.4],
+  ["M9", 56.380, 144.0], ["M9", 56.380, 147.6], ["M9", 56.380, 151.2], ["M9", 56.380, 154.8], ["M9", 56.380, 158.4],
+  ["M9", 50.980, 144.0], ["M9", 50.980, 147.6], ["M9", 50.980, 151.2], ["M9", 50.980, 154.8], ["M9", 50.980, 158.4],
+  ["M9", 45.580, 144.0], ["M9", 45.580, 147.6], ["M9", 45.580, 151.2], ["M9", 45.580, 154.8], ["M9", 45.580, 158.4],
+  ["M9", 99.580, 144.0], ["M9", 99.580, 147.6], ["M9", 99.580, 151.2], ["M9", 99.580, 154.8], ["M9", 99.580, 158.4],
+  ["M9", 94.180, 144.0], ["M9", 94.180, 147.6], ["M9", 94.180, 151.2], ["M9", 94.180, 154.8], ["M9", 94.180, 158.4],
+  ["M9", 88.780, 144.0], ["M9", 88.780, 147.6], ["M9", 88.780, 151.2], ["M9", 88.780, 154.8], ["M9", 88.780, 158.4],
+  ["M9", 142.780, 144.0], ["M9", 142.780, 147.6], ["M9", 142.780, 151.2], ["M9", 142.780, 154.8], ["M9", 142.780, 158.4],
+  ["M9", 137.380, 144.0], ["M9", 137.380, 147.6], ["M9", 137.380, 151.2], ["M9", 137.380, 154.8], ["M9", 137.380, 158.4],
+  ["M9", 131.980, 144.0], ["M9", 131.980, 147.6], ["M9", 131.980, 151.2], ["M9", 131.980, 154.8], ["M9", 131.980, 158.4],
+  ["M9", 185.980, 144.0], ["M9", 185.980, 147.6], ["M9", 185.980, 151.2], ["M9", 185.980, 154.8], ["M9", 185.980, 158.4],
+  ["M9", 180.580, 144.0], ["M9", 180.580, 147.6], ["M9", 180.580, 151.2], ["M9", 180.580, 154.8], ["M9", 180.580, 158.4],
+  ["M9", 175.180, 144.0], ["M9", 175.180, 147.6], ["M9", 175.180, 151.2], ["M9", 175.180, 154.8], ["M9", 175.180, 158.4],
+  ["M9", 229.180, 144.0], ["M9", 229.180, 147.6], ["M9", 229.180, 151.2], ["M9", 229.180, 154.8], ["M9", 229.180, 158.4],
+  ["M9", 223.780, 144.0], ["M9", 223.780, 147.6], ["M9", 223.780, 151.2], ["M9", 223.780, 154.8], ["M9", 223.780, 158.4],
+  ["M9", 218.380, 144.0], ["M9", 218.380, 147.6], ["M9", 218.380, 151.2], ["M9", 218.380, 154.8], ["M9", 218.380, 158.4],
+  ["M9", 272.380, 144.0], ["M9", 272.380, 147.6], ["M9", 272.380, 151.2], ["M9", 272.380, 154.8], ["M9", 272.380, 158.4],
+  ["M9", 266.980, 144.0], ["M9", 266.980, 147.6], ["M9", 266.980, 151.2], ["M9", 266.980, 154.8], ["M9", 266.980, 158.4],
+  ["M9", 261.580, 144.0], ["M9", 261.580, 147.6], ["M9", 261.580, 151.2], ["M9", 261.580, 154.8], ["M9", 261.580, 158.4],
+  ["M9", 315.580, 144.0], ["M9", 315.580, 147.6], ["M9", 315.580, 151.2], ["M9", 315.580, 154.8], ["M9", 315.580, 158.4],
+  ["M9", 310.180, 144.0], ["M9", 310.180, 147.6], ["M9", 310.180, 151.2], ["M9", 310.180, 154.8], ["M9", 310.180, 158.4],
+  ["M9", 304.780, 144.0], ["M9", 304.780, 147.6], ["M9", 304.780, 151.2], ["M9", 304.780, 154.8], ["M9", 304.780, 158.4],
+  ["M9", 13.180, 187.2], ["M9", 13.180, 190.8], ["M9", 13.180, 194.4], ["M9", 13.180, 198.0], ["M9", 13.180, 201.6],
+  ["M9", 7.780, 187.2], ["M9", 7.780, 190.8], ["M9", 7.780, 194.4], ["M9", 7.780, 198.0], ["M9", 7.780, 201.6],
+  ["M9", 56.380, 187.2], ["M9", 56.380, 190.8], ["M9", 56.380, 194.4], ["M9", 56.380, 198.0], ["M9", 56.380, 201.6],
+  ["M9", 50.980, 187.2], ["M9", 50.980, 190.8], ["M9", 50.980, 194.4], ["M9", 50.980, 198.0], ["M9", 50.980, 201.6],
+  ["M9", 45.580, 187.2], ["M9", 45.580, 190.8], ["M9", 45.580, 194.4], ["M9", 45.580, 198.0], ["M9", 45.580, 201.6],
+  ["M9", 99.580, 187.2], ["M9", 99.580, 190.8], ["M9", 99.580, 194.4], ["M9", 99.580, 198.0], ["M9", 99.580, 201.6],
+  ["M9", 94.180, 187.2], ["M9", 94.180, 190.8], ["M9", 94.180, 194.4], ["M9", 94.180, 198.0], ["M9", 94.180, 201.6],
+  ["M9", 88.780, 187.2], ["M9", 88.780, 190.8], ["M9", 88.780, 194.4], ["M9", 88.780, 198.0], ["M9", 88.780, 201.6],
+  ["M9", 142.780, 187.2], ["M9", 142.780, 190.8], ["M9", 142.780, 194.4], ["M9", 142.780, 198.0], ["M9", 142.780, 201.6],
+  ["M9", 137.380, 187.2], ["M9", 137.380, 190.8], ["M9", 137.380, 194.4], ["M9", 137.380, 198.0], ["M9", 137.380, 201.6],
+  ["M9", 131.980, 187.2], ["M9", 131.980, 190.8], ["M9", 131.980, 194.4], ["M9", 131.980, 198.0], ["M9", 131.980, 201.6],
+  ["M9", 185.980, 187.2], ["M9", 185.980, 190.8], ["M9", 185.980, 194.4], ["M9", 185.980, 198.0], ["M9", 185.980, 201.6],
+  ["M9", 180.580, 187.2], ["M9", 180.580, 190.8], ["M9", 180.580, 194.4], ["M9", 180.580, 198.0], ["M9", 180.580, 201.6],
+  ["M9", 175.180, 187.2], ["M9", 175.180, 190.8], ["M9", 175.180, 194.4], ["M9", 175.180, 198.0], ["M9", 175.180, 201.6],
+  ["M9", 229.180, 187.2], ["M9", 229.180, 190.8], ["M9", 229.180, 194.4], ["M9", 229.180, 198.0], ["M9", 229.180, 201.6],
+  ["M9", 223.780, 187.2], ["M9", 223.780, 190.8], ["M9", 223.780, 194.4], ["M9", 223.780, 198.0], ["M9", 223.780, 201.6],
+  ["M9", 218.380, 187.2], ["M9", 218.380, 190.8], ["M9", 218.380, 194.4], ["M9", 218.380, 198.0], ["M9", 218.380, 201.6],
+  ["M9", 272.380, 187.2], ["M9", 272.380, 190.8], ["M9", 272.380, 194.4], ["M9", 272.380, 198.0], ["M9", 272.380, 201.6],
+  ["M9", 266.980, 187.2], ["M9", 266.980, 190.8], ["M9", 266.980, 194.4], ["M9", 266.980, 198.0], ["M9", 266.980, 201.6],
+  ["M9", 261.580, 187.2], ["M9", 261.580, 190.8], ["M9", 261.580, 194.4], ["M9", 261.580, 198.0], ["M9", 261.580, 201.6],
+  ["M9", 315.580, 187.2], ["M9", 315.580, 190.8], ["M9", 315.580, 194.4], ["M9", 315.580, 198.0], ["M9", 315.580, 201.6],
+  ["M9", 310.180, 187.2], ["M9", 310.180, 190.8], ["M9", 310.180, 194.4], ["M9", 310.180, 198.0], ["M9", 310.180, 201.6],
+  ["M9", 304.780, 187.2], ["M9", 304.780, 190.8], ["M9", 304.780, 194.4], ["M9", 304.780, 198.0], ["M9", 304.780, 201.6],
+  ["M9", 13.180, 230.4], ["M9", 13.180, 234.0], ["M9", 13.180, 237.6], ["M9", 13.180, 241.2], ["M9", 13.180, 244.8],
+  ["M9", 7.780, 230.4], ["M9", 7.780, 234.0], ["M9", 7.780, 237.6], ["M9", 7.780, 241.2], ["M9", 7.780, 244.8],
+  ["M9", 56.380, 230.4], ["M9", 56.380, 234.0], ["M9", 56.380, 237.6], ["M9", 56.380, 241.2], ["M9", 56.380, 244.8],
+  ["M9", 50.980, 230.4], ["M9", 50.980, 234.0], ["M9", 50.980, 237.6], ["M9", 50.980, 241.2], ["M9", 50.980, 244.8],
+  ["M9", 45.580, 230.4], ["M9", 45.580, 234.0], ["M9", 45.580, 237.6], ["M9", 45.580, 241.2], ["M9", 45.580, 244.8],
+  ["M9", 99.580, 230.4], ["M9", 99.580, 234.0], ["M9", 99.580, 237.6], ["M9", 99.580, 241.2], ["M9", 99.580, 244.8],
+  ["M9", 94.180, 230.4], ["M9", 94.180, 234.0], ["M9", 94.180, 237.6], ["M9", 94.180, 241.2], ["M9", 94.180, 244.8],
+  ["M9", 88.780, 230.4], ["M9", 88.780, 234.0], ["M9", 88.780, 237.6], ["M9", 88.780, 241.2], ["M9", 88.780, 244.8],
+  ["M9", 142.780, 230.4], ["M9", 142.780, 234.0], ["M9", 142.780, 237.6], ["M9", 142.780, 241.2], ["M9", 142.780, 244.8],
+  ["M9", 137.380, 230.4], ["M9", 137.380, 234.0], ["M9", 137.380, 237.6], ["M9", 137.380, 241.2], ["M9", 137.380, 244.8],
+  ["M9", 131.980, 230.4], ["M9", 131.980, 234.0], ["M9", 131.980, 237.6], ["M9", 131.980, 241.2], ["M9", 131.980, 244.8],
+  ["M9", 13.180, 273.6], ["M9", 13.180, 277.2], ["M9", 13.180, 280.8], ["M9", 13.180, 284.4], ["M9", 13.180, 288.0],
+  ["M9", 7.780, 273.6], ["M9", 7.780, 277.2], ["M9", 7.780, 280.8], ["M9", 7.780, 284.4], ["M9", 7.780, 288.0],
+  ["M9", 56.380, 273.6], ["M9", 56.380, 277.2], ["M9", 56.380, 280.8], ["M9", 56.380, 284.4], ["M9", 56.380, 288.0],
+  ["M9", 50.980, 273.6], ["M9", 50.980, 277.2], ["M9", 50.980, 280.8], ["M9", 50.980, 284.4], ["M9", 50.980, 288.0],
+  ["M9", 45.580, 273.6], ["M9", 45.580, 277.2], ["M9", 45.580, 280.8], ["M9", 45.580, 284.4], ["M9", 45.580, 288.0],
+  ["M9", 99.580, 273.6], ["M9", 99.580, 277.2], ["M9", 99.580, 280.8], ["M9", 99.580, 284.4], ["M9", 99.580, 288.0],
+  ["M9", 94.180, 273.6], ["M9", 94.180, 277.2], ["M9", 94.180, 280.8], ["M9", 94.180, 284.4], ["M9", 94.180, 288.0],
+  ["M9", 88.780, 273.6], ["M9", 88.780, 277.2], ["M9", 88.780, 280.8], ["M9", 88.780, 284.4], ["M9", 88.780, 288.0],
+  ["M9", 142.780, 273.6], ["M9", 142.780, 277.2], ["M9", 142.780, 280.8], ["M9", 142.780, 284.4], ["M9", 142.780, 288.0],
+  ["M9", 137.380, 273.6], ["M9", 137.380, 277.2], ["M9", 137.380, 280.8], ["M9", 137.380, 284.4], ["M9", 137.380, 288.0],
+  ["M9", 131.980, 273.6], ["M9", 131.980, 277.2], ["M9", 131.980, 280.8], ["M9", 131.980, 284.4], ["M9", 131.980, 288.0],
+  ["M9", 13.180, 316.8], ["M9", 13.180, 320.4], ["M9", 13.180, 324.0], ["M9", 13.180, 327.6], ["M9", 13.180, 331.2],
+  ["M9", 7.780, 316.8], ["M9", 7.780, 320.4], ["M9", 7.780, 324.0], ["M9", 7.780, 327.6], ["M9", 7.780, 331.2],
+  ["M9", 56.380, 316.8], ["M9", 56.380, 320.4], ["M9", 56.380, 324.0], ["M9", 56.380, 327.6], ["M9", 56.380, 331.2],
+  ["M9", 50.980, 316.8], ["M9", 50.980, 320.4], ["M9", 50.980, 324.0], ["M9", 50.980, 327.6], ["M9", 50.980, 331.2],
+  ["M9", 45.580, 316.8], ["M9", 45.580, 320.4], ["M9", 45.580, 324.0], ["M9", 45.580, 327.6], ["M9", 45.580, 331.2],
+  ["M9", 99.580, 316.8], ["M9", 99.580, 320.4], ["M9", 99.580, 324.0], ["M9", 99.580, 327.6], ["M9", 99.580, 331.2],
+  ["M9", 94.180, 316.8], ["M9", 94.180, 320.4], ["M9", 94.180, 324.0], ["M9", 94.180, 327.6], ["M9", 94.180, 331.2],
+  ["M9", 88.780, 316.8], ["M9", 88.780, 320.4], ["M9", 88.780, 324.0], ["M9", 88.780, 327.6], ["M9", 88.780, 331.2],
+  ["M9", 142.780, 316.8], ["M9", 142.780, 320.4], ["M9", 142.780, 324.0], ["M9", 142.780, 327.6], ["M9", 142.780, 331.2],
+  ["M9", 137.380, 316.8], ["M9", 137.380, 320.4], ["M9", 137.380, 324.0], ["M9", 137.380, 327.6], ["M9", 137.380, 331.2],
+  ["M9", 131.980, 316.8], ["M9", 131.980, 320.4], ["M9", 131.980, 324.0], ["M9", 131.980, 327.6], ["M9", 131.980, 331.2],
+  ["M9", 13.180, 360.0], ["M9", 13.180, 363.6], ["M9", 13.180, 367.2], ["M9", 13.180, 370.8], ["M9", 13.180, 374.4],
+  ["M9", 7.780, 360.0], ["M9", 7.780, 363.6], ["M9", 7.780, 367.2], ["M9", 7.780, 370.8], ["M9", 7.780, 374.4],
+  ["M9", 56.380, 360.0], ["M9", 56.380, 363.6], ["M9", 56.380, 367.2], ["M9", 56.380, 370.8], ["M9", 56.380, 374.4],
+  ["M9", 50.980, 360.0], ["M9", 50.980, 363.6], ["M9", 50.980, 367.2], ["M9", 50.980, 370.8], ["M9", 50.980, 374.4],
+  ["M9", 45.580, 360.0], ["M9", 45.580, 363.6], ["M9", 45.580, 367.2], ["M9", 45.580, 370.8], ["M9", 45.580, 374.4],
+  ["M9", 99.580, 360.0], ["M9", 99.580, 363.6], ["M9", 99.580, 367.2], ["M9", 99.580, 370.8], ["M9", 99.580, 374.4],
+  ["M9", 94.180, 360.0], ["M9", 94.180, 363.6], ["M9", 94.180, 367.2], ["M9", 94.180, 370.8], ["M9", 94.180, 374.4],
+  ["M9", 88.780, 360.0], ["M9", 88.780, 363.6], ["M9", 88.780, 367.2], ["M9", 88.780, 370.8], ["M9", 88.780, 374.4],
+  ["M9", 142.780, 360.0], ["M9", 142.780, 363.6], ["M9", 142.780, 367.2], ["M9", 142.780, 370.8], ["M9", 142.780, 374.4],
+  ["M9", 137.380, 360.0], ["M9", 137.380, 363.6], ["M9", 137.380, 367.2], ["M9", 137.380, 370.8], ["M9", 137.380, 374.4],
+  ["M9", 131.980, 360.0], ["M9", 131.980, 363.6], ["M9", 131.980, 367.2], ["M9", 131.980, 370.8], ["M9", 131.980, 374.4],
+  ["M9", 13.180, 403.2], ["M9", 13.180, 406.8], ["M9", 13.180, 410.4], ["M9", 13.180, 414.0], ["M9", 13.180, 417.6],
+  ["M9", 7.780, 403.2], ["M9", 7.780, 406.8], ["M9", 7.780, 410.4], ["M9", 7.780, 414.0], ["M9", 7.780, 417.6],
+  ["M9", 56.380, 403.2], ["M9", 56.380, 406.8], ["M9", 56.380, 410.4], ["M9", 56.380, 414.0], ["M9", 56.380, 417.6],
+  ["M9", 50.980, 403.2], ["M9", 50.980, 406.8], ["M9", 50.980, 410.4], ["M9", 50.980, 414.0], ["M9", 50.980, 417.6],
+  ["M9", 45.580, 403.2], ["M9", 45.580, 406.8], ["M9", 45.580, 410.4], ["M9", 45.580, 414.0], ["M9", 45.580, 417.6],
+  ["M9", 99.580, 403.2], ["M9", 99.580, 406.8], ["M9", 99.580, 410.4], ["M9", 99.580, 414.0], ["M9", 99.580, 417.6],
+  ["M9", 94.180, 403.2], ["M9", 94.180, 406.8], ["M9", 94.180, 410.4], ["M9", 94.180, 414.0], ["M9", 94.180, 417.6],
+  ["M9", 88.780, 403.2], ["M9", 88.780, 406.8], ["M9", 88.780, 410.4], ["M9", 88.780, 414.0], ["M9", 88.780, 417.6],
+  ["M9", 142.780, 403.2], ["M9", 142.780, 406.8], ["M9", 142.780, 410.4], ["M9", 142.780, 414.0], ["M9", 142.780, 417.6],
+  ["M9", 137.380, 403.2], ["M9", 137.380, 406.8], ["M9", 137.380, 410.4], ["M9", 137.380, 414.0], ["M9", 137.380, 417.6],
+  ["M9", 131.980, 403.2], ["M9", 131.980, 406.8], ["M9", 131.980, 410.4], ["M9", 131.980, 414.0], ["M9", 131.980, 417.6],
 ]
 sources.VSS = [
-  ["M9", 26.68, 14.4], ["M9", 26.68, 18.0], ["M9", 26.68, 21.6], ["M9", 26.68, 25.2], ["M9", 26.68, 28.8],
-  ["M9", 26.68, 57.6], ["M9", 26.68, 61.2], ["M9", 26.68, 64.8], ["M9", 26.68, 68.4], ["M9", 26.68, 72.0],
-  ["M9", 26.68, 100.8], ["M9", 26.68, 104.4], ["M9", 26.68, 108.0], ["M9", 26.68, 111.6], ["M9", 26.68, 115.2],
-  ["M9", 26.68, 144.0], ["M9", 26.68, 147.6], ["M9", 26.68, 151.2], ["M9", 26.68, 154.8], ["M9", 26.68, 158.4],
-  ["M9", 26.68, 187.2], ["M9", 26.68, 190.8], ["M9", 26.68, 194.4], ["M9", 26.68, 198.0], ["M9", 26.68, 201.6],
-  ["M9", 26.68, 230.4], ["M9", 26.68, 234.0], ["M9", 26.68, 237.6], ["M9", 26.68, 241.2], ["M9", 26.68, 244.8],
-  ["M9", 26.68, 273.6], ["M9", 26.68, 277.2], ["M9", 26.68, 280.8], ["M9", 26.68, 284.4], ["M9", 26.68, 288.0],
-  ["M9", 26.68, 316.8], ["M9", 26.68, 320.4], ["M9", 26.68, 324.0], ["M9", 26.68, 327.6], ["M9", 26.68, 331.2],
-  ["M9", 26.68, 360.0], ["M9", 26.68, 363.6], ["M9", 26.68, 367.2], ["M9", 26.68, 370.8], ["M9", 26.68, 374.4],
-  ["M9", 26.68, 403.2], ["M9", 26.68, 406.8], ["M9", 26.68, 410.4], ["M9", 26.68, 414.0], ["M9", 26.68, 417.6],
-  ["M9", 69.88, 14.4], ["M9", 69.88, 18.0], ["M9", 69.88, 21.6], ["M9", 69.88, 25.2], ["M9", 69.88, 28.8],
-  ["M9", 69.88, 57.6], ["M9", 69.88, 61.2], ["M9", 69.88, 64.8], ["M9", 69.88, 68.4], ["M9", 69.88, 72.0],
-  ["M9", 69.88, 100.8], ["M9", 69.88, 104.4], ["M9", 69.88, 108.0], ["M9", 69.88, 111.6], ["M9", 69.88, 115.2],
-  ["M9", 69.88, 144.0], ["M9", 69.88, 147.6], ["M9", 69.88, 151.2], ["M9", 69.88, 154.8], ["M9", 69.88, 158.4],
-  ["M9", 69.88, 187.2], ["M9", 69.88, 190.8], ["M9", 69.88, 194.4], ["M9", 69.88, 198.0], ["M9", 69.88, 201.6],
-  ["M9", 69.88, 230.4], ["M9", 69.88, 234.0], ["M9", 69.88, 237.6], ["M9", 69.88, 241.2], ["M9", 69.88, 244.8],
-  ["M9", 69.88, 273.6], ["M9", 69.88, 277.2], ["M9", 69.88, 280.8], ["M9", 69.88, 284.4], ["M9", 69.88, 288.0],
-  ["M9", 69.88, 316.8], ["M9", 69.88, 320.4], ["M9", 69.88, 324.0], ["M9", 69.88, 327.6], ["M9", 69.88, 331.2],
-  ["M9", 69.88, 360.0], ["M9", 69.88, 363.6], ["M9", 69.88, 367.2], ["M9", 69.88, 370.8], ["M9", 69.88, 374.4],
-  ["M9", 69.88, 403.2], ["M9", 69.88, 406.8], ["M9", 69.88, 410.4], ["M9", 69.88, 414.0], ["M9", 69.88, 417.6],
-  ["M9", 113.08, 14.4], ["M9", 113.08, 18.0], ["M9", 113.08, 21.6], ["M9", 113.08, 25.2], ["M9", 113.08, 28.8],
-  ["M9", 113.08, 57.6], ["M9", 113.08, 61.2], ["M9", 113.08, 64.8], ["M9", 113.08, 68.4], ["M9", 113.08, 72.0],
-  ["M9", 113.08, 100.8], ["M9", 113.08, 104.4], ["M9", 113.08, 108.0], ["M9", 113.08, 111.6], ["M9", 113.08, 115.2],
-  ["M9", 113.08, 144.0], ["M9", 113.08, 147.6], ["M9", 113.08, 151.2], ["M9", 113.08, 154.8], ["M9", 113.08, 158.4],
-  ["M9", 113.08, 187.2], ["M9", 113.08, 190.8], ["M9", 113.08, 194.4], ["M9", 113.08, 198.0], ["M9", 113.08, 201.6],
-  ["M9", 113.08, 230.4], ["M9", 113.08, 234.0], ["M9", 113.08, 237.6], ["M9", 113.08, 241.2], ["M9", 113.08, 244.8],
-  ["M9", 113.08, 273.6], ["M9", 113.08, 277.2], ["M9", 113.08, 280.8], ["M9", 113.08, 284.4], ["M9", 113.08, 288.0],
-  ["M9", 113.08, 316.8], ["M9", 113.08, 320.4], ["M9", 113.08, 324.0], ["M9", 113.08, 327.6], ["M9", 113.08, 331.2],
-  ["M9", 113.08, 360.0], ["M9", 113.08, 363.6], ["M9", 113.08, 367.2], ["M9", 113.08, 370.8], ["M9", 113.08, 374.4],
-  ["M9", 113.08, 403.2], ["M9", 113.08, 406.8], ["M9", 113.08, 410.4], ["M9", 113.08, 414.0], ["M9", 113.08, 417.6],
-  ["M9", 156.28, 14.4], ["M9", 156.28, 18.0], ["M9", 156.28, 21.6], ["M9", 156.28, 25.2], ["M9", 156.28, 28.8],
-  ["M9", 156.28, 57.6], ["M9", 156.28, 61.2], ["M9", 156.28, 64.8], ["M9", 156.28, 68.4], ["M9", 156.28, 72.0],
-  ["M9", 156.28, 100.8], ["M9", 156.28, 104.4], ["M9", 156.28, 108.0], ["M9", 156.28, 111.6], ["M9", 156.28, 115.2],
-  ["M9", 156.28, 144.0], ["M9", 156.28, 147.6], ["M9", 156.28, 151.2], ["M9", 156.28, 154.8], ["M9", 156.28, 158.4],
-  ["M9", 156.28, 187.2], ["M9", 156.28, 190.8], ["M9", 156.28, 194.4], ["M9", 156.28, 198.0], ["M9", 156.28, 201.6],
-  ["M9", 156.28, 230.4], ["M9", 156.28, 234.0], ["M9", 156.28, 237.6], ["M9", 156.28, 241.2], ["M9", 156.28, 244.8],
-  ["M9", 156.28, 273.6], ["M9", 156.28, 277.2], ["M9", 156.28, 280.8], ["M9", 156.28, 284.4], ["M9", 156.28, 288.0],
-  ["M9", 156.28, 316.8], ["M9", 156.28, 320.4], ["M9", 156.28, 324.0], ["M9", 156.28, 327.6], ["M9", 156.28, 331.2],
-  ["M9", 156.28, 360.0], ["M9", 156.28, 363.6], ["M9", 156.28, 367.2], ["M9", 156.28, 370.8], ["M9", 156.28, 374.4],
-  ["M9", 156.28, 403.2], ["M9", 156.28, 406.8], ["M9", 156.28, 410.4], ["M9", 156.28, 414.0], ["M9", 156.28, 417.6],
-  ["M9", 199.48, 14.4], ["M9", 199.48, 18.0], ["M9", 199.48, 21.6], ["M9", 199.48, 25.2], ["M9", 199.48, 28.8],
-  ["M9", 199.48, 57.6], ["M9", 199.48, 61.2], ["M9", 199.48, 64.8], ["M9", 199.48, 68.4], ["M9", 199.48, 72.0],
-  ["M9", 199.48, 100.8], ["M9", 199.48, 104.4], ["M9", 199.48, 108.0], ["M9", 199.48, 111.6], ["M9", 199.48, 115.2],
-  ["M9", 199.48, 144.0], ["M9", 199.48, 147.6], ["M9", 199.48, 151.2], ["M9", 199.48, 154.8], ["M9", 199.48, 158.4],
-  ["M9", 199.48, 187.2], ["M9", 199.48, 190.8], ["M9", 199.48, 194.4], ["M9", 199.48, 198.0], ["M9", 199.48, 201.6],
-  ["M9", 242.68, 14.4], ["M9", 242.68, 18.0], ["M9", 242.68, 21.6], ["M9", 242.68, 25.2], ["M9", 242.68, 28.8],
-  ["M9", 242.68, 57.6], ["M9", 242.68, 61.2], ["M9", 242.68, 64.8], ["M9", 242.68, 68.4], ["M9", 242.68, 72.0],
-  ["M9", 242.68, 100.8], ["M9", 242.68, 104.4], ["M9", 242.68, 108.0], ["M9", 242.68, 111.6], ["M9", 242.68, 115.2],
-  ["M9", 242.68, 144.0], ["M9", 242.68, 147.6], ["M9", 242.68, 151.2], ["M9", 242.68, 154.8], ["M9", 242.68, 158.4],
-  ["M9", 242.68, 187.2], ["M9", 242.68, 190.8], ["M9", 242.68, 194.4], ["M9", 242.68, 198.0], ["M9", 242.68, 201.6],
-  ["M9", 285.88, 14.4], ["M9", 285.88, 18.0], ["M9", 285.88, 21.6], ["M9", 285.88, 25.2], ["M9", 285.88, 28.8],
-  ["M9", 285.88, 57.6], ["M9", 285.88, 61.2], ["M9", 285.88, 64.8], ["M9", 285.88, 68.4], ["M9", 285.88, 72.0],
-  ["M9", 285.88, 100.8], ["M9", 285.88, 104.4], ["M9", 285.88, 108.0], ["M9", 285.88, 111.6], ["M9", 285.88, 115.2],
-  ["M9", 285.88, 144.0], ["M9", 285.88, 147.6], ["M9", 285.88, 151.2], ["M9", 285.88, 154.8], ["M9", 285.88, 158.4],
-  ["M9", 285.88, 187.2], ["M9", 285.88, 190.8], ["M9", 285.88, 194.4], ["M9", 285.88, 198.0], ["M9", 285.88, 201.6],
-  ["M9", 329.08, 14.4], ["M9", 329.08, 18.0], ["M9", 329.08, 21.6], ["M9", 329.08, 25.2], ["M9", 329.08, 28.8],
-  ["M9", 329.08, 57.6], ["M9", 329.08, 61.2], ["M9", 329.08, 64.8], ["M9", 329.08, 68.4], ["M9", 329.08, 72.0],
-  ["M9", 329.08, 100.8], ["M9", 329.08, 104.4], ["M9", 329.08, 108.0], ["M9", 329.08, 111.6], ["M9", 329.08, 115.2],
-  ["M9", 329.08, 144.0], ["M9", 329.08, 147.6], ["M9", 329.08, 151.2], ["M9", 329.08, 154.8], ["M9", 329.08, 158.4],
-  ["M9", 329.08, 187.2], ["M9", 329.08, 190.8], ["M9", 329.08, 194.4], ["M9", 329.08, 198.0], ["M9", 329.08, 201.6],
+  ["M9", 32.080, 14.4], ["M9", 32.080, 18.0], ["M9", 32.080, 21.6], ["M9", 32.080, 25.2], ["M9", 32.080, 28.8],
+  ["M9", 26.680, 14.4], ["M9", 26.680, 18.0], ["M9", 26.680, 21.6], ["M9", 26.680, 25.2], ["M9", 26.680, 28.8],
+  ["M9", 75.280, 14.4], ["M9", 75.280, 18.0], ["M9", 75.280, 21.6], ["M9", 75.280, 25.2], ["M9", 75.280, 28.8],
+  ["M9", 69.880, 14.4], ["M9", 69.880, 18.0], ["M9", 69.880, 21.6], ["M9", 69.880, 25.2], ["M9", 69.880, 28.8],
+  ["M9", 118.480, 14.4], ["M9", 118.480, 18.0], ["M9", 118.480, 21.6], ["M9", 118.480, 25.2], ["M9", 118.480, 28.8],
+  ["M9", 113.080, 14.4], ["M9", 113.080, 18.0], ["M9", 113.080, 21.6], ["M9", 113.080, 25.2], ["M9", 113.080, 28.8],
+  ["M9", 161.680, 14.4], ["M9", 161.680, 18.0], ["M9", 161.680, 21.6], ["M9", 161.680, 25.2], ["M9", 161.680, 28.8],
+  ["M9", 156.280, 14.4], ["M9", 156.280, 18.0], ["M9", 156.280, 21.6], ["M9", 156.280, 25.2], ["M9", 156.280, 28.8],
+  ["M9", 204.880, 14.4], ["M9", 204.880, 18.0], ["M9", 204.880, 21.6], ["M9", 204.880, 25.2], ["M9", 204.880, 28.8],
+  ["M9", 199.480, 14.4], ["M9", 199.480, 18.0], ["M9", 199.480, 21.6], ["M9", 199.480, 25.2], ["M9", 199.480, 28.8],
+  ["M9", 248.080, 14.4], ["M9", 248.080, 18.0], ["M9", 248.080, 21.6], ["M9", 248.080, 25.2], ["M9", 248.080, 28.8],
+  ["M9", 242.680, 14.4], ["M9", 242.680, 18.0], ["M9", 242.680, 21.6], ["M9", 242.680, 25.2], ["M9", 242.680, 28.8],
+  ["M9", 291.280, 14.4], ["M9", 291.280, 18.0], ["M9", 291.280, 21.6], ["M9", 291.280, 25.2], ["M9", 291.280, 28.8],
+  ["M9", 285.880, 14.4], ["M9", 285.880, 18.0], ["M9", 285.880, 21.6], ["M9", 285.880, 25.2], ["M9", 285.880, 28.8],
+  ["M9", 334.480, 14.4], ["M9", 334.480, 18.0], ["M9", 334.480, 21.6], ["M9", 334.480, 25.2], ["M9", 334.480, 28.8],
+  ["M9", 329.080, 14.4], ["M9", 329.080, 18.0], ["M9", 329.080, 21.6], ["M9", 329.080, 25.2], ["M9", 329.080, 28.8],
+  ["M9", 32.080, 57.6], ["M9", 32.080, 61.2], ["M9", 32.080, 64.8], ["M9", 32.080, 68.4], ["M9", 32.080, 72.0],
+  ["M9", 26.680, 57.6], ["M9", 26.680, 61.2], ["M9", 26.680, 64.8], ["M9", 26.680, 68.4], ["M9", 26.680, 72.0],
+  ["M9", 75.280, 57.6], ["M9", 75.280, 61.2], ["M9", 75.280, 64.8], ["M9", 75.280, 68.4], ["M9", 75.280, 72.0],
+  ["M9", 69.880, 57.6], ["M9", 69.880, 61.2], ["M9", 69.880, 64.8], ["M9", 69.880, 68.4], ["M9", 69.880, 72.0],
+  ["M9", 118.480, 57.6], ["M9", 118.480, 61.2], ["M9", 118.480, 64.8], ["M9", 118.480, 68.4], ["M9", 118.480, 72.0],
+  ["M9", 113.080, 57.6], ["M9", 113.080, 61.2], ["M9", 113.080, 64.8], ["M9", 113.080, 68.4], ["M9", 113.080, 72.0],
+  ["M9", 161.680, 57.6], ["M9", 161.680, 61.2], ["M9", 161.680, 64.8], ["M9", 161.680, 68.4], ["M9", 161.680, 72.0],
+  ["M9", 156.280, 57.6], ["M9", 156.280, 61.2], ["M9", 156.280, 64.8], ["M9", 156.280, 68.4], ["M9", 156.280, 72.0],
+  ["M9", 204.880, 57.6], ["M9", 204.880, 61.2], ["M9", 204.880, 64.8], ["M9", 204.880, 68.4], ["M9", 204.880, 72.0],
+  ["M9", 199.480, 57.6], ["M9", 199.480, 61.2], ["M9", 199.480, 64.8], ["M9", 199.480, 68.4], ["M9", 199.480, 72.0],
+  ["M9", 248.080, 57.6], ["M9", 248.080, 61.2], ["M9", 248.080, 64.8], ["M9", 248.080, 68.4], ["M9", 248.080, 72.0],
+  ["M9", 242.680, 57.6], ["M9", 242.680, 61.2], ["M9", 242.680, 64.8], ["M9", 242.680, 68.4], ["M9", 242.680, 72.0],
+  ["M9", 291.280, 57.6], ["M9", 291.280, 61.2], ["M9", 291.280, 64.8], ["M9", 291.280, 68.4], ["M9", 291.280, 72.0],
+  ["M9", 285.880, 57.6], ["M9", 285.880, 61.2], ["M9", 285.880, 64.8], ["M9", 285.880, 68.4], ["M9", 285.880, 72.0],
+  ["M9", 334.480, 57.6], ["M9", 334.480, 61.2], ["M9", 334.480, 64.8], ["M9", 334.480, 68.4], ["M9", 334.480, 72.0],
+  ["M9", 329.080, 57.6], ["M9", 329.080, 61.2], ["M9", 329.080, 64.8], ["M9", 329.080, 68.4], ["M9", 329.080, 72.0],
+  ["M9", 32.080, 100.8], ["M9", 32.080, 104.4], ["M9", 32.080, 108.0], ["M9", 32.080, 111.6], ["M9", 32.080, 115.2],
+  ["M9", 26.680, 100.8], ["M9", 26.680, 104.4], ["M9", 26.680, 108.0], ["M9", 26.680, 111.6], ["M9", 26.680, 115.2],
+  ["M9", 75.280, 100.8], ["M9", 75.280, 104.4], ["M9", 75.280, 108.0], ["M9", 75.280, 111.6], ["M9", 75.280, 115.2],
+  ["M9", 69.880, 100.8], ["M9", 69.880, 104.4], ["M9", 69.880, 108.0], ["M9", 69.880, 111.6], ["M9", 69.880, 115.2],
+  ["M9", 118.480, 100.8], ["M9", 118.480, 104.4], ["M9", 118.480, 108.0], ["M9", 118.480, 111.6], ["M9", 118.480, 115.2],
+  ["M9", 113.080, 100.8], ["M9", 113.080, 104.4], ["M9", 113.080, 108.0], ["M9", 113.080, 111.6], ["M9", 113.080, 115.2],
+  ["M9", 161.680, 100.8], ["M9", 161.680, 104.4], ["M9", 161.680, 108.0], ["M9", 161.680, 111.6], ["M9", 161.680, 115.2],
+  ["M9", 156.280, 100.8], ["M9", 156.280, 104.4], ["M9", 156.280, 108.0], ["M9", 156.280, 111.6], ["M9", 156.280, 115.2],
+  ["M9", 204.880, 100.8], ["M9", 204.880, 104.4], ["M9", 204.880, 108.0], ["M9", 204.880, 111.6], ["M9", 204.880, 115.2],
+  ["M9", 199.480, 100.8], ["M9", 199.480, 104.4], ["M9", 199.480, 108.0], ["M9", 199.480, 111.6], ["M9", 199.480, 115.2],
+  ["M9", 248.080, 100.8], ["M9", 248.080, 104.4], ["M9", 248.080, 108.0], ["M9", 248.080, 111.6], ["M9", 248.080, 115.2],
+  ["M9", 242.680, 100.8], ["M9", 242.680, 104.4], ["M9", 242.680, 108.0], ["M9", 242.680, 111.6], ["M9", 242.680, 115.2],
+  ["M9", 291.280, 100.8], ["M9", 291.280, 104.4], ["M9", 291.280, 108.0], ["M9", 291.280, 111.6], ["M9", 291.280, 115.2],
+  ["M9", 285.880, 100.8], ["M9", 285.880, 104.4], ["M9", 285.880, 108.0], ["M9", 285.880, 111.6], ["M9", 285.880, 115.2],
+  ["M9", 334.480, 100.8], ["M9", 334.480, 104.4], ["M9", 334.480, 108.0], ["M9", 334.480, 111.6], ["M9", 334.480, 115.2],
+  ["M9", 329.080, 100.8], ["M9", 329.080, 104.4], ["M9", 329.080, 108.0], ["M9", 329.080, 111.6], ["M9", 329.080, 115.2],
+  ["M9", 32.080, 144.0], ["M9", 32.080, 147.6], ["M9", 32.080, 151.2], ["M9", 32.080, 154.8], ["M9", 32.080, 158.4],
+  ["M9", 26.680, 144.0], ["M9", 26.680, 147.6], ["M9", 26.680, 151.2], ["M9", 26.680, 154.8], ["M9", 26.680, 158.4],
+  ["M9", 75.280, 144.0], ["M9", 75.280, 147.6], ["M9", 75.280, 151.2], ["M9", 75.280, 154.8], ["M9", 75.280, 158.4],
+  ["M9", 69.880, 144.0], ["M9", 69.880, 147.6], ["M9", 69.880, 151.2], ["M9", 69.880, 154.8], ["M9", 69.880, 158.4],
+  ["M9", 118.480, 144.0], ["M9", 118.480, 147.6], ["M9", 118.480, 151.2], ["M9", 118.480, 154.8], ["M9", 118.480, 158.4],
+  ["M9", 113.080, 144.0], ["M9", 113.080, 147.6], ["M9", 113.080, 151.2], ["M9", 113.080, 154.8], ["M9", 113.080, 158.4],
+  ["M9", 161.680, 144.0], ["M9", 161.680, 147.6], ["M9", 161.680, 151.2], ["M9", 161.680, 154.8], ["M9", 161.680, 158.4],
+  ["M9", 156.280, 144.0], ["M9", 156.280, 147.6], ["M9", 156.280, 151.2], ["M9", 156.280, 154.8], ["M9", 156.280, 158.4],
+  ["M9", 204.880, 144.0], ["M9", 204.880, 147.6], ["M9", 204.880, 151.2], ["M9", 204.880, 154.8], ["M9", 204.880, 158.4],
+  ["M9", 199.480, 144.0], ["M9", 199.480, 147.6], ["M9", 199.480, 151.2], ["M9", 199.480, 154.8], ["M9", 199.480, 158.4],
+  ["M9", 248.080, 144.0], ["M9", 248.080, 147.6], ["M9", 248.080, 151.2], ["M9", 248.080, 154.8], ["M9", 248.080, 158.4],
+  ["M9", 242.680, 144.0], ["M9", 242.680, 147.6], ["M9", 242.680, 151.2], ["M9", 242.680, 154.8], ["M9", 242.680, 158.4],
+  ["M9", 291.280, 144.0], ["M9", 291.280, 147.6], ["M9", 291.280, 151.2], ["M9", 291.280, 154.8], ["M9", 291.280, 158.4],
+  ["M9", 285.880, 144.0], ["M9", 285.880, 147.6], ["M9", 285.880, 151.2], ["M9", 285.880, 154.8], ["M9", 285.880, 158.4],
+  ["M9", 334.480, 144.0], ["M9", 334.480, 147.6], ["M9", 334.480, 151.2], ["M9", 334.480, 154.8], ["M9", 334.480, 158.4],
+  ["M9", 329.080, 144.0], ["M9", 329.080, 147.6], ["M9", 329.080, 151.2], ["M9", 329.080, 154.8], ["M9", 329.080, 158.4],
+  ["M9", 32.080, 187.2], ["M9", 32.080, 190.8], ["M9", 32.080, 194.4], ["M9", 32.080, 198.0], ["M9", 32.080, 201.6],
+  ["M9", 26.680, 187.2], ["M9", 26.680, 190.8], ["M9", 26.680, 194.4], ["M9", 26.680, 198.0], ["M9", 26.680, 201.6],
+  ["M9", 75.280, 187.2], ["M9", 75.280, 190.8], ["M9", 75.280, 194.4], ["M9", 75.280, 198.0], ["M9", 75.280, 201.6],
+  ["M9", 69.880, 187.2], ["M9", 69.880, 190.8], ["M9", 69.880, 194.4], ["M9", 69.880, 198.0], ["M9", 69.880, 201.6],
+  ["M9", 118.480, 187.2], ["M9", 118.480, 190.8], ["M9", 118.480, 194.4], ["M9", 118.480, 198.0], ["M9", 118.480, 201.6],
+  ["M9", 113.080, 187.2], ["M9", 113.080, 190.8], ["M9", 113.080, 194.4], ["M9", 113.080, 198.0], ["M9", 113.080, 201.6],
+  ["M9", 161.680, 187.2], ["M9", 161.680, 190.8], ["M9", 161.680, 194.4], ["M9", 161.680, 198.0], ["M9", 161.680, 201.6],
+  ["M9", 156.280, 187.2], ["M9", 156.280, 190.8], ["M9", 156.280, 194.4], ["M9", 156.280, 198.0], ["M9", 156.280, 201.6],
+  ["M9", 204.880, 187.2], ["M9", 204.880, 190.8], ["M9", 204.880, 194.4], ["M9", 204.880, 198.0], ["M9", 204.880, 201.6],
+  ["M9", 199.480, 187.2], ["M9", 199.480, 190.8], ["M9", 199.480, 194.4], ["M9", 199.480, 198.0], ["M9", 199.480, 201.6],
+  ["M9", 248.080, 187.2], ["M9", 248.080, 190.8], ["M9", 248.080, 194.4], ["M9", 248.080, 198.0], ["M9", 248.080, 201.6],
+  ["M9", 242.680, 187.2], ["M9", 242.680, 190.8], ["M9", 242.680, 194.4], ["M9", 242.680, 198.0], ["M9", 242.680, 201.6],
+  ["M9", 291.280, 187.2], ["M9", 291.280, 190.8], ["M9", 291.280, 194.4], ["M9", 291.280, 198.0], ["M9", 291.280, 201.6],
+  ["M9", 285.880, 187.2], ["M9", 285.880, 190.8], ["M9", 285.880, 194.4], ["M9", 285.880, 198.0], ["M9", 285.880, 201.6],
+  ["M9", 334.480, 187.2], ["M9", 334.480, 190.8], ["M9", 334.480, 194.4], ["M9", 334.480, 198.0], ["M9", 334.480, 201.6],
+  ["M9", 329.080, 187.2], ["M9", 329.080, 190.8], ["M9", 329.080, 194.4], ["M9", 329.080, 198.0], ["M9", 329.080, 201.6],
+  ["M9", 32.080, 230.4], ["M9", 32.080, 234.0], ["M9", 32.080, 237.6], ["M9", 32.080, 241.2], ["M9", 32.080, 244.8],
+  ["M9", 26.680, 230.4], ["M9", 26.680, 234.0], ["M9", 26.680, 237.6], ["M9", 26.680, 241.2], ["M9", 26.680, 244.8],
+  ["M9", 75.280, 230.4], ["M9", 75.280, 234.0], ["M9", 75.280, 237.6], ["M9", 75.280, 241.2], ["M9", 75.280, 244.8],
+  ["M9", 69.880, 230.4], ["M9", 69.880, 234.0], ["M9", 69.880, 237.6], ["M9", 69.880, 241.2], ["M9", 69.880, 244.8],
+  ["M9", 118.480, 230.4], ["M9", 118.480, 234.0], ["M9", 118.480, 237.6], ["M9", 118.480, 241.2], ["M9", 118.480, 244.8],
+  ["M9", 113.080, 230.4], ["M9", 113.080, 234.0], ["M9", 113.080, 237.6], ["M9", 113.080, 241.2], ["M9", 113.080, 244.8],
+  ["M9", 161.680, 230.4], ["M9", 161.680, 234.0], ["M9", 161.680, 237.6], ["M9", 161.680, 241.2], ["M9", 161.680, 244.8],
+  ["M9", 156.280, 230.4], ["M9", 156.280, 234.0], ["M9", 156.280, 237.6], ["M9", 156.280, 241.2], ["M9", 156.280, 244.8],
+  ["M9", 32.080, 273.6], ["M9", 32.080, 277.2], ["M9", 32.080, 280.8], ["M9", 32.080, 284.4], ["M9", 32.080, 288.0],
+  ["M9", 26.680, 273.6], ["M9", 26.680, 277.2], ["M9", 26.680, 280.8], ["M9", 26.680, 284.4], ["M9", 26.680, 288.0],
+  ["M9", 75.280, 273.6], ["M9", 75.280, 277.2], ["M9", 75.280, 280.8], ["M9", 75.280, 284.4], ["M9", 75.280, 288.0],
+  ["M9", 69.880, 273.6], ["M9", 69.880, 277.2], ["M9", 69.880, 280.8], ["M9", 69.880, 284.4], ["M9", 69.880, 288.0],
+  ["M9", 118.480, 273.6], ["M9", 118.480, 277.2], ["M9", 118.480, 280.8], ["M9", 118.480, 284.4], ["M9", 118.480, 288.0],
+  ["M9", 113.080, 273.6], ["M9", 113.080, 277.2], ["M9", 113.080, 280.8], ["M9", 113.080, 284.4], ["M9", 113.080, 288.0],
+  ["M9", 161.680, 273.6], ["M9", 161.680, 277.2], ["M9", 161.680, 280.8], ["M9", 161.680, 284.4], ["M9", 161.680, 288.0],
+  ["M9", 156.280, 273.6], ["M9", 156.280, 277.2], ["M9", 156.280, 280.8], ["M9", 156.280, 284.4], ["M9", 156.280, 288.0],
+  ["M9", 32.080, 316.8], ["M9", 32.080, 320.4], ["M9", 32.080, 324.0], ["M9", 32.080, 327.6], ["M9", 32.080, 331.2],
+  ["M9", 26.680, 316.8], ["M9", 26.680, 320.4], ["M9", 26.680, 324.0], ["M9", 26.680, 327.6], ["M9", 26.680, 331.2],
+  ["M9", 75.280, 316.8], ["M9", 75.280, 320.4], ["M9", 75.280, 324.0], ["M9", 75.280, 327.6], ["M9", 75.280, 331.2],
+  ["M9", 69.880, 316.8], ["M9", 69.880, 320.4], ["M9", 69.880, 324.0], ["M9", 69.880, 327.6], ["M9", 69.880, 331.2],
+  ["M9", 118.480, 316.8], ["M9", 118.480, 320.4], ["M9", 118.480, 324.0], ["M9", 118.480, 327.6], ["M9", 118.480, 331.2],
+  ["M9", 113.080, 316.8], ["M9", 113.080, 320.4], ["M9", 113.080, 324.0], ["M9", 113.080, 327.6], ["M9", 113.080, 331.2],
+  ["M9", 161.680, 316.8], ["M9", 161.680, 320.4], ["M9", 161.680, 324.0], ["M9", 161.680, 327.6], ["M9", 161.680, 331.2],
+  ["M9", 156.280, 316.8], ["M9", 156.280, 320.4], ["M9", 156.280, 324.0], ["M9", 156.280, 327.6], ["M9", 156.280, 331.2],
+  ["M9", 32.080, 360.0], ["M9", 32.080, 363.6], ["M9", 32.080, 367.2], ["M9", 32.080, 370.8], ["M9", 32.080, 374.4],
+  ["M9", 26.680, 360.0], ["M9", 26.680, 363.6], ["M9", 26.680, 367.2], ["M9", 26.680, 370.8], ["M9", 26.680, 374.4],
+  ["M9", 75.280, 360.0], ["M9", 75.280, 363.6], ["M9", 75.280, 367.2], ["M9", 75.280, 370.8], ["M9", 75.280, 374.4],
+  ["M9", 69.880, 360.0], ["M9", 69.880, 363.6], ["M9", 69.880, 367.2], ["M9", 69.880, 370.8], ["M9", 69.880, 374.4],
+  ["M9", 118.480, 360.0], ["M9", 118.480, 363.6], ["M9", 118.480, 367.2], ["M9", 118.480, 370.8], ["M9", 118.480, 374.4],
+  ["M9", 113.080, 360.0], ["M9", 113.080, 363.6], ["M9", 113.080, 367.2], ["M9", 113.080, 370.8], ["M9", 113.080, 374.4],
+  ["M9", 161.680, 360.0], ["M9", 161.680, 363.6], ["M9", 161.680, 367.2], ["M9", 161.680, 370.8], ["M9", 161.680, 374.4],
+  ["M9", 156.280, 360.0], ["M9", 156.280, 363.6], ["M9", 156.280, 367.2], ["M9", 156.280, 370.8], ["M9", 156.280, 374.4],
+  ["M9", 32.080, 403.2], ["M9", 32.080, 406.8], ["M9", 32.080, 410.4], ["M9", 32.080, 414.0], ["M9", 32.080, 417.6],
+  ["M9", 26.680, 403.2], ["M9", 26.680, 406.8], ["M9", 26.680, 410.4], ["M9", 26.680, 414.0], ["M9", 26.680, 417.6],
+  ["M9", 75.280, 403.2], ["M9", 75.280, 406.8], ["M9", 75.280, 410.4], ["M9", 75.280, 414.0], ["M9", 75.280, 417.6],
+  ["M9", 69.880, 403.2], ["M9", 69.880, 406.8], ["M9", 69.880, 410.4], ["M9", 69.880, 414.0], ["M9", 69.880, 417.6],
+  ["M9", 118.480, 403.2], ["M9", 118.480, 406.8], ["M9", 118.480, 410.4], ["M9", 118.480, 414.0], ["M9", 118.480, 417.6],
+  ["M9", 113.080, 403.2], ["M9", 113.080, 406.8], ["M9", 113.080, 410.4], ["M9", 113.080, 414.0], ["M9", 113.080, 417.6],
+  ["M9", 161.680, 403.2], ["M9", 161.680, 406.8], ["M9", 161.680, 410.4], ["M9", 161.680, 414.0], ["M9", 161.680, 417.6],
+  ["M9", 156.280, 403.2], ["M9", 156.280, 406.8], ["M9", 156.280, 410.4], ["M9", 156.280, 414.0], ["M9", 156.280, 417.6],
 ]
 
 [[inserted]]
