@@ -82,3 +82,10 @@ flat-timing: $(FLAT_DEPENDS)
 flat-timing-test: $(FLAT_DEPENDS)
 	$(PYTHON) scripts/timing/test_flat_timing.py $(FLAT_ARGUMENTS) --modes func --sdc constraints/$(CHECK_TOP).sdc \
 	  --build $(CHECKS2_DIR)/flat_timing_test
+
+# IR drop of each level against its share, from the levels' own sign-off runs, and stacked against the rail
+SIGNOFF_REPORT = $(BUILD)/signoff/$(1)/report.json
+.PHONY: ir-budget
+ir-budget:
+	$(PYTHON) scripts/checks/ir_budget.py --top $(call SIGNOFF_REPORT,$(CHECK_TOP)) signoff/$(CHECK_TOP).limits.toml \
+	  $(foreach level,$(CHECK_PARTITIONS),--partition $(level) $(call SIGNOFF_REPORT,$(level)) signoff/$(level).limits.toml)

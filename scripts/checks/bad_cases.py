@@ -2,6 +2,7 @@
 """Runs each check on a small bad input made here, and expects it to fail."""
 
 import argparse
+import json
 import os
 import subprocess
 import sys
@@ -126,6 +127,17 @@ def main():
     command = ["floorplan_targets.py", "--level", "vote_tile", "--def", unstitched, "--lef"] + lefs + ["--flow", flow]
     results.append(run("floorplan targets with no chain stitched", command, 1))
     results.append(run("floorplan targets with no chain stitched, chains skipped", command + ["--skip_chains"], 1))
+
+    # IR budget: a top over its share, and a report with no drop figure
+    top_limits = write(folder, "top.limits.toml", "[limits]\nir_drop_pct = 1.0\n")
+    block_limits = write(folder, "block.limits.toml", "[limits]\nir_drop_pct = 2.0\n")
+    high = write(folder, "top_report.json", json.dumps({"figures": {"ir_drop_pct": 1.4}}))
+    low = write(folder, "block_report.json", json.dumps({"figures": {"ir_drop_pct": 0.3}}))
+    blank = write(folder, "blank_report.json", json.dumps({"figures": {}}))
+    results.append(run("IR budget with the top at 1.4%",
+                       ["ir_budget.py", "--top", high, top_limits, "--partition", "blk", low, block_limits], 1))
+    results.append(run("IR budget with no drop figure",
+                       ["ir_budget.py", "--top", low, top_limits, "--partition", "blk", blank, block_limits], 1))
 
     # A check that cannot read its input fails too
     results.append(run("channel widths on a missing file",
