@@ -5,6 +5,7 @@ include tools/tools.mk
 -include flow/top/top.mk
 -include mk/ci.mk
 -include mk/checks.mk
+-include mk/signoff.mk
 
 PARTITIONS := vote_tile verifier
 LEVELS := $(PARTITIONS) eggplant_fpd

@@ -33,6 +33,8 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 20    top         3_place, scan joined        -279.9    .         .          .            .      .             ``top_route``
 21    top         6_final, GDS, merged        +48.5     0         +12.7      0            0      .             ``flat_timing``
 22    verifier    6_final, output buffers     +10.5     0         +11.9      0            0      13,150 (55%)  ``verifier_signoff``
+23    top         6_final, GDS, dense mesh    +40.8     0         +10.2      0            0      89,314 (57%)  ``top_route``
+24    verifier    sign-off of run 22, layout  +13.6     0         +11.2      .            0      13,081 (55%)  ``verifier_signoff``
 ====  ==========  ==========================  ========  ========  =========  ===========  =====  ============  ==========================
 
 Runs 1 to 3 and 8 to 11 are on the RTL as it stood before the changes that landed during this work

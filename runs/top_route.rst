@@ -115,3 +115,30 @@ The path from ``u_core_reset_sync.stage2`` to ``reg_rdata`` is gone: the core re
 synchronizer still started the worst path to an output, to ``cand_valid``, with 69 ps at SS; in the
 last one the worst path to an output runs from the result queue (150 ps), and the worst setup path
 from ``cand_ready`` into the result queue (79 ps).
+
+Dense supply mesh
+-----------------
+
+Run 23 rebuilt the top from synthesis on the verifier's rebuilt views (run 22) and with a denser
+mesh above M6. The partitions draw about 140 mW through the top's straps, and a trial of the grid
+alone, fed from bumps 43.2 um apart with the partitions' power on their supply pins, read:
+
+=================================================  ========
+Mesh (M7 / M8 / M9 pitch)                          Drop
+=================================================  ========
+10.8 / 21.6 / 21.6 um, M8 and M9 1.6 um wide       3.55%
+5.4 / 5.4 / 5.4 um, M8 and M9 1.6 um wide          0.56%
+=================================================  ========
+
+M8 and M9 may be at most 2 um wide, so the mesh gains its metal by pitch. The straps take a fifth
+of the M7 tracks, which the top's few north-south crossings (205 nets over the four tiles) leave
+free. The sign-off configuration's feed points are now written from the M9 straps by
+``scripts/power_sources.py``: each 16 um bump feeds five points on every strap of its rail under
+it (850 points on VDD, 600 on VSS).
+
+The run took 7 min from synthesis to the merged GDS. Routing finished with no overflow and no
+marker, and the final database reads +40.8 ps of setup (func SS) and +10.2 ps of hold (func FF)
+after extraction, with 23,418 placed cells of the top's own (2,561 hold buffers) and 57% of the
+core. The channel under the verifier carries 54.2% of its tracks (59.9% before), and flat timing
+on this top passes: +14.4 ps setup at SS inside tile 1, +9.9 ps hold at FF from ``reg_wdata[7]``
+into the register port.

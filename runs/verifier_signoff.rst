@@ -62,3 +62,22 @@ clean, and the router read +10.5 ps of setup and +11.9 ps of hold after extracti
 +17.9 and +11.7 ps before. The worst paths now run from the segment inputs into the line table
 (``u_line_table.in_data``), where the new placement lost the few picoseconds, while the outputs'
 paths keep their slack. The cells cover 13,150 um2, 55% of the core with the memories.
+
+Layout checks on the rebuilt verifier
+-------------------------------------
+
+Run 24 judged the database of run 22 with every check but the function checks (``design``,
+``bench``, ``coverage``, ``mutants``, ``gatesim``), power and IR drop, which wait for the
+testbench's next state. Every check that ran passed, DRC on all windows included (36 min at four
+jobs), and the port-buffer miss of run 13 is gone:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 14 items passed
+         fail pending/port_buffers: nothing fails under the pending row verifier:electrical:port_buffers: remove the row
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed, 2139 s
+   PASS  lvs          7 of 7 items passed, 331 s
+
+The only failing item was the pending row itself, which is now removed. Setup is +13.6 ps at SS
+and hold +11.2 ps at FF, over 45,571 placed cells at 55.0% of the core.
