@@ -85,7 +85,9 @@
       "+test=markers",
       "+test=registers",
       "+test=config_during_verify",
-      "+test=backpressure +seed=3"
+      "+test=backpressure +seed=3",
+      "+test=stall +set=frames",
+      "+test=synthetic +seed=3 +frames=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -16,6 +16,7 @@ module eggplant_fpd_tb;
   localparam int CLEAR_CYCLES = 256;
   localparam int STEADY_SKIP = 32;
   localparam int STEADY_MIN = 96;
+  localparam int LINE_SETTLE_CYCLES = 64;
   localparam int STALL_CYCLES = 200000;
   localparam int REG_ACK_TIMEOUT = 4000;
   localparam int ERROR_LIMIT = 20;
@@ -948,10 +949,12 @@ module eggplant_fpd_tb;
     check_register(ADDR_DISCARDS, 32'(discards), 32'hFFFF, label);
   endtask
 
-  // test=frames: the next frame's pass one streams while the line table is read, its pass two waits for the reads
+  // test=frames: the line table is read while the verifier works on the frame and the next frame's pass one
+  // streams. The next frame's pass two waits for the reads, because its segment records replace the table.
   task automatic test_frames();
     int target;
     longint starts_before;
+    logic [31:0] status;
     starts_before = frame_starts;
     write_config(0, 1'b0);
     push_range(0, 0, pass_one_count[0], 1'b1);
@@ -967,13 +970,25 @@ module eggplant_fpd_tb;
       if (frame + 1 < frame_total) begin
         write_config(frame + 1, 1'b0);
       end
-      wait_candidates(target, $sformatf("the candidates of frame %0d", frame + 1));
-      $display("frames: frame %0d of %0d: %0d candidate records received, %0d errors so far, cycle %0d", frame + 1,
-               frame_total, cand_count[frame], error_count, cycle);
+
+      // Wait for the verifier to take the segment records, then give the last of them time to land
+      wait_source_drained($sformatf("pass two of frame %0d", frame + 1));
+      status = '0;
+      while (status[9] !== 1'b1 && cands_received < target) begin
+        reg_read_word(ADDR_STATUS, status);
+      end
+      if (status[9] === 1'b1) begin
+        repeat (LINE_SETTLE_CYCLES) begin
+          @(negedge clk);
+        end
+      end
       if (frame + 1 < frame_total) begin
         push_range(frame + 1, 0, pass_one_count[frame + 1], 1'b1);
       end
       check_lines(frame, -1, "frames");
+      wait_candidates(target, $sformatf("the candidates of frame %0d", frame + 1));
+      $display("frames: frame %0d of %0d: %0d candidate records received, %0d errors so far, cycle %0d", frame + 1,
+               frame_total, cand_count[frame], error_count, cycle);
     end
     check_counters(frame_total, 0, "frames");
   endtask

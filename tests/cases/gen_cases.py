@@ -26,6 +26,8 @@ from model import geometry  # noqa: E402
 from model.config import FrameConfig  # noqa: E402
 from model.frame import frame_records, run_frame  # noqa: E402
 from model.pattern import FinderPattern, line_edges, noise_edges, raster_line, raster_order  # noqa: E402
+from model.tracker import SegmentTracker  # noqa: E402
+from model.verifier import Verifier  # noqa: E402
 
 CASES = REPOSITORY / "tests" / "cases"
 SCAN_CYCLES = 1200
@@ -120,6 +122,14 @@ def frames_set():
     cases.append(corner_case())
     cases.append(doubled_case())
     cases.append(empty_pass_two_case())
+    cases.append(tracker_case())
+    cases.append(peak_rule_case())
+    cases.append(dashed_slot_case())
+    cases.append(dashed_spike_case())
+    cases.append(Case("far_dashed_end", "upright symbol left of the centre: the far end of its row lies a "
+                      "quarter pixel inside the distance bin that its dashed side needs", FrameConfig(gap=8, dist_shift=1),
+                      raster_order(FinderPattern(16, 16, 6, 0.0, (1894, 2048)).edges()),
+                      symbols=[FinderPattern(16, 16, 6, 0.0, (1894, 2048))]))
     cases.append(Case("empty_frame", "both passes empty", FrameConfig(), [], []))
     return cases
 
@@ -146,6 +156,276 @@ def empty_pass_two_case():
     edges = raster_order(line_edges((2040, 2100), (2100, 2100)), noise_edges(20, (2070, 2070), 40, 5))
     return Case("empty_pass_two", "pass one votes a line, pass two is empty: peaks without runs",
                 FrameConfig(), edges, [])
+
+
+# Pass-two orders of the tracker frame: positions t along the line, with the gap at 6. Each order
+# ends with a best record that shows one interval rule: which interval takes a point, which one a
+# merge keeps, which one a retire closes, and which one the end of the pass offers.
+TRACKER_GAP = 6
+TRACKER_ORDERS = (
+    # Interval 1 above interval 0 merges as interval 0 climbs, then interval 0 reaches lower
+    [0, 40, 42, 44, 46] + list(range(2, 36, 2)) + [-2, -4],
+    # Interval 0 retired with the shorter run, then interval 1 retired on a tie of runs
+    [0, 100, 102, 104, 200, 202, 204, 400] + list(range(402, 422, 2)),
+    # Interval 1 below interval 0, then the shorter interval 1 retired while interval 0 goes on
+    [100, 0, 102, 104, 2, 106, 108, 110, 300] + list(range(112, 142, 2)),
+    # Equal lengths: a retire on a tie of runs, a retire that loses to the best, an end offer that ties
+    list(range(0, 12, 2)) + list(range(100, 112, 2)) + [300, 302, 304, 306, 500],
+    # Both intervals grow towards each other in turn until interval 0 takes interval 1
+    [50, 10, 48, 12, 46, 14, 44, 16, 42, 18, 40, 20, 38, 22, 36, 24, 34, 26, 28, 52, 54],
+    # Interval 1 above interval 0 grows downwards and is the longer at the end
+    [0, 100] + list(range(98, 28, -2)) + [2, 4],
+    # Interval 1 below interval 0 is merged as interval 0 falls, and interval 0 goes on
+    [30, 0, 2, 4] + list(range(28, 8, -2)) + list(range(32, 62, 2)),
+    # Interval 0 grows downwards from its first point while interval 1 stays above it
+    [100, 200, 202, 204] + list(range(98, 38, -2)),
+)
+TRACKER_LINES = 8
+
+
+class EventTracker(SegmentTracker):
+    """Segment tracker that lists the interval events of its updates."""
+    created = []
+
+    def __init__(self):
+        super().__init__()
+        self.events = set()
+        EventTracker.created.append(self)
+
+    def update(self, t, x, y, gap):
+        before = [interval is not None for interval in self.intervals]
+        reached = [interval is not None and self.within(interval, t, gap) for interval in self.intervals]
+        super().update(t, x, y, gap)
+        after = [interval is not None for interval in self.intervals]
+        if reached[0]:
+            self.events.add("extend 0")
+            if before[1] and not after[1]:
+                self.events.add("merge")
+        elif reached[1]:
+            self.events.add("extend 1")
+        elif all(before):
+            self.events.add("retire")
+        else:
+            self.events.add(f"open {0 if not before[0] else 1}")
+
+
+def tracker_pixel(centre, normal_bin, rho, t, d, dist_shift=1):
+    """Return a pixel of the line at (normal_bin, rho) whose position along it is exactly t."""
+    theta = math.pi * normal_bin / geometry.ANGLE_BINS
+    x = centre[0] + rho * math.cos(theta) - t * math.sin(theta)
+    y = centre[1] + rho * math.sin(theta) + t * math.cos(theta)
+    for step_x in (0, -1, 1, -2, 2):
+        for step_y in (0, -1, 1, -2, 2):
+            pixel = (round(x) + step_x, round(y) + step_y)
+            if (geometry.position(*pixel, normal_bin, *centre) == t
+                    and geometry.distance_bin(*pixel, normal_bin, *centre, dist_shift) == d):
+                return pixel
+    raise ValueError(f"no pixel at t={t} on the line at bin {normal_bin}, rho {rho}")
+
+
+def centre_rho(d, dist_shift):
+    """Return the distance from the centre to the middle of distance bin d."""
+    return ((d - 128) << dist_shift) + (1 << dist_shift >> 1)
+
+
+def tracker_rho(tile, line):
+    """Return the line's distance from the centre: apart from its neighbours, also across the wrap."""
+    return 60 * line - 211 + 10 * tile
+
+
+def tracker_case():
+    """Eight lines in every tile, each matched in pass two in an order of its own."""
+    centre = (2048, 2048)
+    config = FrameConfig(cx=centre[0], cy=centre[1], dist_shift=1, floor=30, gap=TRACKER_GAP)
+
+    # Vote lines whose length falls with the line number, so that line n is slot n
+    pass_one = []
+    for tile in range(geometry.TILES):
+        for line in range(TRACKER_LINES):
+            normal_bin = geometry.TILE_BINS * tile + 3 + 4 * line
+            rho = tracker_rho(tile, line)
+            length = 72 - 4 * line
+            pass_one += [(*tracker_pixel(centre, normal_bin, rho, t, 128 + (rho >> config.dist_shift)), normal_bin)
+                         for t in range(-length // 2, length - length // 2)]
+
+    # Match each peak in its order, rotated by tile so that every slot sees several orders. A short
+    # line can peak one bin off its normal, so the points follow the peak that the model finds.
+    peaks = run_frame(config, pass_one, []).peaks
+    pass_two = []
+    for tile, tile_peaks in enumerate(peaks):
+        for slot, peak in enumerate(tile_peaks):
+            rho = centre_rho(peak.d, config.dist_shift)
+            order = TRACKER_ORDERS[(slot + tile) % TRACKER_LINES]
+            pass_two += [(*tracker_pixel(centre, peak.angle_bin, rho, t, peak.d), peak.angle_bin) for t in order]
+    return Case("tracker_orders", "eight lines a tile, each matched in an order that opens, extends, merges "
+                "and retires both intervals", config, pass_one, pass_two)
+
+
+def check_tracker_case(case):
+    """Check that the tracker frame gives eight peaks a tile and that each order does its events."""
+    EventTracker.created = []
+    result = run_frame(case.config, case.pass_one, case.second_pass(), tracker_class=EventTracker)
+    for tile, peaks in enumerate(result.peaks):
+        lines = [round((centre_rho(peak.d, case.config.dist_shift) - tracker_rho(tile, 0)) / 60) for peak in peaks]
+        if lines != list(range(TRACKER_LINES)):
+            raise ValueError(f"tracker frame: tile {tile} peaks {peaks} are not one a line in slot order")
+    needed = {"open 0", "open 1", "extend 0", "extend 1"}
+    for index, tracker in enumerate(EventTracker.created):
+        order = (index % TRACKER_LINES + index // TRACKER_LINES) % TRACKER_LINES
+        if not needed <= tracker.events:
+            raise ValueError(f"tracker frame: order {order} gives only {sorted(tracker.events)}")
+    merges = sum("merge" in tracker.events for tracker in EventTracker.created)
+    retires = sum("retire" in tracker.events for tracker in EventTracker.created)
+    print(f"    tracker frame: {len(EventTracker.created)} trackers, {merges} with a merge, {retires} with a retire")
+
+
+# Peak test frame: rows of equal distance made by one pixel voting with several gradient bins
+PEAK_SHIFT = 4
+PEAK_FLOOR = 8
+PEAK_FIRST_GROUP = ((123, 125, 127), (121, 123, 125, 127))
+
+
+def peak_pixel(tile, local_bin, d):
+    """Return the pixel at the foot of the normal of (bin, d): its distance stays d over 9 bins either side."""
+    theta = math.pi * (geometry.TILE_BINS * tile + local_bin) / geometry.ANGLE_BINS
+    rho = (d - 128) * (1 << PEAK_SHIFT) + (1 << (PEAK_SHIFT - 1))
+    return round(2048 + rho * math.cos(theta)), round(2048 + rho * math.sin(theta))
+
+
+def peak_rule_case():
+    """Peaks that pass or fail the neighbour test by one count, at every position of a memory word."""
+    edges = []
+    for tile in range(geometry.TILES):
+        base = geometry.TILE_BINS * tile
+
+        # A count of 9 after a column of 8 (the floor): one peak at each word position 1 to 7
+        for column, distances in ((8, PEAK_FIRST_GROUP[tile != 0]), (23, (122, 124, 126))):
+            for d in distances:
+                x, y = peak_pixel(tile, column, d)
+                edges += [(x, y, base + column - 4)] * PEAK_FLOOR + [(x, y, base + column + 4)]
+
+        # At bin 0 a count of 9 beside an 8 in bin 127, which comes after bin 0 across the wrap
+        if tile == 0:
+            x, y = peak_pixel(0, 0, 138)
+            edges += [(x, y, 124)] * PEAK_FLOOR
+            x, y = peak_pixel(0, 0, 137)
+            edges += [(x, y, 4)] * (PEAK_FLOOR + 1)
+
+        # A count of 10 before a column of 11: the 10 is no peak, because 11 comes after it
+        x, y = peak_pixel(tile, 8, 129)
+        edges += [(x, y, base + 12)] * 10 + [(x, y, base + 13)]
+    config = FrameConfig(dist_shift=PEAK_SHIFT, floor=PEAK_FLOOR)
+    return Case("peak_rules", "counts one above or below a neighbour column at every word position, "
+                "with the floor at the lower count", config, edges, [])
+
+
+def check_peak_case(case):
+    """Check that every tile finds the eight planned peaks."""
+    result = run_frame(case.config, case.pass_one, case.second_pass())
+    for tile, peaks in enumerate(result.peaks):
+        base = geometry.TILE_BINS * tile
+        found = sorted((peak.angle_bin - base, peak.d, peak.count) for peak in peaks)
+        planned = sorted([(8, d, 9) for d in PEAK_FIRST_GROUP[tile != 0]] + [(23, d, 9) for d in (122, 124, 126)]
+                         + [(9, 129, 11)] + ([(0, 137, 9)] if tile == 0 else []))
+        if found != planned:
+            raise ValueError(f"peak frame: tile {tile} finds {found}, planned {planned}")
+
+
+# Dashed sides in late slots: pass-one lines in the dashed sides' tiles that outvote them
+DASHED_DECOYS = {0: ((3, -200), (6, -150), (9, -100), (26, 150), (29, 200)), 2: ((3, -200), (29, 200))}
+DASHED_SLOTS = [(0, 6), (2, 3)]
+SPIKE_DECOYS = {0: ((3, -200), (6, -150), (26, 150), (29, 200)), 2: ((3, -200),)}
+SPIKE_SLOTS = [(0, 5), (2, 2)]
+
+
+def decoy_line(centre, normal_bin, rho, length):
+    """Return the pixels of a straight edge at distance rho from the centre, centred on the normal."""
+    theta = math.pi * normal_bin / geometry.ANGLE_BINS
+    normal = (math.cos(theta), math.sin(theta))
+    direction = (-normal[1], normal[0])
+    start = (centre[0] + rho * normal[0] - direction[0] * length / 2,
+             centre[1] + rho * normal[1] - direction[1] * length / 2)
+    return [(x, y, normal_bin) for x, y in raster_line(start, direction, length)]
+
+
+def arm_pixels(pattern):
+    """Return the pixels of the two solid arms of a finder pattern."""
+    pixels = set()
+    for start, direction, length, normal in pattern.outline()[:2]:
+        for layer in range(pattern.thickness):
+            inset = layer + 0.5
+            layer_start = (start[0] - inset * normal[0], start[1] - inset * normal[1])
+            pixels.update(raster_line(layer_start, direction, length))
+    return pixels
+
+
+def dashed_slot_case():
+    """A symbol whose dashed sides are pushed to slots 6 and 3 by stronger lines that pass two skips."""
+    pattern = FinderPattern(16, 16, 4.25, 68.0, (2000, 2100))
+    case = symbol_case("dashed_slots", "dashed sides in slots 6 (tile 0) and 3 (tile 2) behind lines that vote "
+                       "in pass one only; coarse position bins (pos_shift 2) give uneven histogram counts, so "
+                       "the size is not the symbol's", pattern, pos_shift=2)
+    centre = (case.config.cx, case.config.cy)
+    pass_one = list(case.pass_one)
+    for tile, lines in DASHED_DECOYS.items():
+        for local_bin, rho in lines:
+            pass_one += decoy_line(centre, geometry.TILE_BINS * tile + local_bin, rho, 110)
+
+    # Keep every third edge of the dashed sides in pass two, so that they stay short of solid
+    arms = arm_pixels(pattern)
+    dashed = [edge for edge in case.pass_one if edge[:2] not in arms]
+    pass_two = [edge for edge in case.pass_one if edge[:2] in arms or dashed.index(edge) % 3 == 0]
+    return Case(case.name, case.purpose, case.config, pass_one, pass_two)
+
+
+def dashed_spike_case():
+    """The same symbol with its dashed sides in slots 5 and 2, and five heavy counts on the second one."""
+    pattern = FinderPattern(16, 16, 4.25, 68.0, (2000, 2100))
+    case = symbol_case("dashed_spikes", "dashed sides in slots 5 (tile 0) and 2 (tile 2); the second one has five "
+                       "positions past its end matched 255 times each, so that its R(0) passes 2^18", pattern)
+    centre = (case.config.cx, case.config.cy)
+    pass_one = list(case.pass_one)
+    for tile, lines in SPIKE_DECOYS.items():
+        for local_bin, rho in lines:
+            pass_one += decoy_line(centre, geometry.TILE_BINS * tile + local_bin, rho, 110)
+
+    # Find the second dashed side, then match points 8.5 position bins apart beyond its far end
+    DashedProbe.measured = []
+    result = run_frame(case.config, pass_one, case.pass_one, verifier_class=DashedProbe)
+    tile, slot = DashedProbe.measured[1]
+    side = result.segments[8 * tile + slot]
+    far_end = max(geometry.position(*point, side.angle_bin, *centre) for point in (side.start, side.end))
+    rho = centre_rho(side.d, case.config.dist_shift)
+    spikes = []
+    for step in range(1, 6):
+        pixel = tracker_pixel(centre, side.angle_bin, rho, far_end + 12 + round(8.5 * step), side.d,
+                              case.config.dist_shift)
+        spikes += [(*pixel, side.angle_bin)] * 255
+    return Case(case.name, case.purpose, case.config, pass_one, case.pass_one + spikes)
+
+
+class DashedProbe(Verifier):
+    """Verifier that lists the lines whose period it measures."""
+    measured = []
+
+    def period(self, line):
+        if line is not None:
+            DashedProbe.measured.append((line // 8, line % 8))
+        return super().period(line)
+
+
+def check_dashed_case(case):
+    """Check that the periods come from dashed sides in the planned slots."""
+    DashedProbe.measured = []
+    result = run_frame(case.config, case.pass_one, case.second_pass(), verifier_class=DashedProbe)
+    if case.name == "dashed_slots":
+        if DashedProbe.measured[:2] != DASHED_SLOTS or not result.candidates[0].size_valid:
+            raise ValueError(f"dashed frame: periods of {DashedProbe.measured}, planned {DASHED_SLOTS} with a size")
+        return
+    tile, slot = SPIKE_SLOTS[1]
+    peak_power = sum(count * count for count in result.histograms[8 * tile + slot])
+    if DashedProbe.measured[:2] != SPIKE_SLOTS or peak_power < 1 << 18 or result.candidates[0].period_a == 0:
+        raise ValueError(f"spike frame: periods of {DashedProbe.measured}, R(0) {peak_power}, planned {SPIKE_SLOTS}")
 
 
 def workload_set():
@@ -258,6 +538,12 @@ def write_set(root, name, cases):
     cycles = 0
     print(f"set {name}: {len(cases)} frames")
     for number, case in enumerate(cases):
+        if case.name == "tracker_orders":
+            check_tracker_case(case)
+        if case.name == "peak_rules":
+            check_peak_case(case)
+        if case.name in ("dashed_slots", "dashed_spikes"):
+            check_dashed_case(case)
         records = frame_records(case.pass_one, case.second_pass())
         result = run_frame(case.config, case.pass_one, case.second_pass(), suppress=1)
         result_s2 = run_frame(case.config, case.pass_one, case.second_pass(), suppress=2)
