@@ -88,3 +88,25 @@ Not checked here
 
 The function checks, the faults and the record were not run at this level, and the DRC did not run
 to its end.
+
+IR drop on the dense mesh
+-------------------------
+
+On the top of run 23, a run of ``power`` and ``ir`` from a copy of the configuration that states
+the partitions' power by hand (25.72 mW for each tile and 34.88 mW for the verifier, from their
+own sign-off runs) read 146 mW in all and:
+
+.. code-block:: text
+
+   Net              : VDD
+   Total power      : 1.46e-01 W
+   Worstcase IR drop: 4.91e-03 V
+   Percentage drop  : 0.70 %
+   Net              : VSS
+   Percentage drop  : 0.57 %
+
+The worst point is now at the middle of ``u_verifier`` (0.6951 V), against the top's share of 1%;
+before the mesh was made dense the same trial read 1.68% and 1.72%. The partitions' own runs give
+0.27% (tile) and 0.57% (verifier), so the rail's worst stack is 1.27% against 3%. The sign-off
+takes the partitions' power from their own runs once those pass, so the figure stays an estimate
+until the top's whole run.
