@@ -110,3 +110,21 @@ before the mesh was made dense the same trial read 1.68% and 1.72%. The partitio
 0.27% (tile) and 0.57% (verifier), so the rail's worst stack is 1.27% against 3%. The sign-off
 takes the partitions' power from their own runs once those pass, so the figure stays an estimate
 until the top's whole run.
+
+DRC on the rebuilt top
+----------------------
+
+The deck ran alone (``--only drc``, eight jobs, 66 min) on the merged GDS of run 23, over all 324
+windows that it draws from the die's 1,620:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 3931 s
+         fail pending/*: nothing fails under the pending row eggplant_fpd:drc: remove the row
+         note: the deck ran on 324 of the die's 1620 windows; --seed draws others
+         note: 417534 markers lie in 16 rules that stock blocks break too, and are not judged
+
+No rule beyond a stock block's is broken (``drc_violations`` = 0), so the pending row is gone. The
+windows' own reports still hold markers of GCUT.AUX.1, M2.A.1, M5.W.5 and V1.M2.EN.2 (at x =
+146.66 um and y = 208.8 um among others, as in the first run) that the check does not count. A
+KLayout run of those rules over the whole merged GDS, outside the project, found none of them.
