@@ -40,8 +40,28 @@ now has its own bound of one register-clock period, with its reason in the const
 setup passed at +779 ps. A run at 11:07 also showed -22.5 ps in func at SS from ``cand_ready`` into
 the result queue, on a top that was being rebuilt; the top's later builds cleared it.
 
+On the top with the dense mesh
+------------------------------
+
+Flat timing ran again (``make flat-timing``, 17:32, 4 threads, 106 s) on the top of run 23 with the
+verifier of run 22 and the tile of 12:12, all routed and extracted:
+
+.. code-block:: text
+
+   mode   corner  setup WNS   setup TNS   hold WNS   hold TNS   (ps)
+   func   ss           14.4         0.0       33.7        0.0
+   func   ff          184.1         0.0        9.9        0.0
+   shift  ss          775.6         0.0       33.7        0.0
+   shift  ff          894.6         0.0        9.9        0.0
+
+The worst setup path is inside tile 1 (``u_lanes.coeff_dy`` to ``product_dy_low``), as in the tile's
+own runs. The worst hold path runs from ``reg_wdata[7]`` into the register port's held write data,
+1.8 ps worse than before with the top's new placement. The scan shift through all 12 chains
+(``make scan-sim-eggplant_fpd``, 44,701 flops) passed on the same layouts.
+
 Not covered
 -----------
 
-Each level writes one SPEF, which serves both corners. The partitions' SPEF and the top's came from
-builds made minutes apart, and flat timing joined them by pin name.
+Each level writes one SPEF, which serves both corners. The kit has one set of RC rules, and sign-off
+also extracts once for the slow and the fast corner. The partitions' SPEF and the top's came from
+builds made apart, and flat timing joined them by pin name.
