@@ -10,8 +10,7 @@ candidate record per L.
 
 The design is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) in three levels: the top
 `eggplant_fpd`, four instances of the hardened partition `vote_tile` and one hardened `verifier`, with
-40 SRAMs. It is **not signed off**: the open items are listed below and in `signoff/pending` and
-`tb/pending`.
+40 SRAMs. It is **not signed off**: the open items are listed below and in `signoff/pending`.
 
 ![Top-level layout](runs/eggplant_fpd_final.png)
 
@@ -22,31 +21,29 @@ above tiles 0 and 1.
 ## Targets and results
 
 Each figure names the run that made it; `runs/table.rst` lists the runs and `runs/*.rst` their
-records. "Tile" is the sign-off run of the vote tile of 13:34 (`runs/vote_tile_signoff.rst`), "verifier"
-the verifier's of 14:29 (`runs/verifier_signoff.rst`), "top"
-the top's last sign-off run without DRC (`runs/top_signoff.rst`), "flat" the flat timing runs of 13:31 and 14:07
-(`runs/flat_timing.rst`), "bench" the testbench in Verilator. The top was rebuilt once more after
-those runs, when its RTL connected the partitions' scan outputs to its ports; the rebuilt top routes
-at +48.5 ps setup and +12.7 ps hold by the router's own timing, flat timing on it gave the same
-worst slacks (run of 14:07), and its sign-off was not repeated.
+records. "Verifier" is the verifier's whole sign-off run of 18:20 (SIGNOFF PASS,
+`runs/verifier_signoff.rst`), "tile" the vote tile's whole run of 13:34 (`runs/vote_tile_signoff.rst`),
+"top" the top's runs on the layout of run 23 (`runs/top_signoff.rst`: DRC alone, and power and IR
+drop with the partitions' power stated by hand), "top flow" the router's own figures of run 23,
+"flat" the flat timing run of 17:32 (`runs/flat_timing.rst`), "bench" the testbench in Verilator.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.0 ns, slack >= 0 | tile +16.0 ps, verifier +17.5 ps, top +79.1 ps, flat +14.4 ps | tile, verifier, top, flat |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +12.3 ps, verifier +11.2 ps, top +14.3 ps, flat +11.7 ps | tile, verifier, top, flat |
-| Scan shift at 100 MHz | slack >= 0 | tile +6.7 ns setup, flat +585 ps setup, +11.7 ps hold | tile, flat |
+| Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.0 ns, slack >= 0 | tile +16.0 ps, verifier +13.6 ps, top +40.8 ps, flat +14.4 ps | tile, verifier, top flow, flat |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +12.3 ps, verifier +11.2 ps, top +10.2 ps, flat +9.9 ps | tile, verifier, top flow, flat |
+| Scan shift at 100 MHz | slack >= 0 | tile +6.7 ns setup, verifier +6.4 ns, flat +775.6 ps setup, +9.9 ps hold | tile, verifier, flat |
 | Sustained edge rate, slower pass, all edges in one tile | <= 3.0 cycles per edge | 3.000 | bench (test=workload) |
-| SLVT share of cells | <= 28% | tile 6.0%, verifier 7.4%, top 3.6% | final netlists, `scripts/checks/slvt_share.py` |
+| SLVT share of cells | <= 28% | tile 6.0%, verifier 7.4%, top 2.1% | final netlists, `scripts/checks/slvt_share.py` |
 | Starting utilization | tile 54%, verifier 52% | 53.8%, 52.2% | placed DEFs, `scripts/checks/utilization.py` |
-| Channels between partitions | <= 12 um | 4.374 um between tiles, 11.988 um under the verifier | top final DEF, `scripts/checks/channel_widths.py` |
-| Channel nets against tracks | < 60% | 59.9% in the channel under the verifier | top placed DEF, `scripts/checks/channel_nets.py` |
-| Routing layers | partitions M1-M6, top M7, M8-M9 power | met; top nets cross partitions on M7 north to south only | tile, top, `flow/top/check_crossings.py` |
-| Static IR drop | 2% per partition, 1% top | tile 0.27%, verifier 0.57%; top 0.74% on its own power, 1.7% with the partitions' power added by hand (estimate) | tile, top |
-| DRC, LVS | no class beyond a stock block's | tile and verifier clean (0 new markers, LVS pass); top DRC not finished | tile, verifier, top |
-| Cells per level (estimates) | tile 22,000, verifier 20,000, top 10,000 | 34,853, 39,789, 16,493 synthesized | synthesis |
+| Channels between partitions | <= 12 um | 4.374 um between tiles, 11.988 um under the verifier | top placed DEF, `scripts/checks/channel_widths.py` |
+| Channel nets against tracks | < 60% | 54.2% in the channel under the verifier | top placed DEF, `scripts/checks/channel_nets.py` |
+| Routing layers | partitions M1-M6, top M7, M8-M9 power | met; top nets cross partitions on M7 north to south only | tile, top flow, `flow/top/check_crossings.py` |
+| Static IR drop | 2% per partition, 1% top, 3% per rail | tile 0.27%, verifier 0.43%; top 0.70% with the partitions' power stated by hand (estimate) | tile, verifier, top |
+| DRC, LVS | no class beyond a stock block's | tile and verifier clean (LVS pass); top DRC clean on all 324 windows | tile, verifier, top |
+| Cells per level (estimates) | tile 22,000, verifier 20,000, top 10,000 | 34,853, 39,781, 16,564 synthesized | synthesis, verifier |
 | Wider suppression (design review R10) | < 4% of tile cells | +1.2% to +2.6% by trial synthesis | synthesis |
-| Coverage (all runs) | 90% lines and branches | 99.2% lines, 96.0% branches (tile); 98.7%, 97.6% (verifier) | tile, verifier |
-| Mutants | 26 of 30, 14 of 20 in control | tile draw 20 of 30 and 15 of 20; top draw 22 of 30 and 18 of 20 | tile; top mutants run |
+| Coverage (all runs) | 90% lines and branches | 98.9% lines, 97.9% branches (top's bench, all runs); verifier 98.7%, 98.1% | bench, verifier |
+| Mutants | 26 of 30, 14 of 20 in control | verifier draw 27 of 30 and 16 of 20; tile draw 26 and 19; top draw 24 and 19 | verifier; `--only mutants` runs |
 
 ## Status
 
@@ -55,33 +52,28 @@ utilization targets: the tile is 83.754 x 182.520 um, the verifier 134.676 x 182
 L-shaped die has a bounding box of 350.568 x 448.740 um with the northeast quarter as its notch
 (117,985 um2).
 
-Every level has a routed database and a GDS, and the top's GDS is merged with the partitions'.
-The vote tile's whole sign-off run fails only on mutants. The verifier's whole run
-(`runs/verifier_signoff.rst`) fails on mutants and on port buffers of its line-table outputs, both
-fixed in the sources since and not yet rerun; it passed timing (+17.5 ps setup, +11.2 ps hold), IR
-drop (0.57%), DRC and LVS. The top's DRC was not through when this state was recorded. What is open, each with its figure, stands in
-`signoff/pending` and `tb/pending`:
+Every level has a routed database and a GDS, and the top's GDS is merged with the partitions'. The
+verifier's whole sign-off run passes. The tile's last whole run failed only on mutants, which the
+testbench now catches (26 of 30 and 19 of 20 in its draw); its next whole run is due on the same
+layout. The top passes DRC, and its other checks passed on the previous build; its whole run needs
+the tile's passing run first. What is open, each with its figure, stands in `signoff/pending`:
 
-- Mutants: the testbench catches 22 of the 30 mutants of the top's draw and 20 of the tile's (at
-  least 26 needed); the survivors need better tests, and five of them no input reaches.
-- The verifier's histogram bank wrote its byte through a part select with a variable offset, which
-  the mutant flow's reading of the RTL turned into a negative offset, so every update outside
-  byte 0 was lost there and its run without mutants failed. The bank now writes through constant
-  byte indices. The verifier's sign-off showed that synthesis read the old form as the testbench
-  does (its rtl and gatesim checks passed).
-- IR drop at the top with the partitions' power is estimated at 1.7% against its 1% share; the
-  grid above the partitions needs more metal.
-- Top DRC: the first 40 of 324 windows hold markers beyond a stock block's, not yet diagnosed.
+- Mutants at the top: the testbench catches 24 of the 30 mutants of the top's draw (26 needed).
+  Five of the survivors no input reaches, and the sixth changes only the cycle in which `edge_ready`
+  reopens after a marker error.
 - A thin symbol at 45 degrees sizes wrong at the reset fall fraction (second review case S2).
 - The synthesized cell counts exceed the estimates (the trackers, the line table and the stored
   correlation values take most of it); they stay under the locked ceilings.
+- The top's IR drop with the partitions' power is an estimate until the top's whole run, which takes
+  that power from the partitions' own passing runs.
 
-The ECO that widens peak suppression to two distance bins has not been made yet. The tile keeps free
-sites beside its peak-test registers for it (`runs/vote_tile_route.rst`).
+The ECO that widens peak suppression to two distance bins is being built on the routed tile
+(`eco/`); the tile keeps free sites beside its peak-test registers for it (`runs/vote_tile_route.rst`).
 
 Own checks that stand beside the sign-off: scan shift through every chain (`make scan-sim`),
-the four-state run (`make fourstate`), flat timing (`make flat-timing`) and the floorplan targets
-(`make checks`). Each was seen to fail on a bad input.
+the four-state run (`make fourstate`), flat timing (`make flat-timing`), the floorplan targets
+(`make checks`) and the IR budget of the levels stacked on one rail (`make ir-budget`). Each was seen
+to fail on a bad input.
 
 ## Building
 
@@ -97,6 +89,8 @@ with pytest and NumPy, and the sign-off command `signoff`, which is the project'
 | `make layout-eggplant_fpd` | every level to its routed database and the merged GDS |
 | `make views` | each partition's abstract, Liberty per corner, netlist and SPEF |
 | `make project-checks` | scan shift through every chain, the four-state run and flat timing |
+| `make ir-budget` | each level's IR drop from its sign-off run against its share, and stacked against 3% |
+| `make signoff` | every level's layout and whole sign-off run, the partitions first, then the own checks (use `make -k`) |
 | `make checks` | utilization, channel widths, SLVT share, channel nets and the floorplan targets |
 | `python3 tests/cases/gen_cases.py` | regenerates the test frames and the model's expected outputs |
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level (run one whole run at a time) |
