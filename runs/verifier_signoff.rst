@@ -81,3 +81,31 @@ jobs), and the port-buffer miss of run 13 is gone:
 
 The only failing item was the pending row itself, which is now removed. Setup is +13.6 ps at SS
 and hold +11.2 ps at FF, over 45,571 placed cells at 55.0% of the core.
+
+Whole run: SIGNOFF PASS
+-----------------------
+
+The whole run of 18:20 (four jobs, 80 min) judged run 22 with the testbench that now reads the
+line table while the verifier works and has frames that push dashed sides into every slot pair.
+Every check passed:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 4391 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS verifier: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+========================================  ===========
+Figure                                    Value
+========================================  ===========
+Setup slack, func at SS                   +13.6 ps
+Hold slack, func at FF                    +11.2 ps
+Mutants caught (draw, control)            27 of 30, 16 of 20
+Coverage (lines, branches)                98.7%, 98.1%
+Power on the workload                     35.0 mW
+Static IR drop                            0.43% (3.0 mV)
+DRC markers outside the stock rules       0 (54 of 266 windows)
+========================================  ===========
+
+The memories' power (17.7 mW) rests on their typical-only view, so power and IR drop are
+estimates.

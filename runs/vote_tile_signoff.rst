@@ -83,8 +83,26 @@ Utilization (cells and memories)          .            56.8%
 The memories' power (13.6 of the 25.7 mW) rests on their typical-only view and the stated
 1.5 mW each, so power and IR drop are estimates. DRC ran on 36 of the die's 171 windows.
 
-Left open
----------
+Third run: SIGNOFF PASS
+-----------------------
 
-``vote_tile:mutants:all`` stands in the pending list with its figure. The surviving mutants need
-testbench cases, which are outside the layout flow.
+The third whole run (19:15, eight jobs, 55 min, ``--record``) judged the same layout with the
+testbench that now scripts the trackers' order and the peak rules at every word position. Every
+check passed:
+
+.. code-block:: text
+
+   PASS  mutants      ...
+         note: survivor 91 (control): rtl/vote_tile/vote_tile_scan.sv:259: bit 0 of a constant inverted in 'word_valid <= 1'b0;', in the logic of u_scan.word_valid
+   SIGNOFF PASS vote_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The draw catches 26 of 30 (86.7%) and 19 of 20 in control logic (95%), against 26 and 14.
+Coverage is 99.2% of lines and 98.0% of branches. Timing, power, IR drop and DRC are those of the
+second run, since the layout is the same (+16.0 ps setup, +12.3 ps hold, 0.27%).
+
+Of the four survivors of the draw, three no input reaches: the peak sort's ``in_valid[2]`` stuck
+at 1 (a group's count is forced to 0 whenever it is not valid), the matcher's idle term
+``!match_valid`` (the queue entry stays reserved while an edge has matches left) and the scan's
+``word_valid`` reset value (the spurious word reaches a peak list that the next scan start
+clears). The fourth and fifth of the first list, a held lane-1 position bit and the credit of
+position unit 2, are reachable with positions held back on those lanes, which no run does.
