@@ -58,11 +58,6 @@ what = "unread_input"
 names = ["edge_data[31]", "edge_data[32]", "edge_data[33]", "edge_data[34]", "edge_data[35]", "edge_data[36]", "edge_data[37]", "edge_data[38]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
 reason = "reserved bits of the edge record, and write-data bits that no register field holds; the specification has both ignored"
 
-[[allow]]
-what = "constant_output"
-names = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]", "scan_out[8]", "scan_out[9]"]
-reason = "the partitions' scan outputs, which their RTL ties low and their layouts stitch; at this level the partitions stand as their RTL"
-
 # Supply bumps, 43.2 um apart for each rail and interleaved, the notch left out. Each bump is a pad
 # of about 16 um, so it feeds five points along each M9 strap of its rail under it rather than one.
 [power]
