@@ -218,3 +218,5 @@ synth-suppress2:
 	$(MAKE) --no-print-directory synth-vote_tile BUILD=$(BUILD)/suppress2 SUPPRESS=2
 
 FORCE:
+
+-include mk/eco.mk

@@ -14,6 +14,10 @@ signoff-verifier: layout-verifier views-verifier | signoff-vote_tile
 signoff-eggplant_fpd: layout-eggplant_fpd | signoff-verifier
 	signoff run signoff/eggplant_fpd.toml -j $(SIGNOFF_JOBS) --record
 
+# The suppression ECO on the tile, after the frozen design's runs
+signoff: signoff-vote_tile_eco
+signoff-vote_tile_eco: | signoff-eggplant_fpd
+
 # Scan shift, four-state run, flat timing, floorplan targets and the IR budget
 own-checks: | signoff-eggplant_fpd
 	$(MAKE) --no-print-directory -k project-checks checks ir-budget checks-bad-cases CHECK_DEPENDS=0

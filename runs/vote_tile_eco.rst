@@ -46,12 +46,27 @@ Timing repair
 
 The new cones first read -296 ps of setup at global route. The word counter ``u_scan.word_index``
 starts the worst paths, which now run through two stages of maxima into ``test_prev`` and
-``test_next``, 15 cells deep. Global routing reads the frozen paths worse than their extracted
-wires do, and a first repair with every cell free resized 1,381 frozen cells that needed nothing.
-The repair now holds every frozen cell (``dont_touch``) and works on the new cells alone, which
-met setup with 110 buffers and 537 resized new cells. Hold is repaired 5 ps past the margin. In an
-earlier run detailed routing left one new end at 9.9 ps, under the 10 ps margin, and the router's
-own repair after routing then added 161 buffers over the whole tile.
+``test_next``, 15 cells deep:
+
+.. code-block:: text
+
+   u_scan.word_index[3]$_DFF_P_/QN   437.0   (SDFHx2, launched 43 ps after the capture clock)
+   rebuffer1325/Y (BUFx16f, fanout 59)   508.7
+   eco_60913_ ... eco_60976_ (14 new gates)   1283.6
+   u_peak_test.test_prev[1][0][0]$_DFF_P_/D   slack -46.4 ps after the router's own repair
+
+Repair on extracted wires alone stopped there, since each further step cost more area than it
+gained. Repair on the global routes with every cell free went the other way: the estimates read
+the frozen paths worse than their extracted wires, and it had resized 1,381 frozen cells that
+needed nothing when it was stopped. The ECO's route stage therefore holds every frozen cell
+(``dont_touch``) and repairs the new cells alone on the global routes, which met setup with 143
+buffers and 437 resized new cells. Hold is repaired 5 ps past the 10 ps margin. In an earlier run
+detailed routing left one new end at 9.9 ps, and the router's repair after routing then padded
+narrow ends all over the tile with 161 buffers.
+
+The first sign-off of the ECO failed the clock slew at TT (64.8 ps against 60 ps, 68 pins over),
+because the 24 new scan flops had joined the clock leaf of their sibling, up to 12 on one leaf.
+They now spread over the 18 nearest leaves, at most 2 a leaf.
 
 Changed instances
 -----------------
@@ -61,26 +76,73 @@ Against the frozen tile's 38,446 placed cells:
 =====================  ==========
 Change                 Cells
 =====================  ==========
-Added                  1,338
+Added                  1,376
 Removed                258
 Resized                0
-Total                  1,596 (4.15%, bound 5%)
+Total                  1,634 (4.25%, bound 5%)
 =====================  ==========
 
-The added cells are 593 gates of the new cones, 100 inverters, 290 ties, 24 scan flops, 183 hold
-buffers, 116 setup and limit buffers and 32 rebuilt gates of the repair.
+The added cells are 617 gates of the new cones, 102 inverters, 290 ties, 24 scan flops, 200 hold
+buffers and 143 setup and limit buffers. The sign-off's ``frozen`` check counts them, and the goal
+``changed_cells_pct`` holds them under 5%. No frozen cell was resized. The timing repair moved
+22 frozen cells by one to seven sites for shorter wires to the new cells, among them 2 port
+buffers of ``dist_data``, and these stand in the ``[frozen]`` exceptions with the removed cells.
 
 Sign-off
 --------
 
-RESULTS
+The ECO database was judged by ``signoff run signoff/vote_tile_eco.toml`` in parts
+(``--only logic,timing,layout,goals`` and ``--only decks``, each at ``-j 2``, then
+``--only frozen,goals``), never in one whole run. The testbench ran separately on the patched RTL (``--only design,bench``).
+
+===================  ====================================================================
+Check                Result on the last database
+===================  ====================================================================
+design, bench        PASS: all ten runs with ``+expect=s2`` on the patched RTL
+equiv                PASS: final netlist proved equal to the resynthesized one
+rtl                  PASS: 479 of 23,525 points rest on 20,000 random cycles
+frozen               PASS: outline, pins, pin order and memories kept (rerun with the two
+                     moved port buffers among the exceptions)
+slack                PASS in both modes at SS, TT and FF
+clocks, sdc          PASS: clock slew 50.8 ps at TT, skew 19.1 ps
+routing, grid        PASS, no router markers
+drc, lvs             PASS: 36 of 171 windows, nothing beyond the rules that stock blocks break
+goals                PASS: changed_cells_pct 4.25 (bound 5)
+power, ir            PASS: 25.8 mW, 0.27%
+===================  ====================================================================
 
 Before and after
 ----------------
 
-TABLE
+The frozen column is the tile's second sign-off run, the ECO column the sign-off of the last ECO
+database.
+
+========================================  ===========  ===========
+Figure                                    Frozen       ECO
+========================================  ===========  ===========
+Setup slack, func at SS                   +16.0 ps     +15.4 ps
+Hold slack, func at FF                    +12.3 ps     +13.1 ps
+Hold slack, func at SS                    +24.0 ps     +37.5 ps
+Clock skew                                8.6 ps       19.1 ps
+Port skew                                 4.0 ps       7.4 ps
+Clock slew at TT                          39.7 ps      50.8 ps
+Power on the workload                     25.7 mW      25.8 mW
+Static IR drop                            0.27%        0.27%
+DRC markers outside the stock rules       0            0
+Router markers                            0            0
+Wire length                               394,723 um   402,909 um
+Placed cells                              38,446       39,564
+Utilization (cells and memories)          56.8%        57.4%
+Changed cells                             .            1,634 (4.25%)
+========================================  ===========  ===========
+
+The memories' power rests on their typical-only view, so power and IR drop are estimates.
 
 Not checked
 -----------
 
-NOTCHECKED
+No whole sign-off run was made: coverage, mutants, gatesim, lock, rebuilt, levels, faults and
+record were not run on the ECO, and ``runs/signoff.csv`` has no row of it yet. The top level has not been rebuilt or judged with
+the ECO's views (``build/eco/vote_tile.lef``, ``.v``, ``.lib``), and the project's scan-shift,
+four-state and flat-timing scripts were not run on the ECO. Removing the fourth peak group changed
+the inversion of the scan chains through it, which only the scan-shift script would show.

@@ -1,0 +1,176 @@
+# ECO functional patch and placement
+
+source flow/common/settings.tcl
+source flow/common/checks.tcl
+
+read_views
+read_corner_libraries {ss ff}
+read_db $build_dir/0_frozen.odb
+set block [ord::get_db_block]
+set eco_db [ord::get_db]
+set eco_new {}
+set eco_touched [dict create]
+set eco_ties [dict create]
+
+# Edits of the generated patch
+proc eco_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
+proc eco_add_cell {name master} {
+  set cell [$::eco_db findMaster $master]
+  if {$cell eq "NULL"} {
+    error "eco: no cell $master"
+  }
+  lappend ::eco_new [odb::dbInst_create $::block $cell $name]
+}
+
+proc eco_add_net {name} {
+  odb::dbNet_create $::block $name
+  dict set ::eco_touched $name 1
+}
+
+proc eco_connect {name pin net_name} {
+  set iterm [[eco_inst $name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin $name/$pin"
+  }
+  set net [$::block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "eco: no net $net_name"
+  }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set ::eco_touched [$old getName] 1
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set ::eco_touched $net_name 1
+}
+
+# Give every tied pin its own tie beside its gate, since the repair buffers a tie that holds more
+proc eco_tie {name pin level} {
+  set key "$name/$pin"
+  if {![dict exists $::eco_ties $key]} {
+    set tie_name "eco_tie${level}_[dict size $::eco_ties]"
+    set tie_pin [expr {$level ? "H" : "L"}]
+    eco_add_cell $tie_name [expr {$level ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
+    set tie [lindex $::eco_new end]
+    $tie setLocation {*}[[eco_inst $name] getLocation]
+    $tie setPlacementStatus PLACED
+    eco_add_net ${tie_name}_net
+    eco_connect $tie_name $tie_pin ${tie_name}_net
+    dict set ::eco_ties $key ${tie_name}_net
+  }
+  eco_connect $name $pin [dict get $::eco_ties $key]
+}
+
+proc eco_remove_cell {name} {
+  set inst [eco_inst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set ::eco_touched [$net getName] 1
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+
+# Take the fillers out, so that the new cells find the free sites
+remove_fillers
+
+# Apply the patch
+source $build_dir/5_1_patch_edits.tcl
+puts "eco: [llength $eco_new] cells added, [dict size $eco_touched] nets touched"
+
+# Place each new cell at the mean of the cells it joins, ignoring clock and scan nets
+proc eco_neighbours {inst} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 16} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour ne $inst && [$neighbour isPlaced]} {
+        lappend points [$neighbour getLocation]
+      }
+    }
+  }
+  return $points
+}
+
+set unplaced [lmap inst $eco_new {expr {[$inst isPlaced] ? [continue] : $inst}}]
+while {[llength $unplaced]} {
+  set left {}
+  foreach inst $unplaced {
+    set points [eco_neighbours $inst]
+    if {![llength $points]} {
+      lappend left $inst
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      lassign $point x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $inst setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+    $inst setPlacementStatus PLACED
+  }
+  if {[llength $left] == [llength $unplaced]} {
+    error "eco: [llength $left] new cells join no placed cell"
+  }
+  set unplaced $left
+}
+
+# Legalize the new cells alone: every other cell is locked where it stands
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $eco_new $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Drop the wires of every net whose pins changed, and the nets left without pins
+set destroyed 0
+set emptied 0
+foreach name [dict keys $eco_touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+    odb::dbNet_destroy $net
+    incr emptied
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: wires of $destroyed nets dropped, $emptied empty nets removed"
+
+# Join the new cells to the grid and save, with the list of new cells for the repair
+global_connect
+check_supplies
+save_stage 5_1_patch
+set list [open $build_dir/5_1_patch_cells.txt w]
+foreach inst $eco_new {
+  puts $list [$inst getName]
+}
+close $list

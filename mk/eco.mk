@@ -1,0 +1,110 @@
+# Suppression ECO on the routed vote tile
+
+ECO_DIR := $(BUILD)/eco
+ECO_PATCH := eco/suppress2.patch
+ECO_FROZEN := $(BUILD)/vote_tile
+ECO_BENCH := tb/eggplant_fpd_tb.sv
+ECO_RTL := $(addprefix $(ECO_DIR)/,$(RTL_vote_tile))
+ECO_SOURCES := $(ECO_RTL) $(ECO_DIR)/$(ECO_BENCH)
+ECO_SCRIPTS := $(wildcard flow/eco/*.tcl flow/eco/*.py)
+
+# Session environment of the ECO stages: the tile's libraries, memories and constraints
+$(ECO_DIR)/%: export LEVEL := vote_tile
+$(ECO_DIR)/%: export BUILD_DIR := $(ECO_DIR)
+$(ECO_DIR)/%: export FROZEN_DIR := $(ECO_FROZEN)
+$(ECO_DIR)/%: export SDC_FILE := constraints/vote_tile.sdc
+$(ECO_DIR)/%: export MACRO_LIBS := $(call macro_libs,vote_tile)
+$(ECO_DIR)/%: export MACRO_LEFS := $(call macro_lefs,vote_tile)
+$(ECO_DIR)/%: export ECO_ROOM := $(ECO_ROOM_vote_tile)
+$(ECO_DIR)/%: export PORT_BUFFERS := $(PORT_BUFFERS_vote_tile)
+
+.PHONY: eco eco-rtl eco-synth eco-patch eco-place eco-route eco-final eco-gds eco-views
+eco: eco-rtl eco-gds eco-views
+
+# Copy the tile's RTL and the testbench, and apply the patch to the copies, so that the frozen
+# sources stay as they are
+$(ECO_DIR)/rtl.key: FORCE
+	$(call stage_key,$@,$(RTL_vote_tile) $(ECO_BENCH) $(ECO_PATCH),)
+$(ECO_SOURCES) &: $(ECO_DIR)/rtl.key
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	cp --parents $(RTL_vote_tile) $(ECO_BENCH) $(ECO_DIR)/
+	patch -p1 -d $(ECO_DIR) --no-backup-if-mismatch < $(ECO_PATCH)
+	@echo "eco: $(ECO_PATCH) applied to the copies in $(ECO_DIR)"
+eco-rtl: $(ECO_SOURCES)
+
+# Synthesize the patched copy as the tile is synthesized
+$(ECO_DIR)/synth.key: $(ECO_RTL) FORCE
+	$(call stage_key,$@,$(ECO_RTL) constraints/vote_tile.sdc tools/synth.tcl flow/settings.mk tools/tools.mk,$(SS_LIBS) $(DONT_USE))
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/synth.key
+	@echo "synthesis: vote_tile with $(ECO_PATCH)"
+	SYNTH_TOP=vote_tile SYNTH_OUT=$(ECO_DIR) SYNTH_FILES="$(ECO_RTL)" SYNTH_PARAMS="" SYNTH_BLACKBOXES="" \
+	  SYNTH_SDC=constraints/vote_tile.sdc \
+	  $(SYNTHESIZE) > $(ECO_DIR)/1_synth.log 2>&1 || { tail -20 $(ECO_DIR)/1_synth.log; exit 1; }
+	@grep -h "^cells\|^area\|^worst" $(ECO_DIR)/1_synth_results.txt
+eco-synth: $(ECO_DIR)/1_synth.v
+
+# Copy the frozen routed tile, which the ECO never writes into
+$(ECO_DIR)/frozen.key: $(ECO_FROZEN)/6_final.odb $(ECO_FROZEN)/6_final.def $(ECO_FROZEN)/6_final.v FORCE
+	$(call stage_key,$@,$(filter-out FORCE,$^),)
+$(ECO_DIR)/0_frozen.odb $(ECO_DIR)/0_frozen.def $(ECO_DIR)/0_frozen.v &: $(ECO_DIR)/frozen.key
+	cp $(ECO_FROZEN)/6_final.odb $(ECO_DIR)/0_frozen.odb
+	cp $(ECO_FROZEN)/6_final.def $(ECO_DIR)/0_frozen.def
+	cp $(ECO_FROZEN)/6_final.v $(ECO_DIR)/0_frozen.v
+
+# Functional patch: compare the registers' cones, build the changed ones into the routed netlist, sweep
+$(ECO_DIR)/patch.key: $(ECO_DIR)/0_frozen.v $(ECO_DIR)/0_frozen.def $(ECO_DIR)/1_synth.v FORCE
+	$(call stage_key,$@,$(filter-out FORCE,$^) flow/eco/functional_patch.py flow/eco/netlist.py,$(SS_LIBS) $(CELL_LEFS))
+$(ECO_DIR)/5_1_patch_edits.tcl: $(ECO_DIR)/patch.key
+	$(PYTHON) flow/eco/functional_patch.py --routed $(ECO_DIR)/0_frozen.v --synthesized $(ECO_DIR)/1_synth.v \
+	  --def $(ECO_DIR)/0_frozen.def --lef $(CELL_LEFS) $(call macro_lefs,vote_tile) --liberty $(SS_LIBS) \
+	  --tcl $@ --report $(ECO_DIR)/5_1_patch_report.txt | tee $(ECO_DIR)/5_1_patch_edits.log
+
+# Apply the edits to the routed database and legalize the new cells
+$(ECO_DIR)/place.key: $(ECO_DIR)/0_frozen.odb $(ECO_DIR)/5_1_patch_edits.tcl FORCE
+	$(call stage_key,$@,$(filter-out FORCE,$^) flow/eco/patch.tcl $(PARTITION_COMMON),$(LAYOUT_SETTINGS))
+$(ECO_DIR)/5_1_patch.odb $(ECO_DIR)/5_1_patch_cells.txt &: $(ECO_DIR)/place.key
+	$(call run_layout,flow/eco/patch.tcl,$(ECO_DIR)/5_1_patch.log)
+	@grep -h "^eco:" $(ECO_DIR)/5_1_patch.log
+eco-patch: $(ECO_DIR)/5_1_patch_edits.tcl
+eco-place: $(ECO_DIR)/5_1_patch.odb
+
+# Route the patched nets, keeping the frozen wires, and repair on extracted parasitics
+$(ECO_DIR)/route.key: $(ECO_DIR)/5_1_patch.odb $(ECO_DIR)/5_1_patch_cells.txt FORCE
+	$(call stage_key,$@,$(filter-out FORCE,$^) flow/eco/route.tcl $(call hooks,route_repair) constraints/vote_tile.sdc $(PARTITION_COMMON),$(GRT_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS))
+$(ECO_DIR)/5_2_route.odb: $(ECO_DIR)/route.key
+	$(call run_layout,flow/eco/route.tcl,$(ECO_DIR)/5_2_route.log)
+	@grep -h "^summary\|^wns\|^tns\|^worst\|^Design area" $(ECO_DIR)/5_2_route.log
+eco-route: $(ECO_DIR)/5_2_route.odb
+
+# Fill, final netlist and extraction by the tile's own final stage, which reads 5_2_route.odb of the folder
+$(ECO_DIR)/final.key: $(ECO_DIR)/5_2_route.odb FORCE
+	$(call stage_key,$@,$(filter-out FORCE,$^) flow/partition/final.tcl $(call hooks,final) constraints/vote_tile.sdc $(PARTITION_COMMON),$(FILL_CELLS) $(LAYOUT_SETTINGS))
+$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v &: $(ECO_DIR)/final.key
+	$(call run_layout,flow/partition/final.tcl,$(ECO_DIR)/6_final.log)
+	@grep -h "^summary\|^wns\|^tns\|^worst\|^Design area" $(ECO_DIR)/6_final.log
+eco-final: $(ECO_DIR)/6_final.odb
+
+# GDS from the final DEF and the kit's cell layouts
+$(ECO_DIR)/gds.key: $(ECO_DIR)/6_final.def FORCE
+	$(call stage_key,$@,$(filter-out FORCE,$^) flow/common/gds.py,$(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS) $(CELL_GDS) $(GDS_ALLOW_EMPTY))
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/gds.key
+	$(PYTHON) flow/common/gds.py --def $(ECO_DIR)/6_final.def --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,vote_tile) --gds $(CELL_GDS) --allow_empty $(GDS_ALLOW_EMPTY) \
+	  --output $@ > $(ECO_DIR)/6_final_gds.log 2>&1 || { tail $(ECO_DIR)/6_final_gds.log; exit 1; }
+eco-gds: $(ECO_DIR)/6_final.gds
+
+# Views for the top, each corner in a session of its own
+ECO_VIEWS := $(ECO_DIR)/vote_tile.lef $(ECO_DIR)/vote_tile.v \
+  $(foreach corner,$(CORNERS),$(ECO_DIR)/vote_tile_$(corner).lib $(ECO_DIR)/vote_tile_$(corner).spef)
+$(ECO_DIR)/views.key: $(ECO_DIR)/6_final.odb FORCE
+	$(call stage_key,$@,$(filter-out FORCE,$^) flow/partition/views.tcl constraints/vote_tile.sdc $(PARTITION_COMMON),$(CORNERS) $(LAYOUT_SETTINGS))
+$(ECO_VIEWS) &: $(ECO_DIR)/views.key
+	CORNER=ss $(call run_layout,flow/partition/views.tcl,$(ECO_DIR)/views_ss.log)
+	CORNER=tt $(call run_layout,flow/partition/views.tcl,$(ECO_DIR)/views_tt.log)
+	CORNER=ff $(call run_layout,flow/partition/views.tcl,$(ECO_DIR)/views_ff.log)
+eco-views: $(ECO_VIEWS)
+
+# Sign-off of the ECO database against the tile's limits
+.PHONY: signoff-vote_tile_eco
+signoff-vote_tile_eco: eco
+	signoff run signoff/vote_tile_eco.toml -j $(SIGNOFF_JOBS) --record
