@@ -1,4 +1,19 @@
 name,figure,value
+eggplant_fpd,bench_cycles,110896
+eggplant_fpd,bench_worst_cycles_per_edge,3
+eggplant_fpd,cell_area_um2,3482.04
+eggplant_fpd,core_area_um2,155592
+eggplant_fpd,die_area_um2,157314
+eggplant_fpd,excepted_endpoints,296
+eggplant_fpd,exceptions,7
+eggplant_fpd,hold_slack_ns,0.009531
+eggplant_fpd,max_delays_ns,16
+eggplant_fpd,period_ns,1
+eggplant_fpd,power_mw,146.481
+eggplant_fpd,setup_slack_ns,0.046845
+eggplant_fpd,synth_cells,16559
+eggplant_fpd,timed_endpoints,23348
+eggplant_fpd,wire_length_um,355763
 verifier,bench_cycles,110896
 verifier,bench_worst_cycles_per_edge,3
 verifier,cell_area_um2,7411.7

@@ -38,6 +38,7 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 25    top         DRC of run 23: clean        .         .         .          .            0      .             ``top_signoff``
 26    verifier    sign-off of run 22: PASS    +13.6     0         +11.2      .            0      13,081 (55%)  ``verifier_signoff``
 27    vote_tile   sign-off: PASS              +16.0     0         +12.3      .            0      8,293 (57%)   ``vote_tile_signoff``
+28    top         sign-off of run 23: OPEN    +46.8     0         +9.5       .            0      3,482         ``top_signoff``
 ====  ==========  ==========================  ========  ========  =========  ===========  =====  ============  ==========================
 
 Runs 1 to 3 and 8 to 11 are on the RTL as it stood before the changes that landed during this work

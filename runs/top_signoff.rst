@@ -128,3 +128,45 @@ No rule beyond a stock block's is broken (``drc_violations`` = 0), so the pendin
 windows' own reports still hold markers of GCUT.AUX.1, M2.A.1, M5.W.5 and V1.M2.EN.2 (at x =
 146.66 um and y = 208.8 um among others, as in the first run) that the check does not count. A
 KLayout run of those rules over the whole merged GDS, outside the project, found none of them.
+
+Whole run: SIGNOFF OPEN
+-----------------------
+
+With both partitions' whole runs passing on the GDS files that the top merges, the top's first
+whole run (20:46, eleven jobs, 68 min, ``--record``) judged run 23 with every check. All passed
+but the mutants, whose miss stands in the pending list:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1863 s
+   PASS  ir           2 of 2 items passed, 2140 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF OPEN eggplant_fpd (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+A first start of this run failed ``structure`` on the allowance for constant scan outputs, which
+no longer matched once the partitions were judged as hardened blocks, and was stopped; the
+allowance was removed and ``--only structure`` passed before the run above.
+
+========================================  ===========
+Figure                                    Value
+========================================  ===========
+Setup slack, func at SS                   +46.8 ps
+Hold slack, func at FF                    +9.5 ps
+Clock latency (mean)                      465 ps
+Clock skew                                18.9 ps
+Port skew                                 10.0 ps
+Clock slew at TT                          40.8 ps
+Power on the workload                     146.5 mW (137.9 mW in the partitions)
+Static IR drop                            0.70% (4.9 mV)
+DRC markers outside the stock rules       0 (324 of 1,620 windows)
+Mutants caught (draw, control)            24 of 30, 19 of 20
+Coverage (lines, branches)                98.9%, 97.9%
+Placed cells (top's own)                  23,398
+Cells of all levels                       195,731
+========================================  ===========
+
+The partitions' power now comes from their own runs (25.72 mW a tile, 34.98 mW for the
+verifier), and the drop of 0.70% matches the trial with that power stated by hand. Stacked on the
+partitions' own drops it reaches 0.97% over a tile and 1.14% over the verifier, against the rail's
+3% (``make ir-budget``).

@@ -146,3 +146,13 @@ record were not run on the ECO, and ``runs/signoff.csv`` has no row of it yet. T
 the ECO's views (``build/eco/vote_tile.lef``, ``.v``, ``.lib``), and the project's scan-shift,
 four-state and flat-timing scripts were not run on the ECO. Removing the fourth peak group changed
 the inversion of the scan chains through it, which only the scan-shift script would show.
+
+Weaknesses
+----------
+
+- 290 inputs of kept gates in the peak sort and the peak list are tied to constants, one tie cell
+  each, where the fourth group's inputs went away, in place of simplifying those gates.
+- The timing repair moved 22 frozen cells by one to seven sites. The ``[frozen]`` exceptions name
+  them by pattern, so a rebuild that moves a different set fails the frozen check.
+- The database of this record was built in steps while the scripts were written. A clean
+  ``make eco`` from the frozen tile has not been run to show that it gives the same database.

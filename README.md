@@ -21,29 +21,30 @@ above tiles 0 and 1.
 ## Targets and results
 
 Each figure names the run that made it; `runs/table.rst` lists the runs and `runs/*.rst` their
-records. "Verifier" is the verifier's whole sign-off run of 18:20 (SIGNOFF PASS,
-`runs/verifier_signoff.rst`), "tile" the vote tile's whole run of 13:34 (`runs/vote_tile_signoff.rst`),
-"top" the top's runs on the layout of run 23 (`runs/top_signoff.rst`: DRC alone, and power and IR
-drop with the partitions' power stated by hand), "top flow" the router's own figures of run 23,
-"flat" the flat timing run of 17:32 (`runs/flat_timing.rst`), "bench" the testbench in Verilator.
+records. "Tile" is the vote tile's whole sign-off run of 19:15 (SIGNOFF PASS,
+`runs/vote_tile_signoff.rst`), "verifier" the verifier's of 18:20 (SIGNOFF PASS,
+`runs/verifier_signoff.rst`), "top" the top's of 20:46 (SIGNOFF OPEN, `runs/top_signoff.rst`),
+"flat" the flat timing run of 17:32 (`runs/flat_timing.rst`), "ECO" the runs of the suppression ECO
+(`runs/vote_tile_eco.rst`) and "bench" the testbench in Verilator. Power and IR drop rest on the
+SRAMs' typical-only views and stated power, so they are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.0 ns, slack >= 0 | tile +16.0 ps, verifier +13.6 ps, top +40.8 ps, flat +14.4 ps | tile, verifier, top flow, flat |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +12.3 ps, verifier +11.2 ps, top +10.2 ps, flat +9.9 ps | tile, verifier, top flow, flat |
+| Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.0 ns, slack >= 0 | tile +16.0 ps, verifier +13.6 ps, top +46.8 ps, flat +14.4 ps | tile, verifier, top, flat |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +12.3 ps, verifier +11.2 ps, top +9.5 ps, flat +9.9 ps | tile, verifier, top, flat |
 | Scan shift at 100 MHz | slack >= 0 | tile +6.7 ns setup, verifier +6.4 ns, flat +775.6 ps setup, +9.9 ps hold | tile, verifier, flat |
 | Sustained edge rate, slower pass, all edges in one tile | <= 3.0 cycles per edge | 3.000 | bench (test=workload) |
 | SLVT share of cells | <= 28% | tile 6.0%, verifier 7.4%, top 2.1% | final netlists, `scripts/checks/slvt_share.py` |
 | Starting utilization | tile 54%, verifier 52% | 53.8%, 52.2% | placed DEFs, `scripts/checks/utilization.py` |
 | Channels between partitions | <= 12 um | 4.374 um between tiles, 11.988 um under the verifier | top placed DEF, `scripts/checks/channel_widths.py` |
 | Channel nets against tracks | < 60% | 54.2% in the channel under the verifier | top placed DEF, `scripts/checks/channel_nets.py` |
-| Routing layers | partitions M1-M6, top M7, M8-M9 power | met; top nets cross partitions on M7 north to south only | tile, top flow, `flow/top/check_crossings.py` |
-| Static IR drop | 2% per partition, 1% top, 3% per rail | tile 0.27%, verifier 0.43%; top 0.70% with the partitions' power stated by hand (estimate) | tile, verifier, top |
-| DRC, LVS | no class beyond a stock block's | tile and verifier clean (LVS pass); top DRC clean on all 324 windows | tile, verifier, top |
+| Routing layers | partitions M1-M6, top M7, M8-M9 power | met; top nets cross partitions on M7 north to south only | tile, top, `flow/top/check_crossings.py` |
+| Static IR drop | 2% per partition, 1% top, 3% per rail | tile 0.27%, verifier 0.43%, top 0.70% with the partitions' power; 1.14% stacked over the verifier | tile, verifier, top, `make ir-budget` |
+| DRC, LVS | no class beyond a stock block's | every level clean, LVS passes | tile, verifier, top |
 | Cells per level (estimates) | tile 22,000, verifier 20,000, top 10,000 | 34,853, 39,781, 16,564 synthesized | synthesis, verifier |
 | Wider suppression (design review R10) | < 4% of tile cells | +1.2% to +2.6% by trial synthesis | synthesis |
-| Coverage (all runs) | 90% lines and branches | 98.9% lines, 97.9% branches (top's bench, all runs); verifier 98.7%, 98.1% | bench, verifier |
-| Mutants | 26 of 30, 14 of 20 in control | verifier draw 27 of 30 and 16 of 20; tile draw 26 and 19; top draw 24 and 19 | verifier; `--only mutants` runs |
+| Coverage (all runs) | 90% lines and branches | top 98.9% lines, 97.9% branches; tile 99.2%, 98.0%; verifier 98.7%, 98.1% | top, tile, verifier |
+| Mutants | 26 of 30, 14 of 20 in control | tile draw 26 of 30 and 19 of 20, verifier 27 and 16, top 24 and 19 | tile, verifier, top |
 
 ## Status
 
@@ -52,28 +53,28 @@ utilization targets: the tile is 83.754 x 182.520 um, the verifier 134.676 x 182
 L-shaped die has a bounding box of 350.568 x 448.740 um with the northeast quarter as its notch
 (117,985 um2).
 
-Every level has a routed database and a GDS, and the top's GDS is merged with the partitions'. The
-verifier's whole sign-off run passes. The tile's last whole run failed only on mutants, which the
-testbench now catches (26 of 30 and 19 of 20 in its draw); its next whole run is due on the same
-layout. The top passes DRC, and its other checks passed on the previous build; its whole run needs
-the tile's passing run first. What is open, each with its figure, stands in `signoff/pending`:
+Every level has a routed database and a GDS, and the top's GDS is merged with the partitions'.
+Both partitions pass their whole sign-off runs (SIGNOFF PASS). The top's whole run passes every
+check but the mutants (SIGNOFF OPEN), so the design is not signed off. What is open, each with its
+figure, stands in `signoff/pending`:
 
 - Mutants at the top: the testbench catches 24 of the 30 mutants of the top's draw (26 needed).
   Five of the survivors no input reaches, and the sixth changes only the cycle in which `edge_ready`
-  reopens after a marker error.
+  reopens after a marker error, which no run checks.
 - A thin symbol at 45 degrees sizes wrong at the reset fall fraction (second review case S2).
 - The synthesized cell counts exceed the estimates (the trackers, the line table and the stored
   correlation values take most of it); they stay under the locked ceilings.
-- The top's IR drop with the partitions' power is an estimate until the top's whole run, which takes
-  that power from the partitions' own passing runs.
 
-The ECO that widens peak suppression to two distance bins is being built on the routed tile
-(`eco/`); the tile keeps free sites beside its peak-test registers for it (`runs/vote_tile_route.rst`).
+The ECO that widens peak suppression to two distance bins is built on the routed tile by `make eco`
+(`eco/`, `runs/vote_tile_eco.rst`): 1,634 changed instances, 4.25% of the tile's cells. Its database
+passes every check of its own configuration that has run (+15.4 ps setup, +13.1 ps hold, frozen
+outline, pins and SRAMs, DRC, LVS), and the testbench passes on its RTL with `+expect=s2`. Its whole
+sign-off run, the top with the ECO's tile and flat timing on it have not run yet.
 
 Own checks that stand beside the sign-off: scan shift through every chain (`make scan-sim`),
 the four-state run (`make fourstate`), flat timing (`make flat-timing`), the floorplan targets
-(`make checks`) and the IR budget of the levels stacked on one rail (`make ir-budget`). Each was seen
-to fail on a bad input.
+(`make checks`) and the IR budget of the levels stacked on one rail (`make ir-budget`, which passes).
+Each was seen to fail on a bad input.
 
 ## Building
 
@@ -90,7 +91,8 @@ with pytest and NumPy, and the sign-off command `signoff`, which is the project'
 | `make views` | each partition's abstract, Liberty per corner, netlist and SPEF |
 | `make project-checks` | scan shift through every chain, the four-state run and flat timing |
 | `make ir-budget` | each level's IR drop from its sign-off run against its share, and stacked against 3% |
-| `make signoff` | every level's layout and whole sign-off run, the partitions first, then the own checks (use `make -k`) |
+| `make eco` | the suppression ECO on a copy of the routed tile (`eco/README.rst`) |
+| `make signoff` | every level's layout and whole sign-off run, the partitions first, the ECO, then the own checks (use `make -k`) |
 | `make checks` | utilization, channel widths, SLVT share, channel nets and the floorplan targets |
 | `python3 tests/cases/gen_cases.py` | regenerates the test frames and the model's expected outputs |
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level (run one whole run at a time) |
@@ -108,5 +110,6 @@ with pytest and NumPy, and the sign-off command `signoff`, which is the project'
 | `tools/` | everything that names the team's tools |
 | `scripts/` | own checks: floorplan targets, scan shift, four-state run, flat timing |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
+| `eco/` | the suppression ECO: its RTL and testbench patch and how it is applied |
 | `doc/` | the specification (`plan.rst`), the interfaces (`interface.rst`) and the review table |
 | `runs/` | the run table, run records and layout pictures |
