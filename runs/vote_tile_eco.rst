@@ -143,9 +143,11 @@ Not checked
 
 No whole sign-off run was made: coverage, mutants, gatesim, lock, rebuilt, levels, faults and
 record were not run on the ECO, and ``runs/signoff.csv`` has no row of it yet. The top level has not been rebuilt or judged with
-the ECO's views (``build/eco/vote_tile.lef``, ``.v``, ``.lib``), and the project's scan-shift,
-four-state and flat-timing scripts were not run on the ECO. Removing the fourth peak group changed
-the inversion of the scan chains through it, which only the scan-shift script would show.
+the ECO's views (``build/eco/vote_tile.lef``, ``.v``, ``.lib``), and the four-state and
+flat-timing scripts were not run on the ECO. Removing the fourth peak group changed the inversion
+of the scan chains through it, so the scan-shift script ran on the ECO's final DEF (20:50): both
+chains, 7,317 flops, shift with the inversion that the layout gives (0 of 521 and 0 of 512 bits
+wrong).
 
 Weaknesses
 ----------
