@@ -85,3 +85,10 @@ load_ff = 5
 [[goal]]
 figure = "bench_worst_cycles_per_edge"
 max = 3.0
+
+# Outline fixed at RTL freeze: an L in a 350.568 x 448.740 um bounding box, the northeast quarter
+# its notch (117,985 um2 of die); the figure counts the bounding box
+[[goal]]
+figure = "die_area_um2"
+min = 157313.0
+max = 157315.0

@@ -24,3 +24,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze from the starting utilization of 52%: 134.676 x 182.520 um
+[[goal]]
+figure = "die_area_um2"
+min = 24580.5
+max = 24581.6

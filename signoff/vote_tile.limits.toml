@@ -24,3 +24,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze from the starting utilization of 54%: 83.754 x 182.520 um
+[[goal]]
+figure = "die_area_um2"
+min = 15286.0
+max = 15287.5
