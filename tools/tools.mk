@@ -2,6 +2,7 @@
 
 # Synthesis runs the script in tools/, layout runs the flow's own Tcl stages
 SYNTHESIZE := gatesyn tools/synth.tcl
+UNIT_SIZES := gatesyn tools/unit_sizes.tcl
 LAYOUT := laypnr -exit
 FLOW_HOOKS := tools/hooks
 SYNTH_EFFORT ?= high
