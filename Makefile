@@ -129,6 +129,20 @@ synth-$(1): $(BUILD)/$(1)/1_synth.v
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
+# Cells of each unit: the level synthesized again with its modules kept, for the plan's size table
+define unit_size_rules
+$(BUILD)/sizes/$(1)/unit_cells.txt: $(RTL_$(1)) constraints/$(1).sdc tools/unit_sizes.tcl
+	@mkdir -p $$(dir $$@)
+	SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/sizes/$(1) SYNTH_FILES="$(RTL_$(1))" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
+	  SYNTH_SDC=constraints/$(1).sdc MACRO_LIBS="$(call macro_libs,$(1))" MACRO_LEFS="$(call macro_lefs,$(1))" \
+	  $(UNIT_SIZES) > $(BUILD)/sizes/$(1)/unit_sizes.log 2>&1 || { tail -20 $(BUILD)/sizes/$(1)/unit_sizes.log; exit 1; }
+	$(PYTHON) tools/unit_sizes.py $$@ --top $(1) --total $$$$(awk '/^cells/ {print $$$$2}' $(BUILD)/sizes/$(1)/unit_results.txt) \
+	  > $(BUILD)/sizes/$(1)/unit_table.txt && cat $(BUILD)/sizes/$(1)/unit_table.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call unit_size_rules,$(level))))
+.PHONY: unit-sizes
+unit-sizes: $(foreach level,$(LEVELS),$(BUILD)/sizes/$(level)/unit_cells.txt)
+
 # Partition layout: floorplan, power grid, placement, report, pictures and views
 define layout_rules
 $(BUILD)/$(1)/floorplan.key: $(BUILD)/$(1)/1_synth.v FORCE
