@@ -234,3 +234,5 @@ synth-suppress2:
 FORCE:
 
 -include mk/eco.mk
+
+-include mk/handoff.mk

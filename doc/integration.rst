@@ -1,0 +1,357 @@
+===============================
+Eggplant-FPD integration guide
+===============================
+
+``eggplant_fpd`` is a hard block for the imager SoC, built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C).
+It contains four ``vote_tile`` partitions, one ``verifier`` partition and 40 SRAMs, and is delivered as an L-shaped layout that wraps the image-sensor receiver PHY.
+You place it, feed its supplies from bumps, drive its two clocks and two resets, and time it with the views that ``make handoff`` writes.
+What the ports carry is given in the Eggplant-FPD interface specification, and the design itself in the Eggplant-FPD plan.
+
+Unless a figure names another run, it comes from the hand-off build of 21:51 (``make handoff``), which read the top of run 23, the verifier of run 22 and the tile of run 6 (``runs/table.rst``).
+Sign-off figures come from the top's whole sign-off run of 20:46 (``runs/top_signoff.rst``), which ended SIGNOFF OPEN on the mutants alone, so the block is not signed off yet.
+
+
+Outline and the PHY notch
+=========================
+
+The die is the bounding box of 350.568 x 448.740 um without its northeast quarter, which is the notch for the PHY.
+The notch runs from (175.284, 224.370) to (350.568, 448.740) um, counted from the block's southwest corner, and the package fixes its corner.
+The die area is 117,985 um\ :sup:`2`.
+No row, strap, pin or wire of the block enters the notch, and the layout places an obstruction over it on every routing layer.
+
+.. list-table:: Placement inside the block
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Position (um)
+   * - Tiles ``u_tile0`` to ``u_tile3``
+     - 83.754 x 182.520 each, at x = 1.296, 89.424, 177.552 and 265.680, y = 23.220
+   * - ``u_verifier``
+     - 134.676 x 182.520, at (1.296, 217.728)
+   * - South band of top logic
+     - 22.14 high, under the tile row
+   * - Notch band
+     - 17.55 high, above tiles 2 and 3 and along the notch
+
+The outline and positions are computed by ``flow/top/floorplan.py`` and applied by ``flow/top/floorplan.tcl``.
+LEF has no L-shaped size, and the kit's technology LEF defines no OVERLAP layer, so the abstract's SIZE is the bounding box.
+``flow/top/views.tcl`` cuts the notch out of the abstract's obstructions, so your router may use the notch, but your placer will see the whole bounding box as the block.
+Place the PHY in the notch as a fixed instance and accept that overlap with the block's bounding box.
+
+
+Pins
+====
+
+Every signal pin lies on the west, north or south edge, and none lies on the east edge or on the two edges of the notch.
+``flow/top/floorplan.py`` gives each group of ports its edge region, and the pin placer chooses the order inside the region to shorten the wires.
+The order is therefore the one in the abstract, fixed by the routed database.
+
+.. list-table:: Pins of ``eggplant_fpd`` by edge
+   :header-rows: 1
+   :widths: 10 40 14 36
+
+   * - Edge
+     - Ports
+     - Layer
+     - Position (um)
+   * - West
+     - ``rst_n``, ``clk``, ``edge_*``, ``scan_in``, ``scan_out``, ``scan_en``
+     - M4
+     - y = 2.028 to 23.148 (``rst_n`` at 7.308, ``clk`` at 9.612, ``edge_data`` from 2.220 to 20.940, ``scan_en`` at 23.148)
+   * - North
+     - ``cand_data``, ``cand_ready``, ``cand_valid``
+     - M5 and M7
+     - x = 138.636 to 154.284 on the north edge of the west arm, next to the notch
+   * - South
+     - ``reg_*``
+     - M5 and M7
+     - x = 137.664 to 148.368, with ``reg_clk`` at 142.476
+
+The bits ``reg_wdata[12]`` to ``reg_wdata[14]`` lie at x = 2.0 um and ``reg_wdata[15]`` at x = 348.416 um, because no register field holds them and nothing inside the block reads them.
+The same holds for ``edge_data[31]`` to ``edge_data[38]``, which are reserved.
+
+The partitions' pins are placed by ``flow/partition/vote_tile_pins.tcl`` and ``flow/partition/verifier_pins.tcl``, with the helpers of ``flow/common/pins.tcl``.
+You do not connect to them, but the ECO keeps their order.
+
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``, and no power domains.
+The partitions carry their grid on M1, M2, M5 and M6 with their supply pins on M6.
+The top's grid (``flow/top/pdn.tcl``) reaches those pins from M7 and is a dense mesh up to M9.
+
+.. list-table:: Top supply grid
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Layer
+     - Width (um)
+     - Pitch per net pair (um)
+   * - M5
+     - 0.12
+     - 5.4
+   * - M6
+     - 0.288
+     - 5.4
+   * - M7
+     - 0.544
+     - 5.4
+   * - M8, M9
+     - 1.6
+     - 5.4
+
+Sign-off feeds the block from bumps 43.2 um apart for each rail, with the two rails interleaved and the notch left out.
+Each bump is taken as a pad of about 16 um, which feeds five points along each M9 strap of its rail under it.
+The points are written by ``scripts/power_sources.py`` into the top's sign-off configuration.
+Your bumps must be at least this dense over the block, or the drop below no longer holds.
+
+The static IR drop limit is 3% per rail, shared as 1% for the top and 2% for each partition.
+The top's whole run read 0.70% (4.9 mV) with the partitions' power from their own runs, 146.5 mW in all.
+Stacked on the partitions' own drops, this reaches 0.97% over a tile and 1.14% over the verifier (``make ir-budget``).
+The drop is counted from the bumps, so your package and bump network are outside it.
+Of the 3% per rail, 1.86 points are not used inside the block.
+
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 12 12 12 32 32
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Tree latency at SS, TT, FF (ps)
+     - Relation
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - 472, 366, 308 (min 425, 332, 274)
+     - core clock
+   * - ``reg_clk``
+     - 5.0 ns
+     - 10 ns
+     - 50, 39, 32 (min 47, 35, 29)
+     - asynchronous to ``clk``
+
+The latencies are the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the timing models at zero input slew.
+Sign-off read a mean latency of 465 ps at the top's registers.
+The final stage of run 23 clocked the partitions' registers within 14.9 ps of the top's, against the flow's limit of 30 ps.
+The port budgets count from the mean clock arrival at the block's registers, so clock your own flops on these ports with the same arrival.
+Every picosecond by which your clock arrives earlier is taken from the outside budget of a setup check.
+
+``clk`` and ``reg_clk`` need no phase relation, and the block expects none.
+Sign-off applies 30 ps of setup uncertainty, 8 ps of hold uncertainty and 5% OCV on cells and wires, and these terms are in the hand-off SDC.
+The timing models give a minimum period of 904 ps for ``clk`` and 603 ps for ``reg_clk`` at SS, and a minimum pulse width of 131 ps and 73 ps.
+
+
+Resets
+======
+
+Both resets are active low, assert asynchronously and are released through a reset synchronizer in their own clock domain.
+You can release them at any time.
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Reset
+     - Domain
+     - Effect
+   * - ``rst_n``
+     - ``clk``
+     - Resets the core, the configuration registers, DISCARDS, FRAMES, the queues and the snapshot. The tiles clear their accumulators (128 cycles) and the verifier its histograms (256 cycles), and ``edge_ready`` and ``cand_valid`` stay low until both clears are done. A pending register access waits and completes after the core leaves reset.
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - Returns the register front end to idle with ``reg_ack`` low. The core, its registers and the frame in progress are not affected. A write whose request level had already risen may or may not be applied.
+
+``rst_n`` also clears the register clock's copy of the core reset at once.
+That path is bounded by one ``reg_clk`` period in the constraints.
+
+
+Register port crossing
+======================
+
+Drive ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` from ``reg_clk`` and hold them until ``reg_ack``.
+Inside the block the request and acknowledge levels cross through two-flop synchronizers, and the held address, data and read word are sampled only after a synchronized level has risen.
+An access reaches ``reg_ack`` about 4 ``reg_clk`` cycles after it is taken, and back-to-back accesses take 8 to 10 cycles each.
+
+The constraints bound every path between the two clocks to one core period (1,000 ps, ``-ignore_clock_latency``) in both directions and drop hold between them.
+The hand-off SDC keeps these exceptions.
+If you time the block flat, keep them, and add no crossing of your own between ``reg_clk`` and ``clk`` at the block's ports.
+
+
+Scan
+====
+
+The block has 12 scan chains with 44,701 flops, shifted by the scan-shift simulation through every chain on the layouts of run 23 (``runs/flat_timing.rst``).
+``scan_en`` is the shift enable and the test enable of every clock gate.
+In ``shift`` mode ``scan_en`` is held at 1 and both clocks run at 10 ns.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Chains
+     - Level
+     - Shift clock
+   * - 0 to 7
+     - tile k on chains 2k and 2k+1
+     - ``clk``
+   * - 8 and 9
+     - verifier
+     - ``clk``
+   * - 10
+     - top
+     - ``clk``
+   * - 11
+     - top
+     - ``reg_clk``
+
+The kit's scan flops have only an inverted output, so whether a chain inverts depends on how its flops were stitched in layout.
+Take each chain's inversion from the routed netlist when you write the patterns.
+No chain ends on a synchronizer's first stage, and the reset synchronizers are not in scan.
+Flat timing of run 23 met shift with +775.6 ps of setup and +9.9 ps of hold.
+
+
+Port budgets
+============
+
+Each port's outside delay counts from the mean clock arrival at the block's registers, and the minimum delay is 0 ps on every port.
+The values stand in ``constraints/eggplant_fpd.sdc``.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 40 12 14 14 20
+
+   * - Ports
+     - Clock
+     - ``func`` (ps)
+     - ``shift`` (ps)
+     - Load
+   * - ``edge_valid``, ``edge_data``, ``edge_pass``, ``edge_first``, ``edge_last`` in, ``edge_ready`` out
+     - ``clk``
+     - 400
+     - 3,000
+     - 5 fF
+   * - ``cand_ready`` in, ``cand_valid``, ``cand_data`` out
+     - ``clk``
+     - 550
+     - 3,000
+     - 10 fF
+   * - ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in, ``reg_ack``, ``reg_rdata`` out
+     - ``reg_clk``
+     - 2,500
+     - 3,000
+     - 5 fF
+   * - ``rst_n``, ``scan_en``, ``scan_in[0]`` to ``[10]`` in, ``scan_out[0]`` to ``[10]`` out
+     - ``clk``
+     - 400
+     - 3,000
+     - 5 fF
+   * - ``scan_in[11]`` in, ``scan_out[11]`` out
+     - ``reg_clk``
+     - 400
+     - 3,000
+     - 5 fF
+
+Every input is driven by ``BUFx2_ASAP7_75t_R`` in the sign-off constraints.
+With that driver the top's whole run met setup by +46.8 ps and hold by +9.5 ps, with 10.0 ps of port skew against a limit of 50 ps.
+The timing models are written without the driver, and with ideal input transitions the FF model's session read its worst hold at +2.4 ps, from ``edge_data`` into the edge input stage.
+Keep the minimum delay of the edge inputs at or above 0 ps against the block's clock arrival.
+
+
+Partition budgets
+=================
+
+Each partition gives 700 ps of outside delay to every input and output in ``func`` and 3,000 ps in ``shift``, against the mean clock arrival at its registers, with a minimum delay of 0 ps.
+The values stand in ``constraints/vote_tile.sdc`` and ``constraints/verifier.sdc``, and the minimum delays may still be raised there.
+Every partition port is registered inside its partition.
+
+.. list-table:: Budget of a path between two partitions in ``func``
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - Item
+     - Derivation
+     - Time
+   * - Inside the sending or receiving partition
+     - 1,000 ps - 700 ps - 30 ps uncertainty
+     - 270 ps
+   * - Top-level wire from pin to pin
+     - longer runs get a repeater register
+     - under 350 ps
+   * - Left for OCV and skew
+     - 1,000 ps - 30 ps - 270 ps - 350 ps - 270 ps
+     - 80 ps
+   * - OCV at 5% on 0.89 ns
+     -
+     - about 45 ps
+   * - Skew between partitions
+     - 80 ps - 45 ps
+     - about 35 ps
+
+The derivation is the one in the Eggplant-FPD plan, section Sizes and margins.
+Flat timing of run 23 (``runs/flat_timing.rst``) met setup by +14.4 ps at SS and hold by +9.9 ps at FF across all levels.
+
+
+Estimates
+=========
+
+The SRAMs (``fakeregfile_128x64`` in the tiles, ``fakeram_256x64`` in the verifier) have a typical Liberty view only.
+Every corner's view of the partitions, and so of the top, times them with that view, with a derate of 10% in place of 5% on their cells.
+Their access time of 218 ps, the tile's bank forward path, the power of 146.5 mW and the IR drop are therefore estimates.
+The SRAMs also have no layout, so their cells are empty in the merged GDS, and your GDS merge must supply them.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of the frozen hierarchy into ``build/handoff/frozen/``.
+It depends on the real layout targets, so on a clean checkout it builds every level first.
+On built databases it took 45 s with two threads.
+
+.. list-table:: Hand-off files
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Content
+   * - ``eggplant_fpd.gds``
+     - The merged GDS, the top with both partitions' layouts in their placeholders
+   * - ``eggplant_fpd.lef``
+     - Abstract with the notch cut out of its obstructions
+   * - ``eggplant_fpd_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing models, each written in a session with one corner and the partitions' views of that corner, from constraints without input drivers
+   * - ``eggplant_fpd_func.sdc``, ``eggplant_fpd_shift.sdc``
+     - Constraints of each mode with every budget and reference pin resolved, so that they read without the sign-off helpers
+   * - ``eggplant_fpd.v``, ``vote_tile.v``, ``verifier.v``
+     - Routed netlists of every level
+   * - ``eggplant_fpd.spef``, ``vote_tile_ss.spef`` (and ``_tt``, ``_ff``), ``verifier_ss.spef`` (and ``_tt``, ``_ff``)
+     - Extracted parasitics of every level. The kit has one set of RC rules, so the top has one file for all corners.
+   * - ``MANIFEST``
+     - Each file with its size, digest and source, and the repository revision
+
+For flat timing, link ``eggplant_fpd.v`` with the partitions' netlists and read each partition's SPEF with ``read_spef -path`` on its instance.
+The timing models leave out the exceptions that name an endpoint, such as the bound on ``rst_n`` into the register clock's copy of the core reset, so that arc is tighter in the model than in the constraints.
+The views are written by ``flow/top/views.tcl`` and listed by ``scripts/handoff_manifest.py``, and the targets stand in ``mk/handoff.mk``.
+The partitions' own views are rebuilt by ``make views``.
+
+
+ECO hierarchy
+=============
+
+The suppression ECO widens the tiles' peak suppression to two distance bins on the routed tile database (``runs/vote_tile_eco.rst``).
+It changed 1,634 instances, 4.25% of the tile's 38,446 placed cells, and kept the tile's outline, pins and SRAMs.
+``make handoff HANDOFF=eco`` writes the same views into ``build/handoff/eco/``, with the ECO tile's views in every model, netlist and SPEF.
+Its GDS is the top's own layout merged again with the ECO tile's layout by ``make eco-top-gds``.
+On built databases it took about 90 s, half of it in the GDS merge.
+
+The top's own layout is the frozen one, so the abstract and the constraints are the same as in the frozen hierarchy.
+The ECO tile adds about 10 ps to the ``clk`` latency at SS (482 ps against 472 ps).
+The ECO's whole sign-off run, a top built and judged with the ECO tile, and flat timing on it have not run, so treat the ECO views as preliminary.
+The ECO also changes the inversion of the tile's scan chains, so patterns must be written again for it.
