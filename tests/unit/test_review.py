@@ -8,9 +8,12 @@ from model import geometry
 from model.config import FrameConfig
 from model.frame import run_frame
 from model.pattern import FinderPattern, line_edges, raster_order
+from model.verifier import Verifier, autocorrelation, find_period
 
 from helpers import (FirstMaximumVerifier, OneModuleVerifier, RasterTracker, UnrefinedVerifier, arm_segments,
                      corner_candidates, diagonal_pattern, square_sizes_at_corner, symbol_frame, twelve_bit_offsets)
+from show_ripple import CASES as RIPPLE_CASES, dashed_lines, threshold_walk, two_bin_sums
+from test_period import dashed_histogram
 
 SLOPE_ONE_IN_TEN = math.degrees(math.atan(0.1))
 
@@ -149,3 +152,82 @@ def test_diagonal_first_maximum_rule_fails():
     result = symbol_frame(pattern, solid_frac=11, fall_frac=10, verifier_class=FirstMaximumVerifier)
     sizes = square_sizes_at_corner(result, pattern)
     assert sizes and (24, 24) not in sizes
+
+
+# Second review: where the ripple passes the fall threshold
+def ripple_walks(name, fall_frac=8):
+    pattern, settings = RIPPLE_CASES[name]
+    result = symbol_frame(pattern, fall_frac=fall_frac, **settings)
+    lines = dashed_lines(result, pattern)
+    assert lines, f"{name}: no dashed side next to a candidate"
+    walks = {line: threshold_walk(autocorrelation(result.histograms[line]), fall_frac) for line, _ in lines}
+    for line, (threshold, fall, above) in walks.items():
+        print(f"{name} line {line}: threshold {threshold}, first fall at lag {fall}, back above at {above[:6]}")
+    return walks
+
+
+def test_thin_thirty_degree_ripple_crosses_back_at_lag_two():
+    walks = ripple_walks("thin_m30")
+    assert all(fall == 1 and above[0] == 2 for _, fall, above in walks.values())
+
+
+def test_diagonal_ripple_crosses_back_at_lag_three():
+    for name in ("diagonal_16", "diagonal_24"):
+        walks = ripple_walks(name)
+        assert all(fall <= 2 and 3 in above for _, fall, above in walks.values())
+
+
+@pytest.mark.xfail(strict=True, reason="listed miss: a thin diagonal arm holds 0.71 edges per position bin, "
+                                       "below the reset solid_frac of 12")
+def test_diagonal_sizes_at_reset():
+    pattern = diagonal_pattern(24)
+    assert square_sizes_at_corner(symbol_frame(pattern), pattern) == {(24, 24)}
+
+
+# Second review: a lower fall fraction trades these sizes for others
+class BinVerifier(Verifier):
+    """Correlates the position bins themselves, as the committed verifier does."""
+
+    def period(self, line):
+        if line is None:
+            return None
+        return find_period(autocorrelation(self.histograms[line]), self.config.fall_frac)
+
+
+@pytest.mark.parametrize("fall_frac, pattern", [
+    (5, FinderPattern(10, 10, 10, 30, (2000, 2100))),
+    (6, FinderPattern(24, 24, 10, 30, (2000, 2100))),
+    (7, FinderPattern(14, 14, 6, 40, (2000, 2100))),
+], ids=["5_30deg_m10", "6_30deg_m10", "7_40deg_m6"])
+def test_lower_fall_fraction_loses_a_thin_symbol(fall_frac, pattern):
+    expected = {(pattern.rows, pattern.cols)}
+    assert square_sizes_at_corner(symbol_frame(pattern, solid_frac=11, verifier_class=BinVerifier), pattern) == expected
+    lowered = symbol_frame(pattern, solid_frac=11, fall_frac=fall_frac, verifier_class=BinVerifier)
+    assert square_sizes_at_corner(lowered, pattern) != expected
+
+
+# Second review: two-bin sums before the correlation
+class TwoBinVerifier(Verifier):
+    """Correlates h[n-1] + h[n] instead of h[n] at one-pixel position bins."""
+
+    def period(self, line):
+        if line is None:
+            return None
+        histogram = self.histograms[line]
+        if self.config.pos_shift == 0:
+            histogram = two_bin_sums(histogram)
+        return find_period(autocorrelation(histogram), self.config.fall_frac)
+
+
+@pytest.mark.parametrize("name", list(RIPPLE_CASES))
+def test_two_bin_sums_size_thin_sides(name):
+    pattern, settings = RIPPLE_CASES[name]
+    result = symbol_frame(pattern, verifier_class=TwoBinVerifier, **settings)
+    assert square_sizes_at_corner(result, pattern) == {(pattern.rows, pattern.cols)}
+
+
+@pytest.mark.parametrize("period", [2, 3])
+def test_two_bin_sums_lose_the_shortest_periods(period):
+    histogram = dashed_histogram(period)
+    assert find_period(autocorrelation(histogram), 8).q4 == 16 * period
+    assert find_period(autocorrelation(two_bin_sums(histogram)), 8) is None
