@@ -5,7 +5,8 @@ Eggplant-FPD design review
 Before design work the plan was reviewed against the requirements by working concrete cases through it.
 The cases covered ordinary operation, limits, errors and mode changes, and the budgets of area, pins, timing, clocks and power.
 Only faults that could be shown with a failing case were kept.
-Rows R1 to R14 come from the review of the plan, and rows S1 to S6 from a second review of the amended plan.
+Rows R1 to R14 come from the review of the plan, rows S1 to S6 from a second review of the amended plan, and rows S7 and S8 from the thin-symbol cases that S2 left open.
+The later sections hold the reviews of the two-bin sums tried for S7 and of the suppression ECO.
 You find every fix in the Eggplant-FPD plan.
 
 The table names the check that must show each fix holds.
@@ -117,7 +118,7 @@ The status names the check that passed, or says why the row is still open.
      - high
      - Fall-fraction rule. R must first fall below R(0) * fall_frac / 16, and the period is the first largest R in the following region at or above that threshold.
      - tests/unit (ripple on the shoulder, spread edge profiles), test=frames
-     - open: at the reset fall fraction a thin symbol at 45 degrees still sizes wrong (strict expected failures in tests/unit)
+     - open: thin symbols at 30 and 45 degrees still size wrong at the reset configuration (S7, S8; strict expected failures in tests/unit)
    * - S3
      - A period in whole bins is too coarse for large symbols. A 64 x 64 symbol with a period of 7.5 bins can read as 7, which gives about 69 modules and snaps to 72.
      - medium
@@ -142,6 +143,18 @@ The status names the check that passed, or says why the row is still open.
      - On a marker error the queues are flushed, the tiles empty their peak lists and trackers and clear their accumulators, and the verifier clears its histograms if pass two had started. ``edge_ready`` stays low meanwhile.
      - test=markers, test=reset_core
      - passed: test=markers, test=reset_core
+   * - S7
+     - At one-pixel position bins (``pos_shift`` 0) a thin edge tilted by t from the nearest axis gives one hit per step of its major axis, so its hits lie 1/cos(t) bins apart (1.15 at 30 degrees, 1.41 at 45) and leave empty bins inside every dark module. R falls below the threshold at lag 1 and is back above it at lag 2 (30 degrees, 9.3/16 against 8/16) or lag 3 (45 degrees, 9.4/16). A 14 x 14 symbol with 6 px modules reads as 16 x 48 or 120 x 120, and 16 x 16 and 24 x 24 with 10 px modules read as 144 x 144.
+     - high
+     - Three attempts missed. A reset ``fall_frac`` of 5, 6 or 7 sizes these cases but each loses thin symbols that 8 sizes right, and 9 or 10 is worse, because the shoulder's revival reaches the true peak's height. Two-bin sums at every position shift remove periods of 2 and 3 bins. Two-bin sums at one-pixel bins alone size all four cases and 178 of 225 thin symbols against 148, but the review of the sums below shows untilted symbols with modules under 2 px losing their size (row T1), so they are not in the RTL. Gating the sums on the dashed side's angle is the next candidate.
+     - tests/unit (test_r2_thin_thirty_degree_sizes, test_diagonal_at_reset_fall_fraction, the ripple and attempt tests, show_ripple.py)
+     - open: strict expected failures in tests/unit
+   * - S8
+     - A thin arm at 45 degrees holds 0.71 edges per position bin (run x 16 / length = 11.4), under the reset ``solid_frac`` of 12, so no L is found at the reset configuration.
+     - medium
+     - None yet. A reset ``solid_frac`` of 11 (16 x cos 45 degrees = 11.3) leaves every candidate of the three case sets unchanged, but it changes a register's reset value after RTL freeze and was not carried through the levels.
+     - tests/unit (test_diagonal_sizes_at_reset)
+     - open: strict expected failure in tests/unit
 
 Parts checked and found sound
 =============================
@@ -164,3 +177,64 @@ These parts were worked through and showed no fault:
 
 The kit does not give the SRAMs' behaviour when a read meets a write to the same word.
 The tile therefore forwards on the word address byte by byte, and the memory model returns X for the bytes written in the same cycle, so any use of those bytes shows in simulation.
+
+
+Review of the two-bin sums
+==========================
+
+The fourth attempt at S7 correlates the two-bin sums s[n] = min(h[n-1] + h[n], 255), with h[-1] = 0, in place of h[n] at ``pos_shift`` 0.
+Because it changes the method, it was reviewed on its own, against the model with and without the sums on the same histograms.
+Rows T1 and T2 are the reason that the sums are not in the RTL.
+
+.. list-table:: Review of the two-bin sums
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - T1
+     - Untilted symbols and small tilts with modules under 2 px lose a right size. A 64 x 64 symbol with 1.75 px modules at 0 degrees sizes 64 x 64 on the bins and 12 x 12 on the sums. The dashed side 1,1,0,1,1,0,0 (period 3.5 bins) sums to 1,2,1,1,2,1,0, which keeps R above R(0) x 8 / 16 up to lag 19. Of 60 frames with 1, 1.25 and 1.75 px modules and 24 to 144 modules, 20 went from right to wrong or no size and none gained.
+     - high
+     - Apply the sums only where a tilted thin edge can leave holes, gated on the dashed side's angle bin, with the gate chosen on frames outside the tuning set, these included.
+     - a model unit test expecting 64 x 64 for the case above
+   * - T2
+     - Thick edges at small modules lose a right size. A 44 x 44 symbol with 2 px modules at 30 degrees and edges 2 px thick sizes 44 x 44 on the bins and 12 x 36 on the sums. Of 210 frames with thick edges, 4 went from right to wrong and none gained.
+     - medium
+     - The gate of T1 removes the small tilts. The cases at 30 and 45 degrees need a test for empty bins inside the dark runs, or an accepted miss.
+     - 210 frames with edges 2 and 3 px thick
+   * - T3
+     - Saturation at 255 flattens R. Dark bins of 200 and light bins of 40 with a period of 10 give no period on the saturated sums.
+     - low
+     - A sum saturates only when more than 127 matched edges fall in one one-pixel bin, which needs a ``dist_shift`` of 6 or 7. The interface would have to state this limit.
+     - a direct histogram unit test
+   * - T4
+     - A floor under the dashed side doubles the period. Dark bins of 4 and light bins of 1 over 14 periods give a period of 10 on the bins and 20 on the sums, which halves the module count.
+     - low
+     - The gate of T1 limits the exposure. Frames with data modules inside the dashed side's band are needed first.
+     - a direct histogram unit test
+   * - T5
+     - Three RTL mutants of the sums (no saturation, saturation to 8'h7F, and the sample after bin 511 not held at zero) pass the verifier's unit bench, which has no side with a sum above 255 or hits in bin 511.
+     - medium
+     - Directed frames at ``pos_shift`` 0 with bins of 200 and 40 and with hits in bin 511, and ``pos_shift`` 0 and 1 drawn more often.
+     - the verifier's unit bench
+   * - T6
+     - Five model mutants of the sums pass tests/unit, because the tests use their own copies of the sums.
+     - medium
+     - Unit tests on the model's own sums, covering saturation and the first and last bins.
+     - tests/unit
+   * - T7
+     - The change adds a 3-bit input to the hardened verifier after RTL freeze.
+     - medium
+     - Decode ``pos_shift`` = 0 in the top and send one bit, and lay out and sign off the verifier and the top again.
+     - the verifier's and the top's sign-off runs
+   * - T8
+     - This one does not come from the sums. Refinement through multiples goes on past the end of a short dashed side, where R is zero, and the first largest R then falls at the lowest lag. A period of 8 over 5 periods gives 7.5, and a period of 6 over 5 periods gives 5.06, on the bins and on the sums alike. It was not shown in a frame.
+     - low
+     - Stop the refinement where R in the window falls below the threshold.
+     - a direct histogram unit test
+
+The review found the sums sound where they were meant to act. The RTL's sample timing matches the model, including the first sample and the zero after bin 511, and a dashed side still takes 5 rounds of 521 cycles. On 476 frames at 17 angles that the sums were not tuned on, 50 sizes were gained and none lost, and on another 500 frames at 0, 90 and small tilts, whose grid missed the 1.25 and 1.75 px modules of T1, the sizes were the same both ways. The 225 thin symbols that first supported the sums had been used to choose them, so they were not a fair judge.
+
