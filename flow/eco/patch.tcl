@@ -10,7 +10,6 @@ set block [ord::get_db_block]
 set eco_db [ord::get_db]
 set eco_new {}
 set eco_touched [dict create]
-set eco_ties [dict create]
 
 # Edits of the generated patch
 proc eco_inst {name} {
@@ -52,21 +51,11 @@ proc eco_connect {name pin net_name} {
   dict set ::eco_touched $net_name 1
 }
 
-# Give every tied pin its own tie beside its gate, since the repair buffers a tie that holds more
-proc eco_tie {name pin level} {
-  set key "$name/$pin"
-  if {![dict exists $::eco_ties $key]} {
-    set tie_name "eco_tie${level}_[dict size $::eco_ties]"
-    set tie_pin [expr {$level ? "H" : "L"}]
-    eco_add_cell $tie_name [expr {$level ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
-    set tie [lindex $::eco_new end]
-    $tie setLocation {*}[[eco_inst $name] getLocation]
-    $tie setPlacementStatus PLACED
-    eco_add_net ${tie_name}_net
-    eco_connect $tie_name $tie_pin ${tie_name}_net
-    dict set ::eco_ties $key ${tie_name}_net
-  }
-  eco_connect $name $pin [dict get $::eco_ties $key]
+# Add a tie and its net, left unplaced: the placement below puts it among the pins it holds
+proc eco_add_tie {name level} {
+  eco_add_cell $name [expr {$level ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
+  eco_add_net ${name}_net
+  eco_connect $name [expr {$level ? "H" : "L"}] ${name}_net
 }
 
 proc eco_remove_cell {name} {
