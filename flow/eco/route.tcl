@@ -17,9 +17,17 @@ global_route -congestion_report_file $build_dir/5_2_route_congestion.rpt -verbos
 estimate_parasitics -global_routing
 report_summary "eco, global route, before repair"
 
-# Repair the new cells alone on the routed estimates. Every cell of the frozen layout is held,
-# since the estimates read its closed paths worse than its extracted wires do.
+# Repair the new cells alone on the routed estimates. Every cell of the frozen layout is held, and
+# so is every net that kept its wires, since the estimates read the closed frozen paths worse than
+# their extracted wires do and the hold repair would pad them.
 set block [ord::get_db_block]
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
 set new_cells [dict create]
 set list [open $build_dir/5_1_patch_cells.txt]
 foreach name [split [string trim [read $list]] "\n"] {
@@ -44,6 +52,10 @@ repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN) + 5}]
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+puts "eco: [llength $held_nets] nets with their frozen wires held through the repair"
 
 # Legalize the new and resized cells: every other cell is locked where it stands
 set locked {}
