@@ -2,7 +2,8 @@
 
 ECO_DIR := $(BUILD)/eco
 ECO_PATCH := eco/suppress2.patch
-ECO_FROZEN := $(BUILD)/vote_tile
+ECO_LEVELS ?= $(BUILD)
+ECO_FROZEN ?= $(ECO_LEVELS)/vote_tile
 ECO_BENCH := tb/eggplant_fpd_tb.sv
 ECO_RTL := $(addprefix $(ECO_DIR)/,$(RTL_vote_tile))
 ECO_SOURCES := $(ECO_RTL) $(ECO_DIR)/$(ECO_BENCH)
@@ -107,4 +108,70 @@ eco-views: $(ECO_VIEWS)
 # Sign-off of the ECO database against the tile's limits
 .PHONY: signoff-vote_tile_eco
 signoff-vote_tile_eco: eco
-	signoff run signoff/vote_tile_eco.toml -j $(SIGNOFF_JOBS) --record
+	$(call signoff_run,signoff/vote_tile_eco.toml,vote_tile_eco)
+
+# Top level with the ECO tile. The tile keeps its outline and pins, so the top's own layout stays as
+# it was routed, and only the GDS is merged again, with the ECO tile's layout in the tile's cells.
+ECO_TOP_DIR := $(BUILD)/eggplant_fpd_eco
+ECO_TOP_FROZEN ?= $(ECO_LEVELS)/eggplant_fpd
+ECO_TOP_BLOCK_GDS = $(ECO_DIR)/6_final.gds $(ECO_LEVELS)/verifier/6_final.gds
+
+.PHONY: eco-top eco-top-gds
+eco-top: eco-top-gds
+
+# Merge the top's own GDS, which its GDS step writes beside the merged one, with the ECO tile's
+$(ECO_TOP_DIR)/gds.key: $(ECO_TOP_FROZEN)/6_final.gds $(ECO_TOP_BLOCK_GDS) FORCE
+	$(call stage_key,$@,$(ECO_TOP_FROZEN)/6_final_top.gds $(ECO_TOP_BLOCK_GDS) flow/top/merge_gds.py,$(GDS_ALLOW_EMPTY))
+$(ECO_TOP_DIR)/6_final.gds: $(ECO_TOP_DIR)/gds.key
+	$(PYTHON) flow/top/merge_gds.py --top $(ECO_TOP_FROZEN)/6_final_top.gds --blocks $(ECO_TOP_BLOCK_GDS) \
+	  --allow_empty $(GDS_ALLOW_EMPTY) --output $@ > $(ECO_TOP_DIR)/6_final_gds.log 2>&1 || { tail $(ECO_TOP_DIR)/6_final_gds.log; exit 1; }
+	@grep -h "^merge" $(ECO_TOP_DIR)/6_final_gds.log
+eco-top-gds: $(ECO_TOP_DIR)/6_final.gds
+
+# Sign-off of the top with the ECO tile, after the partitions' runs, which its check of the levels reads
+.PHONY: signoff-eggplant_fpd_eco
+signoff-eggplant_fpd_eco: eco-top | signoff-vote_tile_eco signoff-verifier
+	$(call signoff_run,signoff/eggplant_fpd_eco.toml,eggplant_fpd_eco)
+
+# Checks beyond sign-off on the ECO hierarchy: the ECO tile with the frozen verifier and top
+ECO_CHECKS_DIR = $(BUILD)/checks_eco
+ECO_LEVEL_DEFS = --partition vote_tile $(ECO_DIR)/6_final.def --partition verifier $(ECO_LEVELS)/verifier/6_final.def
+ECO_BLOCK_LEFS = $(ECO_DIR)/vote_tile.lef $(ECO_LEVELS)/verifier/verifier.lef
+ECO_CHECK_TILE = $(if $(filter 1,$(CHECK_DEPENDS)),$(ECO_DIR)/6_final.odb)
+ECO_CHECK_TOP = $(if $(filter 1,$(CHECK_DEPENDS)),$(ECO_DIR)/6_final.odb $(ECO_TOP_FROZEN)/6_final.odb)
+ECO_SCAN_OPTIONS = --lefs $(CHECK_LEFS) --liberty $(SS_LIBS) --models $(CHECK_MODELS) --simulate $(CHECK_SIMULATE) \
+  --trace_tool "$(CHECK_LAYOUT)" --threads $(CHECK_THREADS)
+
+.PHONY: eco-checks eco-scan-sim eco-scan-sim-vote_tile eco-scan-sim-top eco-fourstate eco-flat-timing eco-ir-budget
+eco-checks: eco-scan-sim eco-fourstate eco-flat-timing
+
+# Scan shift through both chains of the ECO tile, and through every chain of the top with it
+eco-scan-sim: eco-scan-sim-vote_tile eco-scan-sim-top
+eco-scan-sim-vote_tile: $(ECO_CHECK_TILE)
+	$(PYTHON) scripts/scan/scan_sim.py --level vote_tile $(ECO_DIR)/6_final.def $(ECO_SCAN_OPTIONS) \
+	  --build $(ECO_CHECKS_DIR)/scan/vote_tile
+eco-scan-sim-top: $(ECO_CHECK_TOP)
+	$(PYTHON) scripts/scan/scan_sim.py --level eggplant_fpd $(ECO_TOP_FROZEN)/6_final.def $(ECO_LEVEL_DEFS) \
+	  --block_lefs $(ECO_BLOCK_LEFS) $(ECO_SCAN_OPTIONS) --build $(ECO_CHECKS_DIR)/scan/eggplant_fpd
+
+# Four-state run of the RTL top with the ECO tile's RTL, against the expected outputs of the wider suppression
+eco-fourstate: $(if $(filter 1,$(CHECK_DEPENDS)),$(ECO_SOURCES))
+	ECO_SIMULATE=$(CHECK_SIMULATE) $(PYTHON) scripts/sim/fourstate.py --design designs/eggplant_fpd_eco.json \
+	  --simulate flow/eco/simulate_s2.sh --threads $(CHECK_THREADS) --build $(ECO_CHECKS_DIR)/fourstate
+
+# Flat timing of the routed levels with the ECO tile in place of the frozen one
+ECO_FLAT_VIEWS = --routed eggplant_fpd $(ECO_TOP_FROZEN)/6_final.v $(ECO_TOP_FROZEN)/$(FLAT_SPEF) \
+  --routed vote_tile $(ECO_DIR)/6_final.v $(ECO_DIR)/$(FLAT_SPEF) \
+  --routed verifier $(ECO_LEVELS)/verifier/6_final.v $(ECO_LEVELS)/verifier/$(FLAT_SPEF)
+eco-flat-timing: $(ECO_CHECK_TOP)
+	$(PYTHON) scripts/timing/flat_timing.py --top eggplant_fpd $(ECO_FLAT_VIEWS) \
+	  --libs ss "$(SS_LIBS) $(CHECK_MACRO_LIBS)" --libs ff "$(FF_LIBS) $(CHECK_MACRO_LIBS)" \
+	  --tool "$(CHECK_LAYOUT)" --views_tool "$(CHECK_LAYOUT)" --threads $(CHECK_THREADS) \
+	  --sdc constraints/eggplant_fpd.sdc --build $(ECO_CHECKS_DIR)/flat_timing
+
+# IR drop of each level against its share, from the whole sign-off runs of the ECO tile and the ECO top
+eco-ir-budget:
+	$(PYTHON) scripts/checks/ir_budget.py \
+	  --top $(call SIGNOFF_REPORT,eggplant_fpd_eco) signoff/eggplant_fpd.limits.toml \
+	  --partition vote_tile $(call SIGNOFF_REPORT,vote_tile_eco) signoff/vote_tile.limits.toml \
+	  --partition verifier $(call SIGNOFF_REPORT,verifier) signoff/verifier.limits.toml

@@ -23,10 +23,12 @@ signoff-verifier: layout-verifier views-verifier
 signoff-eggplant_fpd: layout-eggplant_fpd | signoff-vote_tile signoff-verifier
 	$(call signoff_run,signoff/eggplant_fpd.toml,eggplant_fpd)
 
-# Scan shift, four-state run, flat timing, floorplan targets and the IR budget
-own-checks: | signoff-eggplant_fpd
+# Scan shift, four-state run, flat timing, floorplan targets and the IR budget, then the same on the
+# ECO hierarchy
+own-checks: | signoff-eggplant_fpd signoff-eggplant_fpd_eco
 	$(MAKE) --no-print-directory -k project-checks checks ir-budget checks-bad-cases CHECK_DEPENDS=0
+	$(MAKE) --no-print-directory -k eco-checks eco-ir-budget CHECK_DEPENDS=0
 
-# The suppression ECO after the frozen tile's run
-signoff: signoff-vote_tile_eco
-signoff-vote_tile_eco: | signoff-vote_tile
+# The suppression ECO: the tile as soon as its database is built, the top once the ECO tile and the
+# verifier have passed
+signoff: signoff-vote_tile_eco signoff-eggplant_fpd_eco
