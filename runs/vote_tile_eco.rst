@@ -138,23 +138,135 @@ Changed cells                             .            1,634 (4.25%)
 
 The memories' power rests on their typical-only view, so power and IR drop are estimates.
 
+Reproduction
+------------
+
+A clean ``make eco`` into an empty build folder, from the frozen tile's routed database read in
+place, gave the database of this record. The functional patch wrote the same edits (442 changed
+endpoints, 743 cells added, 258 removed, 290 tied pins), and every later stage printed the same
+figures:
+
+=========================================  ==============  ==============
+Figure                                     Record          Clean build
+=========================================  ==============  ==============
+Setup slack, global route before repair    -293.4 ps       -293.4 ps
+Hold slack, global route before repair     9.8 ps          9.8 ps
+Setup buffers, hold buffers                143, 200        143, 200
+Setup slack, final stage, extracted        10.6 ps         10.6 ps
+Hold slack, final stage, extracted         13.8 ps         13.8 ps
+Cells added, removed, resized, moved       1,376, 258,     1,376, 258,
+                                           0, 22           0, 22
+Changed cells                              1,634 (4.25%)   1,634 (4.25%)
+=========================================  ==============  ==============
+
+The changed cells are the sign-off's ``frozen`` figures (``--only frozen``) on each database. The
+slack figures are the router's readings, since the sign-off's slack check was not run on the clean
+build. They agree to 0.1 ps, far inside the record check's 20 ps (2% of the period). The final
+netlists differ only in the numbers of the tie cells' names, because the patch script took the
+loads of a net in set order, which varies from run to run. The script now sorts them, and two
+clean builds of the tightened ECO below gave the same edits, netlist and placement.
+
+Ties and hold buffers
+---------------------
+
+Of the 290 ties, 23 held inputs of gates that the sweep removed later, so they drove nothing. The
+other 267 held one input each. The patch now ties only the pins of kept gates, and shares a tie
+between up to six pins within 3 um of the first, which leaves 55 ties (28 low, 27 high). Replacing a gate
+that has a tied input by a smaller one changes one cell, as much as a tie of its own, while a
+shared tie costs less than one cell a gate, so no gate is replaced.
+
+The 200 hold buffers were not on the ECO's paths. All but one stood on frozen nets, 167 of them
+right after one of the frozen tile's own hold buffers, and they fed 171 ``D`` and 15 ``SI`` pins of
+frozen registers whose paths the patch never touched. The global-route estimate reads those paths
+between 10 and 15 ps, under the 15 ps aim of the ECO's hold repair, while their extracted wires
+read at least 12.3 ps at FF, as the frozen sign-off found. The route stage now also holds every net that kept its frozen wires, so the hold
+repair works on the patched nets alone. It adds 2 buffers, and eight endpoints stay between 13.6
+and 15 ps at global route, all frozen, which the repair reports as left within its margin.
+
+=========================================  ==============  ==============
+Figure                                     Before          After
+=========================================  ==============  ==============
+Ties                                       290             55
+Hold buffers                               200             2
+Setup slack, final stage, extracted        10.6 ps         10.6 ps
+Hold slack, final stage, extracted         13.8 ps         13.7 ps
+Sign-off setup slack, func at SS           +15.4 ps        +14.8 ps
+Sign-off hold slack, func at FF            +13.1 ps        +12.8 ps
+Sign-off hold slack, func at SS            +37.5 ps        +24.4 ps
+Router markers after detailed route        0               0
+Wire length                                402,909 um      402,740 um
+Cells added, removed, moved                1,376, 258, 22  933, 258, 21
+Changed cells                              1,634 (4.25%)   1,191 (3.10%)
+=========================================  ==============  ==============
+
+No port buffer moves any more. The ``[frozen]`` table now names each of the 279 removed or moved
+cells as the frozen check lists them, in place of patterns that excepted every synthesized gate,
+and ``--only frozen,goals`` passed on the tightened database (changed_cells_pct 3.10). Gate-level
+simulation (``--only gatesim``) passed on it too, 20 of 20 items in 1,512 s: the ten testbench
+runs with ``+expect=s2``, on the resynthesized and on the final netlist, each from three random
+starts and from all ones, with the ECO netlist in tile 0 and the patched RTL in the other tiles.
+The sign-off's slack check (``--only slack``) passed in both modes at every corner. Hold at SS fell
+back to the frozen tile's +24.0 ps, since the 200 buffers had lifted it. The
+partition's port budgets give inputs a minimum delay of zero. Once they get minimum input delays
+from the top, hold on the port paths will read better still.
+
+The patch figures, the changed instances, the sign-off table and the before-and-after table above
+belong to the first database. The tightened database has passed only the checks named here, and
+a whole run of ``signoff/vote_tile_eco.toml`` must judge it.
+
+Top level with the ECO tile
+---------------------------
+
+The ECO tile's abstract is the frozen tile's, byte for byte, so the top keeps its routed layout.
+``signoff/eggplant_fpd_eco.toml`` judges it with the ECO tile's timing views and GDS, and
+``make eco-top`` merges the top's own GDS with the ECO tile and the frozen verifier. These ran on
+the tightened tile with the frozen top and verifier:
+
+====================================  ================================================================
+Check                                 Result
+====================================  ================================================================
+design, bench                         PASS, 14 of 14 items each: the ten testbench runs with
+                                      ``+expect=s2`` on the RTL top with the patched tile
+structure                             PASS, 7 of 7 items
+slack                                 PASS, 48 of 48 items, every figure equal to the frozen top's
+                                      (setup +46.8 ps func SS, hold +9.5 ps func FF)
+frozen                                not configured: the sign-off refused a ``[frozen]`` table whose
+                                      start is the final layout (``frozen.start is the final layout
+                                      itself``), also on a copy of the DEF
+levels                                ERROR as expected: the ECO tile's whole run
+                                      (``build/signoff/vote_tile_eco/report.json``) does not exist yet
+Flat timing (``eco-flat-timing``)     PASS: setup +14.5 ps func SS, hold +9.9 ps func FF, 171 s
+Scan shift (``eco-scan-sim``)         PASS: the tile's 2 chains, 7,317 flops, 8 s, and the top's 12
+                                      chains, 44,661 flops (40 fewer, 10 a tile), 47 s, no bit wrong
+Four-state run (``eco-fourstate``)    PASS: frames, registers, reset_core and reset_reg with
+                                      ``+expect=s2``, no unknown sample
+====================================  ================================================================
+
+Since the top's slack did not move, no repair stage of the top is needed, and the top is judged
+on the frozen top's own routed DEF, which keeps its outline, pins and placement by being the same
+file. The same four-state run of the ECO's RTL without ``+expect=s2`` failed (8 line table words of frame 9 differ, 11 errors),
+which shows that the testbench judges the wider suppression against its own expected files.
+Removing the fourth peak group shortens chain 0 of each tile from 3,664 to 3,654 flops, and the
+top's chains through the tiles inherit that. The parity of inverting stages on each chain is
+unchanged (chain 0 even, chain 1 odd), so neither chain changes its inversion.
+
 Not checked
 -----------
 
-No whole sign-off run was made: coverage, mutants, gatesim, lock, rebuilt, levels, faults and
-record were not run on the ECO, and ``runs/signoff.csv`` has no row of it yet. The top level has not been rebuilt or judged with
-the ECO's views (``build/eco/vote_tile.lef``, ``.v``, ``.lib``), and the four-state and
-flat-timing scripts were not run on the ECO. Removing the fourth peak group changed the inversion
-of the scan chains through it, so the scan-shift script ran on the ECO's final DEF (20:50): both
-chains, 7,317 flops, shift with the inversion that the layout gives (0 of 521 and 0 of 512 bits
-wrong).
+No whole sign-off run was made of the ECO tile or of the ECO top, and ``runs/signoff.csv`` has no
+row of them yet. On the tightened tile only frozen, goals, gatesim and slack ran. Equivalence, the
+RTL check, placement, routing, DRC, LVS, power, IR drop, clocks and the rest of the first
+database's table were not rerun on it. On the ECO top only design, bench, structure, slack and
+levels ran, so the merged GDS has had no DRC or LVS. The IR budget (``eco-ir-budget``) needs both
+whole runs and was not run.
 
 Weaknesses
 ----------
 
-- 290 inputs of kept gates in the peak sort and the peak list are tied to constants, one tie cell
-  each, where the fourth group's inputs went away, in place of simplifying those gates.
-- The timing repair moved 22 frozen cells by one to seven sites. The ``[frozen]`` exceptions name
-  them by pattern, so a rebuild that moves a different set fails the frozen check.
-- The database of this record was built in steps while the scripts were written. A clean
-  ``make eco`` from the frozen tile has not been run to show that it gives the same database.
+- The ``[frozen]`` exceptions name the 279 removed and moved cells of this ECO on the frozen tile's
+  database. A frozen tile that is rebuilt with other gate names, or an ECO that moves other cells,
+  fails the frozen check until the list is renewed from the check's output.
+- Eight frozen hold endpoints stay between 13.6 and 15 ps at global route, because the repair may
+  not touch their nets. Their extracted reading is what the tile's sign-off judges.
+- Tied inputs share ties, but the gates that hold them keep their inputs. No gate is replaced by a
+  smaller one.
