@@ -196,19 +196,24 @@ Sign-off hold slack, func at SS            +37.5 ps        +24.4 ps
 Router markers after detailed route        0               0
 Wire length                                402,909 um      402,740 um
 Cells added, removed, moved                1,376, 258, 22  933, 258, 21
-Changed cells                              1,634 (4.25%)   1,191 (3.10%)
+Changed cells                              1,656 (4.31%)   1,212 (3.15%)
+Kept cells with a pin on a new net         1,128           840
 =========================================  ==============  ==============
 
 No port buffer moves any more. The ``[frozen]`` table now names each of the 279 removed or moved
 cells as the frozen check lists them, in place of patterns that excepted every synthesized gate,
-and ``--only frozen,goals`` passed on the tightened database (changed_cells_pct 3.10). Gate-level
+and ``--only frozen,goals`` passed on the tightened database. Changed cells count the added,
+removed, resized and moved ones, so the goal now reads 3.15%. Kept cells that only have a pin on
+a new net are listed beside them: 840 in the tightened ECO, of which 445 are register data inputs
+behind the new cones and 267 inputs moved to ties. Counted with them, the change would reach 2,052
+cells (5.34%), over the specification's bound, so the record gives both figures. Gate-level
 simulation (``--only gatesim``) passed on it too, 20 of 20 items in 1,512 s: the ten testbench
 runs with ``+expect=s2``, on the resynthesized and on the final netlist, each from three random
 starts and from all ones, with the ECO netlist in tile 0 and the patched RTL in the other tiles.
 The sign-off's slack check (``--only slack``) passed in both modes at every corner. Hold at SS fell
 back to the frozen tile's +24.0 ps, since the 200 buffers had lifted it. The
-partition's port budgets give inputs a minimum delay of zero. Once they get minimum input delays
-from the top, hold on the port paths will read better still.
+tile's port budgets keep a minimum input delay of zero, because a rebuild of the frozen tile with
+other constraints would rename the cells that the ECO and its frozen table name.
 
 The patch figures, the changed instances, the sign-off table and the before-and-after table above
 belong to the first database. The tightened database has passed only the checks named here, and
