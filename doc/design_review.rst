@@ -238,3 +238,61 @@ Rows T1 and T2 are the reason that the sums are not in the RTL.
 
 The review found the sums sound where they were meant to act. The RTL's sample timing matches the model, including the first sample and the zero after bin 511, and a dashed side still takes 5 rounds of 521 cycles. On 476 frames at 17 angles that the sums were not tuned on, 50 sizes were gained and none lost, and on another 500 frames at 0, 90 and small tilts, whose grid missed the 1.25 and 1.75 px modules of T1, the sizes were the same both ways. The 225 thin symbols that first supported the sums had been used to choose them, so they were not a fair judge.
 
+
+Review of the suppression ECO
+=============================
+
+The ECO that widens the peak suppression to plus or minus two distance bins was read against the specification's ECO section and the plan by working cases through its RTL, its patch and its record.
+The RTL, the ring schedule, the outline, the pins and the SRAMs held.
+The rows name what the checks and the record missed.
+
+.. list-table:: Review of the suppression ECO
+   :header-rows: 1
+   :widths: 5 29 7 27 25 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - E1
+     - No frame needs the bytes held two bins across a word edge. A mutant that zeroes the count two bins ahead of word position 7 passed every run with ``+expect=s2``, and one that drops the held byte two bins behind word position 0 failed only on one random synthetic frame.
+     - medium
+     - A directed frame in which a count at word position 7 loses to a higher count two bins ahead in the next word, and a count at word position 0 loses to an equal count two bins behind in the previous word (tiles 0, 1 and 3).
+     - test=frames with ``+expect=s2``, and the two mutants
+     - open
+   * - E2
+     - No run with ``+expect=s2`` puts three peaks in one word, since the synthetic clusters lie 2 bins apart and merge under the wider window. Mutants that drop the third of three peaks in a word, or reverse the peak sort's order on equal counts, passed.
+     - medium
+     - A directed frame with three peaks in one word at distances 120, 123 and 126, with tied and ranked counts.
+     - test=frames with ``+expect=s2``, and the two mutants
+     - open
+   * - E3
+     - The changed-instance figure counted added, removed and resized cells only, so the 22 cells that legalization moved were left out. Kept cells with a pin on a new net were not counted either (1,128 in the first ECO).
+     - medium
+     - Moved cells now count (1,212 cells, 3.15% of the tightened ECO). Kept cells with a pin on a new net are given beside the figure (840). Counted with them the change reaches 5.34%, so the record states both readings.
+     - goals and frozen in the ECO's sign-off run, the ECO record
+     - fixed in the goal and the record
+   * - E4
+     - The frozen exceptions covered 30,641 of the tile's 38,446 cells by pattern, every input buffer among them, so a rebuild that moved other cells would still have passed.
+     - low
+     - The exceptions name each of the 279 removed and moved cells as the frozen check lists them, and no memory, port or pin.
+     - frozen in the ECO's sign-off run
+     - fixed
+   * - E5
+     - The reason of the inserted scan ports had been replaced by the frozen table's reason.
+     - low
+     - The scan ports' reason is restored.
+     - reading the ECO's sign-off configuration
+     - fixed
+   * - E6
+     - The record said that removing the fourth peak group changed the inversion of the scan chains. Only chain 0's length changed (3,664 to 3,654 flops), and the parity of each chain's inverting stages stayed.
+     - low
+     - The record is corrected.
+     - scan shift on the ECO tile and on the top with it
+     - fixed
+
+The fourth peak group is not needed at two bins. Peaks within two bins of each other in one column exclude each other, so of the eight counts of a word each group of neighbours (positions 0 to 2, 3 to 5, and 6 and 7) holds at most one peak.
+The tracker and the verifier see fewer doubled peaks, and in the model no frame of the case sets loses a finder L at two bins.
+
