@@ -6,12 +6,20 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_LEVELS := vote_tile verifier eggplant_fpd
 
+# Each run keeps its log, time, peak memory and exit status in build/, and never stops make, so that
+# the runs and checks after it still go; the target signoff fails at the end on any run that failed.
 # $(call signoff_run,CONFIGURATION,NAME)
 signoff_run = /usr/bin/time -f "$(2): %e s, %M kB" signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-  > $(BUILD)/signoff_$(2).log 2>&1; status=$$?; tail -3 $(BUILD)/signoff_$(2).log; exit $$status
+  > $(BUILD)/signoff_$(2).log 2>&1; echo $$? > $(BUILD)/signoff_$(2).status; tail -3 $(BUILD)/signoff_$(2).log
 
 .PHONY: signoff own-checks $(addprefix signoff-,$(SIGNOFF_LEVELS))
-signoff: own-checks
+signoff: own-checks ir-budgets
+	@status=0; \
+	for name in $(SIGNOFF_LEVELS) vote_tile_eco eggplant_fpd_eco; do \
+	  echo "$$name: $$(tail -1 $(BUILD)/signoff_$$name.log 2>/dev/null || echo 'no run')"; \
+	  test "$$(cat $(BUILD)/signoff_$$name.status 2>/dev/null)" = 0 || status=1; \
+	done; \
+	exit $$status
 
 # The partitions side by side; the top's check of its levels reads both partitions' runs
 signoff-vote_tile: layout-vote_tile views-vote_tile
@@ -23,11 +31,22 @@ signoff-verifier: layout-verifier views-verifier
 signoff-eggplant_fpd: layout-eggplant_fpd | signoff-vote_tile signoff-verifier
 	$(call signoff_run,signoff/eggplant_fpd.toml,eggplant_fpd)
 
-# Scan shift, four-state run, flat timing, floorplan targets and the IR budget, then the same on the
-# ECO hierarchy
-own-checks: | signoff-eggplant_fpd signoff-eggplant_fpd_eco
-	$(MAKE) --no-print-directory -k project-checks checks ir-budget checks-bad-cases CHECK_DEPENDS=0
-	$(MAKE) --no-print-directory -k eco-checks eco-ir-budget CHECK_DEPENDS=0
+# Scan shift, four-state run, flat timing and the floorplan targets, on the frozen and the ECO hierarchy
+# once their layouts stand, beside the sign-off runs
+.PHONY: ir-budgets
+signoff: ir-budgets
+own-checks: layout-eggplant_fpd eco eco-top
+	@status=0; \
+	$(MAKE) --no-print-directory -k project-checks checks checks-bad-cases CHECK_DEPENDS=0 || status=1; \
+	$(MAKE) --no-print-directory -k eco-checks CHECK_DEPENDS=0 || status=1; \
+	exit $$status
+
+# IR drop of the levels stacked on one rail, from the whole runs
+ir-budgets: | signoff-eggplant_fpd signoff-eggplant_fpd_eco
+	@status=0; \
+	$(MAKE) --no-print-directory ir-budget || status=1; \
+	$(MAKE) --no-print-directory eco-ir-budget || status=1; \
+	exit $$status
 
 # The suppression ECO: the tile as soon as its database is built, the top once the ECO tile and the
 # verifier have passed
