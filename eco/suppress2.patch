@@ -11,7 +11,7 @@
    input  logic         rst_n,
 --- a/tb/eggplant_fpd_tb.sv
 +++ b/tb/eggplant_fpd_tb.sv
-@@ -1583,6 +1583,7 @@
+@@ -1645,6 +1645,7 @@
  
    // Accumulator and peak lists of the reference
    int reference_counts [0:127][0:255];
@@ -19,7 +19,7 @@
    int peak_bin [0:3][0:7];
    int peak_distance [0:3][0:7];
    int peak_count [0:3][0:7];
-@@ -1629,7 +1630,7 @@
+@@ -1691,7 +1692,7 @@
        return 1'b0;
      end
      for (int angle_step = -1; angle_step <= 1; angle_step++) begin
@@ -28,7 +28,7 @@
          if (angle_step == 0 && distance_step == 0) begin
            continue;
          end
-@@ -1991,6 +1992,10 @@
+@@ -2053,6 +2054,10 @@
      end else begin
        variant = "";
      end

@@ -20,6 +20,9 @@ module eggplant_fpd_tb;
   localparam int STALL_CYCLES = 200000;
   localparam int REG_ACK_TIMEOUT = 4000;
   localparam int ERROR_LIMIT = 20;
+  localparam int MARKER_CLOSED_IDLE = 173;
+  localparam int MARKER_CLOSED_HELD = 45;
+  localparam int MARKER_CLOSED_MIN = 16;
 
   // Register map
   localparam logic [7:0] ADDR_CENTER = 8'h00;
@@ -130,6 +133,8 @@ module eggplant_fpd_tb;
   typedef struct packed {
     logic [42:0] record;
     logic        wait_config;
+    logic        marker_error;
+    logic        tiles_idle;
     logic [15:0] frame;
   } source_item_t;
 
@@ -140,6 +145,10 @@ module eggplant_fpd_tb;
   longint source_popped = 0;
   longint frame_starts = 0;
   longint last_accept_cycle = 0;
+  longint marker_low_cycles = 0;
+  bit marker_pending = 1'b0;
+  bit marker_tiles_idle = 1'b0;
+  int marker_reopens = 0;
   int config_tokens = 0;
   int gap_percent = 0;
   int gap_max = 1;
@@ -361,6 +370,20 @@ module eggplant_fpd_tb;
       end
     end
 
+    // Time the flush after a marker error. A full queue or the skid register closes the port for a few
+    // cycles only, so shorter low runs are skipped.
+    if (marker_pending) begin
+      if (s_edge_ready === 1'b0) begin
+        marker_low_cycles++;
+      end else begin
+        if (marker_low_cycles >= MARKER_CLOSED_MIN) begin
+          check_marker_flush(marker_low_cycles);
+          marker_pending = 1'b0;
+        end
+        marker_low_cycles = 0;
+      end
+    end
+
     prev_cand_valid = s_cand_valid;
     prev_cand_ready = s_cand_ready;
     prev_cand_data = s_cand_data;
@@ -434,6 +457,14 @@ module eggplant_fpd_tb;
           frame_starts++;
         end
         note_throughput(source_current);
+        if (source_current.marker_error) begin
+          if (marker_pending) begin
+            fail("a marker error was accepted before edge_ready reopened after the one before");
+          end
+          marker_low_cycles = 0;
+          marker_tiles_idle = source_current.tiles_idle;
+          marker_pending = 1'b1;
+        end
         if (source_current.record[42] && source_current.record[40]) begin
           $display("source: frame %0d streamed, cycle %0d", int'(source_current.frame) + 1, last_accept_cycle);
         end
@@ -628,6 +659,8 @@ module eggplant_fpd_tb;
     source_item_t item;
     item.record = record;
     item.wait_config = wait_config;
+    item.marker_error = 1'b0;
+    item.tiles_idle = 1'b0;
     item.frame = 16'(frame);
     source_queue.push_back(item);
   endtask
@@ -640,6 +673,28 @@ module eggplant_fpd_tb;
 
   task automatic push_frame(input int frame, input bit wait_config);
     push_range(frame, 0, edge_count[frame], wait_config);
+  endtask
+
+  // Mark the queued record that the sequencer will find out of order
+  task automatic mark_marker_error(input int from_end, input bit tiles_idle);
+    source_queue[source_queue.size() - from_end].marker_error = 1'b1;
+    source_queue[source_queue.size() - from_end].tiles_idle = tiles_idle;
+  endtask
+
+  // Check how long edge_ready stays low while a marker error is flushed
+  task automatic check_marker_flush(input longint low_cycles);
+    marker_reopens++;
+    if (marker_tiles_idle) begin
+      if (low_cycles != MARKER_CLOSED_IDLE) begin
+        fail($sformatf("edge_ready low for %0d cycles after a marker error with the tiles idle, expected %0d",
+                       low_cycles, MARKER_CLOSED_IDLE));
+      end
+    end else if (low_cycles < MARKER_CLOSED_IDLE || low_cycles > MARKER_CLOSED_IDLE + MARKER_CLOSED_HELD) begin
+      fail($sformatf("edge_ready low for %0d cycles after a marker error, expected %0d to %0d", low_cycles,
+                     MARKER_CLOSED_IDLE, MARKER_CLOSED_IDLE + MARKER_CLOSED_HELD));
+    end
+    $display("%s: edge_ready low for %0d cycles after the marker error, reopened at cycle %0d", test_name,
+             low_cycles, cycle);
   endtask
 
   task automatic wait_source_drained(input string reason);
@@ -1206,6 +1261,7 @@ module eggplant_fpd_tb;
     push_record(second, record, 1'b0);
     target = expect_frame(first);
     push_frame(first, 1'b1);
+    mark_marker_error(edge_count[first], 1'b0);
     wait_reason = "the start of the frame with the dropped marker";
     while (frame_starts == starts_before) begin
       @(negedge clk);
@@ -1225,6 +1281,7 @@ module eggplant_fpd_tb;
     record[42] = 1'b0;
     push_record(second, record, 1'b0);
     push_range(second, pass_one_count[second], edge_count[second] - pass_one_count[second], 1'b0);
+    mark_marker_error(edge_count[second] - pass_one_count[second], 1'b0);
     target = expect_frame(first);
     push_frame(first, 1'b1);
     wait_reason = "the start of the frame with the dropped marker";
@@ -1245,6 +1302,7 @@ module eggplant_fpd_tb;
     record = frame_record(second, middle);
     record[39] = 1'b1;
     push_record(second, record, 1'b0);
+    mark_marker_error(1, 1'b0);
     push_range(second, middle + 1, edge_count[second] - middle - 1, 1'b0);
     target = expect_frame(second);
     push_frame(second, 1'b1);
@@ -1266,6 +1324,7 @@ module eggplant_fpd_tb;
     push_range(second, 0, pass_one_count[second], 1'b1);
     target = expect_frame(first);
     push_frame(first, 1'b1);
+    mark_marker_error(edge_count[first], 1'b1);
     push_range(second, pass_one_count[second], edge_count[second] - pass_one_count[second], 1'b0);
     wait_reason = "the start of the frame without pass two";
     while (frame_starts == starts_before) begin
@@ -1278,6 +1337,9 @@ module eggplant_fpd_tb;
     discards += 2;
     check_counters(5, discards, "markers after a missing pass two and a lone pass two");
     check_register(ADDR_STATUS, 32'h0000_0001, 32'hFFFF_FFFF, "markers STATUS after a lone pass two");
+    if (marker_reopens != 4) begin
+      fail($sformatf("edge_ready reopened after %0d of the 4 marker errors", marker_reopens));
+    end
   endtask
 
   // test=registers
