@@ -288,7 +288,7 @@ Both streaming ports use the same rules:
    * - A target queue of the record is full
      - Every tile queue that the record needs has room.
    * - A marker error is being flushed
-     - The flush and the clears are done.
+     - The flush and the clears are done, at the cycle given in `Marker errors`_.
 
 The candidate port follows ``cand_ready``.
 When ``cand_ready`` stays low, the result queue fills, the verifier stops and, if it still needs its histograms, the next frame's pass two waits.
@@ -1063,10 +1063,28 @@ A record that does not fit, or a record with the empty flag that is not marked b
 
 On a marker error inside pass one, between the passes or inside pass two, the frame is abandoned:
 
-* ``edge_ready`` is low while the frame is flushed. The queues are emptied, the tiles empty their peak lists and trackers and clear their accumulators, and, if pass two had started, the verifier clears its histograms once the position streams are idle.
+* ``edge_ready`` is low while the frame is flushed. The queues are emptied, the tiles empty their peak lists and trackers and clear their accumulators, and, if pass two had started, the verifier clears its histograms once the position streams are idle. The cycle in which ``edge_ready`` rises again is given below.
 * The abandoned frame sends no segment record and no candidate record. The LINE registers keep the previous frame, and FRAMES doesn't count it.
 * DISCARDS counts 1 for the interrupted pass. An error between the passes counts as abandoning pass two.
 * If the record that caused the error is the first record of a pass one, it then starts the next frame. Otherwise the sequencer drops records as in SYNC, beginning with that record.
+
+The record reaches the head of the edge input at the rising edge that transfers it, or later if it waits in the skid register behind a record that has no queue room.
+The sequencer sees it in the following cycle, and ``edge_ready`` is low from the second rising edge after the record reaches the head.
+A record transferred at the first of these edges waits behind it until the port reopens.
+On an error inside pass one or pass two the sequencer also empties the distributor queues one cycle later, so records that were accepted ahead of the error but not yet taken by a tile are dropped without voting.
+The tiles finish only the records that they had already taken.
+Once the queues are empty and every tile is idle (and, if pass two had started, the position streams are empty and the verifier's position units are idle), the sequencer waits 12 cycles, the tiles clear their accumulators (128 cycles), and the sequencer waits another 12 cycles before it opens the port.
+
+.. list-table:: Rising edges at which ``edge_ready`` is low while a marker error is flushed
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Case
+     - ``edge_ready`` low for
+   * - No tile holds a record of the abandoned frame, for example on an error between the passes
+     - Exactly 173 cycles
+   * - The tiles still hold records of the abandoned pass
+     - 173 cycles plus the cycles that the tiles need to finish those records, never more than 218 cycles
 
 In SYNC every record is taken and dropped until the first record of a pass one, which starts a frame.
 Every dropped record with ``edge_first`` = 1 counts 1 in DISCARDS.
