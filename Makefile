@@ -6,6 +6,7 @@ include tools/tools.mk
 -include mk/ci.mk
 -include mk/checks.mk
 -include mk/signoff.mk
+-include mk/formal.mk
 
 PARTITIONS := vote_tile verifier
 LEVELS := $(PARTITIONS) eggplant_fpd

@@ -1,0 +1,31 @@
+# Proofs of the invariants behind unreachable mutants
+
+FORMAL_DIR := $(BUILD)/formal
+FORMAL_PROOFS := segments_slot sequencer_segments tracker_merge repeater_skid
+FORMAL_FALSE := segments_slot:open_start sequencer_segments:second_pulse tracker_merge:free_gap \
+  repeater_skid:flush_any
+
+.PHONY: formal formal-test
+formal: $(addprefix formal-,$(FORMAL_PROOFS))
+
+# Run each proof and accept nothing but PASS: a failed, unknown or missing result stops make
+formal-%:
+	@echo "formal: $* prove"
+	@mkdir -p $(FORMAL_DIR)
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/$* $*.sby prove > $(abspath $(FORMAL_DIR))/$*.log 2>&1 \
+	  || { tail -n 20 $(FORMAL_DIR)/$*.log; exit 1; }
+	@grep -q '^PASS' $(FORMAL_DIR)/$*/status || { echo "formal: $* did not pass"; exit 1; }
+	@grep 'DONE' $(FORMAL_DIR)/$*.log
+
+# Run the deliberately broken variants, each of which must end in FAIL
+formal-test:
+	@mkdir -p $(FORMAL_DIR)
+	@for item in $(FORMAL_FALSE); do \
+	  proof=$${item%%:*}; task=$${item##*:}; \
+	  echo "formal-test: $$proof $$task, expecting FAIL"; \
+	  (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/$$proof-$$task $$proof.sby $$task) \
+	    > $(FORMAL_DIR)/$$proof-$$task.log 2>&1; \
+	  grep -q '^FAIL' $(FORMAL_DIR)/$$proof-$$task/status \
+	    || { echo "formal-test: $$proof $$task did not fail"; exit 1; }; \
+	  grep 'DONE' $(FORMAL_DIR)/$$proof-$$task.log; \
+	done
