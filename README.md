@@ -79,23 +79,28 @@ Each was seen to fail on a bad input.
 ## Building
 
 You need the installed tools that `tools/README.rst` lists (synthesis, place and route, the simulator
-and the equivalence checker), OpenROAD and KLayout for pictures and the GDS merge, Verilator, Python 3
-with pytest and NumPy, and the sign-off command `signoff`, which is the project's sign-off. Make
+and the equivalence checker), OpenROAD and KLayout for pictures and the GDS merge, Verilator, sby with
+Yices for the proofs, Python 3 with pytest and NumPy, and the sign-off command `signoff`, which is the project's sign-off. Make
 `build/` a link to a roomy folder before the first run if you like; the flow writes only there.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command (about 19 minutes on this machine's 15 cores): sign-off function checks (lock, design, bench, coverage, mutants), model unit tests, the tile through placement, equivalence of that netlist with the RTL, early sign-off checks of every level, and the floorplan and scan targets |
+| `bash .ci/run` | the test command (about 19 minutes on this machine's 15 cores): sign-off function checks (lock, design, bench, coverage, mutants), model unit tests, the tile through placement, equivalence of that netlist with the RTL, early sign-off checks of every level, the floorplan and scan targets, and the proofs behind unreachable mutants |
 | `make place` | synthesis, scan swap, floorplan, power grid and placement of both partitions |
 | `make layout-eggplant_fpd` | every level to its routed database and the merged GDS |
 | `make views` | each partition's abstract, Liberty per corner, netlist and SPEF |
 | `make project-checks` | scan shift through every chain, the four-state run and flat timing |
 | `make ir-budget` | each level's IR drop from its sign-off run against its share, and stacked against 3% |
 | `make eco` | the suppression ECO on a copy of the routed tile (`eco/README.rst`) |
-| `make signoff` | every level's layout and whole sign-off run, the partitions first, the ECO, then the own checks (use `make -k`) |
+| `make eco-top` | the top's GDS merged again with the ECO tile |
+| `make eco-checks` | scan shift, the four-state run and flat timing on the ECO hierarchy |
+| `make -k -j4 signoff` | every level from a clean checkout to GDS and its whole sign-off run, the frozen design and the ECO, the own checks on both hierarchies and the IR budgets; `SIGNOFF_FLAGS="--release --record"` for a release |
+| `make handoff` | the hand-off views under `build/handoff/frozen` (`HANDOFF=eco` for the ECO hierarchy): merged GDS, abstract, Liberty per corner, netlists, SPEF and each mode's SDC (`doc/integration.rst`) |
+| `make formal` | the proofs behind the top's unreachable mutants (`make formal-test` runs their broken variants, which must fail) |
+| `make unit-sizes` | each level's cells by unit, for the plan's size table |
 | `make checks` | utilization, channel widths, SLVT share, channel nets and the floorplan targets |
 | `python3 tests/cases/gen_cases.py` | regenerates the test frames and the model's expected outputs |
-| `signoff run signoff/LEVEL.toml` | the sign-off of one level (run one whole run at a time) |
+| `signoff run signoff/LEVEL.toml` | the sign-off of one level |
 
 ## Repository
 
@@ -108,8 +113,9 @@ with pytest and NumPy, and the sign-off command `signoff`, which is the project'
 | `constraints/` | one SDC per level, both modes |
 | `flow/` | the flow's own stages for the partitions and the top |
 | `tools/` | everything that names the team's tools |
-| `scripts/` | own checks: floorplan targets, scan shift, four-state run, flat timing |
+| `scripts/` | own checks: floorplan targets, scan shift, four-state run, flat timing, IR budget |
+| `formal/` | proofs of the invariants that hide the top's unreachable mutants |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `eco/` | the suppression ECO: its RTL and testbench patch and how it is applied |
-| `doc/` | the specification (`plan.rst`), the interfaces (`interface.rst`) and the review table |
+| `doc/` | the specification (`plan.rst`), the interfaces (`interface.rst`), the integration guide (`integration.rst`) and the review table |
 | `runs/` | the run table, run records and layout pictures |
