@@ -1,9 +1,11 @@
 # Proofs of the invariants behind unreachable mutants
 
 FORMAL_DIR := $(BUILD)/formal
-FORMAL_PROOFS := segments_slot sequencer_segments tracker_merge repeater_skid
+FORMAL_PROOFS := segments_slot sequencer_segments tracker_merge repeater_skid sequencer_frame_reset \
+  tracker_reset_update bank_three_votes
 FORMAL_FALSE := segments_slot:open_start sequencer_segments:second_pulse tracker_merge:free_gap \
-  repeater_skid:flush_any
+  repeater_skid:flush_any sequencer_frame_reset:fifteen_cycles tracker_reset_update:early_offer \
+  bank_three_votes:four_lanes
 
 .PHONY: formal formal-test
 formal: $(addprefix formal-,$(FORMAL_PROOFS))
