@@ -124,6 +124,8 @@ def frames_set():
     cases.append(empty_pass_two_case())
     cases.append(tracker_case())
     cases.append(peak_rule_case())
+    cases.append(held_bytes_case())
+    cases.append(three_peaks_case())
     cases.append(dashed_slot_case())
     cases.append(dashed_spike_case())
     cases.append(Case("far_dashed_end", "upright symbol left of the centre: the far end of its row lies a "
@@ -329,6 +331,51 @@ def check_peak_case(case):
                          + [(9, 129, 11)] + ([(0, 137, 9)] if tile == 0 else []))
         if found != planned:
             raise ValueError(f"peak frame: tile {tile} finds {found}, planned {planned}")
+
+
+# Frames for the wider window (SUPPRESS 2), with counts placed by their position in a memory word
+HELD_ROWS = (
+    # 9 at word position 7 loses to 10 at d+2 in the next word
+    (0, 8, 127, 9), (0, 8, 129, 10),
+    # 10 at word position 0 loses to an equal count at d-2 in the previous word
+    (1, 8, 126, 10), (1, 8, 128, 10),
+    # Tile 0's pair again, in another column of tile 3
+    (3, 20, 127, 9), (3, 20, 129, 10),
+)
+HELD_LOSERS = ((0, 8, 127), (1, 8, 128), (3, 20, 127))
+THREE_ROWS = tuple((tile, column, d, count)
+                   for tile, column, counts in ((0, 8, (9, 9, 9)), (1, 8, (9, 11, 10)), (3, 20, (10, 9, 11)))
+                   for d, count in zip((120, 123, 126), counts))
+
+
+def column_case(name, purpose, rows, losers):
+    """Return a frame of the planned counts, checked to give every row as a peak but the losers at SUPPRESS 2."""
+    edges = []
+    for tile, column, d, count in rows:
+        base = geometry.TILE_BINS * tile
+        x, y = peak_pixel(tile, column, d)
+        edges += [(x, y, base + column - 4)] * PEAK_FLOOR + [(x, y, base + column + 4)] * (count - PEAK_FLOOR)
+    config = FrameConfig(dist_shift=PEAK_SHIFT, floor=PEAK_FLOOR)
+    case = Case(name, purpose, config, edges, [])
+
+    # Check both windows against the plan
+    for suppress, kept in ((1, rows), (2, [row for row in rows if row[:3] not in losers])):
+        result = run_frame(config, case.pass_one, case.second_pass(), suppress=suppress)
+        found = sorted((peak.angle_bin // geometry.TILE_BINS, peak.angle_bin % geometry.TILE_BINS, peak.d, peak.count)
+                       for tile_peaks in result.peaks for peak in tile_peaks)
+        if found != sorted(kept):
+            raise ValueError(f"{name} frame at SUPPRESS {suppress}: finds {found}, planned {sorted(kept)}")
+    return case
+
+
+def held_bytes_case():
+    return column_case("held_bytes", "counts that lose at SUPPRESS 2 to a neighbour two bins away in the next "
+                       "or the previous memory word", HELD_ROWS, HELD_LOSERS)
+
+
+def three_peaks_case():
+    return column_case("three_peaks_in_word", "three peaks in one memory word at SUPPRESS 2, with tied and "
+                       "ranked counts", THREE_ROWS, ())
 
 
 # Dashed sides in late slots: pass-one lines in the dashed sides' tiles that outvote them
