@@ -260,14 +260,14 @@ The rows name what the checks and the record missed.
      - No frame needs the bytes held two bins across a word edge. A mutant that zeroes the count two bins ahead of word position 7 passed every run with ``+expect=s2``, and one that drops the held byte two bins behind word position 0 failed only on one random synthetic frame.
      - medium
      - A directed frame in which a count at word position 7 loses to a higher count two bins ahead in the next word, and a count at word position 0 loses to an equal count two bins behind in the previous word (tiles 0, 1 and 3).
-     - test=frames with ``+expect=s2``, and the two mutants
-     - open
+     - test=frames with ``+expect=s2`` (frame held_bytes), and the two mutants
+     - fixed: both mutants fail on frame held_bytes
    * - E2
      - No run with ``+expect=s2`` puts three peaks in one word, since the synthetic clusters lie 2 bins apart and merge under the wider window. Mutants that drop the third of three peaks in a word, or reverse the peak sort's order on equal counts, passed.
      - medium
      - A directed frame with three peaks in one word at distances 120, 123 and 126, with tied and ranked counts.
-     - test=frames with ``+expect=s2``, and the two mutants
-     - open
+     - test=frames with ``+expect=s2`` (frame three_peaks_in_word), and the two mutants
+     - fixed: both mutants fail on frame three_peaks_in_word
    * - E3
      - The changed-instance figure counted added, removed and resized cells only, so the 22 cells that legalization moved were left out. Kept cells with a pin on a new net were not counted either (1,128 in the first ECO).
      - medium
