@@ -15,11 +15,11 @@ TOP_SCAN_BAND := 2.16
 
 # Give the top's stages the partitions as blocks. Settings on a target outrank those on the level's pattern.
 TOP_STAGES = $(TOP_DIR)/2_1_floorplan.odb $(TOP_DIR)/2_2_pdn.odb $(TOP_DIR)/3_place.odb
-$(TOP_STAGES): export MACRO_LEFS = $(TOP_BLOCK_LEFS)
-$(TOP_STAGES): export MACRO_LIBS = $(TOP_BLOCK_LIBS)
-$(TOP_STAGES): export SCAN_CHAINS = $(TOP_SCAN_CHAINS)
-$(TOP_STAGES): export PLACE_DENSITY = $(TOP_PLACE_DENSITY)
-$(TOP_STAGES): export SCAN_BAND_HEIGHT = $(TOP_SCAN_BAND)
+$(TOP_STAGES): private export MACRO_LEFS = $(TOP_BLOCK_LEFS)
+$(TOP_STAGES): private export MACRO_LIBS = $(TOP_BLOCK_LIBS)
+$(TOP_STAGES): private export SCAN_CHAINS = $(TOP_SCAN_CHAINS)
+$(TOP_STAGES): private export PLACE_DENSITY = $(TOP_PLACE_DENSITY)
+$(TOP_STAGES): private export SCAN_BAND_HEIGHT = $(TOP_SCAN_BAND)
 
 # $(call run_logged,COMMAND,LOG) shows the log and keeps the command's exit status
 run_logged = { $(1); } > $(2) 2>&1; status=$$?; cat $(2); test $$status -eq 0
@@ -55,19 +55,19 @@ place-$(TOP): $(TOP_DIR)/3_place.odb
 TOP_BLOCK_VIEWS = $(TOP_BLOCK_LEFS) $(foreach corner,ss ff,$(BUILD)/vote_tile/vote_tile_$(corner).lib \
   $(BUILD)/verifier/verifier_$(corner).lib)
 TOP_LAYOUT_STAGES = $(foreach stage,4_1_cts 4_2_repair 4_3_hold 5_1_grt 5_2_route 5_3_fill 6_final,$(TOP_DIR)/$(stage).odb)
-$(TOP_LAYOUT_STAGES) $(TOP_DIR)/%.png: export MACRO_LEFS = $(TOP_BLOCK_LEFS)
-$(TOP_LAYOUT_STAGES): export BLOCK_LIBS_SS = $(BUILD)/vote_tile/vote_tile_ss.lib $(BUILD)/verifier/verifier_ss.lib
-$(TOP_LAYOUT_STAGES): export BLOCK_LIBS_FF = $(BUILD)/vote_tile/vote_tile_ff.lib $(BUILD)/verifier/verifier_ff.lib
-$(TOP_LAYOUT_STAGES): export CTS_BLOCK_BALANCE = $(TOP_BLOCK_BALANCE)
+$(TOP_LAYOUT_STAGES) $(TOP_DIR)/%.png: private export MACRO_LEFS = $(TOP_BLOCK_LEFS)
+$(TOP_LAYOUT_STAGES): private export BLOCK_LIBS_SS = $(BUILD)/vote_tile/vote_tile_ss.lib $(BUILD)/verifier/verifier_ss.lib
+$(TOP_LAYOUT_STAGES): private export BLOCK_LIBS_FF = $(BUILD)/vote_tile/vote_tile_ff.lib $(BUILD)/verifier/verifier_ff.lib
+$(TOP_LAYOUT_STAGES): private export CTS_BLOCK_BALANCE = $(TOP_BLOCK_BALANCE)
 
 # Global route: share of each layer's tracks held back. The top's rows are sparse, so its cells need
 # fewer tracks for pin access than the partitions' settings keep; M2 keeps more, since the pins land there.
 TOP_GRT_ADJUSTMENTS := M2 0.20 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10
-$(TOP_DIR)/5_1_grt.odb: export TOP_GRT_ADJUSTMENTS := $(TOP_GRT_ADJUSTMENTS)
+$(TOP_DIR)/5_1_grt.odb: private export TOP_GRT_ADJUSTMENTS := $(TOP_GRT_ADJUSTMENTS)
 
 # Share of each slew limit that the top's repairs keep in hand for the routed wires, in percent
 TOP_SLEW_MARGIN := 30
-$(TOP_LAYOUT_STAGES): export TOP_SLEW_MARGIN := $(TOP_SLEW_MARGIN)
+$(TOP_LAYOUT_STAGES): private export TOP_SLEW_MARGIN := $(TOP_SLEW_MARGIN)
 
 # Largest gap in ps between the clock at the partitions' registers and at the top's own
 TOP_BLOCK_BALANCE := 30
