@@ -55,7 +55,10 @@ place-$(TOP): $(TOP_DIR)/3_place.odb
 TOP_BLOCK_VIEWS = $(TOP_BLOCK_LEFS) $(foreach corner,ss ff,$(BUILD)/vote_tile/vote_tile_$(corner).lib \
   $(BUILD)/verifier/verifier_$(corner).lib)
 TOP_LAYOUT_STAGES = $(foreach stage,4_1_cts 4_2_repair 4_3_hold 5_1_grt 5_2_route 5_3_fill 6_final,$(TOP_DIR)/$(stage).odb)
-$(TOP_LAYOUT_STAGES) $(TOP_DIR)/%.png: private export MACRO_LEFS = $(TOP_BLOCK_LEFS)
+$(TOP_LAYOUT_STAGES): private export MACRO_LEFS = $(TOP_BLOCK_LEFS)
+# Pictures take the blocks' abstracts by pattern, since make hides a private pattern variable from the
+# target itself
+$(TOP_DIR)/%.png: export MACRO_LEFS = $(TOP_BLOCK_LEFS)
 $(TOP_LAYOUT_STAGES): private export BLOCK_LIBS_SS = $(BUILD)/vote_tile/vote_tile_ss.lib $(BUILD)/verifier/verifier_ss.lib
 $(TOP_LAYOUT_STAGES): private export BLOCK_LIBS_FF = $(BUILD)/vote_tile/vote_tile_ff.lib $(BUILD)/verifier/verifier_ff.lib
 $(TOP_LAYOUT_STAGES): private export CTS_BLOCK_BALANCE = $(TOP_BLOCK_BALANCE)
