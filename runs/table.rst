@@ -39,6 +39,12 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 26    verifier    sign-off of run 22: PASS    +13.6     0         +11.2      .            0      13,081 (55%)  ``verifier_signoff``
 27    vote_tile   sign-off: PASS              +16.0     0         +12.3      .            0      8,293 (57%)   ``vote_tile_signoff``
 28    top         sign-off of run 23: OPEN    +46.8     0         +9.5       .            0      3,482         ``top_signoff``
+29    vote_tile   ECO, clean rebuild          +10.6     0         +13.8      0            0      .             ``vote_tile_eco``
+30    vote_tile   ECO, ties shared            +10.6     0         +13.7      0            0      .             ``vote_tile_eco``
+31    vote_tile   6_final, hold budget trial  +12.3     0         +13.2      0            0      .             ``hold_budgets``
+32    verifier    6_final, hold budget trial  +24.6     0         +11.6      0            0      .             ``hold_budgets``
+33    top         6_final, hold budget trial  +50.1     0         +10.3      0            0      .             ``hold_budgets``
+34    verifier    3_place, two-bin sums       +22.1     0         +13.6      .            .      .             design review T1
 ====  ==========  ==========================  ========  ========  =========  ===========  =====  ============  ==========================
 
 Runs 1 to 3 and 8 to 11 are on the RTL as it stood before the changes that landed during this work
@@ -55,3 +61,11 @@ Runs 20 and 21 rebuilt the top after its RTL connected the partitions' scan outp
 At placement the repair stopped early on the sequencer's path from ``phase`` to ``hold_count``
 (-279.9 ps); the repair after the clock tree closed it. Flat timing on run 21 passed in both modes
 (+14.4 ps setup at SS, +11.7 ps hold at FF).
+
+Runs 29 and 30 are the suppression ECO on the routed tile of run 6: run 29 rebuilt the first ECO
+from an empty folder and gave the same database, and run 30 shares its ties and holds the frozen
+nets through repair. Runs 31 to 33 rebuilt every level with minimum input delays on the
+partitions' ports and a top clock tree balanced to the new views. Only the verifier's budget was
+taken, because the tile's frozen database carries the ECO. Run 34 placed the verifier with the
+two-bin sums of design review row S7, which were not taken (row T1). Slack and hold in rows 29 to
+34 are the router's own figures.
