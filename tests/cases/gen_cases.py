@@ -126,6 +126,7 @@ def frames_set():
     cases.append(peak_rule_case())
     cases.append(held_bytes_case())
     cases.append(three_peaks_case())
+    cases.append(wrap_tie_case())
     cases.append(dashed_slot_case())
     cases.append(dashed_spike_case())
     cases.append(Case("far_dashed_end", "upright symbol left of the centre: the far end of its row lies a "
@@ -354,7 +355,9 @@ def column_case(name, purpose, rows, losers):
     for tile, column, d, count in rows:
         base = geometry.TILE_BINS * tile
         x, y = peak_pixel(tile, column, d)
-        edges += [(x, y, base + column - 4)] * PEAK_FLOOR + [(x, y, base + column + 4)] * (count - PEAK_FLOOR)
+        below = (base + column - 4) % geometry.ANGLE_BINS
+        above = (base + column + 4) % geometry.ANGLE_BINS
+        edges += [(x, y, below)] * PEAK_FLOOR + [(x, y, above)] * (count - PEAK_FLOOR)
     config = FrameConfig(dist_shift=PEAK_SHIFT, floor=PEAK_FLOOR)
     case = Case(name, purpose, config, edges, [])
 
@@ -376,6 +379,19 @@ def held_bytes_case():
 def three_peaks_case():
     return column_case("three_peaks_in_word", "three peaks in one memory word at SUPPRESS 2, with tied and "
                        "ranked counts", THREE_ROWS, ())
+
+
+# Equal counts across the 180-degree wrap at SUPPRESS 2
+# Bin 127 at distance 116 (word position 4) lies two bins from bin 0 at distance 137 (word position 1),
+# because the wrap mirrors the distance. Both counts are 12, with the two low bits clear, so that a
+# low bit forced high on either side changes the outcome of the tie.
+WRAP_ROWS = ((0, 0, 137, 12), (3, 31, 116, 12))
+WRAP_LOSERS = ((3, 31, 116),)
+
+
+def wrap_tie_case():
+    return column_case("wrap_tie", "equal counts two distance bins apart across the wrap: bin 0 keeps its peak at "
+                       "SUPPRESS 2, and bin 127, which comes before it there, loses", WRAP_ROWS, WRAP_LOSERS)
 
 
 # Dashed sides in late slots: pass-one lines in the dashed sides' tiles that outvote them
