@@ -11,4 +11,11 @@ set options {}
 foreach control {Layers/M1 Layers/M2 Layers/M8 Layers/M9} {
   lappend options -display_option [list $control false]
 }
-save_image -resolution 0.1 {*}$options [file normalize $::env(BUILD_DIR)/$::env(STAGE).png]
+# Save at 0.1 um a pixel, or coarser for the summary picture
+set resolution 0.1
+set name $::env(STAGE)
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+  set name $::env(STAGE)_small
+}
+save_image -resolution $resolution {*}$options [file normalize $::env(BUILD_DIR)/$name.png]

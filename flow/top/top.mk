@@ -101,6 +101,11 @@ $(eval $(call top_stage,6_final,final.tcl,5_3_fill,$(TOP_BLOCK_BALANCE),final))
 $(TOP_DIR)/%.png: $(TOP_DIR)/%.odb flow/top/image.tcl
 	STAGE=$* $(PICTURE) flow/top/image.tcl > $(TOP_DIR)/$*_image.log 2>&1 || { tail $(TOP_DIR)/$*_image.log; exit 1; }
 
+# Summary picture of the final layout, about 400 pixels wide
+$(TOP_DIR)/6_final_small.png: $(TOP_DIR)/6_final.odb flow/top/image.tcl
+	STAGE=6_final IMAGE_RESOLUTION=0.9 $(PICTURE) flow/top/image.tcl > $(TOP_DIR)/6_final_small_image.log 2>&1 \
+	  || { tail $(TOP_DIR)/6_final_small_image.log; exit 1; }
+
 # GDS of the top's own layout, then the partitions' layouts merged into their placeholders
 TOP_BLOCK_GDS = $(BUILD)/vote_tile/6_final.gds $(BUILD)/verifier/6_final.gds
 $(TOP_DIR)/gds.key: $(TOP_DIR)/6_final.odb $(TOP_BLOCK_GDS) FORCE
