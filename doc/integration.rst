@@ -7,8 +7,9 @@ It contains four ``vote_tile`` partitions, one ``verifier`` partition and 40 SRA
 You place it, feed its supplies from bumps, drive its two clocks and two resets, and time it with the views that ``make handoff`` writes.
 What the ports carry is given in the Eggplant-FPD interface specification, and the design itself in the Eggplant-FPD plan.
 
-Unless a figure names another run, it comes from the hand-off build of 21:51 (``make handoff``), which read the top of run 23, the verifier of run 22 and the tile of run 6 (``runs/table.rst``).
-Sign-off figures come from the top's whole sign-off run of 20:46 (``runs/top_signoff.rst``), which ended SIGNOFF OPEN on the mutants alone, so the block is not signed off yet.
+Unless a figure names another run, it comes from the release 1.0 build (``runs/release_1_0.rst``), which built every level from an empty folder, and from its hand-off views (``make handoff``).
+The partitions pass their whole sign-off runs there, and the top is not signed off yet, for the reasons that the README and ``signoff/pending`` give.
+Figures that name runs 23 and 28 come from the top as it stood before the release build, and the latencies and pin tables from the hand-off build of that top.
 
 
 Outline and the PHY notch
@@ -108,7 +109,7 @@ The points are written by ``scripts/power_sources.py`` into the top's sign-off c
 Your bumps must be at least this dense over the block, or the drop below no longer holds.
 
 The static IR drop limit is 3% per rail, shared as 1% for the top and 2% for each partition.
-The top's whole run read 0.70% (4.9 mV) with the partitions' power from their own runs, 146.5 mW in all.
+The top's whole run of run 28 read 0.70% (4.9 mV) with the partitions' power from their own runs, 146.5 mW in all.
 Stacked on the partitions' own drops, this reaches 0.97% over a tile and 1.14% over the verifier (``make ir-budget``).
 The drop is counted from the bumps, so your package and bump network are outside it.
 Of the 3% per rail, 1.86 points are not used inside the block.
@@ -188,7 +189,7 @@ If you time the block flat, keep them, and add no crossing of your own between `
 Scan
 ====
 
-The block has 12 scan chains with 44,701 flops, shifted by the scan-shift simulation through every chain on the layouts of run 23 (``runs/flat_timing.rst``).
+The block has 12 scan chains with 44,701 flops, shifted by the scan-shift simulation through every chain on the layouts of the release build.
 ``scan_en`` is the shift enable and the test enable of every clock gate.
 In ``shift`` mode ``scan_en`` is held at 1 and both clocks run at 10 ns.
 
@@ -215,13 +216,13 @@ In ``shift`` mode ``scan_en`` is held at 1 and both clocks run at 10 ns.
 The kit's scan flops have only an inverted output, so whether a chain inverts depends on how its flops were stitched in layout.
 Take each chain's inversion from the routed netlist when you write the patterns.
 No chain ends on a synchronizer's first stage, and the reset synchronizers are not in scan.
-Flat timing of run 23 met shift with +775.6 ps of setup and +9.9 ps of hold.
+Flat timing of the release build met shift with +788.4 ps of setup and +13.8 ps of hold.
 
 
 Port budgets
 ============
 
-Each port's outside delay counts from the mean clock arrival at the block's registers, and the minimum delay is 0 ps on every port.
+Each port's outside delay counts from the mean clock arrival at the block's registers, and the minimum delay is 0 ps on every port of the block.
 The values stand in ``constraints/eggplant_fpd.sdc``.
 
 .. list-table:: Port budgets
@@ -260,7 +261,7 @@ The values stand in ``constraints/eggplant_fpd.sdc``.
      - 5 fF
 
 Every input is driven by ``BUFx2_ASAP7_75t_R`` in the sign-off constraints.
-With that driver the top's whole run met setup by +46.8 ps and hold by +9.5 ps, with 10.0 ps of port skew against a limit of 50 ps.
+With that driver the top's whole run of run 28 met setup by +46.8 ps and hold by +9.5 ps, with 10.0 ps of port skew against a limit of 50 ps.
 The timing models are written without the driver, and with ideal input transitions the FF model's session read its worst hold at +2.4 ps, from ``edge_data`` into the edge input stage.
 Keep the minimum delay of the edge inputs at or above 0 ps against the block's clock arrival.
 
@@ -268,8 +269,10 @@ Keep the minimum delay of the edge inputs at or above 0 ps against the block's c
 Partition budgets
 =================
 
-Each partition gives 700 ps of outside delay to every input and output in ``func`` and 3,000 ps in ``shift``, against the mean clock arrival at its registers, with a minimum delay of 0 ps.
-The values stand in ``constraints/vote_tile.sdc`` and ``constraints/verifier.sdc``, and the minimum delays may still be raised there.
+Each partition gives 700 ps of outside delay to every input and output in ``func`` and 3,000 ps in ``shift``, against the mean clock arrival at its registers.
+The verifier's inputs that a register of the top drives have a minimum delay of 15 ps, derived in the plan from the clock to output of those registers at FF (46.7 ps) and the top's OCV and skew, which leave 31.5 ps at the earliest pin.
+Every other port has a minimum delay of 0 ps, and the tile keeps 0 ps because the suppression ECO is made on its frozen database.
+The values stand in ``constraints/vote_tile.sdc`` and ``constraints/verifier.sdc``.
 Every partition port is registered inside its partition.
 
 .. list-table:: Budget of a path between two partitions in ``func``
@@ -296,7 +299,7 @@ Every partition port is registered inside its partition.
      - about 35 ps
 
 The derivation is the one in the Eggplant-FPD plan, section Sizes and margins.
-Flat timing of run 23 (``runs/flat_timing.rst``) met setup by +14.4 ps at SS and hold by +9.9 ps at FF across all levels.
+Flat timing of the release build met setup by +14.4 ps at SS and hold by +13.8 ps at FF across all levels, and +14.5 ps and +13.7 ps with the ECO tile.
 
 
 Estimates
@@ -346,12 +349,12 @@ ECO hierarchy
 =============
 
 The suppression ECO widens the tiles' peak suppression to two distance bins on the routed tile database (``runs/vote_tile_eco.rst``).
-It changed 1,634 instances, 4.25% of the tile's 38,446 placed cells, and kept the tile's outline, pins and SRAMs.
+It changed 1,212 instances (added, removed and moved), 3.15% of the tile's 38,446 placed cells, and kept the tile's outline, pins, pin order and SRAMs. Another 840 kept cells have a pin on a new net.
 ``make handoff HANDOFF=eco`` writes the same views into ``build/handoff/eco/``, with the ECO tile's views in every model, netlist and SPEF.
 Its GDS is the top's own layout merged again with the ECO tile's layout by ``make eco-top-gds``.
 On built databases it took about 90 s, half of it in the GDS merge.
 
 The top's own layout is the frozen one, so the abstract and the constraints are the same as in the frozen hierarchy.
 The ECO tile adds about 10 ps to the ``clk`` latency at SS (482 ps against 472 ps).
-The ECO's whole sign-off run, a top built and judged with the ECO tile, and flat timing on it have not run, so treat the ECO views as preliminary.
-The ECO also changes the inversion of the tile's scan chains, so patterns must be written again for it.
+Flat timing, the scan shift and the four-state run pass on the ECO hierarchy in the release build. The state of the ECO's sign-off runs is in the README.
+The ECO shortens chain 0 of each tile from 3,664 to 3,654 flops and keeps every chain's inversion, so patterns must be written again for it.
