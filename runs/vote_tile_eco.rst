@@ -275,3 +275,41 @@ Weaknesses
   not touch their nets. Their extracted reading is what the tile's sign-off judges.
 - Tied inputs share ties, but the gates that hold them keep their inputs. No gate is replaced by a
   smaller one.
+
+Whole run in the release build
+------------------------------
+
+The release build (``runs/release_1_0.rst``) rebuilt the frozen tile from an empty folder, to a
+DEF and GDS byte-identical to run 6, and made the ECO on it. Its first whole run failed the
+mutants alone, at 25 of 30: survivors 2 and 24 act only on the wrapped arm of the peak rule, on the
+count two distance bins away across the 180-degree wrap, which no frame reached. The frame
+``wrap_tie`` puts equal counts of 12 at bin 0, distance 137, and at bin 127, distance 116, two bins
+apart across the wrap, so that bin 0 keeps its peak on the tie and bin 127 loses it; both mutants
+fail on it. The whole run of commit ``4db46a7`` then passed:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 326 s
+         note: placement: frozen.except allows 279 changes
+   PASS  mutants      2 of 2 items passed, 3777 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS vote_tile_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=====================================  ===================================================
+Figure                                 Value
+=====================================  ===================================================
+Setup slack, func at SS                +14.8 ps
+Hold slack                             +12.8 ps
+Changed cells                          933 added, 258 removed, 21 moved (3.15%)
+Gate-level runs with ``+expect=s2``    20 of 20 items, on the resynthesized and the final
+                                       netlist, from three random starts and all ones
+Mutants (draw, control)                27 of 30, 19 of 20
+Coverage (lines, branches)             99.2%, 98.0%
+Power on the workload                  25.75 mW (25.72 mW for the frozen tile)
+Static IR drop                         0.27%
+Run time, peak memory                  3,790 s, 6.4 GB
+=====================================  ===================================================
+
+The gate-level runs compare every frame's peak list and candidates with the model's expected
+outputs at two distance bins, so the ECO's peak output matches the updated reference model on
+the testbench's frames on the final netlist. The survivors 4, 8 and 13 are the frozen tile's.
