@@ -312,4 +312,4 @@ Run time, peak memory                  3,790 s, 6.4 GB
 
 The gate-level runs compare every frame's peak list and candidates with the model's expected
 outputs at two distance bins, so the ECO's peak output matches the updated reference model on
-the testbench's frames on the final netlist. The survivors 4, 8 and 13 are the frozen tile's.
+the testbench's frames on the final netlist. The three survivors of the draw (a position queue's data bit, the matcher's idle flag and a dispatch credit bit) survive in the frozen tile's draw too.
