@@ -45,6 +45,11 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 32    verifier    6_final, hold budget trial  +24.6     0         +11.6      0            0      .             ``hold_budgets``
 33    top         6_final, hold budget trial  +50.1     0         +10.3      0            0      .             ``hold_budgets``
 34    verifier    3_place, two-bin sums       +22.1     0         +13.6      .            .      .             design review T1
+35    vote_tile   release sign-off: PASS      +16.0     0         +12.3      .            0      6,046 (41%)   ``release_1_0``
+36    verifier    release sign-off: PASS      +33.1     0         +13.2      .            0      7,376 (31%)   ``release_1_0``
+37    vote_tile   release ECO sign-off: FAIL  +14.8     0         +12.8      .            0      6,108 (42%)   ``release_1_0``
+38    top         6_final, BUFx24 long nets   +39.6     0         +14.4      0            0      .             ``release_1_0``
+39    vote_tile   ECO sign-off: PASS          +14.8     0         +12.8      .            0      6,108 (42%)   ``vote_tile_eco``
 ====  ==========  ==========================  ========  ========  =========  ===========  =====  ============  ==========================
 
 Runs 1 to 3 and 8 to 11 are on the RTL as it stood before the changes that landed during this work
@@ -69,3 +74,9 @@ partitions' ports and a top clock tree balanced to the new views. Only the verif
 taken, because the tile's frozen database carries the ECO. Run 34 placed the verifier with the
 two-bin sums of design review row S7, which were not taken (row T1). Slack and hold in rows 29 to
 34 are the router's own figures.
+
+Runs 35 to 39 belong to the release build. Run 37 failed its mutants alone (25 of 30), and run 39
+is the same ECO database judged again once the frame ``wrap_tie`` caught two more. Run 38 is the
+top after its route stage began driving nets over 150 um from a BUFx24, with the router's own
+figures; its sign-off rows follow from its whole runs.
+
