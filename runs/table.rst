@@ -45,11 +45,11 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 32    verifier    6_final, hold budget trial  +24.6     0         +11.6      0            0      .             ``hold_budgets``
 33    top         6_final, hold budget trial  +50.1     0         +10.3      0            0      .             ``hold_budgets``
 34    verifier    3_place, two-bin sums       +22.1     0         +13.6      .            .      .             design review T1
-35    vote_tile   release sign-off: PASS      +16.0     0         +12.3      .            0      6,046 (41%)   ``release_1_0``
-36    verifier    release sign-off: PASS      +33.1     0         +13.2      .            0      7,376 (31%)   ``release_1_0``
-37    vote_tile   release ECO sign-off: FAIL  +14.8     0         +12.8      .            0      6,108 (42%)   ``release_1_0``
+35    vote_tile   release sign-off: PASS      +16.0     0         +12.3      .            0      8,293 (56%)   ``release_1_0``
+36    verifier    release sign-off: PASS      +33.1     0         +13.2      .            0      12,994 (54%)  ``release_1_0``
+37    vote_tile   release ECO sign-off: FAIL  +14.8     0         +12.8      .            0      8,355 (57%)   ``release_1_0``
 38    top         6_final, BUFx24 long nets   +39.6     0         +14.4      0            0      .             ``release_1_0``
-39    vote_tile   ECO sign-off: PASS          +14.8     0         +12.8      .            0      6,108 (42%)   ``vote_tile_eco``
+39    vote_tile   ECO sign-off: PASS          +14.8     0         +12.8      .            0      8,355 (57%)   ``vote_tile_eco``
 ====  ==========  ==========================  ========  ========  =========  ===========  =====  ============  ==========================
 
 Runs 1 to 3 and 8 to 11 are on the RTL as it stood before the changes that landed during this work
