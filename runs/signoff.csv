@@ -1,33 +1,33 @@
 name,figure,value
 eggplant_fpd,bench_cycles,110896
 eggplant_fpd,bench_worst_cycles_per_edge,3
-eggplant_fpd,cell_area_um2,3482.04
+eggplant_fpd,cell_area_um2,3493.16
 eggplant_fpd,core_area_um2,155592
 eggplant_fpd,die_area_um2,157314
 eggplant_fpd,excepted_endpoints,296
 eggplant_fpd,exceptions,7
-eggplant_fpd,hold_slack_ns,0.009531
+eggplant_fpd,hold_slack_ns,0.014521
 eggplant_fpd,max_delays_ns,16
 eggplant_fpd,period_ns,1
-eggplant_fpd,power_mw,146.481
-eggplant_fpd,setup_slack_ns,0.046845
+eggplant_fpd,power_mw,146.197
+eggplant_fpd,setup_slack_ns,0.04917
 eggplant_fpd,synth_cells,16559
 eggplant_fpd,timed_endpoints,23348
-eggplant_fpd,wire_length_um,355763
+eggplant_fpd,wire_length_um,325076
 verifier,bench_cycles,110896
 verifier,bench_worst_cycles_per_edge,3
-verifier,cell_area_um2,7411.7
+verifier,cell_area_um2,7375.79
 verifier,core_area_um2,23900.6
 verifier,die_area_um2,24581.1
 verifier,excepted_endpoints,0
 verifier,exceptions,2
-verifier,hold_slack_ns,0.01116
+verifier,hold_slack_ns,0.013162
 verifier,period_ns,1
-verifier,power_mw,34.884
-verifier,setup_slack_ns,0.017516
+verifier,power_mw,34.923
+verifier,setup_slack_ns,0.033126
 verifier,synth_cells,39781
 verifier,timed_endpoints,43134
-verifier,wire_length_um,634697
+verifier,wire_length_um,637005
 vote_tile,bench_cycles,110896
 vote_tile,bench_worst_cycles_per_edge,3
 vote_tile,cell_area_um2,6046.27
@@ -42,3 +42,18 @@ vote_tile,setup_slack_ns,0.015964
 vote_tile,synth_cells,34853
 vote_tile,timed_endpoints,32168
 vote_tile,wire_length_um,394723
+vote_tile_eco,bench_cycles,110896
+vote_tile_eco,bench_worst_cycles_per_edge,3
+vote_tile_eco,cell_area_um2,6108.39
+vote_tile_eco,changed_cells_pct,3.15247
+vote_tile_eco,core_area_um2,14716.3
+vote_tile_eco,die_area_um2,15286.8
+vote_tile_eco,excepted_endpoints,0
+vote_tile_eco,exceptions,2
+vote_tile_eco,hold_slack_ns,0.012751
+vote_tile_eco,period_ns,1
+vote_tile_eco,power_mw,25.7524
+vote_tile_eco,setup_slack_ns,0.014758
+vote_tile_eco,synth_cells,35221
+vote_tile_eco,timed_endpoints,32134
+vote_tile_eco,wire_length_um,402740

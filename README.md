@@ -10,7 +10,9 @@ candidate record per L.
 
 The design is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) in three levels: the top
 `eggplant_fpd`, four instances of the hardened partition `vote_tile` and one hardened `verifier`, with
-40 SRAMs. It is **not signed off**: the open items are listed below and in `signoff/pending`.
+40 SRAMs. This is **release 1.0**, the design of commit `4db46a7`. It is **not signed off**: both
+partitions pass their whole sign-off runs, the top's run is SIGNOFF OPEN on its mutants alone, and the open items are listed
+below and in `signoff/pending`.
 
 ![Top-level layout](runs/eggplant_fpd_final.png)
 
@@ -20,61 +22,64 @@ above tiles 0 and 1.
 
 ## Targets and results
 
-Each figure names the run that made it; `runs/table.rst` lists the runs and `runs/*.rst` their
-records. "Tile" is the vote tile's whole sign-off run of 19:15 (SIGNOFF PASS,
-`runs/vote_tile_signoff.rst`), "verifier" the verifier's of 18:20 (SIGNOFF PASS,
-`runs/verifier_signoff.rst`), "top" the top's of 20:46 (SIGNOFF OPEN, `runs/top_signoff.rst`),
-"flat" the flat timing run of 17:32 (`runs/flat_timing.rst`), "ECO" the runs of the suppression ECO
-(`runs/vote_tile_eco.rst`) and "bench" the testbench in Verilator. Power and IR drop rest on the
-SRAMs' typical-only views and stated power, so they are estimates.
+Every figure comes from the release build (`runs/release_1_0.rst`), which built every level from an
+empty folder with `make -k -j4 signoff`. "Tile" and "verifier" are their whole sign-off runs of
+commit `885f652` (SIGNOFF PASS), "top" the top's run of commit `12de03e`, "ECO" the ECO tile's run
+of `4db46a7`, "flat" and "checks" the own checks of `12de03e` on the same layouts, and "bench" the
+testbench in Verilator. Power and IR drop rest on the SRAMs' typical-only views and stated power,
+so they are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.0 ns, slack >= 0 | tile +16.0 ps, verifier +13.6 ps, top +46.8 ps, flat +14.4 ps | tile, verifier, top, flat |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +12.3 ps, verifier +11.2 ps, top +9.5 ps, flat +9.9 ps | tile, verifier, top, flat |
-| Scan shift at 100 MHz | slack >= 0 | tile +6.7 ns setup, verifier +6.4 ns, flat +775.6 ps setup, +9.9 ps hold | tile, verifier, flat |
+| Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.0 ns, slack >= 0 | tile +16.0 ps, verifier +33.1 ps, top +49.2 ps, ECO +14.8 ps, flat +14.4 ps (ECO hierarchy +14.5 ps) | tile, verifier, top, ECO, flat |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +12.3 ps, verifier +13.2 ps, top +14.5 ps, ECO +12.8 ps, flat +13.8 ps (ECO hierarchy +13.7 ps) | tile, verifier, top, ECO, flat |
+| Scan shift at 100 MHz | slack >= 0 | flat +788.4 ps setup, +13.8 ps hold; every chain shifts (44,701 flops, 44,661 with the ECO) | flat, checks |
 | Sustained edge rate, slower pass, all edges in one tile | <= 3.0 cycles per edge | 3.000 | bench (test=workload) |
-| SLVT share of cells | <= 28% | tile 6.0%, verifier 7.4%, top 2.1% | final netlists, `scripts/checks/slvt_share.py` |
-| Starting utilization | tile 54%, verifier 52% | 53.8%, 52.2% | placed DEFs, `scripts/checks/utilization.py` |
-| Channels between partitions | <= 12 um | 4.374 um between tiles, 11.988 um under the verifier | top placed DEF, `scripts/checks/channel_widths.py` |
-| Channel nets against tracks | < 60% | 54.2% in the channel under the verifier | top placed DEF, `scripts/checks/channel_nets.py` |
-| Routing layers | partitions M1-M6, top M7, M8-M9 power | met; top nets cross partitions on M7 north to south only | tile, top, `flow/top/check_crossings.py` |
-| Static IR drop | 2% per partition, 1% top, 3% per rail | tile 0.27%, verifier 0.43%, top 0.70% with the partitions' power; 1.14% stacked over the verifier | tile, verifier, top, `make ir-budget` |
-| DRC, LVS | no class beyond a stock block's | every level clean, LVS passes | tile, verifier, top |
-| Cells per level (estimates) | tile 22,000, verifier 20,000, top 10,000 | 34,853, 39,781, 16,564 synthesized | synthesis, verifier |
-| Wider suppression (design review R10) | < 4% of tile cells | +1.2% to +2.6% by trial synthesis | synthesis |
-| Coverage (all runs) | 90% lines and branches | top 98.9% lines, 97.9% branches; tile 99.2%, 98.0%; verifier 98.7%, 98.1% | top, tile, verifier |
-| Mutants | 26 of 30, 14 of 20 in control | tile draw 26 of 30 and 19 of 20, verifier 27 and 16, top 24 and 19 | tile, verifier, top |
+| SLVT share of cells | <= 28% | tile 3.9%, verifier 6.4%, top 0.6% of the synthesized cells | checks |
+| Starting utilization | tile 54%, verifier 52% | 53.8%, 52.0% | checks |
+| Channels between partitions | <= 12 um | 4.374 um between tiles, 11.988 um under the verifier | checks |
+| Channel nets against tracks | < 60% | 57.0% in the channel under the verifier | checks |
+| Routing layers | partitions M1-M6, top M7, M8-M9 power | met; top nets cross partitions on M7 north to south only | tile, verifier, top |
+| Static IR drop | 2% per partition, 1% top, 3% per rail | tile 0.27%, verifier 0.44%, top 0.70% with the partitions' power (146.2 mW); stacked 0.97% over a tile and 1.14% over the verifier (`make ir-budget`) | tile, verifier, top |
+| DRC, LVS | no class beyond a stock block's | tile and verifier clean, LVS passes; top clean on 324 of its 1,620 windows, LVS passes | tile, verifier, top |
+| Outline (locked goal) | as fixed at RTL freeze | 15,287 um2, 24,581 um2, 157,314 um2 bounding box | tile, verifier, top |
+| Changed instances of the ECO | < 5% of 38,446 | 1,212 (3.15%), and 840 kept cells with a pin on a new net | ECO |
+| Coverage (all runs) | 90% lines and branches | tile 99.2%, 98.0%; verifier 98.7%, 98.1%; top 98.9%, 97.9% | tile, verifier, top |
+| Mutants | 26 of 30, 14 of 20 in control | tile 26 and 19, verifier 27 and 16, ECO tile 27 and 19 (own run of the check), top 25 and 19 with all five survivors proved unreachable | tile, verifier, `runs/vote_tile_eco.rst`, top, `make formal` |
 
 ## Status
 
 RTL freeze is declared (`doc/plan.rst`, section RTL freeze), with the outlines taken from the
 utilization targets: the tile is 83.754 x 182.520 um, the verifier 134.676 x 182.520 um, and the
 L-shaped die has a bounding box of 350.568 x 448.740 um with the northeast quarter as its notch
-(117,985 um2).
+(117,985 um2). The planned sizes in the plan are the synthesized ones, with a breakdown by unit.
 
-Every level has a routed database and a GDS, and the top's GDS is merged with the partitions'.
-Both partitions pass their whole sign-off runs (SIGNOFF PASS). The top's whole run passes every
-check but the mutants (SIGNOFF OPEN), so the design is not signed off. What is open, each with its
-figure, stands in `signoff/pending`:
+Signed off: `vote_tile` and `verifier` (SIGNOFF PASS in the release build). Not signed off, each
+with its figure in `signoff/pending`:
 
-- Mutants at the top: the testbench catches 24 of the 30 mutants of the top's draw (26 needed).
-  Five of the survivors no input reaches, and the sixth changes only the cycle in which `edge_ready`
-  reopens after a marker error, which no run checks.
-- A thin symbol at 45 degrees sizes wrong at the reset fall fraction (second review case S2).
-- The synthesized cell counts exceed the estimates (the trackers, the line table and the stored
-  correlation values take most of it); they stay under the locked ceilings.
+- Mutants at the top: the testbench catches 25 of the 30 mutants of the top's draw (26 needed).
+  The five survivors are proved unreachable by k-induction (`make formal`, which runs in CI), so
+  every mutant that an input can reach is caught. The check counts mutants that no input can
+  reach, since its own proof stays undecided at this size, so the row is a `tool:` row.
+- Thin symbols at 30 and 45 degrees size wrong at the reset configuration (design review rows S7,
+  S8). Three attempts missed; the last, two-bin sums at one-pixel bins, sized the review cases but
+  lost untilted symbols with modules under 2 px (rows T1 to T8).
+- The top with the ECO tile catches 24 of the 30 mutants of its own draw, which differs from the
+  frozen top's. Four survivors are the frozen top's proved ones; two are new and not analysed yet.
+- `signoff run --release` has not run: it compares with a record of its own commit and fails on any
+  pending row.
 
-The ECO that widens peak suppression to two distance bins is built on the routed tile by `make eco`
-(`eco/`, `runs/vote_tile_eco.rst`): 1,634 changed instances, 4.25% of the tile's cells. Its database
-passes every check of its own configuration that has run (+15.4 ps setup, +13.1 ps hold, frozen
-outline, pins and SRAMs, DRC, LVS), and the testbench passes on its RTL with `+expect=s2`. Its whole
-sign-off run, the top with the ECO's tile and flat timing on it have not run yet.
+The suppression ECO is built on the routed tile by `make eco` (`eco/`, `runs/vote_tile_eco.rst`):
+1,212 changed instances, 3.15% of the tile's cells, with the outline, pins, pin order and every SRAM
+where the frozen tile has them. Its whole sign-off run passes (SIGNOFF PASS), and its gate-level
+runs check the peak output of every testbench frame against the model at two distance bins on the
+final netlist. The top with the ECO tile ECOTOP_STATE
 
 Own checks that stand beside the sign-off: scan shift through every chain (`make scan-sim`),
 the four-state run (`make fourstate`), flat timing (`make flat-timing`), the floorplan targets
-(`make checks`) and the IR budget of the levels stacked on one rail (`make ir-budget`, which passes).
-Each was seen to fail on a bad input.
+(`make checks`), the IR budget of the levels stacked on one rail (`make ir-budget`), the same on the
+ECO hierarchy (`make eco-checks`, `make eco-ir-budget`) and the proofs behind the unreachable mutants
+(`make formal`). Each was seen to fail on a bad input.
 
 ## Building
 
