@@ -69,7 +69,10 @@ Level                 Verdict           Main figures
 ``vote_tile_eco``     SIGNOFF PASS      setup +14.8 ps, hold +12.8 ps, 3.15% changed, frozen outline,
                                         pins and SRAMs, gate level with ``+expect=s2``, mutants 27 of 30
                                         and 19 of 20; 3,790 s, 6.4 GB
-``eggplant_fpd_eco``  ECOTOP_VERDICT
+``eggplant_fpd_eco``  SIGNOFF OPEN      28 passed, open: mutants (24 of 30 of its own draw: four
+                                        survivors proved unreachable, two new ones not analysed);
+                                        setup +49.2 ps, hold +14.5 ps, 146.3 mW, IR 0.70%, DRC clean,
+                                        levels pass on the ECO tile's run; 3,083 s at 10 jobs, 11.8 GB
 ====================  ================  ==============================================================
 
 Own checks on the release layouts (``make own-checks``, 658 s):
@@ -88,7 +91,8 @@ Floorplan targets and bad cases     PASS, and every bad case fails as it must
 ==================================  ===============================================================
 
 The IR budget of the frozen hierarchy passes: the top reads 0.70% against its share of 1%, and the
-levels stacked on one rail 0.97% over a tile and 1.14% over the verifier, against 3%.
+levels stacked on one rail 0.97% over a tile and 1.14% over the verifier, against 3%; with the ECO
+tile, 0.97% over a tile (``make eco-ir-budget``).
 
 CI (``bash .ci/run``) passed in a fresh clone of ``4204a29`` with an empty HOME: 8 passed,
 0 failed, in 1,878 s on the loaded machine.

@@ -14,6 +14,21 @@ eggplant_fpd,setup_slack_ns,0.04917
 eggplant_fpd,synth_cells,16559
 eggplant_fpd,timed_endpoints,23348
 eggplant_fpd,wire_length_um,325076
+eggplant_fpd_eco,bench_cycles,110896
+eggplant_fpd_eco,bench_worst_cycles_per_edge,3
+eggplant_fpd_eco,cell_area_um2,3493.16
+eggplant_fpd_eco,core_area_um2,155592
+eggplant_fpd_eco,die_area_um2,157314
+eggplant_fpd_eco,excepted_endpoints,296
+eggplant_fpd_eco,exceptions,7
+eggplant_fpd_eco,hold_slack_ns,0.014521
+eggplant_fpd_eco,max_delays_ns,16
+eggplant_fpd_eco,period_ns,1
+eggplant_fpd_eco,power_mw,146.326
+eggplant_fpd_eco,setup_slack_ns,0.04917
+eggplant_fpd_eco,synth_cells,16559
+eggplant_fpd_eco,timed_endpoints,23348
+eggplant_fpd_eco,wire_length_um,325076
 verifier,bench_cycles,110896
 verifier,bench_worst_cycles_per_edge,3
 verifier,cell_area_um2,7375.79

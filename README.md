@@ -54,8 +54,8 @@ utilization targets: the tile is 83.754 x 182.520 um, the verifier 134.676 x 182
 L-shaped die has a bounding box of 350.568 x 448.740 um with the northeast quarter as its notch
 (117,985 um2). The planned sizes in the plan are the synthesized ones, with a breakdown by unit.
 
-Signed off: `vote_tile` and `verifier` (SIGNOFF PASS in the release build). Not signed off, each
-with its figure in `signoff/pending`:
+Passing their whole sign-off runs in the release build: `vote_tile`, `verifier` and the ECO tile
+(`vote_tile_eco`). Open, each with its figure in `signoff/pending`:
 
 - Mutants at the top: the testbench catches 25 of the 30 mutants of the top's draw (26 needed).
   The five survivors are proved unreachable by k-induction (`make formal`, which runs in CI), so
@@ -73,7 +73,9 @@ The suppression ECO is built on the routed tile by `make eco` (`eco/`, `runs/vot
 1,212 changed instances, 3.15% of the tile's cells, with the outline, pins, pin order and every SRAM
 where the frozen tile has them. Its whole sign-off run passes (SIGNOFF PASS), and its gate-level
 runs check the peak output of every testbench frame against the model at two distance bins on the
-final netlist. The top with the ECO tile ECOTOP_STATE
+final netlist. The top with the ECO tile (`signoff/eggplant_fpd_eco.toml`) is SIGNOFF OPEN on the
+mutants of its own draw alone: setup +49.2 ps, hold +14.5 ps, IR drop 0.70% (0.97% stacked over a
+tile, `make eco-ir-budget`), DRC clean and levels passing with the ECO tile's passing run.
 
 Own checks that stand beside the sign-off: scan shift through every chain (`make scan-sim`),
 the four-state run (`make fourstate`), flat timing (`make flat-timing`), the floorplan targets
