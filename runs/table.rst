@@ -50,6 +50,8 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 37    vote_tile   release ECO sign-off: FAIL  +14.8     0         +12.8      .            0      8,355 (57%)   ``release_1_0``
 38    top         6_final, BUFx24 long nets   +39.6     0         +14.4      0            0      .             ``release_1_0``
 39    vote_tile   ECO sign-off: PASS          +14.8     0         +12.8      .            0      8,355 (57%)   ``vote_tile_eco``
+40    top         release sign-off: OPEN      +49.2     0         +14.5      .            0      3,493         ``release_1_0``
+41    top         ECO tile sign-off: OPEN     +49.2     0         +14.5      .            0      3,493         ``release_1_0``
 ====  ==========  ==========================  ========  ========  =========  ===========  =====  ============  ==========================
 
 Runs 1 to 3 and 8 to 11 are on the RTL as it stood before the changes that landed during this work
@@ -78,5 +80,6 @@ two-bin sums of design review row S7, which were not taken (row T1). Slack and h
 Runs 35 to 39 belong to the release build. Run 37 failed its mutants alone (25 of 30), and run 39
 is the same ECO database judged again once the frame ``wrap_tie`` caught two more. Run 38 is the
 top after its route stage began driving nets over 150 um from a BUFx24, with the router's own
-figures; its sign-off rows follow from its whole runs.
+figures. Runs 40 and 41 judge it with the frozen tile and with the ECO tile; both are open on
+their mutants alone.
 
