@@ -1,15 +1,17 @@
 # Sign-off of every level from its sources, then the project's own checks
 
 # Run with make -j4: the two partitions build and are judged side by side, and the top's layout and
-# the ECO build beside their runs. Four jobs a run keep four such runs within the cores.
+# the ECO build beside their runs. Four jobs a run keep those runs within the cores. The top's run
+# starts once the partitions' runs have ended, so it takes twice as many.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS_eggplant_fpd ?= 8
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_LEVELS := vote_tile verifier eggplant_fpd
 
 # Each run keeps its log, time, peak memory and exit status in build/, and never stops make, so that
 # the runs and checks after it still go; the target signoff fails at the end on any run that failed.
 # $(call signoff_run,CONFIGURATION,NAME)
-signoff_run = /usr/bin/time -f "$(2): %e s, %M kB" signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+signoff_run = /usr/bin/time -f "$(2): %e s, %M kB" signoff run $(1) -j $(or $(SIGNOFF_JOBS_$(2)),$(SIGNOFF_JOBS)) $(SIGNOFF_FLAGS) \
   > $(BUILD)/signoff_$(2).log 2>&1; echo $$? > $(BUILD)/signoff_$(2).status; tail -3 $(BUILD)/signoff_$(2).log
 
 .PHONY: signoff own-checks $(addprefix signoff-,$(SIGNOFF_LEVELS))
