@@ -2,10 +2,11 @@
 
 FORMAL_DIR := $(BUILD)/formal
 FORMAL_PROOFS := segments_slot sequencer_segments tracker_merge repeater_skid sequencer_frame_reset \
-  tracker_reset_update bank_three_votes
+  tracker_reset_update bank_three_votes pos_drain_lanes pos_drain_clear pos_drain_control
 FORMAL_FALSE := segments_slot:open_start sequencer_segments:second_pulse tracker_merge:free_gap \
   repeater_skid:flush_any sequencer_frame_reset:fifteen_cycles tracker_reset_update:early_offer \
-  bank_three_votes:four_lanes
+  bank_three_votes:four_lanes pos_drain_lanes:during_clear pos_drain_clear:any_abort \
+  pos_drain_control:release_held
 
 .PHONY: formal formal-test
 formal: $(addprefix formal-,$(FORMAL_PROOFS))
