@@ -1880,6 +1880,85 @@ module eggplant_fpd_tb;
     check_counters(frames_before + frame_count, 0, "random_peaks");
   endtask
 
+  // test=word_peaks: three pixels on the normal at gradient bin 112, 9, 12 and 15 pixels from the centre, repeated
+  // 60, 45 and 30 times. Each votes a plateau at one distance across bins 108 to 116, and the plateaus' first
+  // columns are three peaks in one word of tile 3 (distances 136, 140 and 143) at either suppression width. The
+  // third-ranked distance has bit 6 clear, so a sort slot 2 bit held at 1 shows in LINE_A[26]. Pass two is empty,
+  // so the frame sends one empty record.
+  task automatic test_word_peaks(input int frames_before);
+    localparam int GRADIENT = 112;
+    int frame;
+    int cand_index;
+    int x;
+    int y;
+    int step [3];
+    int repeats [3];
+    int tile;
+    logic [31:0] settings [0:4];
+    logic [42:0] records [$];
+    build_table();
+    frame = synth_frame_slot();
+    cand_index = synth_cand_slot();
+    settings[0] = 32'h0800_0800;
+    settings[1] = 32'h0000_0000;
+    settings[2] = 32'h0000_0004;
+    settings[3] = 32'h0000_0004;
+    settings[4] = 32'h8006_020C;
+    for (int index = 0; index < 5; index++) begin
+      config_memory[5 * frame + index] = settings[index];
+    end
+
+    // Pass one: the three pixels, each in a block of its own
+    step = '{9, 12, 15};
+    repeats = '{60, 45, 30};
+    records.delete();
+    for (int pixel = 0; pixel < 3; pixel++) begin
+      x = 2048 + round_away(real'(step[pixel]) * real'(cos_table[GRADIENT]) / 1024.0);
+      y = 2048 + round_away(real'(step[pixel]) * real'(sin_table[GRADIENT]) / 1024.0);
+      for (int copy = 0; copy < repeats[pixel]; copy++) begin
+        records.push_back({3'b000, 1'b0, 8'd0, 7'(GRADIENT), 12'(y), 12'(x)});
+      end
+    end
+    records[0][41] = 1'b1;
+    records[records.size() - 1][42] = 1'b1;
+
+    // Expected peaks in LINE_A, nothing else in the line table, one empty candidate record
+    reference_votes(records, settings);
+    reference_scan(int'(settings[2][7:0]));
+    tile = GRADIENT / 32;
+    if (peak_total[0] + peak_total[1] + peak_total[2] != 0 || peak_total[tile] != 3
+        || peak_bin[tile][2] != peak_bin[tile][0] || peak_distance[tile][2] / 8 != peak_distance[tile][0] / 8
+        || peak_bin[tile][1] != peak_bin[tile][0] || peak_distance[tile][1] / 8 != peak_distance[tile][0] / 8
+        || peak_count[tile][2] >= peak_count[tile][1] || (peak_distance[tile][2] & 64) != 0) begin
+      fail($sformatf("word_peaks: the reference finds %0d peaks in tile %0d, %s", peak_total[tile], tile,
+                     "not three of one word with bit 6 of the third distance clear"));
+    end
+    for (int word = 0; word < LINE_WORDS; word++) begin
+      line_memory[LINE_WORDS * frame + word] = 32'd0;
+    end
+    for (int slot = 0; slot < peak_total[tile]; slot++) begin
+      line_memory[LINE_WORDS * frame + 8 * tile + slot] = {1'b1, 7'd0, 8'(peak_count[tile][slot]), 1'b0,
+                                                          7'(peak_bin[tile][slot]), 8'(peak_distance[tile][slot])};
+    end
+    cand_memory[cand_index] = {1'b1, 1'b1, 126'd0};
+    cand_base[frame] = cand_index;
+    cand_count[frame] = 1;
+    $display("word_peaks: peaks at bin %0d, distances %0d %0d %0d, counts %0d %0d %0d", peak_bin[tile][0],
+             peak_distance[tile][0], peak_distance[tile][1], peak_distance[tile][2], peak_count[tile][0],
+             peak_count[tile][1], peak_count[tile][2]);
+
+    // Stream the frame with an empty pass two
+    write_config(frame, 1'b0);
+    void'(expect_frame(frame));
+    foreach (records[index]) begin
+      push_record(frame, records[index], index == 0);
+    end
+    push_record(frame, {1'b1, 1'b1, 1'b1, 1'b1, 39'd0}, 1'b0);
+    wait_candidates(cand_pushed, "the candidate record of the word_peaks frame");
+    check_lines(frame, -1, "word_peaks");
+    check_counters(frames_before + 1, 0, "word_peaks");
+  endtask
+
   // test=dense_matches: one pixel repeated 300 times in the middle of tile 1 and another in the middle of tile 3.
   // Each pixel sits 200 pixels along the line from the centre, so its nine cells are apart in distance and are
   // nine peaks of count 255, of which the first eight in scan order are kept. Every pass-two edge then matches
@@ -2075,10 +2154,12 @@ module eggplant_fpd_tb;
       "long_line": test_long_line(0);
       "dense_matches": test_dense_matches(0);
       "random_peaks": test_random_peaks(0);
+      "word_peaks": test_word_peaks(0);
       "synthetic": begin
         test_long_line(0);
         test_dense_matches(1);
         test_random_peaks(2);
+        test_word_peaks(synth_frames);
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
