@@ -1,81 +1,83 @@
 Release 1.0 build
 =================
 
-Release 1.0 is the design of commit ``4db46a7``, built from an empty build folder by
-``make -k -j4 signoff`` and judged by a whole sign-off run of every level, the frozen design and
-the suppression ECO, with flat timing, the scan shift, the four-state run and the floorplan
-targets on both hierarchies. The build ran in a fresh clone of the repository, beside the working
-tree, with ``build/`` a link to its own folder. The runs were made with ``--record``, and
-``runs/signoff.csv`` holds their figures.
-
-How the build went
-------------------
-
-The first start (commit ``42df867``) stopped after 61 s at the partitions' scan stitching
-(``no port scan_in[10]``). make passes a target's variables on to its prerequisites, and a clean
-build reached the partitions' layouts through the top's floorplan, so the partitions were placed
-with the top's scan chains. The top's stage settings became private (``885f652``), and the build
-started again from an empty folder at 23:13.
-
-Every level then reached its routed database and GDS in 12 minutes. The tile's final DEF and GDS
-are byte-identical to the frozen tile of run 6, so the suppression ECO, whose frozen table names
-the tile's cells, applied unchanged. The verifier was rebuilt on its new minimum input delay.
-
-The pictures of the top's stages then failed: make hides a private pattern variable from the
-matching target itself, so they lost the blocks' abstracts, and make skipped the top's run and
-the own checks that wait for its layout (fixed in ``4204a29``). The top's run that followed
-failed one check:
+Release 1.0 is commit ``45557fb``. It was built in a fresh clone of the repository, with
+``build/`` a link to an empty folder, by one uninterrupted call:
 
 .. code-block:: text
 
-   FAIL  electrical   11 of 13 items passed, 806 s
-         fail slew/func/SS: 1 pins over; worst remap4494/B 0.3323 ns (at most 0.32)
+   make -k -j4 signoff THREADS=4 SIGNOFF_FLAGS=--release
 
-The net runs 195 um from a BUFx8 in the south band over tile 1 to the channel under the
-verifier (2.8 kOhm, 54 fF in the sign-off's extraction), where no repeater can stand. The
-router's own extraction kept it under the limit, so its repair left it. The route stage now
-drives every net that spans 150 um or more from a BUFx24 (125 buffers, ``12de03e``), and
-``--only electrical,slack`` on that top passed (setup +49.2 ps, hold +14.5 ps) before the top was
-built again in the release folder, to the same DEF.
-
-The ECO tile's first run failed its mutants alone (25 of 30, bar 26). Survivors 2 and 24 act
-only on the wrapped arm of the peak rule, two bins from a tie across the 180-degree wrap. The
-frame ``wrap_tie`` catches both (``c97ce79``, 27 of 30 in an own run of the check), and the ECO
-tile and the top with it were judged again at ``4db46a7``. The frozen levels' runs are of
-``885f652`` to ``12de03e``; the commits after them change only the flow of the top's route stage,
-the top's pictures, one test frame and the pending list, and every level's layout is the one
-that the release folder holds.
-
-The hand-off views (``make handoff``, and ``HANDOFF=eco``) were written at ``4db46a7``. That make
-call named two threads, which the stage keys count, so it laid out the partitions and the ECO
-again; the tile's DEF and GDS, the verifier's GDS and the ECO's DEF came out byte-identical.
+The call built every level from its sources, the frozen design and the suppression ECO, judged
+each level by a whole sign-off run at the release bars (``signoff run --release``), and ran the
+own checks on both hierarchies and the IR budgets. ``make handoff`` and ``make handoff HANDOFF=eco``
+followed in the same folder. A release run compares its main figures with ``runs/signoff.csv``,
+which the earlier release build below recorded, and fails on any open item.
 
 Results
 -------
+
+The build started at 04:35 and every level had its routed database and GDS 14 minutes later. The
+partitions' runs took four jobs each and the top's eight, once the partitions' runs had ended. The
+whole call took 10,112 s (2 h 49 min) at a peak of 11.7 GB, and make ended with status 2 because
+the tops fail at the release bars.
+
+.. code-block:: text
+
+   SIGNOFF PASS vote_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS verifier: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vote_tile_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL eggplant_fpd (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL eggplant_fpd_eco (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
 
 ====================  ================  ==============================================================
 Level                 Verdict           Main figures
 ====================  ================  ==============================================================
 ``vote_tile``         SIGNOFF PASS      setup +16.0 ps, hold +12.3 ps, 25.72 mW, IR 0.27%, mutants
-                                        26 of 30 and 19 of 20, coverage 99.2% lines, 98.0% branches;
-                                        3,849 s, 6.1 GB
+                                        26 of 30 and 19 of 20, coverage 99.2% lines, 98.0% branches,
+                                        record equal to the earlier build; 3,521 s, 6.1 GB
 ``verifier``          SIGNOFF PASS      setup +33.1 ps, hold +13.2 ps, 34.92 mW, IR 0.44%, mutants
-                                        27 of 30 and 16 of 20, coverage 98.7%, 98.1%, cell area
-                                        7,375.8 um2 (7,463.1 before); 3,800 s, 7.4 GB
-``eggplant_fpd``      SIGNOFF OPEN      28 passed, open: mutants (25 of 30, the five survivors proved
-                                        unreachable, a ``tool:`` row); setup +49.2 ps, hold +14.5 ps,
-                                        146.2 mW with the partitions, IR 0.70%, DRC clean on 324
-                                        windows, LVS, levels and goals pass; 6,849 s, 11.5 GB
+                                        27 of 30 and 16 of 20, coverage 98.7%, 98.1%; 3,686 s, 7.4 GB
 ``vote_tile_eco``     SIGNOFF PASS      setup +14.8 ps, hold +12.8 ps, 3.15% changed, frozen outline,
-                                        pins and SRAMs, gate level with ``+expect=s2``, mutants 27 of 30
-                                        and 19 of 20; 3,790 s, 6.4 GB
-``eggplant_fpd_eco``  SIGNOFF OPEN      28 passed, open: mutants (24 of 30 of its own draw: four
-                                        survivors proved unreachable, two new ones not analysed);
-                                        setup +49.2 ps, hold +14.5 ps, 146.3 mW, IR 0.70%, DRC clean,
-                                        levels pass on the ECO tile's run; 3,083 s at 10 jobs, 11.8 GB
+                                        pins, pin order and placement, gate level with
+                                        ``+expect=s2``, mutants 27 of 30 and 19 of 20; 3,467 s, 6.4 GB
+``eggplant_fpd``      SIGNOFF FAIL      29 passed, failed: mutants alone (25 of 30, the five survivors
+                                        proved unreachable, a ``tool:`` row); setup +49.2 ps, hold
+                                        +14.5 ps, 146.2 mW with the partitions, IR 0.70%, DRC clean
+                                        on 324 windows, LVS, levels, goals and record pass; bench
+                                        31.5 s; 3,286 s at 8 jobs, 11.7 GB
+``eggplant_fpd_eco``  SIGNOFF FAIL      29 passed, failed: mutants alone (25 of 30 of its own draw, the
+                                        five survivors proved unreachable, a ``tool:`` row); setup
+                                        +49.2 ps, hold +14.5 ps, 146.3 mW, IR 0.70%, DRC clean, levels
+                                        pass on the ECO tile's run, record passes; bench 25.5 s;
+                                        5,854 s at 4 jobs, 11.4 GB
 ====================  ================  ==============================================================
 
-Own checks on the release layouts (``make own-checks``, 658 s):
+Both partitions and the ECO tile pass at the release bars, and every recorded figure equals the
+earlier build's. The tops fail at the release bars on their mutants alone. Each stays open in
+``signoff/pending`` as a ``tool:`` row, and a release run fails on any open item. The survivors
+are proved unreachable by ``make formal``, which runs in CI.
+
+In the ECO top's draw the survivors are the same five units' mutants (4, 9, 17, 26 and 30). The
+frozen top's draw is not the one of the earlier build. There, mutant 10 (tile 1 bank 3
+forward saturation) survived; here the check's own proof, which stops after 20 CPU seconds,
+decided it and drew mutant 30 (the sequencer's ``pos_repeaters_empty`` stuck at 1) in its place.
+That draw can therefore change with the machine's load. Mutant 30 is the survivor that the top with
+the ECO tile showed in the earlier build, and the ``pos_drain`` proofs now cover it. The
+peak-sort survivor of that draw (``u_tile3.u_peak_sort.out_distance[22]`` stuck at 1) is now
+caught by the ``word_peaks`` frame of the synthetic run.
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 2312 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+           note: survivor 4 (all): rtl/vote_tile/vote_tile_tracker.sv:108: ... second_high_wins stuck at 1
+           note: survivor 9 (all): rtl/vote_tile/vote_tile_positions.sv:171: ... final_track
+           note: survivor 16 (all): rtl/top/top_stream_repeater.sv:38: g_seg_stream[2].u_repeater.skid_valid ...
+           note: survivor 25 (all): rtl/vote_tile/vote_tile_segments.sv:63: ... u_tile1.u_segments.slot
+           note: survivor 30 (all): rtl/top/eggplant_fpd.sv:223: u_sequencer.pos_repeaters_empty stuck at 1
+
+Own checks on the release layouts:
 
 ==================================  ===============================================================
 Check                               Result
@@ -88,19 +90,46 @@ Scan shift, frozen                  PASS: tile 2 chains (7,327 flops), verifier 
 Scan shift, ECO                     PASS: tile 2 chains (7,317 flops), top 12 chains (44,661)
 Four-state run                      PASS on both hierarchies: no control output unknown after reset
 Floorplan targets and bad cases     PASS, and every bad case fails as it must
+IR budgets                          PASS: top 0.70% against its share of 1%; stacked 0.97% over a
+                                    tile and 1.14% over the verifier against 3%; 0.97% over the
+                                    ECO tile
 ==================================  ===============================================================
 
-The IR budget of the frozen hierarchy passes: the top reads 0.70% against its share of 1%, and the
-levels stacked on one rail 0.97% over a tile and 1.14% over the verifier, against 3%; with the ECO
-tile, 0.97% over a tile (``make eco-ir-budget``).
+``make handoff`` (50 s) and ``make handoff HANDOFF=eco`` (60 s) then wrote the hand-off views of
+both hierarchies from the same layouts, 17 files each with their manifests, and laid nothing out
+again.
 
-CI (``bash .ci/run``) passed in a fresh clone of ``4204a29`` with an empty HOME: 8 passed,
-0 failed, in 1,878 s on the loaded machine.
+CI (``bash .ci/run``) on a fresh clone of ``45557fb`` with an empty HOME: 8 passed, 0 failed, in
+885 s while the tops' runs went on. Its lock check had no locked reference beside that clone and
+was not applicable there, so CI ran again on the commit that records this build, as the README's
+status gives.
 
-Not run
--------
+Earlier release build
+---------------------
 
-``signoff run --release`` was not run on any level. A release run compares every figure with the
-record and fails on any open item, so it needs a recorded run of the same commit first, and the
-whole runs above took the time that it would have needed. The tops would fail it in any case, on
-the mutants rows of ``signoff/pending``.
+The first release build, of the design of commit ``4db46a7``, wrote ``runs/signoff.csv`` with
+``--record``. It was not one run at one commit. It stopped once at the partitions' scan stitching,
+because make passed the top's scan chains on to the partitions' layouts (fixed in ``885f652`` by
+private target variables), and once at the top's pictures, which lost the blocks' abstracts
+(``4204a29``). Its top then failed one slew item:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 806 s
+         fail slew/func/SS: 1 pins over; worst remap4494/B 0.3323 ns (at most 0.32)
+
+That net runs 195 um from a BUFx8 in the south band over tile 1 to the channel under the
+verifier, where no repeater can stand. The route stage now drives every net of 150 um or more
+from a BUFx24 (125 buffers, ``12de03e``). The ECO tile's first run then missed its mutants (25 of
+30), and the frame ``wrap_tie`` caught the two survivors that act only on the wrapped arm of the
+peak rule. The levels of that build gave the figures of the table above, to the digit.
+
+Open
+----
+
+- The tops' mutants rows, as above: ``tool:`` rows, since no input can reach a survivor.
+- Thin symbols at 30 and 45 degrees (``signoff/pending``, design review rows S7, S8, T1 to T8).
+- One assumption of the ``pos_drain`` proofs is not proved: a verification starts only after the
+  frame's segments pulse.
+- The top's boundary hold buffers (about 2,800) were not cut at their cause
+  (``runs/hold_budgets.rst``).

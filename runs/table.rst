@@ -52,6 +52,11 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 39    vote_tile   ECO sign-off: PASS          +14.8     0         +12.8      .            0      8,355 (57%)   ``vote_tile_eco``
 40    top         release sign-off: OPEN      +49.2     0         +14.5      .            0      3,493         ``release_1_0``
 41    top         ECO tile sign-off: OPEN     +49.2     0         +14.5      .            0      3,493         ``release_1_0``
+42    vote_tile   release bars: PASS          +16.0     0         +12.3      .            0      8,293 (56%)   ``release_1_0``
+43    verifier    release bars: PASS          +33.1     0         +13.2      .            0      12,994 (54%)  ``release_1_0``
+44    vote_tile   ECO, release bars: PASS     +14.8     0         +12.8      .            0      8,355 (57%)   ``release_1_0``
+45    top         release bars: FAIL          +49.2     0         +14.5      .            0      3,493         ``release_1_0``
+46    top         ECO tile, release: FAIL     +49.2     0         +14.5      .            0      3,493         ``release_1_0``
 ====  ==========  ==========================  ========  ========  =========  ===========  =====  ============  ==========================
 
 Runs 1 to 3 and 8 to 11 are on the RTL as it stood before the changes that landed during this work
@@ -83,3 +88,6 @@ top after its route stage began driving nets over 150 um from a BUFx24, with the
 figures. Runs 40 and 41 judge it with the frozen tile and with the ECO tile; both are open on
 their mutants alone.
 
+Runs 42 to 46 are the release build of commit ``45557fb``, one call of ``make signoff`` from an
+empty folder with every run at the release bars. Every recorded figure came out as in runs 35 to
+41. Runs 45 and 46 fail on their mutants alone, whose survivors are proved unreachable.

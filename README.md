@@ -10,9 +10,10 @@ candidate record per L.
 
 The design is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) in three levels: the top
 `eggplant_fpd`, four instances of the hardened partition `vote_tile` and one hardened `verifier`, with
-40 SRAMs. This is **release 1.0**, the design of commit `4db46a7`. It is **not signed off**: both
-partitions pass their whole sign-off runs, the top's run is SIGNOFF OPEN on its mutants alone, and the open items are listed
-below and in `signoff/pending`.
+40 SRAMs. This is **release 1.0**, commit `45557fb`. It is **not signed off**: both partitions and
+the ECO tile pass their whole sign-off runs at the release bars, and the top fails them on its
+mutants alone, whose survivors no input can reach. The open items are listed below and in
+`signoff/pending`.
 
 ![Top-level layout](runs/eggplant_fpd_final.png)
 
@@ -22,12 +23,11 @@ above tiles 0 and 1.
 
 ## Targets and results
 
-Every figure comes from the release build (`runs/release_1_0.rst`), which built every level from an
-empty folder with `make -k -j4 signoff`. "Tile" and "verifier" are their whole sign-off runs of
-commit `885f652` (SIGNOFF PASS), "top" the top's run of commit `12de03e`, "ECO" the ECO tile's run
-of `4db46a7`, "flat" and "checks" the own checks of `12de03e` on the same layouts, and "bench" the
-testbench in Verilator. Power and IR drop rest on the SRAMs' typical-only views and stated power,
-so they are estimates.
+Every figure comes from the release build of commit `45557fb` (`runs/release_1_0.rst`), one call
+of `make -k -j4 signoff SIGNOFF_FLAGS=--release` from an empty folder. "Tile", "verifier", "top"
+and "ECO" are the whole sign-off runs of the tile, the verifier, the top and the ECO tile there,
+"flat" and "checks" the own checks of the same build, and "bench" the testbench in Verilator.
+Power and IR drop rest on the SRAMs' typical-only views and stated power, so they are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -45,7 +45,7 @@ so they are estimates.
 | Outline (locked goal) | as fixed at RTL freeze | 15,287 um2, 24,581 um2, 157,314 um2 bounding box | tile, verifier, top |
 | Changed instances of the ECO | < 5% of 38,446 | 1,212 (3.15%), and 840 kept cells with a pin on a new net | ECO |
 | Coverage (all runs) | 90% lines and branches | tile 99.2%, 98.0%; verifier 98.7%, 98.1%; top 98.9%, 97.9% | tile, verifier, top |
-| Mutants | 26 of 30, 14 of 20 in control | tile 26 and 19, verifier 27 and 16, ECO tile 27 and 19 (own run of the check), top 25 and 19 with all five survivors proved unreachable | tile, verifier, `runs/vote_tile_eco.rst`, top, `make formal` |
+| Mutants | 26 of 30, 14 of 20 in control | tile 26 and 19, verifier 27 and 16, ECO tile 27 and 19, top 25 and 19 with all five survivors proved unreachable, the same with the ECO tile | tile, verifier, ECO, top, `make formal` |
 
 ## Status
 
@@ -54,28 +54,28 @@ utilization targets: the tile is 83.754 x 182.520 um, the verifier 134.676 x 182
 L-shaped die has a bounding box of 350.568 x 448.740 um with the northeast quarter as its notch
 (117,985 um2). The planned sizes in the plan are the synthesized ones, with a breakdown by unit.
 
-Passing their whole sign-off runs in the release build: `vote_tile`, `verifier` and the ECO tile
-(`vote_tile_eco`). Open, each with its figure in `signoff/pending`:
+Passing their whole sign-off runs at the release bars: `vote_tile`, `verifier` and the ECO tile
+(`vote_tile_eco`), with every recorded figure as `runs/signoff.csv` holds it. Open, each with its
+figure in `signoff/pending`:
 
-- Mutants at the top: the testbench catches 25 of the 30 mutants of the top's draw (26 needed).
-  The five survivors are proved unreachable by k-induction (`make formal`, which runs in CI), so
-  every mutant that an input can reach is caught. The check counts mutants that no input can
-  reach, since its own proof stays undecided at this size, so the row is a `tool:` row.
+- Mutants at the top, with the frozen tile and with the ECO tile: the testbench catches 25 of the
+  30 mutants of each draw (26 needed). The five survivors of each are proved unreachable by
+  k-induction (`make formal`, which runs in CI), so every mutant that an input can reach is
+  caught. The check counts mutants that no input can reach, since its own proof stays undecided
+  at this size, so both rows are `tool:` rows. One assumption of the proofs behind the sequencer's
+  `pos_repeaters_empty` is not proved: a verification starts only after the frame's segments
+  pulse.
 - Thin symbols at 30 and 45 degrees size wrong at the reset configuration (design review rows S7,
   S8). Three attempts missed; the last, two-bin sums at one-pixel bins, sized the review cases but
   lost untilted symbols with modules under 2 px (rows T1 to T8).
-- The top with the ECO tile catches 24 of the 30 mutants of its own draw, which differs from the
-  frozen top's. Four survivors are the frozen top's proved ones; two are new and not analysed yet.
-- `signoff run --release` has not run: it compares with a record of its own commit and fails on any
-  pending row.
 
 The suppression ECO is built on the routed tile by `make eco` (`eco/`, `runs/vote_tile_eco.rst`):
 1,212 changed instances, 3.15% of the tile's cells, with the outline, pins, pin order and every SRAM
 where the frozen tile has them. Its whole sign-off run passes (SIGNOFF PASS), and its gate-level
 runs check the peak output of every testbench frame against the model at two distance bins on the
-final netlist. The top with the ECO tile (`signoff/eggplant_fpd_eco.toml`) is SIGNOFF OPEN on the
-mutants of its own draw alone: setup +49.2 ps, hold +14.5 ps, IR drop 0.70% (0.97% stacked over a
-tile, `make eco-ir-budget`), DRC clean and levels passing with the ECO tile's passing run.
+final netlist. The top with the ECO tile (`signoff/eggplant_fpd_eco.toml`) fails the release bars
+on the mutants of its own draw alone: setup +49.2 ps, hold +14.5 ps, IR drop 0.70% (0.97% stacked
+over a tile, `make eco-ir-budget`), DRC clean and levels passing with the ECO tile's passing run.
 
 Own checks that stand beside the sign-off: scan shift through every chain (`make scan-sim`),
 the four-state run (`make fourstate`), flat timing (`make flat-timing`), the floorplan targets
@@ -101,7 +101,7 @@ Yices for the proofs, Python 3 with pytest and NumPy, and the sign-off command `
 | `make eco` | the suppression ECO on a copy of the routed tile (`eco/README.rst`) |
 | `make eco-top` | the top's GDS merged again with the ECO tile |
 | `make eco-checks` | scan shift, the four-state run and flat timing on the ECO hierarchy |
-| `make -k -j4 signoff` | every level from a clean checkout to GDS and its whole sign-off run, the frozen design and the ECO, the own checks on both hierarchies and the IR budgets; `SIGNOFF_FLAGS="--release --record"` for a release |
+| `make -k -j4 signoff` | every level from a clean checkout to GDS and its whole sign-off run, the frozen design and the ECO, the own checks on both hierarchies and the IR budgets; `SIGNOFF_FLAGS=--release` judges every level at the release bars against `runs/signoff.csv`, which the default `--record` writes |
 | `make handoff` | the hand-off views under `build/handoff/frozen` (`HANDOFF=eco` for the ECO hierarchy): merged GDS, abstract, Liberty per corner, netlists, SPEF and each mode's SDC (`doc/integration.rst`) |
 | `make formal` | the proofs behind the top's unreachable mutants (`make formal-test` runs their broken variants, which must fail) |
 | `make unit-sizes` | each level's cells by unit, for the plan's size table |
