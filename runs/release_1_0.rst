@@ -101,8 +101,8 @@ again.
 
 CI (``bash .ci/run``) on a fresh clone of ``45557fb`` with an empty HOME: 8 passed, 0 failed, in
 885 s while the tops' runs went on. Its lock check had no locked reference beside that clone and
-was not applicable there, so CI ran again on the commit that records this build, as the README's
-status gives.
+was not applicable there. CI then ran on ``b25ea2a``, the commit that records this build, with
+the lock compared: 8 passed, 0 failed, in 1,134 s.
 
 Earlier release build
 ---------------------

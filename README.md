@@ -69,6 +69,9 @@ figure in `signoff/pending`:
   S8). Three attempts missed; the last, two-bin sums at one-pixel bins, sized the review cases but
   lost untilted symbols with modules under 2 px (rows T1 to T8).
 
+CI (`bash .ci/run`) passes on commit `b25ea2a`, which records the release build, in a fresh clone
+with an empty HOME: 8 passed, 0 failed, in 1,134 s, with the lock compared.
+
 The suppression ECO is built on the routed tile by `make eco` (`eco/`, `runs/vote_tile_eco.rst`):
 1,212 changed instances, 3.15% of the tile's cells, with the outline, pins, pin order and every SRAM
 where the frozen tile has them. Its whole sign-off run passes (SIGNOFF PASS), and its gate-level
