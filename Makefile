@@ -59,9 +59,20 @@ CTS_BUFFERS := BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_A
 CTS_MAX_SKEW := 25
 CTS_MAX_SLEW := 60
 
-# Repair margins after the tree, in ps. Hold keeps room for the flat reading at the top.
+# Repair margins after the tree, in ps
 SETUP_MARGIN := 5
-HOLD_MARGIN := 10
+
+# Hold repair margins in ps, one for each estimate the repair reads (doc/plan.rst, section Hold margins).
+# The placement's estimate pads to the limit alone, since global route repairs again. Global route keeps
+# the routed margin plus the 90th percentile of its own optimism against the extraction, and the routed
+# repair the worst optimism of the extraction against the sign-off's, rounded up.
+HOLD_MARGIN_PLACED := 0
+HOLD_MARGIN_GRT_vote_tile := 8
+HOLD_MARGIN_GRT_verifier := 9
+HOLD_MARGIN_GRT_eggplant_fpd := 8
+HOLD_MARGIN_ROUTED_vote_tile := 5
+HOLD_MARGIN_ROUTED_verifier := 5
+HOLD_MARGIN_ROUTED_eggplant_fpd := 6
 
 # Room for the wider peak test: free sites beside each register of the tile's peak test
 ECO_ROOM_vote_tile := u_peak_test.* 3
@@ -99,10 +110,12 @@ $(BUILD)/$(1)/%: export MACRO_LIBS := $(call macro_libs,$(1))
 $(BUILD)/$(1)/%: export MACRO_LEFS := $(call macro_lefs,$(1))
 $(BUILD)/$(1)/%: export ECO_ROOM := $(ECO_ROOM_$(1))
 $(BUILD)/$(1)/%: export PORT_BUFFERS := $(PORT_BUFFERS_$(1))
+$(BUILD)/$(1)/%: export HOLD_MARGIN_GRT := $(HOLD_MARGIN_GRT_$(1))
+$(BUILD)/$(1)/%: export HOLD_MARGIN_ROUTED := $(HOLD_MARGIN_ROUTED_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_environment,$(level))))
 export PLATFORM_DIR SS_LIBS TT_LIBS FF_LIBS TECH_LEF CELL_LEFS DONT_USE LAYOUT_DONT_USE THREADS SCAN_CHAINS SCAN_EXCLUDE FLOW_HOOKS
-export CTS_ROOT_BUFFER CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN GRT_ADJUSTMENT FILL_CELLS
+export CTS_ROOT_BUFFER CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN_PLACED GRT_ADJUSTMENT FILL_CELLS
 
 FLOW_COMMON := $(wildcard flow/common/*.tcl) flow/settings.mk tools/tools.mk
 
@@ -176,19 +189,19 @@ $(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.odb flow/partition/image.tcl
 
 # Clock tree, global and detailed route, fill
 $(BUILD)/$(1)/cts.key: $(BUILD)/$(1)/3_place.odb FORCE
-	$$(call stage_key,$$@,$$< flow/partition/cts.tcl $$(call hooks,cts) constraints/$(1).sdc $(PARTITION_COMMON),$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(LAYOUT_CTS_OPTIONS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ECO_ROOM_$(1)) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS))
+	$$(call stage_key,$$@,$$< flow/partition/cts.tcl $$(call hooks,cts) constraints/$(1).sdc $(PARTITION_COMMON),$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(LAYOUT_CTS_OPTIONS) $(SETUP_MARGIN) $(HOLD_MARGIN_PLACED) $(LAYOUT_HOLD_OPTIONS) $(ECO_ROOM_$(1)) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS))
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.key
 	$(call run_layout,flow/partition/cts.tcl,$(BUILD)/$(1)/4_cts.log)
 	@grep -h "^summary\|^wns\|^tns\|^worst\|^Design area" $(BUILD)/$(1)/4_cts.log
 
 $(BUILD)/$(1)/grt.key: $(BUILD)/$(1)/4_cts.odb FORCE
-	$$(call stage_key,$$@,$$< flow/partition/grt.tcl $$(call hooks,grt) constraints/$(1).sdc $(PARTITION_COMMON),$(GRT_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ECO_ROOM_$(1)) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS))
+	$$(call stage_key,$$@,$$< flow/partition/grt.tcl $$(call hooks,grt) constraints/$(1).sdc $(PARTITION_COMMON),$(GRT_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN_GRT_$(1)) $(LAYOUT_HOLD_OPTIONS) $(ECO_ROOM_$(1)) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS))
 $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/grt.key
 	$(call run_layout,flow/partition/grt.tcl,$(BUILD)/$(1)/5_1_grt.log)
 	@grep -h "^summary\|^wns\|^tns\|^worst\|^Design area\|overflow" $(BUILD)/$(1)/5_1_grt.log
 
 $(BUILD)/$(1)/route.key: $(BUILD)/$(1)/5_1_grt.odb FORCE
-	$$(call stage_key,$$@,$$< flow/partition/route.tcl $$(call hooks,route route_repair) constraints/$(1).sdc $(PARTITION_COMMON),$(SETUP_MARGIN) $(HOLD_MARGIN) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS))
+	$$(call stage_key,$$@,$$< flow/partition/route.tcl $$(call hooks,route route_repair) constraints/$(1).sdc $(PARTITION_COMMON),$(SETUP_MARGIN) $(HOLD_MARGIN_ROUTED_$(1)) $(LAYOUT_HOLD_OPTIONS) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS))
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/route.key
 	$(call run_layout,flow/partition/route.tcl,$(BUILD)/$(1)/5_2_route.log)
 
@@ -237,3 +250,4 @@ FORCE:
 -include mk/eco.mk
 
 -include mk/handoff.mk
+-include mk/hold.mk

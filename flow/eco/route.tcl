@@ -46,9 +46,7 @@ global_route -start_incremental
 repair_design {*}$::env(LAYOUT_REPAIR_DESIGN_OPTIONS)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
-# Aim hold 5 ps past the margin: detailed routing reads some new paths up to 5 ps faster, and
-# one end under the margin there starts a hold repair that pads every narrow end of the tile
-repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN) + 5}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_GRT) {*}$::env(LAYOUT_HOLD_OPTIONS)
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }

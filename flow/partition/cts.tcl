@@ -30,7 +30,7 @@ report_summary "clock tree, before repair"
 # Repair limits, the scan enable's tree included, then setup, then hold with a margin
 repair_design {*}$::env(LAYOUT_REPAIR_DESIGN_OPTIONS)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PLACED) {*}$::env(LAYOUT_HOLD_OPTIONS)
 
 # Legalize and join the new cells to the grid
 detailed_placement

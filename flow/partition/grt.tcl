@@ -25,7 +25,7 @@ report_summary "global route, before repair"
 global_route -start_incremental
 repair_design {*}$::env(LAYOUT_REPAIR_DESIGN_OPTIONS)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_GRT) {*}$::env(LAYOUT_HOLD_OPTIONS)
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion.rpt

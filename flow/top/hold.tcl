@@ -7,8 +7,8 @@ run_hook hold
 estimate_parasitics -placement
 report_summary "hold repair, before"
 
-# Pad the short paths at the fast corner, keeping the margin for the routed wires
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Pad the short paths at the fast corner to the limit, since global route repairs again
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PLACED) {*}$::env(LAYOUT_HOLD_OPTIONS)
 
 # Legalize and join the new cells to the grid
 detailed_placement

@@ -1,0 +1,43 @@
+# Hold slack of each endpoint by the router's own estimates, against the sign-off's
+
+HOLD_LEVELS := vote_tile verifier eggplant_fpd
+HOLD_ENDPOINTS_LIMIT := 40
+HOLD_ADJUSTMENTS_vote_tile = M2-M6 $(GRT_ADJUSTMENT)
+HOLD_ADJUSTMENTS_verifier = M2-M6 $(GRT_ADJUSTMENT)
+HOLD_ADJUSTMENTS_eggplant_fpd = $(TOP_GRT_ADJUSTMENTS)
+
+# Sign-off runs whose reports the comparison reads, one folder a level
+HOLD_SIGNOFF_vote_tile ?= $(BUILD)/signoff/vote_tile
+HOLD_SIGNOFF_verifier ?= $(BUILD)/signoff/verifier
+HOLD_SIGNOFF_eggplant_fpd ?= $(BUILD)/signoff/eggplant_fpd
+
+$(BUILD)/eggplant_fpd/hold_endpoints/%: export MACRO_LEFS = $(TOP_BLOCK_LEFS)
+$(BUILD)/eggplant_fpd/hold_endpoints/%: export BLOCK_LIBS_SS = $(BUILD)/vote_tile/vote_tile_ss.lib $(BUILD)/verifier/verifier_ss.lib
+$(BUILD)/eggplant_fpd/hold_endpoints/%: export BLOCK_LIBS_FF = $(BUILD)/vote_tile/vote_tile_ff.lib $(BUILD)/verifier/verifier_ff.lib
+
+define hold_rules
+$(BUILD)/$(1)/hold_endpoints/extracted.tsv: $(BUILD)/$(1)/6_final.odb scripts/timing/hold_endpoints.tcl
+	@mkdir -p $$(dir $$@)
+	HOLD_ENDPOINTS_OUT=$$(dir $$@) HOLD_ENDPOINTS_LIMIT=$(HOLD_ENDPOINTS_LIMIT) \
+	  HOLD_ENDPOINTS_ADJUSTMENTS="$(HOLD_ADJUSTMENTS_$(1))" \
+	  $(LAYOUT) scripts/timing/hold_endpoints.tcl > $$(dir $$@)hold_endpoints.log 2>&1 \
+	  || { tail -20 $$(dir $$@)hold_endpoints.log; exit 1; }
+	@grep "^hold endpoints" $$(dir $$@)hold_endpoints.log
+.PHONY: hold-compare-$(1)
+hold-compare-$(1): $(BUILD)/$(1)/hold_endpoints/extracted.tsv
+	$(PYTHON) scripts/timing/hold_compare.py --level $(1) --router $(BUILD)/$(1)/hold_endpoints \
+	  --signoff $(HOLD_SIGNOFF_$(1)) --limit $(HOLD_ENDPOINTS_LIMIT)
+endef
+$(foreach level,$(HOLD_LEVELS),$(eval $(call hold_rules,$(level))))
+
+.PHONY: hold-compare
+hold-compare: $(addprefix hold-compare-,$(HOLD_LEVELS))
+
+# Cells of each routed level by kind: function, hold buffers and spares
+COUNT_MACRO_LEFS_vote_tile = $(call macro_lefs,vote_tile)
+COUNT_MACRO_LEFS_verifier = $(call macro_lefs,verifier)
+COUNT_MACRO_LEFS_eggplant_fpd = $(TOP_BLOCK_LEFS)
+.PHONY: cell-counts
+cell-counts: $(foreach level,$(HOLD_LEVELS),$(BUILD)/$(level)/6_final.def)
+	$(foreach level,$(HOLD_LEVELS),$(PYTHON) scripts/checks/cell_counts.py --level $(level) \
+	  --def $(BUILD)/$(level)/6_final.def --lef $(CELL_LEFS) --macro_lef $(COUNT_MACRO_LEFS_$(level)) &&) true
