@@ -53,43 +53,44 @@ if {$mode eq "shift"} {
   set budget 700
 }
 
-# Earliest change at an input that a register of the top drives, in ps. That register's clock to output
-# at FF is 46.7 ps (SDFHx1 CLK to QN and the inverter behind it) and its wire to the pin at least 0.1 ps.
-# The top's OCV and skew against the registers here leave 31.5 ps at the verifier's earliest pin in the
-# routed top, so the budget keeps 15 ps and leaves the rest for the top's tree. Scan inputs keep 0.
-set earliest 15
+# Earliest change at an input that a register of the top drives, and the earliest change that the top
+# accepts at an output that a register here drives, in ps from the mean clock at the registers. Both are
+# derived from the routed top at FF, less OCV and skew (doc/plan.rst, section Partition budgets).
+# Scan inputs and scan enable keep 0, and so does the line table's data, which no register here drives.
+set earliest_in 25
+set earliest_out -10
 proc budget_inputs {outside budget ports {earliest 0}} {
   set_input_delay {*}$outside -max $budget $ports
   set_input_delay {*}$outside -min $earliest $ports
 }
-proc budget_outputs {outside budget ports} {
+proc budget_outputs {outside budget ports {earliest 0}} {
   set_output_delay {*}$outside -max $budget $ports
-  set_output_delay {*}$outside -min 0 $ports
+  set_output_delay {*}$outside -min $earliest $ports
 }
 
 # Reset and scan
-budget_inputs $outside $budget [get_ports rst_n] $earliest
+budget_inputs $outside $budget [get_ports rst_n] $earliest_in
 budget_inputs $outside $budget [get_ports {scan_en scan_in[*]}]
 budget_outputs $outside $budget [get_ports {scan_out[*]}]
 
 # Position records from the tiles
-budget_inputs $outside $budget [get_ports {pos_valid[*] pos_data[*]}] $earliest
-budget_outputs $outside $budget [get_ports {pos_ready[*]}]
+budget_inputs $outside $budget [get_ports {pos_valid[*] pos_data[*]}] $earliest_in
+budget_outputs $outside $budget [get_ports {pos_ready[*]}] $earliest_out
 
 # Segment records from the tiles
-budget_inputs $outside $budget [get_ports {seg_valid[*] seg_data[*]}] $earliest
-budget_outputs $outside $budget [get_ports {seg_ready[*]}]
+budget_inputs $outside $budget [get_ports {seg_valid[*] seg_data[*]}] $earliest_in
+budget_outputs $outside $budget [get_ports {seg_ready[*]}] $earliest_out
 
 # Configuration snapshot
-budget_inputs $outside $budget [get_ports {cfg_cx[*] cfg_cy[*] cfg_dist_shift[*] cfg_solid_frac[*] cfg_angle_tol[*] cfg_corner_radius[*] cfg_fall_frac[*]}] $earliest
+budget_inputs $outside $budget [get_ports {cfg_cx[*] cfg_cy[*] cfg_dist_shift[*] cfg_solid_frac[*] cfg_angle_tol[*] cfg_corner_radius[*] cfg_fall_frac[*]}] $earliest_in
 
 # Sequencing
-budget_inputs $outside $budget [get_ports {ctl_pass2 ctl_hist_clear}] $earliest
-budget_outputs $outside $budget [get_ports {sts_hist_ready sts_pos_idle sts_busy}]
+budget_inputs $outside $budget [get_ports {ctl_pass2 ctl_hist_clear}] $earliest_in
+budget_outputs $outside $budget [get_ports {sts_hist_ready sts_pos_idle sts_busy}] $earliest_out
 
 # Candidate records to the result queue
-budget_inputs $outside $budget [get_ports res_ready] $earliest
-budget_outputs $outside $budget [get_ports {res_valid res_data[*]}]
+budget_inputs $outside $budget [get_ports res_ready] $earliest_in
+budget_outputs $outside $budget [get_ports {res_valid res_data[*]}] $earliest_out
 
 # Line table read
 # The read passes the verifier without a register, from the top's address register to its data register.
@@ -99,5 +100,5 @@ if {$mode eq "shift"} {
 } else {
   set line_budget 350
 }
-budget_inputs $outside $line_budget [get_ports {sts_line_addr[*]}] $earliest
+budget_inputs $outside $line_budget [get_ports {sts_line_addr[*]}] $earliest_in
 budget_outputs $outside $line_budget [get_ports {sts_line_data[*]}]

@@ -52,38 +52,45 @@ if {$mode eq "shift"} {
 } else {
   set budget 700
 }
-proc budget_inputs {outside budget ports} {
+# Earliest change at an input that a register of the top drives, and the earliest change that the top
+# accepts at an output that a register here drives, in ps from the mean clock at the registers. Both are
+# derived from the routed top at FF, less OCV and skew (doc/plan.rst, section Partition budgets).
+# The tile index, scan inputs and scan enable keep 0.
+set earliest_in 15
+set earliest_out -10
+proc budget_inputs {outside budget ports {earliest 0}} {
   set_input_delay {*}$outside -max $budget $ports
-  set_input_delay {*}$outside -min 0 $ports
+  set_input_delay {*}$outside -min $earliest $ports
 }
-proc budget_outputs {outside budget ports} {
+proc budget_outputs {outside budget ports {earliest 0}} {
   set_output_delay {*}$outside -max $budget $ports
-  set_output_delay {*}$outside -min 0 $ports
+  set_output_delay {*}$outside -min $earliest $ports
 }
 
 # Reset, tile index and scan
-budget_inputs $outside $budget [get_ports {rst_n tile_id[*] scan_en scan_in[*]}]
+budget_inputs $outside $budget [get_ports rst_n] $earliest_in
+budget_inputs $outside $budget [get_ports {tile_id[*] scan_en scan_in[*]}]
 budget_outputs $outside $budget [get_ports {scan_out[*]}]
 
 # Distributor records
-budget_inputs $outside $budget [get_ports {dist_valid dist_data[*]}]
-budget_outputs $outside $budget [get_ports dist_ready]
+budget_inputs $outside $budget [get_ports {dist_valid dist_data[*]}] $earliest_in
+budget_outputs $outside $budget [get_ports dist_ready] $earliest_out
 
 # Configuration snapshot
-budget_inputs $outside $budget [get_ports {cfg_cx[*] cfg_cy[*] cfg_dist_shift[*] cfg_pos_shift[*] cfg_floor[*] cfg_gap[*]}]
+budget_inputs $outside $budget [get_ports {cfg_cx[*] cfg_cy[*] cfg_dist_shift[*] cfg_pos_shift[*] cfg_floor[*] cfg_gap[*]}] $earliest_in
 
 # Sequencing
-budget_inputs $outside $budget [get_ports {ctl_clear ctl_frame_reset ctl_scan ctl_pass2 ctl_segments}]
-budget_outputs $outside $budget [get_ports {sts_idle sts_clear_busy sts_scan_done}]
+budget_inputs $outside $budget [get_ports {ctl_clear ctl_frame_reset ctl_scan ctl_pass2 ctl_segments}] $earliest_in
+budget_outputs $outside $budget [get_ports {sts_idle sts_clear_busy sts_scan_done}] $earliest_out
 
 # Ring to the neighbouring tiles
-budget_inputs $outside $budget [get_ports {ring_prev_in_valid ring_prev_in_data[*] ring_next_in_valid ring_next_in_data[*]}]
-budget_outputs $outside $budget [get_ports {ring_prev_out_valid ring_prev_out_data[*] ring_next_out_valid ring_next_out_data[*]}]
+budget_inputs $outside $budget [get_ports {ring_prev_in_valid ring_prev_in_data[*] ring_next_in_valid ring_next_in_data[*]}] $earliest_in
+budget_outputs $outside $budget [get_ports {ring_prev_out_valid ring_prev_out_data[*] ring_next_out_valid ring_next_out_data[*]}] $earliest_out
 
 # Position records to the verifier
-budget_inputs $outside $budget [get_ports {pos_ready[*]}]
-budget_outputs $outside $budget [get_ports {pos_valid[*] pos_data[*]}]
+budget_inputs $outside $budget [get_ports {pos_ready[*]}] $earliest_in
+budget_outputs $outside $budget [get_ports {pos_valid[*] pos_data[*]}] $earliest_out
 
 # Segment records to the verifier
-budget_inputs $outside $budget [get_ports seg_ready]
-budget_outputs $outside $budget [get_ports {seg_valid seg_data[*]}]
+budget_inputs $outside $budget [get_ports seg_ready] $earliest_in
+budget_outputs $outside $budget [get_ports {seg_valid seg_data[*]}] $earliest_out
