@@ -92,6 +92,37 @@ proc block_latency {library_file pin slew} {
   return [lindex $values end]
 }
 
+# Write a copy of a partition's view whose clock tree paths are longer by a lead, in ps
+proc write_lead_view {library_file lead copy_file} {
+  set channel [open $library_file]
+  set text [read $channel]
+  close $channel
+  set copy ""
+  set count 0
+  while {[regexp -indices {timing_type\s*:\s*(min|max)_clock_tree_path\s*;} $text found]} {
+    set end [string first "\n      \}" $text [lindex $found 1]]
+    if {$end < 0} {
+      error "lead view: no end of a clock tree path in $library_file"
+    }
+    set group [string range $text [lindex $found 0] $end]
+    set lengthened ""
+    while {[regexp -indices {values\("([^"]*)"\)} $group whole numbers]} {
+      set values [lmap value [split [string range $group {*}$numbers] ,] {format %.2f [expr {$value + $lead}]}]
+      append lengthened [string range $group 0 [lindex $numbers 0]-1] [join $values ,]
+      set group [string range $group [lindex $numbers 1]+1 end]
+    }
+    append copy [string range $text 0 [lindex $found 0]-1] $lengthened $group
+    set text [string range $text $end+1 end]
+    incr count
+  }
+  if {$count != 2} {
+    error "lead view: $count clock tree paths in $library_file, not 2"
+  }
+  set channel [open $copy_file w]
+  puts -nonewline $channel "$copy$text"
+  close $channel
+}
+
 # Return the late rising slew at a pin in one scene
 proc clock_slew {pin scene} {
   with_output_to_variable text { report_slews -scenes $scene -digits 3 $pin }
@@ -110,50 +141,67 @@ proc clock_arrival {clock pin scene} {
   return $late
 }
 
-# Return the mean arrival of a clock at the top's own registers in one scene
-proc register_arrival {clock scene} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    if {[get_property [$pin instance] is_macro]} {
+# Return the top's registers that drive a partition's inputs or take its outputs, scan and clock aside
+proc boundary_registers {inst} {
+  set registers {}
+  foreach pin [get_pins [$inst getName]/*] {
+    set port [get_property $pin lib_pin_name]
+    if {[string match clk $port] || [string match scan_* $port]} {
       continue
     }
-    set total [expr {$total + [clock_arrival $clock $pin $scene]}]
-    incr count
+    if {[get_property $pin direction] eq "input"} {
+      set cells [get_fanin -to $pin -startpoints_only -only_cells]
+    } else {
+      set cells [get_fanout -from $pin -endpoints_only -only_cells]
+    }
+    foreach cell $cells {
+      set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+      if {$clock_pin ne ""} {
+        dict set registers [get_full_name $clock_pin] $clock_pin
+      }
+    }
   }
-  if {!$count} {
-    error "register arrival: no register on $clock"
+  if {![dict size $registers]} {
+    error "boundary registers: none at [$inst getName]"
   }
-  expr {$total / $count}
+  dict values $registers
 }
 
-# Print the clock at each partition's pin, plus its own tree, against the top's registers, per scene,
-# and return the largest gap. A gap over the limit is printed as a miss.
+# Return the clock at a partition's registers less the mean clock at its boundary registers, in one scene
+proc block_gap {inst registers clock corner} {
+  set scene func_$corner
+  set master [[$inst getMaster] getName]
+  set library [lsearch -inline -glob $::env(BLOCK_LIBS_[string toupper $corner]) "*/${master}_$corner.lib"]
+  set pin [get_pins [$inst getName]/clk]
+  set inside [block_latency $library clk [clock_slew $pin $scene]]
+  set total 0.0
+  foreach register $registers {
+    set total [expr {$total + [clock_arrival $clock $register $scene]}]
+  }
+  expr {[clock_arrival $clock $pin $scene] + $inside - $total / [llength $registers]}
+}
+
+# Print each partition's gap at every corner and return the largest at FF. A gap over the limit is a miss.
 proc report_block_balance {clock corners limit} {
   set worst 0.0
-  foreach corner $corners {
-    set scene func_$corner
-    set tag [string toupper $corner]
-    set top [register_arrival $clock $scene]
-    foreach inst [[ord::get_db_block] getInsts] {
-      set master [[$inst getMaster] getName]
-      if {![[$inst getMaster] isBlock]} {
-        continue
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set registers [boundary_registers $inst]
+    foreach corner $corners {
+      set gap [block_gap $inst $registers $clock $corner]
+      puts [format "balance: %-2s %-10s against %4d boundary registers, gap %+6.1f ps" \
+        $corner [$inst getName] [llength $registers] $gap]
+      if {$corner eq "ff"} {
+        set worst [expr {max($worst, abs($gap))}]
       }
-      set library [lsearch -inline -glob $::env(BLOCK_LIBS_$tag) "*/${master}_$corner.lib"]
-      set pin [get_pins [$inst getName]/clk]
-      set at_pin [clock_arrival $clock $pin $scene]
-      set inside [block_latency $library clk [clock_slew $pin $scene]]
-      set gap [expr {$at_pin + $inside - $top}]
-      puts [format "balance: %-2s %-10s pin %6.1f + inside %6.1f = %6.1f, top registers %6.1f, gap %+6.1f ps" \
-        $corner [$inst getName] $at_pin $inside [expr {$at_pin + $inside}] $top $gap]
-      set worst [expr {max($worst, abs($gap))}]
     }
   }
   if {$worst > $limit} {
-    puts [format "balance: MISS, the partitions' registers are clocked up to %.1f ps from the top's, limit %.1f ps" $worst $limit]
+    puts [format "balance: MISS, the partitions' registers are clocked up to %.1f ps from their boundary registers at FF, limit %.1f ps" $worst $limit]
   } else {
-    puts [format "balance: the partitions' registers are clocked within %.1f ps of the top's" $worst]
+    puts [format "balance: the partitions' registers are clocked within %.1f ps of their boundary registers at FF" $worst]
   }
   return $worst
 }

@@ -54,7 +54,7 @@ place-$(TOP): $(TOP_DIR)/3_place.odb
 # Stages after placement time both corners with the partitions' views of each corner
 TOP_BLOCK_VIEWS = $(TOP_BLOCK_LEFS) $(foreach corner,ss ff,$(BUILD)/vote_tile/vote_tile_$(corner).lib \
   $(BUILD)/verifier/verifier_$(corner).lib)
-TOP_LAYOUT_STAGES = $(foreach stage,4_1_cts 4_2_repair 4_3_hold 5_1_grt 5_2_route 5_3_fill 6_final,$(TOP_DIR)/$(stage).odb)
+TOP_LAYOUT_STAGES = $(foreach stage,4_0_tree 4_1_cts 4_2_repair 4_3_hold 5_1_grt 5_2_route 5_3_fill 6_final,$(TOP_DIR)/$(stage).odb)
 $(TOP_LAYOUT_STAGES): private export MACRO_LEFS = $(TOP_BLOCK_LEFS)
 # Pictures take the blocks' abstracts by pattern, since make hides a private pattern variable from the
 # target itself
@@ -76,8 +76,24 @@ $(TOP_LAYOUT_STAGES): private export TOP_SLEW_MARGIN := $(TOP_SLEW_MARGIN)
 TOP_LONG_NET_SPAN := 150
 $(TOP_DIR)/5_2_route.odb: private export TOP_LONG_NET_SPAN := $(TOP_LONG_NET_SPAN)
 
-# Largest gap in ps between the clock at the partitions' registers and at the top's own
-TOP_BLOCK_BALANCE := 30
+# Largest gap in ps at FF between the clock at the partitions' registers and at their boundary registers
+TOP_BLOCK_BALANCE := 15
+
+# Clock alignment of the partitions: the lead in ps by which the tree clocks each partition early at SS and
+# FF, the gap to aim for at FF on the placement's estimate, the delay of one stage there, and the most
+# stages on one partition's clock pin
+TOP_BLOCK_LEAD_SS := 45
+TOP_BLOCK_LEAD_FF := 30
+$(TOP_DIR)/4_0_tree.odb: private export TOP_BLOCK_LEAD_SS := $(TOP_BLOCK_LEAD_SS)
+$(TOP_DIR)/4_0_tree.odb: private export TOP_BLOCK_LEAD_FF := $(TOP_BLOCK_LEAD_FF)
+TOP_BLOCK_TARGET := -18
+TOP_ALIGN_BUFFER := BUFx8_ASAP7_75t_L
+TOP_ALIGN_STEP := 12
+TOP_ALIGN_STAGES := 6
+$(TOP_DIR)/4_1_cts.odb: private export TOP_BLOCK_TARGET := $(TOP_BLOCK_TARGET)
+$(TOP_DIR)/4_1_cts.odb: private export TOP_ALIGN_BUFFER := $(TOP_ALIGN_BUFFER)
+$(TOP_DIR)/4_1_cts.odb: private export TOP_ALIGN_STEP := $(TOP_ALIGN_STEP)
+$(TOP_DIR)/4_1_cts.odb: private export TOP_ALIGN_STAGES := $(TOP_ALIGN_STAGES)
 
 # $(call top_stage,STAGE,SCRIPT,FROM,SETTINGS,HOOKS): a stage that starts from the database FROM.
 # Settings are passed as $$(NAME), since the Makefile sets some of them after this file.
@@ -89,11 +105,12 @@ $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).key
 	$$(call run_layout,flow/top/$(2),$(TOP_DIR)/$(1).log)
 	@grep -h "^summary\|^wns\|^tns\|^worst\|^slack:\|^balance\|^\[INFO GRT-9010\]\|^Total  \|^\[INFO DRT-0199\]" $(TOP_DIR)/$(1).log || true
 endef
-$(eval $(call top_stage,4_1_cts,cts.tcl,3_place,$$(CTS_ROOT_BUFFER) $$(CTS_BUFFERS) $$(LAYOUT_CTS_OPTIONS) $(TOP_BLOCK_BALANCE),cts))
+$(eval $(call top_stage,4_0_tree,tree.tcl,3_place,$$(CTS_ROOT_BUFFER) $$(CTS_BUFFERS) $$(LAYOUT_TOP_CTS_OPTIONS) $(TOP_BLOCK_LEAD_SS) $(TOP_BLOCK_LEAD_FF),cts))
+$(eval $(call top_stage,4_1_cts,cts.tcl,4_0_tree,$(TOP_BLOCK_BALANCE) $(TOP_BLOCK_TARGET) $(TOP_ALIGN_BUFFER) $(TOP_ALIGN_STEP) $(TOP_ALIGN_STAGES),cts))
 $(eval $(call top_stage,4_2_repair,repair.tcl,4_1_cts,$$(SETUP_MARGIN) $$(LAYOUT_REPAIR_DESIGN_OPTIONS) $(TOP_SLEW_MARGIN),repair))
-$(eval $(call top_stage,4_3_hold,hold.tcl,4_2_repair,$$(HOLD_MARGIN),hold))
-$(eval $(call top_stage,5_1_grt,grt.tcl,4_3_hold,$(TOP_GRT_ADJUSTMENTS) $$(SETUP_MARGIN) $$(HOLD_MARGIN) $(TOP_SLEW_MARGIN),grt))
-$(eval $(call top_stage,5_2_route,route.tcl,5_1_grt,$$(SETUP_MARGIN) $$(HOLD_MARGIN) $(TOP_LONG_NET_SPAN),route route_repair))
+$(eval $(call top_stage,4_3_hold,hold.tcl,4_2_repair,$$(HOLD_MARGIN_PLACED) $$(LAYOUT_HOLD_OPTIONS),hold))
+$(eval $(call top_stage,5_1_grt,grt.tcl,4_3_hold,$(TOP_GRT_ADJUSTMENTS) $$(SETUP_MARGIN) $$(HOLD_MARGIN_GRT_eggplant_fpd) $$(LAYOUT_HOLD_OPTIONS) $(TOP_SLEW_MARGIN),grt))
+$(eval $(call top_stage,5_2_route,route.tcl,5_1_grt,$$(SETUP_MARGIN) $$(HOLD_MARGIN_ROUTED_eggplant_fpd) $$(LAYOUT_HOLD_OPTIONS) $(TOP_LONG_NET_SPAN),route route_repair))
 $(eval $(call top_stage,5_3_fill,fill.tcl,5_2_route,$$(FILL_CELLS),fill))
 $(eval $(call top_stage,6_final,final.tcl,5_3_fill,$(TOP_BLOCK_BALANCE),final))
 
@@ -130,7 +147,7 @@ checks-crossings-bad-case: $(TOP_DIR)/6_final.odb
 	@grep "crossings: FAIL, 1 shapes" $(TOP_DIR)/crossings_bad_case.log || { cat $(TOP_DIR)/crossings_bad_case.log; exit 1; }
 
 .PHONY: cts-$(TOP) grt-$(TOP) route-$(TOP) final-$(TOP) gds-$(TOP) layout-$(TOP) checks-crossings-bad-case
-cts-$(TOP): place-$(TOP) $(foreach stage,4_1_cts 4_2_repair 4_3_hold,$(TOP_DIR)/$(stage).odb $(TOP_DIR)/$(stage).png)
+cts-$(TOP): place-$(TOP) $(foreach stage,4_0_tree 4_1_cts 4_2_repair 4_3_hold,$(TOP_DIR)/$(stage).odb $(TOP_DIR)/$(stage).png)
 grt-$(TOP): cts-$(TOP) $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_1_grt.png
 route-$(TOP): grt-$(TOP) $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.png
 final-$(TOP): route-$(TOP) $(TOP_DIR)/5_3_fill.odb $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.png $(TOP_DIR)/crossings.log
