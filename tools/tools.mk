@@ -16,6 +16,13 @@ run_layout = $(LAYOUT) $(1) > $(2) 2>&1 || { grep -h "ERROR\|Error" $(2) | head;
 # Options of the router's own, passed to the flow's OpenROAD commands
 # Skew and slew bound the tree in the tree builder itself; without a bound it spends skew on timing.
 LAYOUT_CTS_OPTIONS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
+# The top's tree is built without reading the data paths. Skew on purpose moved the partitions' clock
+# pins from 35 ps ahead of their boundary registers to 33 ps behind them between two builds, and the
+# top's own alignment stages can only add delay.
+LAYOUT_TOP_CTS_OPTIONS = $(LAYOUT_CTS_OPTIONS) -no_timing
 # Buffer the scan enable too, which case analysis holds constant in both modes
 LAYOUT_REPAIR_DESIGN_OPTIONS := -case_ports
-export LAYOUT_CTS_OPTIONS LAYOUT_REPAIR_DESIGN_OPTIONS
+# Pad only the ends under the hold margin. By default the repair also keeps slack in hand at ends that meet
+# the margin narrowly: at the top's global route it put 1,768 buffers on 26 ends under the margin.
+LAYOUT_HOLD_OPTIONS := -hold_missed_only
+export LAYOUT_CTS_OPTIONS LAYOUT_TOP_CTS_OPTIONS LAYOUT_REPAIR_DESIGN_OPTIONS LAYOUT_HOLD_OPTIONS
