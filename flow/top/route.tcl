@@ -5,41 +5,13 @@ source flow/top/settings.tcl
 open_top_stage 5_1_grt
 run_hook route
 
-# Drive long nets with the strongest buffer of their flavour. A net that spans a partition can take
-# no repeater above it, and the sign-off's extraction reads such a net's far pin slower than the
-# router's own, so a weaker buffer there can break the slew limit after routing.
-set span_limit [expr {$::env(TOP_LONG_NET_SPAN) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+# Plan the long nets' drivers and repeaters. A run over a partition can take no repeater, and
+# sign-off's extraction reads its far pin slower than the router's own, so such a net keeps the
+# strongest buffer; every other long net is cut by repeaters in the bands and channels.
+source flow/top/repeaters.tcl
 global_route -start_incremental
-set upsized 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set driver ""
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend xs [$box xCenter]
-    lappend ys [$box yCenter]
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || [llength $xs] < 2} {
-    continue
-  }
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$span < $span_limit} {
-    continue
-  }
-  if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_([A-Z]+)$} [[$driver getMaster] getName] -> drive flavour] || $drive >= 16} {
-    continue
-  }
-  $driver swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_$flavour]
-  incr upsized
-}
-puts "route: $upsized buffers on nets over $::env(TOP_LONG_NET_SPAN) um made BUFx24"
+plan_long_nets $::env(TOP_LONG_NET_SPAN) $::env(TOP_REPEATER_REACH) $::env(TOP_REPEATER_CELL) \
+  $::env(TOP_STRONG_DRIVE) $::env(TOP_STRONG_BUFFER)
 detailed_placement
 global_route -end_incremental
 
@@ -51,3 +23,9 @@ run_hook route_repair
 # Check and save
 check_supplies
 save_stage 5_2_route
+
+# Report slews and slack on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_2_route.spef
+read_spef $build_dir/5_2_route.spef
+report_routed_limits func_ss {func_ss func_ff shift_ss shift_ff}

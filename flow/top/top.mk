@@ -72,9 +72,22 @@ $(TOP_DIR)/5_1_grt.odb: private export TOP_GRT_ADJUSTMENTS := $(TOP_GRT_ADJUSTME
 TOP_SLEW_MARGIN := 30
 $(TOP_LAYOUT_STAGES): private export TOP_SLEW_MARGIN := $(TOP_SLEW_MARGIN)
 
-# Span in um over which a net's buffer driver is made the strongest before detailed routing
-TOP_LONG_NET_SPAN := 150
+# Long nets before detailed routing. A net that spans more than TOP_LONG_NET_SPAN um is cut by
+# repeaters of TOP_REPEATER_CELL standing in rows within TOP_REPEATER_REACH um of its run. Where its
+# run over a partition has no row within that reach for longer than the span, its driver is kept at
+# a buffer of drive TOP_STRONG_DRIVE or more, or made TOP_STRONG_BUFFER.
+TOP_LONG_NET_SPAN := 140
+TOP_REPEATER_REACH := 20
+TOP_REPEATER_CELL := BUFx8_ASAP7_75t_R
+TOP_STRONG_DRIVE := 16
+TOP_STRONG_BUFFER := BUFx24
+TOP_LONG_NET_SETTINGS = $(TOP_LONG_NET_SPAN) $(TOP_REPEATER_REACH) $(TOP_REPEATER_CELL) $(TOP_STRONG_DRIVE) $(TOP_STRONG_BUFFER)
 $(TOP_DIR)/5_2_route.odb: private export TOP_LONG_NET_SPAN := $(TOP_LONG_NET_SPAN)
+$(TOP_DIR)/5_2_route.odb: private export TOP_REPEATER_REACH := $(TOP_REPEATER_REACH)
+$(TOP_DIR)/5_2_route.odb: private export TOP_REPEATER_CELL := $(TOP_REPEATER_CELL)
+$(TOP_DIR)/5_2_route.odb: private export TOP_STRONG_DRIVE := $(TOP_STRONG_DRIVE)
+$(TOP_DIR)/5_2_route.odb: private export TOP_STRONG_BUFFER := $(TOP_STRONG_BUFFER)
+$(TOP_DIR)/5_2_route.key: flow/top/repeaters.tcl
 
 # Largest gap in ps between the clock at the partitions' registers and at the top's own
 TOP_BLOCK_BALANCE := 30
@@ -93,7 +106,7 @@ $(eval $(call top_stage,4_1_cts,cts.tcl,3_place,$$(CTS_ROOT_BUFFER) $$(CTS_BUFFE
 $(eval $(call top_stage,4_2_repair,repair.tcl,4_1_cts,$$(SETUP_MARGIN) $$(LAYOUT_REPAIR_DESIGN_OPTIONS) $(TOP_SLEW_MARGIN),repair))
 $(eval $(call top_stage,4_3_hold,hold.tcl,4_2_repair,$$(HOLD_MARGIN),hold))
 $(eval $(call top_stage,5_1_grt,grt.tcl,4_3_hold,$(TOP_GRT_ADJUSTMENTS) $$(SETUP_MARGIN) $$(HOLD_MARGIN) $(TOP_SLEW_MARGIN),grt))
-$(eval $(call top_stage,5_2_route,route.tcl,5_1_grt,$$(SETUP_MARGIN) $$(HOLD_MARGIN) $(TOP_LONG_NET_SPAN),route route_repair))
+$(eval $(call top_stage,5_2_route,route.tcl,5_1_grt,$$(SETUP_MARGIN) $$(HOLD_MARGIN) $(TOP_LONG_NET_SETTINGS),route route_repair))
 $(eval $(call top_stage,5_3_fill,fill.tcl,5_2_route,$$(FILL_CELLS),fill))
 $(eval $(call top_stage,6_final,final.tcl,5_3_fill,$(TOP_BLOCK_BALANCE),final))
 
