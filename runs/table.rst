@@ -57,6 +57,9 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 44    vote_tile   ECO, release bars: PASS     +14.8     0         +12.8      .            0      8,355 (57%)   ``release_1_0``
 45    top         release bars: FAIL          +49.2     0         +14.5      .            0      3,493         ``release_1_0``
 46    top         ECO tile, release: FAIL     +49.2     0         +14.5      .            0      3,493         ``release_1_0``
+47    top         run 45, electrical only     .         .         .          .            .      .             ``top_repeaters``
+48    top         6_final, planned long nets  +39.0     0         +14.4      0            0      .             ``top_repeaters``
+49    top         run 48, electrical only     .         .         .          .            .      .             ``top_repeaters``
 ====  ==========  ==========================  ========  ========  =========  ===========  =====  ============  ==========================
 
 Runs 1 to 3 and 8 to 11 are on the RTL as it stood before the changes that landed during this work
@@ -91,3 +94,7 @@ their mutants alone.
 Runs 42 to 46 are the release build of commit ``45557fb``, one call of ``make signoff`` from an
 empty folder with every run at the release bars. Every recorded figure came out as in runs 35 to
 41. Runs 45 and 46 fail on their mutants alone, whose survivors are proved unreachable.
+
+Run 48 rebuilt the top's route stage with drivers and repeaters planned from the rows in place of
+run 38's BUFx24 on every net over 150 um, with the router's own figures. Runs 47 and 49 are the
+sign-off's electrical group alone, on the release layout of run 45 and on run 48.
