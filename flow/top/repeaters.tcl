@@ -183,7 +183,7 @@ proc plan_long_nets {limit reach repeater_cell strong_drive strong_buffer} {
   set crossing {}
   set long {}
 
-  # Sort the long nets by the bare stretch of their run
+  # Part the long nets by the bare stretch of their run
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL"} {
       continue
