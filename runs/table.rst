@@ -60,6 +60,7 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 47    top         run 45, electrical only     .         .         .          .            .      .             ``top_repeaters``
 48    top         6_final, planned long nets  +39.0     0         +14.4      0            0      .             ``top_repeaters``
 49    top         run 48, electrical only     .         .         .          .            .      .             ``top_repeaters``
+50    top         run 48, slack only          +49.1     0         +14.5      .            .      .             ``top_repeaters``
 ====  ==========  ==========================  ========  ========  =========  ===========  =====  ============  ==========================
 
 Runs 1 to 3 and 8 to 11 are on the RTL as it stood before the changes that landed during this work
@@ -97,4 +98,5 @@ empty folder with every run at the release bars. Every recorded figure came out 
 
 Run 48 rebuilt the top's route stage with drivers and repeaters planned from the rows in place of
 run 38's BUFx24 on every net over 150 um, with the router's own figures. Runs 47 and 49 are the
-sign-off's electrical group alone, on the release layout of run 45 and on run 48.
+sign-off's electrical group alone, on the release layout of run 45 and on run 48, and run 50 its
+slack group alone on run 48.

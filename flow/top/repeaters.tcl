@@ -229,17 +229,17 @@ proc plan_long_nets {limit reach repeater_cell strong_drive strong_buffer} {
       incr made_strong
     }
   }
-  puts [format "repeaters: %d nets cross a partition with more than %.0f um out of reach of a row; %d strong drivers, %d of them made %s" \
+  puts [format "repeaters: %d nets cross a partition with %.0f um or more out of reach of a row; %d strong drivers, %d of them made %s" \
     [llength $crossing] [expr {$limit / $dbu}] $strong $made_strong $strong_buffer]
 
   # Cut the other long nets
   set repeaters {}
   foreach net $long {
     set added [split_long_net $net $limit $rows $reach $repeater_cell 0]
-    puts [format "repeaters: %s, %d repeaters" [$net getName] [llength $added]]
+    puts [format "repeaters: %s cut into %d parts" [$net getName] [expr {[llength $added] + 1}]]
     set repeaters [concat $repeaters $added]
   }
-  puts [format "repeaters: %d other nets over %.0f um, %d repeaters planned" [llength $long] [expr {$limit / $dbu}] [llength $repeaters]]
+  puts [format "repeaters: other nets of %.0f um or more %d, repeaters planned %d" [expr {$limit / $dbu}] [llength $long] [llength $repeaters]]
 }
 
 # Print the worst slews of one scene against the limit, and the slack of every scene
