@@ -72,10 +72,10 @@ $(TOP_DIR)/5_1_grt.odb: private export TOP_GRT_ADJUSTMENTS := $(TOP_GRT_ADJUSTME
 TOP_SLEW_MARGIN := 30
 $(TOP_LAYOUT_STAGES): private export TOP_SLEW_MARGIN := $(TOP_SLEW_MARGIN)
 
-# Long nets before detailed routing. A net that spans more than TOP_LONG_NET_SPAN um is cut by
+# Long nets before detailed routing. A net whose pins span TOP_LONG_NET_SPAN um or more is cut by
 # repeaters of TOP_REPEATER_CELL standing in rows within TOP_REPEATER_REACH um of its run. Where its
-# run over a partition has no row within that reach for longer than the span, its driver is kept at
-# a buffer of drive TOP_STRONG_DRIVE or more, or made TOP_STRONG_BUFFER.
+# run over a partition has no row within that reach for the span or more, its driver is kept at a
+# buffer of drive TOP_STRONG_DRIVE or more, or made TOP_STRONG_BUFFER.
 TOP_LONG_NET_SPAN := 140
 TOP_REPEATER_REACH := 20
 TOP_REPEATER_CELL := BUFx8_ASAP7_75t_R
