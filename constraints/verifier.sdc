@@ -57,7 +57,7 @@ if {$mode eq "shift"} {
 # accepts at an output that a register here drives, in ps from the mean clock at the registers. Both are
 # derived from the routed top at FF, less OCV and skew (doc/plan.rst, section Partition budgets).
 # Scan inputs and scan enable keep 0, and so does the line table's data, which no register here drives.
-set earliest_in 25
+set earliest_in 35
 set earliest_out -10
 proc budget_inputs {outside budget ports {earliest 0}} {
   set_input_delay {*}$outside -max $budget $ports

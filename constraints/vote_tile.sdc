@@ -56,7 +56,7 @@ if {$mode eq "shift"} {
 # accepts at an output that a register here drives, in ps from the mean clock at the registers. Both are
 # derived from the routed top at FF, less OCV and skew (doc/plan.rst, section Partition budgets).
 # The tile index, scan inputs and scan enable keep 0.
-set earliest_in 15
+set earliest_in 20
 set earliest_out -10
 proc budget_inputs {outside budget ports {earliest 0}} {
   set_input_delay {*}$outside -max $budget $ports

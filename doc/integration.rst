@@ -270,9 +270,28 @@ Partition budgets
 =================
 
 Each partition gives 700 ps of outside delay to every input and output in ``func`` and 3,000 ps in ``shift``, against the mean clock arrival at its registers.
-The verifier's inputs that a register of the top drives have a minimum delay of 15 ps, derived in the plan from the clock to output of those registers at FF (46.7 ps) and the top's OCV and skew, which leave 31.5 ps at the earliest pin.
-Every other port has a minimum delay of 0 ps, and the tile keeps 0 ps because the suppression ECO is made on its frozen database.
-The values stand in ``constraints/vote_tile.sdc`` and ``constraints/verifier.sdc``.
+Inputs that a register of the top drives, and outputs that a register of the partition drives, carry a minimum delay against the partition's mean clock arrival.
+The plan derives them, in the section Hold budgets and margins, from the earliest change that the routed top gives at each partition's inputs at FF once its clock alignment stands (34.9 ps at the tiles and 48.6 ps at the verifier), less the reconvergence credit and 5 ps for the movement of the tree between builds.
+
+.. list-table:: Minimum outside delays of the partitions
+   :header-rows: 1
+
+   * - Ports
+     - ``vote_tile``
+     - ``verifier``
+   * - Inputs that a register of the top drives
+     - 20 ps
+     - 35 ps
+   * - Outputs that a register of the partition drives
+     - -10 ps
+     - -10 ps
+   * - Tile index, scan inputs, scan enable, scan outputs, line-table data
+     - 0 ps
+     - 0 ps
+
+A minimum output delay of -10 ps means that the top needs each output held for 10 ps after the partition's clock.
+The top's clock tree places each partition's registers within 10 ps of the top's registers on its ports at FF, which these budgets rely on.
+The values stand in ``constraints/vote_tile.sdc`` and ``constraints/verifier.sdc``, which ``make handoff`` copies into the hand-off folder as ``vote_tile.sdc`` and ``verifier.sdc``.
 Every partition port is registered inside its partition.
 
 .. list-table:: Budget of a path between two partitions in ``func``

@@ -50,9 +50,17 @@ $(BUILD)/handoff/$(1)/verifier%: $(BUILD)/verifier/verifier%
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
+# Partition budgets: each partition's constraints, with their minimum and maximum outside delays
+$(BUILD)/handoff/$(1)/vote_tile.sdc: constraints/vote_tile.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(BUILD)/handoff/$(1)/verifier.sdc: constraints/verifier.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
 HANDOFF_FILES_$(1) = $$(HANDOFF_TOP_VIEWS_$(1)) $(BUILD)/handoff/$(1)/eggplant_fpd.gds \
   $(BUILD)/handoff/$(1)/eggplant_fpd.v $(BUILD)/handoff/$(1)/eggplant_fpd.spef \
-  $(foreach block,vote_tile verifier,$(BUILD)/handoff/$(1)/$(block).v \
+  $(foreach block,vote_tile verifier,$(BUILD)/handoff/$(1)/$(block).v $(BUILD)/handoff/$(1)/$(block).sdc \
     $(foreach corner,$(CORNERS),$(BUILD)/handoff/$(1)/$(block)_$(corner).spef))
 
 # List each file with its size, digest and source
@@ -68,6 +76,8 @@ $(BUILD)/handoff/$(1)/MANIFEST: $$(HANDOFF_FILES_$(1)) scripts/handoff_manifest.
 	  --entry eggplant_fpd.spef $(BUILD)/eggplant_fpd/6_final.spef "top final stage extraction" \
 	  --entry vote_tile.v $(2)/vote_tile.v "tile views" \
 	  --entry verifier.v $(BUILD)/verifier/verifier.v "verifier views" \
+	  --entry vote_tile.sdc constraints/vote_tile.sdc "partition budgets of the tile, both modes" \
+	  --entry verifier.sdc constraints/verifier.sdc "partition budgets of the verifier, both modes" \
 	  $$(foreach corner,$$(CORNERS),--entry vote_tile_$$(corner).spef $(2)/vote_tile_$$(corner).spef "tile views" \
 	    --entry verifier_$$(corner).spef $(BUILD)/verifier/verifier_$$(corner).spef "verifier views")
 	@mv $$@.new $$@

@@ -30,17 +30,17 @@ reason = "scan flops are swapped in and stitched by location after placement"
 [[timing.port]]
 name = "sts_line_*"
 modes = ["func"]
-input_ns = [0.025, 0.35]
+input_ns = [0.035, 0.35]
 output_ns = [0.0, 0.35]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 # Partition budgets: 0.7 ns outside the verifier on every other port, 30% of the period in scan shift.
-# Inputs driven by the top's registers change no earlier than 25 ps after the clock (constraints/verifier.sdc).
+# Inputs driven by the top's registers change no earlier than 35 ps after the clock (constraints/verifier.sdc).
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.025, 0.7]
+input_ns = [0.035, 0.7]
 output_ns = [0.0, 0.7]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
@@ -48,7 +48,7 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.025, 3.0]
+input_ns = [0.035, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10

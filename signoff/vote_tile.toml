@@ -27,11 +27,11 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
 
 # Partition budgets: 0.7 ns outside the tile on every port, 30% of the period in scan shift.
-# Inputs driven by the top's registers change no earlier than 15 ps after the clock (constraints/vote_tile.sdc).
+# Inputs driven by the top's registers change no earlier than 20 ps after the clock (constraints/vote_tile.sdc).
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.015, 0.7]
+input_ns = [0.020, 0.7]
 output_ns = [0.0, 0.7]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
@@ -39,7 +39,7 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.015, 3.0]
+input_ns = [0.020, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10

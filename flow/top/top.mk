@@ -68,6 +68,12 @@ $(TOP_LAYOUT_STAGES): private export CTS_BLOCK_BALANCE = $(TOP_BLOCK_BALANCE)
 TOP_GRT_ADJUSTMENTS := M2 0.20 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10
 $(TOP_DIR)/5_1_grt.odb: private export TOP_GRT_ADJUSTMENTS := $(TOP_GRT_ADJUSTMENTS)
 
+# Setup margin of the top's repairs, in ps. Flat timing counts the port budgets from the mean clock at every
+# register, the partitions' included, and the aligned tiles put that mean 11 to 14 ps later at SS than the
+# mean at the top's own registers, which the top's constraints count from.
+TOP_SETUP_MARGIN := 20
+$(TOP_LAYOUT_STAGES): private export SETUP_MARGIN := $(TOP_SETUP_MARGIN)
+
 # Share of each slew limit that the top's repairs keep in hand for the routed wires, in percent
 TOP_SLEW_MARGIN := 30
 $(TOP_LAYOUT_STAGES): private export TOP_SLEW_MARGIN := $(TOP_SLEW_MARGIN)
@@ -120,10 +126,10 @@ $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).key
 endef
 $(eval $(call top_stage,4_0_tree,tree.tcl,3_place,$$(CTS_ROOT_BUFFER) $$(CTS_BUFFERS) $$(LAYOUT_TOP_CTS_OPTIONS) $(TOP_BLOCK_LEAD_SS) $(TOP_BLOCK_LEAD_FF),cts))
 $(eval $(call top_stage,4_1_cts,cts.tcl,4_0_tree,$(TOP_BLOCK_BALANCE) $(TOP_BLOCK_TARGET) $(TOP_ALIGN_BUFFER) $(TOP_ALIGN_STEP) $(TOP_ALIGN_STAGES),cts))
-$(eval $(call top_stage,4_2_repair,repair.tcl,4_1_cts,$$(SETUP_MARGIN) $$(LAYOUT_REPAIR_DESIGN_OPTIONS) $(TOP_SLEW_MARGIN),repair))
+$(eval $(call top_stage,4_2_repair,repair.tcl,4_1_cts,$(TOP_SETUP_MARGIN) $$(LAYOUT_REPAIR_DESIGN_OPTIONS) $(TOP_SLEW_MARGIN),repair))
 $(eval $(call top_stage,4_3_hold,hold.tcl,4_2_repair,$$(HOLD_MARGIN_PLACED) $$(LAYOUT_HOLD_OPTIONS),hold))
-$(eval $(call top_stage,5_1_grt,grt.tcl,4_3_hold,$(TOP_GRT_ADJUSTMENTS) $$(SETUP_MARGIN) $$(HOLD_MARGIN_GRT_eggplant_fpd) $$(LAYOUT_HOLD_OPTIONS) $(TOP_SLEW_MARGIN),grt))
-$(eval $(call top_stage,5_2_route,route.tcl,5_1_grt,$$(SETUP_MARGIN) $$(HOLD_MARGIN_ROUTED_eggplant_fpd) $$(LAYOUT_HOLD_OPTIONS) $(TOP_LONG_NET_SETTINGS),route route_repair))
+$(eval $(call top_stage,5_1_grt,grt.tcl,4_3_hold,$(TOP_GRT_ADJUSTMENTS) $(TOP_SETUP_MARGIN) $$(HOLD_MARGIN_GRT_eggplant_fpd) $$(LAYOUT_HOLD_OPTIONS) $(TOP_SLEW_MARGIN),grt))
+$(eval $(call top_stage,5_2_route,route.tcl,5_1_grt,$(TOP_SETUP_MARGIN) $$(HOLD_MARGIN_ROUTED_eggplant_fpd) $$(LAYOUT_HOLD_OPTIONS) $(TOP_LONG_NET_SETTINGS),route route_repair))
 $(eval $(call top_stage,5_3_fill,fill.tcl,5_2_route,$$(FILL_CELLS),fill))
 $(eval $(call top_stage,6_final,final.tcl,5_3_fill,$(TOP_BLOCK_BALANCE),final))
 
