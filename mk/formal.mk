@@ -2,11 +2,12 @@
 
 FORMAL_DIR := $(BUILD)/formal
 FORMAL_PROOFS := segments_slot sequencer_segments tracker_merge repeater_skid sequencer_frame_reset \
-  tracker_reset_update bank_three_votes pos_drain_lanes pos_drain_clear pos_drain_control
+  tracker_reset_update bank_three_votes pos_drain_lanes pos_drain_clear pos_drain_control verify_segments \
+  pos_drain_twelve
 FORMAL_FALSE := segments_slot:open_start sequencer_segments:second_pulse tracker_merge:free_gap \
   repeater_skid:flush_any sequencer_frame_reset:fifteen_cycles tracker_reset_update:early_offer \
   bank_three_votes:four_lanes pos_drain_lanes:during_clear pos_drain_clear:any_abort \
-  pos_drain_control:release_held
+  pos_drain_control:release_held verify_segments:free_start pos_drain_twelve:three_tiles
 
 .PHONY: formal formal-test
 formal: $(addprefix formal-,$(FORMAL_PROOFS))

@@ -1,0 +1,53 @@
+// Sources of the whole top, with the models of the macros and the clock gate
+rtl/common/fpd_coeff_pkg.sv
+rtl/common/clock_gate.sv
+rtl/common/reset_sync.sv
+rtl/common/sram_1r1w_128x64.sv
+rtl/common/sram_sp_256x64.sv
+rtl/common/sync_2ff.sv
+rtl/vote_tile/vote_tile.sv
+rtl/vote_tile/vote_tile_bank.sv
+rtl/vote_tile/vote_tile_control.sv
+rtl/vote_tile/vote_tile_crossbar.sv
+rtl/vote_tile/vote_tile_dispatch.sv
+rtl/vote_tile/vote_tile_fifo.sv
+rtl/vote_tile/vote_tile_issue.sv
+rtl/vote_tile/vote_tile_lanes.sv
+rtl/vote_tile/vote_tile_matcher.sv
+rtl/vote_tile/vote_tile_peak_list.sv
+rtl/vote_tile/vote_tile_peak_sort.sv
+rtl/vote_tile/vote_tile_peak_test.sv
+rtl/vote_tile/vote_tile_pos_fifo.sv
+rtl/vote_tile/vote_tile_positions.sv
+rtl/vote_tile/vote_tile_scan.sv
+rtl/vote_tile/vote_tile_segments.sv
+rtl/vote_tile/vote_tile_tracker.sv
+rtl/verifier/verifier.sv
+rtl/verifier/verifier_autocorr.sv
+rtl/verifier/verifier_control.sv
+rtl/verifier/verifier_dashed.sv
+rtl/verifier/verifier_divider.sv
+rtl/verifier/verifier_hist_bank.sv
+rtl/verifier/verifier_hist_clear.sv
+rtl/verifier/verifier_lag_mac.sv
+rtl/verifier/verifier_line_table.sv
+rtl/verifier/verifier_pairing.sv
+rtl/verifier/verifier_period.sv
+rtl/verifier/verifier_pos_lane.sv
+rtl/verifier/verifier_size_snap.sv
+rtl/top/eggplant_fpd.sv
+rtl/top/top_config_registers.sv
+rtl/top/top_distributor.sv
+rtl/top/top_edge_input.sv
+rtl/top/top_record_queue.sv
+rtl/top/top_register_file.sv
+rtl/top/top_register_port.sv
+rtl/top/top_result_queue.sv
+rtl/top/top_ring_repeater.sv
+rtl/top/top_sequencer.sv
+rtl/top/top_stream_repeater.sv
+rtl/top/top_tile_port.sv
+rtl/top/top_verifier_port.sv
+tb/macros/fakeram_256x64.sv
+tb/macros/fakeregfile_128x64.sv
+tb/cells/ICGx1_ASAP7_75t_R.sv
