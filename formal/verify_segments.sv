@@ -200,6 +200,36 @@ module verify_segments_check (
     end
   end
 
+  // No histogram clear waits or runs in a drain that reads the position status, nor in the three
+  // cycles before it
+  logic        accept_enable;
+  logic        drain;
+  logic [2:0]  reset_age;
+  logic [2:0]  accept_history;
+
+  assign accept_enable = dut.u_verifier.accept_enable;
+`ifdef RESET_CLEAR
+  assign drain = (phase == PHASE_DRAIN && (state == STATE_FINISH || (state == STATE_ABORT && pass2_started))) ||
+                 (state == 3'd0 && reset_age == 3'd7);
+`else
+  assign drain = phase == PHASE_DRAIN && (state == STATE_FINISH || (state == STATE_ABORT && pass2_started));
+`endif
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      reset_age <= 3'd0;
+    end else if (reset_age != 3'd7) begin
+      reset_age <= reset_age + 3'd1;
+    end
+    accept_history <= {accept_history[1:0], accept_enable};
+  end
+
+  always_comb begin
+    if (!initial_cycle && core_reset_n && drain) begin
+      assert (reset_age >= 3'd4 && accept_history == 3'b111 && accept_enable);
+    end
+  end
+
 `ifndef FREE_START
   // Records of each tile that are still to reach the verifier's port
   logic [4:0]  to_send [4];

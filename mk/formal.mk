@@ -7,7 +7,8 @@ FORMAL_PROOFS := segments_slot sequencer_segments tracker_merge repeater_skid se
 FORMAL_FALSE := segments_slot:open_start sequencer_segments:second_pulse tracker_merge:free_gap \
   repeater_skid:flush_any sequencer_frame_reset:fifteen_cycles tracker_reset_update:early_offer \
   bank_three_votes:four_lanes pos_drain_lanes:during_clear pos_drain_clear:any_abort \
-  pos_drain_control:release_held verify_segments:free_start pos_drain_twelve:three_tiles
+  pos_drain_control:release_held verify_segments:free_start verify_segments:reset_clear \
+  pos_drain_twelve:three_tiles
 
 .PHONY: formal formal-test
 formal: $(addprefix formal-,$(FORMAL_PROOFS))
