@@ -18,6 +18,8 @@ module verify_segments_check (
   input  logic [11:0] scan_in
 );
 
+  localparam logic [2:0] STATE_RESET_CLEAR = 3'd0;
+  localparam logic [2:0] STATE_PASS1 = 3'd2;
   localparam logic [2:0] STATE_BETWEEN = 3'd3;
   localparam logic [2:0] STATE_PASS2 = 3'd4;
   localparam logic [2:0] STATE_FINISH = 3'd5;
@@ -210,7 +212,7 @@ module verify_segments_check (
   assign accept_enable = dut.u_verifier.accept_enable;
 `ifdef RESET_CLEAR
   assign drain = (phase == PHASE_DRAIN && (state == STATE_FINISH || (state == STATE_ABORT && pass2_started))) ||
-                 (state == 3'd0 && reset_age == 3'd7);
+                 (state == STATE_RESET_CLEAR && reset_age == 3'd7);
 `else
   assign drain = phase == PHASE_DRAIN && (state == STATE_FINISH || (state == STATE_ABORT && pass2_started));
 `endif
@@ -230,7 +232,10 @@ module verify_segments_check (
     end
   end
 
+  // Invariants that carry the induction. They hold only with the real tile control, so free_start
+  // leaves them out.
 `ifndef FREE_START
+
   // Records of each tile that are still to reach the verifier's port
   logic [4:0]  to_send [4];
   logic [4:0]  in_flight [4];
@@ -265,7 +270,7 @@ module verify_segments_check (
   always_comb begin
     if (settled) begin
       assert (state <= 3'd6 && phase <= 3'd5);
-      assert (!(state == 3'd2 || (state == STATE_BETWEEN && phase != PHASE_START)) || !pass2_started);
+      assert (!(state == STATE_PASS1 || (state == STATE_BETWEEN && phase != PHASE_START)) || !pass2_started);
       assert (!(state == STATE_PASS2 || (state == STATE_BETWEEN && phase == PHASE_START)) || pass2_started);
       assert (!(state == STATE_FINISH && (phase == PHASE_DRAIN || phase == PHASE_SEGMENTS)) || pass2_started);
       assert (!segments_pulse || (state == STATE_FINISH && phase == PHASE_SEGMENTS && hold_count == 4'd0));
@@ -339,7 +344,6 @@ module verify_segments_check (
       end
       if (segments_waiting) begin
         assert (hist_dirty && !sts_hist_ready && !port_hist_ready);
-        assert (!(state == STATE_ABORT && pass2_started));
       end
       if (state == STATE_ABORT && pass2_started) begin
         assert (!segments_waiting);
