@@ -99,10 +99,14 @@ $(BUILD)/$(1)/%: export MACRO_LIBS := $(call macro_libs,$(1))
 $(BUILD)/$(1)/%: export MACRO_LEFS := $(call macro_lefs,$(1))
 $(BUILD)/$(1)/%: export ECO_ROOM := $(ECO_ROOM_$(1))
 $(BUILD)/$(1)/%: export PORT_BUFFERS := $(PORT_BUFFERS_$(1))
+$(BUILD)/$(1)/%: export SPARE_UNITS := $(SPARE_UNITS_$(1))
+$(BUILD)/$(1)/%: export SPARE_GROUPS := $(SPARE_GROUPS_$(1))
+$(BUILD)/$(1)/%: export SPARE_DISTANCE := $(SPARE_DISTANCE_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_environment,$(level))))
 export PLATFORM_DIR SS_LIBS TT_LIBS FF_LIBS TECH_LEF CELL_LEFS DONT_USE LAYOUT_DONT_USE THREADS SCAN_CHAINS SCAN_EXCLUDE FLOW_HOOKS
 export CTS_ROOT_BUFFER CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN GRT_ADJUSTMENT FILL_CELLS
+export SPARE_GROUP SPARE_TIES SPARE_CLOCK
 
 FLOW_COMMON := $(wildcard flow/common/*.tcl) flow/settings.mk tools/tools.mk
 
@@ -160,7 +164,7 @@ $(BUILD)/$(1)/2_2_pdn.odb: $(BUILD)/$(1)/pdn.key
 	$(call run_layout,flow/partition/pdn.tcl,$(BUILD)/$(1)/2_2_pdn.log)
 
 $(BUILD)/$(1)/place.key: $(BUILD)/$(1)/2_2_pdn.odb FORCE
-	$$(call stage_key,$$@,$$< flow/partition/place.tcl $$(call hooks,place) constraints/$(1).sdc $(PARTITION_COMMON),$(PLACE_DENSITY_$(1)) $(SCAN_CHAINS) $(ECO_ROOM_$(1)) $(PORT_BUFFERS_$(1)) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS))
+	$$(call stage_key,$$@,$$< flow/partition/place.tcl $$(call hooks,place) constraints/$(1).sdc $(PARTITION_COMMON),$(PLACE_DENSITY_$(1)) $(SCAN_CHAINS) $(ECO_ROOM_$(1)) $(PORT_BUFFERS_$(1)) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(SPARE_GROUP) $(SPARE_TIES) $(SPARE_CLOCK) $(SPARE_UNITS_$(1)) $(SPARE_GROUPS_$(1)) $(SPARE_DISTANCE_$(1)) $(LAYOUT_SETTINGS))
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.key
 	PLACE_DENSITY=$(PLACE_DENSITY_$(1)) $(call run_layout,flow/partition/place.tcl,$(BUILD)/$(1)/3_place.log)
 

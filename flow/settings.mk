@@ -49,3 +49,26 @@ PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 
 # Keep the synchronizers' two stages out of the scan chains, so that a first stage drives its second stage alone
 SCAN_EXCLUDE := *.stage1* *.stage2*
+
+# Spare cells
+
+# One group: the gates that a late fix most often needs, two scan flops and a clock gate, with a
+# TIEHI and a TIELO that hold every input. The kit has no 2:1 mux, so AO22 stands in, with one of
+# the group's inverters on its select.
+SPARE_GROUP := INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R \
+  NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
+  AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R \
+  AO22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R ICGx1_ASAP7_75t_R
+SPARE_TIES := TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R
+
+# Spare flops and clock gates hang on the core clock, so that every register is clocked
+SPARE_CLOCK := clk
+
+# Groups of each partition: one at each listed unit as {group pattern}, the rest spread over the
+# core, and the farthest in um that a point of the core may lie from a group
+SPARE_UNITS_vote_tile := {peak_scan u_scan.*} {peak_test u_peak_test.*} {tracker g_tracker*.u_tracker.*}
+SPARE_GROUPS_vote_tile := 20
+SPARE_DISTANCE_vote_tile := 25
+SPARE_UNITS_verifier := {pairing u_pairing.*} {period u_period.*} {size_snap u_size_snap.*}
+SPARE_GROUPS_verifier := 23
+SPARE_DISTANCE_verifier := 30

@@ -17,6 +17,10 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # Stitch the chains by location
 source flow/common/scan_stitch.tcl
 
+# Add the spare cells once the chains are stitched. The spare flops stay off the chains, so that a
+# fix that takes one into use changes no chain.
+source flow/common/spares.tcl
+
 # Put a buffer on the ports, so that no port meets logic directly
 estimate_parasitics -placement
 buffer_ports {*}$::env(PORT_BUFFERS) -buffer_cell BUFx2_ASAP7_75t_R
@@ -28,6 +32,9 @@ repair_timing -setup
 # Legalize and join the new cells to the grid
 detailed_placement
 global_connect
+
+# Count the spares and their reach
+source flow/common/spare_report.tcl
 
 # Check and save
 check_placement

@@ -31,17 +31,21 @@ report_checks -path_delay max -to [get_cells $memories] -group_path_count 3 -for
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_setup -verbose
 
-# Count cells by threshold voltage and the core's use
+# Count cells by threshold voltage and the core's use, with the spare cells apart
 set flavours {R 0 L 0 SL 0}
 set cells 0
+set spares 0
 set area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
   if {[$master isBlock] || [$master getType] ne "CORE"} {
-    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
     continue
   }
-  set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    continue
+  }
   incr cells
   if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
     dict incr flavours $flavour
@@ -51,6 +55,7 @@ set core [[ord::get_db_block] getCoreArea]
 puts [format "cells: %d logic cells, RVT %d, LVT %d, SLVT %d (%.1f%%)" $cells \
   [dict get $flavours R] [dict get $flavours L] [dict get $flavours SL] \
   [expr {100.0 * [dict get $flavours SL] / $cells}]]
+puts "cells: $spares spare cells apart"
 puts [format "utilization: %.1f%% of a core of %.2f x %.2f um" \
   [expr {100.0 * $area / ([$core dx] * [$core dy] / 1e6)}] [expr {[$core dx] / 1000.0}] [expr {[$core dy] / 1000.0}]]
 run_hook report

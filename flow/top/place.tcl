@@ -19,6 +19,10 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # Stitch the top's own chains by location
 source flow/top/scan_stitch.tcl
 
+# Add the spare cells once the chains are stitched. The spare flops stay off the chains, so that a
+# fix that takes one into use changes no chain.
+source flow/common/spares.tcl
+
 # Repair slew, load and fanout, the scan enable included, then setup
 estimate_parasitics -placement
 repair_design {*}$::env(LAYOUT_REPAIR_DESIGN_OPTIONS)
@@ -26,5 +30,8 @@ repair_timing -setup
 
 # Legalize
 detailed_placement
+
+# Count the spares and their reach, then check
+source flow/common/spare_report.tcl
 check_placement
 save_stage 3_place

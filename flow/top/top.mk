@@ -42,7 +42,7 @@ $(TOP_DIR)/2_2_pdn.odb: $(TOP_DIR)/pdn.key
 
 # Placement
 $(TOP_DIR)/place.key: $(TOP_DIR)/2_2_pdn.odb FORCE
-	$(call stage_key,$@,$< flow/top/place.tcl flow/top/scan_stitch.tcl constraints/$(TOP).sdc $(FLOW_COMMON),$(TOP_PLACE_DENSITY) $(TOP_SCAN_CHAINS) $(TOP_SCAN_BAND))
+	$(call stage_key,$@,$< flow/top/place.tcl flow/top/scan_stitch.tcl constraints/$(TOP).sdc $(FLOW_COMMON),$(TOP_PLACE_DENSITY) $(TOP_SCAN_CHAINS) $(TOP_SCAN_BAND) $(TOP_SPARE_SETTINGS))
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.key
 	$(call run_layout,flow/top/place.tcl,$(TOP_DIR)/3_place.log)
 
@@ -171,3 +171,13 @@ checks-$(TOP): $(TOP_DIR)/3_place.odb
 
 checks-bad-cases:
 	$(PYTHON) scripts/checks/bad_cases.py --folder $(CHECKS_DIR)/bad_cases
+
+# Spare cells
+
+# The top's groups, as the partitions' in flow/settings.mk. Its logic lies in thin bands between
+# the partitions, so the groups reach farther.
+SPARE_UNITS_$(TOP) := {sequencer u_sequencer.*} {distributor u_distributor.*} {register_file u_register_file.*}
+SPARE_GROUPS_$(TOP) := 11
+SPARE_DISTANCE_$(TOP) := 110
+TOP_SPARE_SETTINGS = $(SPARE_GROUP) $(SPARE_TIES) $(SPARE_CLOCK) $(SPARE_UNITS_$(TOP)) $(SPARE_GROUPS_$(TOP)) \
+  $(SPARE_DISTANCE_$(TOP))
