@@ -39,11 +39,11 @@ set area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
-    continue
-  }
   if {[string match spare_* [$inst getName]]} {
     incr spares
+    continue
+  }
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
     continue
   }
   incr cells
