@@ -168,8 +168,14 @@ def trace_chains(design, macros, block_names):
         if members:
             chains.append({"in": port, "out": end, "flops": members,
                            "clocks": {clock_root(flop) for flop in members}})
-    scan_flops = [name for name, entry in design["components"].items() if entry["master"].startswith("SDF")]
-    return chains, passing, scan_flops
+    # An unused spare flop (spare_*, its output open) stays off the chains until a fix takes it into use
+    scan_flops = []
+    spare_flops = []
+    for name, entry in design["components"].items():
+        if entry["master"].startswith("SDF"):
+            unused_spare = name.startswith("spare_") and not outputs(name)
+            (spare_flops if unused_spare else scan_flops).append(name)
+    return chains, passing, scan_flops, spare_flops
 
 
 def main():
@@ -261,11 +267,12 @@ def main():
         print("SKIPPED: chains not stitched")
     else:
         try:
-            chains, passing, scan_flops = trace_chains(design, macros, set(block_boxes))
+            chains, passing, scan_flops, spare_flops = trace_chains(design, macros, set(block_boxes))
         except (CheckError, KeyError) as error:
             fail_to_run(f"scan trace: {error}")
         for port, names in passing:
             print(f"info scan: {port} passes to {', '.join(names)}")
+        print(f"info scan: {len(spare_flops)} unused spare flops left off the chains")
         if not chains:
             report.item("scan chains", False, f"no chain found from a scan_in port ({len(scan_flops)} scan flops)")
         else:

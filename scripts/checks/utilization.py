@@ -32,7 +32,7 @@ def measure(design, macros, sites):
         outline = f"die polygon of {len(points)} corners"
 
     # Sum the netlist's logic, the cells that repair added, taps and memories
-    logic = repair = taps = 0.0
+    logic = repair = taps = spares = 0.0
     for name, entry in design["components"].items():
         if name in memories:
             continue
@@ -42,16 +42,18 @@ def measure(design, macros, sites):
         area = master["size"][0] * master["size"][1]
         if PHYSICAL_ONLY.match(entry["master"]):
             taps += area
+        elif name.startswith("spare_"):
+            spares += area
         elif entry["source"] == "TIMING":
             repair += area
         else:
             logic += area
     memory = sum((box[2] - box[0]) * (box[3] - box[1]) for box in memories.values())
     print(f"utilization: {outline} = {core_area:.1f} um2")
-    print(f"utilization: netlist cells {logic:.1f} um2, repair cells {repair:.1f} um2, "
+    print(f"utilization: netlist cells {logic:.1f} um2, repair cells {repair:.1f} um2, spare cells {spares:.1f} um2, "
           f"{len(memories)} blocks {memory:.1f} um2, taps {taps:.1f} um2")
     starting = 100 * (logic + memory) / core_area
-    placed = 100 * (logic + repair + memory + taps) / core_area
+    placed = 100 * (logic + repair + spares + memory + taps) / core_area
     print(f"utilization: starting {starting:.2f}% (netlist cells and blocks), "
           f"placed {placed:.2f}% (all cells, taps included)")
     return starting, placed

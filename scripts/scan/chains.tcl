@@ -60,17 +60,24 @@ proc scan_sinks {net inversions} {
   return $sinks
 }
 
-# Count the scan flops of the level
+# Count the scan flops of the level. An unused spare flop (spare_*, its output open) is counted
+# apart, since it stays off the chains until a fix takes it into use.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[string match spare_* [$inst getName]] && [output_net $inst] eq "NULL"} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 
 set report [open $::env(SCAN_REPORT) w]
 puts $report "design [$block getName]"
 puts $report "scan_flops $scan_flops"
+puts $report "spare_flops $spare_flops"
 
 # List the masters, each with its count of signal pins
 set masters [dict create]
@@ -163,4 +170,4 @@ foreach bterm [$block getBTerms] {
 
 puts $report "chained [dict size $chained]"
 close $report
-puts "chains: [dict size $chained] of $scan_flops scan flops are on a chain"
+puts "chains: [dict size $chained] of $scan_flops scan flops are on a chain, $spare_flops unused spare flops apart"

@@ -65,7 +65,7 @@ def parse_report(path, netlist):
         key, rest = words[0], words[1].strip() if len(words) > 1 else ""
         if key == "design":
             result["design"] = rest
-        elif key in ("scan_flops", "chained"):
+        elif key in ("scan_flops", "spare_flops", "chained"):
             result[key] = int(rest)
         elif key == "port":
             name, direction = rest.rsplit(" ", 1)
@@ -87,7 +87,7 @@ def parse_report(path, netlist):
         else:
             step(f"FAIL, unparsed line in {path}: {line.strip()}")
             sys.exit(1)
-    for key in ("design", "scan_flops", "chained"):
+    for key in ("design", "scan_flops", "spare_flops", "chained"):
         if key not in result:
             step(f"FAIL, {path} has no {key} line")
             sys.exit(1)
@@ -250,6 +250,8 @@ def main():
     problems = []
     for report in [level] + list(partitions.values()):
         problems += coverage_problems(report)
+        step(f"{report['design']}: {report['chained']} of {report['scan_flops']} scan flops on a chain, "
+             f"{report['spare_flops']} unused spare flops apart")
         for name, chain in report["chains"].items():
             if report is not level:
                 step(f"{report['design']} chain {name} to {chain['output']}: {chain['flops']} flops, "

@@ -2,9 +2,10 @@
 # Scan shift check on bad inputs
 """Runs the scan shift check on a small design written here, once as it should be and once with each fault.
 
-The design has two chains: three flops with a buffer, and two flops with an inverter. The faults are a cut chain,
-a flop whose scan enable is tied low and a flop whose clock is tied low. The check must pass on the good design
-and fail on each fault, with the message given below.
+The design has two chains: three flops with a buffer, and two flops with an inverter, and one unused spare flop
+off both. The faults are a cut chain, a flop whose scan enable is tied low, a flop whose clock is tied low and a
+spare flop whose output is in use. The check must pass on the good design and fail on each fault, with the
+message given below.
 """
 
 import argparse
@@ -18,15 +19,17 @@ CASES = {
     "cut": ("f4 SI", 1, "is broken"),
     "enable": ("f1 SE", 1, "does not shift as traced"),
     "clock": ("f3 CLK", 1, "does not shift as traced"),
+    "spare": ("spare_g_0 QN", 1, "scan flops are on no chain"),
 }
 
 
 def write_def(path, fault):
     """DEF of the small design, with the pin named by fault moved to a tied-low net."""
     components = [(f"f{index}", FLOP) for index in range(5)] + [
-        ("b0", "BUFx2_ASAP7_75t_R"), ("i0", "INVx1_ASAP7_75t_R"), ("t0", "TIELOx1_ASAP7_75t_R")]
+        ("b0", "BUFx2_ASAP7_75t_R"), ("i0", "INVx1_ASAP7_75t_R"), ("t0", "TIELOx1_ASAP7_75t_R"),
+        ("spare_g_0", FLOP)]
     nets = {
-        "clk": ["PIN clk"] + [f"f{index} CLK" for index in range(5)],
+        "clk": ["PIN clk"] + [f"f{index} CLK" for index in range(5)] + ["spare_g_0 CLK"],
         "scan_en": ["PIN scan_en"] + [f"f{index} SE" for index in range(5)],
         "d": ["PIN d"] + [f"f{index} D" for index in range(5)],
         "scan_in[0]": ["PIN scan_in[0]", "f0 SI"],
@@ -38,7 +41,7 @@ def write_def(path, fault):
         "n3": ["f3 QN", "i0 A"],
         "n4": ["i0 Y", "f4 SI"],
         "scan_out[1]": ["f4 QN", "PIN scan_out[1]"],
-        "low": ["t0 L"],
+        "low": ["t0 L", "spare_g_0 D", "spare_g_0 SI", "spare_g_0 SE"],
     }
     if fault:
         for members in nets.values():
