@@ -11,7 +11,7 @@ foreach inst [$report_block getInsts] {
   if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
     continue
   }
-  if {[regexp {^spare_(.+)_(high|low|[0-9]+)$} [$inst getName] -> group]} {
+  if {[regexp {^spare_(.+)_(tiehi|tielo|[0-9]+)$} [$inst getName] -> group]} {
     set box [$inst getBBox]
     dict lappend spare_members $group [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   } else {

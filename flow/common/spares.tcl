@@ -1,6 +1,7 @@
 # Spare cells
 
-# Groups of spare cells, each named spare_GROUP_N with its ties spare_GROUP_high and spare_GROUP_low.
+# Groups of spare cells, each named spare_GROUP_N with its ties spare_GROUP_tiehi and spare_GROUP_tielo
+# on the nets spare_GROUP_high and spare_GROUP_low.
 # SPARE_UNITS places one group at each listed unit, as {group pattern}, and the rest of SPARE_GROUPS
 # are spread over the core's free points so that the farthest point lies as near a group as they can.
 set spare_block [ord::get_db_block]
@@ -85,9 +86,9 @@ proc add_spare_group {group cx cy} {
       error "spares: no cell $master_name"
     }
     if {$master_name eq $tie_high} {
-      set name spare_${group}_high
+      set name spare_${group}_tiehi
     } elseif {$master_name eq $tie_low} {
-      set name spare_${group}_low
+      set name spare_${group}_tielo
     } else {
       set name spare_${group}_$n
       incr n
