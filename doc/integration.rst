@@ -219,6 +219,111 @@ No chain ends on a synchronizer's first stage, and the reset synchronizers are n
 Flat timing of the release build met shift with +788.4 ps of setup and +13.8 ps of hold.
 
 
+Spare cells
+===========
+
+Every level holds groups of spare cells for a fix in the metal layers after masks.
+A group has two ``INVx2``, two ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``AO22x1`` and ``XOR2x1``, two ``SDFHx1`` scan flops and one ``ICGx1`` clock gate, with a ``TIEHIx1`` and a ``TIELOx1`` that hold every input.
+The mix, the counts and the reasons are given in the Eggplant-FPD plan, section Spare cells.
+
+.. list-table:: Spare cells of each level
+   :header-rows: 1
+   :widths: 22 18 20 40
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Farthest core point from a group
+   * - ``vote_tile``
+     - 20
+     - 380
+     - 23.3 um (limit 25 um)
+   * - ``verifier``
+     - 23
+     - 437
+     - 26.0 um (limit 30 um)
+   * - ``eggplant_fpd`` (own logic)
+     - 11
+     - 209
+     - 108.3 um (limit 110 um)
+
+The whole block holds 4 x 380 + 437 + 209 = 2,166 spare cells.
+The figures come from the placement logs of the build with spares at commit ``7cde2c6``, and the centres below from its final DEFs, rounded to the micron and counted from the level's southwest corner.
+
+Each spare is named ``spare_GROUP_N`` and its ties ``spare_GROUP_tiehi`` and ``spare_GROUP_tielo``, on the nets ``spare_GROUP_high`` and ``spare_GROUP_low``.
+In a level's own database (``6_final.odb`` of the level) you find them with these OpenROAD Tcl lines::
+
+   get_cells spare_*
+   get_cells spare_peak_test_*
+   foreach tie [get_cells spare_*_tiehi] { puts [get_full_name $tie] }
+
+The first finds every spare of the level, the second one group, and the third prints one line per group.
+In a flat netlist of the whole block the partitions' spares are under their instances, for example ``get_cells u_tile2/spare_*``.
+
+.. list-table:: Spare groups and their centres
+   :header-rows: 1
+   :widths: 16 22 30 32
+
+   * - Level
+     - Group
+     - Placed at
+     - Centre (um)
+   * - ``vote_tile``
+     - ``peak_scan``
+     - peak scan, ``u_scan``
+     - (56, 32)
+   * - ``vote_tile``
+     - ``peak_test``
+     - peak test, ``u_peak_test``
+     - (61, 35)
+   * - ``vote_tile``
+     - ``tracker``
+     - segment trackers, ``g_tracker[*].u_tracker``
+     - (33, 133)
+   * - ``vote_tile``
+     - ``grid0`` to ``grid16``
+     - spread over the core, in this order
+     - (2, 2), (12, 74), (70, 180), (70, 92), (12, 180), (81, 1), (70, 141), (17, 35), (37, 1), (46, 67), (37, 99), (41, 165), (12, 113), (12, 151), (59, 117), (70, 60), (59, 9)
+   * - ``verifier``
+     - ``pairing``
+     - pairing, ``u_pairing``
+     - (101, 43)
+   * - ``verifier``
+     - ``period``
+     - period, ``u_period``
+     - (89, 114)
+   * - ``verifier``
+     - ``size_snap``
+     - size snap, ``u_size_snap``
+     - (106, 104)
+   * - ``verifier``
+     - ``grid0`` to ``grid19``
+     - spread over the core, in this order
+     - (2, 2), (20, 180), (20, 78), (113, 180), (59, 1), (37, 128), (132, 1), (66, 167), (55, 49), (58, 88), (20, 34), (113, 142), (95, 6), (89, 74), (67, 136), (29, 6), (38, 158), (76, 28), (20, 107), (93, 161)
+   * - ``eggplant_fpd``
+     - ``sequencer``
+     - sequencer, ``u_sequencer``
+     - (114, 11)
+   * - ``eggplant_fpd``
+     - ``distributor``
+     - distributor, ``u_distributor``
+     - (159, 9)
+   * - ``eggplant_fpd``
+     - ``register_file``
+     - register file, ``u_register_file``
+     - (145, 14)
+   * - ``eggplant_fpd``
+     - ``grid0`` to ``grid7``
+     - spread over the core, in this order
+     - (2, 446), (348, 223), (2, 213), (171, 330), (348, 20), (218, 208), (126, 446), (2, 2)
+
+NAND and OAI inputs are tied high and every other input low, and every output is open.
+The spare flops and clock gates are clocked by ``clk`` from a leaf of the clock tree, with ``D``, ``SI``, ``SE`` and ``ENA`` held low, so they hold no state that matters and the clock gates' outputs stay low.
+The spare flops are on no scan chain and need no patterns.
+If a fix takes a spare flop into use, add it to a chain or account for it in the test coverage, since the scan checks refuse a spare flop whose output is connected and that is on no chain.
+Every spare except the flops is ``dont_touch``, so a repair or resizing step leaves it alone.
+
+
 Port budgets
 ============
 
