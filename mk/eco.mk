@@ -60,7 +60,9 @@ $(ECO_DIR)/patch.key: $(ECO_DIR)/0_frozen.v $(ECO_DIR)/0_frozen.def $(ECO_DIR)/1
 $(ECO_DIR)/5_1_patch_edits.tcl: $(ECO_DIR)/patch.key
 	$(PYTHON) flow/eco/functional_patch.py --routed $(ECO_DIR)/0_frozen.v --synthesized $(ECO_DIR)/1_synth.v \
 	  --def $(ECO_DIR)/0_frozen.def --lef $(CELL_LEFS) $(call macro_lefs,vote_tile) --liberty $(SS_LIBS) \
-	  --tcl $@ --report $(ECO_DIR)/5_1_patch_report.txt | tee $(ECO_DIR)/5_1_patch_edits.log
+	  --tcl $@ --report $(ECO_DIR)/5_1_patch_report.txt > $(ECO_DIR)/5_1_patch_edits.log 2>&1 \
+	  || { cat $(ECO_DIR)/5_1_patch_edits.log; rm -f $@; exit 1; }
+	@cat $(ECO_DIR)/5_1_patch_edits.log
 
 # Apply the edits to the routed database and legalize the new cells
 $(ECO_DIR)/place.key: $(ECO_DIR)/0_frozen.odb $(ECO_DIR)/5_1_patch_edits.tcl FORCE

@@ -21,6 +21,7 @@ GROUP_BITS = 256
 WIDTH = GROUP_BITS * len(BIAS)
 MASK = (1 << WIDTH) - 1
 SCAN_PINS = ("SI", "SE")
+SPARE_PREFIX = "spare_"
 
 
 def function_of(cell):
@@ -601,7 +602,9 @@ def main():
     routed = Netlist(arguments.routed, directions)
     synthesized = Netlist(arguments.synthesized, directions)
     # Registers that differ only in the mark of their reset keep their routed names
-    routed_registers = {name for name, cell in routed.cells.items() if function_of(cell).startswith(("DFF", "SDF"))}
+    # Spare flops stand in the routed netlist alone, and stay as they are
+    routed_registers = {name for name, cell in routed.cells.items()
+                        if function_of(cell).startswith(("DFF", "SDF")) and not name.startswith(SPARE_PREFIX)}
     new_registers = {name for name, cell in synthesized.cells.items() if function_of(cell).startswith(("DFF", "SDF"))}
     routed_by_base = defaultdict(list)
     for name in routed_registers - new_registers:
