@@ -23,7 +23,7 @@ report_summary "eco, global route, before repair"
 set block [ord::get_db_block]
 set held_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" && ![$net isDoNotTouch]} {
     $net setDoNotTouch 1
     lappend held_nets $net
   }
@@ -35,19 +35,24 @@ foreach name [split [string trim [read $list]] "\n"] {
 }
 close $list
 set before [dict create]
+set held_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set before $name [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {![dict exists $new_cells $name]} {
+  if {![dict exists $new_cells $name] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
+    lappend held_cells $inst
   }
 }
 global_route -start_incremental
 repair_design {*}$::env(LAYOUT_REPAIR_DESIGN_OPTIONS)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_GRT) {*}$::env(LAYOUT_HOLD_OPTIONS)
-foreach inst [$block getInsts] {
+# Aim hold at the routed margin: the frozen paths end there, and a higher aim pads frozen paths that
+# the tile's own repair on extracted wires already passed, at the cost of setup on the new cones
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_ROUTED) {*}$::env(LAYOUT_HOLD_OPTIONS)
+# Release what this stage held, and leave the spares and their ties held as the tile's flow set them
+foreach inst $held_cells {
   $inst setDoNotTouch 0
 }
 foreach net $held_nets {
