@@ -52,3 +52,9 @@ input_ns = [0.035, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# Release 1.1 cuts hold padding at its causes and adds spare cells, and must not cost power: the
+# workload's power stays at or under release 1.0's figure (runs/signoff.csv of that release)
+[[goal]]
+figure = "power_mw"
+max = 34.923
