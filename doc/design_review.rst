@@ -296,3 +296,68 @@ The rows name what the checks and the record missed.
 The fourth peak group is not needed at two bins. Peaks within two bins of each other in one column exclude each other, so of the eight counts of a word each group of neighbours (positions 0 to 2, 3 to 5, and 6 and 7) holds at most one peak.
 The tracker and the verifier see fewer doubled peaks, and in the model no frame of the case sets loses a finder L at two bins.
 
+
+
+Review of the hold budgets, clock alignment and spare cells
+===========================================================
+
+Release 1.1 changes the hold repair margins per estimate, gives the partitions minimum outside delays, builds the top's clock tree with a lead and aligns each partition by delay stages, and adds spare cell groups to every level.
+These changes were read against the specification and the plan (sections Hold budgets and margins, and Spare cells) and the integration guide (sections Spare cells and Partition budgets).
+The budgets were recomputed at SS and FF in both modes, and the cases were worked through the constraints, the flow scripts and the scan and count checks.
+The built top of run 57 (its placement, alignment and final logs, and its flat timing, which meets setup by +5.4 ps at SS as the plan records) was read where a figure had to be checked.
+The partitions' layouts were being rebuilt during the review, so no figure was read from them.
+
+.. list-table:: Review of the hold budgets, clock alignment and spare cells
+   :header-rows: 1
+   :widths: 5 29 7 27 25 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - H1
+     - The verifier ends 19.7 ps ahead of its boundary registers at FF in run 57 (final stage, ``balance: ff u_verifier ... gap -19.7 ps``), against the 10 ps on which the output budget of -10 ps and the integration guide rely. The alignment stage gave it no stage at -23.6 ps, within 6 ps of the target of -18 ps, because the target assumes that the routed clock wires close every gap by 7 to 15 ps. The verifier's gap closed by 3.9 ps, and the tiles' by 13.5 to 15.6 ps. Recomputed with that gap, the top needs a verifier output held 5.9 ps hold + 8 ps uncertainty + 19.7 ps - 5 ps path = 28.6 ps after the verifier's clock, while the budget holds it only 10 + 8 = 18 ps. No path fails today, because every register-driven output changes over 40 ps after the clock (flat hold at FF +5.9 ps).
+     - medium
+     - A target for each partition from its own routed closure (about -8 ps for the verifier), or an output budget of -25 ps for the verifier with the integration guide changed to match. The closure of 7 to 12 ps in the alignment script's comment and 7 to 15 ps in the plan both need the measured figures.
+     - flat timing at FF in both modes, and the final stage's balance lines of the next top build
+     - open: needs a change to the alignment settings or the verifier's budget
+   * - H2
+     - The balance check only prints. In run 57 the alignment stage's report read ``balance: MISS ... up to 23.6 ps ..., limit 15.0 ps`` and the final stage's ``MISS ... up to 19.7 ps``, and the flow went on to GDS. The partition budgets rest on this balance, so a top that breaks it is handed off without a failure.
+     - medium
+     - The final stage must stop when ``report_block_balance`` finds a gap over ``TOP_BLOCK_BALANCE``, and the check must be seen to fail once on a bad case (run 57's database is one).
+     - the top's final stage on run 57's database, which must then fail
+     - open: needs a change to the flow
+   * - H3
+     - The minimum input delays allow 5 ps for the movement of the top's tree between builds, but the alignment accepts any gap from 6 ps below its target up to one stage above that point. The stage is 12 ps in the settings (``TOP_ALIGN_STEP``) and 13.7 to 13.9 ps as built (tile 0 went from -54.7 to -13.1 ps with 3 stages, tile 3 from -51.1 to -23.8 ps with 2). In run 57 the tiles landed 10.7 ps apart on the placement's estimate and 8.7 to 9.6 ps apart once routed, only because tile 3 took one stage fewer. Tile 3 at -23.8 ps can land at -10.2 ps in the next build, 13.6 ps later, and the routed closure adds its own spread of 8 ps. The earliest change of 34.9 ps was taken at tile 1, and tile 3's own figure was not recorded, so it is not known whether 20 ps still holds there. The loop also never checks for an overshoot above the target, and the plan calls the window half a stage of 12 ps where the script uses 6 ps.
+     - medium
+     - Derive the allowance from the alignment's window and the closure spread (about 20 ps), or align with a finer stage, and record the earliest change of every tile instance. Check the gap after the last stage against the target on both sides.
+     - flat timing at FF with the tile's budget, after a top build that lands a tile at the late edge of the window
+     - open: the earliest change of each tile was not read, because the partitions were being rebuilt
+   * - H4
+     - The plan's SS gaps do not match the build. Its table gives the tiles +12.6 to +18.6 ps at SS, one paragraph says 13 to 19 ps and the next 13 to 34 ps, and the table names no run. Run 57's final stage gives the tiles +30.4 to +31.2 ps (tile 3 +11.3 ps) and the verifier -38.6 ps at SS, and at FF +0.9 to +1.8 ps, -7.8 ps and -19.7 ps against the table's -3.5 to +0.9 ps and -9.9 ps. The 20 ps setup margin was derived from the 11 to 14 ps that the flat mean clock moved. Recomputed from run 57's gaps, weighted by the registers of each level, the mean moves about 8 ps, so the margin still covers it (flat setup +5.4 ps at SS).
+     - low
+     - Replace the table with the figures of the run that the release uses, name that run, and state the SS range once.
+     - reading the plan against the final stage's balance lines
+     - open: needs a change to the plan
+   * - H5
+     - The plan cites the hold comparison as run 47 in a record of hold margins that does not exist, and run 47 in the table of runs is the electrical group of run 45. The record of release 1.1 holds the comparison as runs 51 to 53. The table of runs ends at run 50, without runs 51 to 57, and run 57, which the plan cites for the setup margin, has no record. The global route margins (8, 9 and 8 ps) add 90th percentiles against the extraction (2.9, 3.6 and 1.2 ps) that neither the plan's table nor the record shows, so they cannot be recomputed from the table.
+     - low
+     - Cite runs 51 to 53 and the record Hold at its causes for release 1.1, add runs 51 to 57 to the table of runs, and add the 90th percentiles to the plan's table.
+     - reading the plan, the record and the table of runs
+     - open: needs a change to the plan and the run records
+   * - H6
+     - The top's limit of 110 um puts a fix up to 108 um from its nearest group (107.1 um in run 57), and a spare can drive less than that. By the plan's own slew estimate for the top's wires (section Sizes and margins, with r = 15 ohm/um and c = 0.27 fF/um), a ``BUFx2`` or ``INVx2`` of about 2.5 kohm at SS (scaled from the plan's 0.83 kohm for a ``BUFx8`` and 0.35 kohm for a ``BUFx24``) reaches 20 + 160 + 78 = 258 ps over 108 um, against the 224 ps that the top's repairs keep. It meets 224 ps only up to about 96 um, and a route runs longer than the straight distance. A metal-only fix has no repeater but another spare.
+     - low
+     - Set the top's limit from what a spare can drive (about 90 um) and add spread groups to meet it, or give the top's groups a stronger buffer.
+     - the top's placement line ``spares: ... farthest core point`` against a limit derived from the drive
+     - open: needs a change to the top's spare settings
+
+These parts were worked through and found sound:
+
+* The sign of every minimum delay. An input delay of +20 ps (tile) or +35 ps (verifier) lets the input change no earlier than that after the partition's mean clock, and an output delay of -10 ps asks the output to hold 10 ps after it. Both constraint files match the plan and the integration guide, with 0 ps on the tile index, the scan ports and the line table's data. ``rst_n`` comes from the top's reset synchronizer and ``res_ready`` from a register of the result queue, so both are register-driven as their budgets assume.
+* The input budgets at SS. With the tiles 31 ps late at SS in run 57, the top's paths into the tiles still hold by +45.3 ps or more in flat timing, because the top's clock to output doubles at SS. At FF the worst crossing is a tile output into a ring link register (+15.5 ps).
+* The margin arithmetic. 4.1, 5.0 and 5.6 ps round up to 5, 5 and 6 ps, and 5 + 2.9, 5 + 3.6 and 6 + 1.2 ps round up to 8, 9 and 8 ps. The Makefile passes each margin to the stage that reads its estimate, every repair takes ``LAYOUT_HOLD_OPTIONS``, and each stage key holds the margin it reads.
+* The lead views. The copies lengthen both clock tree arcs of each view by the lead and stop on any other count, and only the tree stage reads them, so the alignment measures against the true views. A partition that the tree leaves late stops the alignment stage with an error.
+* The spare groups. A group holds 19 cells, the ties hold 11 and 29 pins, the flops and the clock gate take ``clk`` from a leaf, and every spare but the flops is ``dont_touch``. The scan checks count an unused spare flop apart and count a connected one as a scan flop that must be on a chain, and the cell counts keep spares apart from hold buffers. The integration guide's queries find one group without its neighbours (``spare_grid1_*`` does not match ``grid10``), and the ECO's patch keeps cells with open outputs, so the spares survive it. The shares of 1.02%, 1.01% and 1.05% follow from the counts.
