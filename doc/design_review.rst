@@ -305,7 +305,7 @@ Release 1.1 changes the hold repair margins per estimate, gives the partitions m
 These changes were read against the specification and the plan (sections Hold budgets and margins, and Spare cells) and the integration guide (sections Spare cells and Partition budgets).
 The budgets were recomputed at SS and FF in both modes, and the cases were worked through the constraints, the flow scripts and the scan and count checks.
 The built top of run 57 (its placement, alignment and final logs, and its flat timing, which meets setup by +5.4 ps at SS as the plan records) was read where a figure had to be checked.
-The partitions' layouts were being rebuilt during the review, so no figure was read from them.
+The frozen tile and the ECO tile were read from the databases rebuilt during the review, by read-only probes that list their cells.
 
 .. list-table:: Review of the hold budgets, clock alignment and spare cells
    :header-rows: 1
@@ -330,7 +330,7 @@ The partitions' layouts were being rebuilt during the review, so no figure was r
      - the top's final stage on run 57's database, which must then fail
      - open: needs a change to the flow
    * - H3
-     - The minimum input delays allow 5 ps for the movement of the top's tree between builds, but the alignment accepts any gap from 6 ps below its target up to one stage above that point. The stage is 12 ps in the settings (``TOP_ALIGN_STEP``) and 13.7 to 13.9 ps as built (tile 0 went from -54.7 to -13.1 ps with 3 stages, tile 3 from -51.1 to -23.8 ps with 2). In run 57 the tiles landed 10.7 ps apart on the placement's estimate and 8.7 to 9.6 ps apart once routed, only because tile 3 took one stage fewer. Tile 3 at -23.8 ps can land at -10.2 ps in the next build, 13.6 ps later, and the routed closure adds its own spread of 8 ps. The earliest change of 34.9 ps was taken at tile 1, and tile 3's own figure was not recorded, so it is not known whether 20 ps still holds there. The loop also never checks for an overshoot above the target, and the plan calls the window half a stage of 12 ps where the script uses 6 ps.
+     - The minimum input delays allow 5 ps for the movement of the top's tree between builds, but the alignment accepts any gap from 6 ps below its target up to one stage above that point. The stage is 12 ps in the settings (``TOP_ALIGN_STEP``) and 13.7 to 13.9 ps as built (tile 0 went from -54.7 to -13.1 ps with 3 stages, tile 3 from -51.1 to -23.8 ps with 2). In run 57 tile 3 took one stage fewer than the others, so the tiles landed 10.7 ps apart on the placement's estimate and 8.7 to 9.6 ps apart once routed. Tile 3 at -23.8 ps can land at -10.2 ps in the next build, 13.6 ps later, and the routed closure adds its own spread of 8 ps. The earliest change of 34.9 ps was taken at tile 1, and tile 3's own figure was not recorded, so it is not known whether 20 ps still holds there. The loop also never checks for an overshoot above the target, and the plan's window of half a stage (12 ps) is 6 ps in the script.
      - medium
      - Derive the allowance from the alignment's window and the closure spread (about 20 ps), or align with a finer stage, and record the earliest change of every tile instance. Check the gap after the last stage against the target on both sides.
      - flat timing at FF with the tile's budget, after a top build that lands a tile at the late edge of the window
@@ -348,11 +348,29 @@ The partitions' layouts were being rebuilt during the review, so no figure was r
      - reading the plan, the record and the table of runs
      - open: needs a change to the plan and the run records
    * - H6
-     - The top's limit of 110 um puts a fix up to 108 um from its nearest group (107.1 um in run 57), and a spare can drive less than that. By the plan's own slew estimate for the top's wires (section Sizes and margins, with r = 15 ohm/um and c = 0.27 fF/um), a ``BUFx2`` or ``INVx2`` of about 2.5 kohm at SS (scaled from the plan's 0.83 kohm for a ``BUFx8`` and 0.35 kohm for a ``BUFx24``) reaches 20 + 160 + 78 = 258 ps over 108 um, against the 224 ps that the top's repairs keep. It meets 224 ps only up to about 96 um, and a route runs longer than the straight distance. A metal-only fix has no repeater but another spare.
+     - The top's limit of 110 um lets a fix lie up to 107.1 um from its nearest group (run 57), farther than a spare can drive. A ``BUFx2`` or ``INVx2`` has about 3.2 kohm at SS (the slope of its delay against load in the kit's SS view, where the ``BUFx8`` gives the plan's 0.83 kohm). By the plan's slew estimate for the top's wires (section Sizes and margins, r = 15 ohm/um, c = 0.27 fF/um, k = 1.65), it reaches 20 + 205 + 78 = 303 ps over 108 um, against the 224 ps that the top's repairs keep. It keeps 224 ps only up to about 83 um and meets the 320 ps limit only up to about 113 um, which a route that turns once exceeds. A metal-only fix has no repeater but another spare.
      - low
-     - Set the top's limit from what a spare can drive (about 90 um) and add spread groups to meet it, or give the top's groups a stronger buffer.
+     - Set the top's limit from what a spare can drive (about 80 um) and add spread groups to meet it, or give the top's groups a stronger buffer.
      - the top's placement line ``spares: ... farthest core point`` against a limit derived from the drive
      - open: needs a change to the top's spare settings
+   * - H7
+     - The ECO's route stage clears ``dont_touch`` on every instance and on every wired net after its own repair, the spares and their tie nets included, and then runs the routed repair. On the ECO database built from the tile with spares, that repair gave the spares' inputs ties of their own (``Tie cells held too many pins or too much wire: added 911``). Read from the two databases, the ECO tile holds 1,080 cells named ``spare_*`` against the frozen tile's 380 (200 more ``TIEHIx1`` and 500 more ``TIELOx1``), none of its 1,040 spares other than flops keeps ``dont_touch``, none of the 40 tie nets does, and 84 spares were moved. The integration guide promises 380 spares a tile, each group on two ties, and spares that a repair leaves alone, and the tile that ships is the ECO tile.
+     - high
+     - Clear only the ``dont_touch`` that the ECO's route stage set itself, so that the spares and their tie nets keep theirs through the routed repair. Count the spares on the ECO tile as the placement stage does.
+     - a count of ``spare_*`` cells and their ``dont_touch`` on the ECO's final database, and the ECO's sign-off run
+     - open: needs a change to the ECO's route stage
+   * - H8
+     - The ECO's sign-off configuration does not follow the tile of release 1.1. Its port table keeps ``input_ns = [0.0, 0.7]``, while the tile's constraints now set a minimum input delay of 20 ps, and the sign-off takes the constraint's minimum only at or below the table's first figure. Its frozen exceptions name the cells of the earlier tile. On the ECO database built at release 1.1, 409 removed or moved cells fall outside them (84 of them spares), and 21 of the 279 names match no cell of the frozen tile. By the goal's own formula the ECO changes 1,771 added + 256 removed + 148 resized + 368 moved = 2,543 cells, 6.6% of 38,446, against the specification's 5%. Without the spare ties and moves of H7 it is 1,759 cells (4.6%).
+     - high
+     - Give the ECO's port table the tile's minimum of 20 ps, fix H7, and name the exceptions again from the frozen check on the rebuilt ECO. If the count stays over 5%, the ECO must start from the release 1.0 tile, whose scripts it was frozen with.
+     - the ECO's sign-off run (frozen, goals and timing ports)
+     - open: the ECO's sign-off was not run in this review, and the counts come from a name-by-name comparison of the two databases
+   * - H9
+     - The integration guide says that each partition gives 700 ps of outside delay to every input and output in ``func`` and that every partition port is registered inside its partition. The verifier's line table read passes the verifier without a register, and its constraints give ``sts_line_addr`` and ``sts_line_data`` 350 ps each. An integrator who budgets from the guide leaves the read 270 ps less than it needs.
+     - low
+     - State the line table read and its 350 ps in the guide's partition budgets.
+     - reading the guide against the verifier's constraints
+     - open: needs a change to the integration guide
 
 These parts were worked through and found sound:
 
