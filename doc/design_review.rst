@@ -297,7 +297,6 @@ The fourth peak group is not needed at two bins. Peaks within two bins of each o
 The tracker and the verifier see fewer doubled peaks, and in the model no frame of the case sets loses a finder L at two bins.
 
 
-
 Review of the hold budgets, clock alignment and spare cells
 ===========================================================
 
@@ -366,7 +365,7 @@ The frozen tile and the ECO tile were read from the databases rebuilt during the
      - the ECO's sign-off run (frozen, goals and timing ports)
      - open: the ECO's sign-off was not run in this review, and the counts come from a name-by-name comparison of the two databases
    * - H9
-     - The integration guide says that each partition gives 700 ps of outside delay to every input and output in ``func`` and that every partition port is registered inside its partition. The verifier's line table read passes the verifier without a register, and its constraints give ``sts_line_addr`` and ``sts_line_data`` 350 ps each. An integrator who budgets from the guide leaves the read 270 ps less than it needs.
+     - The integration guide says that each partition gives 700 ps of outside delay to every input and output in ``func`` and that every partition port is registered inside its partition. The verifier's line table read passes the verifier without a register, and its constraints give ``sts_line_addr`` and ``sts_line_data`` 350 ps each. An integrator who budgets from the guide gives each side of the read 700 ps where it has 350 ps, and the read then cannot close in one cycle.
      - low
      - State the line table read and its 350 ps in the guide's partition budgets.
      - reading the guide against the verifier's constraints
@@ -378,4 +377,5 @@ These parts were worked through and found sound:
 * The input budgets at SS. With the tiles 31 ps late at SS in run 57, the top's paths into the tiles still hold by +45.3 ps or more in flat timing, because the top's clock to output doubles at SS. At FF the worst crossing is a tile output into a ring link register (+15.5 ps).
 * The margin arithmetic. 4.1, 5.0 and 5.6 ps round up to 5, 5 and 6 ps, and 5 + 2.9, 5 + 3.6 and 6 + 1.2 ps round up to 8, 9 and 8 ps. The Makefile passes each margin to the stage that reads its estimate, every repair takes ``LAYOUT_HOLD_OPTIONS``, and each stage key holds the margin it reads.
 * The lead views. The copies lengthen both clock tree arcs of each view by the lead and stop on any other count, and only the tree stage reads them, so the alignment measures against the true views. A partition that the tree leaves late stops the alignment stage with an error.
-* The spare groups. A group holds 19 cells, the ties hold 11 and 29 pins, the flops and the clock gate take ``clk`` from a leaf, and every spare but the flops is ``dont_touch``. The scan checks count an unused spare flop apart and count a connected one as a scan flop that must be on a chain, and the cell counts keep spares apart from hold buffers. The integration guide's queries find one group without its neighbours (``spare_grid1_*`` does not match ``grid10``), and the ECO's patch keeps cells with open outputs, so the spares survive it. The shares of 1.02%, 1.01% and 1.05% follow from the counts.
+* The sign-off's port tables of the tile and the verifier. Their minimums of 20 ps and 35 ps bound the constraints' minimums from above, as the sign-off reads them, and the line table's entry matches its 350 ps.
+* The spare groups. A group holds 19 cells, the ties hold 11 and 29 pins, the flops and the clock gate take ``clk`` from a leaf, and every spare but the flops is ``dont_touch``. The scan checks count an unused spare flop apart and count a connected one as a scan flop that must be on a chain, and the cell counts keep spares apart from hold buffers. The integration guide's queries find one group without its neighbours (``spare_grid1_*`` does not match ``grid10``), and the ECO's patch keeps cells with open outputs, so the spares survive it. The shares of 1.02%, 1.01% and 1.05% follow from the counts. The frozen tile rebuilt during the review holds 380 spares at 1.02%, and all 340 spares other than flops and all 40 tie nets keep ``dont_touch``.
