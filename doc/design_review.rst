@@ -317,7 +317,7 @@ The frozen tile and the ECO tile were read from the databases rebuilt during the
      - Test or run
      - Status
    * - H1
-     - The verifier ends 19.7 ps ahead of its boundary registers at FF in run 57 (final stage, ``balance: ff u_verifier ... gap -19.7 ps``), against the 10 ps on which the output budget of -10 ps and the integration guide rely. The alignment stage gave it no stage at -23.6 ps, within 6 ps of the target of -18 ps, because the target assumes that the routed clock wires close every gap by 7 to 15 ps. The verifier's gap closed by 3.9 ps, and the tiles' by 13.5 to 15.6 ps. Recomputed with that gap, the top needs a verifier output held 5.9 ps hold + 8 ps uncertainty + 19.7 ps - 5 ps path = 28.6 ps after the verifier's clock, while the budget holds it only 10 + 8 = 18 ps. No path fails today, because every register-driven output changes over 40 ps after the clock (flat hold at FF +5.9 ps).
+     - The verifier ends 19.7 ps ahead of its boundary registers at FF in run 57 and 14.5 ps ahead in the top rebuilt from the same scripts during the review (final stage, ``balance: ff u_verifier``), against the 10 ps on which the output budget of -10 ps and the integration guide rely. The alignment leaves any partition between 6 ps below the target of -18 ps and one stage above that, and the routed clock wires then close the gap by 7 to 15 ps by the plan's own figures, so a routed gap anywhere from -17 ps to +3 ps passes. The verifier took no stage in either build (-23.6 and -23.4 ps on the placement's estimate), and its gap closed by 3.9 ps in run 57 and 8.9 ps in the rebuild. Recomputed with the gap of run 57, the top needs a verifier output held 5.9 ps hold + 8 ps uncertainty + 19.7 ps - 5 ps path = 28.6 ps after the verifier's clock, and 23.4 ps with the rebuild's gap, while the budget holds it only 10 + 8 = 18 ps. No path fails today, because every register-driven output changes over 40 ps after the clock (flat hold at FF +5.9 ps in run 57).
      - medium
      - A target for each partition from its own routed closure (about -8 ps for the verifier), or an output budget of -25 ps for the verifier with the integration guide changed to match. The closure of 7 to 12 ps in the alignment script's comment and 7 to 15 ps in the plan both need the measured figures.
      - flat timing at FF in both modes, and the final stage's balance lines of the next top build
@@ -329,13 +329,13 @@ The frozen tile and the ECO tile were read from the databases rebuilt during the
      - the top's final stage on run 57's database, which must then fail
      - open: needs a change to the flow
    * - H3
-     - The minimum input delays allow 5 ps for the movement of the top's tree between builds, but the alignment accepts any gap from 6 ps below its target up to one stage above that point. The stage is 12 ps in the settings (``TOP_ALIGN_STEP``) and 13.7 to 13.9 ps as built (tile 0 went from -54.7 to -13.1 ps with 3 stages, tile 3 from -51.1 to -23.8 ps with 2). In run 57 tile 3 took one stage fewer than the others, so the tiles landed 10.7 ps apart on the placement's estimate and 8.7 to 9.6 ps apart once routed. Tile 3 at -23.8 ps can land at -10.2 ps in the next build, 13.6 ps later, and the routed closure adds its own spread of 8 ps. The earliest change of 34.9 ps was taken at tile 1, and tile 3's own figure was not recorded, so it is not known whether 20 ps still holds there. The loop also never checks for an overshoot above the target, and the plan's window of half a stage (12 ps) is 6 ps in the script.
+     - The minimum input delays allow 5 ps for the movement of the top's tree between builds, but the alignment accepts any gap from 6 ps below its target up to one stage above that point. The stage is 12 ps in the settings (``TOP_ALIGN_STEP``) and 13.7 to 13.9 ps as built (in run 57 tile 0 went from -54.7 to -13.1 ps with 3 stages, tile 3 from -51.1 to -23.8 ps with 2). In run 57 tile 3 took one stage fewer than the others, so the tiles landed 10.7 ps apart on the placement's estimate and 8.7 to 9.6 ps apart once routed. The top rebuilt from the same scripts during the review moved tile 3 from -7.8 to -2.5 ps at FF, 5.3 ps later, and tile 1 from +1.0 to -4.9 ps. Tile 3 can land up to 13.6 ps later than run 57 within the window, and the routed closure adds its own spread of 8 ps. The earliest change of 34.9 ps was taken at tile 1, and tile 3's own figure was not recorded, so it is not known whether 20 ps still holds there. The loop also never checks for an overshoot above the target, and the plan's window of half a stage (12 ps) is 6 ps in the script.
      - medium
      - Derive the allowance from the alignment's window and the closure spread (about 20 ps), or align with a finer stage, and record the earliest change of every tile instance. Check the gap after the last stage against the target on both sides.
      - flat timing at FF with the tile's budget, after a top build that lands a tile at the late edge of the window
      - open: the earliest change of each tile was not read, because the partitions were being rebuilt
    * - H4
-     - The plan's SS gaps do not match the build. Its table gives the tiles +12.6 to +18.6 ps at SS, one paragraph says 13 to 19 ps and the next 13 to 34 ps, and the table names no run. Run 57's final stage gives the tiles +30.4 to +31.2 ps (tile 3 +11.3 ps) and the verifier -38.6 ps at SS, and at FF +0.9 to +1.8 ps, -7.8 ps and -19.7 ps against the table's -3.5 to +0.9 ps and -9.9 ps. The 20 ps setup margin was derived from the 11 to 14 ps that the flat mean clock moved. Recomputed from run 57's gaps, weighted by the registers of each level, the mean moves about 8 ps, so the margin still covers it (flat setup +5.4 ps at SS).
+     - The plan's gaps do not match the builds. Its table gives the tiles +12.6 to +18.6 ps at SS, one paragraph says 13 to 19 ps and the next 13 to 34 ps, and the table names no run. Run 57's final stage gives the tiles +11.3 to +31.2 ps and the verifier -38.6 ps at SS, and the top rebuilt from the same scripts gives the tiles -0.5 to +15.6 ps and the verifier -46.4 ps, so the SS gaps swing by up to 25 ps between builds. At FF run 57 gives the verifier -19.7 ps against the table's -9.9 ps. The 20 ps setup margin was derived from the 11 to 14 ps that the flat mean clock moved. Recomputed from run 57's gaps, weighted by the registers of each level, the mean moves about 8 ps, so the margin still covers it there (flat setup +5.4 ps at SS).
      - low
      - Replace the table with the figures of the run that the release uses, name that run, and state the SS range once.
      - reading the plan against the final stage's balance lines
