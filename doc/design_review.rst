@@ -304,7 +304,7 @@ Release 1.1 changes the hold repair margins per estimate, gives the partitions m
 These changes were read against the specification and the plan (sections Hold budgets and margins, and Spare cells) and the integration guide (sections Spare cells and Partition budgets).
 The budgets were recomputed at SS and FF in both modes, and the cases were worked through the constraints, the flow scripts and the scan and count checks.
 The built top of run 57 (its placement, alignment and final logs, and its flat timing, which meets setup by +5.4 ps at SS as the plan records) was read where a figure had to be checked.
-The frozen tile and the ECO tile were read from the databases rebuilt during the review, by read-only probes that list their cells.
+The top, the frozen tile and the ECO tile rebuilt from the same scripts during the review were read too, with read-only probes that list cells and time the flat design at FF. These builds have no run number.
 
 .. list-table:: Review of the hold budgets, clock alignment and spare cells
    :header-rows: 1
@@ -329,11 +329,11 @@ The frozen tile and the ECO tile were read from the databases rebuilt during the
      - the top's final stage on run 57's database, which must then fail
      - open: needs a change to the flow
    * - H3
-     - The minimum input delays allow 5 ps for the movement of the top's tree between builds, but the alignment accepts any gap from 6 ps below its target up to one stage above that point. The stage is 12 ps in the settings (``TOP_ALIGN_STEP``) and 13.7 to 13.9 ps as built (in run 57 tile 0 went from -54.7 to -13.1 ps with 3 stages, tile 3 from -51.1 to -23.8 ps with 2). In run 57 tile 3 took one stage fewer than the others, so the tiles landed 10.7 ps apart on the placement's estimate and 8.7 to 9.6 ps apart once routed. The top rebuilt from the same scripts during the review moved tile 3 from -7.8 to -2.5 ps at FF, 5.3 ps later, and tile 1 from +1.0 to -4.9 ps. Tile 3 can land up to 13.6 ps later than run 57 within the window, and the routed closure adds its own spread of 8 ps. The earliest change of 34.9 ps was taken at tile 1, and tile 3's own figure was not recorded, so it is not known whether 20 ps still holds there. The loop also never checks for an overshoot above the target, and the plan's window of half a stage (12 ps) is 6 ps in the script.
-     - medium
+     - The minimum input delays allow 5 ps for the movement of the top's tree between builds, but the alignment accepts any gap from 6 ps below its target up to one stage above that point. The stage is 12 ps in the settings (``TOP_ALIGN_STEP``) and 13.7 to 13.9 ps as built (in run 57 tile 0 went from -54.7 to -13.1 ps with 3 stages, tile 3 from -51.1 to -23.8 ps with 2). In run 57 tile 3 took one stage fewer than the others, so the tiles landed 10.7 ps apart on the placement's estimate and 8.7 to 9.6 ps apart once routed. The top rebuilt from the same scripts during the review moved tile 3 from -7.8 to -2.5 ps at FF, 5.3 ps later, and tile 1 from +1.0 to -4.9 ps. Tile 3 can land up to 13.6 ps later than run 57 within the window, and the routed closure adds its own spread of 8 ps. The earliest change of 34.9 ps was taken at tile 1, and no tile's own figure was recorded, so the margin left at a tile that moves late is not known. In the rebuilt top, flat timing at FF in ``func`` still holds every register-driven partition input by +19.6 ps or more (tile 2, 3.2 ps late, is the worst), so no path fails yet. The loop also never checks for an overshoot above the target, and the plan's window of half a stage (12 ps) is 6 ps in the script.
+     - low
      - Derive the allowance from the alignment's window and the closure spread (about 20 ps), or align with a finer stage, and record the earliest change of every tile instance. Check the gap after the last stage against the target on both sides.
      - flat timing at FF with the tile's budget, after a top build that lands a tile at the late edge of the window
-     - open: the earliest change of each tile was not read, because the partitions were being rebuilt
+     - open: needs a change to the budget derivation or the alignment step
    * - H4
      - The plan's gaps do not match the builds. Its table gives the tiles +12.6 to +18.6 ps at SS, one paragraph says 13 to 19 ps and the next 13 to 34 ps, and the table names no run. Run 57's final stage gives the tiles +11.3 to +31.2 ps and the verifier -38.6 ps at SS, and the top rebuilt from the same scripts gives the tiles -0.5 to +15.6 ps and the verifier -46.4 ps, so the SS gaps swing by up to 25 ps between builds. At FF run 57 gives the verifier -19.7 ps against the table's -9.9 ps. The 20 ps setup margin was derived from the 11 to 14 ps that the flat mean clock moved. Recomputed from run 57's gaps, weighted by the registers of each level, the mean moves about 8 ps, so the margin still covers it there (flat setup +5.4 ps at SS).
      - low
