@@ -323,7 +323,7 @@ The top, the frozen tile and the ECO tile rebuilt from the same scripts during t
      - flat timing at FF in both modes, and the final stage's balance lines of the next top build
      - open: needs a change to the alignment settings or the verifier's budget
    * - H2
-     - The balance check only prints. In run 57 the alignment stage's report read ``balance: MISS ... up to 23.6 ps ..., limit 15.0 ps`` and the final stage's ``MISS ... up to 19.7 ps``, and the flow went on to GDS. The partition budgets rest on this balance, so a top that breaks it is handed off without a failure.
+     - The balance check only prints. In run 57 the alignment stage's report read ``balance: MISS ... up to 23.6 ps ..., limit 15.0 ps`` and the final stage's ``MISS ... up to 19.7 ps``, and the flow went on to GDS. The rebuilt top's alignment stage reported a miss of 23.4 ps and went on in the same way. The limit of 15 ps is also looser than the 10 ps on which the budgets rely. The partition budgets rest on this balance, so a top that breaks it is handed off without a failure.
      - medium
      - The final stage must stop when ``report_block_balance`` finds a gap over ``TOP_BLOCK_BALANCE``, and the check must be seen to fail once on a bad case (run 57's database is one).
      - the top's final stage on run 57's database, which must then fail
