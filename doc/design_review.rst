@@ -353,13 +353,13 @@ The top, the frozen tile and the ECO tile rebuilt from the same scripts during t
      - the top's placement line ``spares: ... farthest core point`` against a limit derived from the drive
      - open: needs a change to the top's spare settings
    * - H7
-     - The ECO's route stage clears ``dont_touch`` on every instance and on every wired net after its own repair, the spares and their tie nets included, and then runs the routed repair. On the ECO database built from the tile with spares, that repair gave the spares' inputs ties of their own (``Tie cells held too many pins or too much wire: added 911``). Read from the two databases, the ECO tile holds 1,080 cells named ``spare_*`` against the frozen tile's 380 (200 more ``TIEHIx1`` and 500 more ``TIELOx1``), none of its 1,040 spares other than flops keeps ``dont_touch``, none of the 40 tie nets does, and 84 spares were moved. The integration guide promises 380 spares a tile, each group on two ties, and spares that a repair leaves alone, and the tile that ships is the ECO tile.
+     - The ECO's route stage clears ``dont_touch`` on every instance and on every wired net after its own repair, the spares and their tie nets included, and then runs the routed repair. On the ECO database built from the tile with spares, that repair gave the spares' inputs ties of their own (``Tie cells held too many pins or too much wire: added 911``). Read from the two databases, the ECO tile holds 1,080 cells named ``spare_*`` against the frozen tile's 380 (200 more ``TIEHIx1`` and 500 more ``TIELOx1``), none of its 1,040 spares other than flops keeps ``dont_touch``, none of the 40 tie nets does, and 84 and 85 spares were moved in the two ECO builds made during the review. The integration guide promises 380 spares a tile, each group on two ties, and spares that a repair leaves alone, and the tile that ships is the ECO tile.
      - high
      - Clear only the ``dont_touch`` that the ECO's route stage set itself, so that the spares and their tie nets keep theirs through the routed repair. Count the spares on the ECO tile as the placement stage does.
      - a count of ``spare_*`` cells and their ``dont_touch`` on the ECO's final database, and the ECO's sign-off run
      - open: needs a change to the ECO's route stage
    * - H8
-     - The ECO's sign-off configuration does not follow the tile of release 1.1. Its port table keeps ``input_ns = [0.0, 0.7]``, while the tile's constraints now set a minimum input delay of 20 ps, and the sign-off takes the constraint's minimum only at or below the table's first figure. Its frozen exceptions name the cells of the earlier tile. On the ECO database built at release 1.1, 409 removed or moved cells fall outside them (84 of them spares), and 21 of the 279 names match no cell of the frozen tile. By the goal's own formula the ECO changes 1,771 added + 256 removed + 148 resized + 368 moved = 2,543 cells, 6.6% of 38,446, against the specification's 5%. Without the spare ties and moves of H7 it is 1,759 cells (4.6%).
+     - The ECO's sign-off configuration does not follow the tile of release 1.1. Its port table keeps ``input_ns = [0.0, 0.7]``, while the tile's constraints now set a minimum input delay of 20 ps, and the sign-off takes the constraint's minimum only at or below the table's first figure. Its frozen exceptions name the cells of the earlier tile. On the later of the two ECO databases built at release 1.1, 406 removed or moved cells fall outside them (85 of them spares), and 21 of the 279 names match no cell of the frozen tile. By the goal's own formula that ECO changes 1,767 added + 256 removed + 167 resized + 366 moved = 2,556 cells, 6.6% of 38,446, against the specification's 5% (the earlier build 2,543). Without the spare ties and moves of H7 it is 1,771 cells (4.6%).
      - high
      - Give the ECO's port table the tile's minimum of 20 ps, fix H7, and name the exceptions again from the frozen check on the rebuilt ECO. If the count stays over 5%, the ECO must start from the release 1.0 tile, whose scripts it was frozen with.
      - the ECO's sign-off run (frozen, goals and timing ports)
