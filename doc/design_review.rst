@@ -296,3 +296,86 @@ The rows name what the checks and the record missed.
 The fourth peak group is not needed at two bins. Peaks within two bins of each other in one column exclude each other, so of the eight counts of a word each group of neighbours (positions 0 to 2, 3 to 5, and 6 and 7) holds at most one peak.
 The tracker and the verifier see fewer doubled peaks, and in the model no frame of the case sets loses a finder L at two bins.
 
+
+Review of the hold budgets, clock alignment and spare cells
+===========================================================
+
+Release 1.1 changes the hold repair margins per estimate, gives the partitions minimum outside delays, builds the top's clock tree with a lead and aligns each partition by delay stages, and adds spare cell groups to every level.
+These changes were read against the specification and the plan (sections Hold budgets and margins, and Spare cells) and the integration guide (sections Spare cells and Partition budgets).
+The budgets were recomputed at SS and FF in both modes, and the cases were worked through the constraints, the flow scripts and the scan and count checks.
+The built top of run 57 (its placement, alignment and final logs, and its flat timing, which meets setup by +5.4 ps at SS as the plan records) was read where a figure had to be checked.
+The top, the frozen tile and the ECO tile rebuilt from the same scripts during the review were read too, with read-only probes that list cells and time the flat design at FF. These builds have no run number.
+
+.. list-table:: Review of the hold budgets, clock alignment and spare cells
+   :header-rows: 1
+   :widths: 5 29 7 27 25 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - H1
+     - The verifier ends 19.7 ps ahead of its boundary registers at FF in run 57 and 14.5 ps ahead in the top rebuilt from the same scripts during the review (final stage, ``balance: ff u_verifier``), against the 10 ps on which the output budget of -10 ps and the integration guide rely. The alignment leaves any partition between 6 ps below the target of -18 ps and one stage above that, and the routed clock wires then close the gap by 7 to 15 ps by the plan's own figures, so a routed gap anywhere from -17 ps to +3 ps passes. The verifier took no stage in either build (-23.6 and -23.4 ps on the placement's estimate), and its gap closed by 3.9 ps in run 57 and 8.9 ps in the rebuild. Recomputed with the gap of run 57, the top needs a verifier output held 5.9 ps hold + 8 ps uncertainty + 19.7 ps - 5 ps path = 28.6 ps after the verifier's clock, and 23.4 ps with the rebuild's gap, while the budget holds it only 10 + 8 = 18 ps. No path fails today, because every register-driven output changes over 40 ps after the clock (flat hold at FF +5.9 ps in run 57).
+     - medium
+     - A target for each partition from its own routed closure (about -8 ps for the verifier), or an output budget of -25 ps for the verifier with the integration guide changed to match. The closure of 7 to 12 ps in the alignment script's comment and 7 to 15 ps in the plan both need the measured figures.
+     - flat timing at FF in both modes, and the final stage's balance lines of the next top build
+     - open: needs a change to the alignment settings or the verifier's budget
+   * - H2
+     - The balance check only prints. In run 57 the alignment stage's report read ``balance: MISS ... up to 23.6 ps ..., limit 15.0 ps`` and the final stage's ``MISS ... up to 19.7 ps``, and the flow went on to GDS. The rebuilt top's alignment stage reported a miss of 23.4 ps and went on in the same way. The limit of 15 ps is also looser than the 10 ps on which the budgets rely. The partition budgets rest on this balance, so a top that breaks it is handed off without a failure.
+     - medium
+     - The final stage must stop when ``report_block_balance`` finds a gap over ``TOP_BLOCK_BALANCE``, and the check must be seen to fail once on a bad case (run 57's database is one).
+     - the top's final stage on run 57's database, which must then fail
+     - open: needs a change to the flow
+   * - H3
+     - The minimum input delays allow 5 ps for the movement of the top's tree between builds, but the alignment accepts any gap from 6 ps below its target up to one stage above that point. The stage is 12 ps in the settings (``TOP_ALIGN_STEP``) and 13.7 to 13.9 ps as built (in run 57 tile 0 went from -54.7 to -13.1 ps with 3 stages, tile 3 from -51.1 to -23.8 ps with 2). In run 57 tile 3 took one stage fewer than the others, so the tiles landed 10.7 ps apart on the placement's estimate and 8.7 to 9.6 ps apart once routed. The top rebuilt from the same scripts during the review moved tile 3 from -7.8 to -2.5 ps at FF, 5.3 ps later, and tile 1 from +1.0 to -4.9 ps. Tile 3 can land up to 13.6 ps later than run 57 within the window, and the routed closure adds its own spread of 8 ps. The earliest change of 34.9 ps was taken at tile 1, and no tile's own figure was recorded, so the margin left at a tile that moves late is not known. In the rebuilt top, flat timing at FF in ``func`` still holds every register-driven partition input by +19.6 ps or more (tile 2, 3.2 ps late, is the worst), so no path fails yet. The loop also never checks for an overshoot above the target, and the plan's window of half a stage (12 ps) is 6 ps in the script.
+     - low
+     - Derive the allowance from the alignment's window and the closure spread (about 20 ps), or align with a finer stage, and record the earliest change of every tile instance. Check the gap after the last stage against the target on both sides.
+     - flat timing at FF with the tile's budget, after a top build that lands a tile at the late edge of the window
+     - open: needs a change to the budget derivation or the alignment step
+   * - H4
+     - The plan's gaps do not match the builds. Its table gives the tiles +12.6 to +18.6 ps at SS, one paragraph says 13 to 19 ps and the next 13 to 34 ps, and the table names no run. Run 57's final stage gives the tiles +11.3 to +31.2 ps and the verifier -38.6 ps at SS, and the top rebuilt from the same scripts gives the tiles -0.5 to +15.6 ps and the verifier -46.4 ps, so the SS gaps swing by up to 25 ps between builds. At FF run 57 gives the verifier -19.7 ps against the table's -9.9 ps. The 20 ps setup margin was derived from the 11 to 14 ps that the flat mean clock moved. Recomputed from run 57's gaps, weighted by the registers of each level, the mean moves about 8 ps, so the margin still covers it there (flat setup +5.4 ps at SS).
+     - low
+     - Replace the table with the figures of the run that the release uses, name that run, and state the SS range once.
+     - reading the plan against the final stage's balance lines
+     - open: needs a change to the plan
+   * - H5
+     - The plan cites the hold comparison as run 47 in a record of hold margins that does not exist, and run 47 in the table of runs is the electrical group of run 45. The record of release 1.1 holds the comparison as runs 51 to 53. The table of runs ends at run 50, without runs 51 to 57, and run 57, which the plan cites for the setup margin, has no record. The global route margins (8, 9 and 8 ps) add 90th percentiles against the extraction (2.9, 3.6 and 1.2 ps) that neither the plan's table nor the record shows, so they cannot be recomputed from the table.
+     - low
+     - Cite runs 51 to 53 and the record Hold at its causes for release 1.1, add runs 51 to 57 to the table of runs, and add the 90th percentiles to the plan's table.
+     - reading the plan, the record and the table of runs
+     - open: needs a change to the plan and the run records
+   * - H6
+     - The top's limit of 110 um lets a fix lie up to 107.1 um from its nearest group (run 57), farther than a spare can drive. A ``BUFx2`` or ``INVx2`` has about 3.2 kohm at SS (the slope of its delay against load in the kit's SS view, where the ``BUFx8`` gives the plan's 0.83 kohm). By the plan's slew estimate for the top's wires (section Sizes and margins, r = 15 ohm/um, c = 0.27 fF/um, k = 1.65), it reaches 20 + 205 + 78 = 303 ps over 108 um, against the 224 ps that the top's repairs keep. It keeps 224 ps only up to about 83 um and meets the 320 ps limit only up to about 113 um, which a route that turns once exceeds. A metal-only fix has no repeater but another spare.
+     - low
+     - Set the top's limit from what a spare can drive (about 80 um) and add spread groups to meet it, or give the top's groups a stronger buffer.
+     - the top's placement line ``spares: ... farthest core point`` against a limit derived from the drive
+     - open: needs a change to the top's spare settings
+   * - H7
+     - The ECO's route stage clears ``dont_touch`` on every instance and on every wired net after its own repair, the spares and their tie nets included, and then runs the routed repair. On the ECO database built from the tile with spares, that repair gave the spares' inputs ties of their own (``Tie cells held too many pins or too much wire: added 911``). Read from the two databases, the ECO tile holds 1,080 cells named ``spare_*`` against the frozen tile's 380 (200 more ``TIEHIx1`` and 500 more ``TIELOx1``), none of its 1,040 spares other than flops keeps ``dont_touch``, none of the 40 tie nets does, and 84 and 85 spares were moved in the two ECO builds made during the review. The integration guide promises 380 spares a tile, each group on two ties, and spares that a repair leaves alone, and the tile that ships is the ECO tile.
+     - high
+     - Clear only the ``dont_touch`` that the ECO's route stage set itself, so that the spares and their tie nets keep theirs through the routed repair. Count the spares on the ECO tile as the placement stage does.
+     - a count of ``spare_*`` cells and their ``dont_touch`` on the ECO's final database, and the ECO's sign-off run
+     - open: needs a change to the ECO's route stage
+   * - H8
+     - The ECO's sign-off configuration does not follow the tile of release 1.1. Its port table keeps ``input_ns = [0.0, 0.7]``, while the tile's constraints now set a minimum input delay of 20 ps, and the sign-off takes the constraint's minimum only at or below the table's first figure. Its frozen exceptions name the cells of the earlier tile. On the later of the two ECO databases built at release 1.1, 406 removed or moved cells fall outside them (85 of them spares), and 21 of the 279 names match no cell of the frozen tile. By the goal's own formula that ECO changes 1,767 added + 256 removed + 167 resized + 366 moved = 2,556 cells, 6.6% of 38,446, against the specification's 5% (the earlier build 2,543). Without the spare ties and moves of H7 it is 1,771 cells (4.6%).
+     - high
+     - Give the ECO's port table the tile's minimum of 20 ps, fix H7, and name the exceptions again from the frozen check on the rebuilt ECO. If the count stays over 5%, the ECO must start from the release 1.0 tile, whose scripts it was frozen with.
+     - the ECO's sign-off run (frozen, goals and timing ports)
+     - open: the ECO's sign-off was not run in this review, and the counts come from a name-by-name comparison of the two databases
+   * - H9
+     - The integration guide says that each partition gives 700 ps of outside delay to every input and output in ``func`` and that every partition port is registered inside its partition. The verifier's line table read passes the verifier without a register, and its constraints give ``sts_line_addr`` and ``sts_line_data`` 350 ps each. An integrator who budgets from the guide gives each side of the read 700 ps where it has 350 ps, and the read then cannot close in one cycle.
+     - low
+     - State the line table read and its 350 ps in the guide's partition budgets.
+     - reading the guide against the verifier's constraints
+     - open: needs a change to the integration guide
+
+These parts were worked through and found sound:
+
+* The sign of every minimum delay. An input delay of +20 ps (tile) or +35 ps (verifier) lets the input change no earlier than that after the partition's mean clock, and an output delay of -10 ps asks the output to hold 10 ps after it. Both constraint files match the plan and the integration guide, with 0 ps on the tile index, the scan ports and the line table's data. ``rst_n`` comes from the top's reset synchronizer and ``res_ready`` from a register of the result queue, so both are register-driven as their budgets assume.
+* The input budgets at SS. With the tiles 31 ps late at SS in run 57, the top's paths into the tiles still hold by +45.3 ps or more in flat timing, because the top's clock to output doubles at SS. At FF the worst crossing is a tile output into a ring link register (+15.5 ps).
+* The margin arithmetic. 4.1, 5.0 and 5.6 ps round up to 5, 5 and 6 ps, and 5 + 2.9, 5 + 3.6 and 6 + 1.2 ps round up to 8, 9 and 8 ps. The Makefile passes each margin to the stage that reads its estimate, every repair takes ``LAYOUT_HOLD_OPTIONS``, and each stage key holds the margin it reads.
+* The lead views. The copies lengthen both clock tree arcs of each view by the lead and stop on any other count, and only the tree stage reads them, so the alignment measures against the true views. A partition that the tree leaves late stops the alignment stage with an error.
+* The sign-off's port tables of the tile and the verifier. Their minimums of 20 ps and 35 ps bound the constraints' minimums from above, as the sign-off reads them, and the line table's entry matches its 350 ps.
+* The spare groups. A group holds 19 cells, the ties hold 11 and 29 pins, the flops and the clock gate take ``clk`` from a leaf, and every spare but the flops is ``dont_touch``. The scan checks count an unused spare flop apart and count a connected one as a scan flop that must be on a chain, and the cell counts keep spares apart from hold buffers. The integration guide's queries find one group without its neighbours (``spare_grid1_*`` does not match ``grid10``), and the ECO's patch keeps cells with open outputs, so the spares survive it. The shares of 1.02%, 1.01% and 1.05% follow from the counts. The frozen tile rebuilt during the review holds 380 spares at 1.02%, and all 340 spares other than flops and all 40 tie nets keep ``dont_touch``.
