@@ -339,13 +339,13 @@ The top, the frozen tile and the ECO tile rebuilt from the same scripts during t
      - low
      - Replace the table with the figures of the run that the release uses, name that run, and state the SS range once.
      - reading the plan against the final stage's balance lines
-     - open: needs a change to the plan
+     - fixed: the table names run 58 and its figures, and the SS range is stated once
    * - H5
      - The plan cites the hold comparison as run 47 in a record of hold margins that does not exist, and run 47 in the table of runs is the electrical group of run 45. The record of release 1.1 holds the comparison as runs 51 to 53. The table of runs ends at run 50, without runs 51 to 57, and run 57, which the plan cites for the setup margin, has no record. The global route margins (8, 9 and 8 ps) add 90th percentiles against the extraction (2.9, 3.6 and 1.2 ps) that neither the plan's table nor the record shows, so they cannot be recomputed from the table.
      - low
      - Cite runs 51 to 53 and the record Hold at its causes for release 1.1, add runs 51 to 57 to the table of runs, and add the 90th percentiles to the plan's table.
      - reading the plan, the record and the table of runs
-     - open: needs a change to the plan and the run records
+     - fixed: the plan cites runs 51 to 53 and gives the 90th percentiles, and the table of runs holds runs 51 to 58
    * - H6
      - The top's limit of 110 um lets a fix lie up to 107.1 um from its nearest group (run 57), farther than a spare can drive. A ``BUFx2`` or ``INVx2`` has about 3.2 kohm at SS (the slope of its delay against load in the kit's SS view, where the ``BUFx8`` gives the plan's 0.83 kohm). By the plan's slew estimate for the top's wires (section Sizes and margins, r = 15 ohm/um, c = 0.27 fF/um, k = 1.65), it reaches 20 + 205 + 78 = 303 ps over 108 um, against the 224 ps that the top's repairs keep. It keeps 224 ps only up to about 83 um and meets the 320 ps limit only up to about 113 um, which a route that turns once exceeds. A metal-only fix has no repeater but another spare.
      - low
@@ -357,19 +357,19 @@ The top, the frozen tile and the ECO tile rebuilt from the same scripts during t
      - high
      - Clear only the ``dont_touch`` that the ECO's route stage set itself, so that the spares and their tie nets keep theirs through the routed repair. Count the spares on the ECO tile as the placement stage does.
      - a count of ``spare_*`` cells and their ``dont_touch`` on the ECO's final database, and the ECO's sign-off run
-     - open: needs a change to the ECO's route stage
+     - fixed: the route stage releases only the cells and nets that it held itself; the ECO tile of run 58 holds the frozen tile's 380 spares and adds 1,069 cells against 1,771
    * - H8
      - The ECO's sign-off configuration does not follow the tile of release 1.1. Its port table keeps ``input_ns = [0.0, 0.7]``, while the tile's constraints now set a minimum input delay of 20 ps, and the sign-off takes the constraint's minimum only at or below the table's first figure. Its frozen exceptions name the cells of the earlier tile. On the later of the two ECO databases built at release 1.1, 406 removed or moved cells fall outside them (85 of them spares), and 21 of the 279 names match no cell of the frozen tile. By the goal's own formula that ECO changes 1,767 added + 256 removed + 167 resized + 366 moved = 2,556 cells, 6.6% of 38,446, against the specification's 5% (the earlier build 2,543). Without the spare ties and moves of H7 it is 1,771 cells (4.6%).
      - high
      - Give the ECO's port table the tile's minimum of 20 ps, fix H7, and name the exceptions again from the frozen check on the rebuilt ECO. If the count stays over 5%, the ECO must start from the release 1.0 tile, whose scripts it was frozen with.
      - the ECO's sign-off run (frozen, goals and timing ports)
-     - open: the ECO's sign-off was not run in this review, and the counts come from a name-by-name comparison of the two databases
+     - fixed: the port table takes 20 ps, ``scripts/eco/frozen_except.py`` names the 256 removed and 81 moved cells, and the frozen check passes with 4.14% changed of 38,025 cells (run 58)
    * - H9
      - The integration guide says that each partition gives 700 ps of outside delay to every input and output in ``func`` and that every partition port is registered inside its partition. The verifier's line table read passes the verifier without a register, and its constraints give ``sts_line_addr`` and ``sts_line_data`` 350 ps each. An integrator who budgets from the guide gives each side of the read 700 ps where it has 350 ps, and the read then cannot close in one cycle.
      - low
      - State the line table read and its 350 ps in the guide's partition budgets.
      - reading the guide against the verifier's constraints
-     - open: needs a change to the integration guide
+     - fixed: the guide gives the line table read and its 350 ps
 
 These parts were worked through and found sound:
 

@@ -375,6 +375,7 @@ Partition budgets
 =================
 
 Each partition gives 700 ps of outside delay to every input and output in ``func`` and 3,000 ps in ``shift``, against the mean clock arrival at its registers.
+The one exception is the verifier's line table read, which passes the verifier without a register: ``sts_line_addr`` and ``sts_line_data`` get 350 ps each in ``func``.
 Inputs that a register of the top drives, and outputs that a register of the partition drives, carry a minimum delay against the partition's mean clock arrival.
 The plan derives them, in the section Hold budgets and margins, from the earliest change that the routed top gives at each partition's inputs at FF once its clock alignment stands (34.9 ps at the tiles and 48.6 ps at the verifier), less the reconvergence credit and 5 ps for the movement of the tree between builds.
 
@@ -395,9 +396,9 @@ The plan derives them, in the section Hold budgets and margins, from the earlies
      - 0 ps
 
 A minimum output delay of -10 ps means that the top needs each output held for 10 ps after the partition's clock.
-The top's clock tree places each partition's registers within 10 ps of the top's registers on its ports at FF, which these budgets rely on.
+The top's clock tree places each tile's registers within 10 ps of the top's registers on its ports at FF, and the verifier's 14 to 20 ps ahead of them, so the top pads the verifier's outputs where they change sooner than it needs (design review, row H1).
 The values stand in ``constraints/vote_tile.sdc`` and ``constraints/verifier.sdc``, which ``make handoff`` copies into the hand-off folder as ``vote_tile.sdc`` and ``verifier.sdc``.
-Every partition port is registered inside its partition.
+Every other partition port is registered inside its partition.
 
 .. list-table:: Budget of a path between two partitions in ``func``
    :header-rows: 1

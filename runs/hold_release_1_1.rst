@@ -30,9 +30,21 @@ the same endpoint (runs 51 to 53, ``--only slack``). Optimism is the router's sl
    global_route  func        5007           +15.2      +4.4     +0.6            -60.4   u_config.corner_radius[4]$_DFFE_PP_/SI
    extracted     func        5091            +5.6      +2.0     +0.6             -6.2   u_edge_input.skid_record[32]$_DFFE_PP_/D
 
-The shift mode reads the same at FF. The margins that follow from these figures are derived in the
-plan (section Hold margins): 0 ps on the placement's estimate, 8, 9 and 8 ps at global route in the
-tile, the verifier and the top, and 5, 5 and 6 ps in the repair on extracted wires.
+The shift mode reads the same at FF. The global route's estimate against the router's own extraction,
+over the endpoints under 20 ps, gives the spread that the global route's margin must leave for the
+repair on extracted wires:
+
+==============  ======  ======  ======  ======  ======
+Level           50th    75th    90th    95th    99th
+==============  ======  ======  ======  ======  ======
+vote_tile       +0.6    +1.7    +2.9    +3.8    +4.4
+verifier        -1.2    +1.2    +3.6    +4.8    +6.1
+eggplant_fpd    -1.0    +0.2    +1.2    +1.9    +2.7
+==============  ======  ======  ======  ======  ======
+
+The margins that follow from these figures are derived in the plan (section Hold margins): 0 ps on the
+placement's estimate, 8, 9 and 8 ps at global route in the tile, the verifier and the top (the routed
+margin plus the 90th percentile), and 5, 5 and 6 ps in the repair on extracted wires.
 
 Cause 2: padding beyond the margin
 ----------------------------------
@@ -91,7 +103,43 @@ Run    Change                                                      Tile    Verif
 55     hold repair pads only ends under the margin, tree with     369     702       566    2,744
        the lead and alignment stages
 56     budgets 20 and 35 ps from the aligned top of run 55        275     483       312    1,895
+57     the top's setup margin of 20 ps for flat timing            275     483       378    1,961
+58     spare cells in every level                                 143     541       253    1,366
 =====  =========================================================  ======  ========  =====  =====
 
 Hold buffers are counted by ``make cell-counts`` from each level's final DEF. Run 54 built the top's
 tree still reading the data paths, which left the partitions 9 to 33 ps late.
+
+Runs 55 to 58 were judged by the sign-off's timing groups (slack, electrical, clocks, sdc and
+constrained), each with its own output folder:
+
+=====  ===========  ===================  ==================================================
+Run    Level        Setup / hold (ps)    Note
+=====  ===========  ===================  ==================================================
+55     vote_tile    +12.8 / +4.6         budgets 15 ps
+55     top          +17.4 / +7.2         flat timing +7.2 / +5.4
+56     vote_tile    +23.3 / +5.2         budgets 20 ps
+56     verifier     +34.4 / +3.5         budgets 35 ps
+56     flat         -1.7 / +5.9          ``cand_ready`` into the result queue, FAIL
+57     top          +23.5 / +7.9         setup margin 20 ps; flat timing +5.4 / +5.9
+58     ECO tile     +11.9 / +3.9         slack group alone; frozen check passes, 4.14%
+=====  ===========  ===================  ==================================================
+
+In run 56 the top met setup by 12.7 ps at its own registers and flat timing missed by 1.7 ps on the
+same path. Flat timing counts the top's port budgets from the mean clock of every register, the
+partitions' included, and the aligned tiles move that mean later at SS. The top's repairs now keep
+20 ps of setup margin. A whole sign-off run of run 57's top passed 25 checks before it was stopped
+for the spare cells; its DRC, mutants, levels and record did not run.
+
+The ECO built on the tile of run 58 first changed 6.70% of the tile's cells. Its route stage released
+every held cell after its repair, the spares and their ties included, and the routed repair then gave
+the spares' inputs ties of their own. With only its own holds released, the ECO adds 1,069 cells
+against 1,771 and changes 4.14% of the tile's 38,025 cells. Its final stage read setup at -4.1 ps on
+two frozen paths after fill, and the sign-off's slack group +11.9 ps.
+
+Not covered here
+----------------
+
+The figures of release 1.1 come from the whole sign-off runs of one build from an empty folder, which
+``runs/release_1_1.rst`` records. The alignment window, the verifier's gap and the top's spare reach
+are open in the design review (rows H1 to H3 and H6).

@@ -61,6 +61,14 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 48    top         6_final, planned long nets  +39.0     0         +14.4      0            0      .             ``top_repeaters``
 49    top         run 48, electrical only     .         .         .          .            .      .             ``top_repeaters``
 50    top         run 48, slack only          +49.1     0         +14.5      .            .      .             ``top_repeaters``
+51    vote_tile   run 42 again, slack only    +16.0     0         +12.3      .            .      .             ``hold_release_1_1``
+52    verifier    run 43 again, slack only    +33.1     0         +13.2      .            .      .             ``hold_release_1_1``
+53    top         run 45 again, slack only    +49.2     0         +14.5      .            .      .             ``hold_release_1_1``
+54    top         6_final, margins, budgets   +50.2     0         +8.8       0            0      .             ``hold_release_1_1``
+55    all         timing groups, aligned top  +12.8     0         +4.6       .            .      .             ``hold_release_1_1``
+56    all         timing groups, flat: FAIL   -1.7      -1.7      +3.5       .            .      .             ``hold_release_1_1``
+57    top         timing groups, flat: PASS   +5.4      0         +5.9       .            .      .             ``hold_release_1_1``
+58    all         6_final with spares, ECO    +11.9     0         +3.9       0            0      .             ``hold_release_1_1``
 ====  ==========  ==========================  ========  ========  =========  ===========  =====  ============  ==========================
 
 Runs 1 to 3 and 8 to 11 are on the RTL as it stood before the changes that landed during this work
@@ -100,3 +108,12 @@ Run 48 rebuilt the top's route stage with drivers and repeaters planned from the
 run 38's BUFx24 on every net over 150 um, with the router's own figures. Runs 47 and 49 are the
 sign-off's electrical group alone, on the release layout of run 45 and on run 48, and run 50 its
 slack group alone on run 48.
+
+Runs 51 to 58 cut the hold padding at its causes for release 1.1. Runs 51 to 53 are the sign-off's
+slack group alone on release 1.0 built again from its commit, whose endpoints the router's estimates
+were compared with. Run 54 is the router's own figure of the top with the new margins and budgets.
+Runs 55 to 57 are the sign-off's timing groups (slack, electrical, clocks, sdc, constrained) on the
+builds with the aligned top: run 55 of the tile and the top, run 56 of both partitions with the
+budgets of 20 and 35 ps, where flat timing missed setup by 1.7 ps, and run 57 of the top with its
+20 ps setup margin, where flat timing passed. Run 58 is every level with spare cells and the ECO
+built on the new tile, with the ECO's sign-off slack group and its frozen check (4.14% changed).
