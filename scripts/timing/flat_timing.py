@@ -175,11 +175,20 @@ def main():
                        FLAT_INSTANCES=" ".join(name for name, _ in instances), FLAT_THREADS=str(args.threads))
             text, seconds = run(shlex.split(args.tool) + [os.path.join(here, "flat_timing.tcl")], log, env)
             totals = parse_totals(text, log)
-            unannotated = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
+            unannotated = re.search(r"^Found (\d+) unannotated drivers\.\n((?: \S+\n)*)", text, re.M)
             if not unannotated and "flat: begin annotation\nflat: end annotation" not in text:
                 fail(f"no parasitic annotation report in {log}")
-            if unannotated and int(unannotated.group(1)) > args.unannotated:
-                fail(f"{unannotated.group(1)} drivers have no parasitics in {log}, over {args.unannotated}")
+            if unannotated:
+                # A spare cell's output is open by design and drives no net, so it is counted apart
+                drivers = unannotated.group(2).split()
+                if len(drivers) != int(unannotated.group(1)):
+                    fail(f"{unannotated.group(1)} unannotated drivers in {log}, but {len(drivers)} listed")
+                spares = sum(1 for pin in drivers if pin.split("/")[-2].startswith("spare_"))
+                others = len(drivers) - spares
+                if others > args.unannotated:
+                    fail(f"{others} drivers besides {spares} spare outputs have no parasitics in {log}, "
+                         f"over {args.unannotated}")
+                step(f"{mode} {corner}: {spares} open spare outputs and {others} other drivers without parasitics")
             crossing = {delay: parse_crossing(text, delay, log) for delay in ("max", "min")}
             worst = {delay: worst_path(text, delay, log) for delay in ("max", "min")}
             results.append((mode, corner, totals, crossing, worst))
