@@ -313,3 +313,54 @@ Run time, peak memory                  3,790 s, 6.4 GB
 The gate-level runs compare every frame's peak list and candidates with the model's expected
 outputs at two distance bins, so the ECO's peak output matches the updated reference model on
 the testbench's frames on the final netlist. The three survivors of the draw (a position queue's data bit, the matcher's idle flag and a dispatch credit bit) survive in the frozen tile's draw too.
+
+Release 1.1: the ECO on the new tile
+------------------------------------
+
+Release 1.1 builds the tile again, with the new hold margins, input budgets of 20 ps and 380 spare
+cells, so the ECO was made again on that tile with the same patch and scripts. Three things had to
+change.
+
+- The functional patch took the spare flops, which the resynthesized netlist lacks, for removed
+  registers, and stopped on their open outputs (``KeyError: 'QN'``). Make did not stop, because the
+  patch's output went through ``tee``, and the old edit list of release 1.0 was applied to the new
+  tile (``eco: no net net3263``). The patch now leaves the spare flops out of its comparison, and make
+  stops when it fails.
+- The route stage cleared ``dont_touch`` on every cell and net after its repair, the spares and their
+  ties included, and the routed repair then gave the spares' inputs 700 ties of their own (design
+  review, row H7). The stage now releases only what it held itself. That took the added cells from
+  1,771 to 1,069 and the changed share from 6.70% to 4.14%.
+- The ``[frozen]`` table names the new tile's cells: 256 removed and 81 moved, written by
+  ``scripts/eco/frozen_except.py`` from the two DEFs. The goal counts against the new tile's 38,025
+  placed cells with its spares, and the port table takes the tile's 20 ps input budget.
+
+The repair at global route still misses setup by 216 ps on the new cones, because the frozen paths
+read up to 3.4 ps under the hold limit on that estimate and the setup repair is taken back for them
+(``RSZ-9930``). The repair on extracted wires closes it in three rounds. Release 1.0's tile ended its
+hold 12 ps higher, where the same repair was kept.
+
+The whole sign-off run of the build from an empty folder at commit ``c44837a`` (run 61,
+``runs/release_1_1.rst``) passed:
+
+.. code-block:: text
+
+   PASS  gatesim      20 of 20 items passed, 1559 s
+   PASS  mutants      2 of 2 items passed, 1779 s
+   SIGNOFF PASS vote_tile_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=====================================  ==================  ==================
+Figure                                 Release 1.0         Release 1.1
+=====================================  ==================  ==================
+Setup slack, func at SS                +14.8 ps            +11.9 ps
+Hold slack                             +12.8 ps            +3.9 ps
+Changed cells (share of the tile)      3.15% of 38,446     4.14% of 38,025
+Hold buffers in the ECO tile           848                 189
+Spare cells in the ECO tile            none                380, all held
+Power on the workload                  25.75 mW            25.72 mW
+Run time, peak memory                  3,790 s, 6.4 GB     1,786 s, 6.4 GB
+=====================================  ==================  ==================
+
+The three survivors of the draw are those of release 1.0 (a position queue's data bit, the
+matcher's idle flag and a dispatch credit bit). The ECO's final stage read setup at -4.1 ps on two
+frozen paths after fill, where the sign-off's extraction reads +11.9 ps; the sign-off's figure is the
+one recorded.
