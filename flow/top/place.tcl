@@ -8,6 +8,7 @@ read_db $build_dir/2_2_pdn.odb
 read_constraints func
 set_routing_layers -signal M2-M7 -clock M4-M7
 source $platform_dir/setRC.tcl
+set_opt_config {*}$::env(LAYOUT_TOP_OPT_CONFIG)
 run_hook place
 
 # Buffer the ports, so that every port meets a buffer before any logic

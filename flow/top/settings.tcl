@@ -45,6 +45,7 @@ proc open_top_stage {stage} {
   set ::clock_tree_built 1
   read_top_scenes {func shift} {ss ff}
   set_top_layers
+  set_opt_config {*}$::env(LAYOUT_TOP_OPT_CONFIG)
 }
 
 # Route the top's signals up to M7 and price its wires
