@@ -25,4 +25,8 @@ LAYOUT_REPAIR_DESIGN_OPTIONS := -case_ports
 # Pad only the ends under the hold margin. By default the repair also keeps slack in hand at ends that meet
 # the margin narrowly: at the top's global route it put 1,768 buffers on 26 ends under the margin.
 LAYOUT_HOLD_OPTIONS := -hold_missed_only
-export LAYOUT_CTS_OPTIONS LAYOUT_TOP_CTS_OPTIONS LAYOUT_REPAIR_DESIGN_OPTIONS LAYOUT_HOLD_OPTIONS
+# Keep every port buffer of the top through its repairs. The placement's setup repair rebuilt the buffer
+# of cand_ready into the result queue's logic, and the sign-off's electrical check refuses a port that
+# meets logic directly.
+LAYOUT_TOP_OPT_CONFIG := -keep_port_buffers 1
+export LAYOUT_CTS_OPTIONS LAYOUT_TOP_CTS_OPTIONS LAYOUT_REPAIR_DESIGN_OPTIONS LAYOUT_HOLD_OPTIONS LAYOUT_TOP_OPT_CONFIG
