@@ -474,7 +474,7 @@ ECO hierarchy
 =============
 
 The suppression ECO widens the tiles' peak suppression to two distance bins on the routed tile database (``runs/vote_tile_eco.rst``).
-It changed 1,212 instances (added, removed and moved), 3.15% of the tile's 38,446 placed cells, and kept the tile's outline, pins, pin order and SRAMs. Another 840 kept cells have a pin on a new net.
+In the build of commit ``c44837a`` it changed 1,573 instances (1,069 added, 256 removed, 167 resized and 81 moved), 4.14% of the tile's 38,025 placed cells with its 380 spares, and kept the tile's outline, pins, pin order, SRAMs and spare cells.
 ``make handoff HANDOFF=eco`` writes the same views into ``build/handoff/eco/``, with the ECO tile's views in every model, netlist and SPEF.
 Its GDS is the top's own layout merged again with the ECO tile's layout by ``make eco-top-gds``.
 On built databases it took about 90 s, half of it in the GDS merge.
