@@ -69,6 +69,12 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 56    all         timing groups, flat: FAIL   -1.7      -1.7      +3.5       .            .      .             ``hold_release_1_1``
 57    top         timing groups, flat: PASS   +5.4      0         +5.9       .            .      .             ``hold_release_1_1``
 58    all         6_final with spares, ECO    +11.9     0         +3.9       0            0      .             ``hold_release_1_1``
+59    vote_tile   recording build: PASS       +19.2     0         +3.9       .            0      6,023 (41%)   ``release_1_1``
+60    verifier    recording build: FAIL       +47.5     0         +3.4       .            0      7,334 (31%)   ``release_1_1``
+61    vote_tile   ECO, recording: PASS        +11.9     0         +3.9       .            0      6,090 (41%)   ``release_1_1``
+62    top         recording build: FAIL       +44.4     0         -3.7       .            0      3,348         ``release_1_1``
+63    top         ECO tile, recording: FAIL   +44.4     0         -7.3       .            0      3,348         ``release_1_1``
+64    top         timing groups, new margins  +27.0     0         +15.6      .            .      .             ``release_1_1``
 ====  ==========  ==========================  ========  ========  =========  ===========  =====  ============  ==========================
 
 Runs 1 to 3 and 8 to 11 are on the RTL as it stood before the changes that landed during this work
@@ -117,3 +123,8 @@ builds with the aligned top: run 55 of the tile and the top, run 56 of both part
 budgets of 20 and 35 ps, where flat timing missed setup by 1.7 ps, and run 57 of the top with its
 20 ps setup margin, where flat timing passed. Run 58 is every level with spare cells and the ECO
 built on the new tile, with the ECO's sign-off slack group and its frozen check (4.14% changed).
+
+Runs 59 to 63 are the recording build of release 1.1, one call of ``make signoff`` from an empty folder
+at commit ``c44837a``. The tile and the ECO tile pass; the verifier fails its power goal, and both tops
+fail hold, a port buffer, their levels and their power goals. Run 64 is the top built again with the
+margins and port buffers that followed, judged by the sign-off's timing groups alone.
