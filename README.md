@@ -10,9 +10,12 @@ candidate record per L.
 
 The design is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) in three levels: the top
 `eggplant_fpd`, four instances of the hardened partition `vote_tile` and one hardened `verifier`, with
-40 SRAMs. This is **release 1.0**, commit `45557fb`. It is **not signed off**: both partitions and
-the ECO tile pass their whole sign-off runs at the release bars, and the top fails them on its
-mutants alone, whose survivors no input can reach. The open items are listed below and in
+40 SRAMs. Release 1.0 is commit `45557fb`. Release 1.1, which cuts the hold padding at its causes
+and adds spare cells to every level, has been recorded by one build from an empty folder at commit
+`c44837a` (`runs/release_1_1.rst`), and its release build has not been run. Neither release is
+**signed off**: in the recording build the tile and the ECO tile pass, the verifier misses its power
+goal by 0.6%, and the tops miss hold, one port buffer, their levels and their power goals. The top's
+hold and port buffer are fixed since (run 64). The open items are listed below and in
 `signoff/pending`.
 
 ![Top-level layout](runs/eggplant_fpd_final.png)
@@ -21,7 +24,31 @@ The die is an L whose notch, the northeast quarter of the bounding box, holds th
 The four tiles stand in a row over a band of top logic along the south edge, and the verifier sits
 above tiles 0 and 1.
 
-## Targets and results
+## Release 1.1 against release 1.0
+
+Release 1.1 keeps the RTL of release 1.0 and changes its layout: hold repair margins derived for
+each estimate from the router's slack against the sign-off's, minimum outside delays on the
+partitions' ports, the top's clock tree aligned with each partition at FF, a hold repair that pads
+only the ends under its margin, and 19-cell groups of spare cells in every level (plan, sections Hold
+budgets and margins, and Spare cells). The figures of release 1.1 come from its recording build at
+commit `c44837a` (runs 59 to 63), and those of the top with its later margins from run 64 (timing
+groups of the sign-off and flat timing only).
+
+| Figure | Release 1.0 | Release 1.1 (recording build) |
+|---|---|---|
+| Hold buffers in the chip (four tiles, verifier, top) | 8,718 | 1,366 (2,018 with run 64's top) |
+| Hold buffers: tile, verifier, top | 846, 1,448, 3,886 | 143, 541, 253 (905 in run 64) |
+| Spare cells: tile, verifier, top | none | 380, 437, 209 (20, 23 and 11 groups) |
+| Setup / hold, tile | +16.0 / +12.3 ps | +19.2 / +3.9 ps, SIGNOFF PASS |
+| Setup / hold, verifier | +33.1 / +13.2 ps | +47.5 / +3.4 ps, fails its power goal |
+| Setup / hold, top | +49.2 / +14.5 ps | +44.4 / -3.7 ps (run 64: +27.0 / +15.6 ps) |
+| Setup / hold, ECO tile | +14.8 / +12.8 ps | +11.9 / +3.9 ps, SIGNOFF PASS, 4.14% changed |
+| Flat timing, setup / hold | +14.4 / +13.8 ps | +13.5 / -2.3 ps (run 64: +13.5 / +5.5 ps) |
+| Workload power: tile, verifier, top with partitions | 25.72, 34.92, 146.20 mW | 25.67, 35.12, 146.33 mW |
+| Workload power: ECO tile, top with it | 25.75, 146.33 mW | 25.72, 146.54 mW |
+| Partitions' clock gap at FF against their boundary registers | tiles 20 to 23 ps early, verifier 7 ps | tiles within 5 ps, verifier 14.5 ps early |
+
+## Targets and results of release 1.0
 
 Every figure comes from the release build of commit `45557fb` (`runs/release_1_0.rst`), one call
 of `make -k -j4 signoff SIGNOFF_FLAGS=--release` from an empty folder. "Tile", "verifier", "top"
@@ -54,37 +81,41 @@ utilization targets: the tile is 83.754 x 182.520 um, the verifier 134.676 x 182
 L-shaped die has a bounding box of 350.568 x 448.740 um with the northeast quarter as its notch
 (117,985 um2). The planned sizes in the plan are the synthesized ones, with a breakdown by unit.
 
-Passing their whole sign-off runs at the release bars: `vote_tile`, `verifier` and the ECO tile
-(`vote_tile_eco`), with every recorded figure as `runs/signoff.csv` holds it. Open, each with its
-figure in `signoff/pending`:
+In release 1.1's recording build (`runs/release_1_1.rst`) the tile and the ECO tile (`vote_tile_eco`)
+pass their whole sign-off runs. Open, each with its figure in `signoff/pending`:
 
+- Workload power of the verifier, 35.12 mW against release 1.0's 34.92 mW, and with it the tops'
+  power (146.33 and 146.54 mW) and their check of their levels. The clocked spare flops and the
+  clock branches that reach them add 0.15 mW to the verifier; the hold buffers that went away drew
+  under 0.001 mW.
+- The tops' hold (-3.7 ps at FF) and the port buffer of `cand_ready` failed in the recording build.
+  Both are cut at their cause since, and the top passes the sign-off's timing groups and flat timing
+  (run 64); its whole run and the top with the ECO tile have not been run on it.
+- Design review rows H1, H2, H3 and H6: the verifier ends 14.5 ps ahead of its boundary registers,
+  the balance check only prints, the alignment window is one stage wide, and the top's spare groups
+  reach farther than a spare can drive.
 - Mutants at the top, with the frozen tile and with the ECO tile: the testbench catches 25 of the
   30 mutants of each draw (26 needed). The five survivors of each are proved unreachable by
-  k-induction (`make formal`, which runs in CI), so every mutant that an input can reach is
-  caught. The check counts mutants that no input can reach, since its own proof stays undecided
-  at this size, so both rows are `tool:` rows. One assumption of the proofs behind the sequencer's
-  `pos_repeaters_empty` is not proved: a verification starts only after the frame's segments
-  pulse.
+  k-induction (`make formal`, which runs in CI), now with no assumption beyond a reset in the first
+  cycle, so every mutant that an input can reach is caught. The check counts mutants that no input
+  can reach, since its own proof stays undecided at this size, so both rows are `tool:` rows.
 - Thin symbols at 30 and 45 degrees size wrong at the reset configuration (design review rows S7,
   S8). Three attempts missed; the last, two-bin sums at one-pixel bins, sized the review cases but
   lost untilted symbols with modules under 2 px (rows T1 to T8).
 
-CI (`bash .ci/run`) passes on commit `b25ea2a`, which records the release build, in a fresh clone
-with an empty HOME: 8 passed, 0 failed, in 1,134 s, with the lock compared.
-
-The suppression ECO is built on the routed tile by `make eco` (`eco/`, `runs/vote_tile_eco.rst`):
-1,212 changed instances, 3.15% of the tile's cells, with the outline, pins, pin order and every SRAM
-where the frozen tile has them. Its whole sign-off run passes (SIGNOFF PASS), and its gate-level
-runs check the peak output of every testbench frame against the model at two distance bins on the
-final netlist. The top with the ECO tile (`signoff/eggplant_fpd_eco.toml`) fails the release bars
-on the mutants of its own draw alone: setup +49.2 ps, hold +14.5 ps, IR drop 0.70% (0.97% stacked
-over a tile, `make eco-ir-budget`), DRC clean and levels passing with the ECO tile's passing run.
+The suppression ECO is built on the routed tile by `make eco` (`eco/`, `runs/vote_tile_eco.rst`).
+On the tile of release 1.1 it changes 1,573 instances, 4.14% of the tile's 38,025 cells, with the
+outline, pins, pin order, every SRAM and every spare cell where the frozen tile has them, and its
+whole sign-off run passes (run 61), with gate-level runs that check the peak output of every
+testbench frame against the model at two distance bins on the final netlist.
 
 Own checks that stand beside the sign-off: scan shift through every chain (`make scan-sim`),
 the four-state run (`make fourstate`), flat timing (`make flat-timing`), the floorplan targets
 (`make checks`), the IR budget of the levels stacked on one rail (`make ir-budget`), the same on the
 ECO hierarchy (`make eco-checks`, `make eco-ir-budget`) and the proofs behind the unreachable mutants
-(`make formal`). Each was seen to fail on a bad input.
+(`make formal`). Each was seen to fail on a bad input. `make hold-compare` compares the router's
+hold slack with the sign-off's on the same endpoints, and `make cell-counts` counts hold buffers and
+spare cells apart from the function's cells.
 
 ## Building
 
