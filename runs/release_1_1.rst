@@ -98,6 +98,11 @@ Top's hold buffers          253                   905
 Chip's hold buffers         1,366                 2,018
 ==========================  ====================  ===================
 
+A whole sign-off run of run 64's top (run 65, 8 jobs, in a folder without the partitions' own runs)
+passed 26 checks, slack, electrical, DRC, LVS and IR among them, with its mutants open as before. Its
+levels, its power goal and its record failed because no run of the partitions stood beside it, so
+its power (8.60 mW) counts the top's own cells alone.
+
 The verifier's and the top's power goals stay open (``signoff/pending``): per instance, the clocked
 spare flops and the clock tree branches that reach them add 0.15 mW to the verifier, while the hold
 buffers that went away drew under 0.001 mW. The top with the ECO tile was not run on run 64's top.

@@ -75,6 +75,7 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 62    top         recording build: FAIL       +44.4     0         -3.7       .            0      3,348         ``release_1_1``
 63    top         ECO tile, recording: FAIL   +44.4     0         -7.3       .            0      3,348         ``release_1_1``
 64    top         timing groups, new margins  +27.0     0         +15.6      .            .      .             ``release_1_1``
+65    top         whole run of run 64: FAIL   +27.0     0         +15.6      .            0      3,354         ``release_1_1``
 ====  ==========  ==========================  ========  ========  =========  ===========  =====  ============  ==========================
 
 Runs 1 to 3 and 8 to 11 are on the RTL as it stood before the changes that landed during this work
@@ -127,4 +128,5 @@ built on the new tile, with the ECO's sign-off slack group and its frozen check 
 Runs 59 to 63 are the recording build of release 1.1, one call of ``make signoff`` from an empty folder
 at commit ``c44837a``. The tile and the ECO tile pass; the verifier fails its power goal, and both tops
 fail hold, a port buffer, their levels and their power goals. Run 64 is the top built again with the
-margins and port buffers that followed, judged by the sign-off's timing groups alone.
+margins and port buffers that followed, judged by the sign-off's timing groups alone, and run 65 is its whole run, which failed only its
+levels, power goal and record, since no run of the partitions stood beside it.

@@ -90,7 +90,8 @@ pass their whole sign-off runs. Open, each with its figure in `signoff/pending`:
   under 0.001 mW.
 - The tops' hold (-3.7 ps at FF) and the port buffer of `cand_ready` failed in the recording build.
   Both are cut at their cause since, and the top passes the sign-off's timing groups and flat timing
-  (run 64); its whole run and the top with the ECO tile have not been run on it.
+  (run 64). Its whole run (run 65) passed every check but those that need the partitions' runs beside
+it; the top with the ECO tile has not been run on it.
 - Design review rows H1, H2, H3 and H6: the verifier ends 14.5 ps ahead of its boundary registers,
   the balance check only prints, the alignment window is one stage wide, and the top's spare groups
   reach farther than a spare can drive.
@@ -102,6 +103,9 @@ pass their whole sign-off runs. Open, each with its figure in `signoff/pending`:
 - Thin symbols at 30 and 45 degrees size wrong at the reset configuration (design review rows S7,
   S8). Three attempts missed; the last, two-bin sums at one-pixel bins, sized the review cases but
   lost untilted symbols with modules under 2 px (rows T1 to T8).
+
+CI (`bash .ci/run`) passes on commit `c27535a` in a fresh clone with an empty HOME: 8 passed,
+0 failed, in 821 s, with the lock compared.
 
 The suppression ECO is built on the routed tile by `make eco` (`eco/`, `runs/vote_tile_eco.rst`).
 On the tile of release 1.1 it changes 1,573 instances, 4.14% of the tile's 38,025 cells, with the
