@@ -116,6 +116,7 @@ $(BUILD)/$(1)/%: export HOLD_MARGIN_ROUTED := $(HOLD_MARGIN_ROUTED_$(1))
 $(BUILD)/$(1)/%: export SPARE_UNITS := $(SPARE_UNITS_$(1))
 $(BUILD)/$(1)/%: export SPARE_GROUPS := $(SPARE_GROUPS_$(1))
 $(BUILD)/$(1)/%: export SPARE_DISTANCE := $(SPARE_DISTANCE_$(1))
+$(BUILD)/$(1)/%: export LEVEL_DONT_USE := $(LAYOUT_DONT_USE_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_environment,$(level))))
 export PLATFORM_DIR SS_LIBS TT_LIBS FF_LIBS TECH_LEF CELL_LEFS DONT_USE LAYOUT_DONT_USE THREADS SCAN_CHAINS SCAN_EXCLUDE FLOW_HOOKS
@@ -130,6 +131,10 @@ hooks = $(wildcard $(foreach point,$(1),tools/hooks/$(point).tcl))
 # A partition stage is keyed on the values of the settings it reads rather than on the files that
 # hold them, so that a new setting redoes only the stage that reads it and those after it
 PARTITION_COMMON := $(wildcard flow/common/*.tcl)
+# A level's own cells left out join its stages' keys, and an empty list leaves the other levels' keys as they were
+empty :=
+space := $(empty) $(empty)
+LEVEL_KEY_verifier := $(space)$(LAYOUT_DONT_USE_verifier)
 LAYOUT_SETTINGS = $(LAYOUT) $(PLATFORM_DIR) $(SS_LIBS) $(TT_LIBS) $(FF_LIBS) $(TECH_LEF) $(CELL_LEFS) \
   $(LAYOUT_DONT_USE) $(THREADS)
 
@@ -178,12 +183,12 @@ $(BUILD)/$(1)/2_2_pdn.odb: $(BUILD)/$(1)/pdn.key
 	$(call run_layout,flow/partition/pdn.tcl,$(BUILD)/$(1)/2_2_pdn.log)
 
 $(BUILD)/$(1)/place.key: $(BUILD)/$(1)/2_2_pdn.odb FORCE
-	$$(call stage_key,$$@,$$< flow/partition/place.tcl $$(call hooks,place) constraints/$(1).sdc $(PARTITION_COMMON),$(PLACE_DENSITY_$(1)) $(SCAN_CHAINS) $(ECO_ROOM_$(1)) $(PORT_BUFFERS_$(1)) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(SPARE_GROUP) $(SPARE_TIES) $(SPARE_CLOCK) $(SPARE_UNITS_$(1)) $(SPARE_GROUPS_$(1)) $(SPARE_DISTANCE_$(1)) $(LAYOUT_SETTINGS))
+	$$(call stage_key,$$@,$$< flow/partition/place.tcl $$(call hooks,place) constraints/$(1).sdc $(PARTITION_COMMON),$(PLACE_DENSITY_$(1)) $(SCAN_CHAINS) $(ECO_ROOM_$(1)) $(PORT_BUFFERS_$(1)) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(SPARE_GROUP) $(SPARE_TIES) $(SPARE_CLOCK) $(SPARE_UNITS_$(1)) $(SPARE_GROUPS_$(1)) $(SPARE_DISTANCE_$(1)) $(LAYOUT_SETTINGS)$(LEVEL_KEY_$(1)))
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.key
 	PLACE_DENSITY=$(PLACE_DENSITY_$(1)) $(call run_layout,flow/partition/place.tcl,$(BUILD)/$(1)/3_place.log)
 
 $(BUILD)/$(1)/report.key: $(BUILD)/$(1)/3_place.odb FORCE
-	$$(call stage_key,$$@,$$< flow/partition/report.tcl $$(call hooks,report) constraints/$(1).sdc $(PARTITION_COMMON),$(LAYOUT_SETTINGS))
+	$$(call stage_key,$$@,$$< flow/partition/report.tcl $$(call hooks,report) constraints/$(1).sdc $(PARTITION_COMMON),$(LAYOUT_SETTINGS)$(LEVEL_KEY_$(1)))
 $(BUILD)/$(1)/timing_func.log $(BUILD)/$(1)/timing_shift.log &: $(BUILD)/$(1)/report.key
 	REPORT_MODE=func $(call run_layout,flow/partition/report.tcl,$(BUILD)/$(1)/timing_func.log)
 	REPORT_MODE=shift $(call run_layout,flow/partition/report.tcl,$(BUILD)/$(1)/timing_shift.log)
@@ -194,24 +199,24 @@ $(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.odb flow/partition/image.tcl
 
 # Clock tree, global and detailed route, fill
 $(BUILD)/$(1)/cts.key: $(BUILD)/$(1)/3_place.odb FORCE
-	$$(call stage_key,$$@,$$< flow/partition/cts.tcl $$(call hooks,cts) constraints/$(1).sdc $(PARTITION_COMMON),$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(LAYOUT_CTS_OPTIONS) $(SETUP_MARGIN) $(HOLD_MARGIN_PLACED) $(LAYOUT_HOLD_OPTIONS) $(ECO_ROOM_$(1)) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS))
+	$$(call stage_key,$$@,$$< flow/partition/cts.tcl $$(call hooks,cts) constraints/$(1).sdc $(PARTITION_COMMON),$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(LAYOUT_CTS_OPTIONS) $(SETUP_MARGIN) $(HOLD_MARGIN_PLACED) $(LAYOUT_HOLD_OPTIONS) $(ECO_ROOM_$(1)) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS)$(LEVEL_KEY_$(1)))
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.key
 	$(call run_layout,flow/partition/cts.tcl,$(BUILD)/$(1)/4_cts.log)
 	@grep -h "^summary\|^wns\|^tns\|^worst\|^Design area" $(BUILD)/$(1)/4_cts.log
 
 $(BUILD)/$(1)/grt.key: $(BUILD)/$(1)/4_cts.odb FORCE
-	$$(call stage_key,$$@,$$< flow/partition/grt.tcl $$(call hooks,grt) constraints/$(1).sdc $(PARTITION_COMMON),$(GRT_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN_GRT_$(1)) $(LAYOUT_HOLD_OPTIONS) $(ECO_ROOM_$(1)) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS))
+	$$(call stage_key,$$@,$$< flow/partition/grt.tcl $$(call hooks,grt) constraints/$(1).sdc $(PARTITION_COMMON),$(GRT_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN_GRT_$(1)) $(LAYOUT_HOLD_OPTIONS) $(ECO_ROOM_$(1)) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS)$(LEVEL_KEY_$(1)))
 $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/grt.key
 	$(call run_layout,flow/partition/grt.tcl,$(BUILD)/$(1)/5_1_grt.log)
 	@grep -h "^summary\|^wns\|^tns\|^worst\|^Design area\|overflow" $(BUILD)/$(1)/5_1_grt.log
 
 $(BUILD)/$(1)/route.key: $(BUILD)/$(1)/5_1_grt.odb FORCE
-	$$(call stage_key,$$@,$$< flow/partition/route.tcl $$(call hooks,route route_repair) constraints/$(1).sdc $(PARTITION_COMMON),$(SETUP_MARGIN) $(HOLD_MARGIN_ROUTED_$(1)) $(LAYOUT_HOLD_OPTIONS) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS))
+	$$(call stage_key,$$@,$$< flow/partition/route.tcl $$(call hooks,route route_repair) constraints/$(1).sdc $(PARTITION_COMMON),$(SETUP_MARGIN) $(HOLD_MARGIN_ROUTED_$(1)) $(LAYOUT_HOLD_OPTIONS) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS)$(LEVEL_KEY_$(1)))
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/route.key
 	$(call run_layout,flow/partition/route.tcl,$(BUILD)/$(1)/5_2_route.log)
 
 $(BUILD)/$(1)/final.key: $(BUILD)/$(1)/5_2_route.odb FORCE
-	$$(call stage_key,$$@,$$< flow/partition/final.tcl $$(call hooks,final) constraints/$(1).sdc $(PARTITION_COMMON),$(FILL_CELLS) $(LAYOUT_SETTINGS))
+	$$(call stage_key,$$@,$$< flow/partition/final.tcl $$(call hooks,final) constraints/$(1).sdc $(PARTITION_COMMON),$(FILL_CELLS) $(LAYOUT_SETTINGS)$(LEVEL_KEY_$(1)))
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v &: $(BUILD)/$(1)/final.key
 	$(call run_layout,flow/partition/final.tcl,$(BUILD)/$(1)/6_final.log)
 	@grep -h "^summary\|^wns\|^tns\|^worst\|^Design area" $(BUILD)/$(1)/6_final.log
@@ -226,7 +231,7 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/gds.key
 
 # Views for the top from the routed layout: abstract, netlist, and Liberty and SPEF per corner
 $(BUILD)/$(1)/views.key: $(BUILD)/$(1)/6_final.odb FORCE
-	$$(call stage_key,$$@,$$< flow/partition/views.tcl constraints/$(1).sdc $(PARTITION_COMMON),$(CORNERS) $(LAYOUT_SETTINGS))
+	$$(call stage_key,$$@,$$< flow/partition/views.tcl constraints/$(1).sdc $(PARTITION_COMMON),$(CORNERS) $(LAYOUT_SETTINGS)$(LEVEL_KEY_$(1)))
 $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).v $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib $(BUILD)/$(1)/$(1)_$(corner).spef) &: $(BUILD)/$(1)/views.key
 	$(foreach corner,$(CORNERS),CORNER=$(corner) $(call run_layout,flow/partition/views.tcl,$(BUILD)/$(1)/views_$(corner).log)
 	)

@@ -43,6 +43,12 @@ macro_lefs = $(foreach m,$(MACROS_$(1)),$(LEF_DIR)/$(m).lef)
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 DONT_USE := $(LAYOUT_DONT_USE) SDF*
 
+# The verifier's repairs leave out the x4 scan flop. At global route they made 431 of its flops
+# SDFHx4 for a little more drive on paths that already met, and its clock pin takes 1.43 times the
+# internal power and 1.34 times the capacitance of the SDFHx3, whose power equals the SDFHx1's.
+# On the workload these flops took 0.22 mW, and the verifier missed its power goal by 0.2 mW.
+LAYOUT_DONT_USE_verifier := SDFHx4_ASAP7_75t_*
+
 # Pictures are drawn by OpenROAD from each stage's DEF
 PYTHON ?= python3
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit -no_init

@@ -11,7 +11,15 @@ proc read_libraries {corner} {
   foreach library [concat $libraries $::env(MACRO_LIBS)] {
     read_liberty $library
   }
+  set_level_dont_use
+}
+
+# Leave out the cells that no level uses, and those that this level leaves out of its own
+proc set_level_dont_use {} {
   set_dont_use $::env(LAYOUT_DONT_USE)
+  if {[info exists ::env(LEVEL_DONT_USE)] && $::env(LEVEL_DONT_USE) ne ""} {
+    set_dont_use $::env(LEVEL_DONT_USE)
+  }
 }
 
 # Read the technology, cells and memories
@@ -38,7 +46,7 @@ proc read_corner_libraries {corners} {
   foreach library $::env(MACRO_LIBS) {
     read_liberty $library
   }
-  set_dont_use $::env(LAYOUT_DONT_USE)
+  set_level_dont_use
 }
 
 # Read each mode's constraints and time every mode at every corner, as scenes named MODE_CORNER.
