@@ -20,7 +20,8 @@ report_summary "final, extracted"
 report_scene_slacks {func_ss func_ff shift_ss shift_ff}
 report_clock_skew -digits 1
 report_clock_skew -hold -digits 1
-report_block_balance clk {ss ff} $::env(CTS_BLOCK_BALANCE)
+set balance [report_block_balance clk {ss ff} $::env(CTS_BLOCK_BALANCE)]
+report_block_input_change clk
 foreach scene {func_ss func_ff shift_ss shift_ff} {
   puts "scene: $scene"
   report_checks -path_delay max -scenes $scene -group_path_count 5 -format end -digits 1
@@ -30,3 +31,12 @@ report_checks -path_delay max -digits 1 -fields {fanout cap slew}
 report_checks -path_delay min -digits 1 -fields {fanout cap slew}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_constrained
+
+# The partition budgets rest on the balance: a top whose partitions are clocked farther from their
+# boundary registers than the limit is no final database
+if {$balance > $::env(CTS_BLOCK_BALANCE)} {
+  foreach suffix {odb def v spef sdc} {
+    file delete $build_dir/6_final.$suffix
+  }
+  error [format "final: the partitions' registers are clocked up to %.1f ps from their boundary registers at FF, over the limit of %.1f ps; the final database is removed" $balance $::env(CTS_BLOCK_BALANCE)]
+}

@@ -57,7 +57,7 @@ proc set_top_layers {} {
 
 # Return the clock tree delay inside a partition at a clock slew, from the max_clock_tree_path arc of its
 # view. The arc's table is indexed by the slew at the pin.
-proc block_latency {library_file pin slew} {
+proc block_latency {library_file pin slew {arc max_clock_tree_path}} {
   set channel [open $library_file]
   set text [read $channel]
   close $channel
@@ -65,9 +65,9 @@ proc block_latency {library_file pin slew} {
   if {$at < 0} {
     error "block latency: no pin $pin in $library_file"
   }
-  set at [string first "max_clock_tree_path" $text $at]
+  set at [string first $arc $text $at]
   if {$at < 0 || ![regexp -start $at {cell_rise\s*\(\s*(\w+)\s*\)\s*\{\s*values\s*\(\s*"([^"]*)"} $text -> template values]} {
-    error "block latency: no max_clock_tree_path arc on $pin in $library_file"
+    error "block latency: no $arc arc on $pin in $library_file"
   }
   set values [split [string map {" " ""} $values] ,]
   if {[llength $values] == 1} {
@@ -182,8 +182,9 @@ proc block_gap {inst registers clock corner} {
   expr {[clock_arrival $clock $pin $scene] + $inside - $total / [llength $registers]}
 }
 
-# Print each partition's gap at every corner and return the largest at FF. A gap over the limit is a miss.
-proc report_block_balance {clock corners limit} {
+# Print each partition's gap at every corner and return the largest at FF. With a limit, a gap over it
+# is a miss; without one (on an estimate that the alignment allows for) the gaps are only printed.
+proc report_block_balance {clock corners {limit ""}} {
   set worst 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -199,12 +200,67 @@ proc report_block_balance {clock corners limit} {
       }
     }
   }
-  if {$worst > $limit} {
+  if {$limit eq ""} {
+  } elseif {$worst > $limit} {
     puts [format "balance: MISS, the partitions' registers are clocked up to %.1f ps from their boundary registers at FF, limit %.1f ps" $worst $limit]
   } else {
-    puts [format "balance: the partitions' registers are clocked within %.1f ps of their boundary registers at FF" $worst]
+    puts [format "balance: the partitions' registers are clocked within %.1f ps of their boundary registers at FF, limit %.1f ps" $worst $limit]
   }
   return $worst
+}
+
+# Return the early rising and falling arrivals at a pin in one scene, the earlier of the two
+proc early_arrival {pin scene} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+  set early {}
+  foreach {match value} [regexp -all -inline {\) [rf] (-?[0-9.]+):} $text] {
+    lappend early $value
+  }
+  if {![llength $early]} {
+    error "early arrival: none at [get_full_name $pin] in $scene"
+  }
+  tcl::mathfunc::min {*}$early
+}
+
+# Print, for each partition, the earliest change at an input that a register of the top drives, after the
+# partition's register clock (its pin's early arrival plus its inner latency) at FF. The partition budgets
+# keep a minimum input delay under it.
+proc report_block_input_change {clock} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set library [lsearch -inline -glob $::env(BLOCK_LIBS_FF) "*/${master}_ff.lib"]
+    set clock_pin [get_pins $name/clk]
+    set inside [block_latency $library clk [clock_slew $clock_pin func_ff] min_clock_tree_path]
+    set register_clock [expr {[early_arrival $clock_pin func_ff] + $inside}]
+    set earliest {}
+    foreach pin [get_pins $name/*] {
+      set port [get_property $pin lib_pin_name]
+      if {[get_property $pin direction] ne "input" || $port eq "clk" || [string match scan_* $port]} {
+        continue
+      }
+      set driven 0
+      foreach cell [get_fanin -to $pin -startpoints_only -only_cells] {
+        if {[get_pins -quiet [get_full_name $cell]/CLK] ne ""} {
+          set driven 1
+        }
+      }
+      if {!$driven} {
+        continue
+      }
+      set change [expr {[early_arrival $pin func_ff] - $register_clock}]
+      if {$earliest eq "" || $change < [lindex $earliest 0]} {
+        set earliest [list $change $port]
+      }
+    }
+    if {$earliest eq ""} {
+      error "input change: no register-driven input at $name"
+    }
+    puts [format "input change: ff %-10s earliest %+6.1f ps after its register clock, at %s" $name {*}$earliest]
+  }
 }
 
 # Print the worst setup and hold slack of each scene, over all path groups

@@ -69,9 +69,13 @@ TOP_GRT_ADJUSTMENTS := M2 0.20 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10
 $(TOP_DIR)/5_1_grt.odb: private export TOP_GRT_ADJUSTMENTS := $(TOP_GRT_ADJUSTMENTS)
 
 # Setup margin of the top's repairs, in ps. Flat timing counts the port budgets from the mean clock at every
-# register, the partitions' included, and the aligned tiles put that mean 11 to 14 ps later at SS than the
-# mean at the top's own registers, which the top's constraints count from.
-TOP_SETUP_MARGIN := 20
+# register, the partitions' included, while the top's constraints count from the mean at the top's own
+# registers. Aligned at FF, the partitions stand later at SS. In run 68 the tiles stood 34 to 41 ps and the
+# verifier 20 ps late at SS, which puts the flat mean 29 ps later (weighted by the levels' registers), and
+# the top, repaired with a margin of 20 ps, missed flat setup by 8.2 ps at cand_ready. With 35 ps (run 69)
+# the top's repairs moved its tree a little, the tiles stood 39 to 44 ps late at SS, the flat mean 34 ps
+# later, and flat setup missed by 1.1 ps. The margin is that shift, and 10 ps for the tree's movement.
+TOP_SETUP_MARGIN := 45
 $(TOP_LAYOUT_STAGES): private export SETUP_MARGIN := $(TOP_SETUP_MARGIN)
 
 # Share of each slew limit that the top's repairs keep in hand for the routed wires, in percent
@@ -95,23 +99,37 @@ $(TOP_DIR)/5_2_route.odb: private export TOP_STRONG_DRIVE := $(TOP_STRONG_DRIVE)
 $(TOP_DIR)/5_2_route.odb: private export TOP_STRONG_BUFFER := $(TOP_STRONG_BUFFER)
 $(TOP_DIR)/5_2_route.key: flow/top/repeaters.tcl
 
-# Largest gap in ps at FF between the clock at the partitions' registers and at their boundary registers
-TOP_BLOCK_BALANCE := 15
+# Largest gap in ps at FF between the clock at the partitions' registers and at their boundary registers,
+# once routed. The outputs' minimum outside delay of -10 ps rests on it, and the final stage stops over it.
+TOP_BLOCK_BALANCE := 10
 
 # Clock alignment of the partitions: the lead in ps by which the tree clocks each partition early at SS and
-# FF, the gap to aim for at FF on the placement's estimate, the delay of one stage there, and the most
-# stages on one partition's clock pin
+# FF, the gap to aim for at FF on the placement's estimate for each partition, the delay of one whole
+# stage there, the window around the target in which the gap must end, the buffers among which the last
+# two stages are chosen, and the most stages on one partition's clock pin.
+# The routed clock wires close the gap by what each partition's target allows for: 14.3 to 15.6 ps at the
+# tiles and 7.0 ps at the verifier in run 64, and 3.9 and 8.9 ps at the verifier in the two tops built
+# before it. The targets put the routed gap near zero at both.
 TOP_BLOCK_LEAD_SS := 45
 TOP_BLOCK_LEAD_FF := 30
 $(TOP_DIR)/4_0_tree.odb: private export TOP_BLOCK_LEAD_SS := $(TOP_BLOCK_LEAD_SS)
 $(TOP_DIR)/4_0_tree.odb: private export TOP_BLOCK_LEAD_FF := $(TOP_BLOCK_LEAD_FF)
-TOP_BLOCK_TARGET := -18
+TOP_BLOCK_TARGET_vote_tile := -15
+TOP_BLOCK_TARGET_verifier := -7
 TOP_ALIGN_BUFFER := BUFx8_ASAP7_75t_L
-TOP_ALIGN_STEP := 12
+TOP_ALIGN_STEP := 13.6
+TOP_ALIGN_WINDOW := 3
+TOP_ALIGN_TRIM_CELLS := BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 TOP_ALIGN_STAGES := 6
-$(TOP_DIR)/4_1_cts.odb: private export TOP_BLOCK_TARGET := $(TOP_BLOCK_TARGET)
+TOP_ALIGN_SETTINGS = $(TOP_BLOCK_TARGET_vote_tile) $(TOP_BLOCK_TARGET_verifier) $(TOP_ALIGN_BUFFER) $(TOP_ALIGN_STEP) \
+  $(TOP_ALIGN_WINDOW) $(TOP_ALIGN_TRIM_CELLS) $(TOP_ALIGN_STAGES)
+$(TOP_DIR)/4_1_cts.odb: private export TOP_BLOCK_TARGET_vote_tile := $(TOP_BLOCK_TARGET_vote_tile)
+$(TOP_DIR)/4_1_cts.odb: private export TOP_BLOCK_TARGET_verifier := $(TOP_BLOCK_TARGET_verifier)
 $(TOP_DIR)/4_1_cts.odb: private export TOP_ALIGN_BUFFER := $(TOP_ALIGN_BUFFER)
 $(TOP_DIR)/4_1_cts.odb: private export TOP_ALIGN_STEP := $(TOP_ALIGN_STEP)
+$(TOP_DIR)/4_1_cts.odb: private export TOP_ALIGN_WINDOW := $(TOP_ALIGN_WINDOW)
+$(TOP_DIR)/4_1_cts.odb: private export TOP_ALIGN_TRIM_CELLS := $(TOP_ALIGN_TRIM_CELLS)
 $(TOP_DIR)/4_1_cts.odb: private export TOP_ALIGN_STAGES := $(TOP_ALIGN_STAGES)
 
 # $(call top_stage,STAGE,SCRIPT,FROM,SETTINGS,HOOKS): a stage that starts from the database FROM.
@@ -125,7 +143,7 @@ $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).key
 	@grep -h "^summary\|^wns\|^tns\|^worst\|^slack:\|^balance\|^\[INFO GRT-9010\]\|^Total  \|^\[INFO DRT-0199\]" $(TOP_DIR)/$(1).log || true
 endef
 $(eval $(call top_stage,4_0_tree,tree.tcl,3_place,$$(CTS_ROOT_BUFFER) $$(CTS_BUFFERS) $$(LAYOUT_TOP_CTS_OPTIONS) $(TOP_BLOCK_LEAD_SS) $(TOP_BLOCK_LEAD_FF),cts))
-$(eval $(call top_stage,4_1_cts,cts.tcl,4_0_tree,$(TOP_BLOCK_BALANCE) $(TOP_BLOCK_TARGET) $(TOP_ALIGN_BUFFER) $(TOP_ALIGN_STEP) $(TOP_ALIGN_STAGES),cts))
+$(eval $(call top_stage,4_1_cts,cts.tcl,4_0_tree,$(TOP_ALIGN_SETTINGS),cts))
 $(eval $(call top_stage,4_2_repair,repair.tcl,4_1_cts,$(TOP_SETUP_MARGIN) $$(LAYOUT_REPAIR_DESIGN_OPTIONS) $(TOP_SLEW_MARGIN),repair))
 $(eval $(call top_stage,4_3_hold,hold.tcl,4_2_repair,$$(HOLD_MARGIN_PLACED) $$(LAYOUT_HOLD_OPTIONS),hold))
 $(eval $(call top_stage,5_1_grt,grt.tcl,4_3_hold,$(TOP_GRT_ADJUSTMENTS) $(TOP_SETUP_MARGIN) $$(HOLD_MARGIN_GRT_eggplant_fpd) $$(LAYOUT_HOLD_OPTIONS) $(TOP_SLEW_MARGIN),grt))
@@ -211,9 +229,12 @@ checks-bad-cases:
 # Spare cells
 
 # The top's groups, as the partitions' in flow/settings.mk. Its logic lies in thin bands between
-# the partitions, so the groups reach farther.
+# the partitions, so the groups reach farther. The reach is what a spare BUFx2 or INVx2 (about
+# 3.2 kohm at SS) can drive over the top's wires within the 224 ps of slew that the top's repairs keep,
+# about 83 um by the plan's slew estimate, rounded down. The spread places 13 groups within 76.4 um
+# and 14 within 71.4 um of every free core point before legalizing, so 14 keep the limit with room.
 SPARE_UNITS_$(TOP) := {sequencer u_sequencer.*} {distributor u_distributor.*} {register_file u_register_file.*}
-SPARE_GROUPS_$(TOP) := 11
-SPARE_DISTANCE_$(TOP) := 110
+SPARE_GROUPS_$(TOP) := 14
+SPARE_DISTANCE_$(TOP) := 80
 TOP_SPARE_SETTINGS = $(SPARE_GROUP) $(SPARE_TIES) $(SPARE_CLOCK) $(SPARE_UNITS_$(TOP)) $(SPARE_GROUPS_$(TOP)) \
   $(SPARE_DISTANCE_$(TOP))
