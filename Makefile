@@ -121,7 +121,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_environment,$(level))))
 export PLATFORM_DIR SS_LIBS TT_LIBS FF_LIBS TECH_LEF CELL_LEFS DONT_USE LAYOUT_DONT_USE THREADS SCAN_CHAINS SCAN_EXCLUDE FLOW_HOOKS
 export CTS_ROOT_BUFFER CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN_PLACED GRT_ADJUSTMENT FILL_CELLS
-export SPARE_GROUP SPARE_TIES SPARE_CLOCK
+export SPARE_GROUP SPARE_TIES SPARE_CLOCK ROUTE_DONT_USE
 
 FLOW_COMMON := $(wildcard flow/common/*.tcl) flow/settings.mk tools/tools.mk
 
@@ -205,13 +205,13 @@ $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.key
 	@grep -h "^summary\|^wns\|^tns\|^worst\|^Design area" $(BUILD)/$(1)/4_cts.log
 
 $(BUILD)/$(1)/grt.key: $(BUILD)/$(1)/4_cts.odb FORCE
-	$$(call stage_key,$$@,$$< flow/partition/grt.tcl $$(call hooks,grt) constraints/$(1).sdc $(PARTITION_COMMON),$(GRT_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN_GRT_$(1)) $(LAYOUT_HOLD_OPTIONS) $(ECO_ROOM_$(1)) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS)$(LEVEL_KEY_$(1)))
+	$$(call stage_key,$$@,$$< flow/partition/grt.tcl $$(call hooks,grt) constraints/$(1).sdc $(PARTITION_COMMON),$(ROUTE_DONT_USE) $(GRT_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN_GRT_$(1)) $(LAYOUT_HOLD_OPTIONS) $(ECO_ROOM_$(1)) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS)$(LEVEL_KEY_$(1)))
 $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/grt.key
 	$(call run_layout,flow/partition/grt.tcl,$(BUILD)/$(1)/5_1_grt.log)
 	@grep -h "^summary\|^wns\|^tns\|^worst\|^Design area\|overflow" $(BUILD)/$(1)/5_1_grt.log
 
 $(BUILD)/$(1)/route.key: $(BUILD)/$(1)/5_1_grt.odb FORCE
-	$$(call stage_key,$$@,$$< flow/partition/route.tcl $$(call hooks,route route_repair) constraints/$(1).sdc $(PARTITION_COMMON),$(SETUP_MARGIN) $(HOLD_MARGIN_ROUTED_$(1)) $(LAYOUT_HOLD_OPTIONS) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS)$(LEVEL_KEY_$(1)))
+	$$(call stage_key,$$@,$$< flow/partition/route.tcl $$(call hooks,route route_repair) constraints/$(1).sdc $(PARTITION_COMMON),$(ROUTE_DONT_USE) $(SETUP_MARGIN) $(HOLD_MARGIN_ROUTED_$(1)) $(LAYOUT_HOLD_OPTIONS) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS)$(LEVEL_KEY_$(1)))
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/route.key
 	$(call run_layout,flow/partition/route.tcl,$(BUILD)/$(1)/5_2_route.log)
 

@@ -43,11 +43,15 @@ macro_lefs = $(foreach m,$(MACROS_$(1)),$(LEF_DIR)/$(m).lef)
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 DONT_USE := $(LAYOUT_DONT_USE) SDF*
 
-# The verifier's repairs leave out the x4 scan flop. At global route they made 431 of its flops
-# SDFHx4 for a little more drive on paths that already met, and its clock pin takes 1.43 times the
-# internal power and 1.34 times the capacitance of the SDFHx3, whose power equals the SDFHx1's.
-# On the workload these flops took 0.22 mW, and the verifier missed its power goal by 0.2 mW.
+# x4 scan flops. The SDFHx4's clock pin takes 1.43 times the internal power and 1.34 times the capacitance
+# of the SDFHx3, whose power equals the SDFHx1's, and the repairs chose it for a little drive on paths that
+# already met. The verifier's repairs leave it out from placement on: at its global route they had made
+# 431 flops x4, which took 0.22 mW of the workload, and the verifier missed its power goal by 0.2 mW.
+# The other partitions leave it out from global route on, where that stage makes the placement's x4
+# flops x3 (79 in the tile) and leaves the tree built before it as it stands. Barred from placement on,
+# the tile placed and built its tree anew, with 22 more clock buffers that took 0.15 mW (run 71).
 LAYOUT_DONT_USE_verifier := SDFHx4_ASAP7_75t_*
+ROUTE_DONT_USE := SDFHx4_ASAP7_75t_*
 
 # Pictures are drawn by OpenROAD from each stage's DEF
 PYTHON ?= python3

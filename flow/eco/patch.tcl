@@ -5,6 +5,7 @@ source flow/common/checks.tcl
 
 read_views
 read_corner_libraries {ss ff}
+set_dont_use $::env(ROUTE_DONT_USE)
 read_db $build_dir/0_frozen.odb
 set block [ord::get_db_block]
 set eco_db [ord::get_db]

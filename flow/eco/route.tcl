@@ -5,6 +5,7 @@ source flow/common/checks.tcl
 
 read_views
 read_corner_libraries {ss ff}
+set_dont_use $::env(ROUTE_DONT_USE)
 read_db $build_dir/5_1_patch.odb
 set ::clock_tree_built 1
 read_scenes {func shift} {ss ff}

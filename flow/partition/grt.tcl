@@ -6,6 +6,19 @@ source flow/common/checks.tcl
 read_views
 read_corner_libraries {ss ff}
 read_db $build_dir/4_cts.odb
+
+# From global route on, the repairs take no x4 scan flop, and those that placement made become x3.
+# The tree is built by now, so the swap leaves it as it stands; the x3 is narrower, so every cell stays legal.
+set_dont_use $::env(ROUTE_DONT_USE)
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^SDFHx4_(ASAP7_75t_\w+)$} $master -> flavor]} {
+    $inst swapMaster [[ord::get_db] findMaster SDFHx3_$flavor]
+    incr swapped
+  }
+}
+puts "flops: $swapped SDFHx4 made SDFHx3 ahead of global route"
 set ::clock_tree_built 1
 read_scenes {func shift} {ss ff}
 set_layers
