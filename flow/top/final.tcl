@@ -21,7 +21,7 @@ report_scene_slacks {func_ss func_ff shift_ss shift_ff}
 report_clock_skew -digits 1
 report_clock_skew -hold -digits 1
 set balance [report_block_balance clk {ss ff} $::env(CTS_BLOCK_BALANCE)]
-report_block_input_change clk
+set late [report_block_input_change clk $::env(TOP_INPUT_ALLOWANCE)]
 foreach scene {func_ss func_ff shift_ss shift_ff} {
   puts "scene: $scene"
   report_checks -path_delay max -scenes $scene -group_path_count 5 -format end -digits 1
@@ -32,11 +32,19 @@ report_checks -path_delay min -digits 1 -fields {fanout cap slew}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_constrained
 
-# The partition budgets rest on the balance: a top whose partitions are clocked farther from their
-# boundary registers than the limit is no final database
+# The partition budgets rest on the balance: a top whose partition stands further ahead of its boundary
+# registers than the outputs' budget allows, or whose inputs change too soon for a partition's minimum
+# input delay, is no final database
+set misses {}
 if {$balance > $::env(CTS_BLOCK_BALANCE)} {
+  lappend misses [format "a partition's registers are clocked %.1f ps ahead of their boundary registers at FF, over the limit of %.1f ps" $balance $::env(CTS_BLOCK_BALANCE)]
+}
+if {[llength $late]} {
+  lappend misses "the inputs of [join $late {, }] change sooner than their minimum input delay and its allowance"
+}
+if {[llength $misses]} {
   foreach suffix {odb def v spef sdc} {
     file delete $build_dir/6_final.$suffix
   }
-  error [format "final: the partitions' registers are clocked up to %.1f ps from their boundary registers at FF, over the limit of %.1f ps; the final database is removed" $balance $::env(CTS_BLOCK_BALANCE)]
+  error "final: [join $misses {; }]; the final database is removed"
 }

@@ -182,8 +182,11 @@ proc block_gap {inst registers clock corner} {
   expr {[clock_arrival $clock $pin $scene] + $inside - $total / [llength $registers]}
 }
 
-# Print each partition's gap at every corner and return the largest at FF. With a limit, a gap over it
-# is a miss; without one (on an estimate that the alignment allows for) the gaps are only printed.
+# Print each partition's gap at every corner and return how far the earliest partition stands ahead of its
+# boundary registers at FF (0 if none does). With a limit, a partition further ahead is a miss, since the
+# outputs' minimum outside delay rests on it; without one (on an estimate that the alignment allows for)
+# the gaps are only printed. A partition behind its boundary registers is judged by its earliest input
+# change instead (report_block_input_change).
 proc report_block_balance {clock corners {limit ""}} {
   set worst 0.0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -196,15 +199,15 @@ proc report_block_balance {clock corners {limit ""}} {
       puts [format "balance: %-2s %-10s against %4d boundary registers, gap %+6.1f ps" \
         $corner [$inst getName] [llength $registers] $gap]
       if {$corner eq "ff"} {
-        set worst [expr {max($worst, abs($gap))}]
+        set worst [expr {max($worst, -$gap)}]
       }
     }
   }
   if {$limit eq ""} {
   } elseif {$worst > $limit} {
-    puts [format "balance: MISS, the partitions' registers are clocked up to %.1f ps from their boundary registers at FF, limit %.1f ps" $worst $limit]
+    puts [format "balance: MISS, a partition's registers are clocked %.1f ps ahead of their boundary registers at FF, limit %.1f ps" $worst $limit]
   } else {
-    puts [format "balance: the partitions' registers are clocked within %.1f ps of their boundary registers at FF, limit %.1f ps" $worst $limit]
+    puts [format "balance: no partition's registers are clocked more than %.1f ps ahead of their boundary registers at FF, limit %.1f ps" $worst $limit]
   }
   return $worst
 }
@@ -223,9 +226,11 @@ proc early_arrival {pin scene} {
 }
 
 # Print, for each partition, the earliest change at an input that a register of the top drives, after the
-# partition's register clock (its pin's early arrival plus its inner latency) at FF. The partition budgets
-# keep a minimum input delay under it.
-proc report_block_input_change {clock} {
+# partition's register clock (its pin's early arrival plus its inner latency) at FF, and return the
+# partitions whose change comes less than an allowance after their minimum input delay
+# (TOP_BLOCK_INPUT_MIN_<master>). The partition budgets keep each minimum input delay that far under it.
+proc report_block_input_change {clock allowance} {
+  set misses {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -259,8 +264,13 @@ proc report_block_input_change {clock} {
     if {$earliest eq ""} {
       error "input change: no register-driven input at $name"
     }
-    puts [format "input change: ff %-10s earliest %+6.1f ps after its register clock, at %s" $name {*}$earliest]
+    set least [expr {$::env(TOP_BLOCK_INPUT_MIN_$master) + $allowance}]
+    puts [format "input change: ff %-10s earliest %+6.1f ps after its register clock, at %s, least %.1f ps" $name {*}$earliest $least]
+    if {[lindex $earliest 0] < $least} {
+      lappend misses $name
+    }
   }
+  return $misses
 }
 
 # Print the worst setup and hold slack of each scene, over all path groups

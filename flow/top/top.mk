@@ -99,9 +99,20 @@ $(TOP_DIR)/5_2_route.odb: private export TOP_STRONG_DRIVE := $(TOP_STRONG_DRIVE)
 $(TOP_DIR)/5_2_route.odb: private export TOP_STRONG_BUFFER := $(TOP_STRONG_BUFFER)
 $(TOP_DIR)/5_2_route.key: flow/top/repeaters.tcl
 
-# Largest gap in ps at FF between the clock at the partitions' registers and at their boundary registers,
-# once routed. The outputs' minimum outside delay of -10 ps rests on it, and the final stage stops over it.
+# Furthest in ps that a partition's registers may be clocked ahead of their boundary registers at FF, once
+# routed. The outputs' minimum outside delay of -10 ps rests on it, and the final stage stops over it.
 TOP_BLOCK_BALANCE := 10
+
+# A partition clocked behind its boundary registers is judged by the earliest change at its register-driven
+# inputs after its register clock at FF: the final stage stops where that comes less than the allowance
+# after the partition's minimum input delay. The allowance is the 8 ps of reconvergence credit and the
+# 5 ps of the tree's movement that the budget's derivation takes off (plan, section Partition budgets).
+TOP_BLOCK_INPUT_MIN_vote_tile := 20
+TOP_BLOCK_INPUT_MIN_verifier := 35
+TOP_INPUT_ALLOWANCE := 13
+$(TOP_DIR)/6_final.odb: private export TOP_BLOCK_INPUT_MIN_vote_tile := $(TOP_BLOCK_INPUT_MIN_vote_tile)
+$(TOP_DIR)/6_final.odb: private export TOP_BLOCK_INPUT_MIN_verifier := $(TOP_BLOCK_INPUT_MIN_verifier)
+$(TOP_DIR)/6_final.odb: private export TOP_INPUT_ALLOWANCE := $(TOP_INPUT_ALLOWANCE)
 
 # Clock alignment of the partitions: the lead in ps by which the tree clocks each partition early at SS and
 # FF, the gap to aim for at FF on the placement's estimate for each partition, the delay of one whole
@@ -149,7 +160,7 @@ $(eval $(call top_stage,4_3_hold,hold.tcl,4_2_repair,$$(HOLD_MARGIN_PLACED) $$(L
 $(eval $(call top_stage,5_1_grt,grt.tcl,4_3_hold,$(TOP_GRT_ADJUSTMENTS) $(TOP_SETUP_MARGIN) $$(HOLD_MARGIN_GRT_eggplant_fpd) $$(LAYOUT_HOLD_OPTIONS) $(TOP_SLEW_MARGIN),grt))
 $(eval $(call top_stage,5_2_route,route.tcl,5_1_grt,$(TOP_SETUP_MARGIN) $$(HOLD_MARGIN_ROUTED_eggplant_fpd) $$(LAYOUT_HOLD_OPTIONS) $(TOP_LONG_NET_SETTINGS),route route_repair))
 $(eval $(call top_stage,5_3_fill,fill.tcl,5_2_route,$$(FILL_CELLS),fill))
-$(eval $(call top_stage,6_final,final.tcl,5_3_fill,$(TOP_BLOCK_BALANCE),final))
+$(eval $(call top_stage,6_final,final.tcl,5_3_fill,$(TOP_BLOCK_BALANCE) $(TOP_BLOCK_INPUT_MIN_vote_tile) $(TOP_BLOCK_INPUT_MIN_verifier) $(TOP_INPUT_ALLOWANCE),final))
 
 # Pictures of each stage from its DEF
 $(TOP_DIR)/%.png: $(TOP_DIR)/%.odb flow/top/image.tcl
