@@ -183,7 +183,7 @@ def main():
                 drivers = unannotated.group(2).split()
                 if len(drivers) != int(unannotated.group(1)):
                     fail(f"{unannotated.group(1)} unannotated drivers in {log}, but {len(drivers)} listed")
-                spares = sum(1 for pin in drivers if pin.split("/")[-2].startswith("spare_"))
+                spares = sum(1 for pin in drivers if "/" in pin and pin.split("/")[-2].startswith("spare_"))
                 others = len(drivers) - spares
                 if others > args.unannotated:
                     fail(f"{others} drivers besides {spares} spare outputs have no parasitics in {log}, "
