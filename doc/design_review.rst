@@ -321,19 +321,19 @@ The top, the frozen tile and the ECO tile rebuilt from the same scripts during t
      - medium
      - A target for each partition from its own routed closure (about -8 ps for the verifier), or an output budget of -25 ps for the verifier with the integration guide changed to match. The closure of 7 to 12 ps in the alignment script's comment and 7 to 15 ps in the plan both need the measured figures.
      - flat timing at FF in both modes, and the final stage's balance lines of the next top build
-     - open: needs a change to the alignment settings or the verifier's budget
+     - fixed: each partition has its own target on the placement's estimate (tiles -15 ps, verifier -7 ps) from the routed closure measured in run 64 and the tops before it, and the plan gives the measured closures. The final stage now judges a partition behind its boundary registers by its earliest input change against its minimum input delay (row H2). In run 72 the verifier ends 7.5 ps and the tiles 5.9 to 13.1 ps behind their boundary registers at FF, none ahead, their inputs change 41.9 ps or more after their clock against the 33 ps that the tile's budget and allowance ask, and flat hold at FF holds in both modes (+5.1 ps). The routed closure moved from 11.7 to 27.6 ps at the tiles between runs 70 and 72, which the plan records as untraced
    * - H2
      - The balance check only prints. In run 57 the alignment stage's report read ``balance: MISS ... up to 23.6 ps ..., limit 15.0 ps`` and the final stage's ``MISS ... up to 19.7 ps``, and the flow went on to GDS. The rebuilt top's alignment stage reported a miss of 23.4 ps and went on in the same way. The limit of 15 ps is also looser than the 10 ps on which the budgets rely. The partition budgets rest on this balance, so a top that breaks it is handed off without a failure.
      - medium
      - The final stage must stop when ``report_block_balance`` finds a gap over ``TOP_BLOCK_BALANCE``, and the check must be seen to fail once on a bad case (run 57's database is one).
      - the top's final stage on run 57's database, which must then fail
-     - open: needs a change to the flow
+     - fixed: the final stage stops, and removes its database, when a partition stands more than ``TOP_BLOCK_BALANCE`` (now 10 ps, the skew on which the output budget rests) ahead of its boundary registers at FF, or when a partition's earliest input change comes less than 13 ps after its minimum input delay. Run 66, the final stage on run 64's database (verifier 16.5 ps ahead), stopped on the first, since run 57's database is no longer kept, and run 73, run 72's database with a tile budget of 35 ps, on the second. The alignment stage's balance lines on the placement's estimate only print, and its own check is the window below (row H3)
    * - H3
      - The minimum input delays allow 5 ps for the movement of the top's tree between builds, but the alignment accepts any gap from 6 ps below its target up to one stage above that point. The stage is 12 ps in the settings (``TOP_ALIGN_STEP``) and 13.7 to 13.9 ps as built (in run 57 tile 0 went from -54.7 to -13.1 ps with 3 stages, tile 3 from -51.1 to -23.8 ps with 2). In run 57 tile 3 took one stage fewer than the others, so the tiles landed 10.7 ps apart on the placement's estimate and 8.7 to 9.6 ps apart once routed. The top rebuilt from the same scripts during the review moved tile 3 from -7.8 to -2.5 ps at FF, 5.3 ps later, and tile 1 from +1.0 to -4.9 ps. Tile 3 can land up to 13.6 ps later than run 57 within the window, and the routed closure adds its own spread of 8 ps. The earliest change of 34.9 ps was taken at tile 1, and no tile's own figure was recorded, so the margin left at a tile that moves late is not known. In the rebuilt top, flat timing at FF in ``func`` still holds every register-driven partition input by +19.6 ps or more (tile 2, 3.2 ps late, is the worst), so no path fails yet. The loop also never checks for an overshoot above the target, and the plan's window of half a stage (12 ps) is 6 ps in the script.
      - low
      - Derive the allowance from the alignment's window and the closure spread (about 20 ps), or align with a finer stage, and record the earliest change of every tile instance. Check the gap after the last stage against the target on both sides.
      - flat timing at FF with the tile's budget, after a top build that lands a tile at the late edge of the window
-     - open: needs a change to the budget derivation or the alignment step
+     - fixed: after whole BUFx8 stages the last two stages take the buffer, of ten low-threshold buffers, that brings the gap nearest the target, and the stage stops if a partition ends over 3 ps from its target on either side. In run 72 every partition ends within 0.7 ps of its target on the placement's estimate. The final stage prints each partition's earliest input change at FF, and stops where one is under its budget and allowance (row H2): 41.9 to 60.4 ps at the tiles and 51.7 ps at the verifier in run 72, against budgets of 20 and 35 ps
    * - H4
      - The plan's gaps do not match the builds. Its table gives the tiles +12.6 to +18.6 ps at SS, one paragraph says 13 to 19 ps and the next 13 to 34 ps, and the table names no run. Run 57's final stage gives the tiles +11.3 to +31.2 ps and the verifier -38.6 ps at SS, and the top rebuilt from the same scripts gives the tiles -0.5 to +15.6 ps and the verifier -46.4 ps, so the SS gaps swing by up to 25 ps between builds. At FF run 57 gives the verifier -19.7 ps against the table's -9.9 ps. The 20 ps setup margin was derived from the 11 to 14 ps that the flat mean clock moved. Recomputed from run 57's gaps, weighted by the registers of each level, the mean moves about 8 ps, so the margin still covers it there (flat setup +5.4 ps at SS).
      - low
@@ -351,7 +351,7 @@ The top, the frozen tile and the ECO tile rebuilt from the same scripts during t
      - low
      - Set the top's limit from what a spare can drive (about 80 um) and add spread groups to meet it, or give the top's groups a stronger buffer.
      - the top's placement line ``spares: ... farthest core point`` against a limit derived from the drive
-     - open: needs a change to the top's spare settings
+     - fixed: the top's limit is 80 um, from what a spare BUFx2 drives within the 224 ps that the repairs keep (about 83 um), and 14 groups (3 at units, 11 spread) place every free core point within 73.4 um of a group after legalizing (run 72)
    * - H7
      - The ECO's route stage clears ``dont_touch`` on every instance and on every wired net after its own repair, the spares and their tie nets included, and then runs the routed repair. On the ECO database built from the tile with spares, that repair gave the spares' inputs ties of their own (``Tie cells held too many pins or too much wire: added 911``). Read from the two databases, the ECO tile holds 1,080 cells named ``spare_*`` against the frozen tile's 380 (200 more ``TIEHIx1`` and 500 more ``TIELOx1``), none of its 1,040 spares other than flops keeps ``dont_touch``, none of the 40 tie nets does, and 84 and 85 spares were moved in the two ECO builds made during the review. The integration guide promises 380 spares a tile, each group on two ties, and spares that a repair leaves alone, and the tile that ships is the ECO tile.
      - high

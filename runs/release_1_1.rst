@@ -38,7 +38,7 @@ Run     Level               Result
                             ``cand_ready`` without a buffer, the verifier's failed run (levels) and
                             146.33 mW against 146.20 mW; setup +44.4 ps, IR 0.71%, DRC and LVS pass,
                             mutants open as in release 1.0; 1,865 s, 11.5 GB
-63      ``eggplant_fpd_eco``  FAIL on the same four checks, hold -7.3 ps, 146.54 mW against 146.33 mW;
+63      eggplant_fpd_eco    FAIL on the same four checks, hold -7.3 ps, 146.54 mW against 146.33 mW;
                             3,354 s, 11.2 GB
 ======  ==================  ==========================================================================
 
@@ -92,7 +92,7 @@ sign-off's timing groups, and flat timing):
 Figure                      Run 62                Run 64
 ==========================  ====================  ===================
 Top, sign-off setup / hold  +44.4 / -3.7 ps       +27.0 / +15.6 ps
-Electrical                  FAIL (``cand_ready``) PASS
+Electrical                  FAIL, ``cand_ready``  PASS
 Flat timing setup / hold    +13.5 / -2.3 ps       +13.5 / +5.5 ps
 Top's hold buffers          253                   905
 Chip's hold buffers         1,366                 2,018
@@ -106,3 +106,61 @@ its power (8.60 mW) counts the top's own cells alone.
 The verifier's and the top's power goals stay open (``signoff/pending``): per instance, the clocked
 spare flops and the clock tree branches that reach them add 0.15 mW to the verifier, while the hold
 buffers that went away drew under 0.001 mW. The top with the ECO tile was not run on run 64's top.
+
+The second recording build
+--------------------------
+
+Once runs 64 and 66 to 73 had closed what the first build left open (``runs/release_1_1_closing.rst``),
+the figures were recorded again, by one uninterrupted call of ``make -k -j4 signoff THREADS=4`` from an
+empty folder in a fresh clone at commit ``bb1b129``, in 6,033 s. Every layout came out as in run 72,
+with the same figures where compared: the cell counts, the top's final-stage gaps and input changes,
+and flat timing.
+
+======  ==================  ==========================================================================
+Run     Level               Result
+======  ==================  ==========================================================================
+74      vote_tile           SIGNOFF PASS, 28 passed; setup +17.5 ps, hold +3.9 ps, 25.625 mW, 1,947 s
+75      verifier            SIGNOFF PASS, 28 passed; setup +31.8 ps, hold +4.2 ps, 34.889 mW, 1,918 s
+76      vote_tile_eco       SIGNOFF PASS, 29 passed; 3.72% changed, setup +17.3 ps, hold +0.4 ps, 25.665 mW
+77      eggplant_fpd        SIGNOFF OPEN on mutants alone (25 of 30, the ``tool:`` row); 28 passed;
+                            setup +52.5 ps, hold +16.6 ps, 145.99 mW with the partitions, 2,103 s
+78      eggplant_fpd_eco    SIGNOFF OPEN on mutants alone (25 of 30, the ``tool:`` row); 28 passed;
+                            setup +52.5 ps, hold +16.3 ps, 146.15 mW with the partitions, 3,756 s
+======  ==================  ==========================================================================
+
+Own checks of the same build: flat timing passes at +17.1 ps setup (SS) and +5.1 ps hold (FF), the
+scan shift through every chain and the four-state run pass on both hierarchies, and so do the IR
+budgets. The mutant check of the top, tried again with the sign-off of version 1.6d, still counts the
+same five survivors, which ``make formal`` proves unreachable, so both tops stay open on their
+``tool:`` rows only.
+
+Excerpt of run 77:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 385 s
+   PASS  power        4 of 4 items passed, 560 s
+   PASS  lvs          7 of 7 items passed, 783 s
+   PASS  ir           2 of 2 items passed, 801 s
+   OPEN  mutants      1 of 2 items passed, 1691 s
+   PASS  drc          3 of 3 items passed, 2095 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF OPEN eggplant_fpd (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+==============  ===========  ================  =============  ===========  ==========  ===========
+Level           Build        Hold buffers      Their area     Cell area    Power       Setup / hold
+==============  ===========  ================  =============  ===========  ==========  ===========
+vote_tile       1.0          846               73.6 um2       6,046 um2    25.72 mW    +16.0 / +12.3
+vote_tile       run 74       150               13.3 um2       6,020 um2    25.63 mW    +17.5 / +3.9
+verifier        1.0          1,448             128.0 um2      7,376 um2    34.92 mW    +33.1 / +13.2
+verifier        run 75       402               30.9 um2       7,295 um2    34.89 mW    +31.8 / +4.2
+top             1.0          3,886             279.5 um2      3,493 um2    146.20 mW   +49.2 / +14.5
+top             run 77       910               62.0 um2       3,356 um2    145.99 mW   +52.5 / +16.6
+vote_tile_eco   1.0          848               73.8 um2       6,108 um2    25.75 mW    +14.8 / +12.8
+vote_tile_eco   run 76       154               13.6 um2       6,090 um2    25.67 mW    +17.3 / +0.4
+chip            1.0          8,718             .              .            .           .
+chip            runs 74-77   1,912             .              .            .           .
+==============  ===========  ================  =============  ===========  ==========  ===========
+
+Spare cells are counted apart: 380 in each tile, 437 in the verifier and 266 in the top.

@@ -1,74 +1,74 @@
 name,figure,value
 eggplant_fpd,bench_cycles,110896
 eggplant_fpd,bench_worst_cycles_per_edge,3
-eggplant_fpd,cell_area_um2,3348.18
+eggplant_fpd,cell_area_um2,3355.82
 eggplant_fpd,core_area_um2,155592
 eggplant_fpd,die_area_um2,157314
 eggplant_fpd,excepted_endpoints,296
 eggplant_fpd,exceptions,7
-eggplant_fpd,hold_slack_ns,-0.003723
+eggplant_fpd,hold_slack_ns,0.016624
 eggplant_fpd,max_delays_ns,16
 eggplant_fpd,period_ns,1
-eggplant_fpd,power_mw,146.332
-eggplant_fpd,setup_slack_ns,0.044425
+eggplant_fpd,power_mw,145.992
+eggplant_fpd,setup_slack_ns,0.052486
 eggplant_fpd,synth_cells,16559
 eggplant_fpd,timed_endpoints,23348
-eggplant_fpd,wire_length_um,336124
+eggplant_fpd,wire_length_um,335740
 eggplant_fpd_eco,bench_cycles,110896
 eggplant_fpd_eco,bench_worst_cycles_per_edge,3
-eggplant_fpd_eco,cell_area_um2,3348.18
+eggplant_fpd_eco,cell_area_um2,3355.82
 eggplant_fpd_eco,core_area_um2,155592
 eggplant_fpd_eco,die_area_um2,157314
 eggplant_fpd_eco,excepted_endpoints,296
 eggplant_fpd_eco,exceptions,7
-eggplant_fpd_eco,hold_slack_ns,-0.007257
+eggplant_fpd_eco,hold_slack_ns,0.016256
 eggplant_fpd_eco,max_delays_ns,16
 eggplant_fpd_eco,period_ns,1
-eggplant_fpd_eco,power_mw,146.535
-eggplant_fpd_eco,setup_slack_ns,0.044425
+eggplant_fpd_eco,power_mw,146.154
+eggplant_fpd_eco,setup_slack_ns,0.052486
 eggplant_fpd_eco,synth_cells,16559
 eggplant_fpd_eco,timed_endpoints,23348
-eggplant_fpd_eco,wire_length_um,336124
+eggplant_fpd_eco,wire_length_um,335740
 verifier,bench_cycles,110896
 verifier,bench_worst_cycles_per_edge,3
-verifier,cell_area_um2,7334.03
+verifier,cell_area_um2,7294.96
 verifier,core_area_um2,23900.6
 verifier,die_area_um2,24581.1
 verifier,excepted_endpoints,0
 verifier,exceptions,2
-verifier,hold_slack_ns,0.003417
+verifier,hold_slack_ns,0.004154
 verifier,period_ns,1
-verifier,power_mw,35.1222
-verifier,setup_slack_ns,0.047529
+verifier,power_mw,34.8892
+verifier,setup_slack_ns,0.031834
 verifier,synth_cells,39781
 verifier,timed_endpoints,43134
-verifier,wire_length_um,635283
+verifier,wire_length_um,629762
 vote_tile,bench_cycles,110896
 vote_tile,bench_worst_cycles_per_edge,3
-vote_tile,cell_area_um2,6023.04
+vote_tile,cell_area_um2,6020.17
 vote_tile,core_area_um2,14716.3
 vote_tile,die_area_um2,15286.8
 vote_tile,excepted_endpoints,0
 vote_tile,exceptions,2
-vote_tile,hold_slack_ns,0.003852
+vote_tile,hold_slack_ns,0.003899
 vote_tile,period_ns,1
-vote_tile,power_mw,25.6675
-vote_tile,setup_slack_ns,0.019201
+vote_tile,power_mw,25.6251
+vote_tile,setup_slack_ns,0.01754
 vote_tile,synth_cells,34853
 vote_tile,timed_endpoints,32168
-vote_tile,wire_length_um,394407
+vote_tile,wire_length_um,393527
 vote_tile_eco,bench_cycles,110896
 vote_tile_eco,bench_worst_cycles_per_edge,3
-vote_tile_eco,cell_area_um2,6089.67
-vote_tile_eco,changed_cells_pct,4.13675
+vote_tile_eco,cell_area_um2,6089.66
+vote_tile_eco,changed_cells_pct,3.71587
 vote_tile_eco,core_area_um2,14716.3
 vote_tile_eco,die_area_um2,15286.8
 vote_tile_eco,excepted_endpoints,0
 vote_tile_eco,exceptions,2
-vote_tile_eco,hold_slack_ns,0.003869
+vote_tile_eco,hold_slack_ns,0.000371
 vote_tile_eco,period_ns,1
-vote_tile_eco,power_mw,25.7183
-vote_tile_eco,setup_slack_ns,0.011906
+vote_tile_eco,power_mw,25.6654
+vote_tile_eco,setup_slack_ns,0.017289
 vote_tile_eco,synth_cells,35221
 vote_tile_eco,timed_endpoints,32134
-vote_tile_eco,wire_length_um,402348
+vote_tile_eco,wire_length_um,401511

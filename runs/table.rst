@@ -76,6 +76,19 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 63    top         ECO tile, recording: FAIL   +44.4     0         -7.3       .            0      3,348         ``release_1_1``
 64    top         timing groups, new margins  +27.0     0         +15.6      .            .      .             ``release_1_1``
 65    top         whole run of run 64: FAIL   +27.0     0         +15.6      .            0      3,354         ``release_1_1``
+66    top         run 64 final stage: stop    .         .         .          .            .      .             ``release_1_1_closing``
+67    top         alignment on run 64's tree  .         .         .          .            .      .             ``release_1_1_closing``
+68    verifier    no x4: slack, power PASS    +31.8     0         +4.2       .            .      .             ``release_1_1_closing``
+69    top         setup margin 35: flat FAIL  .         .         .          .            .      .             ``release_1_1_closing``
+70    top         margin 45: groups PASS      +34.5     0         +2.1       .            .      .             ``release_1_1_closing``
+71    all         no x4 at all: tile power    +15.5     0         +5.2       .            .      .             ``release_1_1_closing``
+72    all         x4 swapped at grt: PASS     +17.5     0         +3.9       .            .      .             ``release_1_1_closing``
+73    top         final stage, bad budget     .         .         .          .            .      .             ``release_1_1_closing``
+74    vote_tile   2nd recording: PASS         +17.5     0         +3.9       .            0      6,020 (41%)   ``release_1_1``
+75    verifier    2nd recording: PASS         +31.8     0         +4.2       .            0      7,295 (31%)   ``release_1_1``
+76    vote_tile   ECO, 2nd recording: PASS    +17.3     0         +0.4       .            0      6,090 (41%)   ``release_1_1``
+77    top         2nd recording: OPEN         +52.5     0         +16.6      .            0      3,356         ``release_1_1``
+78    top         ECO tile, 2nd rec.: OPEN    +52.5     0         +16.3      .            0      3,356         ``release_1_1``
 ====  ==========  ==========================  ========  ========  =========  ===========  =====  ============  ==========================
 
 Runs 1 to 3 and 8 to 11 are on the RTL as it stood before the changes that landed during this work
@@ -130,3 +143,13 @@ at commit ``c44837a``. The tile and the ECO tile pass; the verifier fails its po
 fail hold, a port buffer, their levels and their power goals. Run 64 is the top built again with the
 margins and port buffers that followed, judged by the sign-off's timing groups alone, and run 65 is its whole run, which failed only its
 levels, power goal and record, since no run of the partitions stood beside it.
+
+Runs 66 to 73 close the open items of the recording build: the verifier's power, the alignment of
+each partition, the final stage's balance check and the top's spare reach (``release_1_1_closing``).
+Runs 68 to 72 were judged by the sign-off's slack, electrical and power groups (and clocks, sdc and
+constrained at the top) and by the project's flat timing, not by whole runs. Run 68's figures are
+the verifier's, run 70's the top's sign-off slack, and runs 71 and 72 the tile's.
+
+Runs 74 to 78 are the second recording build of release 1.1, one call of ``make signoff`` from an
+empty folder at commit ``bb1b129``. The tile, the verifier and the ECO tile pass; both tops are open
+on their mutants alone, the ``tool:`` rows of release 1.0.

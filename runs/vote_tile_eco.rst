@@ -364,3 +364,34 @@ The three survivors of the draw are those of release 1.0 (a position queue's dat
 matcher's idle flag and a dispatch credit bit). The ECO's final stage read setup at -4.1 ps on two
 frozen paths after fill, where the sign-off's extraction reads +11.9 ps; the sign-off's figure is the
 one recorded.
+
+The second recording build
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile of the second recording build (runs 72 and 74, ``runs/release_1_1_closing.rst``) makes the
+placement's 84 x4 scan flops x3 at global route, and no repair after that, the ECO's included, takes
+the x4. The ECO was made again on it with the same patch and scripts, and the ``[frozen]`` table names
+that tile's cells anew: 256 removed and 30 moved, written by ``scripts/eco/frozen_except.py``, over its
+38,053 placed cells. The whole sign-off run of that build at commit ``bb1b129`` (run 76) passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS vote_tile_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=====================================  ==================  ==================
+Figure                                 Release 1.0         Run 76
+=====================================  ==================  ==================
+Setup slack, func at SS                +14.8 ps            +17.3 ps
+Hold slack                             +12.8 ps            +0.4 ps
+Changed cells (share of the tile)      3.15% of 38,446     3.72% of 38,053
+Added, removed, resized, moved         .                   1,128, 256, 0, 30
+Hold buffers in the ECO tile           848                 154
+Spare cells in the ECO tile            none                380
+Power on the workload                  25.75 mW            25.67 mW
+Run time, peak memory                  3,790 s, 6.4 GB     1,948 s, 6.4 GB
+=====================================  ==================  ==================
+
+The ECO tile's hold ends 0.4 ps above the limit at sign-off, against 3.9 ps in run 61. The ECO's
+routed repair keeps 5 ps on the router's extraction and ended at +5.4 ps by its own figure, so the
+sign-off read the worst hold end about 5 ps lower than the router; whether both figures name the same
+end was not checked. Little margin is left there for a later change.

@@ -10,13 +10,13 @@ candidate record per L.
 
 The design is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) in three levels: the top
 `eggplant_fpd`, four instances of the hardened partition `vote_tile` and one hardened `verifier`, with
-40 SRAMs. Release 1.0 is commit `45557fb`. Release 1.1, which cuts the hold padding at its causes
-and adds spare cells to every level, has been recorded by one build from an empty folder at commit
-`c44837a` (`runs/release_1_1.rst`), and its release build has not been run. Neither release is
-**signed off**: in the recording build the tile and the ECO tile pass, the verifier misses its power
-goal by 0.6%, and the tops miss hold, one port buffer, their levels and their power goals. The top's
-hold and port buffer are fixed since (run 64). The open items are listed below and in
-`signoff/pending`.
+40 SRAMs. Release 1.0 is commit `45557fb`. Release 1.1 cuts the hold padding at its causes and adds
+spare cells to every level. Its figures come from its second recording build, one call of
+`make -k -j4 signoff` from an empty folder at commit `bb1b129` (runs 74 to 78,
+`runs/release_1_1.rst`): the tile, the verifier and the ECO tile reach **SIGNOFF PASS**, and both
+tops are **SIGNOFF OPEN** on their mutant checks alone, the `tool:` rows that release 1.0 also left
+open. Neither release is signed off. The release build of release 1.1 at the release bars is the
+next step; its result is recorded in `runs/release_1_1.rst` once it has run.
 
 ![Top-level layout](runs/eggplant_fpd_final.png)
 
@@ -28,25 +28,30 @@ above tiles 0 and 1.
 
 Release 1.1 keeps the RTL of release 1.0 and changes its layout: hold repair margins derived for
 each estimate from the router's slack against the sign-off's, minimum outside delays on the
-partitions' ports, the top's clock tree aligned with each partition at FF, a hold repair that pads
-only the ends under its margin, and 19-cell groups of spare cells in every level (plan, sections Hold
-budgets and margins, and Spare cells). The figures of release 1.1 come from its recording build at
-commit `c44837a` (runs 59 to 63), and those of the top with its later margins from run 64 (timing
-groups of the sign-off and flat timing only).
+partitions' ports, the top's clock tree aligned with each partition at FF by whole delay stages and
+a trim, a final stage that stops when a partition's budgets no longer hold, a hold repair that pads
+only the ends under its margin, repairs that take no x4 scan flop from global route on (from
+placement on in the verifier), and 19-cell groups of spare cells in every level (plan, sections
+Hold budgets and margins, Workload power of release 1.1, and Spare cells). The release 1.1 column
+comes from the second recording build at commit `bb1b129` (runs 74 to 78); release 1.0's from its
+release build, with its hold buffers and their area counted on release 1.0 built again from its
+commit (runs 51 to 53).
 
-| Figure | Release 1.0 | Release 1.1 (recording build) |
+| Figure | Release 1.0 | Release 1.1 |
 |---|---|---|
-| Hold buffers in the chip (four tiles, verifier, top) | 8,718 | 1,366 (2,018 with run 64's top) |
-| Hold buffers: tile, verifier, top | 846, 1,448, 3,886 | 143, 541, 253 (905 in run 64) |
-| Spare cells: tile, verifier, top | none | 380, 437, 209 (20, 23 and 11 groups) |
-| Setup / hold, tile | +16.0 / +12.3 ps | +19.2 / +3.9 ps, SIGNOFF PASS |
-| Setup / hold, verifier | +33.1 / +13.2 ps | +47.5 / +3.4 ps, fails its power goal |
-| Setup / hold, top | +49.2 / +14.5 ps | +44.4 / -3.7 ps (run 64: +27.0 / +15.6 ps) |
-| Setup / hold, ECO tile | +14.8 / +12.8 ps | +11.9 / +3.9 ps, SIGNOFF PASS, 4.14% changed |
-| Flat timing, setup / hold | +14.4 / +13.8 ps | +13.5 / -2.3 ps (run 64: +13.5 / +5.5 ps) |
-| Workload power: tile, verifier, top with partitions | 25.72, 34.92, 146.20 mW | 25.67, 35.12, 146.33 mW |
-| Workload power: ECO tile, top with it | 25.75, 146.33 mW | 25.72, 146.54 mW |
-| Partitions' clock gap at FF against their boundary registers | tiles 20 to 23 ps early, verifier 7 ps | tiles within 5 ps, verifier 14.5 ps early |
+| Hold buffers in the chip (four tiles, verifier, top) | 8,718 | 1,912 |
+| Hold buffers: tile, verifier, top | 846, 1,448, 3,886 | 150, 402, 910 |
+| Area of the hold buffers: tile, verifier, top | 73.6, 128.0, 279.5 um2 | 13.3, 30.9, 62.0 um2 |
+| Cell area: tile, verifier, top (sign-off) | 6,046, 7,376, 3,493 um2 | 6,020, 7,295, 3,356 um2 |
+| Spare cells: tile, verifier, top | none | 380, 437, 266 (20, 23 and 14 groups) |
+| Setup / hold, tile | +16.0 / +12.3 ps | +17.5 / +3.9 ps, SIGNOFF PASS |
+| Setup / hold, verifier | +33.1 / +13.2 ps | +31.8 / +4.2 ps, SIGNOFF PASS |
+| Setup / hold, top | +49.2 / +14.5 ps | +52.5 / +16.6 ps, SIGNOFF OPEN (mutants) |
+| Setup / hold, ECO tile | +14.8 / +12.8 ps | +17.3 / +0.4 ps, SIGNOFF PASS, 3.72% changed |
+| Flat timing, setup / hold | +14.4 / +13.8 ps | +17.1 / +5.1 ps |
+| Workload power: tile, verifier, top with partitions | 25.72, 34.92, 146.20 mW | 25.63, 34.89, 145.99 mW |
+| Workload power: ECO tile, top with it | 25.75, 146.33 mW | 25.67, 146.15 mW |
+| Partitions' clock gap at FF against their boundary registers | tiles 20 to 23 ps ahead, verifier 7 ps ahead | tiles 5.9 to 13.1 ps behind, verifier 7.5 ps behind; inputs change 41.9 ps or more after the partitions' clock |
 
 ## Targets and results of release 1.0
 
@@ -81,20 +86,12 @@ utilization targets: the tile is 83.754 x 182.520 um, the verifier 134.676 x 182
 L-shaped die has a bounding box of 350.568 x 448.740 um with the northeast quarter as its notch
 (117,985 um2). The planned sizes in the plan are the synthesized ones, with a breakdown by unit.
 
-In release 1.1's recording build (`runs/release_1_1.rst`) the tile and the ECO tile (`vote_tile_eco`)
-pass their whole sign-off runs. Open, each with its figure in `signoff/pending`:
+In release 1.1's second recording build (`runs/release_1_1.rst`) the tile, the verifier and the ECO
+tile (`vote_tile_eco`) pass their whole sign-off runs, and both tops pass every check but their
+mutants. What the first recording build left open (the verifier's power, the tops' hold and port
+buffer, and design review rows H1, H2, H3 and H6) is closed by runs 64 and 66 to 73
+(`runs/release_1_1_closing.rst`). Open, each with its figure in `signoff/pending`:
 
-- Workload power of the verifier, 35.12 mW against release 1.0's 34.92 mW, and with it the tops'
-  power (146.33 and 146.54 mW) and their check of their levels. The clocked spare flops and the
-  clock branches that reach them add 0.15 mW to the verifier; the hold buffers that went away drew
-  under 0.001 mW.
-- The tops' hold (-3.7 ps at FF) and the port buffer of `cand_ready` failed in the recording build.
-  Both are cut at their cause since, and the top passes the sign-off's timing groups and flat timing
-  (run 64). Its whole run (run 65) passed every check but those that need the partitions' runs beside
-it; the top with the ECO tile has not been run on it.
-- Design review rows H1, H2, H3 and H6: the verifier ends 14.5 ps ahead of its boundary registers,
-  the balance check only prints, the alignment window is one stage wide, and the top's spare groups
-  reach farther than a spare can drive.
 - Mutants at the top, with the frozen tile and with the ECO tile: the testbench catches 25 of the
   30 mutants of each draw (26 needed). The five survivors of each are proved unreachable by
   k-induction (`make formal`, which runs in CI), now with no assumption beyond a reset in the first
@@ -104,13 +101,13 @@ it; the top with the ECO tile has not been run on it.
   S8). Three attempts missed; the last, two-bin sums at one-pixel bins, sized the review cases but
   lost untilted symbols with modules under 2 px (rows T1 to T8).
 
-CI (`bash .ci/run`) passes on commit `c27535a` in a fresh clone with an empty HOME: 8 passed,
+CI (`bash .ci/run`) passed on commit `c27535a` in a fresh clone with an empty HOME: 8 passed,
 0 failed, in 821 s, with the lock compared.
 
 The suppression ECO is built on the routed tile by `make eco` (`eco/`, `runs/vote_tile_eco.rst`).
-On the tile of release 1.1 it changes 1,573 instances, 4.14% of the tile's 38,025 cells, with the
+On the tile of release 1.1 it changes 1,414 instances, 3.72% of the tile's 38,053 cells, with the
 outline, pins, pin order, every SRAM and every spare cell where the frozen tile has them, and its
-whole sign-off run passes (run 61), with gate-level runs that check the peak output of every
+whole sign-off run passes (run 76), with gate-level runs that check the peak output of every
 testbench frame against the model at two distance bins on the final netlist.
 
 Own checks that stand beside the sign-off: scan shift through every chain (`make scan-sim`),
