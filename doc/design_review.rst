@@ -379,3 +379,65 @@ These parts were worked through and found sound:
 * The lead views. The copies lengthen both clock tree arcs of each view by the lead and stop on any other count, and only the tree stage reads them, so the alignment measures against the true views. A partition that the tree leaves late stops the alignment stage with an error.
 * The sign-off's port tables of the tile and the verifier. Their minimums of 20 ps and 35 ps bound the constraints' minimums from above, as the sign-off reads them, and the line table's entry matches its 350 ps.
 * The spare groups. A group holds 19 cells, the ties hold 11 and 29 pins, the flops and the clock gate take ``clk`` from a leaf, and every spare but the flops is ``dont_touch``. The scan checks count an unused spare flop apart and count a connected one as a scan flop that must be on a chain, and the cell counts keep spares apart from hold buffers. The integration guide's queries find one group without its neighbours (``spare_grid1_*`` does not match ``grid10``), and the ECO's patch keeps cells with open outputs, so the spares survive it. The shares of 1.02%, 1.01% and 1.05% follow from the counts. The frozen tile rebuilt during the review holds 380 spares at 1.02%, and all 340 spares other than flops and all 40 tie nets keep ``dont_touch``.
+
+
+Review of the alignment trim, the final stage's check and the x4 flops
+======================================================================
+
+Release 1.1's late changes give each partition its own alignment target with a trim of the last two stages, stop the top's final stage on a partition too far ahead or on inputs that change too soon, raise the top's setup margin to 45 ps, spread 14 spare groups at the top within 80 um, and keep the SDFHx4 out of the partitions' repairs.
+These changes were read against the specification, the plan (sections Hold budgets and margins, Spare cells and Release 1.1), the integration guide (section Partition budgets), rows H1 to H9 above and the run records of runs 66 to 78.
+The layouts, logs and sign-off reports of the second recording build (runs 74 to 78, commit ``bb1b129``) were read where a figure had to be checked.
+Three read-only probes ran on that build with two threads: flat timing at FF in ``func`` with the paths through each partition's earliest input, the top's aligned database of run 77 with each of the ten trim cells tried in memory on the last two stages of ``u_verifier`` and ``u_tile3``, and the distance from every free core point of the top's placement to its nearest spare group.
+No layout was built again.
+
+.. list-table:: Review of the alignment trim, the final stage's check and the x4 flops
+   :header-rows: 1
+   :widths: 5 29 7 27 25 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - H10
+     - The final stage's input check does not measure what the partitions' constraints assume. It counts the change from the partition pin's early clock arrival plus the view's ``min_clock_tree_path``. The tile's sign-off launches its inputs 20 ps after the early clock at the reference register that ``at_mean_arrival`` picks (127.2 ps inside the pin at FF in run 74), and captures on the late clock, so the top must be read from the pin's late arrival less the common-path credit. At tile 1 in run 77 the pin's clock arrives at 188.4 ps early and 213.1 ps late with 8.4 ps of credit, and the view gives 122.8 ps where the reference register has 127.5 ps. The effective input delay is the budget plus the flat hold slack less the tile's own slack at the same end. At ``ctl_clear`` that is 20 + 19.6 - 14.6 = 25.1 ps, where the check reads 41.9 ps. The check overstates the change by 16.7, 16.8, 15.2 and 12.4 ps at tiles 0 to 3 (``cfg_gap[2]`` 30.7 against 47.4 ps, ``cfg_pos_shift[0]`` 32.9 against 48.1 ps, ``ring_prev_in_data[4]`` 48.0 against 60.4 ps) and by 11.7 ps at the verifier (``cfg_cy[11]`` 40.0 against 51.7 ps). Its allowance takes off only 8 ps for this, so at its limit of 33 ps tiles 0 to 2 may change up to 3.8 ps sooner than the 20 ps with which the tile was signed off, and the tile's own input hold is as thin as +4.4 ps (``ring_prev_in_data[51]``). Run 77 keeps 5.1 ps over the budget at tile 1 and 5.0 ps at the verifier, where the check reads 21.9 and 16.7 ps. No path fails, and flat hold at FF is +5.1 ps.
+     - medium
+     - Measure the change as the budgets do, from the pin's late arrival less the common-path credit, plus the early latency of the partition's reference register. The derivation of the 20 ps and 35 ps in the plan (section Partition budgets) uses the same measure, so its 8 ps of reconvergence credit must be replaced by the measured difference, and the allowance derived again.
+     - the final stage on run 77's database, which must read about 25 ps at tile 1, and a bad case that must stop it
+     - open: needs a change to the final stage's check and to the plan
+   * - H11
+     - A partition that the tree leaves between 3 and 6.8 ps before its target stops the alignment stage. It takes no whole stage, because the loop stops within half a stage, so there is nothing to trim, and the window of 3 ps then fails. Adding a stage cannot mend it. The fastest of the ten cells, as the last stage of ``u_tile3`` in run 77, still adds about 9 ps at FF (BUFx12f and BUFx6f, 4.4 ps less than a BUFx8), so a verifier left at -11 ps against its target of -7 ps would end about 5 ps late with one stage. The stage stops with an error, so no wrong top is handed off. No build has shown it, since run 77's tree left the tiles 54 to 58 ps and the verifier 25 ps before their targets.
+     - low
+     - Make the tree stage stop, or lengthen its lead, when a partition stands less than a whole stage before its alignment target, since the alignment can only add delay.
+     - the tree stage's balance lines of each top build
+     - open: not met in a build
+   * - H12
+     - The window is checked before ``detailed_placement``, which legalizes the new stages, and nothing checks it after. In run 77 the gaps moved by up to 0.9 ps there (``u_tile0`` from -14.7 to -13.8 ps, ``u_verifier`` from -6.9 to -6.2 ps), so a partition that ended 2.5 ps from its target can leave the window unnoticed. The 0.7 ps that row H3 gives for run 72 comes from the lines before legalizing.
+     - low
+     - Check the window on the gaps after ``detailed_placement``, as the balance lines that close the stage print them.
+     - the alignment stage's last balance lines
+     - open: needs a change to the alignment stage
+   * - H13
+     - The top's spare limit of 80 um comes from the wire length that a spare BUFx2 can drive (about 83 um, row H6), but the placement measures the straight-line distance to the nearest group's centre. A route runs along the axes. In run 77's placement the point (160.1, 252.3) um lies 66.3 um from its nearest group in a straight line, well inside the limit, but 93.2 um along the axes from each of its two nearest groups (``grid7`` and ``grid3``). Of the 24,046 free core points on the report's 1 um grid, 591 lie more than 83 um from every group along the axes (group centres taken from the cells' placed origins, within about 1 um). By the plan's slew estimate (section Sizes and margins, as in row H6) a BUFx2 reaches about 255 ps over 93 um, against the 224 ps that the top's repairs keep and under the limit of 320 ps.
+     - low
+     - Measure the distance along the axes in ``spare_distances`` and in the spreading of the groups, and add groups until every free core point lies within 80 um of one.
+     - the top's placement line ``spares: ... farthest core point``, measured along the axes
+     - open: needs a change to the spare placement
+   * - H14
+     - The records give three counts of the tile's x4 flops made x3. The global route log of run 74 reads ``flops: 84 SDFHx4 made SDFHx3 ahead of global route``, as the commit and the record of run 72 say. The comment in ``flow/settings.mk`` and the closing record's causes give 79, and the plan (section Workload power of release 1.1) gives 74. The comment in ``flow/top/top.mk`` says that 14 groups lie within 71.4 um of every free core point before legalizing, where run 77's placement log reads 73.4 um.
+     - low
+     - Give 84 and 73.4 um, each with its run.
+     - reading the plan, the records and the settings against the logs of runs 74 and 77
+     - open: needs a change to the plan, the record and the settings' comments
+
+These parts were worked through and found sound:
+
+* The trim's slews and skew. Each of the ten cells as the last stage keeps the clock slew at the partition pin between 7.2 and 15.6 ps at FF on the estimate, and the routed BUFx4 at ``u_tile0`` drives its pin at 14.1 ps. The top's sign-off passes its slew and skew checks (run 77).
+* The trim's reach. As the last stage the ten cells span 7.9 ps at ``u_tile3`` and 8.4 ps at ``u_verifier``, so two stages cover the half stage on either side less the window. With one whole stage the early edge is just reached, since the verifier's last stage as a BUFx4 adds 3.84 ps against the 3.8 ps needed. Note that the trim chooses at FF alone, and a slow cell moves the SS gap about twice as far as the FF gap (BUFx4 as ``u_tile3``'s last stage gives +4.1 ps at FF and +9.9 ps at SS against a BUFx12).
+* The cost of a partition behind its boundary registers. At SS the tiles stand 30.7 to 47.4 ps behind in run 77, and the worst flat setup across a partition pin is still +95.8 ps (a ring output of ``u_tile0`` into its link register). The top's own timing reads the partitions' views with their real clocks, so its repairs see the lateness.
+* The setup margin. Weighted by clock sinks (7,367 in each tile, 10,448 in the verifier and 4,950 at the top), run 77's SS gaps put the flat mean 28.6 ps late, as the plan's 29 ps for run 72, inside the 45 ps margin, and flat setup at SS is +17.1 ps.
+* The x4 swap. The SDFHx3 is 1.458 um wide against 1.674 um and keeps its origin, so every cell stays legal. The global route's repair takes the tile from -73.1 ps to met, and the tile passes sign-off with hold +3.9 ps (run 74). The tile, the verifier and the ECO tile hold no SDFHx4, and the top keeps 7, which no change bars, since it is no partition.
+* The ECO's frozen list. The check allows 286 changes, the 256 removed and 30 moved cells, and passes, and 1,128 added, 256 removed, 0 resized and 30 moved cells give 3.72% of 38,053 (run 76).
+* The run records. The final stage's gaps and input changes in the plan are run 77's, and the chip's hold buffers add up to 1,912 (4 x 150 + 402 + 910). The workload power of every level and the ECO's figures match the sign-off reports.
+* The ahead side of the final stage. It reads no partition ahead of its boundary registers at FF in run 77, and it stopped run 66 on a verifier 16.5 ps ahead.
