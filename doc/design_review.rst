@@ -401,7 +401,7 @@ No layout was built again.
      - Test or run
      - Status
    * - H10
-     - The final stage's input check does not measure what the partitions' constraints assume. It counts the change from the partition pin's early clock arrival plus the view's ``min_clock_tree_path``. The tile's sign-off launches its inputs 20 ps after the early clock at the reference register that ``at_mean_arrival`` picks (127.2 ps inside the pin at FF in run 74), and captures on the late clock, so the top must be read from the pin's late arrival less the common-path credit. At tile 1 in run 77 the pin's clock arrives at 188.4 ps early and 213.1 ps late with 8.4 ps of credit, and the view gives 122.8 ps where the reference register has 127.5 ps. The effective input delay is the budget plus the flat hold slack less the tile's own slack at the same end. At ``ctl_clear`` that is 20 + 19.6 - 14.6 = 25.1 ps, where the check reads 41.9 ps. The check overstates the change by 16.7, 16.8, 15.2 and 12.4 ps at tiles 0 to 3 (``cfg_gap[2]`` 30.7 against 47.4 ps, ``cfg_pos_shift[0]`` 32.9 against 48.1 ps, ``ring_prev_in_data[4]`` 48.0 against 60.4 ps) and by 11.7 ps at the verifier (``cfg_cy[11]`` 40.0 against 51.7 ps). Its allowance takes off only 8 ps for this, so at its limit of 33 ps tiles 0 to 2 may change up to 3.8 ps sooner than the 20 ps with which the tile was signed off, and the tile's own input hold is as thin as +4.4 ps (``ring_prev_in_data[51]``). Run 77 keeps 5.1 ps over the budget at tile 1 and 5.0 ps at the verifier, where the check reads 21.9 and 16.7 ps. No path fails, and flat hold at FF is +5.1 ps.
+     - The final stage's input check does not measure what the partitions' constraints assume. It counts the change from the partition pin's early clock arrival plus the view's ``min_clock_tree_path``. The tile's sign-off launches its inputs 20 ps after the early clock at the reference register that ``at_mean_arrival`` picks (127.2 ps inside the pin at FF in run 74), and captures on the late clock, so the top must be read from the pin's late arrival less the common-path credit. At tile 1 in run 77 the pin's clock arrives at 188.4 ps early and 213.1 ps late with 8.4 ps of credit, and the view gives 122.8 ps where the reference register has 127.5 ps. The effective input delay is the budget plus the flat hold slack less the tile's own slack at the same end. At ``ctl_clear`` that is 20 + 19.6 - 14.6 = 25.1 ps, where the check reads 41.9 ps. The check overstates the change by 16.7, 16.8, 15.2 and 12.4 ps at tiles 0 to 3 (``cfg_gap[2]`` 30.7 against 47.4 ps, ``cfg_pos_shift[0]`` 32.9 against 48.1 ps, ``ring_prev_in_data[4]`` 48.0 against 60.4 ps) and by 11.7 ps at the verifier (``cfg_cy[11]`` 40.0 against 51.7 ps). Its allowance takes off only 8 ps for this, so at its limit of 33 ps tiles 0 to 2 may change up to 3.8 ps sooner than the 20 ps with which the tile was signed off, and the tile's own input hold is as thin as +4.4 ps (``ring_prev_in_data[51]``). So run 77 keeps 5.1 ps over the budget at tile 1's ``ctl_clear`` and 5.0 ps at the verifier's ``cfg_cy[11]``, where the check reads 21.9 and 16.7 ps. The other tile inputs among the ten worst flat hold crossings keep 8.8 ps or more. No path fails, and flat hold at FF is +5.1 ps.
      - medium
      - Measure the change as the budgets do, from the pin's late arrival less the common-path credit, plus the early latency of the partition's reference register. The derivation of the 20 ps and 35 ps in the plan (section Partition budgets) uses the same measure, so its 8 ps of reconvergence credit must be replaced by the measured difference, and the allowance derived again.
      - the final stage on run 77's database, which must read about 25 ps at tile 1, and a bad case that must stop it
