@@ -401,13 +401,13 @@ No layout was built again.
      - Test or run
      - Status
    * - H10
-     - The final stage's input check does not measure what the partitions' constraints assume. It counts the change from the partition pin's early clock arrival plus the view's ``min_clock_tree_path``. The tile's sign-off launches its inputs 20 ps after the early clock at the reference register that ``at_mean_arrival`` picks (127.2 ps inside the pin at FF in run 74), and captures on the late clock, so the top must be read from the pin's late arrival less the common-path credit. At tile 1 in run 77 the pin's clock arrives at 188.4 ps early and 213.1 ps late with 8.4 ps of credit, and the view gives 122.8 ps where the reference register has 127.5 ps. The effective input delay is the budget plus the flat hold slack less the tile's own slack at the same end. At ``ctl_clear`` that is 20 + 19.6 - 14.6 = 25.1 ps, where the check reads 41.9 ps. The check overstates the change by 16.7, 16.8, 15.2 and 12.4 ps at tiles 0 to 3 (``cfg_gap[2]`` 30.7 against 47.4 ps, ``cfg_pos_shift[0]`` 32.9 against 48.1 ps, ``ring_prev_in_data[4]`` 48.0 against 60.4 ps) and by 11.7 ps at the verifier (``cfg_cy[11]`` 40.0 against 51.7 ps). Its allowance takes off only 8 ps for this, so at its limit of 33 ps tiles 0 to 2 may change up to 3.8 ps sooner than the 20 ps with which the tile was signed off, and the tile's own input hold is as thin as +4.4 ps (``ring_prev_in_data[51]``). So run 77 keeps 5.1 ps over the budget at tile 1's ``ctl_clear`` and 5.0 ps at the verifier's ``cfg_cy[11]``, where the check reads 21.9 and 16.7 ps. The other tile inputs among the ten worst flat hold crossings keep 8.8 ps or more. No path fails, and flat hold at FF is +5.1 ps.
+     - The final stage's input check does not measure what the partitions' constraints assume. It counts the change from the partition pin's early clock arrival plus the view's ``min_clock_tree_path``. The tile's sign-off launches its inputs 20 ps after the early clock at the reference register that ``at_mean_arrival`` picks (127.2 ps inside the pin at FF in run 74), and captures on the late clock, so the top must be read from the pin's late arrival less the common-path credit. At tile 1 in run 77 the pin's clock arrives at 188.4 ps early and 213.1 ps late with 8.4 ps of credit, and the view gives 122.8 ps where the reference register has 127.5 ps. The effective input delay is the budget plus the flat hold slack less the tile's own slack at the same end. At ``ctl_clear`` that is 20 + 19.6 - 14.6 = 25.1 ps, where the check reads 41.9 ps. The check overstates the change by 16.7, 16.8, 15.2 and 12.4 ps at tiles 0 to 3 (``cfg_gap[2]`` 30.7 against 47.4 ps, ``cfg_pos_shift[0]`` 32.9 against 48.1 ps, ``ring_prev_in_data[4]`` 48.0 against 60.4 ps) and by 11.7 ps at the verifier (``cfg_cy[11]`` 40.0 against 51.7 ps). Its allowance takes off only 8 ps for this, so at its limit of 33 ps tiles 0 to 2 may change up to 3.8 ps sooner than the 20 ps with which the tile was signed off, and the tile's own input hold is as thin as +4.4 ps (``ring_prev_in_data[51]``). So run 77 keeps 5.1 ps over the budget at tile 1's ``ctl_clear`` and 5.0 ps at the verifier's ``cfg_cy[11]``, where the check's figures stand 21.9 and 16.7 ps over them. The other tile inputs among the ten worst flat hold crossings keep 8.8 ps or more. No path fails, and flat hold at FF is +5.1 ps.
      - medium
      - Measure the change as the budgets do, from the pin's late arrival less the common-path credit, plus the early latency of the partition's reference register. The derivation of the 20 ps and 35 ps in the plan (section Partition budgets) uses the same measure, so its 8 ps of reconvergence credit must be replaced by the measured difference, and the allowance derived again.
      - the final stage on run 77's database, which must read about 25 ps at tile 1, and a bad case that must stop it
      - open: needs a change to the final stage's check and to the plan
    * - H11
-     - A partition that the tree leaves between 3 and 6.8 ps before its target stops the alignment stage. It takes no whole stage, because the loop stops within half a stage, so there is nothing to trim, and the window of 3 ps then fails. Adding a stage cannot mend it. The fastest of the ten cells, as the last stage of ``u_tile3`` in run 77, still adds about 9 ps at FF (BUFx12f and BUFx6f, 4.4 ps less than a BUFx8), so a verifier left at -11 ps against its target of -7 ps would end about 5 ps late with one stage. The stage stops with an error, so no wrong top is handed off. No build has shown it, since run 77's tree left the tiles 54 to 58 ps and the verifier 25 ps before their targets.
+     - A partition that the tree leaves between 3 and 6.8 ps before its target stops the alignment stage. It takes no whole stage, because the loop stops within half a stage, so there is nothing to trim, and the window of 3 ps then fails. Adding a stage cannot mend it. The fastest of the ten cells, as the last stage of ``u_tile3`` in run 77, still adds about 9 ps at FF (BUFx12f and BUFx6f, 4.4 ps less than a BUFx8), so a verifier left at -11 ps against its target of -7 ps would end about 5 ps late with one stage. A partition that takes a single whole stage and lands 6.5 to 6.8 ps short of its target stops the stage too, since the slowest cell adds 3.5 ps as a tile's last stage where 3.8 ps are needed. The stage stops with an error, so no wrong top is handed off. No build has shown it, since run 77's tree left the tiles 54 to 58 ps and the verifier 25 ps before their targets.
      - low
      - Make the tree stage stop, or lengthen its lead, when a partition stands less than a whole stage before its alignment target, since the alignment can only add delay.
      - the tree stage's balance lines of each top build
@@ -434,7 +434,7 @@ No layout was built again.
 These parts were worked through and found sound:
 
 * The trim's slews and skew. Each of the ten cells as the last stage keeps the clock slew at the partition pin between 7.2 and 15.6 ps at FF on the estimate, and the routed BUFx4 at ``u_tile0`` drives its pin at 14.1 ps. The top's sign-off passes its slew and skew checks (run 77).
-* The trim's reach. As the last stage the ten cells span 7.9 ps at ``u_tile3`` and 8.4 ps at ``u_verifier``, so two stages cover the half stage on either side less the window. With one whole stage the early edge is just reached, since the verifier's last stage as a BUFx4 adds 3.84 ps against the 3.8 ps needed. Note that the trim chooses at FF alone, and a slow cell moves the SS gap about twice as far as the FF gap (BUFx4 as ``u_tile3``'s last stage gives +4.1 ps at FF and +9.9 ps at SS against a BUFx12).
+* The trim's reach. As the last stage the ten cells span 7.9 ps at ``u_tile3`` and 8.4 ps at ``u_verifier``, so two stages cover the half stage on either side less the window. With one whole stage the verifier just reaches the early edge, since its last stage as a BUFx4 adds 3.84 ps against the 3.8 ps needed, while at a tile the BUFx4 adds 3.5 ps (row H11). Note that the trim chooses at FF alone, and a slow cell moves the SS gap about twice as far as the FF gap (BUFx4 as ``u_tile3``'s last stage gives +4.1 ps at FF and +9.9 ps at SS against a BUFx12).
 * The cost of a partition behind its boundary registers. At SS the tiles stand 30.7 to 47.4 ps behind in run 77, and the worst flat setup across a partition pin is still +95.8 ps (a ring output of ``u_tile0`` into its link register). The top's own timing reads the partitions' views with their real clocks, so its repairs see the lateness.
 * The setup margin. Weighted by clock sinks (7,367 in each tile, 10,448 in the verifier and 4,950 at the top), run 77's SS gaps put the flat mean 28.6 ps late, as the plan's 29 ps for run 72, inside the 45 ps margin, and flat setup at SS is +17.1 ps.
 * The x4 swap. The SDFHx3 is 1.458 um wide against 1.674 um and keeps its origin, so every cell stays legal. The global route's repair takes the tile from -73.1 ps to met, and the tile passes sign-off with hold +3.9 ps (run 74). The tile, the verifier and the ECO tile hold no SDFHx4, and the top keeps 7, which no change bars, since it is no partition.
