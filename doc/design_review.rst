@@ -321,7 +321,7 @@ The top, the frozen tile and the ECO tile rebuilt from the same scripts during t
      - medium
      - A target for each partition from its own routed closure (about -8 ps for the verifier), or an output budget of -25 ps for the verifier with the integration guide changed to match. The closure of 7 to 12 ps in the alignment script's comment and 7 to 15 ps in the plan both need the measured figures.
      - flat timing at FF in both modes, and the final stage's balance lines of the next top build
-     - fixed: each partition has its own target on the placement's estimate (tiles -15 ps, verifier -7 ps) from the routed closure measured in run 64 and the tops before it, and the plan gives the measured closures. The final stage now judges a partition behind its boundary registers by its earliest input change against its minimum input delay (row H2). In run 72 the verifier ends 7.5 ps and the tiles 5.9 to 13.1 ps behind their boundary registers at FF, none ahead, their inputs change 41.9 ps or more after their clock against the 33 ps that the tile's budget and allowance ask, and flat hold at FF holds in both modes (+5.1 ps). The routed closure moved from 11.7 to 27.6 ps at the tiles between runs 70 and 72, which the plan records as untraced
+     - fixed: each partition has its own target on the placement's estimate (tiles -15 ps, verifier -7 ps) from the routed closure measured in run 64 and the tops before it, and the plan gives the measured closures. The final stage now judges a partition behind its boundary registers by its earliest input change against its minimum input delay (row H2). In run 72 the verifier ends 7.5 ps and the tiles 5.9 to 13.1 ps behind their boundary registers at FF, none ahead, their inputs change 41.9 ps or more after their clock against the 33 ps that the tile's budget and allowance ask (by the final stage's measure, which row H10 finds 11.7 to 16.8 ps later than the partitions' constraints count), and flat hold at FF holds in both modes (+5.1 ps). The routed closure moved from 11.7 to 27.6 ps at the tiles between runs 70 and 72, which the plan records as untraced
    * - H2
      - The balance check only prints. In run 57 the alignment stage's report read ``balance: MISS ... up to 23.6 ps ..., limit 15.0 ps`` and the final stage's ``MISS ... up to 19.7 ps``, and the flow went on to GDS. The rebuilt top's alignment stage reported a miss of 23.4 ps and went on in the same way. The limit of 15 ps is also looser than the 10 ps on which the budgets rely. The partition budgets rest on this balance, so a top that breaks it is handed off without a failure.
      - medium
@@ -429,7 +429,7 @@ No layout was built again.
      - low
      - Give 84 and 73.4 um, each with its run.
      - reading the plan, the records and the settings against the logs of runs 74 and 77
-     - open: needs a change to the plan, the record and the settings' comments
+     - fixed: the plan, the closing record and the settings' comments give 84 (runs 72 and 74) and 73.4 um (run 77)
 
 These parts were worked through and found sound:
 

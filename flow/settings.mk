@@ -48,7 +48,7 @@ DONT_USE := $(LAYOUT_DONT_USE) SDF*
 # already met. The verifier's repairs leave it out from placement on: at its global route they had made
 # 431 flops x4, which took 0.22 mW of the workload, and the verifier missed its power goal by 0.2 mW.
 # The other partitions leave it out from global route on, where that stage makes the placement's x4
-# flops x3 (79 in the tile) and leaves the tree built before it as it stands. Barred from placement on,
+# flops x3 (84 in the tile of run 74) and leaves the tree built before it as it stands. Barred from placement on,
 # the tile placed and built its tree anew, with 22 more clock buffers that took 0.15 mW (run 71).
 LAYOUT_DONT_USE_verifier := SDFHx4_ASAP7_75t_*
 ROUTE_DONT_USE := SDFHx4_ASAP7_75t_*

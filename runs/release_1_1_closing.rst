@@ -33,8 +33,8 @@ Run    What it decided
 71     Every level built without the SDFHx4 from placement on. The tile placed and built its tree
        anew with 200 clock buffers against 178, which took 0.148 mW more; its flops took 0.038 mW
        less, and its workload power rose from 25.668 to 25.784 mW, over its goal of 25.720 mW.
-72     The tile and the ECO built without the SDFHx4 from global route on, the placement's 84 x4
-       flops made x3 there and the tree left as built: tile 25.625 mW, setup +17.5 ps, hold +3.9 ps.
+72     The tile and the ECO built without the SDFHx4 from global route on, the 84 x4
+       flops of placement and the tree stage made x3 there and the tree left as built: tile 25.625 mW, setup +17.5 ps, hold +3.9 ps.
        The ECO changes 799 + 256 + its resized and moved cells, and its frozen check passes with the
        exceptions named anew (256 removed, 30 moved). The top's final stage first stopped on the
        tiles standing 12.6 and 13.1 ps behind their boundary registers; with the late side judged by
@@ -51,8 +51,8 @@ Verifier power. Read per instance against release 1.0 built again, the verifier'
 clock gates took 0.063 mW, its clock tree 0.091 mW more and its flops 0.046 mW more. The flops' rise
 came from the global route's repair, which had made 431 flops SDFHx4 against 352 in release 1.0;
 the SDFHx4's clock pin draws 1.69 uW on the workload against 1.18 uW for the SDFHx1, SDFHx2 and
-SDFHx3. The verifier's repairs no longer take it. The tile's 79 x4 flops came from placement, and
-barring them there rebuilt the tile's tree at a cost greater than the flops' gain (run 71), so the
+SDFHx3. The verifier's repairs no longer take it. The tile's x4 flops came from placement (74) and its
+tree stage (84 by global route, run 72), and barring them there rebuilt the tile's tree at a cost greater than the flops' gain (run 71), so the
 other partitions swap them at global route, after the tree.
 
 Alignment. The verifier took no whole stage in run 64, so it kept the gap that the tree had left.

@@ -242,8 +242,8 @@ checks-bad-cases:
 # The top's groups, as the partitions' in flow/settings.mk. Its logic lies in thin bands between
 # the partitions, so the groups reach farther. The reach is what a spare BUFx2 or INVx2 (about
 # 3.2 kohm at SS) can drive over the top's wires within the 224 ps of slew that the top's repairs keep,
-# about 83 um by the plan's slew estimate, rounded down. The spread places 13 groups within 76.4 um
-# and 14 within 71.4 um of every free core point before legalizing, so 14 keep the limit with room.
+# about 83 um by the plan's slew estimate, rounded down. Estimated on the top's free rows, the spread
+# places 13 groups within 76.4 um and 14 within 71.4 um of every free core point (73.4 um in run 77).
 SPARE_UNITS_$(TOP) := {sequencer u_sequencer.*} {distributor u_distributor.*} {register_file u_register_file.*}
 SPARE_GROUPS_$(TOP) := 14
 SPARE_DISTANCE_$(TOP) := 80
