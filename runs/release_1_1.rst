@@ -164,3 +164,26 @@ chip            runs 74-77   1,912             .              .            .    
 ==============  ===========  ================  =============  ===========  ==========  ===========
 
 Spare cells are counted apart: 380 in each tile, 437 in the verifier and 266 in the top.
+
+The release build
+-----------------
+
+The release build ran from an empty folder in a fresh clone at the release commit ``986ac1d``, whose
+design files are those of ``bb1b129``, with ``make -k -j4 signoff THREADS=4 SIGNOFF_FLAGS=--release``:
+every level judged at the release bars, where nothing may stay open, and against the figures that
+the second recording build wrote to ``runs/signoff.csv``. Every figure came out as recorded.
+
+======  ==================  ==========================================================================
+Run     Level               Result
+======  ==================  ==========================================================================
+79      vote_tile           SIGNOFF PASS, 29 passed, record included; 2,081 s
+80      verifier            SIGNOFF PASS, 29 passed, record included; 2,020 s
+81      vote_tile_eco       SIGNOFF PASS, 30 passed, record included; 3.72% changed; 1,995 s
+82      eggplant_fpd        SIGNOFF FAIL on mutants alone (25 of 30, the ``tool:`` row, which the
+                            release bars do not let stay open); 29 passed, record included; 2,038 s
+83      eggplant_fpd_eco    SIGNOFF FAIL on mutants alone, as run 82; 29 passed, record included;
+                            146.15 mW; 3,692 s
+======  ==================  ==========================================================================
+
+The tops fail at the release bars on the same rows as release 1.0's release build (runs 45 and 46):
+the five survivors of each draw, which ``make formal`` proves unreachable.

@@ -89,6 +89,11 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 76    vote_tile   ECO, 2nd recording: PASS    +17.3     0         +0.4       .            0      6,090 (41%)   ``release_1_1``
 77    top         2nd recording: OPEN         +52.5     0         +16.6      .            0      3,356         ``release_1_1``
 78    top         ECO tile, 2nd rec.: OPEN    +52.5     0         +16.3      .            0      3,356         ``release_1_1``
+79    vote_tile   release build: PASS         +17.5     0         +3.9       .            0      6,020 (41%)   ``release_1_1``
+80    verifier    release build: PASS         +31.8     0         +4.2       .            0      7,295 (31%)   ``release_1_1``
+81    vote_tile   ECO, release build: PASS    +17.3     0         +0.4       .            0      6,090 (41%)   ``release_1_1``
+82    top         release build: FAIL (mut.)  +52.5     0         +16.6      .            0      3,356         ``release_1_1``
+83    top         ECO tile, release: FAIL     +52.5     0         +16.3      .            0      3,356         ``release_1_1``
 ====  ==========  ==========================  ========  ========  =========  ===========  =====  ============  ==========================
 
 Runs 1 to 3 and 8 to 11 are on the RTL as it stood before the changes that landed during this work
@@ -153,3 +158,7 @@ the verifier's, run 70's the top's sign-off slack, and runs 71 and 72 the tile's
 Runs 74 to 78 are the second recording build of release 1.1, one call of ``make signoff`` from an
 empty folder at commit ``bb1b129``. The tile, the verifier and the ECO tile pass; both tops are open
 on their mutants alone, the ``tool:`` rows of release 1.0.
+
+Runs 79 to 83 are the release build of release 1.1, one call of ``make signoff`` at the release bars
+from an empty folder at commit ``986ac1d``. Every recorded figure came out as in runs 74 to 78; the
+tops fail on their mutants alone, as release 1.0's did.

@@ -15,8 +15,10 @@ spare cells to every level. Its figures come from its second recording build, on
 `make -k -j4 signoff` from an empty folder at commit `bb1b129` (runs 74 to 78,
 `runs/release_1_1.rst`): the tile, the verifier and the ECO tile reach **SIGNOFF PASS**, and both
 tops are **SIGNOFF OPEN** on their mutant checks alone, the `tool:` rows that release 1.0 also left
-open. Neither release is signed off. The release build of release 1.1 at the release bars is the
-next step; its result is recorded in `runs/release_1_1.rst` once it has run.
+open. The release build at the release bars, one call of
+`make -k -j4 signoff SIGNOFF_FLAGS=--release` from an empty folder at the release commit `986ac1d`
+(runs 79 to 83), reproduced every recorded figure: the tile, the verifier and the ECO tile pass, and
+both tops fail on their mutants alone, as release 1.0's did. Neither release is signed off.
 
 ![Top-level layout](runs/eggplant_fpd_final.png)
 
@@ -102,7 +104,9 @@ buffer, and design review rows H1, H2, H3 and H6) is closed by runs 64 and 66 to
   lost untilted symbols with modules under 2 px (rows T1 to T8).
 
 CI (`bash .ci/run`) passed on commit `c27535a` in a fresh clone with an empty HOME: 8 passed,
-0 failed, in 821 s, with the lock compared.
+0 failed, in 821 s, with the lock compared. On commit `49a9fc5`, which differs from the release
+commit in documents and comments only, it passed again: 8 passed, 0 failed, in 1,217 s with
+CI_THREADS=4 beside the release build.
 
 The suppression ECO is built on the routed tile by `make eco` (`eco/`, `runs/vote_tile_eco.rst`).
 On the tile of release 1.1 it changes 1,414 instances, 3.72% of the tile's 38,053 cells, with the
