@@ -65,15 +65,16 @@ SETUP_MARGIN := 5
 # Hold repair margins in ps, one for each estimate the repair reads (doc/plan.rst, section Hold margins).
 # The placement's estimate pads to the limit alone, since global route repairs again. Global route keeps
 # the routed margin plus the 90th percentile of its own optimism against the extraction, and the routed
-# repair the worst optimism of the extraction against the sign-off's, rounded up. The top's figures come
-# from its aligned tree (run 62), whose long trunks the sign-off reads up to 16.4 ps slower.
+# repair the worst optimism of the extraction against the sign-off's, rounded up. The top repairs once
+# more on the sign-off's own extraction after the router's (flow/top/top.mk), so its routed margin is the
+# partitions' and its global route margin follows from its optimism against that extraction.
 HOLD_MARGIN_PLACED := 0
 HOLD_MARGIN_GRT_vote_tile := 8
 HOLD_MARGIN_GRT_verifier := 9
-HOLD_MARGIN_GRT_eggplant_fpd := 18
+HOLD_MARGIN_GRT_eggplant_fpd := 9
 HOLD_MARGIN_ROUTED_vote_tile := 5
 HOLD_MARGIN_ROUTED_verifier := 5
-HOLD_MARGIN_ROUTED_eggplant_fpd := 17
+HOLD_MARGIN_ROUTED_eggplant_fpd := 5
 
 # Room for the wider peak test: free sites beside each register of the tile's peak test
 ECO_ROOM_vote_tile := u_peak_test.* 3

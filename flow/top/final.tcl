@@ -12,10 +12,8 @@ check_macros
 save_stage 6_final
 write_verilog $build_dir/6_final.v
 
-# Extract and time every mode at both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+# Extract as the sign-off does, and time every mode at both corners
+extract_top 6_final
 report_summary "final, extracted"
 report_scene_slacks {func_ss func_ff shift_ss shift_ff}
 report_clock_skew -digits 1

@@ -20,12 +20,37 @@ detailed_route -output_drc $build_dir/5_2_route_drc.rpt -bottom_routing_layer M2
   -verbose 1
 run_hook route_repair
 
+# Repair again on the sign-off's extraction, which reads long straight runs and the clock trunks slower
+# than the router's own. Each round routes the new cells and extracts again.
+set hold_scenes {func_ss func_ff shift_ss shift_ff}
+set setup_scenes {func_ss shift_ss}
+for {set round 1} {1} {incr round} {
+  extract_top 5_2_route
+  set hold [worst_slack min $hold_scenes]
+  set setup [worst_slack max $setup_scenes]
+  puts [format "extracted: round %d, setup %.1f ps, hold %.1f ps against a margin of %.1f ps" \
+    $round $setup $hold $::env(TOP_HOLD_MARGIN_EXTRACTED)]
+  if {$hold >= $::env(TOP_HOLD_MARGIN_EXTRACTED) && $setup >= 0} {
+    break
+  }
+  if {$round > $::env(TOP_EXTRACTED_ROUNDS)} {
+    puts "extracted: still short after $::env(TOP_EXTRACTED_ROUNDS) rounds"
+    break
+  }
+  set before [llength [[ord::get_db_block] getInsts]]
+  global_route -start_incremental
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin 0
+  }
+  repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_EXTRACTED) {*}$::env(LAYOUT_HOLD_OPTIONS)
+  detailed_placement
+  global_route -end_incremental
+  puts "extracted: round $round added [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells"
+  detailed_route -output_drc $build_dir/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -verbose 1
+}
+
 # Check and save
 check_supplies
 save_stage 5_2_route
-
-# Report slews and slack on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_2_route.spef
-read_spef $build_dir/5_2_route.spef
 report_routed_limits func_ss {func_ss func_ff shift_ss shift_ff}

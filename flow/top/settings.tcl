@@ -55,6 +55,39 @@ proc set_top_layers {} {
   set_wire_rc -clock -layer M5
 }
 
+# Extract the routed top in OpenROAD as the sign-off does, from the stage's DEF, and read the result
+proc extract_top {name} {
+  write_def $::build_dir/$name.def
+  set ::env(EXTRACT_DEF) $::build_dir/$name.def
+  set ::env(EXTRACT_SPEF) $::build_dir/$name.spef
+  file delete $::build_dir/$name.spef
+  if {[catch {exec {*}$::env(TOP_EXTRACT) -threads $::env(THREADS) flow/top/extract.tcl \
+        > $::build_dir/${name}_extract.log 2>@1} failure]} {
+    error "extract: $failure, see $::build_dir/${name}_extract.log"
+  }
+  if {![file exists $::build_dir/$name.spef]} {
+    error "extract: no $name.spef written, see $::build_dir/${name}_extract.log"
+  }
+  read_spef $::build_dir/$name.spef
+}
+
+# Return the worst slack over scenes, setup with max and hold with min
+proc worst_slack {delay scenes} {
+  set worst {}
+  foreach scene $scenes {
+    with_output_to_variable text { report_checks -path_delay $delay -scenes $scene -format end -group_path_count 1 -digits 2 }
+    foreach {match slack} [regexp -all -inline {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text] {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "worst slack: no $delay path in $scenes"
+  }
+  return $worst
+}
+
 # Return the clock tree delay inside a partition at a clock slew, from the max_clock_tree_path arc of its
 # view. The arc's table is indexed by the slew at the pin.
 proc block_latency {library_file pin slew {arc max_clock_tree_path}} {

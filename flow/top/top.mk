@@ -99,6 +99,25 @@ $(TOP_DIR)/5_2_route.odb: private export TOP_STRONG_DRIVE := $(TOP_STRONG_DRIVE)
 $(TOP_DIR)/5_2_route.odb: private export TOP_STRONG_BUFFER := $(TOP_STRONG_BUFFER)
 $(TOP_DIR)/5_2_route.key: flow/top/repeaters.tcl
 
+# Routed extraction. The router's own extraction spreads a straight run's coupling along it, while the
+# sign-off's extraction puts all of it on the run's far node, so a 183 um run on M7 reads up to twice the
+# delay there, and the top's clock trunks read up to 9.7 ps late at a register at FF (run 84). The routed
+# top is therefore extracted in OpenROAD as the sign-off extracts it, with the kit's via resistances,
+# which the technology LEF leaves out.
+TOP_EXTRACT_VIA_RESISTANCE := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+TOP_EXTRACT := openroad -no_splash -no_init -exit
+TOP_EXTRACT_SETTINGS = $(TOP_EXTRACT_VIA_RESISTANCE) $(TOP_EXTRACT)
+$(TOP_DIR)/5_2_route.odb $(TOP_DIR)/6_final.odb: private export EXTRACT_VIA_RESISTANCE := $(TOP_EXTRACT_VIA_RESISTANCE)
+$(TOP_DIR)/5_2_route.odb $(TOP_DIR)/6_final.odb: private export TOP_EXTRACT := $(TOP_EXTRACT)
+$(TOP_DIR)/5_2_route.key $(TOP_DIR)/6_final.key: flow/top/extract.tcl
+
+# Hold margin of the rounds that repair the routed top on that extraction, after the router's own
+# repair, and the most rounds. The extraction is the sign-off's own, so the margin covers only rounding.
+TOP_HOLD_MARGIN_EXTRACTED := 1
+TOP_EXTRACTED_ROUNDS := 3
+$(TOP_DIR)/5_2_route.odb: private export TOP_HOLD_MARGIN_EXTRACTED := $(TOP_HOLD_MARGIN_EXTRACTED)
+$(TOP_DIR)/5_2_route.odb: private export TOP_EXTRACTED_ROUNDS := $(TOP_EXTRACTED_ROUNDS)
+
 # Furthest in ps that a partition's registers may be clocked ahead of their boundary registers at FF, once
 # routed. The outputs' minimum outside delay of -10 ps rests on it, and the final stage stops over it.
 TOP_BLOCK_BALANCE := 10
@@ -158,9 +177,9 @@ $(eval $(call top_stage,4_1_cts,cts.tcl,4_0_tree,$(TOP_ALIGN_SETTINGS),cts))
 $(eval $(call top_stage,4_2_repair,repair.tcl,4_1_cts,$(TOP_SETUP_MARGIN) $$(LAYOUT_REPAIR_DESIGN_OPTIONS) $(TOP_SLEW_MARGIN),repair))
 $(eval $(call top_stage,4_3_hold,hold.tcl,4_2_repair,$$(HOLD_MARGIN_PLACED) $$(LAYOUT_HOLD_OPTIONS),hold))
 $(eval $(call top_stage,5_1_grt,grt.tcl,4_3_hold,$(TOP_GRT_ADJUSTMENTS) $(TOP_SETUP_MARGIN) $$(HOLD_MARGIN_GRT_eggplant_fpd) $$(LAYOUT_HOLD_OPTIONS) $(TOP_SLEW_MARGIN),grt))
-$(eval $(call top_stage,5_2_route,route.tcl,5_1_grt,$(TOP_SETUP_MARGIN) $$(HOLD_MARGIN_ROUTED_eggplant_fpd) $$(LAYOUT_HOLD_OPTIONS) $(TOP_LONG_NET_SETTINGS),route route_repair))
+$(eval $(call top_stage,5_2_route,route.tcl,5_1_grt,$(TOP_SETUP_MARGIN) $$(HOLD_MARGIN_ROUTED_eggplant_fpd) $$(LAYOUT_HOLD_OPTIONS) $(TOP_LONG_NET_SETTINGS) $(TOP_EXTRACT_SETTINGS) $(TOP_HOLD_MARGIN_EXTRACTED) $(TOP_EXTRACTED_ROUNDS),route route_repair))
 $(eval $(call top_stage,5_3_fill,fill.tcl,5_2_route,$$(FILL_CELLS),fill))
-$(eval $(call top_stage,6_final,final.tcl,5_3_fill,$(TOP_BLOCK_BALANCE) $(TOP_BLOCK_INPUT_MIN_vote_tile) $(TOP_BLOCK_INPUT_MIN_verifier) $(TOP_INPUT_ALLOWANCE),final))
+$(eval $(call top_stage,6_final,final.tcl,5_3_fill,$(TOP_EXTRACT_SETTINGS) $(TOP_BLOCK_BALANCE) $(TOP_BLOCK_INPUT_MIN_vote_tile) $(TOP_BLOCK_INPUT_MIN_verifier) $(TOP_INPUT_ALLOWANCE),final))
 
 # Pictures of each stage from its DEF
 $(TOP_DIR)/%.png: $(TOP_DIR)/%.odb flow/top/image.tcl
