@@ -32,6 +32,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     error [format "align: %s is %.1f ps late, more than the tree's lead allows for" $name [expr {$gap - $target}]]
   }
 
+  # Stop on a tree that leaves a partition early by less than one and a half stages. The stages only add
+  # delay, and one whole stage or none leaves the trim too little reach to end within the window.
+  if {$target - $gap > $window && $target - $gap < 1.5 * $step} {
+    error [format "align: %s stands %.1f ps before its target, less than %.1f ps; lengthen the tree's lead" \
+      $name [expr {$target - $gap}] [expr {1.5 * $step}]]
+  }
+
   # Whole stages until the gap is within half a stage of the target
   set stages {}
   while {$target - $gap > $step / 2.0} {
@@ -79,6 +86,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 detailed_placement
 global_connect
 estimate_parasitics -placement
+
+# Check the window again on the legalized stages
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set target $::env(TOP_BLOCK_TARGET_[[$inst getMaster] getName])
+  set gap [block_gap $inst [boundary_registers $inst] clk ff]
+  puts [format "align: %s legalized, gap %+.1f ps at FF against the target %+.1f ps" [$inst getName] $gap $target]
+  if {abs($gap - $target) > $window} {
+    error [format "align: %s ends %+.1f ps from its target once legalized, outside the window of %.1f ps" \
+      [$inst getName] [expr {$gap - $target}] $window]
+  }
+}
 report_clock_skew -digits 1
 report_clock_skew -hold -digits 1
 report_clock_latency -include_internal_latency -digits 1
