@@ -48,8 +48,9 @@ foreach {x y} $report_points distance [spare_distances $report_points $report_ce
   }
 }
 set report_farthest [expr {$report_farthest / $report_dbu}]
-puts [format "spares: %d cells in %d groups, farthest core point %.1f um from a group, at (%.1f, %.1f) um" \
-  $report_spares $report_groups $report_farthest \
+set report_metric [expr {[info exists ::env(SPARE_METRIC)] && $::env(SPARE_METRIC) eq "axes" ? "along the axes" : "in a line"}]
+puts [format "spares: %d cells in %d groups, farthest core point %.1f um %s from a group, at (%.1f, %.1f) um" \
+  $report_spares $report_groups $report_farthest $report_metric \
   [expr {double([lindex $report_point 0]) / $report_dbu}] [expr {double([lindex $report_point 1]) / $report_dbu}]]
 puts [format "spares: %d function cells besides taps and memories, spares %.2f%% of them" \
   $function_cells [expr {100.0 * $report_spares / $function_cells}]]

@@ -50,13 +50,22 @@ proc spare_points {} {
   return $points
 }
 
+# Return the distance between two points in database units: along the axes, as a route runs, where
+# SPARE_METRIC is axes, else in a straight line
+proc spare_distance {x1 y1 x2 y2} {
+  if {[info exists ::env(SPARE_METRIC)] && $::env(SPARE_METRIC) eq "axes"} {
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+  }
+  expr {hypot($x1 - $x2, $y1 - $y2)}
+}
+
 # Return each point's distance to the nearest of the centres, as a list in database units
 proc spare_distances {points centres} {
   set distances {}
   foreach {x y} $points {
     set nearest inf
     foreach {cx cy} $centres {
-      set distance [expr {hypot($x - $cx, $y - $cy)}]
+      set distance [spare_distance $x $y $cx $cy]
       if {$distance < $nearest} {
         set nearest $distance
       }
@@ -150,7 +159,7 @@ proc add_spare_group {group cx cy} {
 proc spare_nearest_point {points x y} {
   set nearest inf
   foreach {px py} $points {
-    set distance [expr {hypot($px - $x, $py - $y)}]
+    set distance [spare_distance $px $py $x $y]
     if {$distance < $nearest} {
       set nearest $distance
       set found [list $px $py]
@@ -203,7 +212,7 @@ for {set index 0} {[llength $spare_groups] < $::env(SPARE_GROUPS)} {incr index} 
   lappend spare_centres $cx $cy
   set updated {}
   foreach {x y} $spare_free distance $spare_nearest {
-    lappend updated [expr {min($distance, hypot($x - $cx, $y - $cy))}]
+    lappend updated [expr {min($distance, [spare_distance $x $y $cx $cy])}]
   }
   set spare_nearest $updated
 }

@@ -261,10 +261,13 @@ checks-bad-cases:
 # The top's groups, as the partitions' in flow/settings.mk. Its logic lies in thin bands between
 # the partitions, so the groups reach farther. The reach is what a spare BUFx2 or INVx2 (about
 # 3.2 kohm at SS) can drive over the top's wires within the 224 ps of slew that the top's repairs keep,
-# about 83 um by the plan's slew estimate, rounded down. Estimated on the top's free rows, the spread
-# places 13 groups within 76.4 um and 14 within 71.4 um of every free core point (73.4 um in run 77).
+# about 83 um by the plan's slew estimate, rounded down. A route runs along the axes, so the reach is
+# measured so. Spread by that measure on run 84's placement, 14 groups reach 79.0 um, 16 reach 78.0 um
+# and 17 reach 65.0 um of every free core point before legalizing.
 SPARE_UNITS_$(TOP) := {sequencer u_sequencer.*} {distributor u_distributor.*} {register_file u_register_file.*}
-SPARE_GROUPS_$(TOP) := 14
+SPARE_GROUPS_$(TOP) := 17
 SPARE_DISTANCE_$(TOP) := 80
+SPARE_METRIC_$(TOP) := axes
+$(TOP_DIR)/3_place.odb: private export SPARE_METRIC := $(SPARE_METRIC_$(TOP))
 TOP_SPARE_SETTINGS = $(SPARE_GROUP) $(SPARE_TIES) $(SPARE_CLOCK) $(SPARE_UNITS_$(TOP)) $(SPARE_GROUPS_$(TOP)) \
-  $(SPARE_DISTANCE_$(TOP))
+  $(SPARE_DISTANCE_$(TOP)) $(SPARE_METRIC_$(TOP))
