@@ -236,6 +236,13 @@ $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).v $(foreach corner,$(CORNERS),$(BUILD)
 	$(foreach corner,$(CORNERS),CORNER=$(corner) $(call run_layout,flow/partition/views.tcl,$(BUILD)/$(1)/views_$(corner).log)
 	)
 
+# The register that the input budgets count from and its early clock latency at FF, for the top's final stage
+$(BUILD)/$(1)/reference.key: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/$(1)_ff.spef FORCE
+	$$(call stage_key,$$@,$$< $(BUILD)/$(1)/$(1)_ff.spef flow/partition/reference.tcl constraints/$(1).sdc $(PARTITION_COMMON),$(LAYOUT_SETTINGS)$(LEVEL_KEY_$(1)))
+$(BUILD)/$(1)/$(1)_reference.txt: $(BUILD)/$(1)/reference.key
+	$(call run_layout,flow/partition/reference.tcl,$(BUILD)/$(1)/reference.log)
+	@grep -h "^reference:" $(BUILD)/$(1)/reference.log
+
 .PHONY: floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) views-$(1) layout-$(1)
 floorplan-$(1): $(BUILD)/$(1)/2_1_floorplan.odb $(BUILD)/$(1)/2_1_floorplan.png
 pdn-$(1): $(BUILD)/$(1)/2_2_pdn.odb $(BUILD)/$(1)/2_2_pdn.png
@@ -245,7 +252,8 @@ grt-$(1): cts-$(1) $(BUILD)/$(1)/5_1_grt.odb $(BUILD)/$(1)/5_1_grt.png
 route-$(1): grt-$(1) $(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/5_2_route.png
 final-$(1): route-$(1) $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.png
 gds-$(1): final-$(1) $(BUILD)/$(1)/6_final.gds
-views-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).v $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib $(BUILD)/$(1)/$(1)_$(corner).spef)
+views-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).v $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib $(BUILD)/$(1)/$(1)_$(corner).spef) \
+  $(BUILD)/$(1)/$(1)_reference.txt
 layout-$(1): gds-$(1) views-$(1)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call layout_rules,$(level))))
