@@ -104,15 +104,21 @@ $(TOP_DIR)/5_2_route.key: flow/top/repeaters.tcl
 TOP_BLOCK_BALANCE := 10
 
 # A partition clocked behind its boundary registers is judged by the earliest change at its register-driven
-# inputs after its register clock at FF: the final stage stops where that comes less than the allowance
-# after the partition's minimum input delay. The allowance is the 8 ps of reconvergence credit and the
-# 5 ps of the tree's movement that the budget's derivation takes off (plan, section Partition budgets).
+# inputs at FF, counted as its budgets count it: after the early clock at the register that its constraints
+# take as reference, on the partition pin's late clock less the reconvergence credit of each launching
+# register. The final stage stops where that change comes less than the allowance after the partition's
+# minimum input delay. The credit is now read path by path, so the allowance is only the 5 ps of the top
+# tree's movement between builds that the budgets' derivation takes off. Each partition's build writes its
+# reference register and that register's early latency against the clock slew at its pin.
 TOP_BLOCK_INPUT_MIN_vote_tile := 20
 TOP_BLOCK_INPUT_MIN_verifier := 35
-TOP_INPUT_ALLOWANCE := 13
+TOP_INPUT_ALLOWANCE := 5
+TOP_BLOCK_REFERENCES = $(BUILD)/vote_tile/vote_tile_reference.txt $(BUILD)/verifier/verifier_reference.txt
+$(TOP_DIR)/6_final.key: $(TOP_BLOCK_REFERENCES) flow/top/input_change.tcl
 $(TOP_DIR)/6_final.odb: private export TOP_BLOCK_INPUT_MIN_vote_tile := $(TOP_BLOCK_INPUT_MIN_vote_tile)
 $(TOP_DIR)/6_final.odb: private export TOP_BLOCK_INPUT_MIN_verifier := $(TOP_BLOCK_INPUT_MIN_verifier)
 $(TOP_DIR)/6_final.odb: private export TOP_INPUT_ALLOWANCE := $(TOP_INPUT_ALLOWANCE)
+$(TOP_DIR)/6_final.odb: private export BLOCK_REFERENCES = $(TOP_BLOCK_REFERENCES)
 
 # Clock alignment of the partitions: the lead in ps by which the tree clocks each partition early at SS and
 # FF, the gap to aim for at FF on the placement's estimate for each partition, the delay of one whole
