@@ -157,7 +157,7 @@ $(TOP_DIR)/$(1).key: $(TOP_DIR)/$(3).odb $(TOP_BLOCK_VIEWS) FORCE
 	  $$(call hooks,$(5)) constraints/$(TOP).sdc $$(FLOW_COMMON),$(4))
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).key
 	$$(call run_layout,flow/top/$(2),$(TOP_DIR)/$(1).log)
-	@grep -h "^summary\|^wns\|^tns\|^worst\|^slack:\|^balance\|^\[INFO GRT-9010\]\|^Total  \|^\[INFO DRT-0199\]" $(TOP_DIR)/$(1).log || true
+	@grep -h "^summary\|^wns\|^tns\|^worst\|^slack:\|^balance\|^input change\|^\[INFO GRT-9010\]\|^Total  \|^\[INFO DRT-0199\]" $(TOP_DIR)/$(1).log || true
 endef
 $(eval $(call top_stage,4_0_tree,tree.tcl,3_place,$$(CTS_ROOT_BUFFER) $$(CTS_BUFFERS) $$(LAYOUT_TOP_CTS_OPTIONS) $(TOP_BLOCK_LEAD_SS) $(TOP_BLOCK_LEAD_FF),cts))
 $(eval $(call top_stage,4_1_cts,cts.tcl,4_0_tree,$(TOP_ALIGN_SETTINGS),cts))
