@@ -94,6 +94,9 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 81    vote_tile   ECO, release build: PASS    +17.3     0         +0.4       .            0      6,090 (41%)   ``release_1_1``
 82    top         release build: FAIL (mut.)  +52.5     0         +16.6      .            0      3,356         ``release_1_1``
 83    top         ECO tile, release: FAIL     +52.5     0         +16.3      .            0      3,356         ``release_1_1``
+84    top         final stage, budgets 15/30  .         .         .          .            .      .             ``h10_input_check``
+85    top         final stage, tile 35: stop  .         .         .          .            .      .             ``h10_input_check``
+86    top         final stage: input stop     .         .         .          .            .      .             ``h10_input_check``
 ====  ==========  ==========================  ========  ========  =========  ===========  =====  ============  ==========================
 
 Runs 1 to 3 and 8 to 11 are on the RTL as it stood before the changes that landed during this work
@@ -162,3 +165,8 @@ on their mutants alone, the ``tool:`` rows of release 1.0.
 Runs 79 to 83 are the release build of release 1.1, one call of ``make signoff`` at the release bars
 from an empty folder at commit ``986ac1d``. Every recorded figure came out as in runs 74 to 78; the
 tops fail on their mutants alone, as release 1.0's did.
+
+Runs 84 to 86 are the top's final stage alone on release 1.1's top (run 77's layout), with the input
+check that counts the change as the partitions' budgets do (design review, row H10). It passes with
+budgets of 15 and 30 ps, stops at every tile with a tile budget of 35 ps, and stops at tile 1 and
+the verifier with the constraints' 20 and 35 ps.
