@@ -2,8 +2,6 @@
 
 source flow/top/settings.tcl
 
-# Read the input check after the settings, whose older version of it this replaces. Every stage of the top
-# is keyed on the settings, so a change there would build the whole top again.
 source flow/top/input_change.tcl
 
 open_top_stage 5_3_fill

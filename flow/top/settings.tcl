@@ -245,67 +245,6 @@ proc report_block_balance {clock corners {limit ""}} {
   return $worst
 }
 
-# Return the early rising and falling arrivals at a pin in one scene, the earlier of the two
-proc early_arrival {pin scene} {
-  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
-  set early {}
-  foreach {match value} [regexp -all -inline {\) [rf] (-?[0-9.]+):} $text] {
-    lappend early $value
-  }
-  if {![llength $early]} {
-    error "early arrival: none at [get_full_name $pin] in $scene"
-  }
-  tcl::mathfunc::min {*}$early
-}
-
-# Print, for each partition, the earliest change at an input that a register of the top drives, after the
-# partition's register clock (its pin's early arrival plus its inner latency) at FF, and return the
-# partitions whose change comes less than an allowance after their minimum input delay
-# (TOP_BLOCK_INPUT_MIN_<master>). The partition budgets keep each minimum input delay that far under it.
-proc report_block_input_change {clock allowance} {
-  set misses {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    set library [lsearch -inline -glob $::env(BLOCK_LIBS_FF) "*/${master}_ff.lib"]
-    set clock_pin [get_pins $name/clk]
-    set inside [block_latency $library clk [clock_slew $clock_pin func_ff] min_clock_tree_path]
-    set register_clock [expr {[early_arrival $clock_pin func_ff] + $inside}]
-    set earliest {}
-    foreach pin [get_pins $name/*] {
-      set port [get_property $pin lib_pin_name]
-      if {[get_property $pin direction] ne "input" || $port eq "clk" || [string match scan_* $port]} {
-        continue
-      }
-      set driven 0
-      foreach cell [get_fanin -to $pin -startpoints_only -only_cells] {
-        if {[get_pins -quiet [get_full_name $cell]/CLK] ne ""} {
-          set driven 1
-        }
-      }
-      if {!$driven} {
-        continue
-      }
-      set change [expr {[early_arrival $pin func_ff] - $register_clock}]
-      if {$earliest eq "" || $change < [lindex $earliest 0]} {
-        set earliest [list $change $port]
-      }
-    }
-    if {$earliest eq ""} {
-      error "input change: no register-driven input at $name"
-    }
-    set least [expr {$::env(TOP_BLOCK_INPUT_MIN_$master) + $allowance}]
-    puts [format "input change: ff %-10s earliest %+6.1f ps after its register clock, at %s, least %.1f ps" $name {*}$earliest $least]
-    if {[lindex $earliest 0] < $least} {
-      lappend misses $name
-    }
-  }
-  return $misses
-}
-
 # Print the worst setup and hold slack of each scene, over all path groups
 proc report_scene_slacks {scenes} {
   foreach scene $scenes {
