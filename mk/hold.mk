@@ -41,3 +41,28 @@ COUNT_MACRO_LEFS_eggplant_fpd = $(TOP_BLOCK_LEFS)
 cell-counts: $(foreach level,$(HOLD_LEVELS),$(BUILD)/$(level)/6_final.def)
 	$(foreach level,$(HOLD_LEVELS),$(PYTHON) scripts/checks/cell_counts.py --level $(level) \
 	  --def $(BUILD)/$(level)/6_final.def --lef $(CELL_LEFS) --macro_lef $(COUNT_MACRO_LEFS_$(level)) &&) true
+
+# Hold, setup and clock arrival at the top by each of the router's estimates, against the sign-off's.
+# The router's own extraction gets a row of its own, and the sign-off's extraction read in the router's timer
+# comes last.
+CORRELATION_DIR = $(BUILD)/eggplant_fpd/correlation
+CORRELATION_SIGNOFF ?= $(HOLD_SIGNOFF_eggplant_fpd)
+CORRELATION_SETUP_SHARE := 0.1
+$(CORRELATION_DIR)/%: export MACRO_LEFS = $(TOP_BLOCK_LEFS)
+$(CORRELATION_DIR)/%: export BLOCK_LIBS_SS = $(BUILD)/vote_tile/vote_tile_ss.lib $(BUILD)/verifier/verifier_ss.lib
+$(CORRELATION_DIR)/%: export BLOCK_LIBS_FF = $(BUILD)/vote_tile/vote_tile_ff.lib $(BUILD)/verifier/verifier_ff.lib
+
+$(CORRELATION_DIR)/correlation.key: $(BUILD)/eggplant_fpd/6_final.odb FORCE
+	$(call stage_key,$@,$< $(BUILD)/eggplant_fpd/6_final.spef $(CORRELATION_SIGNOFF)/parasitics/FF.spef \
+	  scripts/timing/correlation_endpoints.tcl flow/top/settings.tcl,$(TOP_GRT_ADJUSTMENTS))
+$(CORRELATION_DIR)/signoff_spef.tsv: $(CORRELATION_DIR)/correlation.key
+	CORRELATION_OUT=$(dir $@) CORRELATION_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" \
+	  CORRELATION_SIGNOFF_SPEF=$(CORRELATION_SIGNOFF)/parasitics/FF.spef \
+	  $(LAYOUT) scripts/timing/correlation_endpoints.tcl > $(dir $@)correlation_endpoints.log 2>&1 \
+	  || { rm -f $@; tail -20 $(dir $@)correlation_endpoints.log; exit 1; }
+	@grep "^correlation endpoints" $(dir $@)correlation_endpoints.log
+
+.PHONY: correlation-compare
+correlation-compare: $(CORRELATION_DIR)/signoff_spef.tsv
+	$(PYTHON) scripts/timing/correlation_compare.py --level eggplant_fpd --router $(CORRELATION_DIR) \
+	  --signoff $(CORRELATION_SIGNOFF) --hold_limit $(HOLD_ENDPOINTS_LIMIT) --setup_share $(CORRELATION_SETUP_SHARE)
