@@ -66,3 +66,17 @@ $(CORRELATION_DIR)/signoff_spef.tsv: $(CORRELATION_DIR)/correlation.key
 correlation-compare: $(CORRELATION_DIR)/signoff_spef.tsv
 	$(PYTHON) scripts/timing/correlation_compare.py --level eggplant_fpd --router $(CORRELATION_DIR) \
 	  --signoff $(CORRELATION_SIGNOFF) --hold_limit $(HOLD_ENDPOINTS_LIMIT) --setup_share $(CORRELATION_SETUP_SHARE)
+
+# The same comparison on a copy of the sign-off run whose func report at SS stops halfway, which it must refuse
+CORRELATION_BAD_CASE = $(BUILD)/eggplant_fpd/correlation_bad_case
+.PHONY: correlation-compare-bad-case
+correlation-compare-bad-case:
+	rm -rf $(CORRELATION_BAD_CASE) && mkdir -p $(CORRELATION_BAD_CASE)
+	ln -s $(abspath $(HOLD_SIGNOFF_eggplant_fpd)/parasitics) $(CORRELATION_BAD_CASE)/parasitics
+	$(foreach mode,func shift,$(foreach corner,SS FF,mkdir -p $(CORRELATION_BAD_CASE)/timing/$(mode)/$(corner) && \
+	  cp $(HOLD_SIGNOFF_eggplant_fpd)/timing/$(mode)/$(corner)/sta.tsv $(CORRELATION_BAD_CASE)/timing/$(mode)/$(corner)/ &&)) true
+	head -c 3000000 $(HOLD_SIGNOFF_eggplant_fpd)/timing/func/SS/sta.tsv > $(CORRELATION_BAD_CASE)/timing/func/SS/sta.tsv
+	$(MAKE) --no-print-directory correlation-compare CORRELATION_SIGNOFF=$(CORRELATION_BAD_CASE) \
+	  > $(CORRELATION_BAD_CASE)/compare.log 2>&1; test $$? -ne 0 || { cat $(CORRELATION_BAD_CASE)/compare.log; exit 1; }
+	@grep "correlation compare: .*func/SS/sta.tsv does not finish with its end row" $(CORRELATION_BAD_CASE)/compare.log \
+	  || { cat $(CORRELATION_BAD_CASE)/compare.log; exit 1; }
