@@ -8,8 +8,9 @@ import sys
 ESTIMATES = ("placement", "global_route", "router_extraction", "final_spef", "signoff_spef")
 MODES = ("func", "shift")
 CHECKS = {"max": ("setup", "output setup", "recovery"), "min": ("hold", "output hold", "removal")}
-SIGNOFF_ROWS = ("call", "cell", "cell_arc", "clock", "end", "loaded", "macro_pin", "nearest", "port", "reference",
-                "register", "sdc", "sink", "slack", "width", "worst")
+SIGNOFF_ROWS = ("call", "cell", "cell_arc", "clock", "derived", "diode", "end", "included", "loaded", "macro_pin",
+                "nearest", "no_view", "pad", "pin_latency", "port", "reference", "register", "sdc", "sink", "slack",
+                "unannotated", "warning", "width", "worst")
 ROUTER_KINDS = {"hold": ("func_ff", "shift_ff"), "setup": ("func_ss", "shift_ss"),
                 "arrival": ("func_ss", "func_ff", "shift_ss", "shift_ff"),
                 "block_arrival": ("func_ss", "func_ff", "shift_ss", "shift_ff")}
