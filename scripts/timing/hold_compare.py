@@ -30,9 +30,15 @@ def read_signoff(folder):
         if not path.exists():
             raise SystemExit(f"hold compare: no sign-off report {path}")
         with open(path) as handle:
-            for row in csv.reader(handle, delimiter="\t", quoting=csv.QUOTE_NONE):
-                if row and row[0] == "slack" and row[1] == "min":
+            rows = list(csv.reader(handle, delimiter="\t", quoting=csv.QUOTE_NONE))
+        if not rows or rows[-1] != ["end"]:
+            raise SystemExit(f"hold compare: {path} does not finish with its end row")
+        for row in rows:
+            if row and row[0] == "slack" and row[1] == "min":
+                try:
                     slacks[(mode, row[5])] = float(row[4]) * 1000.0
+                except (ValueError, IndexError):
+                    raise SystemExit(f"hold compare: unparsed line in {path}: {row}")
         if not any(key[0] == mode for key in slacks):
             raise SystemExit(f"hold compare: no hold slack in {path}")
     return slacks
