@@ -4,8 +4,23 @@
 HANDOFF ?= frozen
 HANDOFF_MODES := func shift
 
-.PHONY: handoff handoff-frozen handoff-eco
+.PHONY: handoff handoff-frozen handoff-eco budgets
 handoff: handoff-$(HANDOFF)
+
+# Partition budgets: each mode's constraints resolved on the routed partition, one corner a session
+# $(call budget_rules,DIR,LEVEL): the budgets of LEVEL from the final stage in DIR
+BUDGET_NAMES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(1)_$(mode)_$(corner).sdc))
+define budget_rules
+$(1)/budgets.key: $(1)/6_final.odb FORCE
+	$$(call stage_key,$$@,$$< $(1)/6_final.spef flow/partition/budgets.tcl constraints/$(2).sdc $$(PARTITION_COMMON),$$(HANDOFF_MODES) $$(CORNERS) $$(LAYOUT_SETTINGS))
+$(addprefix $(1)/,$(call BUDGET_NAMES,$(2))) &: $(1)/budgets.key
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),MODE=$(mode) CORNER=$(corner) $(call run_layout,flow/partition/budgets.tcl,$(1)/budgets_$(mode)_$(corner).log)
+	))
+	@grep -h "^budgets:" $(1)/budgets_*.log
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call budget_rules,$(BUILD)/$(level),$(level))))
+$(eval $(call budget_rules,$(ECO_DIR),vote_tile))
+budgets: $(foreach level,$(PARTITIONS),$(addprefix $(BUILD)/$(level)/,$(call BUDGET_NAMES,$(level))))
 
 # $(call handoff_rules,NAME,TILE_DIR): the views of the top with the vote tile of TILE_DIR
 define handoff_rules
@@ -50,17 +65,10 @@ $(BUILD)/handoff/$(1)/verifier%: $(BUILD)/verifier/verifier%
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-# Partition budgets: each partition's constraints, with their minimum and maximum outside delays
-$(BUILD)/handoff/$(1)/vote_tile.sdc: constraints/vote_tile.sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
-$(BUILD)/handoff/$(1)/verifier.sdc: constraints/verifier.sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
+HANDOFF_BUDGETS_$(1) = $(foreach block,vote_tile verifier,$(addprefix $(BUILD)/handoff/$(1)/,$(call BUDGET_NAMES,$(block))))
 HANDOFF_FILES_$(1) = $$(HANDOFF_TOP_VIEWS_$(1)) $(BUILD)/handoff/$(1)/eggplant_fpd.gds \
-  $(BUILD)/handoff/$(1)/eggplant_fpd.v $(BUILD)/handoff/$(1)/eggplant_fpd.spef \
-  $(foreach block,vote_tile verifier,$(BUILD)/handoff/$(1)/$(block).v $(BUILD)/handoff/$(1)/$(block).sdc \
+  $(BUILD)/handoff/$(1)/eggplant_fpd.v $(BUILD)/handoff/$(1)/eggplant_fpd.spef $$(HANDOFF_BUDGETS_$(1)) \
+  $(foreach block,vote_tile verifier,$(BUILD)/handoff/$(1)/$(block).v \
     $(foreach corner,$(CORNERS),$(BUILD)/handoff/$(1)/$(block)_$(corner).spef))
 
 # List each file with its size, digest and source
@@ -76,8 +84,11 @@ $(BUILD)/handoff/$(1)/MANIFEST: $$(HANDOFF_FILES_$(1)) scripts/handoff_manifest.
 	  --entry eggplant_fpd.spef $(BUILD)/eggplant_fpd/6_final.spef "top final stage extraction" \
 	  --entry vote_tile.v $(2)/vote_tile.v "tile views" \
 	  --entry verifier.v $(BUILD)/verifier/verifier.v "verifier views" \
-	  --entry vote_tile.sdc constraints/vote_tile.sdc "partition budgets of the tile, both modes" \
-	  --entry verifier.sdc constraints/verifier.sdc "partition budgets of the verifier, both modes" \
+	  $$(foreach mode,$$(HANDOFF_MODES),$$(foreach corner,$$(CORNERS),\
+	    --entry vote_tile_$$(mode)_$$(corner).sdc constraints/vote_tile.sdc \
+	      "tile budgets of mode $$(mode) resolved at $$(corner) on $(2)/6_final.odb, flow/partition/budgets.tcl" \
+	    --entry verifier_$$(mode)_$$(corner).sdc constraints/verifier.sdc \
+	      "verifier budgets of mode $$(mode) resolved at $$(corner) on $(BUILD)/verifier/6_final.odb, flow/partition/budgets.tcl")) \
 	  $$(foreach corner,$$(CORNERS),--entry vote_tile_$$(corner).spef $(2)/vote_tile_$$(corner).spef "tile views" \
 	    --entry verifier_$$(corner).spef $(BUILD)/verifier/verifier_$$(corner).spef "verifier views")
 	@mv $$@.new $$@
