@@ -4,7 +4,7 @@
 HANDOFF ?= frozen
 HANDOFF_MODES := func shift
 
-.PHONY: handoff handoff-frozen handoff-eco budgets
+.PHONY: handoff handoff-frozen handoff-eco budgets budget-check budget-check-test
 handoff: handoff-$(HANDOFF)
 
 # Partition budgets: each mode's constraints resolved on the routed partition, one corner a session
@@ -21,6 +21,12 @@ endef
 $(foreach level,$(PARTITIONS),$(eval $(call budget_rules,$(BUILD)/$(level),$(level))))
 $(eval $(call budget_rules,$(ECO_DIR),vote_tile))
 budgets: $(foreach level,$(PARTITIONS),$(addprefix $(BUILD)/$(level)/,$(call BUDGET_NAMES,$(level))))
+
+# The budget check's timer, views and corners; BUDGET_RESOLVED= names other resolved files
+BUDGET_CHECK_ARGUMENTS = --lefs $(TECH_LEF) $(CELL_LEFS) --libs ss "$(SS_LIBS)" --libs tt "$(TT_LIBS)" \
+  --libs ff "$(FF_LIBS)" --modes $(HANDOFF_MODES) --tool "$(CHECK_LAYOUT)" --threads $(THREADS)
+budget-check: budget-check-$(HANDOFF)
+budget-check-test: budget-check-test-$(HANDOFF)
 
 # $(call handoff_rules,NAME,TILE_DIR): the views of the top with the vote tile of TILE_DIR
 define handoff_rules
@@ -94,6 +100,21 @@ $(BUILD)/handoff/$(1)/MANIFEST: $$(HANDOFF_FILES_$(1)) scripts/handoff_manifest.
 	@mv $$@.new $$@
 
 handoff-$(1): $(BUILD)/handoff/$(1)/MANIFEST
+
+# Time each partition at every corner with its own constraints and with the hand-off budgets
+BUDGET_PARTITIONS_$(1) = --partition vote_tile $(2) constraints/vote_tile.sdc "$(call macro_lefs,vote_tile)" \
+    "$(call macro_libs,vote_tile)" \
+  --partition verifier $(BUILD)/verifier constraints/verifier.sdc "$(call macro_lefs,verifier)" "$(call macro_libs,verifier)"
+.PHONY: budget-check-$(1) budget-check-test-$(1)
+budget-check-$(1): $$(HANDOFF_BUDGETS_$(1)) $(2)/6_final.odb $(BUILD)/verifier/6_final.odb
+	$(PYTHON) scripts/timing/budget_check.py $$(BUDGET_PARTITIONS_$(1)) $$(BUDGET_CHECK_ARGUMENTS) \
+	  --resolved '$$(or $$(BUDGET_RESOLVED),$(BUILD)/handoff/$(1)/{partition}_{mode}_{corner}.sdc)' \
+	  --build $(BUILD)/budget_check/$(1)
+
+# Budget check on copies with one minimum input delay changed, with a file missing and with a variable
+budget-check-test-$(1): $$(HANDOFF_BUDGETS_$(1)) $(2)/6_final.odb $(BUILD)/verifier/6_final.odb
+	$(PYTHON) scripts/timing/test_budget_check.py --resolved $(BUILD)/handoff/$(1) \
+	  --build $(BUILD)/budget_check_test/$(1) -- $$(BUDGET_PARTITIONS_$(1)) $$(BUDGET_CHECK_ARGUMENTS)
 endef
 
 # Frozen hierarchy with the top's merged GDS as it stands
