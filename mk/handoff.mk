@@ -23,6 +23,7 @@ $(eval $(call budget_rules,$(ECO_DIR),vote_tile))
 budgets: $(foreach level,$(PARTITIONS),$(addprefix $(BUILD)/$(level)/,$(call BUDGET_NAMES,$(level))))
 
 # The budget check's timer, views and corners; BUDGET_RESOLVED= names other resolved files
+BUDGET_CHECK_DIR ?= $(BUILD)/budget_check
 BUDGET_CHECK_ARGUMENTS = --lefs $(TECH_LEF) $(CELL_LEFS) --libs ss "$(SS_LIBS)" --libs tt "$(TT_LIBS)" \
   --libs ff "$(FF_LIBS)" --modes $(HANDOFF_MODES) --tool "$(CHECK_LAYOUT)" --threads $(THREADS)
 budget-check: budget-check-$(HANDOFF)
@@ -109,7 +110,7 @@ BUDGET_PARTITIONS_$(1) = --partition vote_tile $(2) constraints/vote_tile.sdc "$
 budget-check-$(1): $$(HANDOFF_BUDGETS_$(1)) $(2)/6_final.odb $(BUILD)/verifier/6_final.odb
 	$(PYTHON) scripts/timing/budget_check.py $$(BUDGET_PARTITIONS_$(1)) $$(BUDGET_CHECK_ARGUMENTS) \
 	  --resolved '$$(or $$(BUDGET_RESOLVED),$(BUILD)/handoff/$(1)/{partition}_{mode}_{corner}.sdc)' \
-	  --build $(BUILD)/budget_check/$(1)
+	  --build $$(BUDGET_CHECK_DIR)/$(1)
 
 # Budget check on copies with one minimum input delay changed, with a file missing and with a variable
 budget-check-test-$(1): $$(HANDOFF_BUDGETS_$(1)) $(2)/6_final.odb $(BUILD)/verifier/6_final.odb
