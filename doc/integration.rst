@@ -397,7 +397,7 @@ The plan derives them, in the section Hold budgets and margins, from the earlies
 
 A minimum output delay of -10 ps means that the top needs each output held for 10 ps after the partition's clock.
 The top's clock tree places each tile's registers within 10 ps of the top's registers on its ports at FF, and the verifier's 14 to 20 ps ahead of them, so the top pads the verifier's outputs where they change sooner than it needs (design review, row H1).
-The values stand in ``constraints/vote_tile.sdc`` and ``constraints/verifier.sdc``, which ``make handoff`` copies into the hand-off folder as ``vote_tile.sdc`` and ``verifier.sdc``.
+The values stand in ``constraints/vote_tile.sdc`` and ``constraints/verifier.sdc``.
 Every other partition port is registered inside its partition.
 
 .. list-table:: Budget of a path between two partitions in ``func``
@@ -425,6 +425,130 @@ Every other partition port is registered inside its partition.
 
 The derivation is the one in the Eggplant-FPD plan, section Sizes and margins.
 Flat timing of the release build met setup by +14.4 ps at SS and hold by +13.8 ps at FF across all levels, and +14.5 ps and +13.7 ps with the ECO tile.
+
+
+Resolved partition budgets
+==========================
+
+The partitions' own constraints read the mode from the environment and take their reference register from the sign-off's helper, so your timer can't read them as they stand.
+``make handoff`` therefore delivers the budgets as one resolved file per partition, mode and corner, such as ``vote_tile_func_ff.sdc``, which any SDC timer reads without the sign-off's files.
+Each file is written by ``flow/partition/budgets.tcl`` in a session with one corner, the routed partition (``6_final.odb``) and its extraction (``6_final.spef``).
+It holds every budget as a number and every ``-reference_pin`` by name, and keeps the port drivers of the sign-off constraints.
+Register names from synthesis contain ``$`` (for example ``u_scan.ring_prev_out_data[43]$_DFFE_PP_/CLK``), which the files keep inside braces, so that Tcl substitutes nothing.
+
+Read the file of the corner that you time at.
+The register nearest the mean clock arrival is a different one at each corner, and the reference register also sets how much clock reconvergence pessimism a port path gets back.
+A file resolved at SS therefore times the partitions at TT and FF differently, by up to 18.1 ps at the tile at TT and 14.1 ps at the verifier at FF (run record Partition budgets in the hand-off).
+
+``make budget-check`` times each partition in every mode at SS, TT and FF, each in a session of its own, once with its own constraints as the flow reads them and once with the resolved file with nothing set.
+It compares the worst setup and hold slack, the TNS, the number of violating endpoints and the setup and hold slack of every endpoint and port, and fails on any difference over 0.01 ps.
+It also fails on a missing file, a session that fails, a line that it can't parse, an object that the file names and the design lacks, and on ``source``, ``proc``, ``env(``, ``/opt/``, ``SIGNOFF`` or a ``$`` outside a braced object name in a resolved file.
+``make budget-check-test`` runs it on four spoiled copies, which it must reject.
+
+The budget check on the release 1.1 partitions (``make budget-check THREADS=4``, 35 s) found no difference in any pair, over the 16,646 endpoints and ports of the tile and the 22,416 of the verifier.
+Both ways gave these worst slacks, identical to 0.0001 ps.
+
+.. list-table:: Worst slack of the partitions with their own constraints and with the resolved budgets (ps)
+   :header-rows: 1
+
+   * - Partition
+     - Mode
+     - Corner
+     - Setup, own
+     - Setup, resolved
+     - Hold, own
+     - Hold, resolved
+   * - ``vote_tile``
+     - ``func``
+     - SS
+     - 11.6
+     - 11.6
+     - 8.2
+     - 8.2
+   * - ``vote_tile``
+     - ``func``
+     - TT
+     - 78.0
+     - 78.0
+     - 6.5
+     - 6.5
+   * - ``vote_tile``
+     - ``func``
+     - FF
+     - 111.7
+     - 111.7
+     - 5.9
+     - 5.9
+   * - ``vote_tile``
+     - ``shift``
+     - SS
+     - 6,711.6
+     - 6,711.6
+     - 8.2
+     - 8.2
+   * - ``vote_tile``
+     - ``shift``
+     - TT
+     - 6,778.0
+     - 6,778.0
+     - 6.5
+     - 6.5
+   * - ``vote_tile``
+     - ``shift``
+     - FF
+     - 6,811.7
+     - 6,811.7
+     - 5.9
+     - 5.9
+   * - ``verifier``
+     - ``func``
+     - SS
+     - 8.7
+     - 8.7
+     - 6.5
+     - 6.5
+   * - ``verifier``
+     - ``func``
+     - TT
+     - 89.9
+     - 89.9
+     - 7.3
+     - 7.3
+   * - ``verifier``
+     - ``func``
+     - FF
+     - 121.8
+     - 121.8
+     - 5.1
+     - 5.1
+   * - ``verifier``
+     - ``shift``
+     - SS
+     - 6,365.2
+     - 6,365.2
+     - 6.5
+     - 6.5
+   * - ``verifier``
+     - ``shift``
+     - TT
+     - 6,527.6
+     - 6,527.6
+     - 7.3
+     - 7.3
+   * - ``verifier``
+     - ``shift``
+     - FF
+     - 6,598.0
+     - 6,598.0
+     - 5.1
+     - 5.1
+
+No endpoint of either partition violates in any of these sessions.
+
+The files resolve the budgets as the router's timer reads the partitions' constraints.
+OpenSTA 3.1.0 reads the ``func`` files of every corner without a warning.
+Reading the partitions' own constraints, however, it takes another register as the reference at every corner, through the helper's other branch, and its worst slacks with the resolved files then differ from those with the own constraints by up to 0.45 ps (tile hold at FF).
+Its slack on each port was not compared.
 
 
 Estimates
@@ -457,6 +581,8 @@ On built databases it took 45 s with two threads.
      - Timing models, each written in a session with one corner and the partitions' views of that corner, from constraints without input drivers
    * - ``eggplant_fpd_func.sdc``, ``eggplant_fpd_shift.sdc``
      - Constraints of each mode with every budget and reference pin resolved, so that they read without the sign-off helpers
+   * - ``vote_tile_func_ss.sdc`` to ``vote_tile_shift_ff.sdc``, ``verifier_func_ss.sdc`` to ``verifier_shift_ff.sdc``
+     - The partitions' budgets, one file per mode and corner (``func`` and ``shift`` at ``ss``, ``tt`` and ``ff``), resolved on the routed partition with the port drivers kept
    * - ``eggplant_fpd.v``, ``vote_tile.v``, ``verifier.v``
      - Routed netlists of every level
    * - ``eggplant_fpd.spef``, ``vote_tile_ss.spef`` (and ``_tt``, ``_ff``), ``verifier_ss.spef`` (and ``_tt``, ``_ff``)
@@ -466,7 +592,10 @@ On built databases it took 45 s with two threads.
 
 For flat timing, link ``eggplant_fpd.v`` with the partitions' netlists and read each partition's SPEF with ``read_spef -path`` on its instance.
 The timing models leave out the exceptions that name an endpoint, such as the bound on ``rst_n`` into the register clock's copy of the core reset, so that arc is tighter in the model than in the constraints.
-The views are written by ``flow/top/views.tcl`` and listed by ``scripts/handoff_manifest.py``, and the targets stand in ``mk/handoff.mk``.
+The top's two constraint files are resolved at SS alone.
+The top's constraints also count from the register nearest the mean, so at TT and FF these files may time the top differently from its own constraints, as the partitions' SS files do, and that has not been checked.
+The views are written by ``flow/top/views.tcl``, the partition budgets by ``flow/partition/budgets.tcl`` (``make budgets``, about 20 s with four threads), and all are listed by ``scripts/handoff_manifest.py``.
+The targets stand in ``mk/handoff.mk``.
 The partitions' own views are rebuilt by ``make views``.
 
 

@@ -117,8 +117,9 @@ testbench frame against the model at two distance bins on the final netlist.
 Own checks that stand beside the sign-off: scan shift through every chain (`make scan-sim`),
 the four-state run (`make fourstate`), flat timing (`make flat-timing`), the floorplan targets
 (`make checks`), the IR budget of the levels stacked on one rail (`make ir-budget`), the same on the
-ECO hierarchy (`make eco-checks`, `make eco-ir-budget`) and the proofs behind the unreachable mutants
-(`make formal`). Each was seen to fail on a bad input. `make hold-compare` compares the router's
+ECO hierarchy (`make eco-checks`, `make eco-ir-budget`), the proofs behind the unreachable mutants
+(`make formal`) and the partitions' resolved hand-off budgets against their own constraints
+(`make budget-check`). Each was seen to fail on a bad input. `make hold-compare` compares the router's
 hold slack with the sign-off's on the same endpoints, and `make cell-counts` counts hold buffers and
 spare cells apart from the function's cells.
 
@@ -141,7 +142,8 @@ Yices for the proofs, Python 3 with pytest and NumPy, and the sign-off command `
 | `make eco-top` | the top's GDS merged again with the ECO tile |
 | `make eco-checks` | scan shift, the four-state run and flat timing on the ECO hierarchy |
 | `make -k -j4 signoff` | every level from a clean checkout to GDS and its whole sign-off run, the frozen design and the ECO, the own checks on both hierarchies and the IR budgets; `SIGNOFF_FLAGS=--release` judges every level at the release bars against `runs/signoff.csv`, which the default `--record` writes |
-| `make handoff` | the hand-off views under `build/handoff/frozen` (`HANDOFF=eco` for the ECO hierarchy): merged GDS, abstract, Liberty per corner, netlists, SPEF and each mode's SDC (`doc/integration.rst`) |
+| `make handoff` | the hand-off views under `build/handoff/frozen` (`HANDOFF=eco` for the ECO hierarchy): merged GDS, abstract, Liberty per corner, netlists, SPEF, each mode's SDC of the top and the partitions' budgets resolved per mode and corner (`doc/integration.rst`) |
+| `make budget-check` | each partition timed at SS, TT and FF with its own constraints and with its resolved budgets, which must agree within 0.01 ps |
 | `make formal` | the proofs behind the top's unreachable mutants (`make formal-test` runs their broken variants, which must fail) |
 | `make unit-sizes` | each level's cells by unit, for the plan's size table |
 | `make checks` | utilization, channel widths, SLVT share, channel nets and the floorplan targets |
