@@ -33,8 +33,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 
   # Stop on a tree that leaves a partition early by less than one and a half stages. The stages only add
-  # delay, and one whole stage or none leaves the trim too little reach to end within the window.
-  if {$target - $gap > $window && $target - $gap < 1.5 * $step} {
+  # delay, one whole stage or none leaves the trim too little reach to end within the window, and the
+  # routed trim needs stages to work on.
+  if {$target - $gap < 1.5 * $step} {
     error [format "align: %s stands %.1f ps before its target, less than %.1f ps; lengthen the tree's lead" \
       $name [expr {$target - $gap}] [expr {1.5 * $step}]]
   }

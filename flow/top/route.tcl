@@ -20,6 +20,12 @@ detailed_route -output_drc $build_dir/5_2_route_drc.rpt -bottom_routing_layer M2
   -verbose 1
 run_hook route_repair
 
+# Trim the alignment stages' flavours on the sign-off's extraction of the routed clock
+source flow/top/trim.tcl
+extract_top 5_2_route
+trim_alignment clk $::env(TOP_TRIM_FLAVOURS)
+report_block_balance clk {ss ff}
+
 # Repair again on the sign-off's extraction, which reads long straight runs and the clock trunks slower
 # than the router's own. Each round routes the new cells and extracts again.
 set hold_scenes {func_ss func_ff shift_ss shift_ff}

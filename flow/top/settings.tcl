@@ -201,18 +201,22 @@ proc boundary_registers {inst} {
   dict values $registers
 }
 
-# Return the clock at a partition's registers less the mean clock at its boundary registers, in one scene
-proc block_gap {inst registers clock corner} {
+# Return a partition's register clock in one scene: its pin's arrival and its view's inner latency
+proc block_clock {inst clock corner} {
   set scene func_$corner
   set master [[$inst getMaster] getName]
   set library [lsearch -inline -glob $::env(BLOCK_LIBS_[string toupper $corner]) "*/${master}_$corner.lib"]
   set pin [get_pins [$inst getName]/clk]
-  set inside [block_latency $library clk [clock_slew $pin $scene]]
+  expr {[clock_arrival $clock $pin $scene] + [block_latency $library clk [clock_slew $pin $scene]]}
+}
+
+# Return the clock at a partition's registers less the mean clock at its boundary registers, in one scene
+proc block_gap {inst registers clock corner} {
   set total 0.0
   foreach register $registers {
-    set total [expr {$total + [clock_arrival $clock $register $scene]}]
+    set total [expr {$total + [clock_arrival $clock $register func_$corner]}]
   }
-  expr {[clock_arrival $clock $pin $scene] + $inside - $total / [llength $registers]}
+  expr {[block_clock $inst $clock $corner] - $total / [llength $registers]}
 }
 
 # Print each partition's gap at every corner and return how far the earliest partition stands ahead of its

@@ -143,15 +143,23 @@ $(TOP_DIR)/6_final.odb: private export BLOCK_REFERENCES = $(TOP_BLOCK_REFERENCES
 # FF, the gap to aim for at FF on the placement's estimate for each partition, the delay of one whole
 # stage there, the window around the target in which the gap must end, the buffers among which the last
 # two stages are chosen, and the most stages on one partition's clock pin.
-# The routed clock wires close the gap by what each partition's target allows for: 14.3 to 15.6 ps at the
-# tiles and 7.0 ps at the verifier in run 64, and 3.9 and 8.9 ps at the verifier in the two tops built
-# before it. The targets put the routed gap near zero at both.
-TOP_BLOCK_LEAD_SS := 45
-TOP_BLOCK_LEAD_FF := 30
-$(TOP_DIR)/4_0_tree.odb: private export TOP_BLOCK_LEAD_SS := $(TOP_BLOCK_LEAD_SS)
-$(TOP_DIR)/4_0_tree.odb: private export TOP_BLOCK_LEAD_FF := $(TOP_BLOCK_LEAD_FF)
-TOP_BLOCK_TARGET_vote_tile := -15
-TOP_BLOCK_TARGET_verifier := -7
+# The stages are built LVT, so that the routed trim below can move each of them either way by its
+# threshold flavour. On the sign-off's extraction the routed wires close the gap at FF by 17.6 to 19.8 ps
+# at the tiles and by 6.0 to 6.4 ps at the verifier (runs 90 and 93), so the targets put the routed gaps
+# near the top of the trim's window with the stages still LVT.
+# The verifier's tree left it from 5.8 to 32 ps early with the tiles' lead (runs 77 and 85), so it takes a
+# longer lead, and every partition stands early by at least one and a half stages for the trim.
+TOP_BLOCK_LEAD_SS_vote_tile := 45
+TOP_BLOCK_LEAD_FF_vote_tile := 30
+TOP_BLOCK_LEAD_SS_verifier := 90
+TOP_BLOCK_LEAD_FF_verifier := 60
+TOP_BLOCK_LEADS = $(foreach master,vote_tile verifier,$(TOP_BLOCK_LEAD_SS_$(master)) $(TOP_BLOCK_LEAD_FF_$(master)))
+$(TOP_DIR)/4_0_tree.odb: private export TOP_BLOCK_LEAD_SS_vote_tile := $(TOP_BLOCK_LEAD_SS_vote_tile)
+$(TOP_DIR)/4_0_tree.odb: private export TOP_BLOCK_LEAD_FF_vote_tile := $(TOP_BLOCK_LEAD_FF_vote_tile)
+$(TOP_DIR)/4_0_tree.odb: private export TOP_BLOCK_LEAD_SS_verifier := $(TOP_BLOCK_LEAD_SS_verifier)
+$(TOP_DIR)/4_0_tree.odb: private export TOP_BLOCK_LEAD_FF_verifier := $(TOP_BLOCK_LEAD_FF_verifier)
+TOP_BLOCK_TARGET_vote_tile := -18
+TOP_BLOCK_TARGET_verifier := -13
 TOP_ALIGN_BUFFER := BUFx8_ASAP7_75t_L
 TOP_ALIGN_STEP := 13.6
 TOP_ALIGN_WINDOW := 3
@@ -168,6 +176,21 @@ $(TOP_DIR)/4_1_cts.odb: private export TOP_ALIGN_WINDOW := $(TOP_ALIGN_WINDOW)
 $(TOP_DIR)/4_1_cts.odb: private export TOP_ALIGN_TRIM_CELLS := $(TOP_ALIGN_TRIM_CELLS)
 $(TOP_DIR)/4_1_cts.odb: private export TOP_ALIGN_STAGES := $(TOP_ALIGN_STAGES)
 
+# Routed trim: the window in ps for each partition's gap at FF on the sign-off's extraction, and the
+# flavours that its stages may take. Within the window the trim takes the flavours whose gap at SS lies
+# nearest zero. A flavour swap moves a stage by -1.2 to +2.3 ps at FF and about three times as far at SS.
+# Each window keeps the partition up to 4 ps ahead at FF, within the outputs' 10 ps, and no later than
+# its boundary registers, so that its inputs keep their budget and allowance: in run 87 tile 1's earliest
+# input came 28.8 ps after its reference clock at -1.8 ps, and the verifier's 41.1 ps at +0.8 ps.
+TOP_TRIM_WINDOW_vote_tile := -4 0
+TOP_TRIM_WINDOW_verifier := -4 0
+TOP_TRIM_FLAVOURS := SL L R
+TOP_TRIM_SETTINGS = $(TOP_TRIM_WINDOW_vote_tile) $(TOP_TRIM_WINDOW_verifier) $(TOP_TRIM_FLAVOURS)
+$(TOP_DIR)/5_2_route.odb: private export TOP_TRIM_WINDOW_vote_tile := $(TOP_TRIM_WINDOW_vote_tile)
+$(TOP_DIR)/5_2_route.odb: private export TOP_TRIM_WINDOW_verifier := $(TOP_TRIM_WINDOW_verifier)
+$(TOP_DIR)/5_2_route.odb: private export TOP_TRIM_FLAVOURS := $(TOP_TRIM_FLAVOURS)
+$(TOP_DIR)/5_2_route.key: flow/top/trim.tcl
+
 # $(call top_stage,STAGE,SCRIPT,FROM,SETTINGS,HOOKS): a stage that starts from the database FROM.
 # Settings are passed as $$(NAME), since the Makefile sets some of them after this file.
 define top_stage
@@ -178,12 +201,12 @@ $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).key
 	$$(call run_layout,flow/top/$(2),$(TOP_DIR)/$(1).log)
 	@grep -h "^summary\|^wns\|^tns\|^worst\|^slack:\|^balance\|^input change\|^\[INFO GRT-9010\]\|^Total  \|^\[INFO DRT-0199\]" $(TOP_DIR)/$(1).log || true
 endef
-$(eval $(call top_stage,4_0_tree,tree.tcl,3_place,$$(CTS_ROOT_BUFFER) $$(CTS_BUFFERS) $$(LAYOUT_TOP_CTS_OPTIONS) $(TOP_BLOCK_LEAD_SS) $(TOP_BLOCK_LEAD_FF),cts))
+$(eval $(call top_stage,4_0_tree,tree.tcl,3_place,$$(CTS_ROOT_BUFFER) $$(CTS_BUFFERS) $$(LAYOUT_TOP_CTS_OPTIONS) $(TOP_BLOCK_LEADS),cts))
 $(eval $(call top_stage,4_1_cts,cts.tcl,4_0_tree,$(TOP_ALIGN_SETTINGS),cts))
 $(eval $(call top_stage,4_2_repair,repair.tcl,4_1_cts,$(TOP_SETUP_MARGIN) $$(LAYOUT_REPAIR_DESIGN_OPTIONS) $(TOP_SLEW_MARGIN),repair))
 $(eval $(call top_stage,4_3_hold,hold.tcl,4_2_repair,$$(HOLD_MARGIN_PLACED) $$(LAYOUT_HOLD_OPTIONS),hold))
 $(eval $(call top_stage,5_1_grt,grt.tcl,4_3_hold,$(TOP_GRT_ADJUSTMENTS) $(TOP_SETUP_MARGIN) $$(HOLD_MARGIN_GRT_eggplant_fpd) $$(LAYOUT_HOLD_OPTIONS) $(TOP_SLEW_MARGIN),grt))
-$(eval $(call top_stage,5_2_route,route.tcl,5_1_grt,$(TOP_SETUP_MARGIN) $$(HOLD_MARGIN_ROUTED_eggplant_fpd) $$(LAYOUT_HOLD_OPTIONS) $(TOP_LONG_NET_SETTINGS) $(TOP_EXTRACT_SETTINGS) $(TOP_HOLD_MARGIN_EXTRACTED) $(TOP_EXTRACTED_ROUNDS),route route_repair))
+$(eval $(call top_stage,5_2_route,route.tcl,5_1_grt,$(TOP_SETUP_MARGIN) $$(HOLD_MARGIN_ROUTED_eggplant_fpd) $$(LAYOUT_HOLD_OPTIONS) $(TOP_LONG_NET_SETTINGS) $(TOP_EXTRACT_SETTINGS) $(TOP_HOLD_MARGIN_EXTRACTED) $(TOP_EXTRACTED_ROUNDS) $(TOP_TRIM_SETTINGS),route route_repair))
 $(eval $(call top_stage,5_3_fill,fill.tcl,5_2_route,$$(FILL_CELLS),fill))
 $(eval $(call top_stage,6_final,final.tcl,5_3_fill,$(TOP_EXTRACT_SETTINGS) $(TOP_BLOCK_BALANCE) $(TOP_BLOCK_INPUT_MIN_vote_tile) $(TOP_BLOCK_INPUT_MIN_verifier) $(TOP_INPUT_ALLOWANCE),final))
 

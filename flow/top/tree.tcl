@@ -8,8 +8,11 @@ foreach corner {ss ff} {
   set tag [string toupper $corner]
   set copies {}
   foreach library $::env(BLOCK_LIBS_$tag) {
+    if {![regexp "^(\\w+)_${corner}\\.lib\$" [file tail $library] -> master]} {
+      error "tree: no partition in the view name [file tail $library]"
+    }
     set copy $build_dir/lead_[file tail $library]
-    write_lead_view $library $::env(TOP_BLOCK_LEAD_$tag) $copy
+    write_lead_view $library $::env(TOP_BLOCK_LEAD_${tag}_$master) $copy
     lappend copies $copy
   }
   set ::env(BLOCK_LIBS_$tag) $copies
