@@ -66,12 +66,14 @@ SETUP_MARGIN := 5
 # The placement's estimate pads to the limit alone, since global route repairs again. Global route keeps
 # the routed margin plus the 90th percentile of its own optimism against the extraction, and the routed
 # repair the worst optimism of the extraction against the sign-off's, rounded up. The top repairs once
-# more on the sign-off's own extraction after the router's (flow/top/top.mk), so its routed margin is the
-# partitions' and its global route margin follows from its optimism against that extraction.
+# more on the sign-off's own extraction after the router's (flow/top/top.mk, 3 ps). Its routed margin is
+# that and the 90th percentile of the router's extraction against it, 1.5 ps, and its global route margin
+# the routed one and 1.6 ps, each rounded up (run 87). Hold at the partitions' pins is repaired on routed
+# wires alone (flow/top/settings.tcl).
 HOLD_MARGIN_PLACED := 0
 HOLD_MARGIN_GRT_vote_tile := 8
 HOLD_MARGIN_GRT_verifier := 9
-HOLD_MARGIN_GRT_eggplant_fpd := 9
+HOLD_MARGIN_GRT_eggplant_fpd := 7
 HOLD_MARGIN_ROUTED_vote_tile := 5
 HOLD_MARGIN_ROUTED_verifier := 5
 HOLD_MARGIN_ROUTED_eggplant_fpd := 5

@@ -8,6 +8,7 @@ estimate_parasitics -placement
 report_summary "hold repair, before"
 
 # Pad the short paths at the fast corner to the limit, since global route repairs again
+leave_partition_hold_to_routing
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PLACED) {*}$::env(LAYOUT_HOLD_OPTIONS)
 
 # Legalize and join the new cells to the grid

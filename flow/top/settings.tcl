@@ -69,6 +69,10 @@ proc extract_top {name} {
     error "extract: no $name.spef written, see $::build_dir/${name}_extract.log"
   }
   read_spef $::build_dir/$name.spef
+
+  # Read the constraints again, so that the port budgets count from the register nearest the mean clock
+  # on these wires, as the sign-off picks it
+  read_top_scenes {func shift} {ss ff}
 }
 
 # Return the worst slack over scenes, setup with max and hold with min
@@ -247,6 +251,29 @@ proc report_block_balance {clock corners {limit ""}} {
     puts [format "balance: no partition's registers are clocked more than %.1f ps ahead of their boundary registers at FF, limit %.1f ps" $worst $limit]
   }
   return $worst
+}
+
+# Leave hold into and out of the partitions to the repairs on routed wires. Before routing the estimates
+# read each partition's clock up to 30 ps from where the routed trim puts it (the global route's estimate
+# read the verifier 33.6 ps ahead of its boundary registers and the router's extraction 6.5 ps, run 89),
+# so a repair there pads paths that the routed clock passes. The exceptions hold in this session only.
+proc leave_partition_hold_to_routing {} {
+  set file $::build_dir/partition_hold.sdc
+  set channel [open $file w]
+  puts $channel "# Hold at the partitions is repaired on routed wires alone (flow/top/settings.tcl)"
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    puts $channel "set_false_path -hold -to \[get_pins -filter \"direction == input\" $name/*\]"
+    puts $channel "set_false_path -hold -from \[get_pins $name/clk\]"
+  }
+  close $channel
+  foreach mode {func shift} {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc -mode $mode $file
+  }
 }
 
 # Print the worst setup and hold slack of each scene, over all path groups

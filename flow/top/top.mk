@@ -68,14 +68,11 @@ $(TOP_LAYOUT_STAGES): private export CTS_BLOCK_BALANCE = $(TOP_BLOCK_BALANCE)
 TOP_GRT_ADJUSTMENTS := M2 0.20 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10
 $(TOP_DIR)/5_1_grt.odb: private export TOP_GRT_ADJUSTMENTS := $(TOP_GRT_ADJUSTMENTS)
 
-# Setup margin of the top's repairs, in ps. Flat timing counts the port budgets from the mean clock at every
-# register, the partitions' included, while the top's constraints count from the mean at the top's own
-# registers. Aligned at FF, the partitions stand later at SS. In run 68 the tiles stood 34 to 41 ps and the
-# verifier 20 ps late at SS, which puts the flat mean 29 ps later (weighted by the levels' registers), and
-# the top, repaired with a margin of 20 ps, missed flat setup by 8.2 ps at cand_ready. With 35 ps (run 69)
-# the top's repairs moved its tree a little, the tiles stood 39 to 44 ps late at SS, the flat mean 34 ps
-# later, and flat setup missed by 1.1 ps. The margin is that shift, and 10 ps for the tree's movement.
-TOP_SETUP_MARGIN := 45
+# Setup margin of the top's repairs, in ps: the partitions' 5 ps, the 4.1 ps by which the router's
+# extraction read setup better than the sign-off (run 87), and the spread of the flat mean clock against
+# the top's own, -0.5 to +4.4 ps at SS in runs 86 to 93 with the routed trim, since flat timing counts the
+# port budgets from the mean clock at every register, the partitions' included. Both rounded up to 5 ps.
+TOP_SETUP_MARGIN := 15
 $(TOP_LAYOUT_STAGES): private export SETUP_MARGIN := $(TOP_SETUP_MARGIN)
 
 # Share of each slew limit that the top's repairs keep in hand for the routed wires, in percent
@@ -112,8 +109,10 @@ $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/6_final.odb: private export TOP_EXTRACT := $
 $(TOP_DIR)/5_2_route.key $(TOP_DIR)/6_final.key: flow/top/extract.tcl
 
 # Hold margin of the rounds that repair the routed top on that extraction, after the router's own
-# repair, and the most rounds. The extraction is the sign-off's own, so the margin covers only rounding.
-TOP_HOLD_MARGIN_EXTRACTED := 1
+# repair, and the most rounds. The extraction is the sign-off's own, and the margin covers what remains
+# between the two sessions, the worst 2.3 ps on port paths whose budgets count from one reference register
+# for both corners where the sign-off picks one for each (run 87), rounded up.
+TOP_HOLD_MARGIN_EXTRACTED := 3
 TOP_EXTRACTED_ROUNDS := 3
 $(TOP_DIR)/5_2_route.odb: private export TOP_HOLD_MARGIN_EXTRACTED := $(TOP_HOLD_MARGIN_EXTRACTED)
 $(TOP_DIR)/5_2_route.odb: private export TOP_EXTRACTED_ROUNDS := $(TOP_EXTRACTED_ROUNDS)
