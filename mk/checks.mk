@@ -25,7 +25,7 @@ check_def = $(firstword $(wildcard $(BUILD)/$(1)/6_final.def) $(BUILD)/$(1)/3_pl
 check_layout = $(if $(filter 1,$(CHECK_DEPENDS)),$(patsubst %.def,%.odb,$(call check_def,$(1))))
 
 .PHONY: project-checks scan-sim scan-sim-test fourstate fourstate-test flat-timing flat-timing-test
-project-checks: scan-sim fourstate flat-timing
+project-checks: scan-sim fourstate flat-timing budget-check budget-check-test
 scan-sim: $(addprefix scan-sim-,$(CHECK_LEVELS))
 
 # Scan shift through every chain. The top is simulated with the partitions' netlists, so its chains 0 to 9
