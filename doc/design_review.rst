@@ -405,7 +405,7 @@ No layout was built again.
      - medium
      - Measure the change as the budgets do, from the pin's late arrival less the common-path credit, plus the early latency of the partition's reference register. The derivation of the 20 ps and 35 ps in the plan (section Partition budgets) uses the same measure, so its 8 ps of reconvergence credit must be replaced by the measured difference, and the allowance derived again.
      - the final stage on run 77's database, which must read about 25 ps at tile 1, and a bad case that must stop it
-     - fixed: each partition's build writes the register that its constraints take as reference and that register's early latency at FF against the clock slew, and the final stage counts the change from it, on the pin's late clock less the timer's credit for the launching register, with an allowance of 5 ps for the tree's movement alone. On release 1.1's top (run 77's layout) it reads 26.0, 21.1, 28.4 and 39.9 ps at tiles 0 to 3 and 35.5 ps at the verifier, and a flat timing probe gives the same measure within 0.7 ps. At ``ctl_clear`` that is 21.1 ps, not the 25.1 ps above, since the budget plus the flat slack less the tile's own slack also counts how much slower the tile's own path and hold time are behind the top's real edges than in the tile's sign-off (about 4 ps). The plan's derivation with this measure gives budgets of 15 ps and 30 ps, which the constraints do not yet hold, so the stage stops on release 1.1's top at tile 1 and the verifier (run 86). With 15 and 30 ps it passes (run 84), and with a tile budget of 35 ps it stops at all four tiles (run 85)
+     - fixed: each partition's build writes the register that its constraints take as reference and that register's early latency at FF against the clock slew, and the final stage counts the change from it, on the pin's late clock less the timer's credit for the launching register, with an allowance of 5 ps for the tree's movement alone. On release 1.1's top (run 77's layout) it reads 26.0, 21.1, 28.4 and 39.9 ps at tiles 0 to 3 and 35.5 ps at the verifier, and a flat timing probe gives the same measure within 0.7 ps. At ``ctl_clear`` that is 21.1 ps, not the 25.1 ps above, since the budget plus the flat slack less the tile's own slack also counts how much slower the tile's own path and hold time are behind the top's real edges than in the tile's sign-off (about 4 ps). The plan's derivation with this measure gives budgets of 15 ps and 30 ps, which the constraints do not yet hold, so the stage stops on release 1.1's top at tile 1 and the verifier (run 97). With 15 and 30 ps it passes (run 95), and with a tile budget of 35 ps it stops at all four tiles (run 96)
    * - H11
      - A partition that the tree leaves between 3 and 6.8 ps before its target stops the alignment stage. It takes no whole stage, because the loop stops within half a stage, so there is nothing to trim, and the window of 3 ps then fails. Adding a stage cannot mend it. The fastest of the ten cells, as the last stage of ``u_tile3`` in run 77, still adds about 9 ps at FF (BUFx12f and BUFx6f, 4.4 ps less than a BUFx8), so a verifier left at -11 ps against its target of -7 ps would end about 5 ps late with one stage. A partition that takes a single whole stage and lands 6.5 to 6.8 ps short of its target stops the stage too, since the slowest cell adds 3.5 ps as a tile's last stage where 3.8 ps are needed. The stage stops with an error, so no wrong top is handed off. No build has shown it, since run 77's tree left the tiles 54 to 58 ps and the verifier 25 ps before their targets.
      - low

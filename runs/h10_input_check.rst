@@ -61,7 +61,7 @@ Run    Result
 =====  ==========================================================================================
 
 Each run reran the final stage alone: its key changed, and every other key of the top and the
-partitions came out as before, so make ran no earlier stage. The lines of run 86:
+partitions came out as before, so make ran no earlier stage. The lines of run 97:
 
 .. code-block:: text
 
@@ -79,7 +79,7 @@ input delay and its allowance``.
    * - Partition
      - Input
      - Before (run 77)
-     - After (runs 84 to 86)
+     - After (runs 95 to 97)
      - Flat probe
    * - ``u_tile0``
      - ``cfg_gap[2]``
@@ -154,4 +154,4 @@ Not checked
 - The flat figures come from a read-only probe at FF in ``func`` on five inputs, not from
   ``make flat-timing``.
 - ``shift`` mode and SS are not judged by the check, as before.
-- After run 86 the top's build folder holds no final database, as the stage removes it.
+- After run 97 the top's build folder holds no final database, as the stage removes it.

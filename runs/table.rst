@@ -166,7 +166,7 @@ Runs 79 to 83 are the release build of release 1.1, one call of ``make signoff``
 from an empty folder at commit ``986ac1d``. Every recorded figure came out as in runs 74 to 78; the
 tops fail on their mutants alone, as release 1.0's did.
 
-Runs 84 to 86 are the top's final stage alone on release 1.1's top (run 77's layout), with the input
+Runs 95 to 97 are the top's final stage alone on release 1.1's top (run 77's layout), with the input
 check that counts the change as the partitions' budgets do (design review, row H10). It passes with
 budgets of 15 and 30 ps, stops at every tile with a tile budget of 35 ps, and stops at tile 1 and
 the verifier with the constraints' 20 and 35 ps.

@@ -53,7 +53,7 @@ commit (runs 51 to 53).
 | Flat timing, setup / hold | +14.4 / +13.8 ps | +17.1 / +5.1 ps |
 | Workload power: tile, verifier, top with partitions | 25.72, 34.92, 146.20 mW | 25.63, 34.89, 145.99 mW |
 | Workload power: ECO tile, top with it | 25.75, 146.33 mW | 25.67, 146.15 mW |
-| Partitions' clock gap at FF against their boundary registers | tiles 20 to 23 ps ahead, verifier 7 ps ahead | tiles 5.9 to 13.1 ps behind, verifier 7.5 ps behind; inputs change 21.1 ps (tile 1) and 35.5 ps (verifier) after the reference register's clock as the partitions' budgets count it, only 1.1 and 0.5 ps over their budgets of 20 and 35 ps where 5 ps are kept for the tree's movement (runs 84 to 86, review row H10) |
+| Partitions' clock gap at FF against their boundary registers | tiles 20 to 23 ps ahead, verifier 7 ps ahead | tiles 5.9 to 13.1 ps behind, verifier 7.5 ps behind; inputs change 21.1 ps (tile 1) and 35.5 ps (verifier) after the reference register's clock as the partitions' budgets count it, only 1.1 and 0.5 ps over their budgets of 20 and 35 ps where 5 ps are kept for the tree's movement (runs 95 to 97, review row H10) |
 
 ## Targets and results of release 1.0
 
