@@ -405,25 +405,25 @@ No layout was built again.
      - medium
      - Measure the change as the budgets do, from the pin's late arrival less the common-path credit, plus the early latency of the partition's reference register. The derivation of the 20 ps and 35 ps in the plan (section Partition budgets) uses the same measure, so its 8 ps of reconvergence credit must be replaced by the measured difference, and the allowance derived again.
      - the final stage on run 77's database, which must read about 25 ps at tile 1, and a bad case that must stop it
-     - fixed: each partition's build writes the register that its constraints take as reference and that register's early latency at FF against the clock slew, and the final stage counts the change from it, on the pin's late clock less the timer's credit for the launching register, with an allowance of 5 ps for the tree's movement alone. On release 1.1's top (run 77's layout) it reads 26.0, 21.1, 28.4 and 39.9 ps at tiles 0 to 3 and 35.5 ps at the verifier, and a flat timing probe gives the same measure within 0.7 ps. At ``ctl_clear`` that is 21.1 ps, not the 25.1 ps above, since the budget plus the flat slack less the tile's own slack also counts how much slower the tile's own path and hold time are behind the top's real edges than in the tile's sign-off (about 4 ps). The plan's derivation with this measure gives budgets of 15 ps and 30 ps, which the constraints do not yet hold, so the stage stops on release 1.1's top at tile 1 and the verifier (run 97). With 15 and 30 ps it passes (run 95), and with a tile budget of 35 ps it stops at all four tiles (run 96)
+     - fixed: each partition's build writes the register that its constraints take as reference and that register's early latency at FF against the clock slew, and the final stage counts the change from it, on the pin's late clock less the timer's credit for the launching register, with an allowance of 5 ps for the tree's movement alone. On release 1.1's top (run 77's layout) it reads 26.0, 21.1, 28.4 and 39.9 ps at tiles 0 to 3 and 35.5 ps at the verifier, and a flat timing probe gives the same measure within 0.7 ps. At ``ctl_clear`` that is 21.1 ps, not the 25.1 ps above, since the budget plus the flat slack less the tile's own slack also counts how much slower the tile's own path and hold time are behind the top's real edges than in the tile's sign-off (about 4 ps). On release 1.1's top the derivation gives budgets of 15 ps and 30 ps, under the constraints' 20 ps and 35 ps, and the stage stops there at tile 1 and the verifier (run 97); with 15 and 30 ps it passes (run 95), and with a tile budget of 35 ps it stops at all four tiles (run 96). Release 1.2's routed trim keeps every partition 0 to 4 ps ahead of its boundary registers at FF, and its top reads 29.6 ps at tile 1 and 45.3 ps at the verifier (run 93), which allow 20 ps and 40 ps, so the constraints' budgets stand
    * - H11
      - A partition that the tree leaves between 3 and 6.8 ps before its target stops the alignment stage. It takes no whole stage, because the loop stops within half a stage, so there is nothing to trim, and the window of 3 ps then fails. Adding a stage cannot mend it. The fastest of the ten cells, as the last stage of ``u_tile3`` in run 77, still adds about 9 ps at FF (BUFx12f and BUFx6f, 4.4 ps less than a BUFx8), so a verifier left at -11 ps against its target of -7 ps would end about 5 ps late with one stage. A partition that takes a single whole stage and lands 6.5 to 6.8 ps short of its target stops the stage too, since the slowest cell adds 3.5 ps as a tile's last stage where 3.8 ps are needed. The stage stops with an error, so no wrong top is handed off. No build has shown it, since run 77's tree left the tiles 54 to 58 ps and the verifier 25 ps before their targets.
      - low
      - Make the tree stage stop, or lengthen its lead, when a partition stands less than a whole stage before its alignment target, since the alignment can only add delay.
      - the tree stage's balance lines of each top build
-     - open: not met in a build
+     - fixed: the alignment stage stops before any stage where a partition stands less than one and a half stages (20.4 ps) before its target, so that it takes at least two stages, which the trim and the routed trim need. Run 91 is the stage on run 90's tree with the verifier's target at -50 ps, and it stopped on the verifier 4.4 ps before its target. Every build since run 86 left each partition 41 ps or more before its target
    * - H12
      - The window is checked before ``detailed_placement``, which legalizes the new stages, and nothing checks it after. In run 77 the gaps moved by up to 0.9 ps there (``u_tile0`` from -14.7 to -13.8 ps, ``u_verifier`` from -6.9 to -6.2 ps), so a partition that ended 2.5 ps from its target can leave the window unnoticed. The 0.7 ps that row H3 gives for run 72 comes from the lines before legalizing.
      - low
      - Check the window on the gaps after ``detailed_placement``, as the balance lines that close the stage print them.
      - the alignment stage's last balance lines
-     - open: needs a change to the alignment stage
+     - fixed: the stage checks the window again on the gaps after ``detailed_placement`` and stops outside it. Legalizing moved the gaps by 0.3 to 1.2 ps in run 93. Run 92 is the stage on run 90's tree with a window of 0.6 ps, which every partition met before legalizing, and it stopped on ``u_tile1`` at +0.7 ps once legalized
    * - H13
      - The top's spare limit of 80 um comes from the wire length that a spare BUFx2 can drive (about 83 um, row H6), but the placement measures the straight-line distance to the nearest group's centre. A route runs along the axes. In run 77's placement the point (160.1, 252.3) um lies 66.3 um from its nearest group in a straight line, well inside the limit, but 93.2 um along the axes from each of its two nearest groups (``grid7`` and ``grid3``). Of the 24,046 free core points on the report's 1 um grid, 591 lie more than 83 um from every group along the axes (group centres taken from the cells' placed origins, within about 1 um). By the plan's slew estimate (section Sizes and margins, as in row H6) a BUFx2 reaches about 255 ps over 93 um, against the 224 ps that the top's repairs keep and under the limit of 320 ps.
      - low
      - Measure the distance along the axes in ``spare_distances`` and in the spreading of the groups, and add groups until every free core point lies within 80 um of one.
      - the top's placement line ``spares: ... farthest core point``, measured along the axes
-     - open: needs a change to the spare placement
+     - fixed: ``spare_distance`` measures along the axes where ``SPARE_METRIC`` is ``axes``, as at the top, both in the spreading of the groups and in the report. Spread so, 14 groups reach 79.0 um, 16 reach 78.0 um and 17 reach 65.0 um of every free core point on run 84's placement, and the top places 17, whose legalized reach is 64.0 um along the axes (run 85 and later). Run 94 is the report on run 93's placement with a limit of 50 um, which stopped at 64.0 um, and with the limit of 80 um, which passed. The partitions keep the straight line, since their limits of 25 and 30 um lie far inside a spare's drive
    * - H14
      - The records give three counts of the tile's x4 flops made x3. The global route log of run 74 reads ``flops: 84 SDFHx4 made SDFHx3 ahead of global route``, as the commit and the record of run 72 say. The comment in ``flow/settings.mk`` and the closing record's causes give 79, and the plan (section Workload power of release 1.1) gives 74. The comment in ``flow/top/top.mk`` says that 14 groups lie within 71.4 um of every free core point before legalizing, where run 77's placement log reads 73.4 um.
      - low
