@@ -1,0 +1,127 @@
+Release 1.2: the top's timing correlated with the sign-off and its clock aligned at both corners
+================================================================================================
+
+Release 1.1's top kept three margins that covered effects it had measured but not removed: a setup
+margin of 45 ps for the flat mean clock, which the partitions moved by 16 to 33 ps at SS between
+builds, and hold margins of 18 ps at global route and 17 ps on extracted wires for the router's
+extraction, which read the top's trunks up to 16.4 ps fast. Design review rows H10 to H13 were open.
+Runs 84 to 97 found the causes and changed the top's flow. Every layout run is one call of the
+flow's make targets on the build folder of the run before, so only the stages whose inputs changed
+ran again, pinned to four threads. The partitions, their views and the ECO tile are those of
+release 1.1 throughout: rebuilt in run 85 with the new spare script, they came out byte for byte the
+same.
+
+Runs
+----
+
+=====  ==============================================================================================
+Run    What it decided
+=====  ==============================================================================================
+84     The top extracted as the sign-off extracts it, in OpenROAD with the kit's via resistances,
+       and repaired on that extraction after the router's own repair; hold margins 9 ps at global
+       route, 5 ps on the router's extraction and 1 ps on the sign-off's. Top hold buffers 910 -> 440,
+       setup +45.8 ps and hold +8.6 ps by the sign-off's slack group.
+85     The final stage's input check counted as the budgets count it (row H10), the alignment's
+       checks of rows H11 and H12, and the top's spares measured along the axes in 17 groups (row
+       H13). The tiles stand +1.4 to +6.5 ps behind their boundary registers at FF and +29.3 to
+       +33.9 ps at SS, the verifier -7.1 and -20.8 ps; the checks pass.
+86     SLVT alignment stages on the placement's targets of -20 and -8 ps, the verifier's lead 90 and
+       60 ps, and the routed flavour trim with a window of -6 to 0 ps at FF: the tiles' SS gaps fall
+       to +0.9 to +9.8 ps, but with every partition 5 to 6 ps ahead at FF the top takes 508 hold
+       buffers, and hold ends at +1.5 ps.
+87     LVT stages, so that the routed trim can move each stage either way, targets of -14 and -13 ps,
+       window -3 to +2 ps: FF gaps -2.9 to +0.8 ps, SS gaps -0.3 to +9.1 ps; 446 hold buffers;
+       sign-off hold +3.0 ps at an edge input's skid register, 5.1 ps under the router's reading,
+       since the constraints were read before the extraction (``make correlation-compare`` here).
+88     The constraints read again on each extraction, hold margins 7 ps at global route and 3 ps on
+       the sign-off's extraction, windows of -4 to 0 ps: 412 hold buffers, hold +4.5 ps.
+89     Tile target -16 ps and a setup margin of 15 ps: setup +41.5 ps, 483 hold buffers. At global
+       route the estimate reads the verifier 33.6 ps ahead of its boundary registers where it ends
+       6.5 ps ahead once routed, and 104 of the 157 paths short of hold at placement come out of a
+       partition.
+90     Hold at the partitions' pins repaired on routed wires alone: 179 hold buffers, setup +51.2 ps,
+       hold +3.2 ps (sign-off +50.2 and +3.2 ps); flat timing +19.5 ps setup and +2.7 ps hold.
+91     The alignment stage on run 90's tree with the verifier's target at -50 ps: it stops on the
+       verifier, 4.4 ps before its target (row H11).
+92     The same with a window of 0.6 ps, which every partition meets before legalizing: it stops on
+       ``u_tile1`` at +0.7 ps once legalized (row H12).
+93     Tile target -18 ps: every partition ends inside its window, 192 hold buffers, setup +48.8 ps,
+       hold +3.7 ps, inputs 29.6 ps (tile 1) and 45.3 ps (verifier) after the reference clock.
+94     The spare report on run 93's placement with a limit of 50 um: it stops at 64.0 um along the
+       axes, and passes with the limit of 80 um (row H13).
+95-97  The final stage alone on release 1.1's top with the new input check (row H10): it passes with
+       budgets of 15 and 30 ps, stops at every tile with a tile budget of 35 ps, and stops at tile 1
+       and the verifier with the constraints' 20 and 35 ps (``runs/h10_input_check.rst``).
+=====  ==============================================================================================
+
+Runs 84 to 93 are read on the final stage's report, which uses the sign-off's extraction from run 84
+on. The sign-off figures of runs 84, 85, 87 and 90 come from its slack group alone
+(``signoff run --only slack``), not from whole runs.
+
+Correlation
+-----------
+
+The sign-off's extraction read in the router's session gives the sign-off's own slack (28.19 ps at
+the worst hold endpoint of release 1.1's top), so the difference lay in the extraction. On release
+1.1's top, a probe that took each load's Elmore delay from both extraction files found a 183 um run
+on M7 reading 123 ps in the sign-off's file against 69 ps in the router's, and the trunk into
+``clkbuf_2_0__f_clk`` 36.3 ps against 31.5 ps. The sign-off's file makes the run one resistor of
+2,289 ohm with all of its 43.6 fF of coupling on the far node. The router's extraction options
+(``-max_res``, ``-coupling_threshold``) left its file unchanged.
+
+===========================================  ============================  ============================
+``make correlation-compare``, worst          Router's extraction at the    Sign-off's extraction at the
+optimism / 99th percentile (ps)              final stage (run 82)          final stage (run 87)
+===========================================  ============================  ============================
+Hold at FF, endpoints under 40 ps            +8.7 / +5.5                   +2.3 / +2.3
+Setup at SS, under a tenth of the period     +2.2 / +2.2                   +2.2 / +2.2
+Register clock arrival at SS                 +16.3 / +15.2                 +0.1 / +0.1
+Register clock arrival at FF                 +12.8 / +12.2                 +0.1 / +0.1
+===========================================  ============================  ============================
+
+Alignment
+---------
+
+=============  ==============  ==============  ==============  ==============  ==============
+Run            ``u_tile0``     ``u_tile1``     ``u_tile2``     ``u_tile3``     ``u_verifier``
+               SS / FF (ps)    SS / FF (ps)    SS / FF (ps)    SS / FF (ps)    SS / FF (ps)
+=============  ==============  ==============  ==============  ==============  ==============
+77 (rel. 1.1)  +47.4 / +12.6   +41.9 / +13.1   +38.4 / +6.3    +30.7 / +5.9    +11.1 / +7.5
+85             +30.2 / +3.0    +29.3 / +1.4    +32.0 / +4.2    +33.9 / +6.5    -20.8 / -7.1
+86             +9.8 / -5.5     +8.3 / -5.8     +6.4 / -5.0     +0.9 / -5.9     -20.1 / -0.2
+87             +9.1 / -2.4     +8.7 / -1.8     +3.9 / -2.7     +4.2 / -2.9     +0.7 / +0.8
+90             +12.0 / -1.1    +10.6 / -1.3    +5.2 / -0.8     +6.4 / +0.1     -6.6 / -1.6
+93             +10.1 / -2.0    +8.7 / -2.2     +3.9 / -2.6     +0.3 / -3.1     -6.8 / -1.7
+=============  ==============  ==============  ==============  ==============  ==============
+
+Run 77's gaps are on the router's extraction and the others on the sign-off's. In run 93 the
+routed trim took the tiles from +0.3 to +2.2 ps at FF and +14.3 to +26.1 ps at SS, before it,
+to the figures above, making their stages mostly SLVT, and the verifier from -6.6 and -22.7 ps to
+-1.7 and -6.8 ps with two RVT stages. Tile 3 ended 0.1 ps outside its window in run 90, with every
+stage already SLVT, so the tiles' target moved from -16 to -18 ps.
+
+Hold buffers at the top
+-----------------------
+
+============================================  ======  ======  ======  ======  ======  ======
+Stage                                         82      84      88      89      90      93
+============================================  ======  ======  ======  ======  ======  ======
+Placement (margin 0 ps)                       101     101     153     174     38      36
+Global route                                  739     312     237     296     124     130
+Routed repairs                                47      4       1       0       0       1
+Top's hold buffers, cell count                910     440     412     483     179     192
+============================================  ======  ======  ======  ======  ======  ======
+
+The stage figures add the hold buffers that each stage's repairs report. The cell count comes from
+``make cell-counts`` on the final layout, and the two differ, since later repairs resize and remove
+some buffers and the count classes a few repair buffers as hold buffers.
+
+What was not checked
+--------------------
+
+- The partitions and the ECO tile keep the router's extraction, whose optimism their 5 ps margin
+  covers (plan, section Hold margins); they were not extracted as the sign-off does.
+- The routed trim chooses among flavours on the sign-off's extraction of the wires as routed before
+  the repair rounds; the rounds add few cells and the final gaps were read afterwards, not the
+  trim's choice again.
+- ``make correlation-compare`` ran on runs 82 and 87, not on every run.
