@@ -94,9 +94,20 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 81    vote_tile   ECO, release build: PASS    +17.3     0         +0.4       .            0      6,090 (41%)   ``release_1_1``
 82    top         release build: FAIL (mut.)  +52.5     0         +16.6      .            0      3,356         ``release_1_1``
 83    top         ECO tile, release: FAIL     +52.5     0         +16.3      .            0      3,356         ``release_1_1``
-84    top         final stage, budgets 15/30  .         .         .          .            .      .             ``h10_input_check``
-85    top         final stage, tile 35: stop  .         .         .          .            .      .             ``h10_input_check``
-86    top         final stage: input stop     .         .         .          .            .      .             ``h10_input_check``
+84    top         sign-off extraction         +45.8     0         +8.6       .            .      .             ``release_1_2``
+85    top         checks H10 to H13           +57.4     0         +7.4       .            .      .             ``release_1_2``
+86    top         SLVT stages, routed trim    +27.6     0         +1.5       .            .      .             ``release_1_2``
+87    top         LVT stages, window -3..+2   +56.3     0         +3.0       .            .      .             ``release_1_2``
+88    top         margins 7 and 3 ps          +58.7     0         +4.5       .            .      .             ``release_1_2``
+89    top         setup margin 15 ps          +41.5     0         +6.0       .            .      .             ``release_1_2``
+90    top         pin hold left to routing    +50.2     0         +3.2       .            .      .             ``release_1_2``
+91    top         alignment, bad lead: stop   .         .         .          .            .      .             ``release_1_2``
+92    top         alignment, bad window: stop .         .         .          .            .      .             ``release_1_2``
+93    top         tile target -18 ps          +48.8     0         +3.7       .            .      .             ``release_1_2``
+94    top         spare reach 50 um: stop     .         .         .          .            .      .             ``release_1_2``
+95    top         final stage, budgets 15/30  .         .         .          .            .      .             ``h10_input_check``
+96    top         final stage, tile 35: stop  .         .         .          .            .      .             ``h10_input_check``
+97    top         final stage: input stop     .         .         .          .            .      .             ``h10_input_check``
 ====  ==========  ==========================  ========  ========  =========  ===========  =====  ============  ==========================
 
 Runs 1 to 3 and 8 to 11 are on the RTL as it stood before the changes that landed during this work
@@ -170,3 +181,7 @@ Runs 95 to 97 are the top's final stage alone on release 1.1's top (run 77's lay
 check that counts the change as the partitions' budgets do (design review, row H10). It passes with
 budgets of 15 and 30 ps, stops at every tile with a tile budget of 35 ps, and stops at tile 1 and
 the verifier with the constraints' 20 and 35 ps.
+
+Runs 84 to 94 change the top's flow on release 1.1's partitions (``release_1_2``). Their setup and
+hold are the sign-off's slack group where it ran (runs 84, 85, 87 and 90) and the final stage's report
+on the sign-off's extraction otherwise. Runs 91, 92 and 94 are checks seen to stop on bad settings.
