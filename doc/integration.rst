@@ -377,7 +377,7 @@ Partition budgets
 Each partition gives 700 ps of outside delay to every input and output in ``func`` and 3,000 ps in ``shift``, against the mean clock arrival at its registers.
 The one exception is the verifier's line table read, which passes the verifier without a register: ``sts_line_addr`` and ``sts_line_data`` get 350 ps each in ``func``.
 Inputs that a register of the top drives, and outputs that a register of the partition drives, carry a minimum delay against the partition's mean clock arrival.
-The plan derives them, in the section Hold budgets and margins, from the earliest change that the routed top gives at each partition's inputs at FF once its clock alignment stands (34.9 ps at the tiles and 48.6 ps at the verifier), less the reconvergence credit and 5 ps for the movement of the tree between builds.
+The plan derives them, in the section Hold budgets and margins, from the earliest change that the routed top gives at each partition's register-driven inputs at FF, counted from the early clock at the partition's reference register on the pin's late clock less the reconvergence credit, less 5 ps for the movement of the tree between builds. Release 1.2's top gives 29.6 ps at the tiles and 45.3 ps at the verifier (run 93), which allow the 20 ps and 35 ps that the constraints hold.
 
 .. list-table:: Minimum outside delays of the partitions
    :header-rows: 1
@@ -396,7 +396,7 @@ The plan derives them, in the section Hold budgets and margins, from the earlies
      - 0 ps
 
 A minimum output delay of -10 ps means that the top needs each output held for 10 ps after the partition's clock.
-The top's clock tree places each tile's registers within 10 ps of the top's registers on its ports at FF, and the verifier's 14 to 20 ps ahead of them, so the top pads the verifier's outputs where they change sooner than it needs (design review, row H1).
+The top's clock places each partition's registers 0 to 4 ps ahead of the top's registers on its ports at FF once routed (plan, section Clock alignment of the partitions), so a partition's outputs change no sooner than the top needs.
 The values stand in ``constraints/vote_tile.sdc`` and ``constraints/verifier.sdc``.
 Every other partition port is registered inside its partition.
 
