@@ -441,3 +441,67 @@ These parts were worked through and found sound:
 * The ECO's frozen list. The check allows 286 changes, the 256 removed and 30 moved cells, and passes, and 1,128 added, 256 removed, 0 resized and 30 moved cells give 3.72% of 38,053 (run 76).
 * The run records. The final stage's gaps and input changes in the plan are run 77's, and the chip's hold buffers add up to 1,912 (4 x 150 + 402 + 910). The workload power of every level and the ECO's figures match the sign-off reports.
 * The ahead side of the final stage. It reads no partition ahead of its boundary registers at FF in run 77, and it stopped run 66 on a verifier 16.5 ps ahead.
+
+
+Review of release 1.2's correlation, alignment, margins and budgets
+===================================================================
+
+Release 1.2 extracts the routed top as the sign-off does and repairs again on that extraction, derives the top's margins from it, aligns the partitions by LVT stages and a routed trim of their threshold flavours, counts the partitions' input change as their constraints count it, hands off resolved partition budgets, and places 17 spare groups at the top measured along the axes.
+These changes (commits ``9f5d317`` to ``d10ead0``) were read against the specification, the plan (sections Hold budgets and margins, Partition budgets, Clock alignment of the partitions and Spare cells), the integration guide (sections on the partition budgets), rows H10 to H14 above and the records of runs 84 to 97.
+The layouts and logs of run 93 and its sign-off timing run (slack group) were read, and run 87's correlation tables were compared again with run 87's sign-off reports.
+Three read-only probes ran on run 93's top with two threads: every stage of each partition set to SLVT, LVT and RVT in turn on the routed stage's extraction, the hold slack at the partitions' inputs at SS and FF on the final extraction, and the top's functional constraints written before and after the second read.
+No layout was built again, and the recording build of the same commit had not reached the top.
+
+.. list-table:: Review of release 1.2's correlation, alignment, margins and budgets
+   :header-rows: 1
+   :widths: 5 29 7 27 25 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - H15
+     - The routed trim can move a tile only 3.4 to 4.2 ps earlier, and the tiles' target leaves no room for that. In run 93 the tiles' routed gaps at FF with LVT stages are +2.2, +2.0, +1.3 and +0.3 ps, all above the window of -4 to 0 ps, so every tile takes SLVT on all four stages. With every stage SLVT they reach -2.0, -2.2, -2.6 and -3.1 ps, which is the earliest the trim can go. A tile whose LVT gap lands 2.0 ps (tile 0) to 3.1 ps (tile 3) later than in run 93 cannot enter the window, and the plan records the tiles' routed gaps moving by up to 5.7 ps between builds of the same scripts (runs 82, 84 and 85). ``trim_alignment`` then only prints ``ends ... outside the window`` and the routed stage saves its database. Nothing checks the late side before the final stage, which stops only when the input change falls under its least. Tile 1 reads 29.6 ps against its least of 25 ps at -2.2 ps, so a tile 0 to 2.4 ps behind its boundary registers passes with the window broken, and a later one stops the build after routing. The plan's sentence that every build ends inside its window does not hold, and the tiles' SS gaps (+0.3 to +10.1 ps) cannot come down further, since the stages are already all SLVT.
+     - medium
+     - Lower the tiles' target by about 3 ps, so that the routed gap with LVT stages lands inside the window and the trim can move either way. Make the routed stage stop when a partition ends outside its window.
+     - the routed stage's trim lines of the next top build, and the routed stage on a database whose window is moved 3 ps earlier, which must stop
+     - open: needs a change to the alignment settings and the trim
+   * - H16
+     - The margin of the rounds on the sign-off's extraction (3 ps) is said to cover port paths whose budgets count from one reference register for both corners. The data does not show that. In run 87 the worst optimism of the final stage's extraction against the sign-off (+2.3 ps) lies on all 80 compared inputs ``seg_data[*]`` of the verifier, from +2.28 to +2.31 ps, for example ``u_verifier/seg_data[90]`` at 41.34 against 39.03 ps. The chip's port paths differ by at most +1.34 ps (``edge_data[29]`` into ``u_edge_input.skid_record[37]``). In run 93 the same pins read within 0.04 ps of the sign-off (``seg_data[64]`` 30.20 against 30.17 ps), so the cause of the 2.3 ps at the verifier's pins is not known. Those pins take no hold repair before routing (``leave_partition_hold_to_routing``), so an offset there of this size is the one the rounds must cover.
+     - low
+     - Trace the offset at the verifier's inputs in run 87 (which view or clock slew each timer read there), and state the margin's cause in the plan (section Correlation of the top's timing) and in ``flow/top/top.mk`` from what the comparison shows.
+     - ``make correlation-compare`` on release 1.2's top. The correlation folder of the copied build still holds run 87's tables, and its key names run 87's sign-off.
+     - open: cause not traced
+   * - H17
+     - The rounds on the sign-off's extraction repair setup to a margin of 0 ps and run no design repair or antenna check after their own detailed routing, where the router's own repair does both in every round. After the last round ``still short after 3 rounds`` only prints, and the stage saves its database. The plan's setup margin of 15 ps keeps up to 4.4 ps for the flat mean clock coming later than the top's own at SS. So a chip input path that a round repairs to 0 ps would miss flat setup by up to 4.4 ps, and a hold buffer that a round adds on a long top net is not checked for slew or antennas before the sign-off. No build has exercised a round's repair: in run 93 the first round read setup +48.8 ps and hold 3.7 ps and added no cell.
+     - low
+     - Repair setup in the rounds to the top's margin less the router's extraction's optimism (10 ps), repair the design and check antennas after each round as the router's own repair does, and stop the stage when the rounds end short.
+     - a routed stage whose rounds must repair, such as one with the router's own hold margin set to 0 ps
+     - open: not met in a build
+   * - H18
+     - The check added for H11 admits a partition that the tree leaves 20.4 to 20.7 ps before its target. The limit is one and a half stages of 13.6 ps (20.4 ps), but the loop stops adding stages once the gap is within half a stage, and a BUFx8 stage adds 13.7 to 13.9 ps as built (row H3). Such a partition takes one stage and is left 6.5 to 6.8 ps short of its target, where the slowest trim cell adds 3.5 ps (row H11), so the alignment stage stops with the window error that H11 describes. It would also leave the routed trim one stage to work on. No build has shown it, since run 93's tree left the tiles 51.8 to 56.8 ps and the verifier 41.4 ps before their targets.
+     - low
+     - Require two whole stages, for example a start at least one and a half stages plus 0.5 ps before the target, or count the stages that the loop would insert.
+     - the alignment stage's ``align:`` lines of each top build
+     - open: not met in a build
+   * - H19
+     - The documents do not follow release 1.2 in three places. The plan's section Spare cells still gives the top 3 + 11 = 14 groups, 266 spares (1.23%), 73.4 um in a straight line (run 77) and row H13 as open, while run 93's placement holds 3 + 14 = 17 groups and 323 spares, 1.60% of 20,157 function cells, with the farthest free point 64.0 um from a group along the axes. The table of runs lists the final-stage runs on release 1.1's top as runs 84 to 86, which the plan, the README and their record call runs 95 to 97, and the record still names ``Run 85`` for the run that stopped at all four tiles. Runs 84, 85, 87, 89, 90 and 93, which the plan, the Makefile and the commits cite for release 1.2's top, have no row and no record, so the plan's spread of the flat mean "in runs 86 to 93" names a run that the table gives to the input check. Rows H11 to H13 above still read open, though the changes claim them fixed.
+     - low
+     - Give the spare table and text the figures of run 93, number the runs once, add rows and a record for release 1.2's top runs, and update rows H11 to H13 with the runs that show them fixed.
+     - reading the plan, the table of runs and the records against the logs of run 93
+     - open: needs a change to the documents
+
+These parts were worked through and found sound:
+
+* The correlation. After the second read of the constraints the routed stage reads hold at FF as +3.7 ps, and run 93's sign-off gives the same +3.7 ps at the same end (``u_tile2/ring_next_out_data[50]`` into ``g_ring[2].u_next_link.out_data[50]``). The verifier's inputs read within 0.04 ps of the sign-off on the final extraction.
+* The second read of the constraints. Written before and after it, the functional constraints hold 204 input delays each time, each port once, with the reference pin moved to the register that the extraction gives (``edge_data[0]`` from ``g_ring[0].u_next_link.out_data[32]`` to ``u_distributor.g_queue[3].u_queue.storage[14][12]``). The clocks stay propagated.
+* The hold margins. From run 87's tables the router's extraction against the sign-off's extraction gives a 90th percentile of 1.47 ps over the 500 ends under 20 ps, so 3 + 1.5 rounds up to 5 ps. Global route against the router's extraction gives 1.61 ps over 636 ends with the partitions' pins left out, as global route leaves them, so 5 + 1.6 rounds up to 7 ps. Every figure of the plan's table comes out again from the comparison script on run 87.
+* Hold at the partitions' pins on routed wires. In run 93 the router's own repair read +4.6 ps before it and added one hold buffer, and the rounds added none. The top's final DEF holds 192 hold buffers. On the final extraction the partitions' inputs hold by +22.0 ps or more at FF (tile 1, ``cfg_dist_shift[1]``) and +57.0 ps or more at SS.
+* The trim's limits. Over all-SLVT, all-LVT and all-RVT stages the clock slew at the partitions' pins stays between 11.0 and 31.2 ps at SS, so the limit of 60 ps at TT is not approached. The trim adds at most 16 SLVT cells. The window keeps every partition at most 4 ps ahead at FF, inside the outputs' 10 ps, and run 93 stands at most 3.1 ps ahead at FF and 6.8 ps at SS.
+* The input budgets. Run 93's final stage reads 29.6 to 42.4 ps at the tiles and 45.3 ps at the verifier against least figures of 25 and 40 ps. Less 5 ps and rounded down to 5 ps they give 20 and 40 ps, so the constraints' 20 and 35 ps stand. At the late edge of the window tile 1 would read about 27.4 ps, still over its least. The FF reference register of each partition's file is the one that the resolved FF budgets name.
+* The setup margin. Weighted by clock sinks, run 93's SS gaps put the flat mean 2.2 ps after the top's own, inside the plan's -0.5 to +4.4 ps, and 5, 4.1 and 4.4 ps each round up to 5 ps.
+* The resolved budgets. Each of the twelve files gives every delay a reference pin (1,000 at the tile and 1,574 at the verifier), keeps the port drivers, and names the sign-off's files nowhere but in its generated-by comment, which the budget check skips.
+* The spare reach along the axes. The partitions' straight-line limits of 25 and 30 um stand for at most 35.4 and 42.4 um along the axes, far inside the 83 um that a spare ``BUFx2`` drives. The top's groups reach 64.0 um along the axes in run 93.
+* The window check after legalizing (row H12). In run 93 legalizing moved the gaps by 0.4 to 1.4 ps, and every partition stayed within 3 ps of its target.
