@@ -463,7 +463,7 @@ No layout was built again, and the recording build of the same commit had not re
      - Test or run
      - Status
    * - H15
-     - The routed trim can move a tile only 3.4 to 4.2 ps earlier, and the tiles' target leaves no room for that. In run 93 the tiles' routed gaps at FF with LVT stages are +2.2, +2.0, +1.3 and +0.3 ps, all above the window of -4 to 0 ps, so every tile takes SLVT on all four stages. With every stage SLVT they reach -2.0, -2.2, -2.6 and -3.1 ps, which is the earliest the trim can go. A tile whose LVT gap lands 2.0 ps (tile 0) to 3.1 ps (tile 3) later than in run 93 cannot enter the window, and the plan records the tiles' routed gaps moving by up to 5.7 ps between builds of the same scripts (runs 82, 84 and 85). ``trim_alignment`` then only prints ``ends ... outside the window`` and the routed stage saves its database. Nothing checks the late side before the final stage, which stops only when the input change falls under its least. Tile 1 reads 29.6 ps against its least of 25 ps at -2.2 ps, so a tile 0 to 2.4 ps behind its boundary registers passes with the window broken, and a later one stops the build after routing. The plan's sentence that every build ends inside its window does not hold, and the tiles' SS gaps (+0.3 to +10.1 ps) cannot come down further, since the stages are already all SLVT.
+     - The routed trim can move a tile only 3.4 to 4.2 ps earlier, and the tiles' target leaves no room for that. In run 93 the tiles' routed gaps at FF with LVT stages are +2.2, +2.0, +1.3 and +0.3 ps, all above the window of -4 to 0 ps, so every tile takes SLVT on all four stages. With every stage SLVT they reach -2.0, -2.2, -2.6 and -3.1 ps, which is the earliest the trim can go. A tile whose LVT gap lands 2.0 ps (tile 0) to 3.1 ps (tile 3) later than in run 93 cannot enter the window, and the plan records the tiles' routed gaps moving by up to 5.7 ps between builds of the same scripts (runs 82, 84 and 85). ``trim_alignment`` then only prints ``ends ... outside the window`` and the routed stage saves its database. Nothing checks the late side before the final stage, which stops only when the input change falls under its least. Tile 1 reads 29.6 ps against its least of 25 ps at -2.2 ps, so it passes up to 2.4 ps behind its boundary registers with the window broken, and a later tile 1 stops the build after routing. The plan's sentence that every build ends inside its window does not hold, and the tiles' SS gaps (+0.3 to +10.1 ps) cannot come down further, since the stages are already all SLVT.
      - medium
      - Lower the tiles' target by about 3 ps, so that the routed gap with LVT stages lands inside the window and the trim can move either way. Make the routed stage stop when a partition ends outside its window.
      - the routed stage's trim lines of the next top build, and the routed stage on a database whose window is moved 3 ps earlier, which must stop
@@ -496,10 +496,10 @@ No layout was built again, and the recording build of the same commit had not re
 These parts were worked through and found sound:
 
 * The correlation. After the second read of the constraints the routed stage reads hold at FF as +3.7 ps, and run 93's sign-off gives the same +3.7 ps at the same end (``u_tile2/ring_next_out_data[50]`` into ``g_ring[2].u_next_link.out_data[50]``). The verifier's inputs read within 0.04 ps of the sign-off on the final extraction.
-* The second read of the constraints. Written before and after it, the functional constraints hold 204 input delays each time, each port once, with the reference pin moved to the register that the extraction gives (``edge_data[0]`` from ``g_ring[0].u_next_link.out_data[32]`` to ``u_distributor.g_queue[3].u_queue.storage[14][12]``). The clocks stay propagated.
-* The hold margins. From run 87's tables the router's extraction against the sign-off's extraction gives a 90th percentile of 1.47 ps over the 500 ends under 20 ps, so 3 + 1.5 rounds up to 5 ps. Global route against the router's extraction gives 1.61 ps over 636 ends with the partitions' pins left out, as global route leaves them, so 5 + 1.6 rounds up to 7 ps. Every figure of the plan's table comes out again from the comparison script on run 87.
+* The second read of the constraints. Written before and after it, the functional constraints hold the same 204 input delay lines, a minimum and a maximum for each port and none twice, with the reference pin moved to the register that the extraction gives (``edge_data[0]`` from ``g_ring[0].u_next_link.out_data[32]`` to ``u_distributor.g_queue[3].u_queue.storage[14][12]``). The clocks stay propagated.
+* The hold margins. From run 87's tables the router's extraction against the sign-off's extraction gives a 90th percentile of 1.47 ps over the 500 ends under 20 ps, so 3 + 1.5 rounds up to 5 ps. Global route against the router's extraction gives 1.61 ps over 636 ends with the partitions' pins left out, as global route leaves them, so 5 + 1.6 rounds up to 7 ps. Every run 87 figure of the plan's table comes out again from the comparison script.
 * Hold at the partitions' pins on routed wires. In run 93 the router's own repair read +4.6 ps before it and added one hold buffer, and the rounds added none. The top's final DEF holds 192 hold buffers. On the final extraction the partitions' inputs hold by +22.0 ps or more at FF (tile 1, ``cfg_dist_shift[1]``) and +57.0 ps or more at SS.
-* The trim's limits. Over all-SLVT, all-LVT and all-RVT stages the clock slew at the partitions' pins stays between 11.0 and 31.2 ps at SS, so the limit of 60 ps at TT is not approached. The trim adds at most 16 SLVT cells. The window keeps every partition at most 4 ps ahead at FF, inside the outputs' 10 ps, and run 93 stands at most 3.1 ps ahead at FF and 6.8 ps at SS.
+* The trim's limits. Over all-SLVT, all-LVT and all-RVT stages the clock slew at the partitions' pins stays between 11.0 and 31.2 ps at SS, so the limit of 60 ps at TT is not approached. The trim adds at most 19 SLVT cells, one for each stage. The window keeps every partition at most 4 ps ahead at FF, inside the outputs' 10 ps, and run 93 stands at most 3.1 ps ahead at FF and 6.8 ps at SS.
 * The input budgets. Run 93's final stage reads 29.6 to 42.4 ps at the tiles and 45.3 ps at the verifier against least figures of 25 and 40 ps. Less 5 ps and rounded down to 5 ps they give 20 and 40 ps, so the constraints' 20 and 35 ps stand. At the late edge of the window tile 1 would read about 27.4 ps, still over its least. The FF reference register of each partition's file is the one that the resolved FF budgets name.
 * The setup margin. Weighted by clock sinks, run 93's SS gaps put the flat mean 2.2 ps after the top's own, inside the plan's -0.5 to +4.4 ps, and 5, 4.1 and 4.4 ps each round up to 5 ps.
 * The resolved budgets. Each of the twelve files gives every delay a reference pin (1,000 at the tile and 1,574 at the verifier), keeps the port drivers, and names the sign-off's files nowhere but in its generated-by comment, which the budget check skips.
