@@ -467,31 +467,31 @@ No layout was built again, and the recording build of the same commit had not re
      - medium
      - Lower the tiles' target by about 3 ps, so that the routed gap with LVT stages lands inside the window and the trim can move either way. Make the routed stage stop when a partition ends outside its window.
      - the routed stage's trim lines of the next top build, and the routed stage on a database whose window is moved 3 ps earlier, which must stop
-     - open: needs a change to the alignment settings and the trim
+     - fixed: the tiles' target is -21 ps, and the routed stage stops where a partition ends outside its window. In run 98 the tiles' routed gaps with LVT stages are -3.1 to -0.1 ps, inside the window, and the trim ends them at -3.9 to -3.5 ps. Run 99 is the routed stage on run 98's global route with the tiles' window moved to -12 to -8 ps, and it stopped on ``u_tile0`` 2.5 ps outside it
    * - H16
      - The margin of the rounds on the sign-off's extraction (3 ps) is said to cover port paths whose budgets count from one reference register for both corners. The data does not show that. In run 87 the worst optimism of the final stage's extraction against the sign-off (+2.3 ps) lies on all 80 compared inputs ``seg_data[*]`` of the verifier, from +2.28 to +2.31 ps, for example ``u_verifier/seg_data[90]`` at 41.34 against 39.03 ps. The chip's port paths differ by at most +1.34 ps (``edge_data[29]`` into ``u_edge_input.skid_record[37]``). In run 93 the same pins read within 0.04 ps of the sign-off (``seg_data[64]`` 30.20 against 30.17 ps), so the cause of the 2.3 ps at the verifier's pins is not known. Those pins take no hold repair before routing (``leave_partition_hold_to_routing``), so an offset there of this size is the one the rounds must cover.
      - low
      - Trace the offset at the verifier's inputs in run 87 (which view or clock slew each timer read there), and state the margin's cause in the plan (section Correlation of the top's timing) and in ``flow/top/top.mk`` from what the comparison shows.
      - ``make correlation-compare`` on release 1.2's top. The correlation folder of the copied build still holds run 87's tables, and its key names run 87's sign-off.
-     - open: cause not traced
+     - open: the plan and ``flow/top/top.mk`` now give the figure as measured on the verifier's inputs and say that its cause was not traced; the margin stays 3 ps, the worst figure rounded up
    * - H17
      - The rounds on the sign-off's extraction repair setup to a margin of 0 ps and run no design repair or antenna check after their own detailed routing, where the router's own repair does both in every round. After the last round ``still short after 3 rounds`` only prints, and the stage saves its database. The plan's setup margin of 15 ps keeps up to 4.4 ps for the flat mean clock coming later than the top's own at SS. So a chip input path that a round repairs to 0 ps would miss flat setup by up to 4.4 ps, and a hold buffer that a round adds on a long top net is not checked for slew or antennas before the sign-off. No build has exercised a round's repair: in run 93 the first round read setup +48.8 ps and hold 3.7 ps and added no cell.
      - low
      - Repair setup in the rounds to the top's margin less the router's extraction's optimism (10 ps), repair the design and check antennas after each round as the router's own repair does, and stop the stage when the rounds end short.
      - a routed stage whose rounds must repair, such as one with the router's own hold margin set to 0 ps
-     - open: not met in a build
+     - fixed: the rounds repair slew and load, repair setup to 5 ps (the flat mean clock's spread, since the router's extraction's part of the top's margin is covered by reading the sign-off's extraction itself), mend antennas after their own routing, and stop the stage when they end short. In run 98 round 1 added 4 cells and took hold from +2.7 to +3.4 ps. Run 100 is the routed stage with a hold margin of 50 ps and no rounds, and it stopped
    * - H18
      - The check added for H11 admits a partition that the tree leaves 20.4 to 20.7 ps before its target. The limit is one and a half stages of 13.6 ps (20.4 ps), but the loop stops adding stages once the gap is within half a stage, and a BUFx8 stage adds 13.7 to 13.9 ps as built (row H3). Such a partition takes one stage and is left 6.5 to 6.8 ps short of its target, where the slowest trim cell adds 3.5 ps (row H11), so the alignment stage stops with the window error that H11 describes. It would also leave the routed trim one stage to work on. No build has shown it, since run 93's tree left the tiles 51.8 to 56.8 ps and the verifier 41.4 ps before their targets.
      - low
      - Require two whole stages, for example a start at least one and a half stages plus 0.5 ps before the target, or count the stages that the loop would insert.
      - the alignment stage's ``align:`` lines of each top build
-     - open: not met in a build
+     - fixed: the stage asks for two whole stages (27.2 ps) before the target. Every build since run 86 left each partition 41 ps or more before its target, and run 91 stops as before
    * - H19
      - The documents do not follow release 1.2 in three places. The plan's section Spare cells still gives the top 3 + 11 = 14 groups, 266 spares (1.23%), 73.4 um in a straight line (run 77) and row H13 as open, while run 93's placement holds 3 + 14 = 17 groups and 323 spares, 1.60% of 20,157 function cells, with the farthest free point 64.0 um from a group along the axes. The table of runs lists the final-stage runs on release 1.1's top as runs 84 to 86, which the plan, the README and their record call runs 95 to 97, and the record still names ``Run 85`` for the run that stopped at all four tiles. Runs 84, 85, 87, 89, 90 and 93, which the plan, the Makefile and the commits cite for release 1.2's top, have no row and no record, so the plan's spread of the flat mean "in runs 86 to 93" names a run that the table gives to the input check. Rows H11 to H13 above still read open, though the changes claim them fixed.
      - low
      - Give the spare table and text the figures of run 93, number the runs once, add rows and a record for release 1.2's top runs, and update rows H11 to H13 with the runs that show them fixed.
      - reading the plan, the table of runs and the records against the logs of run 93
-     - open: needs a change to the documents
+     - fixed: the plan's spare table and text give run 93's figures, runs 84 to 100 are numbered once in the table of runs and in ``runs/release_1_2.rst``, and rows H11 to H13 name their runs
 
 These parts were worked through and found sound:
 

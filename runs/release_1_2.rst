@@ -49,6 +49,14 @@ Run    What it decided
        hold +3.7 ps, inputs 29.6 ps (tile 1) and 45.3 ps (verifier) after the reference clock.
 94     The spare report on run 93's placement with a limit of 50 um: it stops at 64.0 um along the
        axes, and passes with the limit of 80 um (row H13).
+98     After the review (rows H15 to H18): tiles' target -21 ps, two whole stages asked for, the routed
+       stage stopping outside a window, and rounds that keep 5 ps of setup and mend slew and antennas.
+       The tiles' routed gaps with LVT stages come to -3.1 to -0.1 ps and the trim ends every
+       partition inside its window; a round adds 4 cells and hold ends at +3.4 ps; 150 hold buffers.
+99     The routed stage with the tiles' window moved to -12 to -8 ps: it stops on ``u_tile0``, 2.5 ps
+       outside (row H15).
+100    The routed stage with a hold margin of 50 ps on the sign-off's extraction and no rounds: it
+       stops, still short (row H17).
 95-97  The final stage alone on release 1.1's top with the new input check (row H10): it passes with
        budgets of 15 and 30 ps, stops at every tile with a tile budget of 35 ps, and stops at tile 1
        and the verifier with the constraints' 20 and 35 ps (``runs/h10_input_check.rst``).

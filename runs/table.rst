@@ -105,6 +105,9 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 92    top         alignment, bad window: stop .         .         .          .            .      .             ``release_1_2``
 93    top         tile target -18 ps          +48.8     0         +3.7       .            .      .             ``release_1_2``
 94    top         spare reach 50 um: stop     .         .         .          .            .      .             ``release_1_2``
+98    top         after review H15 to H18      +23.5     0         +3.4       .            .      .             ``release_1_2``
+99    top         trim, bad window: stop      .         .         .          .            .      .             ``release_1_2``
+100   top         rounds short: stop          .         .         .          .            .      .             ``release_1_2``
 95    top         final stage, budgets 15/30  .         .         .          .            .      .             ``h10_input_check``
 96    top         final stage, tile 35: stop  .         .         .          .            .      .             ``h10_input_check``
 97    top         final stage: input stop     .         .         .          .            .      .             ``h10_input_check``
@@ -182,6 +185,6 @@ check that counts the change as the partitions' budgets do (design review, row H
 budgets of 15 and 30 ps, stops at every tile with a tile budget of 35 ps, and stops at tile 1 and
 the verifier with the constraints' 20 and 35 ps.
 
-Runs 84 to 94 change the top's flow on release 1.1's partitions (``release_1_2``). Their setup and
+Runs 84 to 94 and 98 to 100 change the top's flow on release 1.1's partitions (``release_1_2``). Their setup and
 hold are the sign-off's slack group where it ran (runs 84, 85, 87 and 90) and the final stage's report
-on the sign-off's extraction otherwise. Runs 91, 92 and 94 are checks seen to stop on bad settings.
+on the sign-off's extraction otherwise. Runs 91, 92, 94, 99 and 100 are checks seen to stop on bad settings.

@@ -32,12 +32,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     error [format "align: %s is %.1f ps late, more than the tree's lead allows for" $name [expr {$gap - $target}]]
   }
 
-  # Stop on a tree that leaves a partition early by less than one and a half stages. The stages only add
-  # delay, one whole stage or none leaves the trim too little reach to end within the window, and the
-  # routed trim needs stages to work on.
-  if {$target - $gap < 1.5 * $step} {
+  # Stop on a tree that leaves a partition early by less than two stages. The stages only add delay, one
+  # whole stage or none leaves the trim too little reach to end within the window, and the routed trim
+  # needs stages to work on. A stage as built can fall short of the nominal step, so a start of less than
+  # two steps could take a single stage.
+  if {$target - $gap < 2 * $step} {
     error [format "align: %s stands %.1f ps before its target, less than %.1f ps; lengthen the tree's lead" \
-      $name [expr {$target - $gap}] [expr {1.5 * $step}]]
+      $name [expr {$target - $gap}] [expr {2 * $step}]]
   }
 
   # Whole stages until the gap is within half a stage of the target

@@ -27,26 +27,27 @@ trim_alignment clk $::env(TOP_TRIM_FLAVOURS)
 report_block_balance clk {ss ff}
 
 # Repair again on the sign-off's extraction, which reads long straight runs and the clock trunks slower
-# than the router's own. Each round routes the new cells and extracts again.
+# than the router's own. Setup keeps the flat mean clock's spread in hand, since flat timing counts the
+# port budgets from it. Each round routes the new cells, mends their antennas and extracts again.
 set hold_scenes {func_ss func_ff shift_ss shift_ff}
 set setup_scenes {func_ss shift_ss}
 for {set round 1} {1} {incr round} {
   extract_top 5_2_route
   set hold [worst_slack min $hold_scenes]
   set setup [worst_slack max $setup_scenes]
-  puts [format "extracted: round %d, setup %.1f ps, hold %.1f ps against a margin of %.1f ps" \
-    $round $setup $hold $::env(TOP_HOLD_MARGIN_EXTRACTED)]
-  if {$hold >= $::env(TOP_HOLD_MARGIN_EXTRACTED) && $setup >= 0} {
+  puts [format "extracted: round %d, setup %.1f ps against %.1f ps, hold %.1f ps against %.1f ps" \
+    $round $setup $::env(TOP_SETUP_MARGIN_EXTRACTED) $hold $::env(TOP_HOLD_MARGIN_EXTRACTED)]
+  if {$hold >= $::env(TOP_HOLD_MARGIN_EXTRACTED) && $setup >= $::env(TOP_SETUP_MARGIN_EXTRACTED)} {
     break
   }
   if {$round > $::env(TOP_EXTRACTED_ROUNDS)} {
-    puts "extracted: still short after $::env(TOP_EXTRACTED_ROUNDS) rounds"
-    break
+    error "extracted: still short after $::env(TOP_EXTRACTED_ROUNDS) rounds"
   }
   set before [llength [[ord::get_db_block] getInsts]]
   global_route -start_incremental
-  if {$setup < 0} {
-    repair_timing -setup -setup_margin 0
+  repair_design {*}$::env(LAYOUT_REPAIR_DESIGN_OPTIONS)
+  if {$setup < $::env(TOP_SETUP_MARGIN_EXTRACTED)} {
+    repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_EXTRACTED)
   }
   repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_EXTRACTED) {*}$::env(LAYOUT_HOLD_OPTIONS)
   detailed_placement
@@ -54,6 +55,11 @@ for {set round 1} {1} {incr round} {
   puts "extracted: round $round added [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells"
   detailed_route -output_drc $build_dir/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
     -verbose 1
+  if {[check_antennas] > 0} {
+    repair_antennas
+    detailed_route -output_drc $build_dir/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+      -verbose 1
+  }
 }
 
 # Check and save

@@ -108,13 +108,16 @@ $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/6_final.odb: private export EXTRACT_VIA_RESI
 $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/6_final.odb: private export TOP_EXTRACT := $(TOP_EXTRACT)
 $(TOP_DIR)/5_2_route.key $(TOP_DIR)/6_final.key: flow/top/extract.tcl
 
-# Hold margin of the rounds that repair the routed top on that extraction, after the router's own
-# repair, and the most rounds. The extraction is the sign-off's own, and the margin covers what remains
-# between the two sessions, the worst 2.3 ps on port paths whose budgets count from one reference register
-# for both corners where the sign-off picks one for each (run 87), rounded up.
+# Margins of the rounds that repair the routed top on that extraction after the router's own repair,
+# and the most rounds. The extraction is the sign-off's own. The hold margin covers what remains between
+# the two sessions, the worst 2.3 ps (the verifier's seg_data inputs in run 87, untraced, which run 93
+# reads within 0.04 ps of the sign-off), rounded up. The setup margin is the flat mean clock's spread
+# (plan, section Clock alignment of the partitions), rounded up.
 TOP_HOLD_MARGIN_EXTRACTED := 3
+TOP_SETUP_MARGIN_EXTRACTED := 5
 TOP_EXTRACTED_ROUNDS := 3
 $(TOP_DIR)/5_2_route.odb: private export TOP_HOLD_MARGIN_EXTRACTED := $(TOP_HOLD_MARGIN_EXTRACTED)
+$(TOP_DIR)/5_2_route.odb: private export TOP_SETUP_MARGIN_EXTRACTED := $(TOP_SETUP_MARGIN_EXTRACTED)
 $(TOP_DIR)/5_2_route.odb: private export TOP_EXTRACTED_ROUNDS := $(TOP_EXTRACTED_ROUNDS)
 
 # Furthest in ps that a partition's registers may be clocked ahead of their boundary registers at FF, once
@@ -144,8 +147,9 @@ $(TOP_DIR)/6_final.odb: private export BLOCK_REFERENCES = $(TOP_BLOCK_REFERENCES
 # two stages are chosen, and the most stages on one partition's clock pin.
 # The stages are built LVT, so that the routed trim below can move each of them either way by its
 # threshold flavour. On the sign-off's extraction the routed wires close the gap at FF by 17.6 to 19.8 ps
-# at the tiles and by 6.0 to 6.4 ps at the verifier (runs 90 and 93), so the targets put the routed gaps
-# near the top of the trim's window with the stages still LVT.
+# at the tiles and by 6.0 to 6.4 ps at the verifier (runs 90 and 93). A tile's stages all made SLVT move it
+# 3.4 to 4.2 ps earlier, and the routed gaps move by up to 5.7 ps between builds, so the targets put the
+# routed gaps with LVT stages near the middle of the trim's reach.
 # The verifier's tree left it from 5.8 to 32 ps early with the tiles' lead (runs 77 and 85), so it takes a
 # longer lead, and every partition stands early by at least one and a half stages for the trim.
 TOP_BLOCK_LEAD_SS_vote_tile := 45
@@ -157,7 +161,7 @@ $(TOP_DIR)/4_0_tree.odb: private export TOP_BLOCK_LEAD_SS_vote_tile := $(TOP_BLO
 $(TOP_DIR)/4_0_tree.odb: private export TOP_BLOCK_LEAD_FF_vote_tile := $(TOP_BLOCK_LEAD_FF_vote_tile)
 $(TOP_DIR)/4_0_tree.odb: private export TOP_BLOCK_LEAD_SS_verifier := $(TOP_BLOCK_LEAD_SS_verifier)
 $(TOP_DIR)/4_0_tree.odb: private export TOP_BLOCK_LEAD_FF_verifier := $(TOP_BLOCK_LEAD_FF_verifier)
-TOP_BLOCK_TARGET_vote_tile := -18
+TOP_BLOCK_TARGET_vote_tile := -21
 TOP_BLOCK_TARGET_verifier := -13
 TOP_ALIGN_BUFFER := BUFx8_ASAP7_75t_L
 TOP_ALIGN_STEP := 13.6
@@ -205,7 +209,7 @@ $(eval $(call top_stage,4_1_cts,cts.tcl,4_0_tree,$(TOP_ALIGN_SETTINGS),cts))
 $(eval $(call top_stage,4_2_repair,repair.tcl,4_1_cts,$(TOP_SETUP_MARGIN) $$(LAYOUT_REPAIR_DESIGN_OPTIONS) $(TOP_SLEW_MARGIN),repair))
 $(eval $(call top_stage,4_3_hold,hold.tcl,4_2_repair,$$(HOLD_MARGIN_PLACED) $$(LAYOUT_HOLD_OPTIONS),hold))
 $(eval $(call top_stage,5_1_grt,grt.tcl,4_3_hold,$(TOP_GRT_ADJUSTMENTS) $(TOP_SETUP_MARGIN) $$(HOLD_MARGIN_GRT_eggplant_fpd) $$(LAYOUT_HOLD_OPTIONS) $(TOP_SLEW_MARGIN),grt))
-$(eval $(call top_stage,5_2_route,route.tcl,5_1_grt,$(TOP_SETUP_MARGIN) $$(HOLD_MARGIN_ROUTED_eggplant_fpd) $$(LAYOUT_HOLD_OPTIONS) $(TOP_LONG_NET_SETTINGS) $(TOP_EXTRACT_SETTINGS) $(TOP_HOLD_MARGIN_EXTRACTED) $(TOP_EXTRACTED_ROUNDS) $(TOP_TRIM_SETTINGS),route route_repair))
+$(eval $(call top_stage,5_2_route,route.tcl,5_1_grt,$(TOP_SETUP_MARGIN) $$(HOLD_MARGIN_ROUTED_eggplant_fpd) $$(LAYOUT_HOLD_OPTIONS) $(TOP_LONG_NET_SETTINGS) $(TOP_EXTRACT_SETTINGS) $(TOP_HOLD_MARGIN_EXTRACTED) $(TOP_SETUP_MARGIN_EXTRACTED) $(TOP_EXTRACTED_ROUNDS) $(TOP_TRIM_SETTINGS) $$(LAYOUT_REPAIR_DESIGN_OPTIONS),route route_repair))
 $(eval $(call top_stage,5_3_fill,fill.tcl,5_2_route,$$(FILL_CELLS),fill))
 $(eval $(call top_stage,6_final,final.tcl,5_3_fill,$(TOP_EXTRACT_SETTINGS) $(TOP_BLOCK_BALANCE) $(TOP_BLOCK_INPUT_MIN_vote_tile) $(TOP_BLOCK_INPUT_MIN_verifier) $(TOP_INPUT_ALLOWANCE),final))
 
