@@ -579,14 +579,14 @@ On built databases it took 45 s with two threads.
      - Abstract with the notch cut out of its obstructions
    * - ``eggplant_fpd_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - Timing models, each written in a session with one corner and the partitions' views of that corner, from constraints without input drivers
-   * - ``eggplant_fpd_func.sdc``, ``eggplant_fpd_shift.sdc``
-     - Constraints of each mode with every budget and reference pin resolved, so that they read without the sign-off helpers
+   * - ``eggplant_fpd_func_ss.sdc`` to ``eggplant_fpd_shift_ff.sdc``
+     - Constraints of each mode at each corner with every budget and reference pin resolved, so that they read without the sign-off helpers. The register nearest the mean clock differs between corners (three different registers in ``func`` on release 1.2's top), so each corner has its own file.
    * - ``vote_tile_func_ss.sdc`` to ``vote_tile_shift_ff.sdc``, ``verifier_func_ss.sdc`` to ``verifier_shift_ff.sdc``
      - The partitions' budgets, one file per mode and corner (``func`` and ``shift`` at ``ss``, ``tt`` and ``ff``), resolved on the routed partition with the port drivers kept
    * - ``eggplant_fpd.v``, ``vote_tile.v``, ``verifier.v``
      - Routed netlists of every level
    * - ``eggplant_fpd.spef``, ``vote_tile_ss.spef`` (and ``_tt``, ``_ff``), ``verifier_ss.spef`` (and ``_tt``, ``_ff``)
-     - Extracted parasitics of every level. The kit has one set of RC rules, so the top has one file for all corners.
+     - Extracted parasitics of every level. The kit has one set of RC rules, so the top has one file for all corners, extracted as the sign-off extracts it.
    * - ``MANIFEST``
      - Each file with its size, digest and source, and the repository revision
 

@@ -34,7 +34,7 @@ define handoff_rules
 HANDOFF_BLOCK_LIBS_$(1) = $(foreach corner,$(CORNERS),$(2)/vote_tile_$(corner).lib $(BUILD)/verifier/verifier_$(corner).lib)
 HANDOFF_TOP_VIEWS_$(1) = $(BUILD)/handoff/$(1)/eggplant_fpd.lef \
   $(foreach corner,$(CORNERS),$(BUILD)/handoff/$(1)/eggplant_fpd_$(corner).lib) \
-  $(foreach mode,$(HANDOFF_MODES),$(BUILD)/handoff/$(1)/eggplant_fpd_$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(BUILD)/handoff/$(1)/eggplant_fpd_$(mode)_$(corner).sdc))
 
 # Session environment of the top's views
 $(BUILD)/handoff/$(1)/%: export LEVEL := eggplant_fpd
@@ -54,7 +54,7 @@ $(BUILD)/handoff/$(1)/views.key: $(BUILD)/eggplant_fpd/6_final.odb $$(HANDOFF_BL
 	  constraints/eggplant_fpd.sdc $$(FLOW_COMMON),$$(CORNERS) $$(HANDOFF_MODES) $$(LAYOUT_SETTINGS))
 $$(HANDOFF_TOP_VIEWS_$(1)) &: $(BUILD)/handoff/$(1)/views.key
 	@mkdir -p $(BUILD)/handoff/$(1)/sessions
-	$(foreach view,$(CORNERS) $(HANDOFF_MODES),VIEW=$(view) $(call run_layout,flow/top/views.tcl,$(BUILD)/handoff/$(1)/sessions/views_$(view).log)
+	$(foreach view,$(CORNERS) $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(CORNERS))),VIEW=$(view) $(call run_layout,flow/top/views.tcl,$(BUILD)/handoff/$(1)/sessions/views_$(view).log)
 	)
 	@grep -h "^views:" $(BUILD)/handoff/$(1)/sessions/views_*.log
 
@@ -85,8 +85,9 @@ $(BUILD)/handoff/$(1)/MANIFEST: $$(HANDOFF_FILES_$(1)) scripts/handoff_manifest.
 	  --entry eggplant_fpd.lef $(BUILD)/eggplant_fpd/6_final.odb "abstract, flow/top/views.tcl" \
 	  $$(foreach corner,$$(CORNERS),--entry eggplant_fpd_$$(corner).lib $(BUILD)/eggplant_fpd/6_final.odb \
 	    "timing model at $$(corner) with the partitions' $$(corner) views, flow/top/views.tcl") \
-	  $$(foreach mode,$$(HANDOFF_MODES),--entry eggplant_fpd_$$(mode).sdc constraints/eggplant_fpd.sdc \
-	    "mode $$(mode) resolved on the routed top, flow/top/views.tcl") \
+	  $$(foreach mode,$$(HANDOFF_MODES),$$(foreach corner,$$(CORNERS),\
+	    --entry eggplant_fpd_$$(mode)_$$(corner).sdc constraints/eggplant_fpd.sdc \
+	      "mode $$(mode) resolved at $$(corner) on the routed top, flow/top/views.tcl")) \
 	  --entry eggplant_fpd.v $(BUILD)/eggplant_fpd/6_final.v "top final stage" \
 	  --entry eggplant_fpd.spef $(BUILD)/eggplant_fpd/6_final.spef "top final stage extraction" \
 	  --entry vote_tile.v $(2)/vote_tile.v "tile views" \

@@ -6,13 +6,12 @@ set view $::env(VIEW)
 set handoff_dir $::env(HANDOFF_DIR)
 file mkdir $handoff_dir/sessions
 
-# Load one corner alone, so that its view takes no delay of another corner.
-# A mode's constraints are written from the slow corner.
-if {$view in {func shift}} {
-  set corner ss
-} else {
-  set corner $view
-}
+# Load one corner alone, so that its view takes no delay of another corner. A mode's constraints are
+# written at each corner, since the reference register of the port budgets, and with it the credit for
+# their shared clock path, is picked at each corner.
+set mode ""
+set corner $view
+regexp {^(func|shift)_(ss|tt|ff)$} $view -> mode corner
 read_views
 read_top_libraries $corner
 read_db $build_dir/6_final.odb
@@ -23,10 +22,10 @@ read_spef $build_dir/6_final.spef
 set ::clock_tree_built 1
 
 # Write a mode's constraints with every budget and reference pin resolved
-if {$view in {func shift}} {
-  read_constraints $view
+if {$mode ne ""} {
+  read_constraints $mode
   write_sdc $handoff_dir/${level}_$view.sdc
-  puts "views: constraints of mode $view written"
+  puts "views: constraints of mode $mode written at $corner"
   exit
 }
 
