@@ -74,8 +74,16 @@ FLAT_ARGUMENTS = --top $(CHECK_TOP) $(FLAT_VIEWS) --libs ss "$(SS_LIBS) $(CHECK_
   --libs ff "$(FF_LIBS) $(CHECK_MACRO_LIBS)" --tool "$(CHECK_LAYOUT)" --views_tool "$(CHECK_LAYOUT)" \
   --threads $(CHECK_THREADS)
 
-flat-timing: $(FLAT_DEPENDS)
-	$(PYTHON) scripts/timing/flat_timing.py $(FLAT_ARGUMENTS) --sdc constraints/$(CHECK_TOP).sdc \
+# Routed flat timing reads the top's hand-off constraints of each mode and corner, whose port budgets count
+# from the mean clock at the top's own registers, where every port path begins or ends (plan, section
+# Clock alignment of the partitions). The top's constraints read flat would count them from the mean over
+# the partitions' registers too, which the partitions' alignment moves.
+FLAT_SDC = $(if $(FLAT_ROUTED),$(BUILD)/handoff/frozen/$(CHECK_TOP)_{mode}_{corner}.sdc,constraints/$(CHECK_TOP).sdc)
+FLAT_SDC_DEPENDS = $(if $(filter 1,$(CHECK_DEPENDS)),$(if $(FLAT_ROUTED),\
+  $(foreach mode,func shift,$(foreach corner,ss ff,$(BUILD)/handoff/frozen/$(CHECK_TOP)_$(mode)_$(corner).sdc))))
+
+flat-timing: $(FLAT_DEPENDS) $(FLAT_SDC_DEPENDS)
+	$(PYTHON) scripts/timing/flat_timing.py $(FLAT_ARGUMENTS) --sdc '$(FLAT_SDC)' \
 	  --build $(CHECKS2_DIR)/flat_timing
 
 # Flat timing check with the core clock cut to a tenth, in the functional mode

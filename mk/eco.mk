@@ -167,11 +167,14 @@ eco-fourstate: $(if $(filter 1,$(CHECK_DEPENDS)),$(ECO_SOURCES))
 ECO_FLAT_VIEWS = --routed eggplant_fpd $(ECO_TOP_FROZEN)/6_final.v $(ECO_TOP_FROZEN)/$(FLAT_SPEF) \
   --routed vote_tile $(ECO_DIR)/6_final.v $(ECO_DIR)/$(FLAT_SPEF) \
   --routed verifier $(ECO_LEVELS)/verifier/6_final.v $(ECO_LEVELS)/verifier/$(FLAT_SPEF)
-eco-flat-timing: $(ECO_CHECK_TOP)
+# The constraints are the ECO hierarchy's hand-off constraints, as flat-timing reads the frozen one's
+ECO_FLAT_SDC_DEPENDS = $(if $(filter 1,$(CHECK_DEPENDS)),\
+  $(foreach mode,func shift,$(foreach corner,ss ff,$(BUILD)/handoff/eco/eggplant_fpd_$(mode)_$(corner).sdc)))
+eco-flat-timing: $(ECO_CHECK_TOP) $(ECO_FLAT_SDC_DEPENDS)
 	$(PYTHON) scripts/timing/flat_timing.py --top eggplant_fpd $(ECO_FLAT_VIEWS) \
 	  --libs ss "$(SS_LIBS) $(CHECK_MACRO_LIBS)" --libs ff "$(FF_LIBS) $(CHECK_MACRO_LIBS)" \
 	  --tool "$(CHECK_LAYOUT)" --views_tool "$(CHECK_LAYOUT)" --threads $(CHECK_THREADS) \
-	  --sdc constraints/eggplant_fpd.sdc --build $(ECO_CHECKS_DIR)/flat_timing
+	  --sdc '$(BUILD)/handoff/eco/eggplant_fpd_{mode}_{corner}.sdc' --build $(ECO_CHECKS_DIR)/flat_timing
 
 # IR drop of each level against its share, from the whole sign-off runs of the ECO tile and the ECO top
 eco-ir-budget:

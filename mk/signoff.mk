@@ -37,7 +37,10 @@ signoff-eggplant_fpd: layout-eggplant_fpd | signoff-vote_tile signoff-verifier
 # once their layouts stand, beside the sign-off runs
 .PHONY: ir-budgets
 signoff: ir-budgets
-own-checks: layout-eggplant_fpd eco eco-top
+# Flat timing reads the top's hand-off constraints of both hierarchies
+OWN_CHECK_CONSTRAINTS = $(foreach hierarchy,frozen eco,$(foreach mode,func shift,$(foreach corner,ss ff,\
+  $(BUILD)/handoff/$(hierarchy)/eggplant_fpd_$(mode)_$(corner).sdc)))
+own-checks: layout-eggplant_fpd eco eco-top $(OWN_CHECK_CONSTRAINTS)
 	@status=0; \
 	$(MAKE) --no-print-directory -k project-checks checks checks-bad-cases CHECK_DEPENDS=0 || status=1; \
 	$(MAKE) --no-print-directory -k eco-checks CHECK_DEPENDS=0 || status=1; \

@@ -107,7 +107,8 @@ def main():
     parser.add_argument("--libs", nargs=2, action="append", required=True, metavar=("CORNER", "LIBERTY_LIST"),
                         help="a corner and its Liberty files, separated by spaces")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
-    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--sdc", required=True,
+                        help="the top's constraints ({mode} and {corner} in the path stand for the mode and corner)")
     parser.add_argument("--tool", default="sta -no_init -exit", help="the timing command that runs a Tcl script")
     parser.add_argument("--views_tool", default="openroad -exit -no_init", help="the command for placed views")
     parser.add_argument("--paths", type=int, default=10)
@@ -122,8 +123,10 @@ def main():
     corners = {corner: libraries.split() for corner, libraries in args.libs}
     routed_files = [entry[1] for entry in args.routed] + \
         [entry[2].replace("{corner}", corner) for entry in args.routed for corner in corners]
+    constraints = [args.sdc.replace("{mode}", mode).replace("{corner}", corner)
+                   for mode in args.modes for corner in corners]
     for path in routed_files + [entry[1] for entry in args.placed] + \
-            [library for libraries in corners.values() for library in libraries] + [args.sdc]:
+            [library for libraries in corners.values() for library in libraries] + constraints:
         if not os.path.exists(path):
             fail(f"missing input {path}")
     if bool(args.routed) == bool(args.placed):
@@ -170,7 +173,7 @@ def main():
             log = os.path.join(args.build, f"{mode}_{corner}.log")
             env = dict(os.environ, FLAT_LIBS=" ".join(libraries), FLAT_NETLISTS=" ".join(netlists),
                        FLAT_TOP=args.top, FLAT_SPEFS=" ".join(spefs).replace("{corner}", corner),
-                       FLAT_MODE=mode, FLAT_SDC=args.sdc,
+                       FLAT_MODE=mode, FLAT_SDC=args.sdc.replace("{mode}", mode).replace("{corner}", corner),
                        FLAT_PROPAGATED="1" if args.routed else "0", FLAT_PATHS=str(args.paths),
                        FLAT_INSTANCES=" ".join(name for name, _ in instances), FLAT_THREADS=str(args.threads))
             text, seconds = run(shlex.split(args.tool) + [os.path.join(here, "flat_timing.tcl")], log, env)
