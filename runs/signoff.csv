@@ -1,34 +1,34 @@
 name,figure,value
 eggplant_fpd,bench_cycles,110896
 eggplant_fpd,bench_worst_cycles_per_edge,3
-eggplant_fpd,cell_area_um2,3355.82
+eggplant_fpd,cell_area_um2,3308.89
 eggplant_fpd,core_area_um2,155592
 eggplant_fpd,die_area_um2,157314
 eggplant_fpd,excepted_endpoints,296
 eggplant_fpd,exceptions,7
-eggplant_fpd,hold_slack_ns,0.016624
+eggplant_fpd,hold_slack_ns,0.00334
 eggplant_fpd,max_delays_ns,16
 eggplant_fpd,period_ns,1
-eggplant_fpd,power_mw,145.992
-eggplant_fpd,setup_slack_ns,0.052486
+eggplant_fpd,power_mw,146.08
+eggplant_fpd,setup_slack_ns,0.021947
 eggplant_fpd,synth_cells,16559
 eggplant_fpd,timed_endpoints,23348
-eggplant_fpd,wire_length_um,335740
+eggplant_fpd,wire_length_um,334969
 eggplant_fpd_eco,bench_cycles,110896
 eggplant_fpd_eco,bench_worst_cycles_per_edge,3
-eggplant_fpd_eco,cell_area_um2,3355.82
+eggplant_fpd_eco,cell_area_um2,3308.89
 eggplant_fpd_eco,core_area_um2,155592
 eggplant_fpd_eco,die_area_um2,157314
 eggplant_fpd_eco,excepted_endpoints,296
 eggplant_fpd_eco,exceptions,7
-eggplant_fpd_eco,hold_slack_ns,0.016256
+eggplant_fpd_eco,hold_slack_ns,0.003534
 eggplant_fpd_eco,max_delays_ns,16
 eggplant_fpd_eco,period_ns,1
-eggplant_fpd_eco,power_mw,146.154
-eggplant_fpd_eco,setup_slack_ns,0.052486
+eggplant_fpd_eco,power_mw,146.241
+eggplant_fpd_eco,setup_slack_ns,0.021947
 eggplant_fpd_eco,synth_cells,16559
 eggplant_fpd_eco,timed_endpoints,23348
-eggplant_fpd_eco,wire_length_um,335740
+eggplant_fpd_eco,wire_length_um,334969
 verifier,bench_cycles,110896
 verifier,bench_worst_cycles_per_edge,3
 verifier,cell_area_um2,7294.96

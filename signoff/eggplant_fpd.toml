@@ -379,8 +379,8 @@ module = "vote_tile_segments"
 text = ["default: state <= IDLE;"]
 reason = "the segment state resets to IDLE and every arm assigns one of the seven coded states, so the eighth code never occurs"
 
-# Release 1.1 cuts hold padding at its causes and adds spare cells, and must not cost power: the
-# workload's power stays at or under release 1.0's figure (runs/signoff.csv of that release)
+# Release 1.2 changes the top's clock and margins, and must not cost power: the workload's power
+# stays at or under release 1.1's figure (runs/signoff.csv of that release)
 [[goal]]
 figure = "power_mw"
-max = 146.197
+max = 145.9924

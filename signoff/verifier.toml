@@ -53,8 +53,8 @@ output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# Release 1.1 cuts hold padding at its causes and adds spare cells, and must not cost power: the
-# workload's power stays at or under release 1.0's figure (runs/signoff.csv of that release)
+# Release 1.2 changes the top's clock and margins, and must not cost power: the workload's power
+# stays at or under release 1.1's figure (runs/signoff.csv of that release)
 [[goal]]
 figure = "power_mw"
-max = 34.923
+max = 34.8892
