@@ -10,15 +10,14 @@ candidate record per L.
 
 The design is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) in three levels: the top
 `eggplant_fpd`, four instances of the hardened partition `vote_tile` and one hardened `verifier`, with
-40 SRAMs. Release 1.0 is commit `45557fb`. Release 1.1 cuts the hold padding at its causes and adds
-spare cells to every level. Its figures come from its second recording build, one call of
-`make -k -j4 signoff` from an empty folder at commit `bb1b129` (runs 74 to 78,
-`runs/release_1_1.rst`): the tile, the verifier and the ECO tile reach **SIGNOFF PASS**, and both
-tops are **SIGNOFF OPEN** on their mutant checks alone, the `tool:` rows that release 1.0 also left
-open. The release build at the release bars, one call of
-`make -k -j4 signoff SIGNOFF_FLAGS=--release` from an empty folder at the release commit `986ac1d`
-(runs 79 to 83), reproduced every recorded figure: the tile, the verifier and the ECO tile pass, and
-both tops fail on their mutants alone, as release 1.0's did. Neither release is signed off.
+40 SRAMs. Release 1.0 is commit `45557fb` and release 1.1 commit `986ac1d`. Release 1.2 keeps their
+RTL and partitions and changes the top: it extracts its routed wires as the sign-off does, aligns each
+partition's clock at both corners with a trim on the routed wires, derives its margins from that, and
+hands the partition budgets off as plain constraints (`runs/release_1_2.rst`). Its figures come from
+its recording build, one call of `make -k -j4 signoff` from an empty folder at commit `8d520ef`
+(runs 101 to 105): the tile, the verifier and the ECO tile reach **SIGNOFF PASS**, and both tops are
+**SIGNOFF OPEN** on their mutant checks, the `tool:` rows of earlier releases, and on their power
+goals, which stand 0.087 mW over release 1.1's (`signoff/pending`). No release is signed off.
 
 ![Top-level layout](runs/eggplant_fpd_final.png)
 
@@ -26,60 +25,43 @@ The die is an L whose notch, the northeast quarter of the bounding box, holds th
 The four tiles stand in a row over a band of top logic along the south edge, and the verifier sits
 above tiles 0 and 1.
 
-## Release 1.1 against release 1.0
+## Targets and results of release 1.2
 
-Release 1.1 keeps the RTL of release 1.0 and changes its layout: hold repair margins derived for
-each estimate from the router's slack against the sign-off's, minimum outside delays on the
-partitions' ports, the top's clock tree aligned with each partition at FF by whole delay stages and
-a trim, a final stage that stops when a partition's budgets no longer hold, a hold repair that pads
-only the ends under its margin, repairs that take no x4 scan flop from global route on (from
-placement on in the verifier), and 19-cell groups of spare cells in every level (plan, sections
-Hold budgets and margins, Workload power of release 1.1, and Spare cells). The release 1.1 column
-comes from the second recording build at commit `bb1b129` (runs 74 to 78); release 1.0's from its
-release build, with its hold buffers and their area counted on release 1.0 built again from its
-commit (runs 51 to 53).
+"Tile", "verifier", "ECO tile", "top" and "ECO top" are the whole sign-off runs of the recording build
+(runs 101, 102, 103, 104 and 105). Flat timing is the own check on the same layouts, read with the
+top's hand-off constraints (run 98, whose layouts the recording build repeats). Power and IR drop rest
+on the SRAMs' typical-only views and stated power, so they are estimates. The project's own goals of
+this release are marked.
 
-| Figure | Release 1.0 | Release 1.1 |
-|---|---|---|
-| Hold buffers in the chip (four tiles, verifier, top) | 8,718 | 1,912 |
-| Hold buffers: tile, verifier, top | 846, 1,448, 3,886 | 150, 402, 910 |
-| Area of the hold buffers: tile, verifier, top | 73.6, 128.0, 279.5 um2 | 13.3, 30.9, 62.0 um2 |
-| Cell area: tile, verifier, top (sign-off) | 6,046, 7,376, 3,493 um2 | 6,020, 7,295, 3,356 um2 |
-| Spare cells: tile, verifier, top | none | 380, 437, 266 (20, 23 and 14 groups) |
-| Setup / hold, tile | +16.0 / +12.3 ps | +17.5 / +3.9 ps, SIGNOFF PASS |
-| Setup / hold, verifier | +33.1 / +13.2 ps | +31.8 / +4.2 ps, SIGNOFF PASS |
-| Setup / hold, top | +49.2 / +14.5 ps | +52.5 / +16.6 ps, SIGNOFF OPEN (mutants) |
-| Setup / hold, ECO tile | +14.8 / +12.8 ps | +17.3 / +0.4 ps, SIGNOFF PASS, 3.72% changed |
-| Flat timing, setup / hold | +14.4 / +13.8 ps | +17.1 / +5.1 ps |
-| Workload power: tile, verifier, top with partitions | 25.72, 34.92, 146.20 mW | 25.63, 34.89, 145.99 mW |
-| Workload power: ECO tile, top with it | 25.75, 146.33 mW | 25.67, 146.15 mW |
-| Partitions' clock gap at FF against their boundary registers | tiles 20 to 23 ps ahead, verifier 7 ps ahead | tiles 5.9 to 13.1 ps behind, verifier 7.5 ps behind; inputs change 21.1 ps (tile 1) and 35.5 ps (verifier) after the reference register's clock as the partitions' budgets count it, only 1.1 and 0.5 ps over their budgets of 20 and 35 ps where 5 ps are kept for the tree's movement (runs 95 to 97, review row H10) |
-
-## Targets and results of release 1.0
-
-Every figure comes from the release build of commit `45557fb` (`runs/release_1_0.rst`), one call
-of `make -k -j4 signoff SIGNOFF_FLAGS=--release` from an empty folder. "Tile", "verifier", "top"
-and "ECO" are the whole sign-off runs of the tile, the verifier, the top and the ECO tile there,
-"flat" and "checks" the own checks of the same build, and "bench" the testbench in Verilator.
-Power and IR drop rest on the SRAMs' typical-only views and stated power, so they are estimates.
-
-| Target (specification) | Limit | Measured | Run |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.0 ns, slack >= 0 | tile +16.0 ps, verifier +33.1 ps, top +49.2 ps, ECO +14.8 ps, flat +14.4 ps (ECO hierarchy +14.5 ps) | tile, verifier, top, ECO, flat |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +12.3 ps, verifier +13.2 ps, top +14.5 ps, ECO +12.8 ps, flat +13.8 ps (ECO hierarchy +13.7 ps) | tile, verifier, top, ECO, flat |
-| Scan shift at 100 MHz | slack >= 0 | flat +788.4 ps setup, +13.8 ps hold; every chain shifts (44,701 flops, 44,661 with the ECO) | flat, checks |
-| Sustained edge rate, slower pass, all edges in one tile | <= 3.0 cycles per edge | 3.000 | bench (test=workload) |
-| SLVT share of cells | <= 28% | tile 3.9%, verifier 6.4%, top 0.6% of the synthesized cells | checks |
-| Starting utilization | tile 54%, verifier 52% | 53.8%, 52.0% | checks |
-| Channels between partitions | <= 12 um | 4.374 um between tiles, 11.988 um under the verifier | checks |
-| Channel nets against tracks | < 60% | 57.0% in the channel under the verifier | checks |
-| Routing layers | partitions M1-M6, top M7, M8-M9 power | met; top nets cross partitions on M7 north to south only | tile, verifier, top |
-| Static IR drop | 2% per partition, 1% top, 3% per rail | tile 0.27%, verifier 0.44%, top 0.70% with the partitions' power (146.2 mW); stacked 0.97% over a tile and 1.14% over the verifier (`make ir-budget`) | tile, verifier, top |
-| DRC, LVS | no class beyond a stock block's | tile and verifier clean, LVS passes; top clean on 324 of its 1,620 windows, LVS passes | tile, verifier, top |
-| Outline (locked goal) | as fixed at RTL freeze | 15,287 um2, 24,581 um2, 157,314 um2 bounding box | tile, verifier, top |
-| Changed instances of the ECO | < 5% of 38,446 | 1,212 (3.15%), and 840 kept cells with a pin on a new net | ECO |
-| Coverage (all runs) | 90% lines and branches | tile 99.2%, 98.0%; verifier 98.7%, 98.1%; top 98.9%, 97.9% | tile, verifier, top |
-| Mutants | 26 of 30, 14 of 20 in control | tile 26 and 19, verifier 27 and 16, ECO tile 27 and 19, top 25 and 19 with all five survivors proved unreachable, the same with the ECO tile | tile, verifier, ECO, top, `make formal` |
+| Core clock at SS, 5% OCV, 30 ps setup uncertainty | slack >= 0 | tile +17.5 ps, verifier +31.8 ps, top +21.9 ps, ECO tile +17.3 ps, ECO top +21.9 ps, flat +19.5 ps | 101 to 105, 98 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +3.9 ps, verifier +4.2 ps, top +3.3 ps, ECO tile +0.4 ps, ECO top +3.5 ps, flat +3.0 ps | 101 to 105, 98 |
+| Sustained edge rate, slower pass, all edges in one tile | <= 3.0 cycles per edge | 3.000 | 104 (bench) |
+| Static IR drop | 2% per partition, 1% top, 3% per rail | tile 0.27%, verifier 0.49%, top 0.70%; stacked 0.97% over a tile and 1.19% over the verifier | 101, 102, 104 |
+| Changed instances of the ECO | < 5% of 38,053 | 3.72% | 103 |
+| Coverage | 90% lines and branches | tile 99.2%, 98.0%; verifier 98.7%, 98.1%; top 98.9%, 97.9% | 101, 102, 104 |
+| Mutants | 26 of 30, 14 of 20 in control | tile 26 and 19, verifier 27 and 16, ECO tile 27 and 19; top 25 and 19, its five survivors proved unreachable (`tool:` row) | 101 to 105 |
+| Top's setup margin (own goal) | <= 20 ps | 15 ps | plan |
+| Top's hold margins (own goal) | <= 9 ps at global route, <= 6 ps extracted | 7 ps at global route, 5 ps on the router's extraction, 3 ps on the sign-off's | plan |
+| Router's worst hold optimism at the top, extracted (own goal) | < 6 ps | +1.0 ps on the final stage's extraction; +6.6 ps on the router's own, which only its intermediate repair reads | 104 |
+| Hold buffers (own goal) | top <= 450, chip <= 1,500 | top 150, chip 1,152 (tile 150, verifier 402) | 101, 102, 104 |
+| Workload power (own goal) | release 1.1's figures | tile 25.625 mW, verifier 34.889 mW, ECO tile 25.665 mW met; top 146.080 mW against 145.992 mW and ECO top 146.241 mW against 146.154 mW missed | 101 to 105 |
+| Partitions' clock gap at FF and SS | budgets hold at FF | FF: tiles -3.9 to -3.5 ps, verifier -1.7 ps; SS: tiles +0.1 to +10.8 ps, verifier -6.6 ps | 104 |
+| Earliest register-driven input change after the reference clock at FF | budget + 5 ps (25 and 40 ps) | tiles 29.4 ps (tile 1) and more, verifier 43.2 ps | 104 |
+| Spare cells | 1% of placed cells, reach | tile 380, verifier 437, top 323 (17 groups within 64.0 um along the axes) | 101, 102, 104 |
+
+## Releases compared
+
+| Figure | Release 1.0 | Release 1.1 | Release 1.2 |
+|---|---|---|---|
+| Hold buffers: tile, verifier, top; chip | 846, 1,448, 3,886; 8,718 | 150, 402, 910; 1,912 | 150, 402, 150; 1,152 |
+| Setup / hold, top | +49.2 / +14.5 ps | +52.5 / +16.6 ps | +21.9 / +3.3 ps |
+| Flat timing, setup / hold | +14.4 / +13.8 ps | +17.1 / +5.1 ps | +19.5 / +3.0 ps |
+| Top's setup margin; hold margins at global route and extracted | 10; 10 and 10 ps | 45; 18 and 17 ps | 15; 7 and 5 (3 on the sign-off's extraction) ps |
+| Partitions' clock gap at FF, SS | tiles 20 to 23 ps ahead | tiles +5.9 to +13.1 and +30.7 to +47.4 ps | tiles -3.9 to -3.5 and +0.1 to +10.8 ps |
+| Workload power: tile, verifier, top with partitions | 25.72, 34.92, 146.20 mW | 25.63, 34.89, 145.99 mW | 25.63, 34.89, 146.08 mW |
+| Verdicts | tile, verifier, ECO tile PASS; tops open on mutants | the same | the same, the tops also open on their power goals |
 
 ## Status
 
@@ -88,31 +70,34 @@ utilization targets: the tile is 83.754 x 182.520 um, the verifier 134.676 x 182
 L-shaped die has a bounding box of 350.568 x 448.740 um with the northeast quarter as its notch
 (117,985 um2). The planned sizes in the plan are the synthesized ones, with a breakdown by unit.
 
-In release 1.1's second recording build (`runs/release_1_1.rst`) the tile, the verifier and the ECO
-tile (`vote_tile_eco`) pass their whole sign-off runs, and both tops pass every check but their
-mutants. What the first recording build left open (the verifier's power, the tops' hold and port
-buffer, and design review rows H1, H2, H3 and H6) is closed by runs 64 and 66 to 73
-(`runs/release_1_1_closing.rst`). Open, each with its figure in `signoff/pending`:
+In release 1.2's recording build (`runs/release_1_2.rst`) the tile, the verifier and the ECO tile
+(`vote_tile_eco`) pass their whole sign-off runs, and both tops pass every check but their mutants
+and their power goals. Design review rows H10 to H19 are closed but H16, whose 2.3 ps figure is
+untraced. The recording build's own flat timing check missed hold by 1.2 ps at an edge input, since
+it counted the port budgets from the mean clock over the partitions' registers too; it now reads the
+top's hand-off constraints and passes with +3.0 ps (plan, section Clock alignment of the partitions).
+Open, each with its figure in `signoff/pending`:
 
 - Mutants at the top, with the frozen tile and with the ECO tile: the testbench catches 25 of the
   30 mutants of each draw (26 needed). The five survivors of each are proved unreachable by
   k-induction (`make formal`, which runs in CI), now with no assumption beyond a reset in the first
   cycle, so every mutant that an input can reach is caught. The check counts mutants that no input
   can reach, since its own proof stays undecided at this size, so both rows are `tool:` rows.
+- The top's workload power, 146.08 mW against release 1.1's 145.99 mW, and 146.24 mW with the ECO
+  tile: the top's clock tree, alignment stages, flops and spares take 0.087 mW more, and three
+  attempts on the tree missed.
 - Thin symbols at 30 and 45 degrees size wrong at the reset configuration (design review rows S7,
   S8). Three attempts missed; the last, two-bin sums at one-pixel bins, sized the review cases but
   lost untilted symbols with modules under 2 px (rows T1 to T8).
 
-CI (`bash .ci/run`) passed on commit `c27535a` in a fresh clone with an empty HOME: 8 passed,
-0 failed, in 821 s, with the lock compared. On commit `49a9fc5`, which differs from the release
-commit in documents and comments only, it passed again: 8 passed, 0 failed, in 1,217 s with
-CI_THREADS=4 beside the release build.
+CI (`bash .ci/run`) passed on commit `8d520ef`, the recording build's commit, in a fresh clone with
+an empty HOME: 8 passed, 0 failed, in 1,323 s with CI_THREADS=4 beside the recording build.
 
 The suppression ECO is built on the routed tile by `make eco` (`eco/`, `runs/vote_tile_eco.rst`).
-On the tile of release 1.1 it changes 1,414 instances, 3.72% of the tile's 38,053 cells, with the
-outline, pins, pin order, every SRAM and every spare cell where the frozen tile has them, and its
-whole sign-off run passes (run 76), with gate-level runs that check the peak output of every
-testbench frame against the model at two distance bins on the final netlist.
+On the tile of release 1.2, which is release 1.1's, it changes 1,414 instances, 3.72% of the tile's
+38,053 cells, with the outline, pins, pin order, every SRAM and every spare cell where the frozen tile
+has them, and its whole sign-off run passes (run 103), with gate-level runs that check the peak output
+of every testbench frame against the model at two distance bins on the final netlist.
 
 Own checks that stand beside the sign-off: scan shift through every chain (`make scan-sim`),
 the four-state run (`make fourstate`), flat timing (`make flat-timing`), the floorplan targets
@@ -120,8 +105,9 @@ the four-state run (`make fourstate`), flat timing (`make flat-timing`), the flo
 ECO hierarchy (`make eco-checks`, `make eco-ir-budget`), the proofs behind the unreachable mutants
 (`make formal`) and the partitions' resolved hand-off budgets against their own constraints
 (`make budget-check`). Each was seen to fail on a bad input. `make hold-compare` compares the router's
-hold slack with the sign-off's on the same endpoints, and `make cell-counts` counts hold buffers and
-spare cells apart from the function's cells.
+hold slack with the sign-off's on the same endpoints, `make correlation-compare` adds setup and clock
+arrival at the top, and `make cell-counts` counts hold buffers and spare cells apart from the
+function's cells.
 
 ## Building
 
@@ -142,7 +128,7 @@ Yices for the proofs, Python 3 with pytest and NumPy, and the sign-off command `
 | `make eco-top` | the top's GDS merged again with the ECO tile |
 | `make eco-checks` | scan shift, the four-state run and flat timing on the ECO hierarchy |
 | `make -k -j4 signoff` | every level from a clean checkout to GDS and its whole sign-off run, the frozen design and the ECO, the own checks on both hierarchies and the IR budgets; `SIGNOFF_FLAGS=--release` judges every level at the release bars against `runs/signoff.csv`, which the default `--record` writes |
-| `make handoff` | the hand-off views under `build/handoff/frozen` (`HANDOFF=eco` for the ECO hierarchy): merged GDS, abstract, Liberty per corner, netlists, SPEF, each mode's SDC of the top and the partitions' budgets resolved per mode and corner (`doc/integration.rst`) |
+| `make handoff` | the hand-off views under `build/handoff/frozen` (`HANDOFF=eco` for the ECO hierarchy): merged GDS, abstract, Liberty per corner, netlists, SPEF, the top's constraints and the partitions' budgets resolved per mode and corner (`doc/integration.rst`) |
 | `make budget-check` | each partition timed at SS, TT and FF with its own constraints and with its resolved budgets, which must agree within 0.01 ps |
 | `make formal` | the proofs behind the top's unreachable mutants (`make formal-test` runs their broken variants, which must fail) |
 | `make unit-sizes` | each level's cells by unit, for the plan's size table |
