@@ -5,7 +5,7 @@ Release 1.1's top kept three margins that covered effects it had measured but no
 margin of 45 ps for the flat mean clock, which the partitions moved by 16 to 33 ps at SS between
 builds, and hold margins of 18 ps at global route and 17 ps on extracted wires for the router's
 extraction, which read the top's trunks up to 16.4 ps fast. Design review rows H10 to H13 were open.
-Runs 84 to 97 found the causes and changed the top's flow. Every layout run is one call of the
+Runs 84 to 100 found the causes and changed the top's flow, runs 101 to 105 are the recording build, and runs 106 to 108 the attempts on the top's power. Every layout run is one call of the
 flow's make targets on the build folder of the run before, so only the stages whose inputs changed
 ran again, pinned to four threads. The partitions, their views and the ECO tile are those of
 release 1.1 throughout: rebuilt in run 85 with the new spare script, they came out byte for byte the
@@ -133,3 +133,67 @@ What was not checked
   the repair rounds; the rounds add few cells and the final gaps were read afterwards, not the
   trim's choice again.
 - ``make correlation-compare`` ran on runs 82 and 87, not on every run.
+
+The recording build
+-------------------
+
+Runs 101 to 105 are one call of ``make -k -j4 signoff`` from an empty folder at commit ``8d520ef``,
+which took 103 minutes. Its layouts are those of runs 72 (the partitions) and 98 (the top), stage for
+stage.
+
+==============  ====  ==================  ================  ==========  ==============================
+Level           Run   Setup / hold (ps)   Hold buffers      Power (mW)  Verdict
+==============  ====  ==================  ================  ==========  ==============================
+vote_tile       101   +17.5 / +3.9        150               25.625      SIGNOFF PASS
+verifier        102   +31.8 / +4.2        402               34.889      SIGNOFF PASS
+vote_tile_eco   103   +17.3 / +0.4        .                 25.665      SIGNOFF PASS, 3.72% changed
+eggplant_fpd    104   +21.9 / +3.3        150               146.080     SIGNOFF OPEN (mutants)
+eggplant_fpd    105   +21.9 / +3.5        .                 146.241     SIGNOFF OPEN (mutants)
+ with ECO tile
+==============  ====  ==================  ================  ==========  ==============================
+
+The runs judged power against release 1.1's goals of 146.197 and 146.326 mW, which both tops met.
+Release 1.2's own goals, release 1.1's figures, came after the build: the tops stand 0.087 mW over them.
+``make correlation-compare`` on run 104 gives, as worst optimism and 99th percentile:
+
+========================  ==============  ==============  ==============  ==============
+Estimate                  Hold at FF      Setup at SS     Clock at SS     Clock at FF
+========================  ==============  ==============  ==============  ==============
+router's extraction       +6.6 / +3.9     +6.0 / +5.9     +14.7 / +14.0   +11.6 / +11.2
+final stage's extraction  +1.0 / +0.6     +1.6 / +1.6     +0.1 / +0.1     +0.1 / +0.1
+========================  ==============  ==============  ==============  ==============
+
+The own checks failed on flat timing alone: hold missed by 1.2 ps at FF at ``edge_data[25]`` into
+``u_edge_input.head_record[25]``, which the top's own sign-off meets by 3.3 ps. Read flat, the top's
+constraints count the port budgets from the mean clock over every register, and with the partitions
+1.7 to 3.9 ps ahead at FF that mean comes about 2.8 ps early. Flat timing now reads the top's hand-off
+constraints, whose reference registers are the top's own (plan, section Clock alignment of the
+partitions), and on run 98's layouts it passes with +19.5 ps setup and +3.0 ps hold, in the frozen
+and the ECO hierarchy. The recording build's scan shift, four-state, budget and IR checks passed.
+
+CI (``bash .ci/run``) passed on ``8d520ef`` in a fresh clone with an empty HOME beside the recording
+build: 8 passed, 0 failed, in 1,323 s with CI_THREADS=4.
+
+The top's power
+---------------
+
+Per instance, against release 1.1's run 82, the top's own cells take 0.087 mW more: the clock tree
+0.046 mW (159 buffers against 156, fifteen BUFx16f against nine), the alignment stages 0.018 mW, the
+top's flops 0.015 mW and the spare groups 0.008 mW; the hold buffers save 0.0004 mW. Each attempt
+changed the tree stage alone and ran the top's layout on the recording build's partitions.
+
+=====  ===============================================  ==============================================
+Run    Change                                           Result
+=====  ===============================================  ==============================================
+106    the verifier's lead 60 and 40 ps (from 90, 60)    the tiles' routed gaps at FF come to -26.7 ps,
+                                                         and the trim stops on ``u_tile0`` 14.1 ps
+                                                         outside its window
+107    the tree built without BUFx16f                    the tree leaves ``u_tile0`` 40.3 ps later than
+                                                         its target, and the alignment stops
+108    both                                              the verifier stands 11.9 ps before its target,
+                                                         under two stages, and the alignment stops
+=====  ===============================================  ==============================================
+
+None reached a layout whose power could be read. The tree's builder moves every partition's branch
+when its buffers or a lead change, so a cut in the tree's power needs the alignment's targets derived
+again with it. The goals stay open in ``signoff/pending``.

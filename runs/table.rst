@@ -108,6 +108,14 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 98    top         after review H15 to H18      +23.5     0         +3.4       .            .      .             ``release_1_2``
 99    top         trim, bad window: stop      .         .         .          .            .      .             ``release_1_2``
 100   top         rounds short: stop          .         .         .          .            .      .             ``release_1_2``
+101   vote_tile   recording 1.2: PASS         +17.5     0         +3.9       .            0      6,020 (41%)   ``release_1_2``
+102   verifier    recording 1.2: PASS         +31.8     0         +4.2       .            0      7,295 (31%)   ``release_1_2``
+103   vote_tile   ECO, recording 1.2: PASS    +17.3     0         +0.4       .            0      6,090 (41%)   ``release_1_2``
+104   top         recording 1.2: OPEN         +21.9     0         +3.3       .            0      3,309         ``release_1_2``
+105   top         ECO tile, rec. 1.2: OPEN    +21.9     0         +3.5       .            0      3,309         ``release_1_2``
+106   top         verifier lead 60/40: stop   .         .         .          .            .      .             ``release_1_2``
+107   top         tree without x16f: stop     .         .         .          .            .      .             ``release_1_2``
+108   top         both: stop                  .         .         .          .            .      .             ``release_1_2``
 95    top         final stage, budgets 15/30  .         .         .          .            .      .             ``h10_input_check``
 96    top         final stage, tile 35: stop  .         .         .          .            .      .             ``h10_input_check``
 97    top         final stage: input stop     .         .         .          .            .      .             ``h10_input_check``
@@ -188,3 +196,8 @@ the verifier with the constraints' 20 and 35 ps.
 Runs 84 to 94 and 98 to 100 change the top's flow on release 1.1's partitions (``release_1_2``). Their setup and
 hold are the sign-off's slack group where it ran (runs 84, 85, 87 and 90) and the final stage's report
 on the sign-off's extraction otherwise. Runs 91, 92, 94, 99 and 100 are checks seen to stop on bad settings.
+
+Runs 101 to 105 are the recording build of release 1.2, one call of ``make signoff`` from an empty
+folder at commit ``8d520ef``. The tile, the verifier and the ECO tile pass; both tops are open on their
+mutants alone, and stand 0.087 mW over release 1.2's power goals, which came after the build. Runs 106
+to 108 are the attempts on the top's power, none of which reached a routed top.
