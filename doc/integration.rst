@@ -424,7 +424,7 @@ Every other partition port is registered inside its partition.
      - about 35 ps
 
 The derivation is the one in the Eggplant-FPD plan, section Sizes and margins.
-Flat timing of the release build met setup by +14.4 ps at SS and hold by +13.8 ps at FF across all levels, and +14.5 ps and +13.7 ps with the ECO tile.
+Flat timing of release 1.2's layouts meets setup by +19.5 ps at SS and hold by +3.0 ps at FF across all levels, with the frozen and the ECO tile alike (run 98, whose layouts the recording build repeats), counting the port budgets from the top's hand-off constraints.
 
 
 Resolved partition budgets
