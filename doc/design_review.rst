@@ -505,3 +505,60 @@ These parts were worked through and found sound:
 * The resolved budgets. Each of the twelve files gives every delay a reference pin (1,000 at the tile and 1,574 at the verifier), keeps the port drivers, and names the sign-off's files nowhere but in its generated-by comment, which the budget check skips.
 * The spare reach along the axes. The partitions' straight-line limits of 25 and 30 um stand for at most 35.4 and 42.4 um along the axes, far inside the 83 um that a spare ``BUFx2`` drives. The top's groups reach 64.0 um along the axes in run 93.
 * The window check after legalizing (row H12). In run 93 legalizing moved the gaps by 0.4 to 1.4 ps, and every partition stayed within 3 ps of its target.
+
+
+Review of release 1.2's flat timing reference, hand-off constraints and power goal
+==================================================================================
+
+Release 1.2's late changes make routed flat timing read the top's hand-off constraints of each mode and corner in place of the top's constraints, write those constraints for each mode at each corner, and set every level's power goal to its release 1.1 figure, with the two tops' misses listed as pending.
+These changes (commits ``2244f21`` to ``adbd705``) were read against the specification, the plan (sections Correlation of the top's timing, Clock alignment of the partitions and Release 1.2), the integration guide (the hand-off files), the README, the pending list and the record of runs 101 to 108.
+Flat timing ran on run 98's layouts, which the recording build repeats, in both modes at SS and FF with the top's constraints, and the same sessions were run again with the hand-off files, each with two threads.
+They give the recording build's figures with the top's constraints (setup +10.8 ps at SS, hold -1.2 ps at FF) and the record's with the hand-off files (+19.5 ps and +3.0 ps).
+Read-only probes on the same flat design then listed the worst slack of every port and the worst paths through the scan ports in both readings, and timed the functional mode again with the reference registers that the top's sign-off picks in run 104.
+The per-instance power of the top and the ECO top was recomputed from the instance reports of run 104, run 105 and release 1.1's recording build.
+The ECO hierarchy's flat timing was read from its logs and was not run again, since its hand-off constraints are the same files byte for byte.
+
+.. list-table:: Review of release 1.2's flat timing reference, hand-off constraints and power goal
+   :header-rows: 1
+   :widths: 5 29 7 27 25 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - H20
+     - At the outputs, the new reading changes the slack by the reconvergence credit between the launching register and the reference register, and not by the move of the mean. ``cand_valid`` at SS in ``func`` reads +10.8 ps with the top's constraints and +51.6 ps with the hand-off file. Its credit grows from 14.8 to 60.1 ps, while the reference register's early clock moves 4.6 ps earlier (537.6 to 533.0 ps). Over all 175 outputs at SS the slack moves by -43.9 ps (``scan_out[6]``, 130.6 to 86.7 ps in setup) to +44.3 ps (``edge_ready``, hold), and at FF by -37.5 to +30.1 ps. The inputs take no credit and move only by the reference's own shift, at most 6.3 ps. A register outside the block shares none of the block's clock tree. Counted from the reference register's midway arrival at SS (571.5 ps, between 533.0 early and 609.9 late) with no credit, ``cand_valid`` meets setup by 30.0 ps, so flat timing reads the worst output 21.6 ps more optimistically than the budget. The plan explains the change only by the flat mean lying -0.5 to +4.4 ps from the top's own. The top's sign-off counts the same way (+68.4 ps at ``cand_valid`` in run 104), so this is no miss on this layout.
+     - medium
+     - State in the plan (section Flat timing and the top's setup margin) that output budgets carry this credit and give its size on the recording build. Have flat timing also report each output against the reference register's midway arrival without the credit, for example through a virtual clock with that latency, and judge the top's setup margin on that figure.
+     - flat timing at SS and FF on the next top build, with the outputs listed in both readings
+     - open
+   * - H21
+     - Both the plan and the comment in ``mk/checks.mk`` say that every port path begins or ends at a register of the top and that no port reaches a partition's register without one. The scan ports do. ``scan_in[9:0]`` and ``scan_out[9:0]`` connect straight to the partitions' chains. ``scan_in[0]`` reaches ``u_tile0/u_issue.capture_data[1]/SI`` through ``input78`` and the tile's ``input2598`` and ``hold4536`` to ``hold4538``, and ``scan_out[0]`` comes from ``u_tile0/u_positions.product_dx_high[15]``. These 20 ports are now timed between a register of the top and a partition's register, which the plan's table of routed gaps puts up to 10.8 ps behind the top's boundary registers at SS and up to 3.9 ps ahead at FF. They still pass. In ``shift`` at FF ``scan_in[0]`` holds by 12.8 ps (8.6 ps with the top's constraints), and at SS by 48.0 ps.
+     - low
+     - Name the scan ports in the plan and in the comment as the ports whose paths end in a partition. Give their worst slack in both modes, with the reason that the top's reference still serves them.
+     - flat timing in ``shift`` at SS and FF, paths from ``scan_in[9:0]`` and to ``scan_out[9:0]``
+     - open
+   * - H22
+     - The plan says that the hand-off files' reference registers are the reference that the top's sign-off reads. The views session picks other registers at every corner. In ``func`` the hand-off file names ``u_distributor.g_queue[3].u_queue.storage[0][10]`` at SS, ``u_sequencer.segment_count[0][0]`` at TT and ``u_distributor.g_queue[1].u_queue.storage[10][30]`` at FF, and the register clock's ports count from ``u_register_port.held_address[5]`` at FF. Run 104's sign-off picks ``storage[8][0]``, ``u_distributor.g_queue[0].u_queue.count[4]``, ``g_seg_stream[1].u_repeater.out_data[63]`` and ``u_register_port.rdata_q[23]``. With the sign-off's FF registers in the FF file, flat timing gives ``cand_valid`` setup +173.1 ps against +181.0 ps, ``edge_ready`` hold +80.1 ps against +93.1 ps and ``edge_data[25]`` hold +3.3 ps against +3.0 ps. At SS the two picks give every port's slack within 0.1 ps.
+     - low
+     - Say in the plan and in the integration guide that the hand-off files pick their reference in a session of one corner with the partitions' views, and that this can differ from the sign-off's pick by up to 13 ps on an output at FF. Compare the two on each build.
+     - the reference pins of the six top files against run 104's sign-off timing reports, and flat timing with either set at FF
+     - open
+   * - H23
+     - The integration guide still says that the top's two constraint files are resolved at SS alone and that at TT and FF they may time the top differently, which has not been checked. ``make handoff`` now writes six files, one per mode and corner, and the hand-off table in the same section says so.
+     - low
+     - Replace the paragraph with one that says each corner has its own file. Note that the files may differ from the sign-off's reference (row H22).
+     - reading the integration guide against ``mk/handoff.mk`` and the MANIFEST of ``make handoff``
+     - open
+
+These parts were worked through and found sound:
+
+* The resolved files hold all of the constraints. Each file keeps both clocks with their periods, uncertainties and propagation, the three bounds and two hold cuts between the clocks and on ``rst_n``, the case analysis on ``scan_en`` for its mode, the 5% early and late derates, 104 input drivers and 175 loads. The library hold times on the compared paths read the same in both readings, and both gave the same 175 output ends and the same 661 setup and 659 hold ends from the inputs. The frozen and ECO files are identical, as the top's layout is.
+* Each corner reads its own file. Flat timing substitutes the mode and corner in each session and fails on a missing file, and the logs of both hierarchies name the file of their own corner.
+* The register clock's budgets. Only the top holds ``reg_clk`` registers, so both readings count from the same set, and ``reg_wdata[26]`` holds by 6.2 ps at FF in both.
+* The tile index and scan enable. ``tile_id`` is a constant at each tile, and ``scan_en`` is held by case analysis in both modes, so neither times a path into a partition.
+* The inputs. Against the top's own reference, the edge input gains 4.2 ps of hold at FF and ``edge_data[25]`` reads +3.0 ps. No input takes a reconvergence credit.
+* The power goals and pending rows. Every goal is its level's release 1.1 report figure (145.9924, 146.1539, 25.6252, 25.6655 and 34.8892 mW), and the partitions' power is the same in both releases. Per instance, the top's own cells take 8.6900 against 8.6027 mW. The clock tree takes 0.046 mW more (159 against 156 cells, fifteen BUFx16f against nine), the alignment stages 0.018 mW (19 against 18), the flops 0.015 mW and the spares 0.008 mW (323 against 266). The 760 fewer hold buffers save 0.0004 mW, and the rest of the logic adds 0.0004 mW. The ECO top gives the same split to within 0.0002 mW.
+* The release figures. The top's setup and hold (+52.5 / +16.6 to +21.9 / +3.3 ps, and +21.9 / +3.5 ps with the ECO tile), the hold buffer counts (1,912 to 1,152) and the power of every level match the sign-off reports of release 1.1 and of runs 101 to 105.
