@@ -533,25 +533,25 @@ The ECO hierarchy's flat timing was read from its logs and was not run again, si
      - medium
      - State in the plan (section Flat timing and the top's setup margin) that output budgets carry this credit and give its size on the recording build. Have flat timing also report each output against the reference register's midway arrival without the credit, for example through a virtual clock with that latency, and judge the top's setup margin on that figure.
      - flat timing at SS and FF on the next top build, with the outputs listed in both readings
-     - open
+     - open: the credit comes from the port-budget rule that the sign-off applies to the top too, and flat timing follows it. The plan (section Clock alignment of the partitions) now gives the credit and ``cand_valid``'s 30.0 ps without it, which still meets the budget
    * - H21
      - Both the plan and the comment in ``mk/checks.mk`` say that every port path begins or ends at a register of the top and that no port reaches a partition's register without one. The scan ports do. ``scan_in[9:0]`` and ``scan_out[9:0]`` connect straight to the partitions' chains. ``scan_in[0]`` reaches ``u_tile0/u_issue.capture_data[1]/SI`` through ``input78`` and the tile's ``input2598`` and ``hold4536`` to ``hold4538``, and ``scan_out[0]`` comes from ``u_tile0/u_positions.product_dx_high[15]``. These 20 ports are now timed between a register of the top and a partition's register, which the plan's table of routed gaps puts up to 10.8 ps behind the top's boundary registers at SS and up to 3.9 ps ahead at FF. They still pass. In ``shift`` at FF ``scan_in[0]`` holds by 12.8 ps (8.6 ps with the top's constraints), and at SS by 48.0 ps.
      - low
      - Name the scan ports in the plan and in the comment as the ports whose paths end in a partition. Give their worst slack in both modes, with the reason that the top's reference still serves them.
      - flat timing in ``shift`` at SS and FF, paths from ``scan_in[9:0]`` and to ``scan_out[9:0]``
-     - open
+     - fixed: the plan and the comment in ``mk/checks.mk`` speak of the functional port paths and give the scan ports' direct paths with their 3,000 ps budgets in ``shift``
    * - H22
      - The plan says that the hand-off files' reference registers are the reference that the top's sign-off reads. The views session picks other registers at every corner. In ``func`` the hand-off file names ``u_distributor.g_queue[3].u_queue.storage[0][10]`` at SS, ``u_sequencer.segment_count[0][0]`` at TT and ``u_distributor.g_queue[1].u_queue.storage[10][30]`` at FF, and the register clock's ports count from ``u_register_port.held_address[5]`` at FF. Run 104's sign-off picks ``storage[8][0]``, ``u_distributor.g_queue[0].u_queue.count[4]``, ``g_seg_stream[1].u_repeater.out_data[63]`` and ``u_register_port.rdata_q[23]``. With the sign-off's FF registers in the FF file, flat timing gives ``cand_valid`` setup +173.1 ps against +181.0 ps, ``edge_ready`` hold +80.1 ps against +93.1 ps and ``edge_data[25]`` hold +3.3 ps against +3.0 ps. At SS the two picks give every port's slack within 0.1 ps.
      - low
      - Say in the plan and in the integration guide that the hand-off files pick their reference in a session of one corner with the partitions' views, and that this can differ from the sign-off's pick by up to 13 ps on an output at FF. Compare the two on each build.
      - the reference pins of the six top files against run 104's sign-off timing reports, and flat timing with either set at FF
-     - open
+     - fixed: the plan and the integration guide say that the same rule picks the registers and that the picks differ, with the figures above
    * - H23
      - The integration guide still says that the top's two constraint files are resolved at SS alone and that at TT and FF they may time the top differently, which has not been checked. ``make handoff`` now writes six files, one per mode and corner, and the hand-off table in the same section says so.
      - low
      - Replace the paragraph with one that says each corner has its own file. Note that the files may differ from the sign-off's reference (row H22).
      - reading the integration guide against ``mk/handoff.mk`` and the MANIFEST of ``make handoff``
-     - open
+     - fixed: the integration guide gives the six files, one per mode and corner, and says that they are not checked against the top's own constraints as the partitions' budgets are
 
 These parts were worked through and found sound:
 

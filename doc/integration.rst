@@ -592,8 +592,9 @@ On built databases it took 45 s with two threads.
 
 For flat timing, link ``eggplant_fpd.v`` with the partitions' netlists and read each partition's SPEF with ``read_spef -path`` on its instance.
 The timing models leave out the exceptions that name an endpoint, such as the bound on ``rst_n`` into the register clock's copy of the core reset, so that arc is tighter in the model than in the constraints.
-The top's two constraint files are resolved at SS alone.
-The top's constraints also count from the register nearest the mean, so at TT and FF these files may time the top differently from its own constraints, as the partitions' SS files do, and that has not been checked.
+The top's constraints are resolved at each corner, six files for the two modes, since the register nearest the mean differs between corners.
+They are written in a session of one corner without port drivers, and the register that such a session picks can differ from the one that the top's sign-off picks with its own extraction and drivers: on release 1.2's top every corner picks another register, and flat timing with the sign-off's registers reads ``edge_ready`` hold 13.0 ps lower and ``cand_valid`` setup 7.9 ps lower at FF, both far inside their budgets (design review, row H22).
+Whether the top's own constraints and these files time the top alike has not been checked as ``make budget-check`` checks the partitions'.
 The views are written by ``flow/top/views.tcl``, the partition budgets by ``flow/partition/budgets.tcl`` (``make budgets``, about 20 s with four threads), and all are listed by ``scripts/handoff_manifest.py``.
 The targets stand in ``mk/handoff.mk``.
 The partitions' own views are rebuilt by ``make views``.

@@ -75,8 +75,8 @@ FLAT_ARGUMENTS = --top $(CHECK_TOP) $(FLAT_VIEWS) --libs ss "$(SS_LIBS) $(CHECK_
   --threads $(CHECK_THREADS)
 
 # Routed flat timing reads the top's hand-off constraints of each mode and corner, whose port budgets count
-# from the mean clock at the top's own registers, where every port path begins or ends (plan, section
-# Clock alignment of the partitions). The top's constraints read flat would count them from the mean over
+# from the mean clock at the top's own registers, where every functional port path begins or ends (plan,
+# section Clock alignment of the partitions). The top's constraints read flat would count them from the mean over
 # the partitions' registers too, which the partitions' alignment moves.
 FLAT_SDC = $(if $(FLAT_ROUTED),$(BUILD)/handoff/frozen/$(CHECK_TOP)_{mode}_{corner}.sdc,constraints/$(CHECK_TOP).sdc)
 FLAT_SDC_DEPENDS = $(if $(filter 1,$(CHECK_DEPENDS)),$(if $(FLAT_ROUTED),\
