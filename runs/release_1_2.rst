@@ -197,3 +197,28 @@ Run    Change                                           Result
 None reached a layout whose power could be read. The tree's builder moves every partition's branch
 when its buffers or a lead change, so a cut in the tree's power needs the alignment's targets derived
 again with it. The goals stay open in ``signoff/pending``.
+
+The release build
+-----------------
+
+Runs 109 to 113 are one call of ``make -k -j4 signoff SIGNOFF_FLAGS=--release`` from an empty folder
+at the release commit ``97a2a1d``, which took 102 minutes. Its design files are the recording build's
+with flat timing reading the top's hand-off constraints, the top's hand-off constraints written at
+each corner, and release 1.2's power goals. Every figure came out as in runs 101 to 105, and each
+level's record check passed.
+
+==============  ====  ==================  ==========  ==============================================
+Level           Run   Setup / hold (ps)   Power (mW)  Verdict at the release bars
+==============  ====  ==================  ==========  ==============================================
+vote_tile       109   +17.5 / +3.9        25.625      SIGNOFF PASS
+verifier        110   +31.8 / +4.2        34.889      SIGNOFF PASS
+vote_tile_eco   111   +17.3 / +0.4        25.665      SIGNOFF PASS, 3.72% changed
+eggplant_fpd    112   +21.9 / +3.3        146.080     SIGNOFF FAIL on mutants and the power goal
+eggplant_fpd    113   +21.9 / +3.5        146.241     SIGNOFF FAIL on mutants and the power goal
+ with ECO tile
+==============  ====  ==================  ==========  ==============================================
+
+At the release bars nothing may be open, so the tops fail on their two pending rows, as release 1.1's
+failed on its mutants. The own checks passed: scan shift through every chain, the four-state runs,
+flat timing (+19.5 ps setup and +3.0 ps hold in both hierarchies), the budget check and its bad inputs,
+the floorplan targets and both IR budgets.

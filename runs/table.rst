@@ -116,6 +116,11 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 106   top         verifier lead 60/40: stop   .         .         .          .            .      .             ``release_1_2``
 107   top         tree without x16f: stop     .         .         .          .            .      .             ``release_1_2``
 108   top         both: stop                  .         .         .          .            .      .             ``release_1_2``
+109   vote_tile   release 1.2: PASS           +17.5     0         +3.9       .            0      6,020 (41%)   ``release_1_2``
+110   verifier    release 1.2: PASS           +31.8     0         +4.2       .            0      7,295 (31%)   ``release_1_2``
+111   vote_tile   ECO, release 1.2: PASS      +17.3     0         +0.4       .            0      6,090 (41%)   ``release_1_2``
+112   top         release 1.2: FAIL (open)    +21.9     0         +3.3       .            0      3,309         ``release_1_2``
+113   top         ECO tile, rel. 1.2: FAIL    +21.9     0         +3.5       .            0      3,309         ``release_1_2``
 95    top         final stage, budgets 15/30  .         .         .          .            .      .             ``h10_input_check``
 96    top         final stage, tile 35: stop  .         .         .          .            .      .             ``h10_input_check``
 97    top         final stage: input stop     .         .         .          .            .      .             ``h10_input_check``
@@ -201,3 +206,7 @@ Runs 101 to 105 are the recording build of release 1.2, one call of ``make signo
 folder at commit ``8d520ef``. The tile, the verifier and the ECO tile pass; both tops are open on their
 mutants alone, and stand 0.087 mW over release 1.2's power goals, which came after the build. Runs 106
 to 108 are the attempts on the top's power, none of which reached a routed top.
+
+Runs 109 to 113 are the release build of release 1.2, one call of ``make signoff`` at the release bars
+from an empty folder at commit ``97a2a1d``. Every recorded figure came out as in runs 101 to 105; the
+tops fail on their mutants and their power goals, the two rows that stay open.

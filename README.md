@@ -17,7 +17,10 @@ hands the partition budgets off as plain constraints (`runs/release_1_2.rst`). I
 its recording build, one call of `make -k -j4 signoff` from an empty folder at commit `8d520ef`
 (runs 101 to 105): the tile, the verifier and the ECO tile reach **SIGNOFF PASS**, and both tops are
 **SIGNOFF OPEN** on their mutant checks, the `tool:` rows of earlier releases, and on their power
-goals, which stand 0.087 mW over release 1.1's (`signoff/pending`). No release is signed off.
+goals, which stand 0.087 mW over release 1.1's (`signoff/pending`). The release build at the release
+bars, one call of `make -k -j4 signoff SIGNOFF_FLAGS=--release` from an empty folder at the release
+commit `97a2a1d` (runs 109 to 113), reproduced every recorded figure: the tile, the verifier and the
+ECO tile pass, and both tops fail on those two open rows. No release is signed off.
 
 ![Top-level layout](runs/eggplant_fpd_final.png)
 
