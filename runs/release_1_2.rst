@@ -222,3 +222,18 @@ At the release bars nothing may be open, so the tops fail on their two pending r
 failed on its mutants. The own checks passed: scan shift through every chain, the four-state runs,
 flat timing (+19.5 ps setup and +3.0 ps hold in both hierarchies), the budget check and its bad inputs,
 the floorplan targets and both IR budgets.
+
+The verdict lines of the release build's runs::
+
+   SIGNOFF PASS vote_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS verifier: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vote_tile_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail power_mw: 146.08 (at most 145.99) [open: 146.08 mW against release 1.1's 145.992 mW ...]
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL eggplant_fpd (not signed off): 28 passed; failed: mutants, goals; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL eggplant_fpd_eco (not signed off): 28 passed; failed: mutants, goals; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` at the release commit, on the release build's layouts, wrote and listed the 33
+hand-off files, the top's constraints and the partitions' budgets resolved for each mode and corner
+among them.
