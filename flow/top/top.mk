@@ -98,7 +98,7 @@ $(TOP_DIR)/5_2_route.key: flow/top/repeaters.tcl
 
 # Routed extraction. The router's own extraction spreads a straight run's coupling along it, while the
 # sign-off's extraction puts all of it on the run's far node, so a 183 um run on M7 reads up to twice the
-# delay there, and the top's clock trunks read up to 9.7 ps late at a register at FF (run 84). The routed
+# delay there, and the top's clock trunks read up to 9.7 ps late at a register at FF (a probe on run 82). The routed
 # top is therefore extracted in OpenROAD as the sign-off extracts it, with the kit's via resistances,
 # which the technology LEF leaves out.
 TOP_EXTRACT_VIA_RESISTANCE := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
