@@ -94,7 +94,8 @@ Open, each with its figure in `signoff/pending`:
   lost untilted symbols with modules under 2 px (rows T1 to T8).
 
 CI (`bash .ci/run`) passed on commit `8d520ef`, the recording build's commit, in a fresh clone with
-an empty HOME: 8 passed, 0 failed, in 1,323 s with CI_THREADS=4 beside the recording build.
+an empty HOME: 8 passed, 0 failed, in 1,323 s with CI_THREADS=4 beside the recording build. On commit
+`6512d0f`, after the release build, it passed again: 8 passed, 0 failed, in 708 s with CI_THREADS=8.
 
 The suppression ECO is built on the routed tile by `make eco` (`eco/`, `runs/vote_tile_eco.rst`).
 On the tile of release 1.2, which is release 1.1's, it changes 1,414 instances, 3.72% of the tile's
