@@ -24,9 +24,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The register file has a typical view only, so its access and checks get 10% instead of 5%.
+# The register file has a typical view only, so its access gets 10% instead of 5%, and its setup and hold
+# checks, which carry no derate otherwise, are taken 10% longer.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # Scan enable
 if {$mode eq "shift"} {

@@ -36,6 +36,19 @@ if {$::env(FLAT_PROPAGATED)} {
   set_propagated_clock [all_clocks]
 }
 
+# The top's constraints see the partitions as blocks, so they carry no derate of the partitions'
+# memories. Give them the partitions' own: 10% on access and on their setup and hold checks.
+foreach memory {fakeregfile_128x64 fakeram_256x64} {
+  set cells [get_lib_cells */$memory]
+  if {[llength $cells] == 0} {
+    error "flat: no library cell $memory to derate"
+  }
+  set_timing_derate -early -cell_delay 0.90 $cells
+  set_timing_derate -late -cell_delay 1.10 $cells
+  set_timing_derate -late -cell_check 1.10 $cells
+  set_timing_derate -early -cell_check 1.10 $cells
+}
+
 # Report the slack of every path
 puts "flat: begin totals"
 report_wns -digits 1
