@@ -75,6 +75,49 @@ proc spare_distances {points centres} {
   return $distances
 }
 
+# Return, for each centre by its index, the points nearest to it as a flat list
+proc spare_serving {points centres} {
+  set serving [dict create]
+  foreach {x y} $points {
+    set nearest inf
+    set index 0
+    set found 0
+    foreach {cx cy} $centres {
+      set distance [spare_distance $x $y $cx $cy]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set found $index
+      }
+      incr index
+    }
+    dict lappend serving $found $x $y
+  }
+  return $serving
+}
+
+# Return the place whose farthest point of a set lies nearest: the middle of their bounding box, in
+# coordinates turned by 45 degrees where distance runs along the axes
+proc spare_middle {points} {
+  set axes [expr {[info exists ::env(SPARE_METRIC)] && $::env(SPARE_METRIC) eq "axes"}]
+  set us {}
+  set vs {}
+  foreach {x y} $points {
+    if {$axes} {
+      lappend us [expr {$x + $y}]
+      lappend vs [expr {$x - $y}]
+    } else {
+      lappend us $x
+      lappend vs $y
+    }
+  }
+  set u [expr {([tcl::mathfunc::min {*}$us] + [tcl::mathfunc::max {*}$us]) / 2}]
+  set v [expr {([tcl::mathfunc::min {*}$vs] + [tcl::mathfunc::max {*}$vs]) / 2}]
+  if {$axes} {
+    return [list [expr {($u + $v) / 2}] [expr {($u - $v) / 2}]]
+  }
+  return [list $u $v]
+}
+
 # Create one group around a centre: its cells in rows a few microns wide, every input on the
 # group's two ties, the clock pins on the level's clock and the outputs open
 proc add_spare_group {group cx cy} {
@@ -217,6 +260,32 @@ for {set index 0} {[llength $spare_groups] < $::env(SPARE_GROUPS)} {incr index} 
   set spare_nearest $updated
 }
 set spare_reach [tcl::mathfunc::max {*}$spare_nearest]
+
+# Move each spread group to the middle of the points that it serves, for as long as that shortens the
+# reach. Picking the farthest point first leaves groups on the core's edge, where half the points
+# that they could serve lie outside it.
+set spare_fixed [expr {2 * [llength $::env(SPARE_UNITS)]}]
+for {set round 1} {$round <= 10} {incr round} {
+  set serving [spare_serving $spare_free $spare_centres]
+  set moved [lrange $spare_centres 0 [expr {$spare_fixed - 1}]]
+  for {set group [expr {$spare_fixed / 2}]} {$group < [llength $spare_centres] / 2} {incr group} {
+    if {![dict exists $serving $group]} {
+      lappend moved {*}[lrange $spare_centres [expr {2 * $group}] [expr {2 * $group + 1}]]
+      continue
+    }
+    lassign [spare_middle [dict get $serving $group]] mx my
+    lappend moved {*}[spare_nearest_point $spare_free $mx $my]
+  }
+  set nearest [spare_distances $spare_free $moved]
+  set reach [tcl::mathfunc::max {*}$nearest]
+  if {$reach >= $spare_reach} {
+    break
+  }
+  puts [format "spares: round %d moves the spread groups, reach %.1f um" $round [expr {$reach / $spare_dbu}]]
+  set spare_centres $moved
+  set spare_nearest $nearest
+  set spare_reach $reach
+}
 
 # Create the groups
 set spare_cells 0
