@@ -24,8 +24,8 @@ CHECK_DEPENDS ?= 1
 check_def = $(firstword $(wildcard $(BUILD)/$(1)/6_final.def) $(BUILD)/$(1)/3_place.def)
 check_layout = $(if $(filter 1,$(CHECK_DEPENDS)),$(patsubst %.def,%.odb,$(call check_def,$(1))))
 
-.PHONY: project-checks scan-sim scan-sim-test fourstate fourstate-test flat-timing flat-timing-test
-project-checks: scan-sim fourstate flat-timing budget-check budget-check-test
+.PHONY: project-checks scan-sim scan-sim-test fourstate fourstate-test flat-timing flat-timing-test slvt-final
+project-checks: scan-sim fourstate flat-timing budget-check budget-check-test slvt-final
 scan-sim: $(addprefix scan-sim-,$(CHECK_LEVELS))
 
 # Scan shift through every chain. The top is simulated with the partitions' netlists, so its chains 0 to 9
@@ -97,3 +97,10 @@ SIGNOFF_REPORT = $(BUILD)/signoff/$(1)/report.json
 ir-budget:
 	$(PYTHON) scripts/checks/ir_budget.py --top $(call SIGNOFF_REPORT,$(CHECK_TOP)) signoff/$(CHECK_TOP).limits.toml \
 	  $(foreach level,$(CHECK_PARTITIONS),--partition $(level) $(call SIGNOFF_REPORT,$(level)) signoff/$(level).limits.toml)
+
+# SLVT share of each level's final netlist, after the tree, the repairs, the hold buffers and the top's
+# alignment stages, and of the whole chip with its four tiles
+SLVT_FINAL = $(BUILD)/vote_tile/6_final.v*4 $(BUILD)/verifier/6_final.v $(BUILD)/$(CHECK_TOP)/6_final.v
+slvt-final: $(if $(filter 1,$(CHECK_DEPENDS)),$(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/6_final.odb))
+	@mkdir -p $(CHECKS2_DIR)
+	$(call run_logged,$(PYTHON) scripts/checks/slvt_share.py --netlist $(SLVT_FINAL),$(CHECKS2_DIR)/slvt_final.log)

@@ -147,7 +147,7 @@ ECO_SCAN_OPTIONS = --lefs $(CHECK_LEFS) --liberty $(SS_LIBS) --models $(CHECK_MO
   --trace_tool "$(CHECK_LAYOUT)" --threads $(CHECK_THREADS)
 
 .PHONY: eco-checks eco-scan-sim eco-scan-sim-vote_tile eco-scan-sim-top eco-fourstate eco-flat-timing eco-ir-budget
-eco-checks: eco-scan-sim eco-fourstate eco-flat-timing
+eco-checks: eco-scan-sim eco-fourstate eco-flat-timing eco-slvt-final
 
 # Scan shift through both chains of the ECO tile, and through every chain of the top with it
 eco-scan-sim: eco-scan-sim-vote_tile eco-scan-sim-top
@@ -182,3 +182,10 @@ eco-ir-budget:
 	  --top $(call SIGNOFF_REPORT,eggplant_fpd_eco) signoff/eggplant_fpd.limits.toml \
 	  --partition vote_tile $(call SIGNOFF_REPORT,vote_tile_eco) signoff/vote_tile.limits.toml \
 	  --partition verifier $(call SIGNOFF_REPORT,verifier) signoff/verifier.limits.toml
+
+# SLVT share of the ECO tile's final netlist, and of the chip with four of them
+.PHONY: eco-slvt-final
+eco-slvt-final: $(if $(filter 1,$(CHECK_DEPENDS)),$(ECO_DIR)/6_final.v)
+	@mkdir -p $(CHECKS2_DIR)
+	$(call run_logged,$(PYTHON) scripts/checks/slvt_share.py --netlist $(ECO_DIR)/6_final.v*4 $(ECO_LEVELS)/verifier/6_final.v \
+	  $(ECO_TOP_FROZEN)/6_final.v,$(CHECKS2_DIR)/eco_slvt_final.log)
