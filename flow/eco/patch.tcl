@@ -128,7 +128,12 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# Keep a site free on each side of a new cell. At their neighbours' middle the new cones gather where
+# the peak test is already dense, and without the padding the router found more nets than tracks there.
+set_placement_padding -instances [get_cells [lmap inst $eco_new {$inst getName}]] -left 1 -right 1
 detailed_placement
+set_placement_padding -instances [get_cells [lmap inst $eco_new {$inst getName}]] -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
