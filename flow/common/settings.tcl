@@ -36,6 +36,15 @@ proc read_constraints {mode} {
   read_sdc $::env(SDC_FILE)
 }
 
+# Repair slew, load and fanout with the scan enable released from its case analysis, then read the
+# constraints again to hold it. A net held constant shows the repairs an ideal slew, while sign-off holds
+# it to the limit: one routed scan enable net of the verifier read 441 ps at SS against 320 ps.
+proc repair_limits_released {reread} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design {*}$::env(LAYOUT_REPAIR_DESIGN_OPTIONS)
+  uplevel #0 $reread
+}
+
 # Read the cell libraries of several corners, and the memories' typical views once
 proc read_corner_libraries {corners} {
   foreach corner $corners {

@@ -29,6 +29,7 @@ report_summary "clock tree, before repair"
 
 # Repair limits, the scan enable's tree included, then setup, then hold with a margin
 repair_design {*}$::env(LAYOUT_REPAIR_DESIGN_OPTIONS)
+repair_limits_released {read_scenes {func shift} {ss ff}}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PLACED) {*}$::env(LAYOUT_HOLD_OPTIONS)
 

@@ -27,6 +27,7 @@ buffer_ports {*}$::env(PORT_BUFFERS) -buffer_cell BUFx2_ASAP7_75t_R
 
 # Repair slew, load and fanout, the scan enable included, then setup
 repair_design {*}$::env(LAYOUT_REPAIR_DESIGN_OPTIONS)
+repair_limits_released {read_constraints func}
 repair_timing -setup
 
 # Legalize and join the new cells to the grid
