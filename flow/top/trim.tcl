@@ -79,8 +79,13 @@ proc trim_alignment {clock flavours} {
     puts [format "trim: %-10s from FF %+.1f SS %+.1f ps to FF %+.1f SS %+.1f ps, stages %s" \
       $name $start_ff $start_ss $ff $ss [join $cells {, }]]
     if {[lindex $score 0] > 0} {
-      error [format "trim: %s ends %.1f ps outside the window of %.1f to %.1f ps at FF; move its target" \
+      lappend misses [format "%s ends %.1f ps outside the window of %.1f to %.1f ps at FF" \
         $name [lindex $score 0] $low $high]
     }
+  }
+
+  # Report every partition before stopping on those outside their windows
+  if {[info exists misses]} {
+    error "trim: [join $misses {; }]; move their targets"
   }
 }
