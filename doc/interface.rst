@@ -612,6 +612,7 @@ Vote tile ports
 Every port of ``vote_tile`` is synchronous to ``clk`` and registered inside the partition.
 ``rst_n`` is the synchronized core reset and is used synchronously.
 The ``ctl_`` inputs are one-cycle pulses.
+``sts_idle`` falls at the first rising edge after the one that takes a record, ``sts_scan_done`` falls at the first after the one that samples ``ctl_frame_reset`` or ``ctl_pass2``, and ``sts_clear_busy`` rises at the second after the one that samples ``ctl_clear`` or ``ctl_pass2``.
 
 .. list-table:: Ports of ``vote_tile``
    :header-rows: 1
@@ -691,7 +692,7 @@ The ``ctl_`` inputs are one-cycle pulses.
      - in
      - 1
      - ``clk``
-     - Clear all 8 banks (128 cycles).
+     - Clear all 8 banks (128 cycles). A ``ctl_clear`` or ``ctl_pass2`` during a clear starts it again from the first word.
    * - ``ctl_frame_reset``
      - in
      - 1
@@ -706,7 +707,7 @@ The ``ctl_`` inputs are one-cycle pulses.
      - in
      - 1
      - ``clk``
-     - Pass two starts. Reset the trackers and start the accumulator clear.
+     - Pass two starts. Reset the trackers and start the accumulator clear. Pass-two records are taken during this clear.
    * - ``ctl_segments``
      - in
      - 1
