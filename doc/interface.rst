@@ -37,7 +37,7 @@ Top-level ports
      - in
      - 1
      -
-     - Register clock, 200 MHz, asynchronous to ``clk``.
+     - Register clock, 200 MHz, asynchronous to ``clk``. It can stop and restart while no access is pending.
    * - ``reg_rst_n``
      - in
      - 1
@@ -499,7 +499,7 @@ A read of an unmapped address returns 0, and a write to it or to a read-only reg
      - [9]
      - verifier busy
      - 0
-     - The verifier is working on a frame.
+     - The verifier is working on a frame or clearing its histograms.
    * - DISCARDS
      - [15:0]
      - count
@@ -564,7 +564,7 @@ A read of an unmapped address returns 0, and a write to it or to a read-only reg
      - [31]
      - solid
      - 0
-     - The verifier found the line solid.
+     - The line is solid, judged from the line's record as it arrives, with the frame's ``solid_frac``.
    * - LINE_D
      - [9:0]
      - length
@@ -981,7 +981,7 @@ Every port of ``verifier`` is synchronous to ``clk`` and registered inside the p
      - out
      - 1
      - ``clk``
-     - The verifier is working on a frame.
+     - The verifier is working on a frame or clearing its histograms.
    * - ``res_valid``
      - out
      - 1
