@@ -809,7 +809,7 @@ On the wrap links (tile 3's next link and tile 0's previous link) the sender sen
      - position bin pb (0 to 511)
 
 Each lane is a valid/ready stream of its own.
-Records of one slot keep edge order within the tile, and no two lanes carry the same slot in one cycle.
+The lanes keep no order between them, so records of one slot can leave on two lanes in one cycle and out of edge order.
 
 .. list-table:: Segment record ``seg_data``
    :header-rows: 1
