@@ -287,6 +287,8 @@ Both streaming ports use the same rules:
      - The queues are drained, the segment records are sent and the tiles' clear is done.
    * - A target queue of the record is full
      - Every tile queue that the record needs has room.
+   * - The first record of a frame or of pass two has reached the head
+     - The sequencer has held it for 12 cycles, so that the snapshot or ``ctl_pass2`` reaches the partitions first. At full rate the third record of the pass is taken 15 cycles after the first.
    * - A marker error is being flushed
      - The flush and the clears are done, at the cycle given in `Marker errors`_.
 
@@ -1067,7 +1069,7 @@ On a marker error inside pass one, between the passes or inside pass two, the fr
 * ``edge_ready`` is low while the frame is flushed. The queues are emptied, the tiles empty their peak lists and trackers and clear their accumulators, and, if pass two had started, the verifier clears its histograms once the position streams are idle. The cycle in which ``edge_ready`` rises again is given below.
 * The abandoned frame sends no segment record and no candidate record. The LINE registers keep the previous frame, and FRAMES doesn't count it.
 * DISCARDS counts 1 for the interrupted pass. An error between the passes counts as abandoning pass two.
-* If the record that caused the error is the first record of a pass one, it then starts the next frame. Otherwise the sequencer drops records as in SYNC, beginning with that record.
+* After the flush the sequencer is in SYNC, where the record that caused the error starts the next frame if it is the first record of a pass one and is otherwise the first record dropped.
 
 The record reaches the head of the edge input at the rising edge that transfers it, or later if it waits in the skid register behind a record that has no queue room.
 The sequencer sees it in the following cycle, and ``edge_ready`` is low from the second rising edge after the record reaches the head.
@@ -1090,7 +1092,7 @@ Once the queues are empty and every tile is idle (and, if pass two had started, 
 In SYNC every record is taken and dropped until the first record of a pass one, which starts a frame.
 Every dropped record with ``edge_first`` = 1 counts 1 in DISCARDS.
 A record with the empty flag that is not marked both first and last never starts a frame.
-After a completed frame a record that does not start the next frame abandons nothing, because the frame's passes are complete. It is dropped as in SYNC, and the previous frame's verification and candidate records go on.
+After a completed frame a record that does not start the next frame abandons nothing, because the frame's passes are complete. The sequencer is then in SYNC. The record is dropped, and the previous frame's verification and candidate records go on.
 
 .. list-table:: DISCARDS for common faults, when the source then goes on with the rest of its frames
    :header-rows: 1
