@@ -37,7 +37,7 @@ Top-level ports
      - in
      - 1
      -
-     - Register clock, 200 MHz, asynchronous to ``clk``.
+     - Register clock, 200 MHz, asynchronous to ``clk``. It can stop and restart while no access is pending.
    * - ``reg_rst_n``
      - in
      - 1
@@ -287,6 +287,8 @@ Both streaming ports use the same rules:
      - The queues are drained, the segment records are sent and the tiles' clear is done.
    * - A target queue of the record is full
      - Every tile queue that the record needs has room.
+   * - The first record of a frame or of pass two has reached the head
+     - The sequencer has held it for 12 cycles, so that the snapshot or ``ctl_pass2`` reaches the partitions first. At full rate the third record of the pass is taken 15 cycles after the first.
    * - A marker error is being flushed
      - The flush and the clears are done, at the cycle given in `Marker errors`_.
 
@@ -499,7 +501,7 @@ A read of an unmapped address returns 0, and a write to it or to a read-only reg
      - [9]
      - verifier busy
      - 0
-     - The verifier is working on a frame.
+     - The verifier is working on a frame or clearing its histograms.
    * - DISCARDS
      - [15:0]
      - count
@@ -564,7 +566,7 @@ A read of an unmapped address returns 0, and a write to it or to a read-only reg
      - [31]
      - solid
      - 0
-     - The verifier found the line solid.
+     - The line is solid, judged from the line's record as it arrives, with the frame's ``solid_frac``.
    * - LINE_D
      - [9:0]
      - length
@@ -612,6 +614,7 @@ Vote tile ports
 Every port of ``vote_tile`` is synchronous to ``clk`` and registered inside the partition.
 ``rst_n`` is the synchronized core reset and is used synchronously.
 The ``ctl_`` inputs are one-cycle pulses.
+``sts_idle`` falls at the first rising edge after the one that takes a record, ``sts_scan_done`` falls at the first after the one that samples ``ctl_frame_reset`` or ``ctl_pass2``, and ``sts_clear_busy`` rises at the second after the one that samples ``ctl_clear`` or ``ctl_pass2``.
 
 .. list-table:: Ports of ``vote_tile``
    :header-rows: 1
@@ -691,7 +694,7 @@ The ``ctl_`` inputs are one-cycle pulses.
      - in
      - 1
      - ``clk``
-     - Clear all 8 banks (128 cycles).
+     - Clear all 8 banks (128 cycles). A ``ctl_clear`` or ``ctl_pass2`` during a clear starts it again from the first word.
    * - ``ctl_frame_reset``
      - in
      - 1
@@ -706,7 +709,7 @@ The ``ctl_`` inputs are one-cycle pulses.
      - in
      - 1
      - ``clk``
-     - Pass two starts. Reset the trackers and start the accumulator clear.
+     - Pass two starts. Reset the trackers and start the accumulator clear. Pass-two records are taken during this clear.
    * - ``ctl_segments``
      - in
      - 1
@@ -808,7 +811,7 @@ On the wrap links (tile 3's next link and tile 0's previous link) the sender sen
      - position bin pb (0 to 511)
 
 Each lane is a valid/ready stream of its own.
-Records of one slot keep edge order within the tile, and no two lanes carry the same slot in one cycle.
+The lanes keep no order between them, so records of one slot can leave on two lanes in one cycle and out of edge order.
 
 .. list-table:: Segment record ``seg_data``
    :header-rows: 1
@@ -980,7 +983,7 @@ Every port of ``verifier`` is synchronous to ``clk`` and registered inside the p
      - out
      - 1
      - ``clk``
-     - The verifier is working on a frame.
+     - The verifier is working on a frame or clearing its histograms.
    * - ``res_valid``
      - out
      - 1
@@ -1066,11 +1069,12 @@ On a marker error inside pass one, between the passes or inside pass two, the fr
 * ``edge_ready`` is low while the frame is flushed. The queues are emptied, the tiles empty their peak lists and trackers and clear their accumulators, and, if pass two had started, the verifier clears its histograms once the position streams are idle. The cycle in which ``edge_ready`` rises again is given below.
 * The abandoned frame sends no segment record and no candidate record. The LINE registers keep the previous frame, and FRAMES doesn't count it.
 * DISCARDS counts 1 for the interrupted pass. An error between the passes counts as abandoning pass two.
-* If the record that caused the error is the first record of a pass one, it then starts the next frame. Otherwise the sequencer drops records as in SYNC, beginning with that record.
+* After the flush the sequencer is in SYNC, where the record that caused the error starts the next frame if it is the first record of a pass one and is otherwise the first record dropped.
 
 The record reaches the head of the edge input at the rising edge that transfers it, or later if it waits in the skid register behind a record that has no queue room.
 The sequencer sees it in the following cycle, and ``edge_ready`` is low from the second rising edge after the record reaches the head.
-A record transferred at the first of these edges waits behind it until the port reopens.
+A record transferred at the first of these edges waits behind it in the skid register, and the port then opens only when the sequencer takes or drops the record that caused the error.
+This adds 1 cycle to the counts below if that record is dropped and 14 if it starts a frame, because the sequencer holds the first record of a frame for 12 cycles.
 On an error inside pass one or pass two the sequencer also empties the distributor queues one cycle later, so records that were accepted ahead of the error but not yet taken by a tile are dropped without voting.
 The tiles finish only the records that they had already taken.
 Once the queues are empty and every tile is idle (and, if pass two had started, the position streams are empty and the verifier's position units are idle), the sequencer waits 12 cycles, the tiles clear their accumulators (128 cycles), and the sequencer waits another 12 cycles before it opens the port.
@@ -1082,14 +1086,14 @@ Once the queues are empty and every tile is idle (and, if pass two had started, 
    * - Case
      - ``edge_ready`` low for
    * - No tile holds a record of the abandoned frame, for example on an error between the passes
-     - Exactly 173 cycles
+     - Exactly 159 cycles
    * - The tiles still hold records of the abandoned pass
-     - 173 cycles plus the cycles that the tiles need to finish those records, never more than 218 cycles
+     - 159 cycles plus the cycles that the tiles and the verifier's histogram banks need to finish those records, never more than 1,325 cycles
 
 In SYNC every record is taken and dropped until the first record of a pass one, which starts a frame.
 Every dropped record with ``edge_first`` = 1 counts 1 in DISCARDS.
 A record with the empty flag that is not marked both first and last never starts a frame.
-After a completed frame a record that does not start the next frame abandons nothing, because the frame's passes are complete. It is dropped as in SYNC, and the previous frame's verification and candidate records go on.
+After a completed frame a record that does not start the next frame abandons nothing, because the frame's passes are complete. The sequencer is then in SYNC. The record is dropped, and the previous frame's verification and candidate records go on.
 
 .. list-table:: DISCARDS for common faults, when the source then goes on with the rest of its frames
    :header-rows: 1
