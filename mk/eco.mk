@@ -75,7 +75,7 @@ eco-place: $(ECO_DIR)/5_1_patch.odb
 
 # Route the patched nets, keeping the frozen wires, and repair on extracted parasitics
 $(ECO_DIR)/route.key: $(ECO_DIR)/5_1_patch.odb $(ECO_DIR)/5_1_patch_cells.txt FORCE
-	$(call stage_key,$@,$(filter-out FORCE,$^) flow/eco/route.tcl $(call hooks,route_repair) constraints/vote_tile.sdc $(PARTITION_COMMON),$(ROUTE_DONT_USE) $(GRT_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN_GRT_vote_tile) $(HOLD_MARGIN_ROUTED_vote_tile) $(LAYOUT_HOLD_OPTIONS) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS))
+	$(call stage_key,$@,$(filter-out FORCE,$^) flow/eco/route.tcl $(call hooks,eco_route_repair) constraints/vote_tile.sdc $(PARTITION_COMMON),$(ROUTE_DONT_USE) $(GRT_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN_GRT_vote_tile) $(HOLD_MARGIN_ROUTED_vote_tile) $(LAYOUT_HOLD_OPTIONS) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS))
 $(ECO_DIR)/5_2_route.odb: $(ECO_DIR)/route.key
 	$(call run_layout,flow/eco/route.tcl,$(ECO_DIR)/5_2_route.log)
 	@grep -h "^summary\|^wns\|^tns\|^worst\|^Design area" $(ECO_DIR)/5_2_route.log

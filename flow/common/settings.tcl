@@ -45,6 +45,32 @@ proc repair_limits_released {reread} {
   uplevel #0 $reread
 }
 
+# Check slew, load and fanout on extracted wires with the scan enable released, and where any is broken,
+# repair it, route the changed nets again and check once more
+proc repair_routed_limits {} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  unset_case_analysis [get_ports scan_en]
+  with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+  if {[string match "*VIOLATED*" $limits]} {
+    puts "limits: broken on routed wires with the scan enable released, repairing"
+    global_route -start_incremental
+    repair_limits_released {read_scenes {func shift} {ss ff}}
+    detailed_placement
+    global_connect
+    global_route -end_incremental
+    detailed_route -output_drc $::build_dir/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 \
+      -verbose 1
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    unset_case_analysis [get_ports scan_en]
+    with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+    if {[string match "*VIOLATED*" $limits]} {
+      puts $limits
+      error "limits: still broken after the repair"
+    }
+  }
+  read_scenes {func shift} {ss ff}
+}
+
 # Read the cell libraries of several corners, and the memories' typical views once
 proc read_corner_libraries {corners} {
   foreach corner $corners {

@@ -47,6 +47,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design {*}$::env(LAYOUT_REPAIR_DESIGN_OPTIONS)
+repair_limits_released {read_scenes {func shift} {ss ff}}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # Aim hold at the routed margin: the frozen paths end there, and a higher aim pads frozen paths that
@@ -101,7 +102,10 @@ puts "eco: the repair changed, moved or added $changed cells"
 # Route in detail on M2 to M6, keeping the sound wires, then repair on extracted wires as the tile's flow does
 detailed_route -output_drc $build_dir/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 \
   -verbose 1
-run_hook route_repair
+run_hook eco_route_repair
+
+# Repair the limits on the routed wires that case analysis hid from the routed repair
+repair_routed_limits
 
 # Check and save
 check_placement

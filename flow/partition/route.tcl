@@ -19,29 +19,8 @@ detailed_route -output_drc $build_dir/5_2_route_drc.rpt -bottom_routing_layer M2
   -verbose 1
 run_hook route_repair
 
-# Repair the limits on the routed wires that case analysis hid from the routed repair, and route the
-# changed nets again
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-unset_case_analysis [get_ports scan_en]
-with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
-if {[string match "*VIOLATED*" $limits]} {
-  puts "limits: broken on routed wires with the scan enable released, repairing"
-  global_route -start_incremental
-  repair_limits_released {read_scenes {func shift} {ss ff}}
-  detailed_placement
-  global_connect
-  global_route -end_incremental
-  detailed_route -output_drc $build_dir/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 \
-    -verbose 1
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  unset_case_analysis [get_ports scan_en]
-  with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
-  if {[string match "*VIOLATED*" $limits]} {
-    puts $limits
-    error "limits: still broken after the repair"
-  }
-}
-read_scenes {func shift} {ss ff}
+# Repair the limits on the routed wires that case analysis hid from the routed repair
+repair_routed_limits
 
 # Check and save
 check_supplies
