@@ -4,6 +4,8 @@ source flow/top/settings.tcl
 
 open_top_stage 5_1_grt
 run_hook route
+puts "balance: global route estimate"
+report_block_balance clk {ss ff}
 
 # Plan the long nets' drivers and repeaters. A run over a partition can take no repeater, and
 # sign-off's extraction reads its far pin slower than the router's own, so such a net keeps the
@@ -19,10 +21,14 @@ global_route -end_incremental
 detailed_route -output_drc $build_dir/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
   -verbose 1
 run_hook route_repair
+puts "balance: router's extraction"
+report_block_balance clk {ss ff}
 
 # Trim the alignment stages' flavours on the sign-off's extraction of the routed clock
 source flow/top/trim.tcl
 extract_top 5_2_route
+puts "balance: sign-off's extraction, before the trim"
+report_block_balance clk {ss ff}
 trim_alignment clk $::env(TOP_TRIM_FLAVOURS)
 report_block_balance clk {ss ff}
 

@@ -237,8 +237,10 @@ proc report_block_balance {clock corners {limit ""}} {
     set registers [boundary_registers $inst]
     foreach corner $corners {
       set gap [block_gap $inst $registers $clock $corner]
-      puts [format "balance: %-2s %-10s against %4d boundary registers, gap %+6.1f ps" \
-        $corner [$inst getName] [llength $registers] $gap]
+      set pin [get_pins [$inst getName]/clk]
+      puts [format "balance: %-2s %-10s against %4d boundary registers, gap %+6.1f ps (pin %.1f ps, registers %.1f ps)" \
+        $corner [$inst getName] [llength $registers] $gap [clock_arrival $clock $pin func_$corner] \
+        [expr {[block_clock $inst $clock $corner] - $gap}]]
       if {$corner eq "ff"} {
         set worst [expr {max($worst, -$gap)}]
       }
