@@ -87,7 +87,9 @@
       "+test=config_during_verify",
       "+test=backpressure +seed=3",
       "+test=stall +set=frames",
-      "+test=synthetic +seed=3 +frames=2"
+      "+test=synthetic +seed=3 +frames=2",
+      "+test=core_reset_read",
+      "+test=core_reset_edges"
     ]
   },
   "spec": "doc/plan.rst",

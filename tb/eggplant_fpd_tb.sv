@@ -2101,6 +2101,190 @@ module eggplant_fpd_tb;
     check_counters(frames_before + 1, 0, "long_line");
   endtask
 
+  // test=core_reset_read and test=core_reset_edges
+  localparam real CUT_FIRST_NS = 6.05;
+  localparam real CUT_STEP_NS = 0.1;
+  localparam int CUT_STEPS = 140;
+  localparam real ACK_CUT_FIRST_NS = 0.05;
+  localparam real ACK_CUT_STEP_NS = 0.1;
+  localparam int ACK_CUT_STEPS = 50;
+  localparam int ACK_WINDOW_EDGES = 2;
+  localparam logic [31:0] CUT_READ_VALUE = 32'h0000_005A;
+  localparam logic [31:0] CUT_WRITE_VALUE = 32'h0000_003C;
+
+  bit edge_watch = 1'b0;
+  longint reg_edges = 0;
+  realtime reg_rise_time = -1.0;
+  int edge_faults = 0;
+
+  // Count reg_clk edges for the sweeps
+  always @(posedge reg_clk) begin
+    reg_edges++;
+    reg_rise_time = $realtime;
+  end
+
+  // reg_ack and reg_rdata may change only at a rising edge of reg_clk, except through reg_rst_n
+  always @(reg_ack or reg_rdata) begin
+    if (edge_watch && reg_rst_n === 1'b1 && $realtime != reg_rise_time) begin
+      edge_faults++;
+      if (edge_faults <= 5) begin
+        $display("%s: reg_ack %b reg_rdata %08h changed at %0.3f ns, %0.3f ns after the last reg_clk edge", test_name,
+                 reg_ack, reg_rdata, $realtime, $realtime - reg_rise_time);
+      end
+    end
+  end
+
+  function automatic real cut_pulse_ns(input int step);
+    case (step % 3)
+      0: return 0.5;
+      1: return 3.3;
+      default: return 5.5;
+    endcase
+  endfunction
+
+  // Hold rst_n low for width_ns, then let the clears start
+  task automatic pulse_core_reset(input real width_ns, output realtime fall_time, output longint fall_edges);
+    rst_n = 1'b0;
+    fall_time = $realtime;
+    fall_edges = reg_edges;
+    #(width_ns);
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+    core_quiet_until = cycle + CLEAR_CYCLES;
+  endtask
+
+  // One access with rst_n pulsed cut_ns after the request is taken. The port is idle, so the request is taken at
+  // the rising edge after it is driven.
+  task automatic cut_access(input bit write, input logic [31:0] value, input real cut_ns, input real width_ns,
+                            output logic [31:0] read_value, output longint ack_edge, output realtime fall_time);
+    longint fall_edges;
+    realtime release_time;
+    realtime ack_time;
+    ack_edge = 0;
+    fork
+      reg_transfer(write, ADDR_FLOOR, value, read_value, 1, 1'b0);
+      begin
+        @(posedge reg_req);
+        @(posedge reg_clk);
+        #(cut_ns);
+        pulse_core_reset(width_ns, fall_time, fall_edges);
+        release_time = $realtime;
+      end
+      begin
+        @(posedge reg_req);
+        @(posedge reg_ack);
+        ack_edge = reg_edges;
+        ack_time = $realtime;
+      end
+    join
+    ack_edge = ack_edge - fall_edges;
+    if (ack_edge > ACK_WINDOW_EDGES && ack_time < release_time) begin
+      fail($sformatf("%s: reg_ack rose at reg_clk edge %0d after rst_n fell, before rst_n was released", test_name,
+                     ack_edge));
+    end
+  endtask
+
+  // Sweep the core reset over the access, from before the acknowledge level rises to reg_ack
+  task automatic sweep_cut_accesses();
+    logic [31:0] value;
+    logic [31:0] unused;
+    logic [31:0] expected;
+    longint ack_edge;
+    realtime fall_time;
+    real cut_ns;
+    int answered_early;
+    int answered_late;
+    int wrong;
+
+    for (int write = 0; write < 2; write++) begin
+      answered_early = 0;
+      answered_late = 0;
+      wrong = 0;
+      for (int step = 0; step < CUT_STEPS; step++) begin
+        cut_ns = CUT_FIRST_NS + CUT_STEP_NS * step;
+
+        // Set FLOOR, then cut the access to it and let the port go idle
+        reg_transfer(1'b1, ADDR_FLOOR, CUT_READ_VALUE, unused, 10, 1'b0);
+        cut_access(1'(write), CUT_WRITE_VALUE, cut_ns, cut_pulse_ns(step), value, ack_edge, fall_time);
+        if (write) begin
+          reg_read_word(ADDR_FLOOR, value);
+        end
+
+        // An acknowledge up to the second edge after rst_n falls ends an access the core completed before its reset
+        if (ack_edge <= ACK_WINDOW_EDGES) begin
+          answered_early++;
+          expected = write ? config_reset_value(2) : CUT_READ_VALUE;
+        end else begin
+          answered_late++;
+          expected = write ? CUT_WRITE_VALUE : config_reset_value(2);
+        end
+        if (value !== expected) begin
+          wrong++;
+          if (wrong <= 5) begin
+            $display("%s: %s of FLOOR with rst_n low %0.2f ns after the request for %0.1f ns, reg_ack at edge %0d: FLOOR %s %08h, expected %08h",
+                     test_name, access_name(1'(write)), cut_ns, cut_pulse_ns(step), ack_edge,
+                     write ? "reads back" : "reads", value, expected);
+          end
+        end
+      end
+      $display("%s: %0d %ss cut: %0d acknowledged before the reset took the port, %0d after it, %0d wrong", test_name,
+               CUT_STEPS, access_name(1'(write)), answered_early, answered_late, wrong);
+      if (wrong != 0) begin
+        fail($sformatf("%s: %0d of %0d %ss cut by a core reset end with the wrong FLOOR value", test_name, wrong,
+                       CUT_STEPS, access_name(1'(write))));
+      end
+    end
+  endtask
+
+  // Sweep the core reset over the cycle in which reg_ack is high
+  task automatic sweep_ack_cycle();
+    logic [31:0] value;
+    longint fall_edges;
+    realtime fall_time;
+    real cut_ns;
+    int faults_before;
+    int moved;
+    moved = 0;
+    for (int step = 0; step < ACK_CUT_STEPS; step++) begin
+      cut_ns = ACK_CUT_FIRST_NS + ACK_CUT_STEP_NS * step;
+      faults_before = edge_faults;
+      fork
+        reg_transfer(1'b0, ADDR_FLOOR, 32'd0, value, 1, 1'b0);
+        begin
+          @(posedge reg_ack);
+          #(cut_ns);
+          pulse_core_reset(cut_pulse_ns(step), fall_time, fall_edges);
+        end
+      join
+      if (edge_faults != faults_before) begin
+        moved++;
+      end
+      if (value !== config_reset_value(2)) begin
+        fail($sformatf("%s: FLOOR reads %08h with rst_n low %0.2f ns into the reg_ack cycle, expected %08h", test_name,
+                       value, cut_ns, config_reset_value(2)));
+      end
+      repeat (10) begin
+        @(negedge reg_clk);
+      end
+    end
+    $display("%s: %0d resets in the reg_ack cycle, %0d moved reg_ack or reg_rdata between reg_clk edges", test_name,
+             ACK_CUT_STEPS, moved);
+  endtask
+
+  task automatic test_core_reset_port();
+    edge_watch = 1'b1;
+    if (test_name == "core_reset_read") begin
+      sweep_cut_accesses();
+    end else begin
+      sweep_ack_cycle();
+    end
+    edge_watch = 1'b0;
+    if (edge_faults != 0) begin
+      fail($sformatf("%s: reg_ack or reg_rdata changed %0d times between reg_clk edges under a core reset", test_name,
+                     edge_faults));
+    end
+  endtask
+
   initial begin : main
     string cases_root;
     string variant;
@@ -2155,6 +2339,7 @@ module eggplant_fpd_tb;
       "dense_matches": test_dense_matches(0);
       "random_peaks": test_random_peaks(0);
       "word_peaks": test_word_peaks(0);
+      "core_reset_read", "core_reset_edges": test_core_reset_port();
       "synthetic": begin
         test_long_line(0);
         test_dense_matches(1);
