@@ -32,7 +32,8 @@ module top_register_file (
     ACCESS_SAMPLE = 3'd2,
     ACCESS_DO     = 3'd3,
     ACCESS_SETTLE = 3'd4,
-    ACCESS_ACK    = 3'd5
+    ACCESS_ACK    = 3'd5,
+    ACCESS_START  = 3'd6
   } access_t;
 
   access_t     access_state;
@@ -48,12 +49,13 @@ module top_register_file (
   logic        line_range;
   logic [31:0] status_word;
 
-  // Synchronize the request level from reg_clk
+  // Synchronize the request level from reg_clk. The synchronizer has no reset, so
+  // that it shows the port's level as soon as the core leaves reset.
   sync_2ff #(
     .WIDTH (1)
   ) u_request_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (request_level),
     .sync_out (request_sync)
   );
@@ -68,15 +70,20 @@ module top_register_file (
       ACCESS_DO:     access_next = ACCESS_SETTLE;
       ACCESS_SETTLE: access_next = (request_dropped || !request_sync) ? ACCESS_IDLE : ACCESS_ACK;
       ACCESS_ACK:    access_next = request_sync ? ACCESS_ACK : ACCESS_IDLE;
+      ACCESS_START:  access_next = request_sync ? ACCESS_START : ACCESS_IDLE;
       default:       access_next = ACCESS_IDLE;
     endcase
   end
 
   // Remember a fall of the request during the access, so that a request that
-  // falls and rises again in that time is never answered with this access
+  // falls and rises again in that time is never answered with this access.
+  // After a reset, wait for the request level to fall before taking a request.
+  // The port can still take the acknowledge of an access from before the reset
+  // until the reset reaches it, so the holding register must not be reloaded
+  // until the port has dropped that access's request level.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      access_state <= ACCESS_IDLE;
+      access_state <= ACCESS_START;
       request_dropped <= 1'b0;
       acknowledge_level <= 1'b0;
     end else begin

@@ -31,7 +31,8 @@ module top_register_port (
   logic        acknowledge_sync;
   logic        ack_q;
   logic [31:0] rdata_q;
-  logic        port_open;
+  logic        core_ready;
+  logic        port_ready;
 
   // Synchronize the acknowledge level from clk
   sync_2ff #(
@@ -43,11 +44,26 @@ module top_register_port (
     .sync_out (acknowledge_sync)
   );
 
-  // Handshake state machine. The synchronizer reads low for two cycles after a
-  // reset, whatever the acknowledge level is, so the machine waits one cycle in
-  // STARTUP and IDLE takes a request only once the synchronized level is valid.
+  // Retime the assertion of the core reset. core_rst_n asserts at any time against
+  // reg_clk, so the machine sees it only through two flops, and an acknowledge
+  // taken before it arrives belongs to an access the core completed before its reset.
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_core_reset_sync (
+    .clk      (reg_clk),
+    .rst_n    (rst_n),
+    .async_in (core_rst_n),
+    .sync_out (core_ready)
+  );
+
+  assign port_ready = rst_n & core_ready;
+
+  // Handshake state machine. The acknowledge synchronizer reads low for two
+  // cycles after a port reset, whatever the acknowledge level is, so the machine
+  // waits one cycle in STARTUP and IDLE takes a request only once the
+  // synchronized level is valid.
   always_ff @(posedge reg_clk) begin
-    if (!rst_n) begin
+    if (!port_ready) begin
       port_state <= PORT_STARTUP;
       request_level <= 1'b0;
       ack_q <= 1'b0;
@@ -95,12 +111,8 @@ module top_register_port (
     end
   end
 
-  // Drop the acknowledge at once under either reset. core_rst_n is the core reset
-  // as seen in reg_clk. An acknowledge that the core reset hides is not lost: the
-  // requester still holds reg_req, so the access is taken again and completes
-  // after the core leaves reset.
-  assign port_open = rst_n & core_rst_n;
-  assign reg_ack = ack_q & port_open;
-  assign reg_rdata = rdata_q & {32{port_open}};
+  // Drop the acknowledge at once under a port reset
+  assign reg_ack = ack_q & rst_n;
+  assign reg_rdata = rdata_q & {32{rst_n}};
 
 endmodule

@@ -156,8 +156,11 @@ module top_register_crossing_tb;
     end
   endtask
 
-  // Port monitor: acknowledge is one cycle, data is zero outside it, never during a reset
+  // Port monitor: acknowledge is one cycle, data is zero outside it. The acknowledge
+  // seen at an edge rose at the edge before, and under rst_n it may rise only at the
+  // first two edges after rst_n falls.
   logic ack_last = 1'b0;
+  int   core_reset_edges = 0;
   always @(posedge reg_clk) begin
     if (reg_ack) begin
       acks_seen++;
@@ -165,7 +168,7 @@ module top_register_crossing_tb;
         $display("FAIL reg_ack high for two cycles at %0t", $time);
         errors++;
       end
-      if (!reg_rst_n || !core_rst_n) begin
+      if (!reg_rst_n || core_reset_edges > 2) begin
         $display("FAIL reg_ack during a reset at %0t", $time);
         errors++;
       end
@@ -174,6 +177,7 @@ module top_register_crossing_tb;
       errors++;
     end
     ack_last = reg_ack;
+    core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
   end
 
   // Requester: holds the fields until reg_ack; keep_request leaves reg_req high for the next access
@@ -352,16 +356,12 @@ module top_register_crossing_tb;
       end
       rst_n = 1'b0;
       repeat (40) @(posedge clk);
-      if (acks_seen != start_acks) begin
-        $display("FAIL write completed during the core reset at delay %0d", delay);
-        errors++;
-      end
       #0.2;
       rst_n = 1'b1;
       do @(posedge reg_clk); while (!reg_ack);
       reg_req <= 1'b0;
       @(posedge reg_clk);
-      // The pending write lands after the reset values
+      // The write, still requested, lands after the reset values
       read_check($sformatf("FLOOR after core reset, delay %0d", delay), 8'h02, 32'(8'h40 + delay));
       read_check("CENTER after core reset", 8'h00, 32'h0800_0800);
     end
@@ -385,10 +385,6 @@ module top_register_crossing_tb;
       end
       rst_n = 1'b0;
       repeat (40) @(posedge clk);
-      if (acks_seen != start_acks) begin
-        $display("FAIL write acknowledged during the core reset at delay %0d", delay);
-        errors++;
-      end
       #0.2;
       rst_n = 1'b1;
       do @(posedge reg_clk); while (!reg_ack);
