@@ -88,8 +88,7 @@
       "+test=backpressure +seed=3",
       "+test=stall +set=frames",
       "+test=synthetic +seed=3 +frames=2",
-      "+test=core_reset_read",
-      "+test=core_reset_edges"
+      "+test=core_reset_port"
     ]
   },
   "spec": "doc/plan.rst",

@@ -88,8 +88,7 @@
       "+test=backpressure +seed=3 +expect=s2",
       "+test=stall +set=frames +expect=s2",
       "+test=synthetic +seed=3 +frames=2 +expect=s2",
-      "+test=core_reset_read +expect=s2",
-      "+test=core_reset_edges +expect=s2"
+      "+test=core_reset_port +expect=s2"
     ]
   },
   "spec": "doc/plan.rst",

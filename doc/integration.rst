@@ -165,7 +165,7 @@ No port accepts a transfer while the logic behind it is in reset.
      - Effect
    * - ``rst_n``
      - ``clk``
-     - Resets the core, the configuration registers, DISCARDS, FRAMES, the queues and the snapshot. The tiles clear their accumulators (128 cycles) and the verifier its histograms (256 cycles), and ``edge_ready`` and ``cand_valid`` stay low until both clears are done. A register access that the core has not completed when ``rst_n`` asserts waits and completes after the core leaves reset. The interface specification (Where requests meet) gives the acknowledges that can still come in the first ``reg_clk`` cycles of the reset.
+     - Resets the core, the configuration registers, DISCARDS, FRAMES, the queues and the snapshot. The tiles clear their accumulators (128 cycles) and the verifier its histograms (256 cycles), and ``edge_ready`` and ``cand_valid`` stay low until both clears are done. A register access that the core has not completed when ``rst_n`` asserts waits and completes after the core leaves reset. The interface specification (Where requests meet) gives the meaning of an acknowledge that is high when ``rst_n`` falls.
    * - ``reg_rst_n``
      - ``reg_clk``
      - Returns the register front end to idle with ``reg_ack`` low. The core, its registers and the frame in progress are not affected. A write whose request level had already risen may or may not be applied.

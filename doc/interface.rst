@@ -1039,7 +1039,7 @@ Where the order is free, the table says which outcomes are allowed.
    * - Two tiles' position records for one histogram bank
      - The bank serves the tiles in round-robin order and holds the others back with ``pos_ready``. The histogram does not depend on the order.
    * - Core reset during a register access
-     - The register front end sees ``rst_n`` only through ``reg_clk`` flops, so ``reg_ack`` can still rise at the first two rising edges of ``reg_clk`` after ``rst_n`` falls (the first three if ``rst_n`` falls within the setup time of an edge). Such an acknowledge ends an access that the core completed before its reset. A read returns the value from before the reset, and a write was applied before the reset values, which then replace it. From the next edge on, ``reg_ack`` stays low until the core has left reset and completed the access again. An access that has not reached ``reg_ack`` by then waits and is taken again no earlier than the seventh rising edge of ``reg_clk`` after ``rst_n`` rises. A write is then applied after the reset values, and a read returns the value after reset. A core reset changes ``reg_ack`` and ``reg_rdata`` only at rising edges of ``reg_clk``.
+     - An acknowledge that is high when ``rst_n`` falls ends an access that the core completed before its reset. ``reg_ack`` stays high until the next rising edge of ``reg_clk``, a read returns the value from before the reset, and a write was applied before the reset values, which then replace it. From the first rising edge of ``reg_clk`` after ``rst_n`` falls, no acknowledge rises until the core has left reset and completed the access again. Where ``rst_n`` falls within the setup time of that edge, the acknowledge can still rise at it and then has the same meaning. An access that has not reached ``reg_ack`` waits and is taken again no earlier than the seventh rising edge of ``reg_clk`` after ``rst_n`` rises. A write is then applied after the reset values, and a read returns the value after reset. A core reset changes ``reg_ack`` and ``reg_rdata`` only at rising edges of ``reg_clk``.
    * - Register-port reset during an access
      - The front end returns to idle with ``reg_ack`` low, and no acknowledge is given for the access. A write whose request level had already risen may or may not be applied. The core, the frame in progress and the streaming ports are not affected.
    * - Register access in the first cycle after ``reg_rst_n`` is released

@@ -2101,14 +2101,14 @@ module eggplant_fpd_tb;
     check_counters(frames_before + 1, 0, "long_line");
   endtask
 
-  // test=core_reset_read and test=core_reset_edges
+  // test=core_reset_port
   localparam real CUT_FIRST_NS = 6.05;
   localparam real CUT_STEP_NS = 0.1;
   localparam int CUT_STEPS = 140;
   localparam real ACK_CUT_FIRST_NS = 0.05;
   localparam real ACK_CUT_STEP_NS = 0.1;
   localparam int ACK_CUT_STEPS = 50;
-  localparam int ACK_WINDOW_EDGES = 2;
+  localparam int ACK_WINDOW_EDGES = 0;
   localparam logic [31:0] CUT_READ_VALUE = 32'h0000_005A;
   localparam logic [31:0] CUT_WRITE_VALUE = 32'h0000_003C;
 
@@ -2210,7 +2210,7 @@ module eggplant_fpd_tb;
           reg_read_word(ADDR_FLOOR, value);
         end
 
-        // An acknowledge up to the second edge after rst_n falls ends an access the core completed before its reset
+        // An acknowledge that rose before rst_n fell ends an access the core completed before its reset
         if (ack_edge <= ACK_WINDOW_EDGES) begin
           answered_early++;
           expected = write ? config_reset_value(2) : CUT_READ_VALUE;
@@ -2245,6 +2245,9 @@ module eggplant_fpd_tb;
     int faults_before;
     int moved;
     moved = 0;
+
+    // Start from FLOOR's reset value, which every step's reset restores
+    reg_transfer(1'b1, ADDR_FLOOR, config_reset_value(2), value, 10, 1'b0);
     for (int step = 0; step < ACK_CUT_STEPS; step++) begin
       cut_ns = ACK_CUT_FIRST_NS + ACK_CUT_STEP_NS * step;
       faults_before = edge_faults;
@@ -2273,11 +2276,8 @@ module eggplant_fpd_tb;
 
   task automatic test_core_reset_port();
     edge_watch = 1'b1;
-    if (test_name == "core_reset_read") begin
-      sweep_cut_accesses();
-    end else begin
-      sweep_ack_cycle();
-    end
+    sweep_cut_accesses();
+    sweep_ack_cycle();
     edge_watch = 1'b0;
     if (edge_faults != 0) begin
       fail($sformatf("%s: reg_ack or reg_rdata changed %0d times between reg_clk edges under a core reset", test_name,
@@ -2339,7 +2339,7 @@ module eggplant_fpd_tb;
       "dense_matches": test_dense_matches(0);
       "random_peaks": test_random_peaks(0);
       "word_peaks": test_word_peaks(0);
-      "core_reset_read", "core_reset_edges": test_core_reset_port();
+      "core_reset_port": test_core_reset_port();
       "synthetic": begin
         test_long_line(0);
         test_dense_matches(1);

@@ -44,9 +44,11 @@ module top_register_port (
     .sync_out (acknowledge_sync)
   );
 
-  // Retime the assertion of the core reset. core_rst_n asserts at any time against
-  // reg_clk, so the machine sees it only through two flops, and an acknowledge
-  // taken before it arrives belongs to an access the core completed before its reset.
+  // Retime the assertion of the core reset for the state machine, which restarts
+  // the access once the core has left reset. The acknowledge flop samples
+  // core_rst_n itself, so no acknowledge rises once the core reset has asserted;
+  // where it asserts within the setup time of that edge, ack_q settles within the
+  // cycle, and rdata_q, which the reset does not reach, holds the completed read.
   sync_2ff #(
     .WIDTH (1)
   ) u_core_reset_sync (
@@ -84,7 +86,7 @@ module top_register_port (
         PORT_WAIT: begin
           if (acknowledge_sync) begin
             request_level <= 1'b0;
-            ack_q <= 1'b1;
+            ack_q <= core_rst_n;
             rdata_q <= acknowledge_data;
             port_state <= PORT_DONE;
           end
@@ -111,8 +113,9 @@ module top_register_port (
     end
   end
 
-  // Drop the acknowledge at once under a port reset
+  // Drop the acknowledge at once under a port reset, and show read data only
+  // with the acknowledge
   assign reg_ack = ack_q & rst_n;
-  assign reg_rdata = rdata_q & {32{rst_n}};
+  assign reg_rdata = rdata_q & {32{ack_q & rst_n}};
 
 endmodule

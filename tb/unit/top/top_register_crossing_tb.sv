@@ -157,8 +157,8 @@ module top_register_crossing_tb;
   endtask
 
   // Port monitor: acknowledge is one cycle, data is zero outside it. The acknowledge
-  // seen at an edge rose at the edge before, and under rst_n it may rise only at the
-  // first two edges after rst_n falls.
+  // seen at an edge rose at the edge before, so under rst_n it may be seen only at the
+  // first edge after rst_n falls.
   logic ack_last = 1'b0;
   int   core_reset_edges = 0;
   always @(posedge reg_clk) begin
@@ -168,7 +168,7 @@ module top_register_crossing_tb;
         $display("FAIL reg_ack high for two cycles at %0t", $time);
         errors++;
       end
-      if (!reg_rst_n || core_reset_edges > 2) begin
+      if (!reg_rst_n || core_reset_edges > 0) begin
         $display("FAIL reg_ack during a reset at %0t", $time);
         errors++;
       end
