@@ -31,7 +31,8 @@ module top_register_port (
   logic        acknowledge_sync;
   logic        ack_q;
   logic [31:0] rdata_q;
-  logic        port_open;
+  logic        core_ready;
+  logic        port_ready;
 
   // Synchronize the acknowledge level from clk
   sync_2ff #(
@@ -43,11 +44,28 @@ module top_register_port (
     .sync_out (acknowledge_sync)
   );
 
-  // Handshake state machine. The synchronizer reads low for two cycles after a
-  // reset, whatever the acknowledge level is, so the machine waits one cycle in
-  // STARTUP and IDLE takes a request only once the synchronized level is valid.
+  // Retime the assertion of the core reset for the state machine, which restarts
+  // the access once the core has left reset. The acknowledge flop samples
+  // core_rst_n itself, so no acknowledge rises once the core reset has asserted;
+  // where it asserts within the setup time of that edge, ack_q settles within the
+  // cycle, and rdata_q, which the reset does not reach, holds the completed read.
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_core_reset_sync (
+    .clk      (reg_clk),
+    .rst_n    (rst_n),
+    .async_in (core_rst_n),
+    .sync_out (core_ready)
+  );
+
+  assign port_ready = rst_n & core_ready;
+
+  // Handshake state machine. The acknowledge synchronizer reads low for two
+  // cycles after a port reset, whatever the acknowledge level is, so the machine
+  // waits one cycle in STARTUP and IDLE takes a request only once the
+  // synchronized level is valid.
   always_ff @(posedge reg_clk) begin
-    if (!rst_n) begin
+    if (!port_ready) begin
       port_state <= PORT_STARTUP;
       request_level <= 1'b0;
       ack_q <= 1'b0;
@@ -68,7 +86,7 @@ module top_register_port (
         PORT_WAIT: begin
           if (acknowledge_sync) begin
             request_level <= 1'b0;
-            ack_q <= 1'b1;
+            ack_q <= core_rst_n;
             rdata_q <= acknowledge_data;
             port_state <= PORT_DONE;
           end
@@ -95,12 +113,9 @@ module top_register_port (
     end
   end
 
-  // Drop the acknowledge at once under either reset. core_rst_n is the core reset
-  // as seen in reg_clk. An acknowledge that the core reset hides is not lost: the
-  // requester still holds reg_req, so the access is taken again and completes
-  // after the core leaves reset.
-  assign port_open = rst_n & core_rst_n;
-  assign reg_ack = ack_q & port_open;
-  assign reg_rdata = rdata_q & {32{port_open}};
+  // Drop the acknowledge at once under a port reset, and show read data only
+  // with the acknowledge
+  assign reg_ack = ack_q & rst_n;
+  assign reg_rdata = rdata_q & {32{ack_q & rst_n}};
 
 endmodule
