@@ -2101,6 +2101,234 @@ module eggplant_fpd_tb;
     check_counters(frames_before + 1, 0, "long_line");
   endtask
 
+  // test=line_update: the LINE_C word of one line is read while the next frame's segment records arrive. Frame A
+  // has two horizontal lines of 120 edges, whose peaks make six solid lines and no L. Frame B follows at once with
+  // an empty pass one, so every record of B is empty. Each trial reads the highest solid line of A back to back from
+  // a start delay after B's last edge record is taken up to 120 cycles. The start steps by one cycle per trial until
+  // the reads have covered every delay from 60 to 120. A read must return A's word or B's word. Both suppression
+  // widths find the same peaks in A.
+  task automatic test_line_update(input int frames_before);
+    localparam int LINE_PIXELS = 120;
+    localparam int LINE_OFFSET = 40;
+    localparam int PASS_TWO_RECORDS = 40;
+    localparam int FIRST_DELAY = 60;
+    localparam int LAST_DELAY = 120;
+    localparam int GRADIENT = 64;
+    int frame_a;
+    int frame_b;
+    int cand_a;
+    int cand_b;
+    int cx;
+    int cy;
+    int shift;
+    int line;
+    int line_y;
+    int best;
+    int distance;
+    int run_length;
+    int length;
+    int reg_residue;
+    int target;
+    int trials;
+    int reads_a;
+    int reads_b;
+    int first_b;
+    int last_a;
+    longint accepted;
+    longint issued;
+    bit reached [FIRST_DELAY:LAST_DELAY];
+    bit all_reached;
+    string history;
+    logic [31:0] settings [0:4];
+    logic [42:0] records [$];
+    logic [42:0] last_record;
+    logic [31:0] word_a;
+    logic [31:0] word_b;
+    logic [31:0] value;
+    logic [7:0] address;
+    build_table();
+    frame_a = synth_frame_slot();
+    cand_a = synth_cand_slot();
+    frame_b = synth_frame_slot();
+    cand_b = synth_cand_slot();
+
+    // Settings at reset except pos_shift 1, for both frames
+    for (int index = 0; index < 5; index++) begin
+      settings[index] = config_reset_value(index);
+    end
+    settings[1] = 32'h0000_0013;
+    for (int index = 0; index < 5; index++) begin
+      config_memory[5 * frame_a + index] = settings[index];
+      config_memory[5 * frame_b + index] = settings[index];
+    end
+    cx = int'(settings[0][11:0]);
+    cy = int'(settings[0][27:16]);
+    shift = int'(settings[1][2:0]);
+
+    // Frame A: lines at cy - 40 and cy + 40, an edge at every pixel in raster order
+    records.delete();
+    for (int number = 0; number < 2; number++) begin
+      line_y = number == 0 ? cy - LINE_OFFSET : cy + LINE_OFFSET;
+      for (int x = cx - LINE_PIXELS / 2; x < cx + LINE_PIXELS / 2; x++) begin
+        records.push_back({3'b000, 1'b0, 8'd0, 7'(GRADIENT), 12'(line_y), 12'(x)});
+      end
+    end
+    records[0][41] = 1'b1;
+    records[records.size() - 1][42] = 1'b1;
+
+    // Find the highest line of A and the drawn line that its peak lies on
+    reference_votes(records, settings);
+    reference_scan(int'(settings[2][7:0]));
+    line = -1;
+    for (int tile = 0; tile < 4; tile++) begin
+      if (peak_total[tile] > 0) begin
+        line = 8 * tile + peak_total[tile] - 1;
+      end
+    end
+    if (line < 0) begin
+      fail("line_update: the reference finds no peak in frame A");
+      finish_bench();
+    end
+    best = -1;
+    for (int number = 0; number < 2; number++) begin
+      line_y = number == 0 ? cy - LINE_OFFSET : cy + LINE_OFFSET;
+      distance = distance_bin(cx, line_y, peak_bin[line / 8][line % 8], cx, cy, shift);
+      if (distance - peak_distance[line / 8][line % 8] <= 1 && peak_distance[line / 8][line % 8] - distance <= 1) begin
+        best = line_y;
+      end
+    end
+    if (best < 0) begin
+      fail($sformatf("line_update: the peak of line %0d lies on neither drawn line", line));
+      finish_bench();
+    end
+
+    // Expected words: every edge of the drawn line matches, the end (at tmax) is its smallest x, and B has no peak,
+    // so its records are empty
+    run_length = LINE_PIXELS;
+    length = (LINE_PIXELS - 1) >> int'(settings[1][6:4]);
+    if (run_length * 16 < length * int'(settings[4][3:0])) begin
+      fail($sformatf("line_update: line %0d of frame A would not be solid", line));
+    end
+    word_a = {1'b1, 5'd0, 2'(run_length >> 8), 12'(best), 12'(cx - LINE_PIXELS / 2)};
+    word_b = 32'd0;
+    address = 8'(ADDR_LINE_A + 64 + line);
+    $display("line_update: %0d peaks in frame A, line %0d (bin %0d, d %0d) on y %0d, %s A %08h, B %08h",
+             peak_total[0] + peak_total[1] + peak_total[2] + peak_total[3], line, peak_bin[line / 8][line % 8],
+             peak_distance[line / 8][line % 8], best, register_name(address), word_a, word_b);
+
+    // Neither frame has an L, so each sends one empty candidate record
+    cand_memory[cand_a] = {1'b1, 1'b1, 126'd0};
+    cand_base[frame_a] = cand_a;
+    cand_count[frame_a] = 1;
+    cand_memory[cand_b] = {1'b1, 1'b1, 126'd0};
+    cand_base[frame_b] = cand_b;
+    cand_count[frame_b] = 1;
+
+    // Check A's word on a frame of its own
+    write_config(frame_a, 1'b0);
+    void'(expect_frame(frame_a));
+    foreach (records[index]) begin
+      push_record(frame_a, records[index], index == 0);
+    end
+    foreach (records[index]) begin
+      push_record(frame_a, {records[index][42:41], 1'b1, records[index][39:0]}, 1'b0);
+    end
+    wait_candidates(cand_pushed, "the candidate record of frame A");
+    check_register(address, word_a, 32'hFFFF_FFFF, "line_update frame A alone");
+
+    // Find the clk cycle of each reg_clk falling edge, modulo 5
+    @(negedge reg_clk);
+    reg_residue = int'(cycle % 5);
+
+    reads_a = 0;
+    reads_b = 0;
+    first_b = -1;
+    last_a = -1;
+    trials = 0;
+    all_reached = 1'b0;
+    foreach (reached[index]) begin
+      reached[index] = 1'b0;
+    end
+    for (int start = FIRST_DELAY; start <= LAST_DELAY && !all_reached; start++) begin
+      // Stream A, then B's pass one and all but the last record of its pass two. The registers keep the settings.
+      void'(expect_frame(frame_a));
+      foreach (records[index]) begin
+        push_record(frame_a, records[index], 1'b0);
+      end
+      foreach (records[index]) begin
+        push_record(frame_a, {records[index][42:41], 1'b1, records[index][39:0]}, 1'b0);
+      end
+      target = expect_frame(frame_b);
+      push_record(frame_b, {1'b1, 1'b1, 1'b0, 1'b1, 39'd0}, 1'b0);
+      for (int index = 0; index < PASS_TWO_RECORDS - 1; index++) begin
+        push_record(frame_b, {1'b0, index == 0, 1'b1, 1'b0, 8'd0, 7'd7, 12'(cy + 20), 12'(cx + 10)}, 1'b0);
+      end
+      wait_source_drained("frame B's pass two");
+
+      // Offer B's last record so that it is taken in a cycle that puts a reg_clk falling edge at the start delay
+      last_record = {1'b1, 1'b0, 1'b1, 1'b0, 8'd0, 7'd7, 12'(cy + 20), 12'(cx + 10)};
+      forever begin
+        @(posedge clk);
+        #(SETTLE_NS);
+        if ((int'(cycle) + 1 + start - reg_residue) % 5 == 0) begin
+          break;
+        end
+      end
+      accepted = edges_accepted;
+      push_record(frame_b, last_record, 1'b0);
+      while (edges_accepted == accepted) begin
+        @(negedge clk);
+      end
+
+      // Read back to back from the start delay to the end of the window
+      do begin
+        @(negedge reg_clk);
+      end while (cycle - last_accept_cycle < start || reg_busy);
+      history = "";
+      while (cycle - last_accept_cycle <= LAST_DELAY) begin
+        issued = cycle - last_accept_cycle;
+        reached[int'(issued)] = 1'b1;
+        reg_transfer(1'b0, address, 32'd0, value, 1, 1'b1);
+        if (value === word_a) begin
+          reads_a++;
+          last_a = last_a > int'(issued) ? last_a : int'(issued);
+          history = {history, $sformatf(" %0d:A", issued)};
+        end else if (value === word_b) begin
+          reads_b++;
+          first_b = first_b >= 0 && first_b < int'(issued) ? first_b : int'(issued);
+          history = {history, $sformatf(" %0d:B", issued)};
+        end else begin
+          history = {history, $sformatf(" %0d:%08h", issued, value)};
+          fail($sformatf("line_update: %s read %0d cycles after B's last record returns %08h, expected A %08h or B %08h",
+                         register_name(address), issued, value, word_a, word_b));
+        end
+        @(negedge reg_clk);
+      end
+      wait_candidates(target, "the candidate record of frame B");
+      trials++;
+      $display("line_update: trial %0d, reads at cycles after B's last record:%s", trials, history);
+
+      all_reached = 1'b1;
+      foreach (reached[index]) begin
+        all_reached &= reached[index];
+      end
+    end
+
+    // The sweep must reach every delay and cross the store of B's record
+    foreach (reached[index]) begin
+      if (!reached[index]) begin
+        fail($sformatf("line_update: no read was issued %0d cycles after B's last record", index));
+      end
+    end
+    if (reads_a == 0 || reads_b == 0) begin
+      fail($sformatf("line_update: %0d reads returned A and %0d returned B, so the sweep missed the update", reads_a,
+                     reads_b));
+    end
+    $display("line_update: %0d trials, %0d reads returned A (the latest %0d cycles after), %0d returned B (the earliest %0d cycles after)",
+             trials, reads_a, last_a, reads_b, first_b);
+    check_counters(frames_before + 1 + 2 * trials, 0, "line_update");
+  endtask
+
   initial begin : main
     string cases_root;
     string variant;
@@ -2155,6 +2383,7 @@ module eggplant_fpd_tb;
       "dense_matches": test_dense_matches(0);
       "random_peaks": test_random_peaks(0);
       "word_peaks": test_word_peaks(0);
+      "line_update": test_line_update(0);
       "synthetic": begin
         test_long_line(0);
         test_dense_matches(1);
