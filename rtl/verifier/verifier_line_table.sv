@@ -34,17 +34,13 @@ module verifier_line_table (
   logic [3:0]   outstanding [4];
 
   logic [3:0]   part_valid;
-  logic [4:0]   part_line [4];
-  logic         part_candidate [4];
+  logic [95:0]  part_data [4];
   logic [11:0]  part_low [4];
   logic [13:0]  part_high [4];
-  logic [9:0]   part_run [4];
 
   logic [3:0]   judge_valid;
-  logic [4:0]   judge_line [4];
-  logic         judge_candidate [4];
+  logic [95:0]  judge_data [4];
   logic [13:0]  judge_product [4];
-  logic [9:0]   judge_run [4];
 
   logic [31:0]  written;
   logic [31:0]  present;
@@ -96,7 +92,7 @@ module verifier_line_table (
       end
     end
 
-    // Length times solid_frac in two steps, behind the write
+    // Multiply length by solid_frac in two steps and carry the record alongside
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         part_valid[tile] <= 1'b0;
@@ -108,34 +104,29 @@ module verifier_line_table (
     end
 
     always_ff @(posedge clk) begin
-      part_line[tile] <= {2'(tile), in_data[tile][2:0]};
-      part_candidate[tile] <= in_data[tile][3] & in_data[tile][4];
+      part_data[tile] <= in_data[tile];
       part_low[tile] <= (solid_frac[0] ? {2'd0, in_data[tile][85:76]} : 12'd0)
                         + (solid_frac[1] ? {1'b0, in_data[tile][85:76], 1'b0} : 12'd0);
       part_high[tile] <= (solid_frac[2] ? {2'd0, in_data[tile][85:76], 2'd0} : 14'd0)
                          + (solid_frac[3] ? {1'b0, in_data[tile][85:76], 3'd0} : 14'd0);
-      part_run[tile] <= in_data[tile][95:86];
     end
 
     always_ff @(posedge clk) begin
-      judge_line[tile] <= part_line[tile];
-      judge_candidate[tile] <= part_candidate[tile];
+      judge_data[tile] <= part_data[tile];
       judge_product[tile] <= {2'd0, part_low[tile]} + part_high[tile];
-      judge_run[tile] <= part_run[tile];
     end
 
   end
 
-  // Store each record at line 8k + slot
+  // Store each record at line 8k + slot once it is judged. The fields go in with the solid bit, so that a
+  // register read returns one whole record.
   for (genvar line = 0; line < 32; line++) begin : g_line
     localparam int TILE = line / 8;
     localparam logic [2:0] SLOT = 3'(line % 8);
 
     logic store;
-    logic judge;
 
-    assign store = in_valid[TILE] & (in_data[TILE][2:0] == SLOT);
-    assign judge = judge_valid[TILE] & (judge_line[TILE] == 5'(line));
+    assign store = judge_valid[TILE] & (judge_data[TILE][2:0] == SLOT);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -147,24 +138,25 @@ module verifier_line_table (
 
     always_ff @(posedge clk) begin
       if (store) begin
-        present[line] <= in_data[TILE][3];
-        bin[line] <= in_data[TILE][11:5];
-        distance[line] <= in_data[TILE][19:12];
-        peak_count[line] <= in_data[TILE][27:20];
-        start_x[line] <= in_data[TILE][39:28];
-        start_y[line] <= in_data[TILE][51:40];
-        end_x[line] <= in_data[TILE][63:52];
-        end_y[line] <= in_data[TILE][75:64];
-        length[line] <= in_data[TILE][85:76];
-        run[line] <= in_data[TILE][95:86];
+        present[line] <= judge_data[TILE][3];
+        bin[line] <= judge_data[TILE][11:5];
+        distance[line] <= judge_data[TILE][19:12];
+        peak_count[line] <= judge_data[TILE][27:20];
+        start_x[line] <= judge_data[TILE][39:28];
+        start_y[line] <= judge_data[TILE][51:40];
+        end_x[line] <= judge_data[TILE][63:52];
+        end_y[line] <= judge_data[TILE][75:64];
+        length[line] <= judge_data[TILE][85:76];
+        run[line] <= judge_data[TILE][95:86];
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         solid[line] <= 1'b0;
-      end else if (judge) begin
-        solid[line] <= judge_candidate[TILE] & ({judge_run[TILE], 4'd0} >= judge_product[TILE]);
+      end else if (store) begin
+        solid[line] <= judge_data[TILE][3] & judge_data[TILE][4]
+                       & ({judge_data[TILE][95:86], 4'd0} >= judge_product[TILE]);
       end
     end
   end
