@@ -1008,7 +1008,7 @@ Every port of ``verifier`` is synchronous to ``clk`` and registered inside the p
      - Line-table word in the LINE register format.
 
 ``sts_line_addr`` is the register address minus 0x40.
-A line takes its new segment record whole, solid bit included, on the third rising edge of ``clk`` after the edge at which the record is transferred on ``seg_valid`` and ``seg_ready``.
+A line takes its new segment record whole, solid bit included, at the first rising edge of ``clk`` after the edge at which the record is transferred on ``seg_valid`` and ``seg_ready``.
 Until then ``sts_line_data`` shows the line's previous record.
 
 

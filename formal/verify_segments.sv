@@ -136,8 +136,6 @@ module verify_segments_check (
   logic        last_candidate;
   logic [3:0]  table_received [4];
   logic [3:0]  table_in_valid;
-  logic [3:0]  table_part_valid;
-  logic [3:0]  table_judge_valid;
   logic [3:0]  table_ready;
 
   assign reset_n = dut.u_verifier.reset_n;
@@ -157,8 +155,6 @@ module verify_segments_check (
   assign candidates = dut.u_verifier.u_control.candidates;
   assign last_candidate = dut.u_verifier.u_control.last_candidate;
   assign table_in_valid = dut.u_verifier.u_line_table.in_valid;
-  assign table_part_valid = dut.u_verifier.u_line_table.part_valid;
-  assign table_judge_valid = dut.u_verifier.u_line_table.judge_valid;
   assign table_ready = dut.u_verifier.u_line_table.seg_ready;
 
   for (genvar tile = 0; tile < 4; tile++) begin : g_table
@@ -321,11 +317,10 @@ module verify_segments_check (
       if (!initial_cycle && reset_n) begin
         assert (5'(table_received[tile]) + 5'(table_in_valid[tile]) + 5'(table_ready[tile]) <= 5'd8);
         if (!collect_enable) begin
-          assert (table_received[tile] == 4'd8 && !table_in_valid[tile] && !table_part_valid[tile] &&
-                  !table_judge_valid[tile] && !table_ready[tile]);
+          assert (table_received[tile] == 4'd8 && !table_in_valid[tile] && !table_ready[tile]);
         end
         if (collect_enable && !segments_waiting) begin
-          assert (delivered[tile] == 5'd0 && !table_part_valid[tile] && !table_judge_valid[tile]);
+          assert (delivered[tile] == 5'd0);
         end
       end
     end

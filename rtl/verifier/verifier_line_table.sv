@@ -33,14 +33,8 @@ module verifier_line_table (
   logic [3:0]   received [4];
   logic [3:0]   outstanding [4];
 
-  logic [3:0]   part_valid;
-  logic [95:0]  part_data [4];
-  logic [11:0]  part_low [4];
-  logic [13:0]  part_high [4];
-
-  logic [3:0]   judge_valid;
-  logic [95:0]  judge_data [4];
-  logic [13:0]  judge_product [4];
+  logic [13:0]  product [4];
+  logic [3:0]   record_solid;
 
   logic [31:0]  written;
   logic [31:0]  present;
@@ -92,41 +86,23 @@ module verifier_line_table (
       end
     end
 
-    // Multiply length by solid_frac in two steps and carry the record alongside
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        part_valid[tile] <= 1'b0;
-        judge_valid[tile] <= 1'b0;
-      end else begin
-        part_valid[tile] <= in_valid[tile];
-        judge_valid[tile] <= part_valid[tile];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      part_data[tile] <= in_data[tile];
-      part_low[tile] <= (solid_frac[0] ? {2'd0, in_data[tile][85:76]} : 12'd0)
-                        + (solid_frac[1] ? {1'b0, in_data[tile][85:76], 1'b0} : 12'd0);
-      part_high[tile] <= (solid_frac[2] ? {2'd0, in_data[tile][85:76], 2'd0} : 14'd0)
-                         + (solid_frac[3] ? {1'b0, in_data[tile][85:76], 3'd0} : 14'd0);
-    end
-
-    always_ff @(posedge clk) begin
-      judge_data[tile] <= part_data[tile];
-      judge_product[tile] <= {2'd0, part_low[tile]} + part_high[tile];
-    end
+    // Judge the record as it is stored, so that a read never sees its fields with the old solid bit
+    assign product[tile] = (solid_frac[0] ? {4'd0, in_data[tile][85:76]} : 14'd0)
+                           + (solid_frac[1] ? {3'd0, in_data[tile][85:76], 1'b0} : 14'd0)
+                           + (solid_frac[2] ? {2'd0, in_data[tile][85:76], 2'd0} : 14'd0)
+                           + (solid_frac[3] ? {1'b0, in_data[tile][85:76], 3'd0} : 14'd0);
+    assign record_solid[tile] = in_data[tile][3] & in_data[tile][4] & ({in_data[tile][95:86], 4'd0} >= product[tile]);
 
   end
 
-  // Store each record at line 8k + slot once it is judged. The fields go in with the solid bit, so that a
-  // register read returns one whole record.
+  // Store each record at line 8k + slot
   for (genvar line = 0; line < 32; line++) begin : g_line
     localparam int TILE = line / 8;
     localparam logic [2:0] SLOT = 3'(line % 8);
 
     logic store;
 
-    assign store = judge_valid[TILE] & (judge_data[TILE][2:0] == SLOT);
+    assign store = in_valid[TILE] & (in_data[TILE][2:0] == SLOT);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -138,16 +114,16 @@ module verifier_line_table (
 
     always_ff @(posedge clk) begin
       if (store) begin
-        present[line] <= judge_data[TILE][3];
-        bin[line] <= judge_data[TILE][11:5];
-        distance[line] <= judge_data[TILE][19:12];
-        peak_count[line] <= judge_data[TILE][27:20];
-        start_x[line] <= judge_data[TILE][39:28];
-        start_y[line] <= judge_data[TILE][51:40];
-        end_x[line] <= judge_data[TILE][63:52];
-        end_y[line] <= judge_data[TILE][75:64];
-        length[line] <= judge_data[TILE][85:76];
-        run[line] <= judge_data[TILE][95:86];
+        present[line] <= in_data[TILE][3];
+        bin[line] <= in_data[TILE][11:5];
+        distance[line] <= in_data[TILE][19:12];
+        peak_count[line] <= in_data[TILE][27:20];
+        start_x[line] <= in_data[TILE][39:28];
+        start_y[line] <= in_data[TILE][51:40];
+        end_x[line] <= in_data[TILE][63:52];
+        end_y[line] <= in_data[TILE][75:64];
+        length[line] <= in_data[TILE][85:76];
+        run[line] <= in_data[TILE][95:86];
       end
     end
 
@@ -155,18 +131,17 @@ module verifier_line_table (
       if (!rst_n) begin
         solid[line] <= 1'b0;
       end else if (store) begin
-        solid[line] <= judge_data[TILE][3] & judge_data[TILE][4]
-                       & ({judge_data[TILE][95:86], 4'd0} >= judge_product[TILE]);
+        solid[line] <= record_solid[TILE];
       end
     end
   end
 
-  // All 32 records stored and judged
+  // All 32 records stored
   always_comb begin
     all_in = 1'b1;
     started = 1'b0;
     for (int tile = 0; tile < 4; tile++) begin
-      if (received[tile] != 4'd8 || in_valid[tile] || part_valid[tile] || judge_valid[tile]) begin
+      if (received[tile] != 4'd8 || in_valid[tile]) begin
         all_in = 1'b0;
       end
       if (received[tile] != 4'd0 || in_valid[tile]) begin

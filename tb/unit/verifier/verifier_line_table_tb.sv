@@ -5,7 +5,7 @@
 module verifier_line_table_tb;
 
   localparam int SOLID_FRAC = 12;
-  localparam int STORE_EDGES = 3;
+  localparam int STORE_EDGES = 1;
   localparam int WATCH_CYCLES = 8;
 
   logic         clk = 1'b0;
