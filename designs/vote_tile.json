@@ -88,7 +88,8 @@
       "+test=backpressure +seed=3",
       "+test=stall +set=frames",
       "+test=synthetic +seed=3 +frames=2",
-      "+test=core_reset_port"
+      "+test=core_reset_port",
+      "+test=line_update"
     ]
   },
   "spec": "doc/plan.rst",
