@@ -97,7 +97,8 @@
       "+test=config_during_verify +expect=s2",
       "+test=backpressure +seed=3 +expect=s2",
       "+test=stall +set=frames +expect=s2",
-      "+test=synthetic +seed=3 +frames=2 +expect=s2"
+      "+test=synthetic +seed=3 +frames=2 +expect=s2",
+      "+test=periods +set=periods +expect=s2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -87,7 +87,8 @@
       "+test=config_during_verify",
       "+test=backpressure +seed=3",
       "+test=stall +set=frames",
-      "+test=synthetic +seed=3 +frames=2"
+      "+test=synthetic +seed=3 +frames=2",
+      "+test=periods +set=periods"
     ]
   },
   "spec": "doc/plan.rst",

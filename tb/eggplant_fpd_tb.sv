@@ -2101,6 +2101,68 @@ module eggplant_fpd_tb;
     check_counters(frames_before + 1, 0, "long_line");
   endtask
 
+  // test=periods: every candidate at a drawn corner must carry the drawn size and period
+  logic [63:0] truth_memory [0:FRAME_CAPACITY-1];
+  logic [127:0] period_records [$];
+
+  always @(posedge clk) begin
+    if (test_name == "periods" && s_cand_valid && s_cand_ready) begin
+      period_records.push_back(s_cand_data);
+    end
+  end
+
+  task automatic test_periods(input string folder);
+    logic [63:0] truth;
+    logic [127:0] record;
+    int found;
+    int dx;
+    int dy;
+    int index;
+    for (int frame = 0; frame < FRAME_CAPACITY; frame++) begin
+      truth_memory[frame] = 'x;
+    end
+    $readmemh({folder, "/truth.hex"}, truth_memory);
+    period_records.delete();
+    test_frames();
+
+    // Check the records as they left the ports, frame by frame
+    if (period_records.size() != cand_base[frame_total - 1] + cand_count[frame_total - 1]) begin
+      fail($sformatf("periods: %0d candidate records received, %0d expected", period_records.size(),
+                     cand_base[frame_total - 1] + cand_count[frame_total - 1]));
+      return;
+    end
+    for (int frame = 0; frame < frame_total; frame++) begin
+      truth = truth_memory[frame];
+      if ($isunknown(truth)) begin
+        fail($sformatf("periods: truth.hex has no word for frame %0d", frame + 1));
+        continue;
+      end
+      found = 0;
+      for (int slot = 0; slot < cand_count[frame]; slot++) begin
+        index = cand_base[frame] + slot;
+        record = period_records[index];
+        dx = int'(record[11:0]) - int'(truth[11:0]);
+        dy = int'(record[23:12]) - int'(truth[23:12]);
+        if (record[126] || dx < -4 || dx > 4 || dy < -4 || dy > 4) begin
+          continue;
+        end
+        found++;
+        if (!record[120] || record[89:82] !== truth[31:24] || record[97:90] !== truth[39:32]
+            || record[108:98] !== truth[50:40] || record[119:109] !== truth[50:40]) begin
+          fail($sformatf("periods: frame %0d candidate %0d is %0dx%0d with periods %0d,%0d (size_valid %0d), drawn %0dx%0d with period %0d",
+                         frame + 1, slot, record[89:82], record[97:90], record[108:98], record[119:109], record[120],
+                         truth[31:24], truth[39:32], truth[50:40]));
+        end
+      end
+      if (found == 0) begin
+        fail($sformatf("periods: frame %0d has no candidate at the corner (%0d,%0d)", frame + 1, truth[11:0],
+                       truth[23:12]));
+      end
+      $display("periods: frame %0d: %0d candidates at (%0d,%0d) checked against %0dx%0d, period %0d", frame + 1, found,
+               truth[11:0], truth[23:12], truth[31:24], truth[39:32], truth[50:40]);
+    end
+  endtask
+
   initial begin : main
     string cases_root;
     string variant;
@@ -2155,6 +2217,7 @@ module eggplant_fpd_tb;
       "dense_matches": test_dense_matches(0);
       "random_peaks": test_random_peaks(0);
       "word_peaks": test_word_peaks(0);
+      "periods": test_periods({cases_root, "/", set_name});
       "synthetic": begin
         test_long_line(0);
         test_dense_matches(1);

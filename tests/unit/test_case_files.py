@@ -7,7 +7,7 @@ from pathlib import Path
 import pytest
 
 CASES = Path(__file__).resolve().parents[1] / "cases"
-SETS = ("frames", "workload", "small")
+SETS = ("frames", "workload", "small", "periods")
 FILES = ("config.hex", "frames.hex", "frames_s2.hex", "edges.hex", "cands.hex", "cands_s2.hex",
          "lines.hex", "lines_s2.hex")
 
@@ -26,6 +26,12 @@ def test_case_set_matches_generator(regenerated, case_set):
         committed = CASES / case_set / name
         assert committed.exists(), f"{committed} is missing"
         assert committed.read_text() == (regenerated / case_set / name).read_text(), f"{committed} is stale"
+
+
+def test_truth_matches_generator(regenerated):
+    committed = CASES / "periods" / "truth.hex"
+    assert committed.read_text() == (regenerated / "periods" / "truth.hex").read_text(), f"{committed} is stale"
+    assert len(committed.read_text().split()) == len((CASES / "periods" / "frames.hex").read_text().split())
 
 
 @pytest.mark.parametrize("case_set", SETS)

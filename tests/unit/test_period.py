@@ -57,6 +57,24 @@ def test_refinement_stops_when_it_cannot_advance():
     assert find_period(correlation, 8) == Period(3, 4)
 
 
+def test_refinement_stops_past_the_end_of_a_short_side():
+    # Ten periods of 4 bins, the dashed side of a 20 x 20 symbol with 2-bin modules
+    found = find_period(autocorrelation(dashed_histogram(4, periods=10)), 8)
+    assert found.q4 == 64
+    assert found.lag < 40
+
+
+def test_refinement_keeps_multiples_above_the_threshold():
+    correlation = [100, 10, 60, 10, 55, 10, 49] + [0] * 58
+    assert find_period(correlation, 8) == Period(2, 4)
+
+
+def test_module_count_counts_both_end_bins():
+    # An arm over bins 0 to 39 has tmax - tmin = 39 and holds 20 modules of 2 bins
+    assert module_count(39, Period(1, 4)) == 16 * 20
+    assert snap_size(module_count(38, Period(1, 4)), module_count(38, Period(1, 4))) == (20, 20)
+
+
 def test_module_count_is_two_per_period():
     assert module_count(192, Period(4, 64)) == 16 * 24
     assert snap_size(16 * 24, 16 * 24) == (24, 24)

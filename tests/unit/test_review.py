@@ -231,3 +231,16 @@ def test_two_bin_sums_lose_the_shortest_periods(period):
     histogram = dashed_histogram(period)
     assert find_period(autocorrelation(histogram), 8).q4 == 16 * period
     assert find_period(autocorrelation(two_bin_sums(histogram)), 8) is None
+
+
+# Module period of small symbols: dashed sides shorter than lag 64 at the reset configuration
+@pytest.mark.parametrize("size", [18, 20, 22, 24])
+def test_short_dashed_sides_at_reset(size):
+    pattern = FinderPattern(size, size, 2, 0.0, (2048 - size, 2048 + size))
+    result = run_frame(FrameConfig(), raster_order(pattern.edges()))
+    candidates = corner_candidates(result, pattern.corner)
+    assert candidates
+    for candidate in candidates:
+        assert candidate.size_valid
+        assert (candidate.rows, candidate.cols) == (size, size)
+        assert (candidate.period_a, candidate.period_b) == (64, 64)

@@ -187,6 +187,26 @@ module verifier_period_tb;
     end
     check_period("tie in region", 8, 77, 1'b1, 21, 1848);
 
+    // Short dashed side: ten periods of 4 bins, so R is zero past lag 39
+    for (int n = 0; n < 512; n++) begin
+      histogram[n] = (n >= 40 && n < 80 && (n - 40) % 4 < 2) ? 8 : 0;
+    end
+    correlate(histogram);
+    check_period("short side", 8, 38, 1'b1, 64, 312);
+
+    // Refinement ends where the window falls below the threshold, keeping M = 2, LM = 4
+    correlation[0] = 100;
+    for (int lag = 1; lag <= LAGS; lag++) begin
+      correlation[lag] = 0;
+    end
+    correlation[1] = 10;
+    correlation[2] = 60;
+    correlation[3] = 10;
+    correlation[4] = 55;
+    correlation[5] = 10;
+    correlation[6] = 49;
+    check_period("window below", 8, 100, 1'b1, 32, 1616);
+
     // Size snap, ties to the first entry in table order
     check_snap(384, 384, 24, 24);
     check_snap(256, 768, 16, 48);
