@@ -77,14 +77,19 @@ def find_period(correlation, fall_frac):
         # Stop when the next window would not lie past the current lag, since the loop never ends otherwise
         if next_lag - 1 <= lag:
             break
+
+        # Stop past the end of the side, where R in the window has fallen below the threshold
+        best = first_largest(correlation, range(next_lag - 1, next_lag + 2))
+        if correlation[best] < threshold:
+            break
         multiple += 1
-        lag = first_largest(correlation, range(next_lag - 1, next_lag + 2))
+        lag = best
     return Period(multiple, lag)
 
 
 def module_count(length, period):
-    """Return the Q.4 module count along an arm of the given length in position bins."""
-    return (32 * length * period.multiple) // period.lag
+    """Return the Q.4 module count along an arm of length tmax - tmin, which covers length + 1 bins."""
+    return (32 * (length + 1) * period.multiple) // period.lag
 
 
 def snap_size(modules_a, modules_b):

@@ -27,6 +27,7 @@ module verifier_period (
     PERIOD_STEP,
     PERIOD_PICK_READ,
     PERIOD_PICK,
+    PERIOD_PICK_END,
     PERIOD_COUNT_MULTIPLY,
     PERIOD_COUNT_START,
     PERIOD_COUNT_DIVIDE,
@@ -42,7 +43,7 @@ module verifier_period (
   period_state_t state;
   scan_phase_t   phase;
   logic [3:0]    fall_frac_q;
-  logic [9:0]    length_q;
+  logic [10:0]   length_q;
   logic [24:0]   value_q;
   logic [6:0]    index;
   logic [6:0]    pick_last;
@@ -53,6 +54,7 @@ module verifier_period (
   logic [24:0]   best_value;
   logic [6:0]    best_lag;
   logic          best_empty;
+  logic          window_reached;
   logic [6:0]    lag;
   logic [6:0]    multiple;
   logic [10:0]   period_q4;
@@ -91,7 +93,7 @@ module verifier_period (
             state <= PERIOD_THRESHOLD_READ;
             index <= 7'd0;
             fall_frac_q <= fall_frac;
-            length_q <= arm_length;
+            length_q <= {1'b0, arm_length} + 11'd1;
             has_period <= 1'b0;
             period <= 11'd0;
             module_count <= 12'd0;
@@ -186,34 +188,52 @@ module verifier_period (
             bit_count <= 3'd0;
           end else begin
             state <= PERIOD_PICK_READ;
-            multiple <= multiple + 7'd1;
             index <= 7'(next_lag - 8'd1);
             pick_last <= 7'(next_lag + 8'd1);
             best_empty <= 1'b1;
+            window_reached <= 1'b0;
           end
         end
         PERIOD_PICK_READ: begin
           state <= PERIOD_PICK;
         end
+
+        // Largest R of the window, and whether any R of it reaches the threshold
         PERIOD_PICK: begin
           if (best_empty || value_q > best_value) begin
             best_value <= value_q;
             best_lag <= index;
           end
           best_empty <= 1'b0;
+          window_reached <= window_reached || !below;
           if (index == pick_last) begin
-            state <= PERIOD_DIVIDE_START;
-            lag <= (best_empty || value_q > best_value) ? index : best_lag;
+            state <= PERIOD_PICK_END;
           end else begin
             state <= PERIOD_PICK_READ;
             index <= index + 7'd1;
           end
         end
 
-        // Module count floor(32 len M / LM), saturated for the size search
+        // Take the window's lag, or stop with the last L and m when its largest R is below the threshold.
+        // The threshold test waits a cycle here so that its compare drives one flop and not the state.
+        PERIOD_PICK_END: begin
+          if (window_reached) begin
+            state <= PERIOD_DIVIDE_START;
+            multiple <= multiple + 7'd1;
+            lag <= best_lag;
+          end else begin
+            state <= PERIOD_COUNT_MULTIPLY;
+            has_period <= 1'b1;
+            period <= period_q4;
+            length_product <= 17'd0;
+            bit_count <= 3'd0;
+          end
+        end
+
+        // Module count floor(32 (len + 1) M / LM), saturated for the size search
         PERIOD_COUNT_MULTIPLY: begin
           if (multiple[bit_count]) begin
-            length_product <= length_product + ({7'd0, length_q} << bit_count);
+            length_product <= length_product + ({6'd0, length_q} << bit_count);
           end
           bit_count <= bit_count + 3'd1;
           if (bit_count == 3'd6) begin

@@ -76,7 +76,7 @@ def test_module_count_counts_both_end_bins():
 
 
 def test_module_count_is_two_per_period():
-    assert module_count(192, Period(4, 64)) == 16 * 24
+    assert module_count(191, Period(4, 64)) == 16 * 24
     assert snap_size(16 * 24, 16 * 24) == (24, 24)
 
 

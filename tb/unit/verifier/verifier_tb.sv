@@ -318,20 +318,23 @@ module verifier_tb;
     forever begin
       int p16;
       int c;
-      int low;
+      int best;
       p16 = (16 * lag) / m;
       c = (16 * lag + p16 + 8) >> 4;
       if (c + 1 > LAGS || c - 1 <= lag) begin
         break;
       end
-      m++;
-      low = c - 1;
-      lag = low;
-      for (int l = low; l <= c + 1; l++) begin
-        if (r[l] > r[lag]) begin
-          lag = l;
+      best = c - 1;
+      for (int l = c - 1; l <= c + 1; l++) begin
+        if (r[l] > r[best]) begin
+          best = l;
         end
       end
+      if (r[best] < threshold) begin
+        break;
+      end
+      m++;
+      lag = best;
     end
     multiple = m;
     lag_final = lag;
@@ -454,8 +457,8 @@ module verifier_tb;
           if (has_a && has_b) begin
             longint modules_a;
             longint modules_b;
-            modules_a = (32 * longint'(lines[i].length) * m_a) / lm_a;
-            modules_b = (32 * longint'(lines[j].length) * m_b) / lm_b;
+            modules_a = (32 * (longint'(lines[i].length) + 1) * m_a) / lm_a;
+            modules_b = (32 * (longint'(lines[j].length) + 1) * m_b) / lm_b;
             snap(modules_a, modules_b, rows, cols);
           end
           record = '0;
