@@ -2117,6 +2117,8 @@ module eggplant_fpd_tb;
     int found;
     int dx;
     int dy;
+    int error_a;
+    int error_b;
     int index;
     for (int frame = 0; frame < FRAME_CAPACITY; frame++) begin
       truth_memory[frame] = 'x;
@@ -2147,19 +2149,22 @@ module eggplant_fpd_tb;
           continue;
         end
         found++;
+        error_a = int'(record[108:98]) - int'(truth[50:40]);
+        error_b = int'(record[119:109]) - int'(truth[50:40]);
         if (!record[120] || record[89:82] !== truth[31:24] || record[97:90] !== truth[39:32]
-            || record[108:98] !== truth[50:40] || record[119:109] !== truth[50:40]) begin
-          fail($sformatf("periods: frame %0d candidate %0d is %0dx%0d with periods %0d,%0d (size_valid %0d), drawn %0dx%0d with period %0d",
+            || error_a < -int'(truth[58:51]) || error_a > int'(truth[58:51])
+            || error_b < -int'(truth[58:51]) || error_b > int'(truth[58:51])) begin
+          fail($sformatf("periods: frame %0d candidate %0d is %0dx%0d with periods %0d,%0d (size_valid %0d), drawn %0dx%0d with period %0d +- %0d",
                          frame + 1, slot, record[89:82], record[97:90], record[108:98], record[119:109], record[120],
-                         truth[31:24], truth[39:32], truth[50:40]));
+                         truth[31:24], truth[39:32], truth[50:40], truth[58:51]));
         end
       end
       if (found == 0) begin
         fail($sformatf("periods: frame %0d has no candidate at the corner (%0d,%0d)", frame + 1, truth[11:0],
                        truth[23:12]));
       end
-      $display("periods: frame %0d: %0d candidates at (%0d,%0d) checked against %0dx%0d, period %0d", frame + 1, found,
-               truth[11:0], truth[23:12], truth[31:24], truth[39:32], truth[50:40]);
+      $display("periods: frame %0d: %0d candidates at (%0d,%0d) checked against %0dx%0d, period %0d +- %0d", frame + 1,
+               found, truth[11:0], truth[23:12], truth[31:24], truth[39:32], truth[50:40], truth[58:51]);
     end
   endtask
 

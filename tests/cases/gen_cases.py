@@ -10,8 +10,8 @@ Each set holds config.hex, frames.hex, edges.hex, cands.hex and lines.hex for th
 window (SUPPRESS = 2). frames_s2.hex has the layout of frames.hex and is written because the
 candidate count of a frame can differ between the two windows. The periods set also holds
 truth.hex, written from the drawn symbols and not from the model: one word a frame with the corner
-x in bits 11:0 and y in 23:12, rows in 31:24, cols in 39:32 and the period in sixteenths of a bin
-in 50:40.
+x in bits 11:0 and y in 23:12, rows in 31:24, cols in 39:32, the period in sixteenths of a bin
+in 50:40 and the tolerance on it in 58:51.
 """
 
 import argparse
@@ -53,6 +53,7 @@ class Case:
     pass_one: list
     pass_two: list = None
     symbols: list = field(default_factory=list)
+    period_tolerance: int = 0
 
     def second_pass(self):
         return self.pass_one if self.pass_two is None else self.pass_two
@@ -526,6 +527,14 @@ def periods_set():
         cases.append(Case(f"short_side_{size}x{size}_m2", f"untilted {size}x{size} with 2-pixel modules at the reset "
                           "configuration: dashed sides of 36 to 48 bins, shorter than lag 64", FrameConfig(),
                           raster_order(pattern.edges()), symbols=[pattern]))
+
+    # The thin diagonal's hits lie 1.41 bins apart, so the refined lag moves by up to two bins at M = 2 with
+    # the drawing's sub-pixel phase (320, 328 or 336 sixteenths), and the bench allows one bin.
+    pattern = FinderPattern(10, 10, 10, 225.0, (2048, 2048 - 50 * math.sqrt(2)))
+    cases.append(Case("thin_diagonal_10x10_m10", "10x10 at 45 degrees with 10-pixel modules and thin edges, middle "
+                      "on the reset centre, solid_frac 11 for the 0.71 edges per bin of a thin diagonal arm",
+                      FrameConfig(solid_frac=11), raster_order(pattern.edges()), symbols=[pattern],
+                      period_tolerance=16))
     return cases
 
 
@@ -535,13 +544,13 @@ def true_period(symbol, config):
 
 
 def truth_words(cases):
-    """Return one word a frame: corner x and y, rows, cols and the period that the drawing gives."""
+    """Return one word a frame: corner x and y, rows, cols, the drawn period and the bench's tolerance on it."""
     words = []
     for case in cases:
         symbol = case.symbols[0]
         corner = (round(symbol.corner[0]), round(symbol.corner[1]))
         words.append(corner[0] | (corner[1] << 12) | (symbol.rows << 24) | (symbol.cols << 32)
-                     | (true_period(symbol, case.config) << 40))
+                     | (true_period(symbol, case.config) << 40) | (case.period_tolerance << 51))
     return words
 
 

@@ -244,3 +244,25 @@ def test_short_dashed_sides_at_reset(size):
         assert candidate.size_valid
         assert (candidate.rows, candidate.cols) == (size, size)
         assert (candidate.period_a, candidate.period_b) == (64, 64)
+
+
+# Module period of thin symbols at 45 degrees: 10-pixel modules, middle on the reset centre
+def thin_diagonal_10x10():
+    pattern = FinderPattern(10, 10, 10, 225.0, (2048, 2048 - 50 * math.sqrt(2)))
+    return pattern, run_frame(FrameConfig(solid_frac=11), raster_order(pattern.edges()))
+
+
+def test_thin_diagonal_10x10_sizes():
+    pattern, result = thin_diagonal_10x10()
+    corner = (round(pattern.corner[0]), round(pattern.corner[1]))
+    candidates = corner_candidates(result, corner)
+    assert candidates
+    assert {(candidate.rows, candidate.cols, candidate.size_valid) for candidate in candidates} == {(10, 10, True)}
+
+
+@pytest.mark.xfail(strict=True, reason="listed miss: the thin diagonal's hits lie 1.41 bins apart, so R peaks at "
+                                       "lag 41 near the second multiple and the period reads 328 for 320")
+def test_thin_diagonal_10x10_period_is_twenty_bins():
+    pattern, result = thin_diagonal_10x10()
+    corner = (round(pattern.corner[0]), round(pattern.corner[1]))
+    assert {(candidate.period_a, candidate.period_b) for candidate in corner_candidates(result, corner)} == {(320, 320)}

@@ -114,6 +114,7 @@ module verifier_period_tb;
 
   initial begin
     int histogram [512];
+    string diagonal;
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
@@ -206,6 +207,29 @@ module verifier_period_tb;
     correlation[5] = 10;
     correlation[6] = 49;
     check_period("window below", 8, 100, 1'b1, 32, 1616);
+
+    // Thin edge at 45 degrees: hits 1.41 bins apart leave holes inside each 10-bin dark module
+    diagonal = "1101110110000000000011101101100000000001011011101000000000010111011010000000000110110111";
+    for (int n = 0; n < 512; n++) begin
+      histogram[n] = 0;
+    end
+    for (int n = 0; n < diagonal.len(); n++) begin
+      histogram[207 + n] = (diagonal[n] == "1") ? 1 : 0;
+    end
+    correlate(histogram);
+    check_period("thin diagonal", 8, 99, 1'b1, 328, 156);
+
+    // Short periods of 3 and 2 bins keep their first peak
+    for (int n = 0; n < 512; n++) begin
+      histogram[n] = (n >= 100 && n < 400) ? (n % 3 == 0 ? 1 : (n % 3 == 1 ? 2 : 0)) : 0;
+    end
+    correlate(histogram);
+    check_period("period 3", 8, 100, 1'b1, 48, 1077);
+    for (int n = 0; n < 512; n++) begin
+      histogram[n] = (n >= 100 && n < 400 && n % 2 == 0) ? 1 : 0;
+    end
+    correlate(histogram);
+    check_period("period 2", 8, 100, 1'b1, 32, 1616);
 
     // Size snap, ties to the first entry in table order
     check_snap(384, 384, 24, 24);
