@@ -118,7 +118,7 @@ The status names the check that passed, or says why the row is still open.
      - high
      - Fall-fraction rule. R must first fall below R(0) * fall_frac / 16, and the period is the first largest R in the following region at or above that threshold.
      - tests/unit (ripple on the shoulder, spread edge profiles), test=frames
-     - open: thin symbols at 30 and 45 degrees still size wrong at the reset configuration (S7, S8; strict expected failures in tests/unit)
+     - passed for the ripple cases of S7 (tests/unit, test=periods). Open: a thin arm at 45 degrees is not solid at the reset configuration (S8, a strict expected failure in tests/unit)
    * - S3
      - A period in whole bins is too coarse for large symbols. A 64 x 64 symbol with a period of 7.5 bins can read as 7, which gives about 69 modules and snaps to 72.
      - medium
@@ -146,9 +146,9 @@ The status names the check that passed, or says why the row is still open.
    * - S7
      - At one-pixel position bins (``pos_shift`` 0) a thin edge tilted by t from the nearest axis gives one hit per step of its major axis, so its hits lie 1/cos(t) bins apart (1.15 at 30 degrees, 1.41 at 45) and leave empty bins inside every dark module. R falls below the threshold at lag 1 and is back above it at lag 2 (30 degrees, 9.3/16 against 8/16) or lag 3 (45 degrees, 9.4/16). A 14 x 14 symbol with 6 px modules reads as 16 x 48 or 120 x 120, and 16 x 16 and 24 x 24 with 10 px modules read as 144 x 144.
      - high
-     - Three attempts missed. A reset ``fall_frac`` of 5, 6 or 7 sizes these cases but each loses thin symbols that 8 sizes right, and 9 or 10 is worse, because the shoulder's revival reaches the true peak's height. Two-bin sums at every position shift remove periods of 2 and 3 bins. Two-bin sums at one-pixel bins alone size all four cases and 178 of 225 thin symbols against 148, but the review of the sums below shows untilted symbols with modules under 2 px losing their size (row T1), so they are not in the RTL. Gating the sums on the dashed side's angle is the next candidate.
-     - tests/unit (test_r2_thin_thirty_degree_sizes, test_diagonal_at_reset_fall_fraction, the ripple and attempt tests, show_ripple.py)
-     - open: strict expected failures in tests/unit
+     - Every crossing of the fall threshold must also move R by 3/16 of R(0) (plan, section Autocorrelation and period), so that the ripple neither ends a peak region nor starts one. Three attempts missed before it. A reset ``fall_frac`` of 5, 6 or 7 sizes these cases but each loses thin symbols that 8 sizes right, and 9 or 10 is worse, because the shoulder's revival reaches the true peak's height. Two-bin sums at every position shift remove periods of 2 and 3 bins. Two-bin sums at one-pixel bins alone size all four cases and 178 of 225 thin symbols against 148, but the review of the sums below shows untilted symbols with modules under 2 px losing their size (row T1), so they are not in the RTL.
+     - tests/unit (test_r2_thin_thirty_degree_sizes, test_diagonal_at_reset_fall_fraction, test_thin_diagonal_10x10_sizes, the ripple and attempt tests, show_ripple.py, size_sweep.py), test=periods, verifier_period_tb (thin diagonal, periods of 2 and 3 bins)
+     - passed for the four cases and the 10 x 10 symbol at 45 degrees at ``solid_frac`` 11. Open: the thin diagonal's period reads up to a bin long (328 sixteenths for 320, a strict expected failure in tests/unit), and size_sweep.py at 5 to 10 px modules and tilts of 20 to 60 degrees with ``solid_frac`` 11 sizes 531 of 576 symbols (470 with the threshold alone), losing 2 that the threshold alone sized, while the untilted and slightly tilted symbols with 1 to 8 px modules keep their sizes (256 of 312 and 248 of 360 both ways). The swing was chosen on these sets, so they are not a fair judge of it.
    * - S8
      - A thin arm at 45 degrees holds 0.71 edges per position bin (run x 16 / length = 11.4), under the reset ``solid_frac`` of 12, so no L is found at the reset configuration.
      - medium

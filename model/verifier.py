@@ -48,25 +48,33 @@ def first_largest(correlation, lags):
     return best
 
 
-def find_period(correlation, fall_frac):
-    """Return the refined Period of a dashed side, or None."""
-    threshold = (correlation[0] * fall_frac) >> 4
+def first_peak(correlation, threshold):
+    """Return p0, the first largest R of the first peak region, or None.
 
-    # Find the first fall below the threshold
-    fall = next((lag for lag in range(1, MAX_LAG + 1) if correlation[lag] < threshold), None)
-    if fall is None:
-        return None
+    A fall, a rise and the end of the region count only where R moves by 3 R(0) / 16 or more, so that the
+    pixel ripple of thin tilted edges around the threshold neither ends a region nor starts one.
+    """
+    swing = (correlation[0] * 3) >> 4
+    valley = best = None
+    for lag in range(1, MAX_LAG + 1):
+        value = correlation[lag]
+        if valley is None and best is None:
+            if value < threshold and value <= correlation[0] - swing:
+                valley = value
+        elif best is None:
+            if value >= threshold and value >= valley + swing:
+                best = lag
+            valley = min(valley, value)
+        else:
+            if value < threshold and value + swing <= correlation[best]:
+                return best
+            if value > correlation[best]:
+                best = lag
+    return best
 
-    # Find the first region back at or above the threshold
-    region_start = next((lag for lag in range(fall + 1, MAX_LAG + 1) if correlation[lag] >= threshold), None)
-    if region_start is None:
-        return None
-    region_end = region_start
-    while region_end < MAX_LAG and correlation[region_end + 1] >= threshold:
-        region_end += 1
-    lag = first_largest(correlation, range(region_start, region_end + 1))
 
-    # Refine through multiples of the period
+def refine_period(correlation, threshold, lag):
+    """Return the Period refined through multiples of p0 = lag."""
     multiple = 1
     while True:
         period_q4 = (16 * lag) // multiple
@@ -85,6 +93,15 @@ def find_period(correlation, fall_frac):
         multiple += 1
         lag = best
     return Period(multiple, lag)
+
+
+def find_period(correlation, fall_frac):
+    """Return the refined Period of a dashed side, or None."""
+    threshold = (correlation[0] * fall_frac) >> 4
+    lag = first_peak(correlation, threshold)
+    if lag is None:
+        return None
+    return refine_period(correlation, threshold, lag)
 
 
 def module_count(length, period):

@@ -51,6 +51,16 @@ module verifier_period (
   logic [28:0]   threshold_sum;
   logic [24:0]   threshold;
   logic          below;
+  logic [22:0]   swing;
+  logic [26:0]   swing_sum;
+  logic [24:0]   fall_limit;
+  logic [24:0]   valley;
+  logic [25:0]   valley_rise;
+  logic [25:0]   best_less;
+  logic          take_r0;
+  logic          fallen;
+  logic          risen;
+  logic          region_ended;
   logic [24:0]   best_value;
   logic [6:0]    best_lag;
   logic          best_empty;
@@ -70,16 +80,52 @@ module verifier_period (
   assign lag_index = index;
   assign threshold = threshold_sum[28:4];
   assign below = value_q < threshold;
+
+  // Swings of 3 R(0) / 16 around the threshold
+  assign swing_sum = {2'd0, value_q} + {1'd0, value_q, 1'b0};
+  assign fallen = below && value_q <= fall_limit;
+  assign risen = !below && {1'b0, value_q} >= valley_rise;
+  assign region_ended = below && !best_less[25] && value_q <= best_less[24:0];
   assign next_lag = 8'(({1'b0, lag, 4'd0} + {1'b0, period_q4} + 12'd8) >> 4);
 
   always_ff @(posedge clk) begin
     value_q <= lag_value;
   end
 
+  // Swing limits, valley and region bound of the scan. They follow phase and not the state, since the
+  // state decode already drives most of the unit's enables and would be the critical path. Writes outside
+  // the scan are harmless: each value is set again before the scan reads it, and the repeated value_q of a
+  // read cycle leaves them as they are.
+  always_ff @(posedge clk) begin
+    if (take_r0) begin
+      swing <= swing_sum[26:4];
+      fall_limit <= value_q - {2'd0, swing};
+    end
+    case (phase)
+      SCAN_FALL: begin
+        valley <= value_q;
+        valley_rise <= {1'b0, value_q} + {3'd0, swing};
+      end
+      SCAN_RISE: begin
+        if (value_q < valley) begin
+          valley <= value_q;
+          valley_rise <= {1'b0, value_q} + {3'd0, swing};
+        end
+        best_less <= {1'b0, value_q} - {3'd0, swing};
+      end
+      default: begin
+        if (value_q > best_value) begin
+          best_less <= {1'b0, value_q} - {3'd0, swing};
+        end
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= PERIOD_IDLE;
       done <= 1'b0;
+      take_r0 <= 1'b0;
       divide_start <= 1'b0;
       has_period <= 1'b0;
       period <= 11'd0;
@@ -103,6 +149,7 @@ module verifier_period (
         // Threshold (R(0) * fall_frac) >> 4 by shift and add
         PERIOD_THRESHOLD_READ: begin
           state <= PERIOD_THRESHOLD;
+          take_r0 <= 1'b1;
           bit_count <= 3'd0;
           threshold_sum <= 29'd0;
         end
@@ -113,12 +160,14 @@ module verifier_period (
           bit_count <= bit_count + 3'd1;
           if (bit_count == 3'd3) begin
             state <= PERIOD_SCAN_READ;
+            take_r0 <= 1'b0;
             index <= 7'd1;
             phase <= SCAN_FALL;
           end
         end
 
-        // Fall below the threshold, rise back, then the largest R of that region
+        // Fall below the threshold, rise back, then the largest R of that region. Each crossing must also move
+        // R by 3 R(0) / 16, so that the pixel ripple of thin tilted edges makes no fall or region.
         PERIOD_SCAN_READ: begin
           state <= PERIOD_SCAN;
         end
@@ -127,19 +176,19 @@ module verifier_period (
           index <= index + 7'd1;
           case (phase)
             SCAN_FALL: begin
-              if (below) begin
+              if (fallen) begin
                 phase <= SCAN_RISE;
               end
             end
             SCAN_RISE: begin
-              if (!below) begin
+              if (risen) begin
                 phase <= SCAN_REGION;
                 best_value <= value_q;
                 best_lag <= index;
               end
             end
             default: begin
-              if (below) begin
+              if (region_ended) begin
                 state <= PERIOD_DIVIDE_START;
                 lag <= best_lag;
                 multiple <= 7'd1;
@@ -154,7 +203,7 @@ module verifier_period (
               state <= PERIOD_DIVIDE_START;
               lag <= (!below && value_q > best_value) ? index : best_lag;
               multiple <= 7'd1;
-            end else if (phase == SCAN_RISE && !below) begin
+            end else if (phase == SCAN_RISE && risen) begin
               state <= PERIOD_DIVIDE_START;
               lag <= index;
               multiple <= 7'd1;

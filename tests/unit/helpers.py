@@ -7,7 +7,8 @@ from model.config import FrameConfig
 from model.frame import run_frame
 from model.pattern import FinderPattern, raster_order
 from model.tracker import Interval
-from model.verifier import LINES, MAX_LAG, Period, Verifier, autocorrelation, first_largest
+from model.verifier import (LINES, MAX_LAG, Period, Verifier, autocorrelation, first_largest, first_peak,
+                            refine_period)
 
 
 def symbol_frame(pattern, **settings):
@@ -62,6 +63,20 @@ def first_maximum_period(correlation):
     return Period(1, MAX_LAG)
 
 
+def threshold_period(correlation, fall_frac):
+    """Period with p0 found by the threshold alone: the first largest R of the first region back above it."""
+    threshold = (correlation[0] * fall_frac) >> 4
+    fall = next((lag for lag in range(1, MAX_LAG + 1) if correlation[lag] < threshold), None)
+    start = None if fall is None else next((lag for lag in range(fall + 1, MAX_LAG + 1)
+                                            if correlation[lag] >= threshold), None)
+    if start is None:
+        return None
+    end = start
+    while end < MAX_LAG and correlation[end + 1] >= threshold:
+        end += 1
+    return refine_period(correlation, threshold, first_largest(correlation, range(start, end + 1)))
+
+
 class FirstMaximumVerifier(Verifier):
     def period(self, line):
         if line is None:
@@ -77,13 +92,7 @@ class UnrefinedVerifier(Verifier):
         if period is None:
             return None
         correlation = autocorrelation(self.histograms[line])
-        threshold = (correlation[0] * self.config.fall_frac) >> 4
-        fall = next(lag for lag in range(1, MAX_LAG + 1) if correlation[lag] < threshold)
-        start = next(lag for lag in range(fall + 1, MAX_LAG + 1) if correlation[lag] >= threshold)
-        end = start
-        while end < MAX_LAG and correlation[end + 1] >= threshold:
-            end += 1
-        return Period(1, first_largest(correlation, range(start, end + 1)))
+        return Period(1, first_peak(correlation, (correlation[0] * self.config.fall_frac) >> 4))
 
 
 class OneModuleVerifier(Verifier):

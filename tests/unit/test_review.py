@@ -11,7 +11,8 @@ from model.pattern import FinderPattern, line_edges, raster_order
 from model.verifier import Verifier, autocorrelation, find_period
 
 from helpers import (FirstMaximumVerifier, OneModuleVerifier, RasterTracker, UnrefinedVerifier, arm_segments,
-                     corner_candidates, diagonal_pattern, square_sizes_at_corner, symbol_frame, twelve_bit_offsets)
+                     corner_candidates, diagonal_pattern, square_sizes_at_corner, symbol_frame, threshold_period,
+                     twelve_bit_offsets)
 from show_ripple import CASES as RIPPLE_CASES, dashed_lines, threshold_walk, two_bin_sums
 from test_period import dashed_histogram
 
@@ -69,7 +70,6 @@ def test_r2_raster_order_tracker_breaks(tilt):
     assert arms["row"].length < 14 * 6 - 4
 
 
-@pytest.mark.xfail(strict=True, reason="listed miss: thin 30-degree dashed sides give a wrong period at fall_frac 8")
 @pytest.mark.parametrize("tilt", [30, -30])
 def test_r2_thin_thirty_degree_sizes(tilt):
     pattern = FinderPattern(14, 14, 6, tilt, (2000, 2100))
@@ -128,7 +128,6 @@ def test_fractional_module_without_refinement_fails():
 
 
 # Second review: 45 degrees with 10-bin modules
-@pytest.mark.xfail(strict=True, reason="listed miss: pixel ripple passes the fall threshold at fall_frac 8")
 @pytest.mark.parametrize("size", [16, 24])
 def test_diagonal_at_reset_fall_fraction(size):
     pattern = diagonal_pattern(size)
@@ -186,12 +185,12 @@ def test_diagonal_sizes_at_reset():
 
 # Second review: a lower fall fraction trades these sizes for others
 class BinVerifier(Verifier):
-    """Correlates the position bins themselves, as the committed verifier does."""
+    """Finds p0 by the threshold alone, without the swing, as the fall fractions were tried."""
 
     def period(self, line):
         if line is None:
             return None
-        return find_period(autocorrelation(self.histograms[line]), self.config.fall_frac)
+        return threshold_period(autocorrelation(self.histograms[line]), self.config.fall_frac)
 
 
 @pytest.mark.parametrize("fall_frac, pattern", [

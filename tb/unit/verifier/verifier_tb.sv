@@ -266,9 +266,9 @@ module verifier_tb;
   function automatic bit find_period(input int line, output int multiple, output int lag_final);
     longint r [LAGS+1];
     longint threshold;
-    int fall;
-    int rise;
-    int region_end;
+    longint swing;
+    longint valley;
+    int phase;
     int lag;
     int m;
     for (int l = 0; l <= LAGS; l++) begin
@@ -281,38 +281,36 @@ module verifier_tb;
     if ($test$plusargs("dump")) begin
       $display("    R of line %0d: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d ... threshold %0d", line, r[0], r[1], r[2], r[3], r[4], r[5], r[6], r[7], r[8], r[9], threshold);
     end
-    fall = -1;
+    // First peak: each fall, rise and end of the region must move R by 3 R(0) / 16
+    swing = (r[0] * 3) >> 4;
+    phase = 0;
+    valley = 0;
+    lag = -1;
     for (int l = 1; l <= LAGS; l++) begin
-      if (r[l] < threshold) begin
-        fall = l;
-        break;
+      if (phase == 0) begin
+        if (r[l] < threshold && r[l] <= r[0] - swing) begin
+          phase = 1;
+          valley = r[l];
+        end
+      end else if (phase == 1) begin
+        if (r[l] >= threshold && r[l] >= valley + swing) begin
+          phase = 2;
+          lag = l;
+        end
+        if (r[l] < valley) begin
+          valley = r[l];
+        end
+      end else begin
+        if (r[l] < threshold && r[l] + swing <= r[lag]) begin
+          break;
+        end
+        if (r[l] > r[lag]) begin
+          lag = l;
+        end
       end
     end
-    if (fall < 0) begin
+    if (phase != 2) begin
       return 1'b0;
-    end
-    rise = -1;
-    for (int l = fall + 1; l <= LAGS; l++) begin
-      if (r[l] >= threshold) begin
-        rise = l;
-        break;
-      end
-    end
-    if (rise < 0) begin
-      return 1'b0;
-    end
-    region_end = LAGS;
-    for (int l = rise + 1; l <= LAGS; l++) begin
-      if (r[l] < threshold) begin
-        region_end = l - 1;
-        break;
-      end
-    end
-    lag = rise;
-    for (int l = rise; l <= region_end; l++) begin
-      if (r[l] > r[lag]) begin
-        lag = l;
-      end
     end
     m = 1;
     forever begin
