@@ -88,8 +88,8 @@
       "+test=backpressure +seed=3",
       "+test=stall +set=frames",
       "+test=synthetic +seed=3 +frames=2",
-      "+test=core_reset_port",
-      "+test=line_update"
+      "+test=line_update",
+      "+test=periods +set=periods"
     ]
   },
   "spec": "doc/plan.rst",

@@ -11,7 +11,8 @@ from model.pattern import FinderPattern, line_edges, raster_order
 from model.verifier import Verifier, autocorrelation, find_period
 
 from helpers import (FirstMaximumVerifier, OneModuleVerifier, RasterTracker, UnrefinedVerifier, arm_segments,
-                     corner_candidates, diagonal_pattern, square_sizes_at_corner, symbol_frame, twelve_bit_offsets)
+                     corner_candidates, diagonal_pattern, square_sizes_at_corner, symbol_frame, threshold_period,
+                     twelve_bit_offsets)
 from show_ripple import CASES as RIPPLE_CASES, dashed_lines, threshold_walk, two_bin_sums
 from test_period import dashed_histogram
 
@@ -69,7 +70,6 @@ def test_r2_raster_order_tracker_breaks(tilt):
     assert arms["row"].length < 14 * 6 - 4
 
 
-@pytest.mark.xfail(strict=True, reason="listed miss: thin 30-degree dashed sides give a wrong period at fall_frac 8")
 @pytest.mark.parametrize("tilt", [30, -30])
 def test_r2_thin_thirty_degree_sizes(tilt):
     pattern = FinderPattern(14, 14, 6, tilt, (2000, 2100))
@@ -128,7 +128,6 @@ def test_fractional_module_without_refinement_fails():
 
 
 # Second review: 45 degrees with 10-bin modules
-@pytest.mark.xfail(strict=True, reason="listed miss: pixel ripple passes the fall threshold at fall_frac 8")
 @pytest.mark.parametrize("size", [16, 24])
 def test_diagonal_at_reset_fall_fraction(size):
     pattern = diagonal_pattern(size)
@@ -186,12 +185,12 @@ def test_diagonal_sizes_at_reset():
 
 # Second review: a lower fall fraction trades these sizes for others
 class BinVerifier(Verifier):
-    """Correlates the position bins themselves, as the committed verifier does."""
+    """Finds p0 by the threshold alone, without the swing, as the fall fractions were tried."""
 
     def period(self, line):
         if line is None:
             return None
-        return find_period(autocorrelation(self.histograms[line]), self.config.fall_frac)
+        return threshold_period(autocorrelation(self.histograms[line]), self.config.fall_frac)
 
 
 @pytest.mark.parametrize("fall_frac, pattern", [
@@ -231,3 +230,38 @@ def test_two_bin_sums_lose_the_shortest_periods(period):
     histogram = dashed_histogram(period)
     assert find_period(autocorrelation(histogram), 8).q4 == 16 * period
     assert find_period(autocorrelation(two_bin_sums(histogram)), 8) is None
+
+
+# Module period of small symbols: dashed sides shorter than lag 64 at the reset configuration
+@pytest.mark.parametrize("size", [18, 20, 22, 24])
+def test_short_dashed_sides_at_reset(size):
+    pattern = FinderPattern(size, size, 2, 0.0, (2048 - size, 2048 + size))
+    result = run_frame(FrameConfig(), raster_order(pattern.edges()))
+    candidates = corner_candidates(result, pattern.corner)
+    assert candidates
+    for candidate in candidates:
+        assert candidate.size_valid
+        assert (candidate.rows, candidate.cols) == (size, size)
+        assert (candidate.period_a, candidate.period_b) == (64, 64)
+
+
+# Module period of thin symbols at 45 degrees: 10-pixel modules, middle on the reset centre
+def thin_diagonal_10x10():
+    pattern = FinderPattern(10, 10, 10, 225.0, (2048, 2048 - 50 * math.sqrt(2)))
+    return pattern, run_frame(FrameConfig(solid_frac=11), raster_order(pattern.edges()))
+
+
+def test_thin_diagonal_10x10_sizes():
+    pattern, result = thin_diagonal_10x10()
+    corner = (round(pattern.corner[0]), round(pattern.corner[1]))
+    candidates = corner_candidates(result, corner)
+    assert candidates
+    assert {(candidate.rows, candidate.cols, candidate.size_valid) for candidate in candidates} == {(10, 10, True)}
+
+
+@pytest.mark.xfail(strict=True, reason="listed miss: the thin diagonal's hits lie 1.41 bins apart, so R peaks at "
+                                       "lag 41 near the second multiple and the period reads 328 for 320")
+def test_thin_diagonal_10x10_period_is_twenty_bins():
+    pattern, result = thin_diagonal_10x10()
+    corner = (round(pattern.corner[0]), round(pattern.corner[1]))
+    assert {(candidate.period_a, candidate.period_b) for candidate in corner_candidates(result, corner)} == {(320, 320)}

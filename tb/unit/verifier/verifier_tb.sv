@@ -266,9 +266,9 @@ module verifier_tb;
   function automatic bit find_period(input int line, output int multiple, output int lag_final);
     longint r [LAGS+1];
     longint threshold;
-    int fall;
-    int rise;
-    int region_end;
+    longint swing;
+    longint valley;
+    int phase;
     int lag;
     int m;
     for (int l = 0; l <= LAGS; l++) begin
@@ -281,57 +281,58 @@ module verifier_tb;
     if ($test$plusargs("dump")) begin
       $display("    R of line %0d: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d ... threshold %0d", line, r[0], r[1], r[2], r[3], r[4], r[5], r[6], r[7], r[8], r[9], threshold);
     end
-    fall = -1;
+    // First peak: each fall, rise and end of the region must move R by 3 R(0) / 16
+    swing = (r[0] * 3) >> 4;
+    phase = 0;
+    valley = 0;
+    lag = -1;
     for (int l = 1; l <= LAGS; l++) begin
-      if (r[l] < threshold) begin
-        fall = l;
-        break;
+      if (phase == 0) begin
+        if (r[l] < threshold && r[l] <= r[0] - swing) begin
+          phase = 1;
+          valley = r[l];
+        end
+      end else if (phase == 1) begin
+        if (r[l] >= threshold && r[l] >= valley + swing) begin
+          phase = 2;
+          lag = l;
+        end
+        if (r[l] < valley) begin
+          valley = r[l];
+        end
+      end else begin
+        if (r[l] < threshold && r[l] + swing <= r[lag]) begin
+          break;
+        end
+        if (r[l] > r[lag]) begin
+          lag = l;
+        end
       end
     end
-    if (fall < 0) begin
+    if (phase != 2) begin
       return 1'b0;
-    end
-    rise = -1;
-    for (int l = fall + 1; l <= LAGS; l++) begin
-      if (r[l] >= threshold) begin
-        rise = l;
-        break;
-      end
-    end
-    if (rise < 0) begin
-      return 1'b0;
-    end
-    region_end = LAGS;
-    for (int l = rise + 1; l <= LAGS; l++) begin
-      if (r[l] < threshold) begin
-        region_end = l - 1;
-        break;
-      end
-    end
-    lag = rise;
-    for (int l = rise; l <= region_end; l++) begin
-      if (r[l] > r[lag]) begin
-        lag = l;
-      end
     end
     m = 1;
     forever begin
       int p16;
       int c;
-      int low;
+      int best;
       p16 = (16 * lag) / m;
       c = (16 * lag + p16 + 8) >> 4;
       if (c + 1 > LAGS || c - 1 <= lag) begin
         break;
       end
-      m++;
-      low = c - 1;
-      lag = low;
-      for (int l = low; l <= c + 1; l++) begin
-        if (r[l] > r[lag]) begin
-          lag = l;
+      best = c - 1;
+      for (int l = c - 1; l <= c + 1; l++) begin
+        if (r[l] > r[best]) begin
+          best = l;
         end
       end
+      if (r[best] < threshold) begin
+        break;
+      end
+      m++;
+      lag = best;
     end
     multiple = m;
     lag_final = lag;
@@ -454,8 +455,8 @@ module verifier_tb;
           if (has_a && has_b) begin
             longint modules_a;
             longint modules_b;
-            modules_a = (32 * longint'(lines[i].length) * m_a) / lm_a;
-            modules_b = (32 * longint'(lines[j].length) * m_b) / lm_b;
+            modules_a = (32 * (longint'(lines[i].length) + 1) * m_a) / lm_a;
+            modules_b = (32 * (longint'(lines[j].length) + 1) * m_b) / lm_b;
             snap(modules_a, modules_b, rows, cols);
           end
           record = '0;
