@@ -2283,18 +2283,21 @@ module eggplant_fpd_tb;
       fail($sformatf("%s: reg_ack or reg_rdata changed %0d times between reg_clk edges under a core reset", test_name,
                      edge_faults));
     end
+  endtask
+
   // test=line_update: the LINE_C word of one line is read while the next frame's segment records arrive. Frame A
   // has two horizontal lines of 120 edges, whose peaks make six solid lines and no L. Frame B follows at once with
   // an empty pass one, so every record of B is empty. Each trial reads the highest solid line of A back to back from
-  // a start delay after B's last edge record is taken up to 120 cycles. The start steps by one cycle per trial until
-  // the reads have covered every delay from 60 to 120. A read must return A's word or B's word. Both suppression
-  // widths find the same peaks in A.
+  // a start delay after B's last edge record is taken up to 120 cycles. Each trial starts at the earliest delay
+  // not yet read, until the reads have covered every delay from 60 to 120. A read must return A's word or B's
+  // word. Both suppression widths find the same peaks in A.
   task automatic test_line_update(input int frames_before);
     localparam int LINE_PIXELS = 120;
     localparam int LINE_OFFSET = 40;
     localparam int PASS_TWO_RECORDS = 40;
     localparam int FIRST_DELAY = 60;
     localparam int LAST_DELAY = 120;
+    localparam int MAX_LINE_TRIALS = 80;
     localparam int GRADIENT = 64;
     int frame_a;
     int frame_b;
@@ -2320,6 +2323,9 @@ module eggplant_fpd_tb;
     longint issued;
     bit reached [FIRST_DELAY:LAST_DELAY];
     bit all_reached;
+    int start;
+    int first_issued;
+    int correction [5];
     string history;
     logic [31:0] settings [0:4];
     logic [42:0] records [$];
@@ -2431,7 +2437,14 @@ module eggplant_fpd_tb;
     foreach (reached[index]) begin
       reached[index] = 1'b0;
     end
-    for (int start = FIRST_DELAY; start <= LAST_DELAY && !all_reached; start++) begin
+    foreach (correction[index]) begin
+      correction[index] = 0;
+    end
+
+    // Aim each trial at the earliest delay not yet read. Where the port takes B's last record later than
+    // offered, the first read comes a reg_clk edge late, and the next trial at that delay offers it earlier.
+    start = FIRST_DELAY;
+    while (!all_reached && trials < MAX_LINE_TRIALS) begin
       // Stream A, then B's pass one and all but the last record of its pass two. The registers keep the settings.
       void'(expect_frame(frame_a));
       foreach (records[index]) begin
@@ -2452,7 +2465,7 @@ module eggplant_fpd_tb;
       forever begin
         @(posedge clk);
         #(SETTLE_NS);
-        if ((int'(cycle) + 1 + start - reg_residue) % 5 == 0) begin
+        if ((int'(cycle) + 1 + start + correction[start % 5] - reg_residue) % 5 == 0) begin
           break;
         end
       end
@@ -2467,6 +2480,10 @@ module eggplant_fpd_tb;
         @(negedge reg_clk);
       end while (cycle - last_accept_cycle < start || reg_busy);
       history = "";
+      first_issued = int'(cycle - last_accept_cycle);
+      if (first_issued > start && first_issued - start < 5) begin
+        correction[start % 5] = (correction[start % 5] + 5 - (first_issued - start)) % 5;
+      end
       while (cycle - last_accept_cycle <= LAST_DELAY) begin
         issued = cycle - last_accept_cycle;
         reached[int'(issued)] = 1'b1;
@@ -2491,7 +2508,11 @@ module eggplant_fpd_tb;
       $display("line_update: trial %0d, reads at cycles after B's last record:%s", trials, history);
 
       all_reached = 1'b1;
+      start = LAST_DELAY + 1;
       foreach (reached[index]) begin
+        if (!reached[index] && index < start) begin
+          start = index;
+        end
         all_reached &= reached[index];
       end
     end
