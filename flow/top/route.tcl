@@ -29,7 +29,32 @@ source flow/top/trim.tcl
 extract_top 5_2_route
 puts "balance: sign-off's extraction, before the trim"
 report_block_balance clk {ss ff}
-trim_alignment clk $::env(TOP_TRIM_FLAVOURS)
+
+# Add or take off whole stages where a partition's routed gap lies beyond the trim's reach, since the
+# estimates that placed the stages misread the routed clock by up to 20 ps, route them and trim again.
+# A partition that the trim leaves outside its window gets one stage more or less, up to three times.
+set moves [alignment_moves clk $::env(TOP_ALIGN_STEP)]
+for {set attempt 1} {1} {incr attempt} {
+  if {[llength $moves]} {
+    global_route -start_incremental
+    apply_alignment_moves $moves
+    detailed_placement
+    global_connect
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+      -verbose 1
+    extract_top 5_2_route
+    puts "balance: sign-off's extraction, after the stages moved"
+    report_block_balance clk {ss ff}
+  }
+  set moves [trim_alignment clk $::env(TOP_TRIM_FLAVOURS)]
+  if {![llength $moves]} {
+    break
+  }
+  if {$attempt == 3} {
+    error "trim: [dict keys $moves] still outside their windows after three trims"
+  }
+}
 report_block_balance clk {ss ff}
 
 # Repair again on the sign-off's extraction, which reads long straight runs and the clock trunks slower

@@ -152,8 +152,8 @@ $(TOP_DIR)/6_final.odb: private export BLOCK_REFERENCES = $(TOP_BLOCK_REFERENCES
 # routed gaps with LVT stages near the middle of the trim's reach.
 # The verifier's tree left it from 5.8 to 32 ps early with the tiles' lead (runs 77 and 85), so it takes a
 # longer lead, and every partition stands early by at least one and a half stages for the trim.
-TOP_BLOCK_LEAD_SS_vote_tile := 45
-TOP_BLOCK_LEAD_FF_vote_tile := 30
+TOP_BLOCK_LEAD_SS_vote_tile := 90
+TOP_BLOCK_LEAD_FF_vote_tile := 60
 TOP_BLOCK_LEAD_SS_verifier := 90
 TOP_BLOCK_LEAD_FF_verifier := 60
 TOP_BLOCK_LEADS = $(foreach master,vote_tile verifier,$(TOP_BLOCK_LEAD_SS_$(master)) $(TOP_BLOCK_LEAD_FF_$(master)))
@@ -161,14 +161,14 @@ $(TOP_DIR)/4_0_tree.odb: private export TOP_BLOCK_LEAD_SS_vote_tile := $(TOP_BLO
 $(TOP_DIR)/4_0_tree.odb: private export TOP_BLOCK_LEAD_FF_vote_tile := $(TOP_BLOCK_LEAD_FF_vote_tile)
 $(TOP_DIR)/4_0_tree.odb: private export TOP_BLOCK_LEAD_SS_verifier := $(TOP_BLOCK_LEAD_SS_verifier)
 $(TOP_DIR)/4_0_tree.odb: private export TOP_BLOCK_LEAD_FF_verifier := $(TOP_BLOCK_LEAD_FF_verifier)
-TOP_BLOCK_TARGET_vote_tile := -21
-TOP_BLOCK_TARGET_verifier := -13
+TOP_BLOCK_TARGET_vote_tile := 6
+TOP_BLOCK_TARGET_verifier := -4
 TOP_ALIGN_BUFFER := BUFx8_ASAP7_75t_L
 TOP_ALIGN_STEP := 13.6
 TOP_ALIGN_WINDOW := 3
 TOP_ALIGN_TRIM_CELLS := BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
   BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-TOP_ALIGN_STAGES := 6
+TOP_ALIGN_STAGES := 8
 TOP_ALIGN_SETTINGS = $(TOP_BLOCK_TARGET_vote_tile) $(TOP_BLOCK_TARGET_verifier) $(TOP_ALIGN_BUFFER) $(TOP_ALIGN_STEP) \
   $(TOP_ALIGN_WINDOW) $(TOP_ALIGN_TRIM_CELLS) $(TOP_ALIGN_STAGES)
 $(TOP_DIR)/4_1_cts.odb: private export TOP_BLOCK_TARGET_vote_tile := $(TOP_BLOCK_TARGET_vote_tile)
@@ -188,10 +188,13 @@ $(TOP_DIR)/4_1_cts.odb: private export TOP_ALIGN_STAGES := $(TOP_ALIGN_STAGES)
 TOP_TRIM_WINDOW_vote_tile := -4 0
 TOP_TRIM_WINDOW_verifier := -4 0
 TOP_TRIM_FLAVOURS := SL L R
-TOP_TRIM_SETTINGS = $(TOP_TRIM_WINDOW_vote_tile) $(TOP_TRIM_WINDOW_verifier) $(TOP_TRIM_FLAVOURS)
+TOP_TRIM_SETTINGS = $(TOP_TRIM_WINDOW_vote_tile) $(TOP_TRIM_WINDOW_verifier) $(TOP_TRIM_FLAVOURS) $(TOP_ALIGN_BUFFER) \
+  $(TOP_ALIGN_STEP)
 $(TOP_DIR)/5_2_route.odb: private export TOP_TRIM_WINDOW_vote_tile := $(TOP_TRIM_WINDOW_vote_tile)
 $(TOP_DIR)/5_2_route.odb: private export TOP_TRIM_WINDOW_verifier := $(TOP_TRIM_WINDOW_verifier)
 $(TOP_DIR)/5_2_route.odb: private export TOP_TRIM_FLAVOURS := $(TOP_TRIM_FLAVOURS)
+$(TOP_DIR)/5_2_route.odb: private export TOP_ALIGN_BUFFER := $(TOP_ALIGN_BUFFER)
+$(TOP_DIR)/5_2_route.odb: private export TOP_ALIGN_STEP := $(TOP_ALIGN_STEP)
 $(TOP_DIR)/5_2_route.key: flow/top/trim.tcl
 
 # $(call top_stage,STAGE,SCRIPT,FROM,SETTINGS,HOOKS): a stage that starts from the database FROM.

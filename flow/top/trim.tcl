@@ -12,6 +12,7 @@ proc flavour_twin {cell flavour} {
 # (TOP_TRIM_WINDOW_<master>) and its gap at SS nearest zero. The flavours share a footprint and pins, so
 # the routed wires stand.
 proc trim_alignment {clock flavours} {
+  set moves {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -79,13 +80,67 @@ proc trim_alignment {clock flavours} {
     puts [format "trim: %-10s from FF %+.1f SS %+.1f ps to FF %+.1f SS %+.1f ps, stages %s" \
       $name $start_ff $start_ss $ff $ss [join $cells {, }]]
     if {[lindex $score 0] > 0} {
-      lappend misses [format "%s ends %.1f ps outside the window of %.1f to %.1f ps at FF" \
+      puts [format "trim: %s ends %.1f ps outside the window of %.1f to %.1f ps at FF" \
         $name [lindex $score 0] $low $high]
+      lappend moves $name [expr {$ff < $low ? 1 : -1}]
     }
   }
 
-  # Report every partition before stopping on those outside their windows
-  if {[info exists misses]} {
-    error "trim: [join $misses {; }]; move their targets"
+  # Return a stage more or less for each partition outside its window
+  return $moves
+}
+
+# Return the whole stages that each partition needs on the routed clock before its flavour trim, as a list of
+# partition and count (above 0 adds stages, below 0 takes them off). A partition whose gap at FF with its
+# stages as built lies more than half a stage from the middle of its window gets the stages that bring it
+# nearest the middle, and keeps two for the trim.
+proc alignment_moves {clock step} {
+  set moves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    lassign $::env(TOP_TRIM_WINDOW_[[$inst getMaster] getName]) low high
+    set middle [expr {($low + $high) / 2.0}]
+    set gap [block_gap $inst [boundary_registers $inst] $clock ff]
+    set count [expr {round(($middle - $gap) / $step)}]
+    set stages [llength [get_cells -quiet align_${name}_*]]
+    if {$stages + $count < 2} {
+      set count [expr {2 - $stages}]
+    }
+    if {$count != 0} {
+      puts [format "restage: %-10s gap %+.1f ps at FF, %+d stages to %d" $name $gap $count [expr {$stages + $count}]]
+      lappend moves $name $count
+    }
+  }
+  return $moves
+}
+
+# Add or take off the stages next to each partition's clock pin, within an incremental global route
+proc apply_alignment_moves {moves} {
+  set block [ord::get_db_block]
+  foreach {name count} $moves {
+    set stages [lsort -dictionary [lmap cell [get_cells -quiet align_${name}_*] {get_full_name $cell}]]
+    for {set index 0} {$index < $count} {incr index} {
+      set stage align_${name}_r[expr {[llength $stages] + $index}]
+      insert_buffer -load_pins [get_pins $name/clk] -buffer_cell $::env(TOP_ALIGN_BUFFER) \
+        -buffer_name $stage -net_name $stage
+    }
+    for {set index 0} {$index < -$count} {incr index} {
+      # The stage that drives the clock pin goes, and the net into it takes the pin
+      set pin [[$block findInst $name] findITerm clk]
+      set driver [[$pin getNet] getFirstOutput]
+      set stage [$driver getInst]
+      if {![string match align_${name}_* [$stage getName]]} {
+        error "restage: $name has no stage left on its clock pin"
+      }
+      set input [[$stage findITerm A] getNet]
+      set output [$pin getNet]
+      $pin disconnect
+      $pin connect $input
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $output
+    }
   }
 }
