@@ -29,46 +29,46 @@ eggplant_fpd_eco,setup_slack_ns,0.021947
 eggplant_fpd_eco,synth_cells,16559
 eggplant_fpd_eco,timed_endpoints,23348
 eggplant_fpd_eco,wire_length_um,334969
-verifier,bench_cycles,110896
+verifier,bench_cycles,107926
 verifier,bench_worst_cycles_per_edge,3
-verifier,cell_area_um2,7294.96
-verifier,core_area_um2,23900.6
-verifier,die_area_um2,24581.1
+verifier,cell_area_um2,7293.65
+verifier,core_area_um2,23861.6
+verifier,die_area_um2,24541.6
 verifier,excepted_endpoints,0
 verifier,exceptions,2
-verifier,hold_slack_ns,0.004154
+verifier,hold_slack_ns,0.004269
 verifier,period_ns,1
-verifier,power_mw,34.8892
-verifier,setup_slack_ns,0.031834
-verifier,synth_cells,39781
-verifier,timed_endpoints,43134
-verifier,wire_length_um,629762
-vote_tile,bench_cycles,110896
+verifier,power_mw,34.6823
+verifier,setup_slack_ns,0.039195
+verifier,synth_cells,40101
+verifier,timed_endpoints,42494
+verifier,wire_length_um,609157
+vote_tile,bench_cycles,107926
 vote_tile,bench_worst_cycles_per_edge,3
-vote_tile,cell_area_um2,6020.17
+vote_tile,cell_area_um2,6044.4
 vote_tile,core_area_um2,14716.3
 vote_tile,die_area_um2,15286.8
 vote_tile,excepted_endpoints,0
 vote_tile,exceptions,2
-vote_tile,hold_slack_ns,0.003899
+vote_tile,hold_slack_ns,0.004021
 vote_tile,period_ns,1
-vote_tile,power_mw,25.6251
-vote_tile,setup_slack_ns,0.01754
-vote_tile,synth_cells,34853
+vote_tile,power_mw,25.7946
+vote_tile,setup_slack_ns,0.028552
+vote_tile,synth_cells,34897
 vote_tile,timed_endpoints,32168
-vote_tile,wire_length_um,393527
-vote_tile_eco,bench_cycles,110896
+vote_tile,wire_length_um,390261
+vote_tile_eco,bench_cycles,107926
 vote_tile_eco,bench_worst_cycles_per_edge,3
-vote_tile_eco,cell_area_um2,6089.66
-vote_tile_eco,changed_cells_pct,3.71587
+vote_tile_eco,cell_area_um2,6114.59
+vote_tile_eco,changed_cells_pct,3.74215
 vote_tile_eco,core_area_um2,14716.3
 vote_tile_eco,die_area_um2,15286.8
 vote_tile_eco,excepted_endpoints,0
 vote_tile_eco,exceptions,2
-vote_tile_eco,hold_slack_ns,0.000371
+vote_tile_eco,hold_slack_ns,0.004022
 vote_tile_eco,period_ns,1
-vote_tile_eco,power_mw,25.6654
-vote_tile_eco,setup_slack_ns,0.017289
-vote_tile_eco,synth_cells,35221
+vote_tile_eco,power_mw,25.8532
+vote_tile_eco,setup_slack_ns,0.017349
+vote_tile_eco,synth_cells,35248
 vote_tile_eco,timed_endpoints,32134
-vote_tile_eco,wire_length_um,401511
+vote_tile_eco,wire_length_um,399786

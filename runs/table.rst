@@ -121,6 +121,19 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 111   vote_tile   ECO, release 1.2: PASS      +17.3     0         +0.4       .            0      6,090 (41%)   ``release_1_2``
 112   top         release 1.2: FAIL (open)    +21.9     0         +3.3       .            0      3,309         ``release_1_2``
 113   top         ECO tile, rel. 1.2: FAIL    +21.9     0         +3.5       .            0      3,309         ``release_1_2``
+114   top         targets -21/-13: trim stop  .         .         .          .            .      .             ``release_1_3``
+115   top         targets +12/-4: trim stop   .         .         .          .            .      .             ``release_1_3``
+116   top         port RTL: align stop        .         .         .          .            .      .             ``release_1_3``
+117   top         lead 60/90: trim stop       .         .         .          .            .      .             ``release_1_3``
+118   top         whole stages: 6_final       +25.8     0         +3.7       0            0      .             ``release_1_3``
+119   vote_tile   sign-off 1.3: FAIL goals    +28.6     0         +4.0       .            0      .             ``release_1_3``
+120   verifier    sign-off 1.3: FAIL goals    +39.2     0         +4.3       .            0      .             ``release_1_3``
+121   vote_tile   ECO, 1.3: FAIL goals        +17.3     0         +4.0       .            0      .             ``release_1_3``
+122   top         sign-off 1.3: not ended     +25.9     0         +3.8       .            .      .             ``release_1_3``
+123   vote_tile   release 1.2 again: power    .         .         .          .            .      .             ``release_1_3``
+124   vote_tile   no check derate: 6_final    .         .         .          .            .      .             ``release_1_3``
+125   vote_tile   no spare move: 4_cts        .         .         .          .            .      .             ``release_1_3``
+126   vote_tile   no early limits: 4_cts      .         .         .          .            .      .             ``release_1_3``
 95    top         final stage, budgets 15/30  .         .         .          .            .      .             ``h10_input_check``
 96    top         final stage, tile 35: stop  .         .         .          .            .      .             ``h10_input_check``
 97    top         final stage: input stop     .         .         .          .            .      .             ``h10_input_check``
@@ -210,3 +223,8 @@ to 108 are the attempts on the top's power, none of which reached a routed top.
 Runs 109 to 113 are the release build of release 1.2, one call of ``make signoff`` at the release bars
 from an empty folder at commit ``97a2a1d``. Every recorded figure came out as in runs 101 to 105; the
 tops fail on their mutants and their power goals, the two rows that stay open.
+
+Runs 114 to 126 belong to release 1.3 (``release_1_3``). Its layouts were built stage by stage in one
+build folder, not from an empty folder. Runs 119 to 121 are whole sign-off runs, which fail on their goals alone;
+run 122, the top's, had passed every group up to gate-level simulation and had not ended when the release
+landed. Runs 123 to 126 are tile layouts made to find where the tile's clock power went.

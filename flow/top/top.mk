@@ -146,12 +146,10 @@ $(TOP_DIR)/6_final.odb: private export BLOCK_REFERENCES = $(TOP_BLOCK_REFERENCES
 # stage there, the window around the target in which the gap must end, the buffers among which the last
 # two stages are chosen, and the most stages on one partition's clock pin.
 # The stages are built LVT, so that the routed trim below can move each of them either way by its
-# threshold flavour. On the sign-off's extraction the routed wires close the gap at FF by 17.6 to 19.8 ps
-# at the tiles and by 6.0 to 6.4 ps at the verifier (runs 90 and 93). A tile's stages all made SLVT move it
-# 3.4 to 4.2 ps earlier, and the routed gaps move by up to 5.7 ps between builds, so the targets put the
-# routed gaps with LVT stages near the middle of the trim's reach.
-# The verifier's tree left it from 5.8 to 32 ps early with the tiles' lead (runs 77 and 85), so it takes a
-# longer lead, and every partition stands early by at least one and a half stages for the trim.
+# threshold flavour. The routed gaps moved from the placement's estimate by -16 to +22 ps between builds
+# (runs 114 to 118), so the routed stage also adds or takes off whole stages; the targets put run 115's
+# routed gaps near the middle of the window. With a lead of 30 ps at FF the tree left the tiles from 2.5
+# to 61.9 ps early (runs 115 and 116), so every partition takes 60 ps, and up to eight stages.
 TOP_BLOCK_LEAD_SS_vote_tile := 90
 TOP_BLOCK_LEAD_FF_vote_tile := 60
 TOP_BLOCK_LEAD_SS_verifier := 90

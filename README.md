@@ -10,17 +10,13 @@ candidate record per L.
 
 The design is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) in three levels: the top
 `eggplant_fpd`, four instances of the hardened partition `vote_tile` and one hardened `verifier`, with
-40 SRAMs. Release 1.0 is commit `45557fb` and release 1.1 commit `986ac1d`. Release 1.2 keeps their
-RTL and partitions and changes the top: it extracts its routed wires as the sign-off does, aligns each
-partition's clock at both corners with a trim on the routed wires, derives its margins from that, and
-hands the partition budgets off as plain constraints (`runs/release_1_2.rst`). Its figures come from
-its recording build, one call of `make -k -j4 signoff` from an empty folder at commit `8d520ef`
-(runs 101 to 105): the tile, the verifier and the ECO tile reach **SIGNOFF PASS**, and both tops are
-**SIGNOFF OPEN** on their mutant checks, the `tool:` rows of earlier releases, and on their power
-goals, which stand 0.087 mW over release 1.1's (`signoff/pending`). The release build at the release
-bars, one call of `make -k -j4 signoff SIGNOFF_FLAGS=--release` from an empty folder at the release
-commit `97a2a1d` (runs 109 to 113), reproduced every recorded figure: the tile, the verifier and the
-ECO tile pass, and both tops fail on those two open rows. No release is signed off.
+40 SRAMs. Release 1.0 is commit `45557fb`, release 1.1 commit `986ac1d` and release 1.2 commit
+`97a2a1d`. Release 1.3 repairs four functions that failing tests found after RTL freeze (the register
+port under a core reset, the line table's words, and the module period of small and of thin diagonal
+symbols), derates the memories' setup and hold checks as the partitions' constraints state, measures
+the SLVT share on the delivered netlists, and lays out every level again (`runs/release_1_3.rst`).
+Its layouts were built stage by stage in one build folder (runs 114 to 118), not from an empty folder,
+and judged by whole sign-off runs (runs 119 to 122): the tile, the verifier and the ECO tile pass every check but their goals. The tile (25.795 mW) and the ECO tile (25.853 mW) stand over release 1.1's power, and the verifier's outline came out 0.21 um narrower than at freeze (134.46 um, die area 24,542 against at least 24,580 um2), because its floorplan takes the outline from the synthesized area. The top's run had passed every group up to gate-level simulation (setup +25.9 ps, hold +3.8 ps) and had not ended its mutants, DRC and goals when release 1.3 landed. No release is signed off.
 
 ![Top-level layout](runs/eggplant_fpd_final.png)
 
@@ -28,80 +24,66 @@ The die is an L whose notch, the northeast quarter of the bounding box, holds th
 The four tiles stand in a row over a band of top logic along the south edge, and the verifier sits
 above tiles 0 and 1.
 
-## Targets and results of release 1.2
+## Targets and results of release 1.3
 
-"Tile", "verifier", "ECO tile", "top" and "ECO top" are the whole sign-off runs of the recording build
-(runs 101, 102, 103, 104 and 105). Flat timing is the own check on the same layouts, read with the
-top's hand-off constraints (run 98, whose layouts the recording build repeats). Power and IR drop rest
-on the SRAMs' typical-only views and stated power, so they are estimates. The project's own goals of
-this release are marked.
+"Tile", "verifier", "ECO tile" and "top" are the whole sign-off runs 119, 120, 121 and 122 on the
+layouts of run 118. The top with the ECO tile was not judged by a sign-off run in release 1.3, so its
+figures are release 1.2's (run 105) and are marked so. Power and IR drop rest on the SRAMs' typical-only
+views and stated power, so they are estimates. The project's own goals are marked.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps setup uncertainty | slack >= 0 | tile +17.5 ps, verifier +31.8 ps, top +21.9 ps, ECO tile +17.3 ps, ECO top +21.9 ps, flat +19.5 ps | 101 to 105, 98 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +3.9 ps, verifier +4.2 ps, top +3.3 ps, ECO tile +0.4 ps, ECO top +3.5 ps, flat +3.0 ps | 101 to 105, 98 |
-| Sustained edge rate, slower pass, all edges in one tile | <= 3.0 cycles per edge | 3.000 | 104 (bench) |
-| Static IR drop | 2% per partition, 1% top, 3% per rail | tile 0.27%, verifier 0.49%, top 0.70%; stacked 0.97% over a tile and 1.19% over the verifier | 101, 102, 104 |
-| Changed instances of the ECO | < 5% of 38,053 | 3.72% | 103 |
-| Coverage | 90% lines and branches | tile 99.2%, 98.0%; verifier 98.7%, 98.1%; top 98.9%, 97.9% | 101, 102, 104 |
-| Mutants | 26 of 30, 14 of 20 in control | tile 26 and 19, verifier 27 and 16, ECO tile 27 and 19; top 25 and 19, its five survivors proved unreachable (`tool:` row) | 101 to 105 |
-| Top's setup margin (own goal) | <= 20 ps | 15 ps | plan |
-| Top's hold margins (own goal) | <= 9 ps at global route, <= 6 ps extracted | 7 ps at global route, 5 ps on the router's extraction, 3 ps on the sign-off's | plan |
-| Router's worst hold optimism at the top, extracted (own goal) | < 6 ps | +1.0 ps on the final stage's extraction; +6.6 ps on the router's own, which only its intermediate repair reads | 104 |
-| Hold buffers (own goal) | top <= 450, chip <= 1,500 | top 150, chip 1,152 (tile 150, verifier 402) | 101, 102, 104 |
-| Workload power (own goal) | release 1.1's figures | tile 25.625 mW, verifier 34.889 mW, ECO tile 25.665 mW met; top 146.080 mW against 145.992 mW and ECO top 146.241 mW against 146.154 mW missed | 101 to 105 |
-| Partitions' clock gap at FF and SS | budgets hold at FF | FF: tiles -3.9 to -3.5 ps, verifier -1.7 ps; SS: tiles +0.1 to +10.8 ps, verifier -6.6 ps | 104 |
-| Earliest register-driven input change after the reference clock at FF | budget + 5 ps (25 and 40 ps) | tiles 29.4 ps (tile 1) and more, verifier 43.2 ps | 104 |
-| Spare cells | 1% of placed cells, reach | tile 380, verifier 437, top 323 (17 groups within 64.0 um along the axes) | 101, 102, 104 |
+| Core clock at SS, 5% OCV, 30 ps setup uncertainty, memories' access and checks derated 10% | slack >= 0 | tile +28.6 ps, verifier +39.2 ps, ECO tile +17.3 ps, top +25.9 ps; ECO top not judged | 119 to 122 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +4.0 ps, verifier +4.3 ps, ECO tile +4.0 ps, top +3.8 ps; ECO top not judged | 119 to 122 |
+| Sustained edge rate, slower pass, all edges in one tile | <= 3.0 cycles per edge | 3.000 | 122 (bench) |
+| Static IR drop | 2% per partition, 1% top, 3% per rail | passed at the tile, the verifier, the ECO tile and the top; the stacked budget (`make ir-budget`) not run | 119 to 122 |
+| SLVT share, final netlists | <= 28% of cells | tile 6.40%, verifier 7.37%, top 5.73%, chip 6.54%; ECO tile 7.36%, chip with it 7.21% | 118 (`make slvt-final`, `make eco-slvt-final`) |
+| Changed instances of the ECO | < 5% of the tile's cells | 3.74% of the tile's cells | 121 |
+| Coverage | 90% lines and branches | passed at the tile, the verifier, the ECO tile and the top | 119 to 122 |
+| Mutants | 26 of 30, 14 of 20 in control | tile, verifier and ECO tile passed; the top's check had not ended | 119 to 122 |
+| Workload power (own goal) | release 1.1's figures | verifier 34.682 mW against 34.889 mW met; tile 25.795 mW against 25.625 mW and ECO tile 25.853 mW against 25.666 mW missed; the top's had not ended | 119 to 122 |
+| Partitions' clock gap at FF and SS | budgets hold at FF | FF: tiles -4.0 to -2.5 ps, verifier -1.8 ps; SS: tiles +10.1 to +27.3 ps, verifier +0.1 ps | 118 |
+| Earliest register-driven input change after the reference clock at FF | budget + 5 ps (25 and 40 ps) | tiles 28.7 ps (tile 0) and more, verifier 46.8 ps | 118 |
+| Hold buffers (own goal) | top <= 450, chip <= 1,500 | top 146 | 118 |
+| Spare cells | 1% of placed cells, reach | tile 380 (21.2 um), verifier 437 (24.2 um), top 323 (17 groups within 54.0 um along the axes) | 118 |
 
 ## Releases compared
 
-| Figure | Release 1.0 | Release 1.1 | Release 1.2 |
+| Figure | Release 1.1 | Release 1.2 | Release 1.3 |
 |---|---|---|---|
-| Hold buffers: tile, verifier, top; chip | 846, 1,448, 3,886; 8,718 | 150, 402, 910; 1,912 | 150, 402, 150; 1,152 |
-| Setup / hold, top | +49.2 / +14.5 ps | +52.5 / +16.6 ps | +21.9 / +3.3 ps |
-| Flat timing, setup / hold | +14.4 / +13.8 ps | +17.1 / +5.1 ps | +19.5 / +3.0 ps |
-| Top's setup margin; hold margins at global route and extracted | 10; 10 and 10 ps | 45; 18 and 17 ps | 15; 7 and 5 (3 on the sign-off's extraction) ps |
-| Partitions' clock gap at FF, SS | tiles 20 to 23 ps ahead | tiles +5.9 to +13.1 and +30.7 to +47.4 ps | tiles -3.9 to -3.5 and +0.1 to +10.8 ps |
-| Workload power: tile, verifier, top with partitions | 25.72, 34.92, 146.20 mW | 25.63, 34.89, 145.99 mW | 25.63, 34.89, 146.08 mW |
-| Verdicts | tile, verifier, ECO tile PASS; tops open on mutants | the same | the same, the tops also open on their power goals |
+| Setup / hold, top | +52.5 / +16.6 ps | +21.9 / +3.3 ps | +25.9 / +3.8 ps (run 122) |
+| Setup / hold, tile and verifier | +16.0 / +12.3, +13.6 / +11.2 ps | +17.5 / +3.9, +31.8 / +4.2 ps | +28.6 / +4.0, +39.2 / +4.3 ps |
+| Workload power: tile, verifier, top with partitions | 25.63, 34.89, 145.99 mW | 25.63, 34.89, 146.08 mW | 25.80, 34.68 mW; top not ended |
+| Verdicts | tile, verifier, ECO tile PASS; tops open on mutants | the same, the tops also open on their power goals | tile and ECO tile fail their power goals, the verifier its outline goal; the top's run had not ended |
 
 ## Status
 
 RTL freeze is declared (`doc/plan.rst`, section RTL freeze), with the outlines taken from the
 utilization targets: the tile is 83.754 x 182.520 um, the verifier 134.676 x 182.520 um, and the
 L-shaped die has a bounding box of 350.568 x 448.740 um with the northeast quarter as its notch
-(117,985 um2). The planned sizes in the plan are the synthesized ones, with a breakdown by unit.
+(117,985 um2). Release 1.3's changes to the top's and the verifier's RTL after freeze each come with a
+testbench run that fails on release 1.2's RTL (`core_reset` sweeps in `test=reset_core`,
+`test=line_update`, `test=periods`). The verifier synthesizes to 40,109 cells.
 
-In release 1.2's recording build (`runs/release_1_2.rst`) the tile, the verifier and the ECO tile
-(`vote_tile_eco`) pass their whole sign-off runs, and both tops pass every check but their mutants
-and their power goals. Design review rows H10 to H19 are closed but H16, whose 2.3 ps figure is
-untraced. The recording build's own flat timing check missed hold by 1.2 ps at an edge input, since
-it counted the port budgets from the mean clock over the partitions' registers too; it now reads the
-top's hand-off constraints and passes with +3.0 ps (plan, section Clock alignment of the partitions).
 Open, each with its figure in `signoff/pending`:
 
-- Mutants at the top, with the frozen tile and with the ECO tile: the testbench catches 25 of the
-  30 mutants of each draw (26 needed). The five survivors of each are proved unreachable by
-  k-induction (`make formal`, which runs in CI), now with no assumption beyond a reset in the first
-  cycle, so every mutant that an input can reach is caught. The check counts mutants that no input
-  can reach, since its own proof stays undecided at this size, so both rows are `tool:` rows.
-- The top's workload power, 146.08 mW against release 1.1's 145.99 mW, and 146.24 mW with the ECO
-  tile: the top's clock tree, alignment stages, flops and spares take 0.087 mW more, and three
-  attempts on the tree missed.
-- Thin symbols at 30 and 45 degrees size wrong at the reset configuration (design review rows S7,
-  S8). Three attempts missed; the last, two-bin sums at one-pixel bins, sized the review cases but
-  lost untilted symbols with modules under 2 px (rows T1 to T8).
+- The tile's and the ECO tile's workload power, 0.17 and 0.19 mW over release 1.1's figures, nearly all of it in the tile's clock tree (199 buffers and 157 ps of inner latency against 178 and 136 ps). The memories' check derates lengthen the tree, and no attempt reduced it (runs 123 to 126).
+- The verifier's outline, 134.46 um wide against 134.676 um at freeze, because the floorplan derives it from the synthesized area, which the line table's and the period unit's repairs changed. The top was laid out around the narrower verifier.
+- Mutants at the top, with the frozen tile and with the ECO tile (`tool:` rows of earlier releases), and the tops' power goals (release 1.2's rows).
+- Thin symbols: a thin arm at 45 degrees is not solid at the reset `solid_frac` of 12, and at `solid_frac` 11 the 10 x 10 symbol at 45 degrees sizes right but its period reads 328 sixteenths for 320 (design review rows S7, S8).
 
-CI (`bash .ci/run`) passed on commit `8d520ef`, the recording build's commit, in a fresh clone with
-an empty HOME: 8 passed, 0 failed, in 1,323 s with CI_THREADS=4 beside the recording build. On commit
-`6512d0f`, after the release build, it passed again: 8 passed, 0 failed, in 708 s with CI_THREADS=8.
+Not run in release 1.3, and so not claimed:
+
+- The top's sign-off run with the ECO tile (`eggplant_fpd_eco`), and the end of the top's own run (mutants, DRC, goals).
+- The own checks on release 1.3's layouts: flat timing in both modes, scan shift, the four-state run, the hand-off budget check and the stacked IR budgets.
+- A build from an empty folder, and CI on release 1.3's commit.
+
+CI (`bash .ci/run`) passed on commit `8d520ef` and `6512d0f` for release 1.2. Release 1.3's commit was not
+run through CI before it landed.
 
 The suppression ECO is built on the routed tile by `make eco` (`eco/`, `runs/vote_tile_eco.rst`).
-On the tile of release 1.2, which is release 1.1's, it changes 1,414 instances, 3.72% of the tile's
-38,053 cells, with the outline, pins, pin order, every SRAM and every spare cell where the frozen tile
-has them, and its whole sign-off run passes (run 103), with gate-level runs that check the peak output
-of every testbench frame against the model at two distance bins on the final netlist.
+On release 1.3's tile it changes 3.74% of the tile's cells, with the outline, pins, pin order, every SRAM and every
+spare cell where the frozen tile has them (run 121).
 
 Own checks that stand beside the sign-off: scan shift through every chain (`make scan-sim`),
 the four-state run (`make fourstate`), flat timing (`make flat-timing`), the floorplan targets
@@ -136,7 +118,8 @@ Yices for the proofs, Python 3 with pytest and NumPy, and the sign-off command `
 | `make budget-check` | each partition timed at SS, TT and FF with its own constraints and with its resolved budgets, which must agree within 0.01 ps |
 | `make formal` | the proofs behind the top's unreachable mutants (`make formal-test` runs their broken variants, which must fail) |
 | `make unit-sizes` | each level's cells by unit, for the plan's size table |
-| `make checks` | utilization, channel widths, SLVT share, channel nets and the floorplan targets |
+| `make checks` | utilization, channel widths, SLVT share of the synthesized netlists, channel nets and the floorplan targets |
+| `make slvt-final` | the SLVT share of each level's routed netlist and of the chip (`make eco-slvt-final` with the ECO tile) |
 | `python3 tests/cases/gen_cases.py` | regenerates the test frames and the model's expected outputs |
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level |
 
