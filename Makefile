@@ -30,7 +30,10 @@ PARAMS_verifier =
 PARAMS_eggplant_fpd =
 BLACKBOXES_eggplant_fpd := $(PARTITIONS)
 
-# Outline and density of each partition
+# Outline and density of each partition. The utilization targets and aspects sized the outlines before
+# RTL freeze; the cores fixed at freeze (doc/plan.rst, section RTL freeze) now stand, width and height in um.
+CORE_vote_tile := 81.594 180.360
+CORE_verifier := 132.516 180.360
 UTILIZATION_vote_tile := 0.54
 ASPECT_vote_tile := 2.2
 COLUMN_vote_tile := 4
@@ -173,11 +176,11 @@ unit-sizes: $(foreach level,$(LEVELS),$(BUILD)/sizes/$(level)/unit_cells.txt)
 # Partition layout: floorplan, power grid, placement, report, pictures and views
 define layout_rules
 $(BUILD)/$(1)/floorplan.key: $(BUILD)/$(1)/1_synth.v FORCE
-	$$(call stage_key,$$@,$$< flow/partition/outline.py flow/partition/floorplan.tcl $$(call hooks,floorplan) flow/partition/$(1)_macros.tcl flow/partition/$(1)_pins.tcl constraints/$(1).sdc $(PARTITION_COMMON),$(UTILIZATION_$(1)) $(ASPECT_$(1)) $(COLUMN_$(1)) $(PIN_STRIP) $(SCAN_EXCLUDE) $(LAYOUT_SETTINGS))
+	$$(call stage_key,$$@,$$< flow/partition/outline.py flow/partition/floorplan.tcl $$(call hooks,floorplan) flow/partition/$(1)_macros.tcl flow/partition/$(1)_pins.tcl constraints/$(1).sdc $(PARTITION_COMMON),$(CORE_$(1)) $(UTILIZATION_$(1)) $(ASPECT_$(1)) $(COLUMN_$(1)) $(PIN_STRIP) $(SCAN_EXCLUDE) $(LAYOUT_SETTINGS))
 $(BUILD)/$(1)/2_1_floorplan.odb: $(BUILD)/$(1)/floorplan.key
 	$(PYTHON) flow/partition/outline.py --netlist $(BUILD)/$(1)/1_synth.v --lef $(CELL_LEFS) $(call macro_lefs,$(1)) \
 	  --utilization $(UTILIZATION_$(1)) --aspect $(ASPECT_$(1)) --column $(COLUMN_$(1)) --pin_strip $(PIN_STRIP) \
-	  --output $(BUILD)/$(1)/outline.tcl | tee $(BUILD)/$(1)/outline.log
+	  $(if $(CORE_$(1)),--core $(CORE_$(1))) --output $(BUILD)/$(1)/outline.tcl | tee $(BUILD)/$(1)/outline.log
 	$(call run_layout,flow/partition/floorplan.tcl,$(BUILD)/$(1)/2_1_floorplan.log)
 
 $(BUILD)/$(1)/pdn.key: $(BUILD)/$(1)/2_1_floorplan.odb FORCE

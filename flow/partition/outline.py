@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Partition outline from the synthesized area."""
+"""Partition core outline: the one fixed at RTL freeze, checked against the synthesized area.
+
+With --core the outline is the given one, and the synthesized area only gives the starting
+utilization. Without it, the outline follows from the utilization target and the aspect, as it did
+before the freeze."""
 
 import argparse
 import math
@@ -56,6 +60,8 @@ def main():
     parser.add_argument("--pin_strip", type=float, default=0.0,
                         help="height left below a macro column for pin wiring (um)")
     parser.add_argument("--core_space", type=float, default=1.08)
+    parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="core fixed at RTL freeze (um): a whole number of sites and of row pairs")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -74,21 +80,35 @@ def main():
     macro_area = sum(sizes[name][0] * sizes[name][1] * count for name, count in macros.items())
     core_area = (cell_area + macro_area) / args.utilization
 
-    # Take the height from the aspect, but never below the macro column
-    height = math.sqrt(core_area * args.aspect)
     tallest = max(sizes[name][1] for name in macros)
-    height = max(height, args.column * tallest + args.pin_strip)
-    rows = 2 * math.ceil(height / ROW_HEIGHT / 2)
+    if args.core:
+        # Take the frozen core, which must hold the macro column
+        sites = round(args.core[0] / SITE_WIDTH)
+        rows = round(args.core[1] / ROW_HEIGHT)
+        if abs(sites * SITE_WIDTH - args.core[0]) > 1e-6 or abs(rows * ROW_HEIGHT - args.core[1]) > 1e-6 \
+                or rows % 2:
+            sys.exit(f"outline: core {args.core[0]} x {args.core[1]} um is not a whole number "
+                     f"of {SITE_WIDTH} um sites and of row pairs")
+        if rows * ROW_HEIGHT < args.column * tallest + args.pin_strip:
+            sys.exit("outline: the frozen core is lower than the macro column")
+        if cell_area + macro_area > sites * SITE_WIDTH * rows * ROW_HEIGHT:
+            sys.exit("outline: the synthesized area does not fit in the frozen core")
+    else:
+        # Take the height from the aspect, but never below the macro column
+        height = math.sqrt(core_area * args.aspect)
+        height = max(height, args.column * tallest + args.pin_strip)
+        rows = 2 * math.ceil(height / ROW_HEIGHT / 2)
+        sites = math.ceil(core_area / (rows * ROW_HEIGHT) / SITE_WIDTH)
     height = rows * ROW_HEIGHT
-    sites = math.ceil(core_area / height / SITE_WIDTH)
     width = sites * SITE_WIDTH
 
     print(f"outline: {sum(cells.values())} cells of {cell_area:.1f} um2, "
           f"{sum(macros.values())} macros of {macro_area:.1f} um2")
-    print(f"outline: core {width:.3f} x {height:.3f} um, utilization "
-          f"{100 * (cell_area + macro_area) / (width * height):.1f}%")
+    print(f"outline: core {width:.3f} x {height:.3f} um{' (fixed at RTL freeze)' if args.core else ''}, "
+          f"utilization {100 * (cell_area + macro_area) / (width * height):.1f}% "
+          f"(target {100 * args.utilization:.0f}%)")
     with open(args.output, "w") as out:
-        out.write(f"# Core outline at {100 * args.utilization:.0f}% utilization\n")
+        out.write(f"# Core outline, {'fixed at RTL freeze' if args.core else f'at {100 * args.utilization:.0f}% utilization'}\n")
         out.write(f"set core_sites {sites}\n")
         out.write(f"set core_rows {rows}\n")
         out.write(f"set core_space {args.core_space}\n")
