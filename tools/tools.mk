@@ -20,6 +20,12 @@ LAYOUT_CTS_OPTIONS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
 # pins from 35 ps ahead of their boundary registers to 33 ps behind them between two builds, and the
 # top's own alignment stages can only add delay.
 LAYOUT_TOP_CTS_OPTIONS = $(LAYOUT_CTS_OPTIONS) -no_timing
+# The tile's tree is built without reading the data paths too. Read by them, it cut its 7,403 registers
+# into 180 clusters of about 46, where the clusters fill to about 52 without them: 199 clock buffers
+# against 175, and 0.1 mW of the clock's internal power (runs 119 and 127). The tile's paths meet with
+# margin, and its port registers' skew stays under -max_skew.
+LAYOUT_CTS_OPTIONS_vote_tile = $(LAYOUT_CTS_OPTIONS) -no_timing
+LAYOUT_CTS_OPTIONS_verifier = $(LAYOUT_CTS_OPTIONS)
 # Buffer the scan enable too, which case analysis holds constant in both modes
 LAYOUT_REPAIR_DESIGN_OPTIONS := -case_ports
 # Pad only the ends under the hold margin. By default the repair also keeps slack in hand at ends that meet
