@@ -205,9 +205,9 @@ $(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.odb flow/partition/image.tcl
 
 # Clock tree, global and detailed route, fill
 $(BUILD)/$(1)/cts.key: $(BUILD)/$(1)/3_place.odb FORCE
-	$$(call stage_key,$$@,$$< flow/partition/cts.tcl $$(call hooks,cts) constraints/$(1).sdc $(PARTITION_COMMON),$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(LAYOUT_CTS_OPTIONS) $(SETUP_MARGIN) $(HOLD_MARGIN_PLACED) $(LAYOUT_HOLD_OPTIONS) $(ECO_ROOM_$(1)) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS)$(LEVEL_KEY_$(1)))
+	$$(call stage_key,$$@,$$< flow/partition/cts.tcl $$(call hooks,cts) constraints/$(1).sdc $(PARTITION_COMMON),$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(LAYOUT_CTS_OPTIONS_$(1)) $(SETUP_MARGIN) $(HOLD_MARGIN_PLACED) $(LAYOUT_HOLD_OPTIONS) $(ECO_ROOM_$(1)) $(LAYOUT_REPAIR_DESIGN_OPTIONS) $(LAYOUT_SETTINGS)$(LEVEL_KEY_$(1)))
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.key
-	$(call run_layout,flow/partition/cts.tcl,$(BUILD)/$(1)/4_cts.log)
+	LAYOUT_CTS_OPTIONS="$(LAYOUT_CTS_OPTIONS_$(1))" $(call run_layout,flow/partition/cts.tcl,$(BUILD)/$(1)/4_cts.log)
 	@grep -h "^summary\|^wns\|^tns\|^worst\|^Design area" $(BUILD)/$(1)/4_cts.log
 
 $(BUILD)/$(1)/grt.key: $(BUILD)/$(1)/4_cts.odb FORCE
