@@ -139,6 +139,71 @@ foreach inst $locked {
 }
 check_placement
 
+# Clock each new register from the leaf buffer nearest to where it was legalized. The patch picks a
+# leaf by the register's sibling in its scan chain, but the register lands at the middle of its data
+# cells, which can lie far from that leaf: tail bit 27 stood 16 um outside its leaf's cluster and its
+# clock pin slewed 64 ps at TT, over the limit of 60 ps. A leaf takes no more registers than the
+# most that a leaf of the frozen tree drives.
+proc eco_leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+set leaves {}
+set leaf_most 0
+foreach net [$block getNets] {
+  if {![string match "clknet_leaf_*" [$net getName]]} {
+    continue
+  }
+  set driver [eco_leaf_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set sinks [expr {[$net getITermCount] - 1}]
+  set leaf_most [expr {max($leaf_most, $sinks)}]
+  lappend leaves [list $net $driver]
+}
+if {![llength $leaves]} {
+  error "eco: no leaf of the clock tree found"
+}
+set moved_clocks 0
+foreach inst $eco_new {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || ![string match "SDF*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    set current [$clock getNet]
+    if {$net ne $current && [$net getITermCount] - 1 >= $leaf_most} {
+      continue
+    }
+    lassign [$driver getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set current [$clock getNet]
+  if {$best ne $current} {
+    if {$current ne "NULL"} {
+      dict set eco_touched [$current getName] 1
+      $clock disconnect
+    }
+    $clock connect $best
+    dict set eco_touched [$best getName] 1
+    incr moved_clocks
+  }
+}
+puts "eco: [llength $leaves] clock leaves of at most $leaf_most registers, $moved_clocks new registers moved to the nearest"
+
 # Drop the wires of every net whose pins changed, and the nets left without pins
 set destroyed 0
 set emptied 0
