@@ -32,7 +32,7 @@ TARGETS = {
 }
 ORIENTATIONS = {"N": "R0", "FN": "MY"}
 SYNCHRONIZER_FIRST = re.compile(r"sync[^./\\]*[./\\]+stage1", re.I)
-PASS_CELLS = re.compile(r"^(BUF|INV|HB)")
+PASS_CELLS = re.compile(r"^(BUF|INV|HB|CKINVDC)")
 CLOCK_INPUTS = ("CLK", "A")
 
 

@@ -1,7 +1,7 @@
 # Scan chain trace
 
 # Reads a placed or routed DEF, writes its netlist and traces each chain from its scan input port.
-# A chain passes only through buffers, inverters, scan flops (entering at SI, leaving at QN) and, at the top,
+# A chain passes only through buffers, inverters (clock inverters too), scan flops (entering at SI, leaving at QN) and, at the top,
 # through a partition from its scan_in[N] pin to its scan_out[N] pin. The report lists, for each chain,
 # the flops, the inverting stages and the partitions it passes.
 foreach lef $::env(SCAN_LEFS) {
@@ -45,10 +45,11 @@ proc scan_sinks {net inversions} {
       }
       continue
     }
-    if {[regexp {^(BUF|HB|INV)} $name]} {
+    # The repairs may put a clock inverter (CKINVDC) on a scan path too
+    if {[regexp {^(BUF|HB|INV|CKINVDC)} $name]} {
       set next [output_net $inst]
       if {$next ne "NULL"} {
-        lappend sinks {*}[scan_sinks $next [expr {$inversions + [string match INV* $name]}]]
+        lappend sinks {*}[scan_sinks $next [expr {$inversions + [regexp {^(INV|CKINVDC)} $name]}]]
       }
     }
   }

@@ -2,7 +2,8 @@
 # Scan shift check on bad inputs
 """Runs the scan shift check on a small design written here, once as it should be and once with each fault.
 
-The design has two chains: three flops with a buffer, and two flops with an inverter, and one unused spare flop
+The design has two chains: three flops with a buffer, and two flops with an inverter and a clock inverter, which
+the repairs may also put on a scan path, and one unused spare flop
 off both. The faults are a cut chain, a flop whose scan enable is tied low, a flop whose clock is tied low and a
 spare flop whose output is in use. The check must pass on the good design and fail on each fault, with the
 message given below.
@@ -26,7 +27,8 @@ CASES = {
 def write_def(path, fault):
     """DEF of the small design, with the pin named by fault moved to a tied-low net."""
     components = [(f"f{index}", FLOP) for index in range(5)] + [
-        ("b0", "BUFx2_ASAP7_75t_R"), ("i0", "INVx1_ASAP7_75t_R"), ("t0", "TIELOx1_ASAP7_75t_R"),
+        ("b0", "BUFx2_ASAP7_75t_R"), ("i0", "INVx1_ASAP7_75t_R"), ("c0", "CKINVDCx8_ASAP7_75t_R"),
+        ("t0", "TIELOx1_ASAP7_75t_R"),
         ("spare_g_0", FLOP)]
     nets = {
         "clk": ["PIN clk"] + [f"f{index} CLK" for index in range(5)] + ["spare_g_0 CLK"],
@@ -39,7 +41,8 @@ def write_def(path, fault):
         "scan_out[0]": ["f2 QN", "PIN scan_out[0]"],
         "scan_in[1]": ["PIN scan_in[1]", "f3 SI"],
         "n3": ["f3 QN", "i0 A"],
-        "n4": ["i0 Y", "f4 SI"],
+        "n4": ["i0 Y", "c0 A"],
+        "n5": ["c0 Y", "f4 SI"],
         "scan_out[1]": ["f4 QN", "PIN scan_out[1]"],
         "low": ["t0 L", "spare_g_0 D", "spare_g_0 SI", "spare_g_0 SE"],
     }
