@@ -7,7 +7,10 @@ unit_setup build/verifier_rtl/unit
 run_bench period verifier_period_tb "PASS verifier_period_tb \([0-9]+ cases\)" "" \
   "rtl/verifier/verifier_period.sv rtl/verifier/verifier_divider.sv
    rtl/verifier/verifier_size_snap.sv tb/unit/verifier/verifier_period_tb.sv"
-run_bench partition verifier_tb "PASS verifier_tb" "" \
+# The simulator would unroll the bench's histogram check, 32 lines of 64 words of 8 bins at each of its
+# two calls, into one function of some 700,000 lines that the compiler had not built after 42 minutes;
+# kept as loops, the bench builds in about 20 s
+run_bench partition verifier_tb "PASS verifier_tb" "--unroll-count 4" \
   "rtl/common/fpd_coeff_pkg.sv $(ls rtl/common/*.sv | grep -v fpd_coeff_pkg | tr '\n' ' ')
    tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_128x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv
    $(ls rtl/verifier/*.sv | tr '\n' ' ') tb/unit/verifier/verifier_tb.sv"
