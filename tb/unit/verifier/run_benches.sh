@@ -7,6 +7,8 @@ unit_setup build/verifier_rtl/unit
 run_bench period verifier_period_tb "PASS verifier_period_tb \([0-9]+ cases\)" "" \
   "rtl/verifier/verifier_period.sv rtl/verifier/verifier_divider.sv
    rtl/verifier/verifier_size_snap.sv tb/unit/verifier/verifier_period_tb.sv"
+run_bench line_table verifier_line_table_tb "bench: PASS" "" \
+  "rtl/verifier/verifier_line_table.sv tb/unit/verifier/verifier_line_table_tb.sv"
 # The simulator would unroll the bench's histogram check, 32 lines of 64 words of 8 bins at each of its
 # two calls, into one function of some 700,000 lines that the compiler had not built after 42 minutes;
 # kept as loops, the bench builds in about 20 s
