@@ -1,4 +1,4 @@
-# Checks beyond sign-off: scan shift, four-state run and flat timing
+# Checks beyond sign-off: scan shift, four-state run, flat timing and the unit benches
 
 CHECKS2_DIR = $(BUILD)/checks2
 CHECK_THREADS ?= 4
@@ -104,3 +104,27 @@ SLVT_FINAL = $(BUILD)/vote_tile/6_final.v*4 $(BUILD)/verifier/6_final.v $(BUILD)
 slvt-final: $(if $(filter 1,$(CHECK_DEPENDS)),$(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/6_final.odb))
 	@mkdir -p $(CHECKS2_DIR)
 	$(call run_logged,$(PYTHON) scripts/checks/slvt_share.py --netlist $(SLVT_FINAL),$(CHECKS2_DIR)/slvt_final.log)
+
+# Unit benches of each level in the simulator (tb/unit/LEVEL/run_benches.sh), built under $(BUILD)/unit/LEVEL
+# with two build jobs whatever THREADS says. A level fails if any of its benches fails to build, exits
+# non-zero, reports an error or ends without its own PASS line. UNIT_REPLACE='SOURCE=FILE ...' builds each
+# FILE in place of SOURCE, to check the benches on a faulty copy of a unit.
+UNIT_LEVELS := vote_tile verifier top
+UNIT_THREADS := 2
+UNIT_REPLACE ?=
+define unit_bench_rules
+.PHONY: unit-benches-$(1)
+unit-benches-$(1):
+	BUILD_DIR=$(abspath $(BUILD))/unit/$(1) THREADS=$(UNIT_THREADS) UNIT_REPLACE='$(UNIT_REPLACE)' \
+	  tb/unit/$(1)/run_benches.sh
+endef
+$(foreach level,$(UNIT_LEVELS),$(eval $(call unit_bench_rules,$(level))))
+
+# Every level, each run even when one before it failed
+.PHONY: unit-benches
+unit-benches:
+	@status=0; \
+	for level in $(UNIT_LEVELS); do \
+	  $(MAKE) --no-print-directory unit-benches-$$level || status=1; \
+	done; \
+	exit $$status
