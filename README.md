@@ -117,6 +117,7 @@ Yices for the proofs, Python 3 with pytest and NumPy, and the sign-off command `
 | `make handoff` | the hand-off views under `build/handoff/frozen` (`HANDOFF=eco` for the ECO hierarchy): merged GDS, abstract, Liberty per corner, netlists, SPEF, the top's constraints and the partitions' budgets resolved per mode and corner (`doc/integration.rst`) |
 | `make budget-check` | each partition timed at SS, TT and FF with its own constraints and with its resolved budgets, which must agree within 0.01 ps |
 | `make formal` | the proofs behind the top's unreachable mutants (`make formal-test` runs their broken variants, which must fail) |
+| `make unit-benches` | every unit bench under `tb/unit` in Verilator, built under `build/unit/LEVEL` with two jobs; `make unit-benches-vote_tile`, `-verifier` or `-top` runs one level, and `UNIT_REPLACE='SOURCE=FILE'` builds a faulty copy in place of a source |
 | `make unit-sizes` | each level's cells by unit, for the plan's size table |
 | `make checks` | utilization, channel widths, SLVT share of the synthesized netlists, channel nets and the floorplan targets |
 | `make slvt-final` | the SLVT share of each level's routed netlist and of the chip (`make eco-slvt-final` with the ECO tile) |
