@@ -1,74 +1,74 @@
 name,figure,value
-eggplant_fpd,bench_cycles,110896
+eggplant_fpd,bench_cycles,107926
 eggplant_fpd,bench_worst_cycles_per_edge,3
-eggplant_fpd,cell_area_um2,3308.89
+eggplant_fpd,cell_area_um2,3358.75
 eggplant_fpd,core_area_um2,155592
 eggplant_fpd,die_area_um2,157314
 eggplant_fpd,excepted_endpoints,296
 eggplant_fpd,exceptions,7
-eggplant_fpd,hold_slack_ns,0.00334
+eggplant_fpd,hold_slack_ns,0.003195
 eggplant_fpd,max_delays_ns,16
 eggplant_fpd,period_ns,1
-eggplant_fpd,power_mw,146.08
-eggplant_fpd,setup_slack_ns,0.021947
-eggplant_fpd,synth_cells,16559
-eggplant_fpd,timed_endpoints,23348
-eggplant_fpd,wire_length_um,334969
-eggplant_fpd_eco,bench_cycles,110896
+eggplant_fpd,power_mw,145.815
+eggplant_fpd,setup_slack_ns,0.057415
+eggplant_fpd,synth_cells,16527
+eggplant_fpd,timed_endpoints,23352
+eggplant_fpd,wire_length_um,345983
+eggplant_fpd_eco,bench_cycles,107926
 eggplant_fpd_eco,bench_worst_cycles_per_edge,3
-eggplant_fpd_eco,cell_area_um2,3308.89
+eggplant_fpd_eco,cell_area_um2,3358.75
 eggplant_fpd_eco,core_area_um2,155592
 eggplant_fpd_eco,die_area_um2,157314
 eggplant_fpd_eco,excepted_endpoints,296
 eggplant_fpd_eco,exceptions,7
-eggplant_fpd_eco,hold_slack_ns,0.003534
+eggplant_fpd_eco,hold_slack_ns,0.003451
 eggplant_fpd_eco,max_delays_ns,16
 eggplant_fpd_eco,period_ns,1
-eggplant_fpd_eco,power_mw,146.241
-eggplant_fpd_eco,setup_slack_ns,0.021947
-eggplant_fpd_eco,synth_cells,16559
-eggplant_fpd_eco,timed_endpoints,23348
-eggplant_fpd_eco,wire_length_um,334969
+eggplant_fpd_eco,power_mw,145.848
+eggplant_fpd_eco,setup_slack_ns,0.057415
+eggplant_fpd_eco,synth_cells,16527
+eggplant_fpd_eco,timed_endpoints,23352
+eggplant_fpd_eco,wire_length_um,345983
 verifier,bench_cycles,107926
 verifier,bench_worst_cycles_per_edge,3
-verifier,cell_area_um2,7293.65
-verifier,core_area_um2,23861.6
-verifier,die_area_um2,24541.6
+verifier,cell_area_um2,7296.84
+verifier,core_area_um2,23900.6
+verifier,die_area_um2,24581.1
 verifier,excepted_endpoints,0
 verifier,exceptions,2
-verifier,hold_slack_ns,0.004269
+verifier,hold_slack_ns,0.004132
 verifier,period_ns,1
-verifier,power_mw,34.6823
-verifier,setup_slack_ns,0.039195
+verifier,power_mw,34.6583
+verifier,setup_slack_ns,0.040826
 verifier,synth_cells,40101
 verifier,timed_endpoints,42494
-verifier,wire_length_um,609157
+verifier,wire_length_um,610588
 vote_tile,bench_cycles,107926
 vote_tile,bench_worst_cycles_per_edge,3
-vote_tile,cell_area_um2,6044.4
+vote_tile,cell_area_um2,6035.22
 vote_tile,core_area_um2,14716.3
 vote_tile,die_area_um2,15286.8
 vote_tile,excepted_endpoints,0
 vote_tile,exceptions,2
-vote_tile,hold_slack_ns,0.004021
+vote_tile,hold_slack_ns,0.006337
 vote_tile,period_ns,1
-vote_tile,power_mw,25.7946
-vote_tile,setup_slack_ns,0.028552
+vote_tile,power_mw,25.617
+vote_tile,setup_slack_ns,0.019396
 vote_tile,synth_cells,34897
 vote_tile,timed_endpoints,32168
-vote_tile,wire_length_um,390261
+vote_tile,wire_length_um,389523
 vote_tile_eco,bench_cycles,107926
 vote_tile_eco,bench_worst_cycles_per_edge,3
-vote_tile_eco,cell_area_um2,6114.59
-vote_tile_eco,changed_cells_pct,3.74215
+vote_tile_eco,cell_area_um2,6107.33
+vote_tile_eco,changed_cells_pct,3.79651
 vote_tile_eco,core_area_um2,14716.3
 vote_tile_eco,die_area_um2,15286.8
 vote_tile_eco,excepted_endpoints,0
 vote_tile_eco,exceptions,2
-vote_tile_eco,hold_slack_ns,0.004022
+vote_tile_eco,hold_slack_ns,0.006338
 vote_tile_eco,period_ns,1
-vote_tile_eco,power_mw,25.8532
-vote_tile_eco,setup_slack_ns,0.017349
+vote_tile_eco,power_mw,25.625
+vote_tile_eco,setup_slack_ns,0.01072
 vote_tile_eco,synth_cells,35248
 vote_tile_eco,timed_endpoints,32134
-vote_tile_eco,wire_length_um,399786
+vote_tile_eco,wire_length_um,398523

@@ -134,6 +134,19 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 124   vote_tile   no check derate: 6_final    .         .         .          .            .      .             ``release_1_3``
 125   vote_tile   no spare move: 4_cts        .         .         .          .            .      .             ``release_1_3``
 126   vote_tile   no early limits: 4_cts      .         .         .          .            .      .             ``release_1_3``
+127   vote_tile   no timing tree: 6_final     +12.3     0         +5.3       0            0      .             ``release_1_3``
+128   verifier    frozen core: 6_final        +29.3     0         +5.1       0            0      .             ``release_1_3``
+129   verifier    sign-off: FAIL row left     +40.8     0         +4.1       .            0      .             ``release_1_3``
+130   vote_tile   ECO: stopped, clock slew    .         .         .          .            .      .             ``release_1_3``
+131   vote_tile   ECO nearest leaves: final   +1.5      0         +4.3       0            0      .             ``release_1_3``
+132   top         second layout: 6_final      +58.0     0         +3.2       0            0      .             ``release_1_3``
+133   verifier    sign-off 1.3: PASS          +40.8     0         +4.1       .            0      .             ``release_1_3``
+134   vote_tile   sign-off 1.3: PASS          +19.4     0         +6.3       .            0      .             ``release_1_3``
+135   vote_tile   ECO, 1.3: PASS              +10.7     0         +6.3       .            0      .             ``release_1_3``
+136   top         sign-off 1.3: FAIL, row   +57.4     0         +3.2       .            0      .             ``release_1_3``
+137   top         ECO, 1.3: FAIL, row       +57.4     0         +3.5       .            0      .             ``release_1_3``
+138   top         sign-off 1.3: OPEN mutants  +57.4     0         +3.2       .            0      .             ``release_1_3``
+139   top         ECO, 1.3: OPEN mutants      +57.4     0         +3.5       .            0      .             ``release_1_3``
 95    top         final stage, budgets 15/30  .         .         .          .            .      .             ``h10_input_check``
 96    top         final stage, tile 35: stop  .         .         .          .            .      .             ``h10_input_check``
 97    top         final stage: input stop     .         .         .          .            .      .             ``h10_input_check``
@@ -228,3 +241,8 @@ Runs 114 to 126 belong to release 1.3 (``release_1_3``). Its layouts were built 
 build folder, not from an empty folder. Runs 119 to 121 are whole sign-off runs, which fail on their goals alone;
 run 122, the top's, had passed every group up to gate-level simulation and had not ended when the release
 landed. Runs 123 to 126 are tile layouts made to find where the tile's clock power went.
+
+Runs 127 to 137 are release 1.3's second layout, again built stage by stage in one build folder: the
+frozen outlines, the tile's tree built without the data paths and the ECO's nearest clock leaves. Runs
+133 to 139 are its whole sign-off runs; runs 136 and 137 read the tops' power rows that the pending
+list no longer has, and runs 138 and 139 are the same tops judged again.

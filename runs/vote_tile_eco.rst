@@ -395,3 +395,31 @@ The ECO tile's hold ends 0.4 ps above the limit at sign-off, against 3.9 ps in r
 routed repair keeps 5 ps on the router's extraction and ended at +5.4 ps by its own figure, so the
 sign-off read the worst hold end about 5 ps lower than the router; whether both figures name the same
 end was not checked. Little margin is left there for a later change.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3's second tile (run 127) builds its tree without reading the data paths, so its leaves
+drive about 52 registers instead of 46. The ECO made again on it failed the clock slew at TT on two of
+its new scan flops (64.3 ps against 60 ps, run 130). The patch hangs each new register on a leaf near
+its sibling in the scan chain, but the register is legalized at the middle of its data cells, and tail
+bit 27 stood 16 um outside that leaf's cluster. After legalization each new register is now clocked
+from the leaf buffer nearest to it, within the 64 registers that the busiest frozen leaf drives. That
+also shortened the new registers' leaf wires, which had cost about 0.05 mW of the workload's power.
+The ``[frozen]`` exceptions were named anew by ``scripts/eco/frozen_except.py``: 253 removed and 39
+moved cells.
+
+=====================================  ==================
+Figure                                 Run 135
+=====================================  ==================
+Setup slack, func at SS                +10.7 ps
+Hold slack                             +6.3 ps
+Changed cells (share of the tile)      3.80% of 38,430
+Added, removed, resized, moved         1,130, 253, 37, 39
+Power on the workload                  25.625 mW (goal 25.666 mW)
+Run time, peak memory                  2,570 s, 6.5 GB
+=====================================  ==================
+
+.. code-block:: text
+
+   SIGNOFF PASS vote_tile_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
