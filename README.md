@@ -15,8 +15,12 @@ The design is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) in thr
 port under a core reset, the line table's words, and the module period of small and of thin diagonal
 symbols), derates the memories' setup and hold checks as the partitions' constraints state, measures
 the SLVT share on the delivered netlists, and lays out every level again (`runs/release_1_3.rst`).
-Its layouts were built stage by stage in one build folder (runs 114 to 118), not from an empty folder,
-and judged by whole sign-off runs (runs 119 to 122): the tile, the verifier and the ECO tile pass every check but their goals. The tile (25.795 mW) and the ECO tile (25.853 mW) stand over release 1.1's power, and the verifier's outline came out 0.21 um narrower than at freeze (134.46 um, die area 24,542 against at least 24,580 um2), because its floorplan takes the outline from the synthesized area. The top's run had passed every group up to gate-level simulation (setup +25.9 ps, hold +3.8 ps) and had not ended its mutants, DRC and goals when release 1.3 landed. No release is signed off.
+Its second layouts take the partitions' cores fixed at RTL freeze, build the tile's clock tree
+without reading the data paths and clock the ECO's new registers from their nearest leaves. They were
+built stage by stage in one build folder (runs 127 to 132), not from an empty folder, and judged by
+whole sign-off runs (runs 133 to 139). The tile, the verifier and the ECO tile are signed off
+(SIGNOFF PASS). Both tops pass every check but mutants, which stay open on the `tool:` rows of earlier
+releases (SIGNOFF OPEN), so the chip is not signed off.
 
 ![Top-level layout](runs/eggplant_fpd_final.png)
 
@@ -26,71 +30,70 @@ above tiles 0 and 1.
 
 ## Targets and results of release 1.3
 
-"Tile", "verifier", "ECO tile" and "top" are the whole sign-off runs 119, 120, 121 and 122 on the
-layouts of run 118. The top with the ECO tile was not judged by a sign-off run in release 1.3, so its
-figures are release 1.2's (run 105) and are marked so. Power and IR drop rest on the SRAMs' typical-only
+"Tile", "verifier", "ECO tile", "top" and "ECO top" are the whole sign-off runs 134, 133, 135, 138 and
+139 on the layouts of runs 127, 128, 131 and 132. Power and IR drop rest on the SRAMs' typical-only
 views and stated power, so they are estimates. The project's own goals are marked.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps setup uncertainty, memories' access and checks derated 10% | slack >= 0 | tile +28.6 ps, verifier +39.2 ps, ECO tile +17.3 ps, top +25.9 ps; ECO top not judged | 119 to 122 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +4.0 ps, verifier +4.3 ps, ECO tile +4.0 ps, top +3.8 ps; ECO top not judged | 119 to 122 |
-| Sustained edge rate, slower pass, all edges in one tile | <= 3.0 cycles per edge | 3.000 | 122 (bench) |
-| Static IR drop | 2% per partition, 1% top, 3% per rail | passed at the tile, the verifier, the ECO tile and the top; the stacked budget (`make ir-budget`) not run | 119 to 122 |
-| SLVT share, final netlists | <= 28% of cells | tile 6.40%, verifier 7.37%, top 5.73%, chip 6.54%; ECO tile 7.36%, chip with it 7.21% | 118 (`make slvt-final`, `make eco-slvt-final`) |
-| Changed instances of the ECO | < 5% of the tile's cells | 3.74% of the tile's cells | 121 |
-| Coverage | 90% lines and branches | passed at the tile, the verifier, the ECO tile and the top | 119 to 122 |
-| Mutants | 26 of 30, 14 of 20 in control | tile, verifier and ECO tile passed; the top's check had not ended | 119 to 122 |
-| Workload power (own goal) | release 1.1's figures | verifier 34.682 mW against 34.889 mW met; tile 25.795 mW against 25.625 mW and ECO tile 25.853 mW against 25.666 mW missed; the top's had not ended | 119 to 122 |
-| Partitions' clock gap at FF and SS | budgets hold at FF | FF: tiles -4.0 to -2.5 ps, verifier -1.8 ps; SS: tiles +10.1 to +27.3 ps, verifier +0.1 ps | 118 |
-| Earliest register-driven input change after the reference clock at FF | budget + 5 ps (25 and 40 ps) | tiles 28.7 ps (tile 0) and more, verifier 46.8 ps | 118 |
-| Hold buffers (own goal) | top <= 450, chip <= 1,500 | top 146 | 118 |
-| Spare cells | 1% of placed cells, reach | tile 380 (21.2 um), verifier 437 (24.2 um), top 323 (17 groups within 54.0 um along the axes) | 118 |
+| Core clock at SS, 5% OCV, 30 ps setup uncertainty, memories' access and checks derated 10% | slack >= 0 | tile +19.4 ps, verifier +40.8 ps, ECO tile +10.7 ps, top +57.4 ps, ECO top +57.4 ps; flat: +15.1 ps, with the ECO tile +5.9 ps | 133 to 139, `make flat-timing` |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +6.3 ps, verifier +4.1 ps, ECO tile +6.3 ps, top +3.2 ps, ECO top +3.5 ps; flat: +3.2 ps, with the ECO tile +3.3 ps | 133 to 139, `make flat-timing` |
+| Sustained edge rate, slower pass, all edges in one tile | <= 3.0 cycles per edge | 3.000 | 138 (bench) |
+| Static IR drop | 2% per partition, 1% top, 3% per rail | top 0.70%, tile 0.28%, verifier 0.29%; stacked 0.98% over a tile and over the verifier, also with the ECO tile | 133 to 139, `make ir-budget` |
+| SLVT share, final netlists | <= 28% of cells | tile 5.80%, verifier 4.88%, top 7.81%, chip 5.80%; ECO tile 6.86%, chip with it 6.55% | 132 (`make slvt-final`, `make eco-slvt-final`) |
+| Changed instances of the ECO | < 5% of the tile's cells | 3.80% of the tile's 38,430 placed cells | 135 |
+| Coverage | 90% lines and branches | passed at every level | 133 to 139 |
+| Mutants | 26 of 30, 14 of 20 in control | tile, verifier and ECO tile passed; both tops 25 of 30 (19 of 20 in control), open on the `tool:` rows, the five survivors proved unreachable by `make formal` | 133 to 139 |
+| Workload power (own goal) | release 1.1's figures | tile 25.617 mW against 25.625 mW, verifier 34.658 against 34.889 mW, ECO tile 25.625 against 25.666 mW, top 145.82 mW against 145.992 mW, ECO top 145.85 mW against 146.154 mW | 133 to 139 |
+| Partitions' clock gap at FF and SS | budgets hold at FF | FF: tiles -4.0 to -3.3 ps, verifier -0.1 ps; SS: tiles +13.5 to +20.6 ps, verifier -3.2 ps | 132 |
+| Earliest register-driven input change after the reference clock at FF | budget + 5 ps (25 and 40 ps) | tiles 35.1 ps (tile 2) and more, verifier 45.0 ps | 132 |
+| Hold buffers (own goal) | top <= 450, chip <= 1,500 | top 116 met; chip 1,800 missed, with four tiles of 276 and the verifier's 580 (release 1.2: 150 and 402) | 132 (`make cell-counts`) |
+| Spare cells | 1% of placed cells, reach | tile 380 (21.1 um), verifier 437 (23.2 um), top 323 (17 groups within 53.0 um along the axes) | 132 |
 
 ## Releases compared
 
 | Figure | Release 1.1 | Release 1.2 | Release 1.3 |
 |---|---|---|---|
-| Setup / hold, top | +52.5 / +16.6 ps | +21.9 / +3.3 ps | +25.9 / +3.8 ps (run 122) |
-| Setup / hold, tile and verifier | +16.0 / +12.3, +13.6 / +11.2 ps | +17.5 / +3.9, +31.8 / +4.2 ps | +28.6 / +4.0, +39.2 / +4.3 ps |
-| Workload power: tile, verifier, top with partitions | 25.63, 34.89, 145.99 mW | 25.63, 34.89, 146.08 mW | 25.80, 34.68 mW; top not ended |
-| Verdicts | tile, verifier, ECO tile PASS; tops open on mutants | the same, the tops also open on their power goals | tile and ECO tile fail their power goals, the verifier its outline goal; the top's run had not ended |
+| Setup / hold, top | +52.5 / +16.6 ps | +21.9 / +3.3 ps | +57.4 / +3.2 ps (run 138) |
+| Setup / hold, tile and verifier | +16.0 / +12.3, +13.6 / +11.2 ps | +17.5 / +3.9, +31.8 / +4.2 ps | +19.4 / +6.3, +40.8 / +4.1 ps |
+| Workload power: tile, verifier, top with partitions | 25.63, 34.89, 145.99 mW | 25.63, 34.89, 146.08 mW | 25.62, 34.66, 145.82 mW |
+| Hold buffers: tile, verifier, top; chip | 150, 402, 910; 1,912 | 150, 402, 150; 1,152 | 276, 580, 116; 1,800 |
+| Verdicts | tile, verifier, ECO tile PASS; tops open on mutants | the same, the tops also open on their power goals | tile, verifier, ECO tile PASS; tops open on mutants |
 
 ## Status
 
-RTL freeze is declared (`doc/plan.rst`, section RTL freeze), with the outlines taken from the
+RTL freeze is declared (`doc/plan.rst`, section RTL freeze), with the outlines fixed from the
 utilization targets: the tile is 83.754 x 182.520 um, the verifier 134.676 x 182.520 um, and the
 L-shaped die has a bounding box of 350.568 x 448.740 um with the northeast quarter as its notch
-(117,985 um2). Release 1.3's changes to the top's and the verifier's RTL after freeze each come with a
-testbench run that fails on release 1.2's RTL (`core_reset` sweeps in `test=reset_core`,
-`test=line_update`, `test=periods`). The verifier synthesizes to 40,109 cells.
+(117,985 um2). The floorplan takes the partitions' frozen cores as given. Release 1.3's changes to
+the top's and the verifier's RTL after freeze each come with a testbench run that fails on release
+1.2's RTL (`core_reset` sweeps in `test=reset_core`, `test=line_update`, `test=periods`). The verifier
+synthesizes to 40,109 cells.
 
 Open, each with its figure in `signoff/pending`:
 
-- The tile's and the ECO tile's workload power, 0.17 and 0.19 mW over release 1.1's figures, nearly all of it in the tile's clock tree (199 buffers and 157 ps of inner latency against 178 and 136 ps). The memories' check derates lengthen the tree, and no attempt reduced it (runs 123 to 126).
-- The verifier's outline, 134.46 um wide against 134.676 um at freeze, because the floorplan derives it from the synthesized area, which the line table's and the period unit's repairs changed. The top was laid out around the narrower verifier.
-- Mutants at the top, with the frozen tile and with the ECO tile (`tool:` rows of earlier releases), and the tops' power goals (release 1.2's rows).
+- Mutants at the top, with the frozen tile and with the ECO tile (`tool:` rows of earlier releases). Tried again on release 1.3's second layout: the check still counts the five survivors that no input can reach, 25 of 30 caught against a bar of 26.
 - Thin symbols: a thin arm at 45 degrees is not solid at the reset `solid_frac` of 12, and at `solid_frac` 11 the 10 x 10 symbol at 45 degrees sizes right but its period reads 328 sixteenths for 320 (design review rows S7, S8).
+
+Missed, and not in the pending list because the sign-off does not judge it: the own goal of 1,500 hold
+buffers in the chip. The partitions' hold buffers rose from release 1.2's 150 and 402 to 276 and 580 in
+release 1.3 (291 in the tile of its first layout), which gives 1,800. The cause was not traced.
 
 Not run in release 1.3, and so not claimed:
 
-- The top's sign-off run with the ECO tile (`eggplant_fpd_eco`), and the end of the top's own run (mutants, DRC, goals).
-- The own checks on release 1.3's layouts: flat timing in both modes, scan shift, the four-state run, the hand-off budget check and the stacked IR budgets.
-- A build from an empty folder, and CI on release 1.3's commit.
-
-CI (`bash .ci/run`) passed on commit `8d520ef` and `6512d0f` for release 1.2. Release 1.3's commit was not
-run through CI before it landed.
+- A build from an empty folder.
+- CI on the landing commit before it landed. CI (`bash .ci/run`) passed on release 1.3's first commit, `be7ce9d`, in 774 s.
 
 The suppression ECO is built on the routed tile by `make eco` (`eco/`, `runs/vote_tile_eco.rst`).
-On release 1.3's tile it changes 3.74% of the tile's cells, with the outline, pins, pin order, every SRAM and every
-spare cell where the frozen tile has them (run 121).
+On release 1.3's tile it changes 3.80% of the tile's 38,430 placed cells, with the outline, pins, pin
+order, every SRAM and every spare cell where the frozen tile has them (run 135).
 
 Own checks that stand beside the sign-off: scan shift through every chain (`make scan-sim`),
 the four-state run (`make fourstate`), flat timing (`make flat-timing`), the floorplan targets
 (`make checks`), the IR budget of the levels stacked on one rail (`make ir-budget`), the same on the
 ECO hierarchy (`make eco-checks`, `make eco-ir-budget`), the proofs behind the unreachable mutants
 (`make formal`) and the partitions' resolved hand-off budgets against their own constraints
-(`make budget-check`). Each was seen to fail on a bad input. `make hold-compare` compares the router's
+(`make budget-check`) and the unit benches (`make unit-benches`). Each was seen to fail on a bad input. `make hold-compare` compares the router's
 hold slack with the sign-off's on the same endpoints, `make correlation-compare` adds setup and clock
 arrival at the top, and `make cell-counts` counts hold buffers and spare cells apart from the
 function's cells.
