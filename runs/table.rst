@@ -102,7 +102,7 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 89    top         setup margin 15 ps          +41.5     0         +6.0       .            .      .             ``release_1_2``
 90    top         pin hold left to routing    +50.2     0         +3.2       .            .      .             ``release_1_2``
 91    top         alignment, bad lead: stop   .         .         .          .            .      .             ``release_1_2``
-92    top         alignment, bad window: stop .         .         .          .            .      .             ``release_1_2``
+92    top         alignment, bad window stop  .         .         .          .            .      .             ``release_1_2``
 93    top         tile target -18 ps          +48.8     0         +3.7       .            .      .             ``release_1_2``
 94    top         spare reach 50 um: stop     .         .         .          .            .      .             ``release_1_2``
 98    top         after review H15 to H18      +23.5     0         +3.4       .            .      .             ``release_1_2``
@@ -143,10 +143,11 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 133   verifier    sign-off 1.3: PASS          +40.8     0         +4.1       .            0      .             ``release_1_3``
 134   vote_tile   sign-off 1.3: PASS          +19.4     0         +6.3       .            0      .             ``release_1_3``
 135   vote_tile   ECO, 1.3: PASS              +10.7     0         +6.3       .            0      .             ``release_1_3``
-136   top         sign-off 1.3: FAIL, row   +57.4     0         +3.2       .            0      .             ``release_1_3``
-137   top         ECO, 1.3: FAIL, row       +57.4     0         +3.5       .            0      .             ``release_1_3``
+136   top         sign-off: FAIL, stale row   +57.4     0         +3.2       .            0      .             ``release_1_3``
+137   top         ECO: FAIL, stale row        +57.4     0         +3.5       .            0      .             ``release_1_3``
 138   top         sign-off 1.3: OPEN mutants  +57.4     0         +3.2       .            0      .             ``release_1_3``
 139   top         ECO, 1.3: OPEN mutants      +57.4     0         +3.5       .            0      .             ``release_1_3``
+140   vote_tile   no check derate: 6_final    +11.7     0         +5.3       0            0      .             ``release_1_3``
 95    top         final stage, budgets 15/30  .         .         .          .            .      .             ``h10_input_check``
 96    top         final stage, tile 35: stop  .         .         .          .            .      .             ``h10_input_check``
 97    top         final stage: input stop     .         .         .          .            .      .             ``h10_input_check``
@@ -242,7 +243,8 @@ build folder, not from an empty folder. Runs 119 to 121 are whole sign-off runs,
 run 122, the top's, had passed every group up to gate-level simulation and had not ended when the release
 landed. Runs 123 to 126 are tile layouts made to find where the tile's clock power went.
 
-Runs 127 to 137 are release 1.3's second layout, again built stage by stage in one build folder: the
+Runs 127 to 140 are release 1.3's second layout, again built stage by stage in one build folder: the
 frozen outlines, the tile's tree built without the data paths and the ECO's nearest clock leaves. Runs
 133 to 139 are its whole sign-off runs; runs 136 and 137 read the tops' power rows that the pending
-list no longer has, and runs 138 and 139 are the same tops judged again.
+list no longer has, and runs 138 and 139 are the same tops judged again. Run 140 is a tile probe
+without the memories' check derates.
