@@ -7,9 +7,9 @@ It contains four ``vote_tile`` partitions, one ``verifier`` partition and 40 SRA
 You place it, feed its supplies from bumps, drive its two clocks and two resets, and time it with the views that ``make handoff`` writes.
 What the ports carry is given in the Eggplant-FPD interface specification, and the design itself in the Eggplant-FPD plan.
 
-Unless a figure names another run, it comes from the release 1.0 build (``runs/release_1_0.rst``), which built every level from an empty folder, and from its hand-off views (``make handoff``).
-The partitions pass their whole sign-off runs there, and the top is not signed off yet, for the reasons that the README and ``signoff/pending`` give.
-Figures that name runs 23 and 28 come from the top as it stood before the release build, and the latencies and pin tables from the hand-off build of that top.
+Unless a figure names another run or release, it comes from release 1.3's second layout (``runs/release_1_3.rst``): the layouts of runs 127 (tile), 128 (verifier), 131 (ECO tile) and 132 (top), built stage by stage in one build folder and not from an empty one, their whole sign-off runs 133 (verifier), 134 (tile), 135 (ECO tile), 138 (top) and 139 (top with the ECO tile), the own checks on those layouts, and their hand-off views (``make handoff``).
+The tile, the verifier and the ECO tile pass their whole sign-off runs; both tops pass every check but mutants, which stay open on a ``tool:`` row of ``signoff/pending`` for the reasons that it and the README give, so the chip is not signed off.
+A few figures were not measured again and keep their earlier builds: the times that the hand-off targets took, the +2.4 ps hold of the FF model's session under Port budgets (the hand-off build of the top as it stood before release 1.0, runs 23 and 28), and the ECO's chain lengths (the release 1.0 build).
 
 
 Outline and the PHY notch
@@ -59,17 +59,17 @@ The order is therefore the one in the abstract, fixed by the routed database.
    * - West
      - ``rst_n``, ``clk``, ``edge_*``, ``scan_in``, ``scan_out``, ``scan_en``
      - M4
-     - y = 2.028 to 23.148 (``rst_n`` at 7.308, ``clk`` at 9.612, ``edge_data`` from 2.220 to 20.940, ``scan_en`` at 23.148)
+     - y = 2.028 to 23.148 (``rst_n`` at 6.348, ``clk`` at 9.612, ``edge_data`` from 2.220 to 20.940, ``scan_en`` at 23.148)
    * - North
      - ``cand_data``, ``cand_ready``, ``cand_valid``
      - M5 and M7
-     - x = 138.636 to 154.284 on the north edge of the west arm, next to the notch
+     - x = 138.156 to 146.988 on the north edge of the west arm, next to the notch
    * - South
      - ``reg_*``
      - M5 and M7
-     - x = 137.664 to 148.368, with ``reg_clk`` at 142.476
+     - x = 139.404 to 149.776, with ``reg_clk`` at 143.888
 
-The bits ``reg_wdata[12]`` to ``reg_wdata[14]`` lie at x = 2.0 um and ``reg_wdata[15]`` at x = 348.416 um, because no register field holds them and nothing inside the block reads them.
+The bits ``reg_wdata[12]`` to ``reg_wdata[14]`` lie at x = 2.028 to 2.124 um and ``reg_wdata[15]`` at x = 348.432 um, because no register field holds them and nothing inside the block reads them.
 The same holds for ``edge_data[31]`` to ``edge_data[38]``, which are reserved.
 
 The partitions' pins are placed by ``flow/partition/vote_tile_pins.tcl`` and ``flow/partition/verifier_pins.tcl``, with the helpers of ``flow/common/pins.tcl``.
@@ -109,10 +109,10 @@ The points are written by ``scripts/power_sources.py`` into the top's sign-off c
 Your bumps must be at least this dense over the block, or the drop below no longer holds.
 
 The static IR drop limit is 3% per rail, shared as 1% for the top and 2% for each partition.
-The top's whole run of run 28 read 0.70% (4.9 mV) with the partitions' power from their own runs, 146.5 mW in all.
-Stacked on the partitions' own drops, this reaches 0.97% over a tile and 1.14% over the verifier (``make ir-budget``).
+The top's whole run of run 138 read 0.70% (4.88 mV on ``VDD``) with the partitions' power from their own runs, 145.8 mW in all.
+Stacked on the partitions' own drops, 0.283% in the tile (run 134) and 0.286% in the verifier (run 133), this reaches 0.98% over a tile and over the verifier (``make ir-budget``).
 The drop is counted from the bumps, so your package and bump network are outside it.
-Of the 3% per rail, 1.86 points are not used inside the block.
+Of the 3% per rail, 2.02 points are not used inside the block.
 
 
 Clocks
@@ -130,23 +130,23 @@ Clocks
    * - ``clk``
      - 1.0 ns
      - 10 ns
-     - 472, 366, 308 (min 425, 332, 274)
+     - 569.5, 433.0, 355.1 (min 498.6, 379.6, 311.2)
      - core clock
    * - ``reg_clk``
      - 5.0 ns
      - 10 ns
-     - 50, 39, 32 (min 47, 35, 29)
+     - 50.5, 38.6, 32.3 (min 46.9, 35.7, 29.7)
      - asynchronous to ``clk``
 
-The latencies are the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the timing models at zero input slew.
-Sign-off read a mean latency of 465 ps at the top's registers.
-The final stage of run 23 clocked the partitions' registers within 14.9 ps of the top's, against the flow's limit of 30 ps.
+The latencies are the rising ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the timing models at zero input slew, written by ``make handoff`` on the top of run 132.
+Sign-off read a mean clock arrival at the top's registers of 543.0, 421.1 and 350.7 ps for ``clk`` and 70.2, 51.0 and 40.4 ps for ``reg_clk`` at SS, TT and FF (run 138).
+The final stage of run 132 clocked no partition's registers more than 4.0 ps ahead of their boundary registers at FF, against the flow's limit of 10 ps.
 The port budgets count from the mean clock arrival at the block's registers, so clock your own flops on these ports with the same arrival.
 Every picosecond by which your clock arrives earlier is taken from the outside budget of a setup check.
 
 ``clk`` and ``reg_clk`` need no phase relation, and the block expects none.
 Sign-off applies 30 ps of setup uncertainty, 8 ps of hold uncertainty and 5% OCV on cells and wires, and these terms are in the hand-off SDC.
-The timing models give a minimum period of 904 ps for ``clk`` and 603 ps for ``reg_clk`` at SS, and a minimum pulse width of 131 ps and 73 ps.
+The timing models give a minimum period of 864.9 ps for ``clk`` and 605.9 ps for ``reg_clk`` at SS, and a minimum pulse width of 129.5 ps and 73.6 ps.
 
 
 Resets
@@ -189,7 +189,7 @@ If you time the block flat, keep them, and add no crossing of your own between `
 Scan
 ====
 
-The block has 12 scan chains with 44,701 flops, shifted by the scan-shift simulation through every chain on the layouts of the release build.
+The block has 12 scan chains with 44,533 flops, shifted by the scan-shift simulation (``make scan-sim``) through every chain on the layouts of runs 127 to 132.
 ``scan_en`` is the shift enable and the test enable of every clock gate.
 In ``shift`` mode ``scan_en`` is held at 1 and both clocks run at 10 ns.
 
@@ -216,7 +216,7 @@ In ``shift`` mode ``scan_en`` is held at 1 and both clocks run at 10 ns.
 The kit's scan flops have only an inverted output, so whether a chain inverts depends on how its flops were stitched in layout.
 Take each chain's inversion from the routed netlist when you write the patterns.
 No chain ends on a synchronizer's first stage, and the reset synchronizers are not in scan.
-Flat timing of the release build met shift with +788.4 ps of setup and +13.8 ps of hold.
+Flat timing (``make flat-timing`` on the layouts of runs 127 to 132) met shift with +788.6 ps of setup and +3.2 ps of hold.
 
 
 Spare cells
@@ -237,18 +237,19 @@ The mix, the counts and the reasons are given in the Eggplant-FPD plan, section 
    * - ``vote_tile``
      - 20
      - 380
-     - 23.3 um (limit 25 um)
+     - 21.1 um (limit 25 um)
    * - ``verifier``
      - 23
      - 437
-     - 26.0 um (limit 30 um)
+     - 23.2 um (limit 30 um)
    * - ``eggplant_fpd`` (own logic)
-     - 11
-     - 209
-     - 108.3 um (limit 110 um)
+     - 17
+     - 323
+     - 53.0 um along the axes (limit 80 um along the axes)
 
-The whole block holds 4 x 380 + 437 + 209 = 2,166 spare cells.
-The figures come from the placement logs of the build with spares at commit ``7cde2c6``, and the centres below from its final DEFs, rounded to the micron and counted from the level's southwest corner.
+The whole block holds 4 x 380 + 437 + 323 = 2,280 spare cells.
+The figures come from the placement logs of runs 127, 128 and 132, and the centres below from their final DEFs, rounded to the micron and counted from the level's southwest corner.
+A group's centre is the mean of the centres of its cells, ties included, as the flow's spare report takes it.
 
 Each spare is named ``spare_GROUP_N`` and its ties ``spare_GROUP_tiehi`` and ``spare_GROUP_tielo``, on the nets ``spare_GROUP_high`` and ``spare_GROUP_low``.
 In a level's own database (``6_final.odb`` of the level) you find them with these OpenROAD Tcl lines::
@@ -271,51 +272,51 @@ In a flat netlist of the whole block the partitions' spares are under their inst
    * - ``vote_tile``
      - ``peak_scan``
      - peak scan, ``u_scan``
-     - (56, 32)
+     - (36, 36)
    * - ``vote_tile``
      - ``peak_test``
      - peak test, ``u_peak_test``
-     - (61, 35)
+     - (39, 39)
    * - ``vote_tile``
      - ``tracker``
      - segment trackers, ``g_tracker[*].u_tracker``
-     - (33, 133)
+     - (37, 137)
    * - ``vote_tile``
      - ``grid0`` to ``grid16``
      - spread over the core, in this order
-     - (2, 2), (12, 74), (70, 180), (70, 92), (12, 180), (81, 1), (70, 141), (17, 35), (37, 1), (46, 67), (37, 99), (41, 165), (12, 113), (12, 151), (59, 117), (70, 60), (59, 9)
+     - (62, 85), (73, 10), (20, 83), (63, 173), (19, 173), (11, 12), (71, 45), (11, 43), (61, 123), (42, 10), (42, 104), (42, 70), (40, 166), (20, 119), (20, 150), (63, 24), (58, 152)
    * - ``verifier``
      - ``pairing``
      - pairing, ``u_pairing``
-     - (101, 43)
+     - (90, 63)
    * - ``verifier``
      - ``period``
      - period, ``u_period``
-     - (89, 114)
+     - (88, 113)
    * - ``verifier``
      - ``size_snap``
      - size snap, ``u_size_snap``
-     - (106, 104)
+     - (107, 107)
    * - ``verifier``
      - ``grid0`` to ``grid19``
      - spread over the core, in this order
-     - (2, 2), (20, 180), (20, 78), (113, 180), (59, 1), (37, 128), (132, 1), (66, 167), (55, 49), (58, 88), (20, 34), (113, 142), (95, 6), (89, 74), (67, 136), (29, 6), (38, 158), (76, 28), (20, 107), (93, 161)
+     - (11, 9), (34, 171), (116, 10), (32, 79), (98, 168), (71, 12), (39, 132), (35, 42), (66, 165), (96, 20), (61, 93), (98, 140), (68, 40), (35, 13), (70, 135), (49, 60), (96, 79), (36, 115), (35, 147), (99, 47)
    * - ``eggplant_fpd``
      - ``sequencer``
      - sequencer, ``u_sequencer``
-     - (114, 11)
+     - (140, 13)
    * - ``eggplant_fpd``
      - ``distributor``
      - distributor, ``u_distributor``
-     - (159, 9)
+     - (146, 9)
    * - ``eggplant_fpd``
      - ``register_file``
      - register file, ``u_register_file``
-     - (145, 14)
+     - (156, 13)
    * - ``eggplant_fpd``
-     - ``grid0`` to ``grid7``
+     - ``grid0`` to ``grid13``
      - spread over the core, in this order
-     - (2, 446), (348, 223), (2, 213), (171, 330), (348, 20), (218, 208), (126, 446), (2, 2)
+     - (28, 426), (317, 216), (43, 210), (164, 357), (310, 11), (184, 223), (27, 11), (85, 423), (149, 291), (233, 10), (144, 425), (253, 211), (82, 10), (128, 214)
 
 NAND and OAI inputs are tied high and every other input low, and every output is open.
 The spare flops and clock gates are clocked by ``clk`` from a leaf of the clock tree, with ``D``, ``SI``, ``SE`` and ``ENA`` held low, so they hold no state that matters and the clock gates' outputs stay low.
@@ -366,7 +367,7 @@ The values stand in ``constraints/eggplant_fpd.sdc``.
      - 5 fF
 
 Every input is driven by ``BUFx2_ASAP7_75t_R`` in the sign-off constraints.
-With that driver the top's whole run of run 28 met setup by +46.8 ps and hold by +9.5 ps, with 10.0 ps of port skew against a limit of 50 ps.
+With that driver the top's whole run of run 138 met setup by +57.4 ps and hold by +3.2 ps, with 15.4 ps of port skew at SS (17.1 ps at FF) against a limit of 50 ps.
 The timing models are written without the driver, and with ideal input transitions the FF model's session read its worst hold at +2.4 ps, from ``edge_data`` into the edge input stage.
 Keep the minimum delay of the edge inputs at or above 0 ps against the block's clock arrival.
 
@@ -377,7 +378,7 @@ Partition budgets
 Each partition gives 700 ps of outside delay to every input and output in ``func`` and 3,000 ps in ``shift``, against the mean clock arrival at its registers.
 The one exception is the verifier's line table read, which passes the verifier without a register: ``sts_line_addr`` and ``sts_line_data`` get 350 ps each in ``func``.
 Inputs that a register of the top drives, and outputs that a register of the partition drives, carry a minimum delay against the partition's mean clock arrival.
-The plan derives them, in the section Hold budgets and margins, from the earliest change that the routed top gives at each partition's register-driven inputs at FF, counted from the early clock at the partition's reference register on the pin's late clock less the reconvergence credit, less 5 ps for the movement of the tree between builds. Release 1.2's top gives 29.6 ps at the tiles and 45.3 ps at the verifier (run 93), which allow the 20 ps and 35 ps that the constraints hold.
+The plan derives them, in the section Hold budgets and margins, from the earliest change that the routed top gives at each partition's register-driven inputs at FF, counted from the early clock at the partition's reference register on the pin's late clock less the reconvergence credit, less 5 ps for the movement of the tree between builds. The top of run 132 gives 35.1 ps at the tiles (tile 2, the least of the four) and 45.0 ps at the verifier, which allow the 20 ps and 35 ps that the constraints hold.
 
 .. list-table:: Minimum outside delays of the partitions
    :header-rows: 1
@@ -424,7 +425,7 @@ Every other partition port is registered inside its partition.
      - about 35 ps
 
 The derivation is the one in the Eggplant-FPD plan, section Sizes and margins.
-Flat timing of release 1.2's layouts meets setup by +19.5 ps at SS and hold by +3.0 ps at FF across all levels, with the frozen and the ECO tile alike (run 98, whose layouts the recording build repeats), counting the port budgets from the top's hand-off constraints.
+Flat timing of the layouts of runs 127 to 132 (``make flat-timing``) meets setup by +15.1 ps at SS and hold by +3.2 ps at FF across all levels with the frozen tile, and by +5.9 ps and +3.3 ps with the ECO tile, counting the port budgets from the top's hand-off constraints.
 
 
 Resolved partition budgets
@@ -556,7 +557,7 @@ Estimates
 
 The SRAMs (``fakeregfile_128x64`` in the tiles, ``fakeram_256x64`` in the verifier) have a typical Liberty view only.
 Every corner's view of the partitions, and so of the top, times them with that view, with a derate of 10% in place of 5% on their cells.
-Their access time of 218 ps, the tile's bank forward path, the power of 146.5 mW and the IR drop are therefore estimates.
+Their access time of 218 ps, the tile's bank forward path, the power of 145.8 mW and the IR drop are therefore estimates.
 The SRAMs also have no layout, so their cells are empty in the merged GDS, and your GDS merge must supply them.
 
 
@@ -580,7 +581,7 @@ On built databases it took 45 s with two threads.
    * - ``eggplant_fpd_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - Timing models, each written in a session with one corner and the partitions' views of that corner, from constraints without input drivers
    * - ``eggplant_fpd_func_ss.sdc`` to ``eggplant_fpd_shift_ff.sdc``
-     - Constraints of each mode at each corner with every budget and reference pin resolved, so that they read without the sign-off helpers. The register nearest the mean clock differs between corners (three different registers in ``func`` on release 1.2's top), so each corner has its own file.
+     - Constraints of each mode at each corner with every budget and reference pin resolved, so that they read without the sign-off helpers. The register nearest the mean clock differs between corners (three different registers for each clock in ``func`` on the top of run 132), so each corner has its own file.
    * - ``vote_tile_func_ss.sdc`` to ``vote_tile_shift_ff.sdc``, ``verifier_func_ss.sdc`` to ``verifier_shift_ff.sdc``
      - The partitions' budgets, one file per mode and corner (``func`` and ``shift`` at ``ss``, ``tt`` and ``ff``), resolved on the routed partition with the port drivers kept
    * - ``eggplant_fpd.v``, ``vote_tile.v``, ``verifier.v``
@@ -604,12 +605,12 @@ ECO hierarchy
 =============
 
 The suppression ECO widens the tiles' peak suppression to two distance bins on the routed tile database (``runs/vote_tile_eco.rst``).
-In the build of commit ``c44837a`` it changed 1,573 instances (1,069 added, 256 removed, 167 resized and 81 moved), 4.14% of the tile's 38,025 placed cells with its 380 spares, and kept the tile's outline, pins, pin order, SRAMs and spare cells.
+On release 1.3's tile it changed 1,459 instances (1,130 added, 253 removed, 37 resized and 39 moved), 3.80% of the tile's 38,430 placed cells with its 380 spares, and kept the tile's outline, pins, pin order, SRAMs and spare cells (run 135).
 ``make handoff HANDOFF=eco`` writes the same views into ``build/handoff/eco/``, with the ECO tile's views in every model, netlist and SPEF.
 Its GDS is the top's own layout merged again with the ECO tile's layout by ``make eco-top-gds``.
 On built databases it took about 90 s, half of it in the GDS merge.
 
 The top's own layout is the frozen one, so the abstract and the constraints are the same as in the frozen hierarchy.
-The ECO tile adds about 10 ps to the ``clk`` latency at SS (482 ps against 472 ps).
-Flat timing, the scan shift and the four-state run pass on the ECO hierarchy in the release build. The state of the ECO's sign-off runs is in the README.
+The ECO tile adds about 9.5 ps to the ``clk`` latency at SS (579.0 ps against 569.5 ps).
+Flat timing, the scan shift and the four-state run pass on the ECO hierarchy on the layouts of runs 127 to 132. The state of the ECO's sign-off runs is in the README.
 The ECO shortens chain 0 of each tile from 3,664 to 3,654 flops and keeps every chain's inversion, so patterns must be written again for it.
