@@ -48,7 +48,7 @@ views and stated power, so they are estimates. The project's own goals are marke
 | Partitions' clock gap at FF and SS | budgets hold at FF | FF: tiles -4.0 to -3.3 ps, verifier -0.1 ps; SS: tiles +13.5 to +20.6 ps, verifier -3.2 ps | 132 |
 | Earliest register-driven input change after the reference clock at FF | budget + 5 ps (25 and 40 ps) | tiles 35.1 ps (tile 2) and more, verifier 45.0 ps | 132 |
 | Hold buffers (own goal) | top <= 450, chip <= 1,500 | top 116 met; chip 1,800 missed, with four tiles of 276 and the verifier's 580 (release 1.2: 150 and 402) | 132 (`make cell-counts`) |
-| Spare cells | 1% of placed cells, reach | tile 380 (21.1 um), verifier 437 (23.2 um), top 323 (17 groups within 53.0 um along the axes) | 132 |
+| Spare cells | 1% of placed cells, reach | tile 380 (21.1 um), verifier 437 (23.2 um), top 323 (17 groups within 53.0 um along the axes) | 127, 128, 132 |
 
 ## Releases compared
 
