@@ -4,7 +4,7 @@ Release 1.3: repairs in one new layout
 Release 1.3 repairs four functions that failing tests found after RTL freeze, derates the memories'
 timing checks as the partitions' constraints state, and measures the SLVT share on the delivered
 netlists. Every level was laid out twice. The first layouts (runs 114 to 126) missed three goals, and the
-second (runs 127 to 140) pins the partitions' frozen outlines, builds the tile's tree without reading
+second (runs 127 to 142) pins the partitions' frozen outlines, builds the tile's tree without reading
 the data paths and clocks the ECO's new registers from their nearest leaves. The layouts were built in
 one build folder, stage by stage, and not from an empty folder, and the runs below name what was judged
 on them.
@@ -190,11 +190,19 @@ Run                                Result
                                    its constraints, as a probe of the hold buffers: 289 hold buffers
                                    (run 127: 276) and 198 clock buffers; setup +11.7 ps, hold
                                    +5.3 ps on the final stage's extraction.
+141, tile without limit repairs    Routed with the scan enable's slew and load repairs taken out:
+                                   298 hold buffers, 195 clock buffers; setup +18.7 ps, hold
+                                   +5.8 ps.
+142, tile without the spare move   Routed with the spread spare groups left where the farthest-point
+                                   spread puts them (reach 25.1 um, so with a limit of 27 um): 256
+                                   hold buffers, 197 clock buffers; setup +23.0 ps, hold +5.4 ps.
 =================================  ===========================================================
 
-Run 140 shows that the check derates did not raise the tile's hold buffers, and that the tree built
-without the data paths still moves with the placement: the same option gave 198 clock buffers there
-against 175 in run 127. The tile meets its power goal by 0.008 mW, so a new placement of the tile can
+Runs 140 to 142 each take one of release 1.3's flow changes out of the tile. None of them brings the
+hold buffers near release 1.2's 150: 289 without the check derates, 298 without the scan enable's
+limit repairs and 256 without the spare move, against 276 in run 127. The tree built without the data
+paths also moves with the placement: the same option gave 195 to 198 clock buffers there against 175
+in run 127. The tile meets its power goal by 0.008 mW, so a new placement of the tile can
 miss it again.
 
 The tile's first whole sign-off run on run 127 was stopped at its coverage group, once the pending
@@ -270,10 +278,11 @@ Not run, and weak points
   control's ``hist_in_use`` condition, the size snap's index bit 1 and ``hist_dirty`` stuck at 0.
 - The own goal of 1,500 hold buffers in the chip is missed: 1,800, with four tiles of 276, the
   verifier's 580 and the top's 116, against release 1.2's 150, 402 and 150. The tile of the first
-  layout had 291, and without the memories' check derates 289 (run 140), so the derates are not the
-  cause. The cause was not traced.
+  layout had 291. Taking out the check derates, the scan enable's limit repairs or the spare move
+  alone left 289, 298 and 256 (runs 140 to 142), so no one of them is the cause. The cause was not
+  traced.
 - The tile meets its power goal by 0.008 mW (25.617 against 25.625 mW), and its clock buffer count
-  moves with the placement (175 in run 127, 198 in run 140 with the same tree options).
+  moves with the placement (175 in run 127, 195 to 198 in runs 140 to 142 with the same tree options).
 - The unit benches (``make unit-benches``) run one level after another. The partition bench of the
   verifier passes on the line table from before this release, which only the line-table bench
   catches. The crossing, sequencer and tile benches exit 0 when they fail, so the scripts judge them

@@ -148,6 +148,8 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 138   top         sign-off 1.3: OPEN mutants  +57.4     0         +3.2       .            0      .             ``release_1_3``
 139   top         ECO, 1.3: OPEN mutants      +57.4     0         +3.5       .            0      .             ``release_1_3``
 140   vote_tile   no check derate: 6_final    +11.7     0         +5.3       0            0      .             ``release_1_3``
+141   vote_tile   no limit repair: 6_final    +18.7     0         +5.8       0            0      .             ``release_1_3``
+142   vote_tile   no spare move: 6_final      +23.0     0         +5.4       0            0      .             ``release_1_3``
 95    top         final stage, budgets 15/30  .         .         .          .            .      .             ``h10_input_check``
 96    top         final stage, tile 35: stop  .         .         .          .            .      .             ``h10_input_check``
 97    top         final stage: input stop     .         .         .          .            .      .             ``h10_input_check``
@@ -243,8 +245,8 @@ build folder, not from an empty folder. Runs 119 to 121 are whole sign-off runs,
 run 122, the top's, had passed every group up to gate-level simulation and had not ended when the release
 landed. Runs 123 to 126 are tile layouts made to find where the tile's clock power went.
 
-Runs 127 to 140 are release 1.3's second layout, again built stage by stage in one build folder: the
+Runs 127 to 142 are release 1.3's second layout, again built stage by stage in one build folder: the
 frozen outlines, the tile's tree built without the data paths and the ECO's nearest clock leaves. Runs
 133 to 139 are its whole sign-off runs; runs 136 and 137 read the tops' power rows that the pending
-list no longer has, and runs 138 and 139 are the same tops judged again. Run 140 is a tile probe
-without the memories' check derates.
+list no longer has, and runs 138 and 139 are the same tops judged again. Runs 140 to 142 are tile probes,
+each without one of release 1.3's flow changes.

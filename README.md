@@ -77,10 +77,11 @@ Open, each with its figure in `signoff/pending`:
 
 Missed, and not in the pending list because the sign-off does not judge it: the own goal of 1,500 hold
 buffers in the chip. The partitions' hold buffers rose from release 1.2's 150 and 402 to 276 and 580 in
-release 1.3 (291 in the tile of its first layout), which gives 1,800. A tile laid out without the
-memories' check derates has 289 (run 140), so the derates are not the cause; the cause was not traced.
-The tile meets its power goal by 0.008 mW, and its clock buffer count moves with the placement (175
-in run 127, 198 in run 140), so a new placement of the tile can miss that goal again.
+release 1.3 (291 in the tile of its first layout), which gives 1,800. Tiles laid out without the
+memories' check derates, the scan enable's limit repairs or the spare move have 289, 298 and 256
+(runs 140 to 142), so no one of these changes is the cause; the cause was not traced. The tile meets
+its power goal by 0.008 mW, and its clock buffer count moves with the placement (175 in run 127, 195
+to 198 in runs 140 to 142), so a new placement of the tile can miss that goal again.
 
 Not run in release 1.3, and so not claimed:
 
