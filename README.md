@@ -83,6 +83,9 @@ memories' check derates, the scan enable's limit repairs or the spare move have 
 its power goal by 0.008 mW, and its clock buffer count moves with the placement (175 in run 127, 195
 to 198 in runs 140 to 142), so a new placement of the tile can miss that goal again.
 
+The weak points of release 1.3, among them the partitions' mutant survivors that no test answers yet, are
+listed in `runs/release_1_3.rst`.
+
 Not run in release 1.3, and so not claimed:
 
 - A build from an empty folder.
