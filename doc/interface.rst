@@ -1076,7 +1076,7 @@ On a marker error inside pass one, between the passes or inside pass two, the fr
 The record reaches the head of the edge input at the rising edge that transfers it, or later if it waits in the skid register behind a record that has no queue room.
 The sequencer sees it in the following cycle, and ``edge_ready`` is low from the second rising edge after the record reaches the head.
 A record transferred at the first of these edges waits behind it in the skid register, and the port then opens only when the sequencer takes or drops the record that caused the error.
-This adds 1 cycle to the counts below if that record is dropped and 14 if it starts a frame, because the sequencer holds the first record of a frame for 12 cycles.
+This adds 1 cycle to the counts below if that record is dropped and 14 if it starts a frame, because the sequencer holds the first record of a frame for 12 cycles, and 1 more if the record behind it is marked last and is dropped too, because the port stays closed until a transferred record marked last has been taken.
 On an error inside pass one or pass two the sequencer also empties the distributor queues one cycle later, so records that were accepted ahead of the error but not yet taken by a tile are dropped without voting.
 The tiles finish only the records that they had already taken.
 Once the queues are empty and every tile is idle (and, if pass two had started, the position streams are empty and the verifier's position units are idle), the sequencer waits 12 cycles, the tiles clear their accumulators (128 cycles), and the sequencer waits another 12 cycles before it opens the port.
