@@ -75,6 +75,48 @@ class FinderPattern:
         return [(x, y, g) for (x, y), g in points.items()]
 
 
+@dataclass(frozen=True)
+class LatticePattern(FinderPattern):
+    """The same L drawn on the pixel lattice through the start of each side.
+
+    Each side takes one pixel per step of its major axis from its start, at the pixel nearest to the exact
+    point, for the steps whose distance along the side lies inside an arm or a dark module, ends included.
+    Both arms hold the corner pixel, so the corner comes twice, once with each arm's gradient bin. The
+    thickness is one pixel, and the edges keep raster order with the corner's two records in it.
+    """
+
+    def sides(self):
+        """Return each side as (start, direction, [(from, to) along it], outward normal)."""
+        right, up = self.directions()
+        width = self.cols * self.module
+        height = self.rows * self.module
+        corner = self.corner
+        top_left = (corner[0] + height * up[0], corner[1] + height * up[1])
+        bottom_right = (corner[0] + width * right[0], corner[1] + width * right[1])
+        return [
+            (corner, up, [(0.0, height)], (-right[0], -right[1])),
+            (corner, right, [(0.0, width)], (-up[0], -up[1])),
+            (top_left, right, [(column * self.module, (column + 1) * self.module)
+                               for column in range(0, self.cols, 2)], up),
+            (bottom_right, up, [(row * self.module, (row + 1) * self.module)
+                                for row in range(0, self.rows, 2)], right),
+        ]
+
+    def edges(self):
+        edges = []
+        for start, direction, spans, normal in self.sides():
+            bin_index = gradient_bin(normal)
+            step = 1.0 / max(abs(direction[0]), abs(direction[1]))
+            for first, last in spans:
+                k = math.ceil(first / step - 1e-9)
+                while k * step <= last + 1e-9:
+                    along = k * step
+                    edges.append((math.floor(start[0] + along * direction[0] + 0.5),
+                                  math.floor(start[1] + along * direction[1] + 0.5), bin_index))
+                    k += 1
+        return sorted(edges, key=lambda edge: (edge[1], edge[0]))
+
+
 def gradient_bin(normal):
     theta = math.atan2(normal[1], normal[0]) % math.pi
     return math.floor(theta * geometry.ANGLE_BINS / math.pi + 0.5) % geometry.ANGLE_BINS

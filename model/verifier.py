@@ -48,13 +48,22 @@ def first_largest(correlation, lags):
     return best
 
 
-def first_peak(correlation, threshold):
+def narrow_swing(correlation):
+    """The first search's swing, 3/16 of R(0)."""
+    return (correlation[0] * 3) >> 4
+
+
+def wide_swing(correlation):
+    """The second search's swing, a quarter of R(0)."""
+    return correlation[0] >> 2
+
+
+def first_peak(correlation, threshold, swing):
     """Return p0, the first largest R of the first peak region, or None.
 
-    A fall, a rise and the end of the region count only where R moves by 3 R(0) / 16 or more, so that the
+    A fall, a rise and the end of the region count only where R moves by the swing or more, so that the
     pixel ripple of thin tilted edges around the threshold neither ends a region nor starts one.
     """
-    swing = (correlation[0] * 3) >> 4
     valley = best = None
     for lag in range(1, MAX_LAG + 1):
         value = correlation[lag]
@@ -96,12 +105,28 @@ def refine_period(correlation, threshold, lag):
 
 
 def find_period(correlation, fall_frac):
-    """Return the refined Period of a dashed side, or None."""
+    """Return the refined Period of a dashed side, or None.
+
+    The first search uses the narrow swing. When its p0 lies under lag 32 and R at its first multiple stays
+    under the threshold (M = 1), and also at 2 p0 + 2, just past that window, p0 may be the ripple of a thin
+    tilted edge, and a second search with the wide swing, which steps over that ripple, is made. Its peak
+    replaces p0 when a multiple confirms it (M >= 2) or when it lies at twice p0 or beyond; otherwise, and
+    when it finds no peak, p0 stands.
+    """
     threshold = (correlation[0] * fall_frac) >> 4
-    lag = first_peak(correlation, threshold)
+    lag = first_peak(correlation, threshold, narrow_swing(correlation))
     if lag is None:
         return None
-    return refine_period(correlation, threshold, lag)
+    period = refine_period(correlation, threshold, lag)
+    if period.multiple > 1 or 2 * lag >= MAX_LAG or correlation[2 * lag + 2] >= threshold:
+        return period
+    wide_lag = first_peak(correlation, threshold, wide_swing(correlation))
+    if wide_lag is None:
+        return period
+    wide_period = refine_period(correlation, threshold, wide_lag)
+    if wide_period.multiple > 1 or wide_lag >= 2 * lag:
+        return wide_period
+    return period
 
 
 def module_count(length, period):

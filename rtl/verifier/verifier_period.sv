@@ -16,7 +16,7 @@ module verifier_period (
   output logic [11:0] module_count
 );
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     PERIOD_IDLE,
     PERIOD_THRESHOLD_READ,
     PERIOD_THRESHOLD,
@@ -28,6 +28,10 @@ module verifier_period (
     PERIOD_PICK_READ,
     PERIOD_PICK,
     PERIOD_PICK_END,
+    PERIOD_CHECK_READ,
+    PERIOD_CHECK,
+    PERIOD_CHECK_END,
+    PERIOD_KEEP_FIRST,
     PERIOD_COUNT_MULTIPLY,
     PERIOD_COUNT_START,
     PERIOD_COUNT_DIVIDE,
@@ -68,6 +72,9 @@ module verifier_period (
   logic [6:0]    lag;
   logic [6:0]    multiple;
   logic [10:0]   period_q4;
+  logic          wide;
+  logic [6:0]    first_lag;
+  logic          beyond_first;
   logic [7:0]    next_lag;
   logic [16:0]   length_product;
 
@@ -81,12 +88,13 @@ module verifier_period (
   assign threshold = threshold_sum[28:4];
   assign below = value_q < threshold;
 
-  // Swings of 3 R(0) / 16 around the threshold
+  // Swings around the threshold: 3 R(0) / 16 in the first search, R(0) / 4 in the wide one
   assign swing_sum = {2'd0, value_q} + {1'd0, value_q, 1'b0};
   assign fallen = below && value_q <= fall_limit;
   assign risen = !below && {1'b0, value_q} >= valley_rise;
   assign region_ended = below && !best_less[25] && value_q <= best_less[24:0];
   assign next_lag = 8'(({1'b0, lag, 4'd0} + {1'b0, period_q4} + 12'd8) >> 4);
+  assign beyond_first = {1'b0, lag} >= {first_lag, 1'b0};
 
   always_ff @(posedge clk) begin
     value_q <= lag_value;
@@ -98,7 +106,7 @@ module verifier_period (
   // read cycle leaves them as they are.
   always_ff @(posedge clk) begin
     if (take_r0) begin
-      swing <= swing_sum[26:4];
+      swing <= wide ? value_q[24:2] : swing_sum[26:4];
       fall_limit <= value_q - {2'd0, swing};
     end
     case (phase)
@@ -140,6 +148,7 @@ module verifier_period (
             index <= 7'd0;
             fall_frac_q <= fall_frac;
             length_q <= {1'b0, arm_length} + 11'd1;
+            wide <= 1'b0;
             has_period <= 1'b0;
             period <= 11'd0;
             module_count <= 12'd0;
@@ -167,7 +176,7 @@ module verifier_period (
         end
 
         // Fall below the threshold, rise back, then the largest R of that region. Each crossing must also move
-        // R by 3 R(0) / 16, so that the pixel ripple of thin tilted edges makes no fall or region.
+        // R by the swing, so that the pixel ripple of thin tilted edges makes no fall or region.
         PERIOD_SCAN_READ: begin
           state <= PERIOD_SCAN;
         end
@@ -207,6 +216,8 @@ module verifier_period (
               state <= PERIOD_DIVIDE_START;
               lag <= index;
               multiple <= 7'd1;
+            end else if (wide) begin
+              state <= PERIOD_KEEP_FIRST;
             end else begin
               state <= PERIOD_FINISH;
             end
@@ -230,11 +241,15 @@ module verifier_period (
         // Next multiple near L + P; stop past lag 64, or when the window would not move past L
         PERIOD_STEP: begin
           if (next_lag >= 8'd64 || next_lag <= {1'b0, lag} + 8'd1) begin
-            state <= PERIOD_COUNT_MULTIPLY;
-            has_period <= 1'b1;
-            period <= period_q4;
-            length_product <= 17'd0;
-            bit_count <= 3'd0;
+            if (wide && multiple == 7'd1 && !beyond_first) begin
+              state <= PERIOD_KEEP_FIRST;
+            end else begin
+              state <= PERIOD_COUNT_MULTIPLY;
+              has_period <= 1'b1;
+              period <= period_q4;
+              length_product <= 17'd0;
+              bit_count <= 3'd0;
+            end
           end else begin
             state <= PERIOD_PICK_READ;
             index <= 7'(next_lag - 8'd1);
@@ -265,11 +280,19 @@ module verifier_period (
 
         // Take the window's lag, or stop with the last L and m when its largest R is below the threshold.
         // The threshold test waits a cycle here so that its compare drives one flop and not the state.
+        // When the first search's p0 has no multiple (m = 1), look just past the window, then search again
+        // with the wide swing; the wide search's peak stands only with a multiple or at twice the first p0
+        // or beyond.
         PERIOD_PICK_END: begin
           if (window_reached) begin
             state <= PERIOD_DIVIDE_START;
             multiple <= multiple + 7'd1;
             lag <= best_lag;
+          end else if (!wide && multiple == 7'd1) begin
+            state <= PERIOD_CHECK_READ;
+            index <= 7'({lag, 1'b0} + 8'd2);
+          end else if (wide && multiple == 7'd1 && !beyond_first) begin
+            state <= PERIOD_KEEP_FIRST;
           end else begin
             state <= PERIOD_COUNT_MULTIPLY;
             has_period <= 1'b1;
@@ -277,6 +300,41 @@ module verifier_period (
             length_product <= 17'd0;
             bit_count <= 3'd0;
           end
+        end
+
+        // R at 2 p0 + 2, just past the first window: at the threshold p0 stands, below it the wide search
+        // starts. The compare again drives one flop, and the state a cycle later.
+        PERIOD_CHECK_READ: begin
+          state <= PERIOD_CHECK;
+        end
+        PERIOD_CHECK: begin
+          state <= PERIOD_CHECK_END;
+          window_reached <= !below;
+        end
+        PERIOD_CHECK_END: begin
+          if (window_reached) begin
+            state <= PERIOD_COUNT_MULTIPLY;
+            has_period <= 1'b1;
+            period <= period_q4;
+            length_product <= 17'd0;
+            bit_count <= 3'd0;
+          end else begin
+            state <= PERIOD_THRESHOLD_READ;
+            index <= 7'd0;
+            wide <= 1'b1;
+            first_lag <= lag;
+          end
+        end
+
+        // The first search's p0 with m = 1
+        PERIOD_KEEP_FIRST: begin
+          state <= PERIOD_COUNT_MULTIPLY;
+          lag <= first_lag;
+          multiple <= 7'd1;
+          has_period <= 1'b1;
+          period <= {first_lag, 4'd0};
+          length_product <= 17'd0;
+          bit_count <= 3'd0;
         end
 
         // Module count floor(32 (len + 1) M / LM), saturated for the size search

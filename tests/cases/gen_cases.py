@@ -28,7 +28,8 @@ sys.path.insert(0, str(REPOSITORY))
 from model import geometry  # noqa: E402
 from model.config import FrameConfig  # noqa: E402
 from model.frame import frame_records, run_frame  # noqa: E402
-from model.pattern import FinderPattern, line_edges, noise_edges, raster_line, raster_order  # noqa: E402
+from model.pattern import (FinderPattern, LatticePattern, line_edges, noise_edges, raster_line,  # noqa: E402
+                           raster_order)
 from model.tracker import SegmentTracker  # noqa: E402
 from model.verifier import Verifier  # noqa: E402
 
@@ -535,7 +536,30 @@ def periods_set():
                       "on the reset centre, solid_frac 11 for the 0.71 edges per bin of a thin diagonal arm",
                       FrameConfig(solid_frac=11), raster_order(pattern.edges()), symbols=[pattern],
                       period_tolerance=16))
+
+    # The same symbol drawn on the lattice through each side's start, with its middle on the reset centre
+    # and the corner moved by quarter pixels, in the four diagonal orientations. The first one is the
+    # review's thin case as given; the pixel ripple of R differs from one placement to the next.
+    for angle, dx, dy in THIN_PLACEMENTS:
+        pattern = centred_lattice(10, 10, angle, dx, dy)
+        cases.append(Case(f"thin_lattice_{angle}_{round(4 * dx)}{round(4 * dy)}",
+                          f"10x10 at {angle} degrees with 10-pixel modules on the pixel lattice, corner moved by "
+                          f"({dx}, {dy}) px from the centred drawing, solid_frac 11",
+                          FrameConfig(solid_frac=11), pattern.edges(), symbols=[pattern], period_tolerance=16))
     return cases
+
+
+# (angle, x and y moves in pixels) of the lattice-drawn thin symbol in the periods set
+THIN_PLACEMENTS = [(225, 0.0, 0.0), (45, 0.0, 0.0), (45, 0.25, 0.0), (135, 0.0, 0.25), (135, 0.5, 0.0),
+                   (225, 0.25, 0.0), (315, 0.0, 0.0), (315, 0.0, 0.25)]
+
+
+def centred_lattice(size, module, angle, dx, dy):
+    """Return a LatticePattern whose middle lies on the reset centre, with the corner moved by (dx, dy)."""
+    right, up = FinderPattern(size, size, module, angle, (0, 0)).directions()
+    side = size * module
+    corner = (2048 - side * (right[0] + up[0]) / 2 + dx, 2048 - side * (right[1] + up[1]) / 2 + dy)
+    return LatticePattern(size, size, module, angle, corner)
 
 
 def true_period(symbol, config):

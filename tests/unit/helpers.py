@@ -7,7 +7,7 @@ from model.config import FrameConfig
 from model.frame import run_frame
 from model.pattern import FinderPattern, raster_order
 from model.tracker import Interval
-from model.verifier import (LINES, MAX_LAG, Period, Verifier, autocorrelation, first_largest, first_peak,
+from model.verifier import (LINES, MAX_LAG, Period, Verifier, autocorrelation, first_largest, first_peak, narrow_swing,
                             refine_period)
 
 
@@ -92,7 +92,8 @@ class UnrefinedVerifier(Verifier):
         if period is None:
             return None
         correlation = autocorrelation(self.histograms[line])
-        return Period(1, first_peak(correlation, (correlation[0] * self.config.fall_frac) >> 4))
+        return Period(1, first_peak(correlation, (correlation[0] * self.config.fall_frac) >> 4,
+                                    narrow_swing(correlation)))
 
 
 class OneModuleVerifier(Verifier):

@@ -13,9 +13,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from model.config import FrameConfig  # noqa: E402
 from model.frame import run_frame  # noqa: E402
 from model.pattern import FinderPattern, raster_order  # noqa: E402
-from model.verifier import SQUARE_SIZES  # noqa: E402
+from model.verifier import SQUARE_SIZES, Verifier  # noqa: E402
 
 from helpers import corner_candidates  # noqa: E402
+from swing_sample import SwingVerifier  # noqa: E402
 
 CENTRE = 2048
 
@@ -40,10 +41,14 @@ def pos_shift_for(size, module):
 
 def judge(job):
     """Return (job, right, sizes): right when a candidate at the corner has the size and none has another."""
-    size, module, angle, settings = job
+    size, module, angle, settings, swing = job
     pattern = centred_pattern(size, module, angle)
     config = FrameConfig(pos_shift=pos_shift_for(size, module), **settings)
-    result = run_frame(config, raster_order(pattern.edges()))
+    verifier_class = Verifier
+    if swing is not None:
+        SwingVerifier.numerator = swing
+        verifier_class = SwingVerifier
+    result = run_frame(config, raster_order(pattern.edges()), verifier_class=verifier_class)
     corner = (round(pattern.corner[0]), round(pattern.corner[1]))
     sizes = [(candidate.rows, candidate.cols, candidate.period_a, candidate.period_b)
              for candidate in corner_candidates(result, corner) if candidate.size_valid]
@@ -59,24 +64,28 @@ def main():
     parser.add_argument("--floor", type=int, default=16)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--misses", action="store_true", help="list every symbol that is not sized right")
+    parser.add_argument("--swing", type=int,
+                        help="a single search with this swing in sixteenths of R(0) instead of the period rule")
     arguments = parser.parse_args()
     settings = {"solid_frac": arguments.solid_frac, "floor": arguments.floor}
     modules = [float(value) for value in arguments.modules.split(",")]
     angles = [float(value) for value in arguments.angles.split(",")]
-    jobs = [(size, module, angle, settings) for module in modules for angle in angles for size in SQUARE_SIZES]
+    jobs = [(size, module, angle, settings, arguments.swing)
+            for module in modules for angle in angles for size in SQUARE_SIZES]
     print(f"sizing {len(jobs)} symbols: modules {arguments.modules} px, tilts {arguments.angles}, "
-          f"solid_frac {arguments.solid_frac}, floor {arguments.floor}, centre ({CENTRE}, {CENTRE})")
+          f"solid_frac {arguments.solid_frac}, floor {arguments.floor}, centre ({CENTRE}, {CENTRE}), swing "
+          f"{'of the period rule' if arguments.swing is None else f'{arguments.swing}/16 R(0) in one search'}")
     with Pool(arguments.jobs) as pool:
         results = pool.map(judge, jobs)
     total = 0
     for module in modules:
-        right = sum(1 for (_, job_module, _, _), ok, _ in results if ok and job_module == module)
-        count = sum(1 for (_, job_module, _, _), _, _ in results if job_module == module)
+        right = sum(1 for (_, job_module, _, _, _), ok, _ in results if ok and job_module == module)
+        count = sum(1 for (_, job_module, _, _, _), _, _ in results if job_module == module)
         total += right
         print(f"  {module:g} px modules: {right} of {count} sized right")
     print(f"sized right: {total} of {len(results)}")
     if arguments.misses:
-        for (size, module, angle, _), ok, sizes in results:
+        for (size, module, angle, _, _), ok, sizes in results:
             if not ok:
                 print(f"  miss {size}x{size}, {module:g} px at {angle:g} degrees: {sizes or 'no size'}")
 

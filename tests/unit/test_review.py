@@ -7,8 +7,8 @@ import pytest
 from model import geometry
 from model.config import FrameConfig
 from model.frame import run_frame
-from model.pattern import FinderPattern, line_edges, raster_order
-from model.verifier import Verifier, autocorrelation, find_period
+from model.pattern import FinderPattern, LatticePattern, line_edges, raster_order
+from model.verifier import MAX_LAG, Verifier, autocorrelation, find_period
 
 from helpers import (FirstMaximumVerifier, OneModuleVerifier, RasterTracker, UnrefinedVerifier, arm_segments,
                      corner_candidates, diagonal_pattern, square_sizes_at_corner, symbol_frame, threshold_period,
@@ -265,3 +265,85 @@ def test_thin_diagonal_10x10_period_is_twenty_bins():
     pattern, result = thin_diagonal_10x10()
     corner = (round(pattern.corner[0]), round(pattern.corner[1]))
     assert {(candidate.period_a, candidate.period_b) for candidate in corner_candidates(result, corner)} == {(320, 320)}
+
+
+# Thin symbols at 45 degrees, second case: the 10 x 10 symbol with 10-pixel modules at every quarter-pixel
+# placement of its corner in the four diagonal orientations, drawn on the lattice through each side's start
+QUARTERS = (0.0, 0.25, 0.5, 0.75)
+DIAGONALS = (45, 135, 225, 315)
+
+
+def centred_thin(angle, dx, dy, pattern_class=LatticePattern, size=10, module=10):
+    right, up = FinderPattern(size, size, module, angle, (0, 0)).directions()
+    side = size * module
+    corner = (2048 - side * (right[0] + up[0]) / 2 + dx, 2048 - side * (right[1] + up[1]) / 2 + dy)
+    return pattern_class(size, size, module, angle, corner)
+
+
+def thin_sizes(pattern):
+    edges = pattern.edges() if isinstance(pattern, LatticePattern) else raster_order(pattern.edges())
+    result = run_frame(FrameConfig(solid_frac=11), edges)
+    corner = (round(pattern.corner[0]), round(pattern.corner[1]))
+    return {(candidate.rows, candidate.cols, candidate.size_valid) for candidate in corner_candidates(result, corner)}
+
+
+def test_thin_lattice_review_case_as_given():
+    """The review's records: both arms from (2048, 1977), dark modules from (1977, 2048) and (2119, 2048)."""
+    pattern = centred_thin(225, 0.0, 0.0)
+    expected = []
+    for k in range(71):
+        expected += [(2048 + k, 1977 + k, 96), (2048 - k, 1977 + k, 32)]
+    for starts, step, g in ((((1977, 2048), (1992, 2063), (2006, 2077), (2020, 2091), (2034, 2105)), 1, 96),
+                            (((2119, 2048), (2104, 2063), (2090, 2077), (2076, 2091), (2062, 2105)), -1, 32)):
+        for index, (x0, y0) in enumerate(starts):
+            expected += [(x0 + step * k, y0 + k, g) for k in range(8 if index == 0 else 7)]
+    assert len(pattern.edges()) == 214
+    assert sorted(pattern.edges()) == sorted(expected)
+    result = run_frame(FrameConfig(solid_frac=11), pattern.edges())
+    candidates = corner_candidates(result, (2048, 1977))
+    assert [(c.corner, c.rows, c.cols, c.size_valid) for c in candidates] == [((2048, 1977), 10, 10, True)]
+    assert all(abs(period - 320) <= 16 for c in candidates for period in (c.period_a, c.period_b))
+
+
+@pytest.mark.parametrize("angle", DIAGONALS)
+def test_thin_lattice_sizes_at_every_quarter_pixel(angle):
+    wrong = {}
+    for dx in QUARTERS:
+        for dy in QUARTERS:
+            sizes = thin_sizes(centred_thin(angle, dx, dy))
+            if sizes != {(10, 10, True)}:
+                wrong[(dx, dy)] = sizes
+    assert not wrong
+
+
+@pytest.mark.parametrize("angle", DIAGONALS)
+def test_thin_drawing_sizes_at_every_eighth_pixel(angle):
+    """The model's own drawing of the same symbol, one pixel per step at the floor of each point."""
+    wrong = {}
+    for i in range(8):
+        for j in range(8):
+            sizes = thin_sizes(centred_thin(angle, i / 8, j / 8, FinderPattern))
+            if sizes != {(10, 10, True)}:
+                wrong[(i / 8, j / 8)] = sizes
+    assert not wrong
+
+
+# The review's two dashed sides, one hit a bin: the pixel ripple rises 7/36 of R(0) over the valley at lag 3
+# on one, and dips 6/36 of R(0) under lag 17 inside the true peak on the other
+REVIEW_SIDES = {
+    "dip_in_peak": [208, 209, 211, 212, 213, 215, 216, 218, 229, 230, 232, 233, 235, 236, 237, 249, 250, 252,
+                    253, 254, 256, 257, 269, 270, 271, 273, 274, 276, 277, 288, 290, 291, 293, 294, 295, 297],
+    "rise_at_lag_3": [218, 219, 221, 222, 224, 225, 226, 238, 239, 240, 242, 243, 245, 246, 257, 259, 260, 262,
+                      263, 265, 266, 277, 279, 280, 281, 283, 284, 286, 297, 298, 300, 301, 303, 304, 306, 307],
+}
+
+
+@pytest.mark.parametrize("name", list(REVIEW_SIDES))
+def test_review_sides_find_the_true_period(name):
+    histogram = [0] * 512
+    for position_bin in REVIEW_SIDES[name]:
+        histogram[position_bin] += 1
+    correlation = autocorrelation(histogram)
+    assert len(correlation) == MAX_LAG + 1 and correlation[0] == 36
+    period = find_period(correlation, 8)
+    assert period is not None and abs(period.q4 - 320) <= 16

@@ -219,6 +219,71 @@ module verifier_period_tb;
     correlate(histogram);
     check_period("thin diagonal", 8, 99, 1'b1, 328, 156);
 
+    // The design review's thin case on the pixel lattice: the ripple rises 7/36 of R(0) at lag 3 on one
+    // dashed side and dips 6/36 under lag 17 inside the true peak on the other, so the first search's p0
+    // has no multiple and the wide search finds lag 20, whose multiple at lag 41 is confirmed
+    diagonal = "110111011010000000000110110111000000000001101110110000000000011101101100000000001011011101";
+    for (int n = 0; n < 512; n++) begin
+      histogram[n] = 0;
+    end
+    for (int n = 0; n < diagonal.len(); n++) begin
+      histogram[208 + n] = (diagonal[n] == "1") ? 1 : 0;
+    end
+    correlate(histogram);
+    check_period("thin lattice, dip in the peak", 8, 99, 1'b1, 328, 156);
+    diagonal = "110110111000000000001110110110000000000101101101100000000001011101101000000000011011011011";
+    for (int n = 0; n < 512; n++) begin
+      histogram[n] = 0;
+    end
+    for (int n = 0; n < diagonal.len(); n++) begin
+      histogram[218 + n] = (diagonal[n] == "1") ? 1 : 0;
+    end
+    correlate(histogram);
+    check_period("thin lattice, rise at lag 3", 8, 99, 1'b1, 328, 156);
+
+    // The wide search after a first p0 with no multiple: it finds no peak, so the first p0 stands
+    correlation[0] = 100;
+    for (int lag = 1; lag <= LAGS; lag++) begin
+      correlation[lag] = 40;
+    end
+    correlation[1] = 30;
+    correlation[2] = 52;
+    correlation[3] = 30;
+    check_period("wide search finds none", 8, 99, 1'b1, 32, 1600);
+
+    // Its peak at lag 12 has no multiple and lies short of twice the first p0 of 10, which stands
+    for (int lag = 1; lag <= LAGS; lag++) begin
+      correlation[lag] = 20;
+    end
+    correlation[9] = 40;
+    correlation[10] = 60;
+    correlation[11] = 40;
+    correlation[12] = 70;
+    check_period("wide peak short of 2 p0", 8, 99, 1'b1, 160, 320);
+
+    // Its peak at lag 40 lies past twice the first p0 of 3, and stands without a window past lag 64
+    for (int lag = 1; lag <= LAGS; lag++) begin
+      correlation[lag] = 30;
+    end
+    correlation[1] = 40;
+    correlation[2] = 45;
+    correlation[3] = 60;
+    correlation[40] = 80;
+    check_period("wide peak past 2 p0", 8, 99, 1'b1, 640, 80);
+
+    // The same, but R reaches the threshold at 2 p0 + 2, just past the first window, so p0 = 3 stands
+    correlation[8] = 55;
+    check_period("R just past the window", 8, 99, 1'b1, 48, 1066);
+
+    // Its peak at lag 35 has no window and lies short of twice the first p0 of 20, which stands
+    for (int lag = 1; lag <= LAGS; lag++) begin
+      correlation[lag] = (lag < 19) ? 38 : 30;
+    end
+    correlation[19] = 40;
+    correlation[20] = 60;
+    correlation[35] = 70;
+    check_period("wide peak past lag 32, short of 2 p0", 8, 99, 1'b1, 320, 160);
+
     // Short periods of 3 and 2 bins keep their first peak
     for (int n = 0; n < 512; n++) begin
       histogram[n] = (n >= 100 && n < 400) ? (n % 3 == 0 ? 1 : (n % 3 == 1 ? 2 : 0)) : 0;
