@@ -546,6 +546,16 @@ def periods_set():
                           f"10x10 at {angle} degrees with 10-pixel modules on the pixel lattice, corner moved by "
                           f"({dx}, {dy}) px from the centred drawing, solid_frac 11",
                           FrameConfig(solid_frac=11), pattern.edges(), symbols=[pattern], period_tolerance=16))
+
+    # A first p0 of 3 bins a bin short of the period of 3.9 bins, whose multiple lies at 2 p0 + 2, just
+    # past the first window, so no second search is made
+    right, up = FinderPattern(22, 22, 1.95, 61.0, (0, 0)).directions()
+    side = 22 * 1.95
+    pattern = FinderPattern(22, 22, 1.95, 61.0, (2048.5 - side * (right[0] + up[0]) / 2,
+                                                 2048.5 - side * (right[1] + up[1]) / 2))
+    cases.append(Case("thin_22x22_m195", "22x22 at 61 degrees with 1.95-pixel modules and thin edges, solid_frac 11: "
+                      "p0 of 3 bins kept by R just past the first window", FrameConfig(solid_frac=11),
+                      raster_order(pattern.edges()), symbols=[pattern], period_tolerance=16))
     return cases
 
 

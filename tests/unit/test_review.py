@@ -8,7 +8,8 @@ from model import geometry
 from model.config import FrameConfig
 from model.frame import run_frame
 from model.pattern import FinderPattern, LatticePattern, line_edges, raster_order
-from model.verifier import MAX_LAG, Verifier, autocorrelation, find_period
+from model.verifier import (MAX_LAG, Verifier, autocorrelation, find_period, first_peak, narrow_swing,
+                            refine_period, wide_swing)
 
 from helpers import (FirstMaximumVerifier, OneModuleVerifier, RasterTracker, UnrefinedVerifier, arm_segments,
                      corner_candidates, diagonal_pattern, square_sizes_at_corner, symbol_frame, threshold_period,
@@ -347,3 +348,41 @@ def test_review_sides_find_the_true_period(name):
     assert len(correlation) == MAX_LAG + 1 and correlation[0] == 36
     period = find_period(correlation, 8)
     assert period is not None and abs(period.q4 - 320) <= 16
+
+
+# The look at 2 p0 + 2 before the second search
+class NoLookVerifier(Verifier):
+    """The second search made whenever the first p0 under lag 32 has no multiple, as first tried."""
+
+    def period(self, line):
+        if line is None:
+            return None
+        correlation = autocorrelation(self.histograms[line])
+        threshold = (correlation[0] * self.config.fall_frac) >> 4
+        lag = first_peak(correlation, threshold, narrow_swing(correlation))
+        if lag is None:
+            return None
+        period = refine_period(correlation, threshold, lag)
+        if period.multiple > 1 or 2 * lag >= MAX_LAG:
+            return period
+        wide_lag = first_peak(correlation, threshold, wide_swing(correlation))
+        if wide_lag is None:
+            return period
+        wide_period = refine_period(correlation, threshold, wide_lag)
+        return wide_period if wide_period.multiple > 1 or wide_lag >= 2 * lag else period
+
+
+def thin_22x22():
+    right, up = FinderPattern(22, 22, 1.95, 61.0, (0, 0)).directions()
+    side = 22 * 1.95
+    return FinderPattern(22, 22, 1.95, 61.0, (2048.5 - side * (right[0] + up[0]) / 2,
+                                              2048.5 - side * (right[1] + up[1]) / 2))
+
+
+def test_look_past_the_window_keeps_a_short_period():
+    pattern = thin_22x22()
+    corner = (round(pattern.corner[0]), round(pattern.corner[1]))
+    result = run_frame(FrameConfig(solid_frac=11), raster_order(pattern.edges()))
+    assert {(c.rows, c.cols) for c in corner_candidates(result, corner) if c.size_valid} == {(22, 22)}
+    without = run_frame(FrameConfig(solid_frac=11), raster_order(pattern.edges()), verifier_class=NoLookVerifier)
+    assert {(c.rows, c.cols) for c in corner_candidates(without, corner) if c.size_valid} == {(18, 8)}
