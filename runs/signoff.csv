@@ -1,48 +1,48 @@
 name,figure,value
 eggplant_fpd,bench_cycles,107926
 eggplant_fpd,bench_worst_cycles_per_edge,3
-eggplant_fpd,cell_area_um2,3358.75
+eggplant_fpd,cell_area_um2,3334.8
 eggplant_fpd,core_area_um2,155592
 eggplant_fpd,die_area_um2,157314
 eggplant_fpd,excepted_endpoints,296
 eggplant_fpd,exceptions,7
-eggplant_fpd,hold_slack_ns,0.003195
+eggplant_fpd,hold_slack_ns,0.002619
 eggplant_fpd,max_delays_ns,16
 eggplant_fpd,period_ns,1
-eggplant_fpd,power_mw,145.815
-eggplant_fpd,setup_slack_ns,0.057415
+eggplant_fpd,power_mw,145.765
+eggplant_fpd,setup_slack_ns,0.050977
 eggplant_fpd,synth_cells,16527
 eggplant_fpd,timed_endpoints,23352
-eggplant_fpd,wire_length_um,345983
+eggplant_fpd,wire_length_um,332578
 eggplant_fpd_eco,bench_cycles,107926
 eggplant_fpd_eco,bench_worst_cycles_per_edge,3
-eggplant_fpd_eco,cell_area_um2,3358.75
+eggplant_fpd_eco,cell_area_um2,3334.8
 eggplant_fpd_eco,core_area_um2,155592
 eggplant_fpd_eco,die_area_um2,157314
 eggplant_fpd_eco,excepted_endpoints,296
 eggplant_fpd_eco,exceptions,7
-eggplant_fpd_eco,hold_slack_ns,0.003451
+eggplant_fpd_eco,hold_slack_ns,0.002619
 eggplant_fpd_eco,max_delays_ns,16
 eggplant_fpd_eco,period_ns,1
-eggplant_fpd_eco,power_mw,145.848
-eggplant_fpd_eco,setup_slack_ns,0.057415
+eggplant_fpd_eco,power_mw,145.797
+eggplant_fpd_eco,setup_slack_ns,0.050977
 eggplant_fpd_eco,synth_cells,16527
 eggplant_fpd_eco,timed_endpoints,23352
-eggplant_fpd_eco,wire_length_um,345983
+eggplant_fpd_eco,wire_length_um,332578
 verifier,bench_cycles,107926
 verifier,bench_worst_cycles_per_edge,3
-verifier,cell_area_um2,7296.84
+verifier,cell_area_um2,7360.92
 verifier,core_area_um2,23900.6
 verifier,die_area_um2,24581.1
 verifier,excepted_endpoints,0
 verifier,exceptions,2
-verifier,hold_slack_ns,0.004132
+verifier,hold_slack_ns,0.001982
 verifier,period_ns,1
-verifier,power_mw,34.6583
-verifier,setup_slack_ns,0.040826
-verifier,synth_cells,40101
-verifier,timed_endpoints,42494
-verifier,wire_length_um,610588
+verifier,power_mw,34.6077
+verifier,setup_slack_ns,0.033767
+verifier,synth_cells,40017
+verifier,timed_endpoints,42530
+verifier,wire_length_um,641190
 vote_tile,bench_cycles,107926
 vote_tile,bench_worst_cycles_per_edge,3
 vote_tile,cell_area_um2,6035.22

@@ -150,6 +150,19 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 140   vote_tile   no check derate: 6_final    +11.7     0         +5.3       0            0      .             ``release_1_3``
 141   vote_tile   no limit repair: 6_final    +18.7     0         +5.8       0            0      .             ``release_1_3``
 142   vote_tile   no spare move: 6_final      +23.0     0         +5.4       0            0      .             ``release_1_3``
+143   verifier    single wide swing: 6_final  +26.6     0         +5.8       .            .      .             ``release_1_4``
+144   verifier    second search: stopped grt  .         .         .          .            .      .             ``release_1_4``
+145   verifier    release 1.4 RTL: 6_final    +27.7     0         +5.5       0            0      .             ``release_1_4``
+146   top         release 1.4: 6_final        +52.5     0         +3.2       0            0      .             ``release_1_4``
+147   verifier    sign-off: PASS, superseded  +33.8     0         +2.0       .            0      .             ``release_1_4``
+148   top         sign-off: stopped           .         .         .          .            .      .             ``release_1_4``
+149   top         ECO: stopped                .         .         .          .            .      .             ``release_1_4``
+150   verifier    sign-off: not ended         .         .         .          .            .      .             ``release_1_4``
+151   vote_tile   sign-off 1.4: PASS          +19.4     0         +6.3       .            0      .             ``release_1_4``
+152   verifier    sign-off 1.4: PASS          +33.8     0         +2.0       .            0      .             ``release_1_4``
+153   vote_tile   ECO, 1.4: PASS              +10.7     0         +6.3       .            0      .             ``release_1_4``
+154   top         sign-off 1.4: TOP154        T154S     0         T154H      .            0      .             ``release_1_4``
+155   top         ECO, 1.4: TOP155            T155S     0         T155H      .            0      .             ``release_1_4``
 95    top         final stage, budgets 15/30  .         .         .          .            .      .             ``h10_input_check``
 96    top         final stage, tile 35: stop  .         .         .          .            .      .             ``h10_input_check``
 97    top         final stage: input stop     .         .         .          .            .      .             ``h10_input_check``
@@ -250,3 +263,10 @@ frozen outlines, the tile's tree built without the data paths and the ECO's near
 133 to 139 are its whole sign-off runs; runs 136 and 137 read the tops' power rows that the pending
 list no longer has, and runs 138 and 139 are the same tops judged again. Runs 140 to 142 are tile probes,
 each without one of release 1.3's flow changes.
+
+Runs 143 to 150 belong to release 1.4 (``release_1_4``): the verifier's layouts of the period rule's
+attempts and of its final RTL, built stage by stage in release 1.3's build folder, and the top's layout
+on it. Runs 147 to 150 are whole sign-off runs that a change of the bench superseded or stopped, or
+that the machine's stop ended. Runs 151 to 155 are the release build of release 1.4, one call of
+``make signoff`` from an empty folder at commit ``91b7294``, whose layouts give the final figures of
+runs 127, 131, 145 and 146.
