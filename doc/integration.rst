@@ -7,9 +7,9 @@ It contains four ``vote_tile`` partitions, one ``verifier`` partition and 40 SRA
 You place it, feed its supplies from bumps, drive its two clocks and two resets, and time it with the views that ``make handoff`` writes.
 What the ports carry is given in the Eggplant-FPD interface specification, and the design itself in the Eggplant-FPD plan.
 
-Unless a figure names another run or release, it comes from release 1.3's second layout (``runs/release_1_3.rst``): the layouts of runs 127 (tile), 128 (verifier), 131 (ECO tile) and 132 (top), built stage by stage in one build folder and not from an empty one, their whole sign-off runs 133 (verifier), 134 (tile), 135 (ECO tile), 138 (top) and 139 (top with the ECO tile), the own checks on those layouts, and their hand-off views (``make handoff``).
+Unless a figure names another run or release, it comes from release 1.4's release build (``runs/release_1_4.rst``): one call of ``make -k -j4 signoff`` from an empty folder, whose layouts give the final figures of runs 127 (tile), 131 (ECO tile), 145 (verifier) and 146 (top), its whole sign-off runs 151 (tile), 152 (verifier), 153 (ECO tile), 154 (top) and 155 (top with the ECO tile), the own checks on those layouts, and their hand-off views (``make handoff``).
 The tile, the verifier and the ECO tile pass their whole sign-off runs; both tops pass every check but mutants, which stay open on a ``tool:`` row of ``signoff/pending`` for the reasons that it and the README give, so the chip is not signed off.
-A few figures were not measured again and keep their earlier builds: the times that the hand-off targets took, the +2.4 ps hold of the FF model's session under Port budgets (the hand-off build of the top as it stood before release 1.0, runs 23 and 28), and the ECO's chain lengths (the release 1.0 build).
+The times that the hand-off targets took were not measured again and keep their earlier builds.
 
 
 Outline and the PHY notch
@@ -59,15 +59,15 @@ The order is therefore the one in the abstract, fixed by the routed database.
    * - West
      - ``rst_n``, ``clk``, ``edge_*``, ``scan_in``, ``scan_out``, ``scan_en``
      - M4
-     - y = 2.028 to 23.148 (``rst_n`` at 6.348, ``clk`` at 9.612, ``edge_data`` from 2.220 to 20.940, ``scan_en`` at 23.148)
+     - y = 2.028 to 23.148 (``rst_n`` at 5.964, ``clk`` at 12.684, ``edge_data`` from 2.220 to 20.940, ``scan_en`` at 23.148)
    * - North
      - ``cand_data``, ``cand_ready``, ``cand_valid``
      - M5 and M7
-     - x = 138.156 to 146.988 on the north edge of the west arm, next to the notch
+     - x = 138.636 to 151.020 on the north edge of the west arm, next to the notch
    * - South
      - ``reg_*``
      - M5 and M7
-     - x = 139.404 to 149.776, with ``reg_clk`` at 143.888
+     - x = 139.664 to 150.348, with ``reg_clk`` at 144.272
 
 The bits ``reg_wdata[12]`` to ``reg_wdata[14]`` lie at x = 2.028 to 2.124 um and ``reg_wdata[15]`` at x = 348.432 um, because no register field holds them and nothing inside the block reads them.
 The same holds for ``edge_data[31]`` to ``edge_data[38]``, which are reserved.
@@ -109,8 +109,8 @@ The points are written by ``scripts/power_sources.py`` into the top's sign-off c
 Your bumps must be at least this dense over the block, or the drop below no longer holds.
 
 The static IR drop limit is 3% per rail, shared as 1% for the top and 2% for each partition.
-The top's whole run of run 138 read 0.70% (4.88 mV on ``VDD``) with the partitions' power from their own runs, 145.8 mW in all.
-Stacked on the partitions' own drops, 0.283% in the tile (run 134) and 0.286% in the verifier (run 133), this reaches 0.98% over a tile and over the verifier (``make ir-budget``).
+The top's whole run of run 154 read 0.70% (4.88 mV on ``VDD``) with the partitions' power from their own runs, 145.8 mW in all.
+Stacked on the partitions' own drops, 0.283% in the tile (run 151) and 0.426% in the verifier (run 152), this reaches 0.98% over a tile and 1.12% over the verifier (``make ir-budget``).
 The drop is counted from the bumps, so your package and bump network are outside it.
 Of the 3% per rail, 2.02 points are not used inside the block.
 
@@ -130,23 +130,23 @@ Clocks
    * - ``clk``
      - 1.0 ns
      - 10 ns
-     - 569.5, 433.0, 355.1 (min 498.6, 379.6, 311.2)
+     - 530.1, 408.7, 340.6 (min 468.8, 357.7, 294.1)
      - core clock
    * - ``reg_clk``
      - 5.0 ns
      - 10 ns
-     - 50.5, 38.6, 32.3 (min 46.9, 35.7, 29.7)
+     - 54.5, 41.4, 34.1 (min 50.7, 38.4, 31.5)
      - asynchronous to ``clk``
 
-The latencies are the rising ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the timing models at zero input slew, written by ``make handoff`` on the top of run 132.
-Sign-off read a mean clock arrival at the top's registers of 543.0, 421.1 and 350.7 ps for ``clk`` and 70.2, 51.0 and 40.4 ps for ``reg_clk`` at SS, TT and FF (run 138).
-The final stage of run 132 clocked no partition's registers more than 4.0 ps ahead of their boundary registers at FF, against the flow's limit of 10 ps.
+The latencies are the rising ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the timing models at zero input slew, written by ``make handoff`` on the top of run 146.
+Sign-off read a mean clock arrival at the top's port registers of 504.4, 395.1 and 332.0 ps for ``clk`` and 69.5, 50.9 and 40.5 ps for ``reg_clk`` at SS, TT and FF (run 154).
+The final stage of run 146 clocked no partition's registers more than 3.8 ps ahead of their boundary registers at FF, against the flow's limit of 10 ps.
 The port budgets count from the mean clock arrival at the block's registers, so clock your own flops on these ports with the same arrival.
 Every picosecond by which your clock arrives earlier is taken from the outside budget of a setup check.
 
 ``clk`` and ``reg_clk`` need no phase relation, and the block expects none.
 Sign-off applies 30 ps of setup uncertainty, 8 ps of hold uncertainty and 5% OCV on cells and wires, and these terms are in the hand-off SDC.
-The timing models give a minimum period of 864.9 ps for ``clk`` and 605.9 ps for ``reg_clk`` at SS, and a minimum pulse width of 129.5 ps and 73.6 ps.
+The timing models give a minimum period of 890.2 ps for ``clk`` and 567.5 ps for ``reg_clk`` at SS, and a minimum high pulse width of 135.5 ps and 73.2 ps at zero input slew.
 
 
 Resets
@@ -189,7 +189,7 @@ If you time the block flat, keep them, and add no crossing of your own between `
 Scan
 ====
 
-The block has 12 scan chains with 44,533 flops, shifted by the scan-shift simulation (``make scan-sim``) through every chain on the layouts of runs 127 to 132.
+The block has 12 scan chains with 44,542 flops, shifted by the scan-shift simulation (``make scan-sim``) through every chain on the layouts of runs 127, 145 and 146.
 ``scan_en`` is the shift enable and the test enable of every clock gate.
 In ``shift`` mode ``scan_en`` is held at 1 and both clocks run at 10 ns.
 
@@ -216,7 +216,7 @@ In ``shift`` mode ``scan_en`` is held at 1 and both clocks run at 10 ns.
 The kit's scan flops have only an inverted output, so whether a chain inverts depends on how its flops were stitched in layout.
 Take each chain's inversion from the routed netlist when you write the patterns.
 No chain ends on a synchronizer's first stage, and the reset synchronizers are not in scan.
-Flat timing (``make flat-timing`` on the layouts of runs 127 to 132) met shift with +788.6 ps of setup and +3.2 ps of hold.
+Flat timing (``make flat-timing`` on the layouts of runs 127, 145 and 146) met shift with +790.7 ps of setup and +2.5 ps of hold.
 
 
 Spare cells
@@ -241,14 +241,14 @@ The mix, the counts and the reasons are given in the Eggplant-FPD plan, section 
    * - ``verifier``
      - 23
      - 437
-     - 23.2 um (limit 30 um)
+     - 24.5 um (limit 30 um)
    * - ``eggplant_fpd`` (own logic)
      - 17
      - 323
-     - 53.0 um along the axes (limit 80 um along the axes)
+     - 52.0 um along the axes (limit 80 um along the axes)
 
 The whole block holds 4 x 380 + 437 + 323 = 2,280 spare cells.
-The figures come from the placement logs of runs 127, 128 and 132, and the centres below from their final DEFs, rounded to the micron and counted from the level's southwest corner.
+The figures come from the placement logs of runs 127, 145 and 146, and the centres below from their final DEFs, rounded to the micron and counted from the level's southwest corner.
 A group's centre is the mean of the centres of its cells, ties included, as the flow's spare report takes it.
 
 Each spare is named ``spare_GROUP_N`` and its ties ``spare_GROUP_tiehi`` and ``spare_GROUP_tielo``, on the nets ``spare_GROUP_high`` and ``spare_GROUP_low``.
@@ -288,35 +288,35 @@ In a flat netlist of the whole block the partitions' spares are under their inst
    * - ``verifier``
      - ``pairing``
      - pairing, ``u_pairing``
-     - (90, 63)
+     - (101, 47)
    * - ``verifier``
      - ``period``
      - period, ``u_period``
-     - (88, 113)
+     - (92, 119)
    * - ``verifier``
      - ``size_snap``
      - size snap, ``u_size_snap``
-     - (107, 107)
+     - (107, 100)
    * - ``verifier``
      - ``grid0`` to ``grid19``
      - spread over the core, in this order
-     - (11, 9), (34, 171), (116, 10), (32, 79), (98, 168), (71, 12), (39, 132), (35, 42), (66, 165), (96, 20), (61, 93), (98, 140), (68, 40), (35, 13), (70, 135), (49, 60), (96, 79), (36, 115), (35, 147), (99, 47)
+     - (10, 5), (33, 171), (35, 74), (99, 168), (64, 14), (119, 9), (37, 130), (62, 164), (55, 48), (61, 91), (33, 40), (96, 16), (99, 140), (69, 133), (90, 75), (33, 13), (72, 36), (35, 111), (35, 146), (91, 163)
    * - ``eggplant_fpd``
      - ``sequencer``
      - sequencer, ``u_sequencer``
-     - (140, 13)
+     - (123, 15)
    * - ``eggplant_fpd``
      - ``distributor``
      - distributor, ``u_distributor``
-     - (146, 9)
+     - (139, 10)
    * - ``eggplant_fpd``
      - ``register_file``
      - register file, ``u_register_file``
-     - (156, 13)
+     - (149, 12)
    * - ``eggplant_fpd``
      - ``grid0`` to ``grid13``
      - spread over the core, in this order
-     - (28, 426), (317, 216), (43, 210), (164, 357), (310, 11), (184, 223), (27, 11), (85, 423), (149, 291), (233, 10), (144, 425), (253, 211), (82, 10), (128, 214)
+     - (27, 427), (321, 215), (156, 318), (38, 212), (310, 10), (197, 213), (140, 430), (40, 10), (83, 421), (232, 12), (118, 210), (262, 216), (155, 260), (159, 376)
 
 NAND and OAI inputs are tied high and every other input low, and every output is open.
 The spare flops and clock gates are clocked by ``clk`` from a leaf of the clock tree, with ``D``, ``SI``, ``SE`` and ``ENA`` held low, so they hold no state that matters and the clock gates' outputs stay low.
@@ -367,8 +367,9 @@ The values stand in ``constraints/eggplant_fpd.sdc``.
      - 5 fF
 
 Every input is driven by ``BUFx2_ASAP7_75t_R`` in the sign-off constraints.
-With that driver the top's whole run of run 138 met setup by +57.4 ps and hold by +3.2 ps, with 15.4 ps of port skew at SS (17.1 ps at FF) against a limit of 50 ps.
-The timing models are written without the driver, and with ideal input transitions the FF model's session read its worst hold at +2.4 ps, from ``edge_data`` into the edge input stage.
+With that driver the top's whole run of run 154 met setup by +51.0 ps and hold by +2.6 ps, with 13.6 ps of port skew at SS (18.5 ps at FF) against a limit of 50 ps.
+The timing models are written without the driver, and with ideal input transitions the FF model's session read its worst hold at +2.1 ps.
+Flat timing finds the block's worst hold at FF from ``edge_data`` into the edge input stage.
 Keep the minimum delay of the edge inputs at or above 0 ps against the block's clock arrival.
 
 
@@ -378,7 +379,7 @@ Partition budgets
 Each partition gives 700 ps of outside delay to every input and output in ``func`` and 3,000 ps in ``shift``, against the mean clock arrival at its registers.
 The one exception is the verifier's line table read, which passes the verifier without a register: ``sts_line_addr`` and ``sts_line_data`` get 350 ps each in ``func``.
 Inputs that a register of the top drives, and outputs that a register of the partition drives, carry a minimum delay against the partition's mean clock arrival.
-The plan derives them, in the section Hold budgets and margins, from the earliest change that the routed top gives at each partition's register-driven inputs at FF, counted from the early clock at the partition's reference register on the pin's late clock less the reconvergence credit, less 5 ps for the movement of the tree between builds. The top of run 132 gives 35.1 ps at the tiles (tile 2, the least of the four) and 45.0 ps at the verifier, which allow the 20 ps and 35 ps that the constraints hold.
+The plan derives them, in the section Hold budgets and margins, from the earliest change that the routed top gives at each partition's register-driven inputs at FF, counted from the early clock at the partition's reference register on the pin's late clock less the reconvergence credit, less 5 ps for the movement of the tree between builds. The top of run 146 gives 31.0 ps at the tiles (tile 2, the least of the four) and 47.8 ps at the verifier, which allow the 20 ps and 35 ps that the constraints hold.
 
 .. list-table:: Minimum outside delays of the partitions
    :header-rows: 1
@@ -425,7 +426,7 @@ Every other partition port is registered inside its partition.
      - about 35 ps
 
 The derivation is the one in the Eggplant-FPD plan, section Sizes and margins.
-Flat timing of the layouts of runs 127 to 132 (``make flat-timing``) meets setup by +15.1 ps at SS and hold by +3.2 ps at FF across all levels with the frozen tile, and by +5.9 ps and +3.3 ps with the ECO tile, counting the port budgets from the top's hand-off constraints.
+Flat timing of the layouts of runs 127, 145 and 146 (``make flat-timing``) meets setup by +15.1 ps at SS and hold by +2.5 ps at FF across all levels with the frozen tile, and by +5.9 ps and +2.5 ps with the ECO tile of run 131, counting the port budgets from the top's hand-off constraints.
 
 
 Resolved partition budgets
@@ -439,7 +440,7 @@ Register names from synthesis contain ``$`` (for example ``u_scan.ring_prev_out_
 
 Read the file of the corner that you time at.
 The register nearest the mean clock arrival is a different one at each corner, and the reference register also sets how much clock reconvergence pessimism a port path gets back.
-A file resolved at SS therefore times the partitions at TT and FF differently, by up to 18.1 ps at the tile at TT and 14.1 ps at the verifier at FF (run record Partition budgets in the hand-off).
+A file resolved at SS therefore times the partitions at TT and FF differently, by up to 18.1 ps at the tile at TT and 14.1 ps at the verifier at FF on release 1.1's partitions (run record Partition budgets in the hand-off).
 
 ``make budget-check`` times each partition in every mode at SS, TT and FF, each in a session of its own, once with its own constraints as the flow reads them and once with the resolved file with nothing set.
 It compares the worst setup and hold slack, the TNS, the number of violating endpoints and the setup and hold slack of every endpoint and port, and fails on any difference over 0.01 ps.
@@ -581,7 +582,7 @@ On built databases it took 45 s with two threads.
    * - ``eggplant_fpd_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - Timing models, each written in a session with one corner and the partitions' views of that corner, from constraints without input drivers
    * - ``eggplant_fpd_func_ss.sdc`` to ``eggplant_fpd_shift_ff.sdc``
-     - Constraints of each mode at each corner with every budget and reference pin resolved, so that they read without the sign-off helpers. The register nearest the mean clock differs between corners (three different registers for each clock in ``func`` on the top of run 132), so each corner has its own file.
+     - Constraints of each mode at each corner with every budget and reference pin resolved, so that they read without the sign-off helpers. The register nearest the mean clock differs between corners (three different registers for each clock in ``func`` on the top of run 146), so each corner has its own file.
    * - ``vote_tile_func_ss.sdc`` to ``vote_tile_shift_ff.sdc``, ``verifier_func_ss.sdc`` to ``verifier_shift_ff.sdc``
      - The partitions' budgets, one file per mode and corner (``func`` and ``shift`` at ``ss``, ``tt`` and ``ff``), resolved on the routed partition with the port drivers kept
    * - ``eggplant_fpd.v``, ``vote_tile.v``, ``verifier.v``
@@ -605,12 +606,12 @@ ECO hierarchy
 =============
 
 The suppression ECO widens the tiles' peak suppression to two distance bins on the routed tile database (``runs/vote_tile_eco.rst``).
-On release 1.3's tile it changed 1,459 instances (1,130 added, 253 removed, 37 resized and 39 moved), 3.80% of the tile's 38,430 placed cells with its 380 spares, and kept the tile's outline, pins, pin order, SRAMs and spare cells (run 135).
+On the tile it changed 1,459 instances (1,130 added, 253 removed, 37 resized and 39 moved), 3.80% of the tile's 38,430 placed cells with its 380 spares, and kept the tile's outline, pins, pin order, SRAMs and spare cells (run 153).
 ``make handoff HANDOFF=eco`` writes the same views into ``build/handoff/eco/``, with the ECO tile's views in every model, netlist and SPEF.
 Its GDS is the top's own layout merged again with the ECO tile's layout by ``make eco-top-gds``.
 On built databases it took about 90 s, half of it in the GDS merge.
 
 The top's own layout is the frozen one, so the abstract and the constraints are the same as in the frozen hierarchy.
-The ECO tile adds about 9.5 ps to the ``clk`` latency at SS (579.0 ps against 569.5 ps).
-Flat timing, the scan shift and the four-state run pass on the ECO hierarchy on the layouts of runs 127 to 132. The state of the ECO's sign-off runs is in the README.
+The ECO tile adds about 9.5 ps to the ``clk`` latency at SS (539.6 ps against 530.1 ps).
+Flat timing, the scan shift and the four-state run pass on the ECO hierarchy on the layouts of runs 131, 145 and 146. The state of the ECO's sign-off runs is in the README.
 The ECO shortens chain 0 of each tile from 3,664 to 3,654 flops and keeps every chain's inversion, so patterns must be written again for it.

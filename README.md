@@ -11,16 +11,15 @@ candidate record per L.
 The design is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) in three levels: the top
 `eggplant_fpd`, four instances of the hardened partition `vote_tile` and one hardened `verifier`, with
 40 SRAMs. Release 1.0 is commit `45557fb`, release 1.1 commit `986ac1d` and release 1.2 commit
-`97a2a1d`. Release 1.3 repairs four functions that failing tests found after RTL freeze (the register
-port under a core reset, the line table's words, and the module period of small and of thin diagonal
-symbols), derates the memories' setup and hold checks as the partitions' constraints state, measures
-the SLVT share on the delivered netlists, and lays out every level again (`runs/release_1_3.rst`).
-Its second layouts take the partitions' cores fixed at RTL freeze, build the tile's clock tree
-without reading the data paths and clock the ECO's new registers from their nearest leaves. They were
-built stage by stage in one build folder (runs 127 to 132), not from an empty folder, and judged by
-whole sign-off runs (runs 133 to 139). The tile, the verifier and the ECO tile are signed off
-(SIGNOFF PASS). Both tops pass every check but mutants, which stay open on the `tool:` rows of earlier
-releases (SIGNOFF OPEN), so the chip is not signed off.
+`97a2a1d`, and release 1.3 commit `5665d82` (`runs/release_1_3.rst`). Release 1.4 changes the
+verifier's period rule after RTL freeze, so that thin symbols at 45 degrees are sized at every
+placement of the design review's case (`runs/release_1_4.rst`). The tile does not change. The release
+build is one call of `make -k -j4 signoff` from an empty folder at commit `91b7294` (runs 151 to 155):
+it laid out every level from the committed files, with the same final figures as the stage-by-stage
+layouts of runs 127 (tile), 131 (ECO tile), 145 (verifier) and 146 (top), and judged each level by a
+whole sign-off run. The tile, the verifier and the ECO tile are signed off (SIGNOFF PASS). Both tops
+pass every check but mutants, which stay open on the `tool:` rows of earlier releases (SIGNOFF OPEN),
+so the chip is not signed off.
 
 ![Top-level layout](runs/eggplant_fpd_final.png)
 
@@ -28,37 +27,37 @@ The die is an L whose notch, the northeast quarter of the bounding box, holds th
 The four tiles stand in a row over a band of top logic along the south edge, and the verifier sits
 above tiles 0 and 1.
 
-## Targets and results of release 1.3
+## Targets and results of release 1.4
 
-"Tile", "verifier", "ECO tile", "top" and "ECO top" are the whole sign-off runs 134, 133, 135, 138 and
-139 on the layouts of runs 127, 128, 131 and 132. Power and IR drop rest on the SRAMs' typical-only
+"Tile", "verifier", "ECO tile", "top" and "ECO top" are the whole sign-off runs 151, 152, 153, 154 and
+155 of the release build; "flat" is `make flat-timing` in the same build. Power and IR drop rest on the SRAMs' typical-only
 views and stated power, so they are estimates. The project's own goals are marked.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps setup uncertainty, memories' access and checks derated 10% | slack >= 0 | tile +19.4 ps, verifier +40.8 ps, ECO tile +10.7 ps, top +57.4 ps, ECO top +57.4 ps; flat: +15.1 ps, with the ECO tile +5.9 ps | 133 to 139, `make flat-timing` |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +6.3 ps, verifier +4.1 ps, ECO tile +6.3 ps, top +3.2 ps, ECO top +3.5 ps; flat: +3.2 ps, with the ECO tile +3.3 ps | 133 to 139, `make flat-timing` |
-| Sustained edge rate, slower pass, all edges in one tile | <= 3.0 cycles per edge | 3.000 | 138 (bench) |
-| Static IR drop | 2% per partition, 1% top, 3% per rail | top 0.70%, tile 0.28%, verifier 0.29%; stacked 0.98% over a tile and over the verifier, also with the ECO tile | 133 to 139, `make ir-budget` |
-| SLVT share, final netlists | <= 28% of cells | tile 5.80%, verifier 4.88%, top 7.81%, chip 5.80%; ECO tile 6.86%, chip with it 6.55% | 132 (`make slvt-final`, `make eco-slvt-final`) |
-| Changed instances of the ECO | < 5% of the tile's cells | 3.80% of the tile's 38,430 placed cells | 135 |
-| Coverage | 90% lines and branches | passed at every level | 133 to 139 |
-| Mutants | 26 of 30, 14 of 20 in control | tile, verifier and ECO tile passed; both tops 25 of 30 (19 of 20 in control), open on the `tool:` rows, the five survivors proved unreachable by `make formal` | 133 to 139 |
-| Workload power (own goal) | release 1.1's figures | tile 25.617 mW against 25.625 mW, verifier 34.658 against 34.889 mW, ECO tile 25.625 against 25.666 mW, top 145.82 mW against 145.992 mW, ECO top 145.85 mW against 146.154 mW | 133 to 139 |
-| Partitions' clock gap at FF and SS | budgets hold at FF | FF: tiles -4.0 to -3.3 ps, verifier -0.1 ps; SS: tiles +13.5 to +20.6 ps, verifier -3.2 ps | 132 |
-| Earliest register-driven input change after the reference clock at FF | budget + 5 ps (25 and 40 ps) | tiles 35.1 ps (tile 2) and more, verifier 45.0 ps | 132 |
-| Hold buffers (own goal) | top <= 450, chip <= 1,500 | top 116 met; chip 1,800 missed, with four tiles of 276 and the verifier's 580 (release 1.2: 150 and 402) | 132 (`make cell-counts`) |
-| Spare cells | 1% of placed cells, reach | tile 380 (21.1 um), verifier 437 (23.2 um), top 323 (17 groups within 53.0 um along the axes) | 127, 128, 132 |
+| Core clock at SS, 5% OCV, 30 ps setup uncertainty, memories' access and checks derated 10% | slack >= 0 | tile +19.4 ps, verifier +33.8 ps, ECO tile +10.7 ps, top +51.0 ps, ECO top +51.0 ps; flat: +15.1 ps, with the ECO tile +5.9 ps | 151 to 155, `make flat-timing` |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +6.3 ps, verifier +2.0 ps, ECO tile +6.3 ps, top +2.6 ps, ECO top +2.6 ps; flat: +2.5 ps, with the ECO tile +2.5 ps | 151 to 155, `make flat-timing` |
+| Sustained edge rate, slower pass, all edges in one tile | <= 3.0 cycles per edge | 3.000 | 154 (bench) |
+| Static IR drop | 2% per partition, 1% top, 3% per rail | top 0.70%, tile 0.28%, verifier 0.43%; stacked 0.98% over a tile and 1.12% over the verifier, also with the ECO tile | 151 to 155, `make ir-budget` |
+| SLVT share, final netlists | <= 28% of cells | tile 5.80%, verifier 8.24%, top 5.56%, chip 6.28%; ECO tile 6.86%, chip with it 7.02% | release build (`make slvt-final`, `make eco-slvt-final`) |
+| Changed instances of the ECO | < 5% of the tile's cells | 3.80% of the tile's 38,430 placed cells | 153 |
+| Coverage | 90% lines and branches | passed at every level | 151 to 155 |
+| Mutants | 26 of 30, 14 of 20 in control | tile, verifier (27 of 30, 15 of 20 in control) and ECO tile passed; both tops 25 of 30 (19 of 20 in control), open on the `tool:` rows. The top's five survivors are proved unreachable by `make formal`; of the ECO top's, four are, and the fifth, a tile bank's saturating count, is reachable, missed by the project's bench and caught by the tile's unit benches | 151 to 155 |
+| Workload power (own goal) | release 1.1's figures | tile 25.617 mW against 25.625 mW, verifier 34.608 against 34.889 mW, ECO tile 25.625 against 25.666 mW, top 145.76 mW against 145.992 mW, ECO top 145.80 mW against 146.154 mW | 151 to 155 |
+| Partitions' clock gap at FF and SS | budgets hold at FF | FF: tiles -3.8 to -0.3 ps, verifier -1.3 ps; SS: tiles +10.7 to +20.1 ps, verifier +1.4 ps | 146 |
+| Earliest register-driven input change after the reference clock at FF | budget + 5 ps (25 and 40 ps) | tiles 31.0 ps (tile 2) and more, verifier 47.8 ps | 146 |
+| Hold buffers (own goal) | top <= 450, chip <= 1,500 | top 97 met; chip 1,887 missed, with four tiles of 276 and the verifier's 686 (release 1.2: 150 and 402) | release build (`make cell-counts`) |
+| Spare cells | 1% of placed cells, reach | tile 380 (21.1 um), verifier 437 (24.5 um), top 323 (17 groups within 52.0 um along the axes) | 127, 145, 146 |
 
 ## Releases compared
 
-| Figure | Release 1.1 | Release 1.2 | Release 1.3 |
-|---|---|---|---|
-| Setup / hold, top | +52.5 / +16.6 ps | +21.9 / +3.3 ps | +57.4 / +3.2 ps (run 138) |
-| Setup / hold, tile and verifier | +16.0 / +12.3, +13.6 / +11.2 ps | +17.5 / +3.9, +31.8 / +4.2 ps | +19.4 / +6.3, +40.8 / +4.1 ps |
-| Workload power: tile, verifier, top with partitions | 25.63, 34.89, 145.99 mW | 25.63, 34.89, 146.08 mW | 25.62, 34.66, 145.82 mW |
-| Hold buffers: tile, verifier, top; chip | 150, 402, 910; 1,912 | 150, 402, 150; 1,152 | 276, 580, 116; 1,800 |
-| Verdicts | tile, verifier, ECO tile PASS; tops open on mutants | the same, the tops also open on their power goals | tile, verifier, ECO tile PASS; tops open on mutants |
+| Figure | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 |
+|---|---|---|---|---|
+| Setup / hold, top | +52.5 / +16.6 ps | +21.9 / +3.3 ps | +57.4 / +3.2 ps (run 138) | +51.0 / +2.6 ps (run 154) |
+| Setup / hold, tile and verifier | +16.0 / +12.3, +13.6 / +11.2 ps | +17.5 / +3.9, +31.8 / +4.2 ps | +19.4 / +6.3, +40.8 / +4.1 ps | +19.4 / +6.3, +33.8 / +2.0 ps |
+| Workload power: tile, verifier, top with partitions | 25.63, 34.89, 145.99 mW | 25.63, 34.89, 146.08 mW | 25.62, 34.66, 145.82 mW | 25.62, 34.61, 145.76 mW |
+| Hold buffers: tile, verifier, top; chip | 150, 402, 910; 1,912 | 150, 402, 150; 1,152 | 276, 580, 116; 1,800 | 276, 686, 97; 1,887 |
+| Verdicts | tile, verifier, ECO tile PASS; tops open on mutants | the same, the tops also open on their power goals | tile, verifier, ECO tile PASS; tops open on mutants | the same as release 1.3 |
 
 ## Status
 
@@ -67,33 +66,32 @@ utilization targets: the tile is 83.754 x 182.520 um, the verifier 134.676 x 182
 L-shaped die has a bounding box of 350.568 x 448.740 um with the northeast quarter as its notch
 (117,985 um2). The floorplan takes the partitions' frozen cores as given. Release 1.3's changes to
 the top's and the verifier's RTL after freeze each come with a testbench run that fails on release
-1.2's RTL (`core_reset` sweeps in `test=reset_core`, `test=line_update`, `test=periods`). The verifier
-synthesizes to 40,109 cells.
+1.2's RTL (`core_reset` sweeps in `test=reset_core`, `test=line_update`, `test=periods`), and release
+1.4's change to the period unit with `test=periods`, whose eight lattice placements of the review's thin
+case fail on release 1.3's RTL. The verifier synthesizes to 40,025 cells.
 
 Open, each with its figure in `signoff/pending`:
 
-- Mutants at the top, with the frozen tile and with the ECO tile (`tool:` rows of earlier releases). Tried again on release 1.3's second layout: the check still counts the five survivors that no input can reach, 25 of 30 caught against a bar of 26.
-- Thin symbols: a thin arm at 45 degrees is not solid at the reset `solid_frac` of 12, and at `solid_frac` 11 the 10 x 10 symbol at 45 degrees sizes right but its period reads 328 sixteenths for 320 (design review rows S7, S8).
+- Mutants at the top, with the frozen tile and with the ECO tile (`tool:` rows of earlier releases). Tried again in the release build (runs 154 and 155): 25 of 30 caught against a bar of 26. The top's five survivors are proved unreachable (`make formal`). The ECO top's draw has four of them and a fifth that an input can reach: the saturating count of a tile bank's forwarded byte (`forward_count`, bit 6 inverted in its all-ones test). It changes a count only where a forwarded byte reaches 191 votes or saturates, and the project's bench misses it; the tile's unit benches catch it (four of five fail on that faulty copy).
+- Thin symbols: a thin arm at 45 degrees is not solid at the reset `solid_frac` of 12. At `solid_frac` 11 the 10 x 10 symbol at 45 degrees with 10 px modules is sized right at all 64 quarter-pixel placements of the design review's case and at 256 eighth-pixel placements of the model's drawing, but its period reads up to a bin long (328 or 336 sixteenths for 320), and `tests/unit/size_sweep.py` sizes 41 of 576 thin symbols at 20 to 60 degrees wrong (design review rows S7, S8).
 
 Missed, and not in the pending list because the sign-off does not judge it: the own goal of 1,500 hold
 buffers in the chip. The partitions' hold buffers rose from release 1.2's 150 and 402 to 276 and 580 in
-release 1.3 (291 in the tile of its first layout), which gives 1,800. Tiles laid out without the
+release 1.3 (291 in the tile of its first layout), and the verifier of release 1.4 has 686, which with
+the top's 97 gives 1,887. Tiles laid out without the
 memories' check derates, the scan enable's limit repairs or the spare move have 289, 298 and 256
 (runs 140 to 142), so no one of these changes is the cause; the cause was not traced. The tile meets
 its power goal by 0.008 mW, and its clock buffer count moves with the placement (175 in run 127, 195
 to 198 in runs 140 to 142), so a new placement of the tile can miss that goal again.
 
-The weak points of release 1.3, among them the partitions' mutant survivors that no test answers yet, are
-listed in `runs/release_1_3.rst`.
+The weak points of release 1.4, among them the mutant survivors that no test of the project's bench
+answers yet, are listed in `runs/release_1_4.rst`.
 
-Not run in release 1.3, and so not claimed:
-
-- A build from an empty folder.
-- CI on the landing commit before it landed. CI (`bash .ci/run`) passed on release 1.3's first commit, `be7ce9d`, in 774 s.
+Not run in release 1.4, and so not claimed: ⟨NOTRUN⟩
 
 The suppression ECO is built on the routed tile by `make eco` (`eco/`, `runs/vote_tile_eco.rst`).
-On release 1.3's tile it changes 3.80% of the tile's 38,430 placed cells, with the outline, pins, pin
-order, every SRAM and every spare cell where the frozen tile has them (run 135).
+On the tile it changes 3.80% of the tile's 38,430 placed cells, with the outline, pins, pin
+order, every SRAM and every spare cell where the frozen tile has them (run 153).
 
 Own checks that stand beside the sign-off: scan shift through every chain (`make scan-sim`),
 the four-state run (`make fourstate`), flat timing (`make flat-timing`), the floorplan targets
@@ -132,6 +130,7 @@ Yices for the proofs, Python 3 with pytest and NumPy, and the sign-off command `
 | `make checks` | utilization, channel widths, SLVT share of the synthesized netlists, channel nets and the floorplan targets |
 | `make slvt-final` | the SLVT share of each level's routed netlist and of the chip (`make eco-slvt-final` with the ECO tile) |
 | `python3 tests/cases/gen_cases.py` | regenerates the test frames and the model's expected outputs |
+| `python3 tests/unit/swing_sample.py --count 16000 --first-seed 1000` | sizes a seeded sample of symbols under the period rule and under a single search with one swing, and lists the symbols that either sizes alone |
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level |
 
 ## Repository
