@@ -148,7 +148,7 @@ The status names the check that passed, or says why the row is still open.
      - high
      - Every crossing of the fall threshold must also move R by a swing (plan, section Autocorrelation and period), so that the ripple neither ends a peak region nor starts one. The first search's swing is 3/16 of R(0). When its p0 lies under lag 32, has no multiple and R is under the threshold at 2 p0 + 2 too, a second search with a swing of R(0) / 4 is made, and its peak stands with a multiple of its own or at twice p0 or beyond. Three attempts missed before the single swing of 3/16: a reset ``fall_frac`` of 5, 6 or 7 sizes these cases but each loses thin symbols that 8 sizes right, and 9 or 10 is worse, because the shoulder's revival reaches the true peak's height. Two-bin sums at every position shift remove periods of 2 and 3 bins. Two-bin sums at one-pixel bins alone size all four cases and 178 of 225 thin symbols against 148, but the review of the sums below shows untilted symbols with modules under 2 px losing their size (row T1), so they are not in the RTL. The single swing of 3/16 sized the second review's case 2 (the 10 x 10 symbol at 45 degrees drawn on the pixel lattice) at 26 of its 64 quarter-pixel placements, and three attempts missed before the second search: a single swing of R(0) / 4 lost clean short periods of low contrast (the 40 x 40 symbol with 1.75 px modules at 5 degrees), a second search whose peak needs a multiple left 41 of 256 placements of the model's drawing wrong, and the second search without the look at 2 p0 + 2 lost a 22 x 22 symbol with 1.95 px modules at 61 degrees.
      - tests/unit (test_r2_thin_thirty_degree_sizes, test_diagonal_at_reset_fall_fraction, test_thin_diagonal_10x10_sizes, test_thin_lattice_review_case_as_given, test_thin_lattice_sizes_at_every_quarter_pixel, test_thin_drawing_sizes_at_every_eighth_pixel, test_review_sides_find_the_true_period, test_look_past_the_window_keeps_a_short_period, the ripple and attempt tests, show_ripple.py, size_sweep.py, swing_sample.py), test=periods (eight lattice placements and the 22 x 22 symbol with 1.95 px modules at 61 degrees among them), verifier_period_tb (thin diagonal, the review's two thin sides, the second search's five cases, periods of 2 and 3 bins)
-     - passed for the four cases, and at ``solid_frac`` 11 for the 10 x 10 symbol at 45 degrees at all 64 quarter-pixel placements of case 2 and all 256 eighth-pixel placements of the model's drawing. Open: the thin diagonal's period reads up to a bin long (328 or 336 sixteenths for 320, a strict expected failure in tests/unit), and size_sweep.py at 5 to 10 px modules and tilts of 20, 30, 45 and 60 degrees with ``solid_frac`` 11 sizes 535 of 576 symbols (526 with the single search of 3/16, none lost). On swing_sample.py's 16,000 symbols from seed 1000 the rule gains 49 sizes over the single search of 3/16 and loses none, and the untilted and slightly tilted sets of size_sweep.py keep their sizes (219 of 264 and 247 of 360 both ways). The second search was chosen on these sets and on case 2, so they are not a fair judge of it.
+     - passed for the four cases, and at ``solid_frac`` 11 for the 10 x 10 symbol at 45 degrees at all 64 quarter-pixel placements of case 2 and all 256 eighth-pixel placements of the model's drawing; the bench checked the 64 placements at the design's ports once, in a copy of the periods set that holds all of them (release 1.4's run record). Open: the thin diagonal's period reads up to a bin long (328 or 336 sixteenths for 320, a strict expected failure in tests/unit), and size_sweep.py at 5 to 10 px modules and tilts of 20, 30, 45 and 60 degrees with ``solid_frac`` 11 sizes 535 of 576 symbols (526 with the single search of 3/16, none lost). On swing_sample.py's 16,000 symbols from seed 1000 the rule gains 49 sizes over the single search of 3/16 and loses none, and the untilted and slightly tilted sets of size_sweep.py keep their sizes (219 of 264 and 247 of 360 both ways). The second search was chosen on these sets and on case 2, so they are not a fair judge of it.
    * - S8
      - A thin arm at 45 degrees holds 0.71 edges per position bin (run x 16 / length = 11.4), under the reset ``solid_frac`` of 12, so no L is found at the reset configuration.
      - medium

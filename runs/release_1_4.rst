@@ -39,6 +39,12 @@ The design review, row S7, gives the attempts that missed: a single swing of R(0
 when the rule changed). On ``tests/unit/swing_sample.py``'s 16,000 symbols from seed 1000 the rule
 gains 49 sizes over release 1.3's single search and loses none.
 
+At the design's ports the bench checked all 64 placements once: in a scratch copy of commit ``fcadf68``
+whose ``tests/cases/gen_cases.py`` lists all 64 in ``THIN_PLACEMENTS``, ``scripts/bench.sh test=periods``
+passed on this release's RTL, with 65 frames sized 10 x 10 against the drawing (the 64 placements and
+the model's own drawing) and periods within a bin of 320, in 22.9 s for its 70 frames. The committed
+periods set keeps eight of the placements, which keeps the bench's runs short.
+
 The verifier synthesizes to 40,025 cells and 10,243 registers (release 1.3: 40,109 and 10,234); the
 period unit's state takes 5 bits.
 
@@ -72,7 +78,8 @@ Run                                Result
 =================================  ===========================================================
 
 The ECO top is release 1.4's top with the ECO tile merged in (``make eco-top``); the ECO tile is
-release 1.3's, on the unchanged tile.
+release 1.3's, on the unchanged tile. No ECO or metal-change script became obsolete with this layout:
+the suppression ECO still runs on the tile, which did not change.
 
 The release build
 -----------------
@@ -148,7 +155,9 @@ Mutant survivors
 Not run, and weak points
 ------------------------
 
-- CI on the landing commit: NOTRUN_CI
+- CI on the landing commit. CI (``bash .ci/run``) passed on ``fcadf68``, which differs from it in
+  documents alone, in a fresh clone with an empty HOME: 8 passed, 0 failed, in 682 s.
+- A release build at the release bars (``SIGNOFF_FLAGS=--release``), and ``make handoff`` in full.
 - The mutant survivors above that the project's bench misses.
 - The own goal of 1,500 hold buffers in the chip, missed (1,887).
 - The tile meets its power goal by 0.008 mW, and the verifier its hold by 2.0 ps at FF.

@@ -87,7 +87,11 @@ to 198 in runs 140 to 142), so a new placement of the tile can miss that goal ag
 The weak points of release 1.4, among them the mutant survivors that no test of the project's bench
 answers yet, are listed in `runs/release_1_4.rst`.
 
-Not run in release 1.4, and so not claimed: ⟨NOTRUN⟩
+Not run in release 1.4, and so not claimed:
+
+- A release build at the release bars (`SIGNOFF_FLAGS=--release`) against the figures that runs 151 to 155 recorded.
+- `make handoff` in full: the release build wrote the timing models and constraints that the own checks read, not the hand-off folder's merged GDS, netlists and SPEF.
+- CI on the landing commit. CI (`bash .ci/run`) passed on `fcadf68`, which differs from it in documents alone, in a fresh clone with an empty HOME: 8 passed, 0 failed, in 682 s.
 
 The suppression ECO is built on the routed tile by `make eco` (`eco/`, `runs/vote_tile_eco.rst`).
 On the tile it changes 3.80% of the tile's 38,430 placed cells, with the outline, pins, pin
@@ -112,7 +116,7 @@ Yices for the proofs, Python 3 with pytest and NumPy, and the sign-off command `
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command (about 19 minutes on this machine's 15 cores): sign-off function checks (lock, design, bench, coverage, mutants), model unit tests, the tile through placement, equivalence of that netlist with the RTL, early sign-off checks of every level, the floorplan and scan targets, and the proofs behind unreachable mutants |
+| `bash .ci/run` | the test command (682 s on this machine's 15 cores at commit `fcadf68`): sign-off function checks (lock, design, bench, coverage, mutants), model unit tests, the tile through placement, equivalence of that netlist with the RTL, early sign-off checks of every level, the floorplan and scan targets, and the proofs behind unreachable mutants |
 | `make place` | synthesis, scan swap, floorplan, power grid and placement of both partitions |
 | `make layout-eggplant_fpd` | every level to its routed database and the merged GDS |
 | `make views` | each partition's abstract, Liberty per corner, netlist and SPEF |
