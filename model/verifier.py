@@ -18,12 +18,13 @@ SYMBOL_SIZES = [(size, size) for size in SQUARE_SIZES] + RECTANGLE_SIZES
 
 @dataclass(frozen=True)
 class Period:
+    """The last multiple that passed and the centroid of its window in sixteenths of a bin."""
     multiple: int
-    lag: int
+    lag16: int
 
     @property
     def q4(self):
-        return (16 * self.lag) // self.multiple
+        return self.lag16 // self.multiple
 
 
 @dataclass(frozen=True)
@@ -82,26 +83,52 @@ def first_peak(correlation, threshold, swing):
     return best
 
 
+def window_half(lag):
+    """Half width of the windows around p0 and its multiples: a quarter of p0 and at least one lag, but no more
+    than keeps p0's own window inside lags 1 to 64, so that its centroid is not pulled off a peak near lag 64."""
+    return min(max(1, lag >> 2), MAX_LAG - lag, lag - 1)
+
+
+def centroid(correlation, threshold, low, high):
+    """Return the centroid of R - thr + 1 over the lags of low..high with R >= thr, rounded to sixteenths, or None."""
+    weight = moment = 0
+    for lag in range(low, high + 1):
+        if correlation[lag] >= threshold:
+            excess = correlation[lag] - threshold + 1
+            weight += excess
+            moment += (lag - low) * excess
+    if weight == 0:
+        return None
+    return 16 * low + (((32 * moment) // weight + 1) >> 1)
+
+
 def refine_period(correlation, threshold, lag):
-    """Return the Period refined through multiples of p0 = lag."""
+    """Return the Period refined through the multiples of p0 = lag.
+
+    The peak of R at a multiple is measured as the centroid of its window and not as its largest lag, since the
+    hits of a thin tilted edge sample R on a comb that splits every peak and can put its largest R a bin off.
+    """
+    half = window_half(lag)
+    lag16 = centroid(correlation, threshold, lag - half, lag + half)
     multiple = 1
     while True:
-        period_q4 = (16 * lag) // multiple
-        next_lag = (16 * lag + period_q4 + 8) >> 4
-        if next_lag + 1 > MAX_LAG:
+        period_q4 = lag16 // multiple
+        centre = (lag16 + period_q4 + 8) >> 4
+        if centre + half > MAX_LAG:
             break
 
         # Stop when the next window would not lie past the current lag, since the loop never ends otherwise
-        if next_lag - 1 <= lag:
+        if centre <= (lag16 + 8) >> 4:
             break
 
-        # Stop past the end of the side, where R in the window has fallen below the threshold
-        best = first_largest(correlation, range(next_lag - 1, next_lag + 2))
-        if correlation[best] < threshold:
+        # Stop past the end of the side, where no R in the window reaches the threshold, and on a window whose
+        # centroid lies within half a period of the last, which is the same peak and not its multiple
+        found = centroid(correlation, threshold, centre - half, centre + half)
+        if found is None or 2 * (found - lag16) <= period_q4:
             break
         multiple += 1
-        lag = best
-    return Period(multiple, lag)
+        lag16 = found
+    return Period(multiple, lag16)
 
 
 def find_period(correlation, fall_frac):
@@ -131,7 +158,7 @@ def find_period(correlation, fall_frac):
 
 def module_count(length, period):
     """Return the Q.4 module count along an arm of length tmax - tmin, which covers length + 1 bins."""
-    return (32 * (length + 1) * period.multiple) // period.lag
+    return (512 * (length + 1) * period.multiple) // period.lag16
 
 
 def snap_size(modules_a, modules_b):

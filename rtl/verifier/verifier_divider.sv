@@ -4,24 +4,26 @@ module verifier_divider (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
-  input  logic [20:0] dividend,
-  input  logic [6:0]  divisor,
+  input  logic        short_dividend,
+  input  logic [24:0] dividend,
+  input  logic [10:0] divisor,
   output logic        done,
-  output logic [20:0] quotient
+  output logic [24:0] quotient
 );
 
   logic        running;
   logic [4:0]  step;
-  logic [20:0] remaining;
-  logic [6:0]  divisor_q;
-  logic [6:0]  remainder;
-  logic [7:0]  trial;
-  logic [7:0]  difference;
+  logic [24:0] remaining;
+  logic [10:0] divisor_q;
+  logic [10:0] remainder;
+  logic [11:0] trial;
+  logic [11:0] difference;
 
   // One quotient bit per cycle, most significant first
-  assign trial = {remainder, remaining[20]};
+  assign trial = {remainder, remaining[24]};
   assign difference = trial - {1'b0, divisor_q};
 
+  // An 11-bit dividend skips the 14 leading steps, whose quotient bits are zero
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -31,10 +33,10 @@ module verifier_divider (
       done <= 1'b0;
       if (start) begin
         running <= 1'b1;
-        step <= 5'd0;
+        step <= short_dividend ? 5'd14 : 5'd0;
       end else if (running) begin
         step <= step + 5'd1;
-        if (step == 5'd20) begin
+        if (step == 5'd24) begin
           running <= 1'b0;
           done <= 1'b1;
         end
@@ -44,18 +46,18 @@ module verifier_divider (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      remaining <= dividend;
+      remaining <= short_dividend ? {dividend[10:0], 14'd0} : dividend;
       divisor_q <= divisor;
-      remainder <= 7'd0;
-      quotient <= 21'd0;
+      remainder <= 11'd0;
+      quotient <= 25'd0;
     end else if (running) begin
-      remaining <= {remaining[19:0], 1'b0};
-      if (!difference[7]) begin
-        remainder <= difference[6:0];
-        quotient <= {quotient[19:0], 1'b1};
+      remaining <= {remaining[23:0], 1'b0};
+      if (!difference[11]) begin
+        remainder <= difference[10:0];
+        quotient <= {quotient[23:0], 1'b1};
       end else begin
-        remainder <= trial[6:0];
-        quotient <= {quotient[19:0], 1'b0};
+        remainder <= trial[10:0];
+        quotient <= {quotient[23:0], 1'b0};
       end
     end
   end

@@ -22,12 +22,15 @@ module verifier_period (
     PERIOD_THRESHOLD,
     PERIOD_SCAN_READ,
     PERIOD_SCAN,
+    PERIOD_LOBE,
+    PERIOD_CENTROID_READ,
+    PERIOD_CENTROID,
+    PERIOD_CENTROID_DIVIDE,
+    PERIOD_CENTROID_END,
     PERIOD_DIVIDE_START,
     PERIOD_DIVIDE,
     PERIOD_STEP,
-    PERIOD_PICK_READ,
-    PERIOD_PICK,
-    PERIOD_PICK_END,
+    PERIOD_REFINE_END,
     PERIOD_CHECK_READ,
     PERIOD_CHECK,
     PERIOD_CHECK_END,
@@ -50,7 +53,6 @@ module verifier_period (
   logic [10:0]   length_q;
   logic [24:0]   value_q;
   logic [6:0]    index;
-  logic [6:0]    pick_last;
   logic [2:0]    bit_count;
   logic [28:0]   threshold_sum;
   logic [24:0]   threshold;
@@ -67,22 +69,39 @@ module verifier_period (
   logic          region_ended;
   logic [24:0]   best_value;
   logic [6:0]    best_lag;
-  logic          best_empty;
   logic          window_reached;
   logic [6:0]    lag;
   logic [6:0]    multiple;
   logic [10:0]   period_q4;
   logic          wide;
   logic [6:0]    first_lag;
+  logic [10:0]   first_lag16;
   logic          beyond_first;
-  logic [7:0]    next_lag;
   logic [16:0]   length_product;
 
+  logic          lobe;
+  logic [4:0]    half;
+  logic [6:0]    lobe_half;
+  logic [6:0]    lobe_clipped;
+  logic [6:0]    window_low;
+  logic [7:0]    centre;
+  logic [10:0]   lag16;
+  logic [10:0]   found16;
+  logic [12:0]   advance;
+  logic [30:0]   weight;
+  logic [35:0]   moment;
+  logic [36:0]   remainder;
+  logic [37:0]   remainder_less;
+  logic [10:0]   offset32;
+  logic [3:0]    offset_bits;
+  logic [24:0]   excess;
+
   logic          divide_start;
-  logic [20:0]   divide_dividend;
-  logic [6:0]    divide_divisor;
+  logic          divide_short;
+  logic [24:0]   divide_dividend;
+  logic [10:0]   divide_divisor;
   logic          divide_done;
-  logic [20:0]   quotient;
+  logic [24:0]   quotient;
 
   assign lag_index = index;
   assign threshold = threshold_sum[28:4];
@@ -93,8 +112,27 @@ module verifier_period (
   assign fallen = below && value_q <= fall_limit;
   assign risen = !below && {1'b0, value_q} >= valley_rise;
   assign region_ended = below && !best_less[25] && value_q <= best_less[24:0];
-  assign next_lag = 8'(({1'b0, lag, 4'd0} + {1'b0, period_q4} + 12'd8) >> 4);
   assign beyond_first = {1'b0, lag} >= {first_lag, 1'b0};
+
+  // Window half width: p0 / 4 and at least 1, but no wider than keeps p0's own window in lags 1 to 64
+  always_comb begin
+    lobe_half = (lag[6:2] == 5'd0) ? 7'd1 : {2'd0, lag[6:2]};
+    lobe_clipped = lobe_half;
+    if (lobe_clipped > 7'd64 - lag) begin
+      lobe_clipped = 7'd64 - lag;
+    end
+    if (lobe_clipped > lag - 7'd1) begin
+      lobe_clipped = lag - 7'd1;
+    end
+  end
+
+  // Next multiple near L + P, and the centroid's move past L
+  assign centre = 8'(({1'b0, lag16} + {1'b0, period_q4} + 12'd8) >> 4);
+  assign advance = {1'b0, found16, 1'b0} - {1'b0, lag16, 1'b0} - {2'd0, period_q4};
+
+  // Centroid weight R - thr + 1, and one step of the centroid's division
+  assign excess = value_q - threshold + 25'd1;
+  assign remainder_less = {1'b0, remainder} - {2'd0, weight, 5'd0};
 
   always_ff @(posedge clk) begin
     value_q <= lag_value;
@@ -198,9 +236,8 @@ module verifier_period (
             end
             default: begin
               if (region_ended) begin
-                state <= PERIOD_DIVIDE_START;
+                state <= PERIOD_LOBE;
                 lag <= best_lag;
-                multiple <= 7'd1;
               end else if (value_q > best_value) begin
                 best_value <= value_q;
                 best_lag <= index;
@@ -209,13 +246,11 @@ module verifier_period (
           endcase
           if (index == 7'd64) begin
             if (phase == SCAN_REGION) begin
-              state <= PERIOD_DIVIDE_START;
+              state <= PERIOD_LOBE;
               lag <= (!below && value_q > best_value) ? index : best_lag;
-              multiple <= 7'd1;
             end else if (phase == SCAN_RISE && risen) begin
-              state <= PERIOD_DIVIDE_START;
+              state <= PERIOD_LOBE;
               lag <= index;
-              multiple <= 7'd1;
             end else if (wide) begin
               state <= PERIOD_KEEP_FIRST;
             end else begin
@@ -224,12 +259,83 @@ module verifier_period (
           end
         end
 
+        // Window around p0, clipped on both sides to stay in lags 1 to 64
+        PERIOD_LOBE: begin
+          state <= PERIOD_CENTROID_READ;
+          lobe <= 1'b1;
+          multiple <= 7'd1;
+          half <= 5'(lobe_clipped);
+          index <= lag + lobe_clipped;
+          window_low <= lag - lobe_clipped;
+          weight <= 31'd0;
+          moment <= 36'd0;
+        end
+
+        // Centroid of R - thr + 1 over the window's lags with R >= thr, read from the top lag down. Each lag adds
+        // the weight above it to the moment, so that the moment is the sum of (l - low) times each weight.
+        PERIOD_CENTROID_READ: begin
+          state <= PERIOD_CENTROID;
+        end
+        PERIOD_CENTROID: begin
+          moment <= moment + {5'd0, weight};
+          if (!below) begin
+            weight <= weight + {6'd0, excess};
+          end
+          if (index == window_low) begin
+            state <= PERIOD_CENTROID_DIVIDE;
+            offset_bits <= 4'd0;
+          end else begin
+            state <= PERIOD_CENTROID_READ;
+            index <= index - 7'd1;
+          end
+        end
+
+        // floor(32 moment / weight) in 11 steps, since the offset of the centroid is at most 32 lags
+        PERIOD_CENTROID_DIVIDE: begin
+          if (offset_bits == 4'd0) begin
+            remainder <= {1'b0, moment};
+            offset32 <= 11'd0;
+            offset_bits <= 4'd1;
+            if (weight == 31'd0) begin
+              state <= PERIOD_REFINE_END;
+            end
+          end else begin
+            if (!remainder_less[37]) begin
+              remainder <= {remainder_less[35:0], 1'b0};
+              offset32 <= {offset32[9:0], 1'b1};
+            end else begin
+              remainder <= {remainder[35:0], 1'b0};
+              offset32 <= {offset32[9:0], 1'b0};
+            end
+            offset_bits <= offset_bits + 4'd1;
+            if (offset_bits == 4'd11) begin
+              state <= PERIOD_CENTROID_END;
+            end
+          end
+        end
+
+        // Round to sixteenths. p0's window sets L; a multiple's window is taken when its centroid lies more than
+        // half a period past L, since nearer it is the same peak.
+        PERIOD_CENTROID_END: begin
+          lobe <= 1'b0;
+          if (lobe) begin
+            state <= PERIOD_DIVIDE_START;
+            lag16 <= {window_low, 4'd0} + 11'(({1'b0, offset32} + 12'd1) >> 1);
+          end else begin
+            state <= PERIOD_STEP;
+            found16 <= {window_low, 4'd0} + 11'(({1'b0, offset32} + 12'd1) >> 1);
+            window_reached <= 1'b1;
+          end
+        end
+
         // P16 = floor(16 L / m)
         PERIOD_DIVIDE_START: begin
           state <= PERIOD_DIVIDE;
           divide_start <= 1'b1;
-          divide_dividend <= {10'd0, lag, 4'd0};
-          divide_divisor <= multiple;
+          divide_short <= 1'b1;
+          divide_dividend <= {14'd0, lag16};
+          divide_divisor <= {4'd0, multiple};
+          window_reached <= 1'b0;
         end
         PERIOD_DIVIDE: begin
           if (divide_done) begin
@@ -238,67 +344,43 @@ module verifier_period (
           end
         end
 
-        // Next multiple near L + P; stop past lag 64, or when the window would not move past L
+        // Take a passed window, or place the next one near L + P. Stop past lag 64, or when the window would not
+        // move past L.
         PERIOD_STEP: begin
-          if (next_lag >= 8'd64 || next_lag <= {1'b0, lag} + 8'd1) begin
-            if (wide && multiple == 7'd1 && !beyond_first) begin
-              state <= PERIOD_KEEP_FIRST;
-            end else begin
-              state <= PERIOD_COUNT_MULTIPLY;
-              has_period <= 1'b1;
-              period <= period_q4;
-              length_product <= 17'd0;
-              bit_count <= 3'd0;
-            end
-          end else begin
-            state <= PERIOD_PICK_READ;
-            index <= 7'(next_lag - 8'd1);
-            pick_last <= 7'(next_lag + 8'd1);
-            best_empty <= 1'b1;
-            window_reached <= 1'b0;
-          end
-        end
-        PERIOD_PICK_READ: begin
-          state <= PERIOD_PICK;
-        end
-
-        // Largest R of the window, and whether any R of it reaches the threshold
-        PERIOD_PICK: begin
-          if (best_empty || value_q > best_value) begin
-            best_value <= value_q;
-            best_lag <= index;
-          end
-          best_empty <= 1'b0;
-          window_reached <= window_reached || !below;
-          if (index == pick_last) begin
-            state <= PERIOD_PICK_END;
-          end else begin
-            state <= PERIOD_PICK_READ;
-            index <= index + 7'd1;
-          end
-        end
-
-        // Take the window's lag, or stop with the last L and m when its largest R is below the threshold.
-        // The threshold test waits a cycle here so that its compare drives one flop and not the state.
-        // When the first search's p0 has no multiple (m = 1), look just past the window, then search again
-        // with the wide swing; the wide search's peak stands only with a multiple or at twice the first p0
-        // or beyond.
-        PERIOD_PICK_END: begin
           if (window_reached) begin
-            state <= PERIOD_DIVIDE_START;
-            multiple <= multiple + 7'd1;
-            lag <= best_lag;
-          end else if (!wide && multiple == 7'd1) begin
-            state <= PERIOD_CHECK_READ;
-            index <= 7'({lag, 1'b0} + 8'd2);
-          end else if (wide && multiple == 7'd1 && !beyond_first) begin
-            state <= PERIOD_KEEP_FIRST;
+            if (advance[12] || advance == 13'd0) begin
+              state <= PERIOD_REFINE_END;
+            end else begin
+              state <= PERIOD_DIVIDE_START;
+              multiple <= multiple + 7'd1;
+              lag16 <= found16;
+            end
+          end else if (centre + {3'd0, half} > 8'd64 || centre <= 8'(({1'b0, lag16} + 12'd8) >> 4)) begin
+            state <= PERIOD_REFINE_END;
           end else begin
+            state <= PERIOD_CENTROID_READ;
+            index <= 7'(centre + {3'd0, half});
+            window_low <= 7'(centre - {3'd0, half});
+            weight <= 31'd0;
+            moment <= 36'd0;
+          end
+        end
+
+        // With a multiple the period stands. When the first search's p0 has none, look at 2 p0 + 2, just past the
+        // first window, and search again with the wide swing; the wide search's peak stands only with a multiple
+        // or at twice the first p0 or beyond.
+        PERIOD_REFINE_END: begin
+          if (multiple != 7'd1 || (!wide && lag >= 7'd32) || (wide && beyond_first)) begin
             state <= PERIOD_COUNT_MULTIPLY;
             has_period <= 1'b1;
             period <= period_q4;
             length_product <= 17'd0;
             bit_count <= 3'd0;
+          end else if (!wide) begin
+            state <= PERIOD_CHECK_READ;
+            index <= 7'({lag, 1'b0} + 8'd2);
+          end else begin
+            state <= PERIOD_KEEP_FIRST;
           end
         end
 
@@ -323,21 +405,22 @@ module verifier_period (
             index <= 7'd0;
             wide <= 1'b1;
             first_lag <= lag;
+            first_lag16 <= lag16;
           end
         end
 
-        // The first search's p0 with m = 1
+        // The first search's result, M = 1 and L at its centroid
         PERIOD_KEEP_FIRST: begin
           state <= PERIOD_COUNT_MULTIPLY;
-          lag <= first_lag;
+          lag16 <= first_lag16;
           multiple <= 7'd1;
           has_period <= 1'b1;
-          period <= {first_lag, 4'd0};
+          period <= first_lag16;
           length_product <= 17'd0;
           bit_count <= 3'd0;
         end
 
-        // Module count floor(32 (len + 1) M / LM), saturated for the size search
+        // Module count floor(512 (len + 1) M / L16), saturated for the size search
         PERIOD_COUNT_MULTIPLY: begin
           if (multiple[bit_count]) begin
             length_product <= length_product + ({6'd0, length_q} << bit_count);
@@ -350,13 +433,14 @@ module verifier_period (
         PERIOD_COUNT_START: begin
           state <= PERIOD_COUNT_DIVIDE;
           divide_start <= 1'b1;
-          divide_dividend <= {length_product[15:0], 5'd0};
-          divide_divisor <= lag;
+          divide_short <= 1'b0;
+          divide_dividend <= {length_product[15:0], 9'd0};
+          divide_divisor <= lag16;
         end
         PERIOD_COUNT_DIVIDE: begin
           if (divide_done) begin
             state <= PERIOD_FINISH;
-            module_count <= (quotient > 21'd4095) ? 12'd4095 : quotient[11:0];
+            module_count <= (quotient > 25'd4095) ? 12'd4095 : quotient[11:0];
           end
         end
 
@@ -375,8 +459,9 @@ module verifier_period (
   verifier_divider u_divider (
     .clk      (clk),
     .rst_n    (rst_n),
-    .start    (divide_start),
-    .dividend (divide_dividend),
+    .start          (divide_start),
+    .short_dividend (divide_short),
+    .dividend       (divide_dividend),
     .divisor  (divide_divisor),
     .done     (divide_done),
     .quotient (quotient)
