@@ -8,6 +8,7 @@ from .records import Candidate
 LINES = 32
 MAX_CANDIDATES = 8
 MAX_LAG = 64
+MAX_MULTIPLE = 31
 HIST_MAX = 255
 
 SQUARE_SIZES = [10, 12, 14, 16, 18, 20, 22, 24, 26, 32, 36, 40, 44, 48, 52, 64, 72, 80, 88, 96, 104, 120, 132, 144]
@@ -111,7 +112,7 @@ def refine_period(correlation, threshold, lag):
     half = window_half(lag)
     lag16 = centroid(correlation, threshold, lag - half, lag + half)
     multiple = 1
-    while True:
+    while multiple < MAX_MULTIPLE:
         period_q4 = lag16 // multiple
         centre = (lag16 + period_q4 + 8) >> 4
         if centre + half > MAX_LAG:

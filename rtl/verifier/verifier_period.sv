@@ -344,8 +344,8 @@ module verifier_period (
           end
         end
 
-        // Take a passed window, or place the next one near L + P. Stop past lag 64, or when the window would not
-        // move past L.
+        // Take a passed window, or place the next one near L + P. Stop at M = 31, past lag 64, or when the window
+        // would not move past L.
         PERIOD_STEP: begin
           if (window_reached) begin
             if (advance[12] || advance == 13'd0) begin
@@ -355,7 +355,8 @@ module verifier_period (
               multiple <= multiple + 7'd1;
               lag16 <= found16;
             end
-          end else if (centre + {3'd0, half} > 8'd64 || centre <= 8'(({1'b0, lag16} + 12'd8) >> 4)) begin
+          end else if (multiple == 7'd31 || centre + {3'd0, half} > 8'd64
+                       || centre <= 8'(({1'b0, lag16} + 12'd8) >> 4)) begin
             state <= PERIOD_REFINE_END;
           end else begin
             state <= PERIOD_CENTROID_READ;
