@@ -60,11 +60,12 @@ def wide_swing(correlation):
     return correlation[0] >> 2
 
 
-def first_peak(correlation, threshold, swing):
-    """Return p0, the first largest R of the first peak region, or None.
+def peak_regions(correlation, threshold, swing):
+    """Yield p0 of each peak region in lag order: the first largest R of the region.
 
-    A fall, a rise and the end of the region count only where R moves by the swing or more, so that the
-    pixel ripple of thin tilted edges around the threshold neither ends a region nor starts one.
+    A fall, a rise and the end of a region count only where R moves by the swing or more, so that the pixel
+    ripple of thin tilted edges around the threshold neither ends a region nor starts one. The lag that ends a
+    region is also the fall before the next one.
     """
     valley = best = None
     for lag in range(1, MAX_LAG + 1):
@@ -78,16 +79,23 @@ def first_peak(correlation, threshold, swing):
             valley = min(valley, value)
         else:
             if value < threshold and value + swing <= correlation[best]:
-                return best
-            if value > correlation[best]:
+                yield best
+                valley, best = value, None
+            elif value > correlation[best]:
                 best = lag
-    return best
+    if best is not None:
+        yield best
+
+
+def first_peak(correlation, threshold, swing):
+    """Return p0 of the first peak region, or None."""
+    return next(peak_regions(correlation, threshold, swing), None)
 
 
 def window_half(lag):
-    """Half width of the windows around p0 and its multiples: a quarter of p0 and at least one lag, but no more
-    than keeps p0's own window inside lags 1 to 64, so that its centroid is not pulled off a peak near lag 64."""
-    return min(max(1, lag >> 2), MAX_LAG - lag, lag - 1)
+    """Half width of the windows around p0 and its multiples: 3/8 of p0 and at least one lag, but no more than
+    keeps p0's own window inside lags 1 to 64, so that its centroid is not pulled off a peak near lag 64."""
+    return min(max(1, (3 * lag) >> 3), MAX_LAG - lag, lag - 1)
 
 
 def centroid(correlation, threshold, low, high):
@@ -135,11 +143,13 @@ def refine_period(correlation, threshold, lag):
 def find_period(correlation, fall_frac):
     """Return the refined Period of a dashed side, or None.
 
-    The first search uses the narrow swing. When its p0 lies under lag 32 and R at its first multiple stays
-    under the threshold (M = 1), and also at 2 p0 + 2, just past that window, p0 may be the ripple of a thin
-    tilted edge, and a second search with the wide swing, which steps over that ripple, is made. Its peak
-    replaces p0 when a multiple confirms it (M >= 2) or when it lies at twice p0 or beyond; otherwise, and
-    when it finds no peak, p0 stands.
+    The first search uses the narrow swing. When its p0 lies under lag 32 and has no multiple (M = 1), and R
+    also stays under the threshold at 2 p0 + 2, just past the first window, p0 may be the ripple of a thin
+    tilted edge, and the wide swing, which steps over that ripple, searches again. The wide search's first peak
+    replaces p0 when a multiple confirms it (M >= 2) or when it lies at twice p0 or beyond. When it does not and
+    R(1) reaches the wide swing, as it does where dark modules hold many hits and not where a short period's
+    modules hold one or two, the later peaks of the wide search are tried in turn and the first with a
+    multiple replaces p0. Otherwise p0 stands.
     """
     threshold = (correlation[0] * fall_frac) >> 4
     lag = first_peak(correlation, threshold, narrow_swing(correlation))
@@ -148,12 +158,13 @@ def find_period(correlation, fall_frac):
     period = refine_period(correlation, threshold, lag)
     if period.multiple > 1 or 2 * lag >= MAX_LAG or correlation[2 * lag + 2] >= threshold:
         return period
-    wide_lag = first_peak(correlation, threshold, wide_swing(correlation))
-    if wide_lag is None:
-        return period
-    wide_period = refine_period(correlation, threshold, wide_lag)
-    if wide_period.multiple > 1 or wide_lag >= 2 * lag:
-        return wide_period
+    swing = wide_swing(correlation)
+    for index, wide_lag in enumerate(peak_regions(correlation, threshold, swing)):
+        wide_period = refine_period(correlation, threshold, wide_lag)
+        if wide_period.multiple > 1 or (index == 0 and wide_lag >= 2 * lag):
+            return wide_period
+        if correlation[1] < swing:
+            break
     return period
 
 

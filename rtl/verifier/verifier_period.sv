@@ -80,6 +80,11 @@ module verifier_period (
   logic [16:0]   length_product;
 
   logic          lobe;
+  logic [6:0]    region_end;
+  logic          region_closed;
+  logic          later_region;
+  logic          ripple_reach;
+  logic [7:0]    lag_three;
   logic [4:0]    half;
   logic [6:0]    lobe_half;
   logic [6:0]    lobe_clipped;
@@ -89,9 +94,9 @@ module verifier_period (
   logic [10:0]   found16;
   logic [12:0]   advance;
   logic [30:0]   weight;
-  logic [35:0]   moment;
-  logic [36:0]   remainder;
-  logic [37:0]   remainder_less;
+  logic [36:0]   moment;
+  logic [37:0]   remainder;
+  logic [38:0]   remainder_less;
   logic [10:0]   offset32;
   logic [3:0]    offset_bits;
   logic [24:0]   excess;
@@ -114,9 +119,10 @@ module verifier_period (
   assign region_ended = below && !best_less[25] && value_q <= best_less[24:0];
   assign beyond_first = {1'b0, lag} >= {first_lag, 1'b0};
 
-  // Window half width: p0 / 4 and at least 1, but no wider than keeps p0's own window in lags 1 to 64
+  // Window half width: 3 p0 / 8 and at least 1, but no wider than keeps p0's own window in lags 1 to 64
   always_comb begin
-    lobe_half = (lag[6:2] == 5'd0) ? 7'd1 : {2'd0, lag[6:2]};
+    lag_three = {1'b0, lag} + {lag, 1'b0};
+    lobe_half = (lag_three[7:3] == 5'd0) ? 7'd1 : {2'd0, lag_three[7:3]};
     lobe_clipped = lobe_half;
     if (lobe_clipped > 7'd64 - lag) begin
       lobe_clipped = 7'd64 - lag;
@@ -132,7 +138,7 @@ module verifier_period (
 
   // Centroid weight R - thr + 1, and one step of the centroid's division
   assign excess = value_q - threshold + 25'd1;
-  assign remainder_less = {1'b0, remainder} - {2'd0, weight, 5'd0};
+  assign remainder_less = {1'b0, remainder} - {3'd0, weight, 5'd0};
 
   always_ff @(posedge clk) begin
     value_q <= lag_value;
@@ -221,6 +227,9 @@ module verifier_period (
         PERIOD_SCAN: begin
           state <= PERIOD_SCAN_READ;
           index <= index + 7'd1;
+          if (index == 7'd1) begin
+            ripple_reach <= value_q >= {2'd0, swing};
+          end
           case (phase)
             SCAN_FALL: begin
               if (fallen) begin
@@ -232,12 +241,15 @@ module verifier_period (
                 phase <= SCAN_REGION;
                 best_value <= value_q;
                 best_lag <= index;
+                region_closed <= 1'b0;
               end
             end
             default: begin
               if (region_ended) begin
                 state <= PERIOD_LOBE;
                 lag <= best_lag;
+                region_end <= index;
+                region_closed <= 1'b1;
               end else if (value_q > best_value) begin
                 best_value <= value_q;
                 best_lag <= index;
@@ -277,7 +289,7 @@ module verifier_period (
           state <= PERIOD_CENTROID;
         end
         PERIOD_CENTROID: begin
-          moment <= moment + {5'd0, weight};
+          moment <= moment + {6'd0, weight};
           if (!below) begin
             weight <= weight + {6'd0, excess};
           end
@@ -300,11 +312,11 @@ module verifier_period (
               state <= PERIOD_REFINE_END;
             end
           end else begin
-            if (!remainder_less[37]) begin
-              remainder <= {remainder_less[35:0], 1'b0};
+            if (!remainder_less[38]) begin
+              remainder <= {remainder_less[36:0], 1'b0};
               offset32 <= {offset32[9:0], 1'b1};
             end else begin
-              remainder <= {remainder[35:0], 1'b0};
+              remainder <= {remainder[36:0], 1'b0};
               offset32 <= {offset32[9:0], 1'b0};
             end
             offset_bits <= offset_bits + 4'd1;
@@ -368,10 +380,11 @@ module verifier_period (
         end
 
         // With a multiple the period stands. When the first search's p0 has none, look at 2 p0 + 2, just past the
-        // first window, and search again with the wide swing; the wide search's peak stands only with a multiple
-        // or at twice the first p0 or beyond.
+        // first window, and search again with the wide swing. The wide search's first peak stands with a multiple
+        // or at twice the first p0 or beyond; where R(1) reaches the wide swing, its later peaks are tried in
+        // turn, resuming the scan at the lag that ended the last region, and stand with a multiple.
         PERIOD_REFINE_END: begin
-          if (multiple != 7'd1 || (!wide && lag >= 7'd32) || (wide && beyond_first)) begin
+          if (multiple != 7'd1 || (!wide && lag >= 7'd32) || (wide && !later_region && beyond_first)) begin
             state <= PERIOD_COUNT_MULTIPLY;
             has_period <= 1'b1;
             period <= period_q4;
@@ -380,6 +393,11 @@ module verifier_period (
           end else if (!wide) begin
             state <= PERIOD_CHECK_READ;
             index <= 7'({lag, 1'b0} + 8'd2);
+          end else if (ripple_reach && region_closed) begin
+            state <= PERIOD_SCAN_READ;
+            index <= region_end;
+            phase <= SCAN_FALL;
+            later_region <= 1'b1;
           end else begin
             state <= PERIOD_KEEP_FIRST;
           end
@@ -405,6 +423,7 @@ module verifier_period (
             state <= PERIOD_THRESHOLD_READ;
             index <= 7'd0;
             wide <= 1'b1;
+            later_region <= 1'b0;
             first_lag <= lag;
             first_lag16 <= lag16;
           end
