@@ -32,6 +32,7 @@ from model.pattern import (FinderPattern, LatticePattern, line_edges, noise_edge
                            raster_order)
 from model.tracker import SegmentTracker  # noqa: E402
 from model.verifier import Verifier  # noqa: E402
+from tests.cases.thin_drawing import PERIOD_TOLERANCE, SPLIT_PEAK_SYMBOLS, ThinSymbol  # noqa: E402
 
 CASES = REPOSITORY / "tests" / "cases"
 SCAN_CYCLES = 1200
@@ -520,6 +521,10 @@ def workload_set():
     return cases
 
 
+# The centroid reads the 20x20 symbol's short dashed side as 62 sixteenths for the drawn 64
+SHORT_SIDE_TOLERANCE = 2
+
+
 def periods_set():
     """Symbols centred on the reset centre whose periods and sizes the bench checks against the drawing."""
     cases = []
@@ -527,10 +532,11 @@ def periods_set():
         pattern = FinderPattern(size, size, 2, 0.0, (2048 - size, 2048 + size))
         cases.append(Case(f"short_side_{size}x{size}_m2", f"untilted {size}x{size} with 2-pixel modules at the reset "
                           "configuration: dashed sides of 36 to 48 bins, shorter than lag 64", FrameConfig(),
-                          raster_order(pattern.edges()), symbols=[pattern]))
+                          raster_order(pattern.edges()), symbols=[pattern], period_tolerance=SHORT_SIDE_TOLERANCE))
 
-    # The thin diagonal's hits lie 1.41 bins apart, so the refined lag moves by up to two bins at M = 2 with
-    # the drawing's sub-pixel phase (320, 328 or 336 sixteenths), and the bench allows one bin.
+    # The thin diagonal's hits lie 1.41 bins apart, so the centroids of the split peaks of R move with the
+    # drawing's sub-pixel phase. The periods lie between 304 and 330 sixteenths over the 64 quarter-pixel
+    # lattice placements and the 256 eighth-pixel drawings of this symbol, and the bench allows one bin.
     pattern = FinderPattern(10, 10, 10, 225.0, (2048, 2048 - 50 * math.sqrt(2)))
     cases.append(Case("thin_diagonal_10x10_m10", "10x10 at 45 degrees with 10-pixel modules and thin edges, middle "
                       "on the reset centre, solid_frac 11 for the 0.71 edges per bin of a thin diagonal arm",
@@ -547,15 +553,25 @@ def periods_set():
                           f"({dx}, {dy}) px from the centred drawing, solid_frac 11",
                           FrameConfig(solid_frac=11), pattern.edges(), symbols=[pattern], period_tolerance=16))
 
-    # A first p0 of 3 bins a bin short of the period of 3.9 bins, whose multiple lies at 2 p0 + 2, just
-    # past the first window, so no second search is made
+    # A first p0 of 3 bins a bin short of the period of 3.9 bins. Its window takes in lag 4 and reads 3.31 bins,
+    # so the multiples at lags 8 and 11 pass and no second search is made.
     right, up = FinderPattern(22, 22, 1.95, 61.0, (0, 0)).directions()
     side = 22 * 1.95
     pattern = FinderPattern(22, 22, 1.95, 61.0, (2048.5 - side * (right[0] + up[0]) / 2,
                                                  2048.5 - side * (right[1] + up[1]) / 2))
     cases.append(Case("thin_22x22_m195", "22x22 at 61 degrees with 1.95-pixel modules and thin edges, solid_frac 11: "
-                      "p0 of 3 bins kept by R just past the first window", FrameConfig(solid_frac=11),
+                      "p0 of 3 bins refined through its multiples at lags 8 and 11", FrameConfig(solid_frac=11),
                       raster_order(pattern.edges()), symbols=[pattern], period_tolerance=16))
+
+    # Thin tilted symbols whose hits sample R on a comb that splits its peaks, drawn one hit a major-axis step
+    # with the same records in both passes
+    for size, module, angle in SPLIT_PEAK_SYMBOLS:
+        symbol = ThinSymbol(size, module, angle)
+        cases.append(Case(f"thin_{size}x{size}_m{module}_{angle}deg",
+                          f"{size}x{size} at {angle} degrees with {module}-pixel modules, thin edges one hit a "
+                          "major-axis step, middle on the reset centre, solid_frac 11: split peaks of R",
+                          FrameConfig(solid_frac=11), symbol.edges(), symbols=[symbol],
+                          period_tolerance=PERIOD_TOLERANCE))
     return cases
 
 
@@ -570,6 +586,21 @@ def centred_lattice(size, module, angle, dx, dy):
     side = size * module
     corner = (2048 - side * (right[0] + up[0]) / 2 + dx, 2048 - side * (right[1] + up[1]) / 2 + dy)
     return LatticePattern(size, size, module, angle, corner)
+
+
+def period_misses(case, result):
+    """Return the misses of the drawn period: every candidate at the corner must lie within the tolerance."""
+    symbol = case.symbols[0]
+    drawn = true_period(symbol, case.config)
+    misses = []
+    for index, candidate in enumerate(result.candidates):
+        if candidate.empty or not near(candidate.corner, (round(symbol.corner[0]), round(symbol.corner[1]))):
+            continue
+        for period in (candidate.period_a, candidate.period_b):
+            if abs(period - drawn) > case.period_tolerance:
+                misses.append(f"{case.name}: candidate {index} has period {period}, drawn {drawn} +- "
+                              f"{case.period_tolerance}")
+    return misses
 
 
 def true_period(symbol, config):
@@ -699,6 +730,8 @@ def write_set(root, name, cases, truth=False):
         peaks = sum(len(tile_peaks) for tile_peaks in result.peaks)
         peaks_s2 = sum(len(tile_peaks) for tile_peaks in result_s2.peaks)
         expected, candidate_lines, frame_misses = judge(case, result)
+        if truth:
+            frame_misses += period_misses(case, result)
         status = "ok" if not frame_misses else "MISS"
         print(f"  frame {number} {case.name}: {case.purpose}")
         print(f"    records {len(records)}, peaks {peaks} (SUPPRESS 2: {peaks_s2}), "
@@ -743,7 +776,7 @@ def main():
     for name, title in (("frames", "directed frames"), ("workload", "workload frames (not directed)"),
                         ("small", "small frames (not directed)"), ("periods", "period frames")):
         if misses[name]:
-            print(f"{title}: {len(misses[name])} misses of the true size")
+            print(f"{title}: {len(misses[name])} misses of the true size or the drawn period")
             for miss in misses[name]:
                 print(f"  {miss}")
         else:

@@ -59,8 +59,8 @@ def first_maximum_period(correlation):
     """Period rule of the first plan: first local maximum in lags 2 to 63, else 64."""
     for lag in range(2, MAX_LAG):
         if correlation[lag - 1] < correlation[lag] >= correlation[lag + 1]:
-            return Period(1, lag)
-    return Period(1, MAX_LAG)
+            return Period(1, 16 * lag)
+    return Period(1, 16 * MAX_LAG)
 
 
 def threshold_period(correlation, fall_frac):
@@ -92,7 +92,7 @@ class UnrefinedVerifier(Verifier):
         if period is None:
             return None
         correlation = autocorrelation(self.histograms[line])
-        return Period(1, first_peak(correlation, (correlation[0] * self.config.fall_frac) >> 4,
+        return Period(1, 16 * first_peak(correlation, (correlation[0] * self.config.fall_frac) >> 4,
                                     narrow_swing(correlation)))
 
 
@@ -100,7 +100,7 @@ class OneModuleVerifier(Verifier):
     """Reads the dashed-side period as one module instead of two."""
 
     def modules(self, arm, period):
-        return (16 * self.lines[arm].length * period.multiple) // period.lag
+        return (256 * self.lines[arm].length * period.multiple) // period.lag16
 
 
 class RasterTracker:

@@ -4,6 +4,8 @@ import pytest
 
 from model.verifier import Period, autocorrelation, find_period, module_count, snap_size
 
+from period_bench_values import BENCH, bench_cases, compare
+
 SAMPLES = 8
 
 
@@ -51,32 +53,48 @@ def test_no_period_for_solid_or_empty():
     assert find_period(autocorrelation(solid), 8) is None
 
 
-def test_refinement_stops_when_it_cannot_advance():
-    # Without the stop the window stays at lags 4..6 for ever while the multiple grows
+def test_refinement_stops_on_the_same_peak():
+    # p0 = 2 has its centroid at 2.19 bins, and the next window, 3..5, reads its shoulder at lag 3, which lies
+    # within half a period of it
+    correlation = [100, 10, 90, 60, 0] + [0] * 60
+    assert find_period(correlation, 8) == Period(1, 35)
+
+
+def test_refinement_stops_past_a_region_at_the_threshold():
+    # R holds the threshold over lags 2 to 4: p0's window 1..3 reads 2.375 bins, the next window 4..6 reads
+    # lag 4, and the window 5..7 after it holds no R at the threshold
     correlation = [100, 10, 60, 55, 50, 0] + [0] * 59
-    assert find_period(correlation, 8) == Period(3, 4)
+    assert find_period(correlation, 8) == Period(2, 64)
+
+
+def test_refinement_ends_at_lag_64_on_a_flat_correlation():
+    # Every window from lag 4 on passes, so the multiples run until the next window would end past lag 64
+    correlation = [100, 10, 60, 40] + [60] * 61
+    assert find_period(correlation, 8) == Period(31, 1008)
 
 
 def test_refinement_stops_past_the_end_of_a_short_side():
-    # Ten periods of 4 bins, the dashed side of a 20 x 20 symbol with 2-bin modules
+    # Ten periods of 4 bins, the dashed side of a 20 x 20 symbol with 2-bin modules: R at lag 20 is at the
+    # threshold and R at lag 24 under it
     found = find_period(autocorrelation(dashed_histogram(4, periods=10)), 8)
+    assert found == Period(5, 320)
     assert found.q4 == 64
-    assert found.lag < 40
+    assert found.lag16 < 16 * 40
 
 
 def test_refinement_keeps_multiples_above_the_threshold():
     correlation = [100, 10, 60, 10, 55, 10, 49] + [0] * 58
-    assert find_period(correlation, 8) == Period(2, 4)
+    assert find_period(correlation, 8) == Period(2, 64)
 
 
 def test_module_count_counts_both_end_bins():
     # An arm over bins 0 to 39 has tmax - tmin = 39 and holds 20 modules of 2 bins
-    assert module_count(39, Period(1, 4)) == 16 * 20
-    assert snap_size(module_count(38, Period(1, 4)), module_count(38, Period(1, 4))) == (20, 20)
+    assert module_count(39, Period(1, 64)) == 16 * 20
+    assert snap_size(module_count(38, Period(1, 64)), module_count(38, Period(1, 64))) == (20, 20)
 
 
 def test_module_count_is_two_per_period():
-    assert module_count(191, Period(4, 64)) == 16 * 24
+    assert module_count(191, Period(4, 1024)) == 16 * 24
     assert snap_size(16 * 24, 16 * 24) == (24, 24)
 
 
@@ -90,3 +108,18 @@ def test_snap_table_order_and_ties():
 def test_check_fails_on_a_wrong_period():
     found = find_period(autocorrelation(dashed_histogram(8)), 8)
     assert found.q4 != 16 * 3
+
+
+def test_period_bench_expects_the_model():
+    differences = compare(BENCH.read_text(), bench_cases())
+    for difference in differences:
+        print(difference)
+    assert not differences
+
+
+def test_period_bench_check_finds_a_wrong_value():
+    text = BENCH.read_text()
+    assert 'check_period("thin diagonal", 8, 99, 1\'b1, 328, 156);' in text
+    wrong = text.replace('check_period("thin diagonal", 8, 99, 1\'b1, 328, 156);',
+                         'check_period("thin diagonal", 8, 99, 1\'b1, 320, 160);')
+    assert compare(wrong, bench_cases()) == ["thin diagonal: bench (8, 99, 1, 320, 160), model (8, 99, 1, 328, 156)"]

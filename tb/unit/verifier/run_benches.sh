@@ -7,6 +7,12 @@ unit_setup build/verifier_rtl/unit
 run_bench period verifier_period_tb "PASS verifier_period_tb \([0-9]+ cases\)" "" \
   "rtl/verifier/verifier_period.sv rtl/verifier/verifier_divider.sv
    rtl/verifier/verifier_size_snap.sv tb/unit/verifier/verifier_period_tb.sv"
+# The comparison bench reads sides that the reference model writes into the build folder
+echo "period_model: writing the model's cases"
+python3 tests/cases/period_sides.py "$build/period_sides.txt" --jobs "$threads"
+run_bench period_model verifier_period_model_tb \
+  "PASS verifier_period_model_tb \([0-9]+ sides, at most [0-9]+ cycles a side\)" "+define+SIDES_FILE=$build/period_sides.txt" \
+  "rtl/verifier/verifier_period.sv rtl/verifier/verifier_divider.sv tb/unit/verifier/verifier_period_model_tb.sv"
 run_bench line_table verifier_line_table_tb "bench: PASS" "" \
   "rtl/verifier/verifier_line_table.sv tb/unit/verifier/verifier_line_table_tb.sv"
 # The simulator would unroll the bench's histogram check, 32 lines of 64 words of 8 bins at each of its

@@ -69,6 +69,18 @@ module verifier_period_tb;
     end
   endtask
 
+  // Autocorrelation of a histogram given as one digit a bin, the first at bin first
+  task automatic correlate_digits(input string counts, input int first);
+    int histogram [512];
+    for (int n = 0; n < 512; n++) begin
+      histogram[n] = 0;
+    end
+    for (int n = 0; n < counts.len(); n++) begin
+      histogram[first + n] = int'(counts[n]) - 48;
+    end
+    correlate(histogram);
+  endtask
+
   task automatic check_period(input string name, input int frac, input int length,
                               input bit want_period, input int want_q4, input int want_count);
     int cycles;
@@ -115,9 +127,13 @@ module verifier_period_tb;
   initial begin
     int histogram [512];
     string diagonal;
+    string counts;
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
+
+    // Expected results come from tests/unit/period_bench_values.py, which builds the same R and runs the
+    // reference model
 
     // Clean period of 8 lags: refined to 7 multiples at lag 56
     correlation[0] = 2000;
@@ -155,7 +171,7 @@ module verifier_period_tb;
     end
     check_period("region at 64", 8, 1023, 1'b1, 1024, 512);
 
-    // Refinement window stops moving past L at M = 5, LM = 7
+    // R at the threshold from lag 4 on: every window passes, up to lag 63 at M = 31
     correlation[0] = 100;
     correlation[1] = 10;
     correlation[2] = 60;
@@ -163,7 +179,7 @@ module verifier_period_tb;
     for (int lag = 4; lag <= LAGS; lag++) begin
       correlation[lag] = 60;
     end
-    check_period("window stall", 8, 100, 1'b1, 22, 2308);
+    check_period("flat from lag 4", 8, 100, 1'b1, 32, 1590);
 
     // Saturated counts every 11 bins, sums near the 25-bit range
     for (int n = 0; n < 512; n++) begin
@@ -178,7 +194,8 @@ module verifier_period_tb;
     correlate(histogram);
     check_period("saturated", 12, 1023, 1'b1, 176, 2978);
 
-    // Equal maxima in the region: the first lag wins, and the refinement stops at M = 2, LM = 3
+    // Equal maxima in the region: the first lag is p0, its window 1..3 weighs lags 2 and 3 alike and reads
+    // 2.5 bins, and the next window 4..6 holds no R at the threshold
     correlation[0] = 1000;
     correlation[1] = 100;
     correlation[2] = 600;
@@ -186,7 +203,7 @@ module verifier_period_tb;
     for (int lag = 4; lag <= LAGS; lag++) begin
       correlation[lag] = 100;
     end
-    check_period("tie in region", 8, 77, 1'b1, 24, 1664);
+    check_period("tie in region", 8, 77, 1'b1, 40, 998);
 
     // Short dashed side: ten periods of 4 bins, so R is zero past lag 39
     for (int n = 0; n < 512; n++) begin
@@ -195,7 +212,7 @@ module verifier_period_tb;
     correlate(histogram);
     check_period("short side", 8, 38, 1'b1, 64, 312);
 
-    // Refinement ends where the window falls below the threshold, keeping M = 2, LM = 4
+    // Refinement ends where the window falls below the threshold, keeping M = 2 at lag 4
     correlation[0] = 100;
     for (int lag = 1; lag <= LAGS; lag++) begin
       correlation[lag] = 0;
@@ -208,7 +225,8 @@ module verifier_period_tb;
     correlation[6] = 49;
     check_period("window below", 8, 100, 1'b1, 32, 1616);
 
-    // Thin edge at 45 degrees: hits 1.41 bins apart leave holes inside each 10-bin dark module
+    // Thin edge at 45 degrees: hits 1.41 bins apart leave holes inside each 10-bin dark module, and in the
+    // window of the second multiple, lags 32 to 46, only R(41) reaches the threshold
     diagonal = "1101110110000000000011101101100000000001011011101000000000010111011010000000000110110111";
     for (int n = 0; n < 512; n++) begin
       histogram[n] = 0;
@@ -219,9 +237,10 @@ module verifier_period_tb;
     correlate(histogram);
     check_period("thin diagonal", 8, 99, 1'b1, 328, 156);
 
-    // The design review's thin case on the pixel lattice: the ripple rises 7/36 of R(0) at lag 3 on one
-    // dashed side and dips 6/36 under lag 17 inside the true peak on the other, so the first search's p0
-    // has no multiple and the wide search finds lag 20, whose multiple at lag 41 is confirmed
+    // The design review's thin case on the pixel lattice: the ripple dips 6/36 of R(0) under lag 17 inside the
+    // true peak on one dashed side and rises 7/36 at lag 3 on the other. On the first the window of p0 = 17,
+    // lags 11 to 23, takes in the true peak and its multiple at lag 41 passes. On the second p0 = 3 has no
+    // multiple and the wide search finds lag 20, whose multiple at lag 41 is confirmed.
     diagonal = "110111011010000000000110110111000000000001101110110000000000011101101100000000001011011101";
     for (int n = 0; n < 512; n++) begin
       histogram[n] = 0;
@@ -251,7 +270,8 @@ module verifier_period_tb;
     correlation[3] = 30;
     check_period("wide search finds none", 8, 99, 1'b1, 32, 1600);
 
-    // Its peak at lag 12 has no multiple and lies short of twice the first p0 of 10, which stands
+    // Its peak at lag 12 has no multiple and lies short of twice the first p0 of 10, which stands. The window
+    // of p0, lags 7 to 13, takes in lag 12 as well and reads 11.3 bins.
     for (int lag = 1; lag <= LAGS; lag++) begin
       correlation[lag] = 20;
     end
@@ -259,7 +279,7 @@ module verifier_period_tb;
     correlation[10] = 60;
     correlation[11] = 40;
     correlation[12] = 70;
-    check_period("wide peak short of 2 p0", 8, 99, 1'b1, 160, 320);
+    check_period("wide peak short of 2 p0", 8, 99, 1'b1, 181, 282);
 
     // Its peak at lag 40 lies past twice the first p0 of 3, and stands without a window past lag 64
     for (int lag = 1; lag <= LAGS; lag++) begin
@@ -275,14 +295,15 @@ module verifier_period_tb;
     correlation[8] = 55;
     check_period("R just past the window", 8, 99, 1'b1, 48, 1066);
 
-    // Its peak at lag 35 has no window and lies short of twice the first p0 of 20, which stands
+    // A first p0 of 20 with a peak at lag 35: the window of its multiple, lags 33 to 47, takes in lag 35,
+    // so M = 2 at lag 35 and no second search is made
     for (int lag = 1; lag <= LAGS; lag++) begin
       correlation[lag] = (lag < 19) ? 38 : 30;
     end
     correlation[19] = 40;
     correlation[20] = 60;
     correlation[35] = 70;
-    check_period("wide peak past lag 32, short of 2 p0", 8, 99, 1'b1, 320, 160);
+    check_period("wide peak past lag 32, short of 2 p0", 8, 99, 1'b1, 280, 182);
 
     // Short periods of 3 and 2 bins keep their first peak
     for (int n = 0; n < 512; n++) begin
@@ -295,6 +316,76 @@ module verifier_period_tb;
     end
     correlate(histogram);
     check_period("period 2", 8, 100, 1'b1, 32, 1616);
+
+    // Dashed sides of thin tilted symbols, one hit a major-axis step, whose hits sample R on a comb that splits
+    // its peaks. The histograms are the reference model's for these symbols at solid_frac 11, one digit a bin.
+
+    // 22x22 at 45 degrees with 8 px modules, the dashed side of arm A
+    counts = "101101101000000001011011000000000110110110000000101101110000000001011011000000000110110110";
+    counts = {counts, "000000101101110000000001011011000000000110111010000000101101110000000001011101"};
+    correlate_digits(counts, 174);
+    check_period("thin 22x22 m8 45deg", 8, 175, 1'b1, 256, 352);
+
+    // 16x16 at 45 degrees with 8 px modules, the dashed side of arm A
+    counts = "101110110000000001011101000000000110111010000000101110110000000001011101000000000110111010";
+    counts = {counts, "000000101101110000000001011011"};
+    correlate_digits(counts, 191);
+    check_period("thin 16x16 m8 45deg", 8, 127, 1'b1, 256, 256);
+
+    // 22x22 at 45 degrees with 9 px modules, the dashed side of arm A
+    counts = "110110111000000000101101110100000000011011101000000000010111011000000000101110110100000000";
+    counts = {counts, "101101101100000000011011011000000000010111011000000000101110110100000000011101101000000000"};
+    counts = {counts, "011011011"};
+    correlate_digits(counts, 159);
+    check_period("thin 22x22 m9 45deg", 8, 198, 1'b1, 291, 350);
+
+    // 36x36 at 45 degrees with 9 px modules, the dashed side of arm A
+    counts = "111011011000000000110110111000000000101101110000000000011011101000000000110111011000000000";
+    counts = {counts, "101110110100000000101101101000000000011011011000000000110111011000000000101110110000000000"};
+    counts = {counts, "011101101000000000011011011000000000110110111000000000101101110000000000011011101000000000"};
+    counts = {counts, "110111011000000000110110110100000000101101101"};
+    correlate_digits(counts, 94);
+    check_period("thin 36x36 m9 45deg", 8, 323, 1'b1, 290, 570);
+
+    // 20x20 at 45 degrees with 6 px modules, the dashed side of arm B
+    counts = "101101000000110111000000101101000000110111000000011101000000110111000000011101000000110111";
+    counts = {counts, "0000000111010000001101101"};
+    correlate_digits(counts, 205);
+    check_period("thin 20x20 m6 45deg", 8, 119, 1'b1, 192, 320);
+
+    // 52x52 at 45 degrees with 6 px modules, the dashed side of arm A
+    counts = "101110100000011011000000101101100000011011000000101101100000011011000000101101100000010111";
+    counts = {counts, "000000101101100000010111000000101101100000010111000000101101100000010111000000011101100000"};
+    counts = {counts, "010111000000011101100000010110100000011101000000010110100000011101000000010110100000011011"};
+    counts = {counts, "0000000101101000000110110000000101101"};
+    correlate_digits(counts, 99);
+    check_period("thin 52x52 m6 45deg", 8, 311, 1'b1, 192, 832);
+
+    // 20x20 at 30 degrees with 6 px modules, the dashed side of arm A
+    counts = "111020100000011111000000102011000000011110100000101111000000111020100000101111000000111011";
+    counts = {counts, "000000011110100000102011"};
+    correlate_digits(counts, 199);
+    check_period("thin 20x20 m6 30deg", 8, 119, 1'b1, 192, 320);
+
+    // 22x22 at 30 degrees with 10 px modules, the dashed side of arm A
+    counts = "111110201100000000001011111020000000000011101111110000000000111110201100000000001011111020";
+    counts = {counts, "000000000011101111101000000000111110111100000000001011111020000000000011101111101000000000"};
+    counts = {counts, "111110111100000000001011111011"};
+    correlate_digits(counts, 147);
+    check_period("thin 22x22 m10 30deg", 8, 219, 1'b1, 316, 356);
+
+    // 18x18 at 60 degrees with 10 px modules, the dashed side of arm A
+    counts = "111020111100000000000111102011000000000010111111101000000000111020111100000000000111102011";
+    counts = {counts, "000000000010201111101000000000111020111100000000000111102011000000000010201111101"};
+    correlate_digits(counts, 167);
+    check_period("thin 18x18 m10 60deg", 8, 179, 1'b1, 310, 296);
+
+    // 22x22 at 60 degrees with 10 px modules, the dashed side of arm A
+    counts = "101111102010000000000020111110100000000001111011111000000000101111102010000000000020111110";
+    counts = {counts, "100000000001111011111000000000101111102010000000000020111110100000000001111011111000000000"};
+    counts = {counts, "1011111020100000000000201111101"};
+    correlate_digits(counts, 147);
+    check_period("thin 22x22 m10 60deg", 8, 219, 1'b1, 314, 358);
 
     // Size snap, ties to the first entry in table order
     check_snap(384, 384, 24, 24);
