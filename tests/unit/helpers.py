@@ -8,7 +8,7 @@ from model.frame import run_frame
 from model.pattern import FinderPattern, raster_order
 from model.tracker import Interval
 from model.verifier import (LINES, MAX_LAG, Period, Verifier, autocorrelation, first_largest, first_peak, narrow_swing,
-                            refine_period)
+                            refine_period, wide_swing)
 
 
 def symbol_frame(pattern, **settings):
@@ -142,3 +142,44 @@ def twelve_bit_offsets(x, y, cx, cy):
 
 def diagonal_pattern(size):
     return FinderPattern(size, size, 10, 45.0, (2000, 2150))
+
+
+def largest_lag_refine(correlation, threshold, lag):
+    """Refinement that takes the first largest R of c - 1 .. c + 1 at each multiple instead of a centroid."""
+    multiple = 1
+    while True:
+        period_q4 = (16 * lag) // multiple
+        centre = (16 * lag + period_q4 + 8) >> 4
+        if centre + 1 > MAX_LAG or centre - 1 <= lag:
+            break
+        best = first_largest(correlation, range(centre - 1, centre + 2))
+        if correlation[best] < threshold:
+            break
+        multiple += 1
+        lag = best
+    return Period(multiple, 16 * lag)
+
+
+def largest_lag_period(correlation, fall_frac):
+    """The period rule with largest-lag refinement and the wide search's first peak alone."""
+    threshold = (correlation[0] * fall_frac) >> 4
+    lag = first_peak(correlation, threshold, narrow_swing(correlation))
+    if lag is None:
+        return None
+    period = largest_lag_refine(correlation, threshold, lag)
+    if period.multiple > 1 or 2 * lag >= MAX_LAG or correlation[2 * lag + 2] >= threshold:
+        return period
+    wide_lag = first_peak(correlation, threshold, wide_swing(correlation))
+    if wide_lag is None:
+        return period
+    wide_period = largest_lag_refine(correlation, threshold, wide_lag)
+    return wide_period if wide_period.multiple > 1 or wide_lag >= 2 * lag else period
+
+
+class LargestLagVerifier(Verifier):
+    """Reads each peak of R at its first largest lag, as the period rule did before the centroid."""
+
+    def period(self, line):
+        if line is None:
+            return None
+        return largest_lag_period(autocorrelation(self.histograms[line]), self.config.fall_frac)

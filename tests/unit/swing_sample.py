@@ -17,7 +17,7 @@ from model.frame import run_frame  # noqa: E402
 from model.pattern import FinderPattern, raster_order  # noqa: E402
 from model.verifier import SYMBOL_SIZES, Verifier, autocorrelation, first_peak, refine_period  # noqa: E402
 
-from helpers import corner_candidates  # noqa: E402
+from helpers import LargestLagVerifier, corner_candidates  # noqa: E402
 
 CENTRE = 2048
 LARGEST_SIDE = 1900
@@ -78,8 +78,10 @@ def judge(job):
     pattern = sample_symbol(seed)
     if max(pattern.rows, pattern.cols) * pattern.module > LARGEST_SIDE:
         return seed, None
-    SwingVerifier.numerator = numerator
     edges = raster_order(pattern.edges())
+    if numerator is None:
+        return seed, (sized(pattern, edges, LargestLagVerifier), sized(pattern, edges, Verifier))
+    SwingVerifier.numerator = numerator
     return seed, (sized(pattern, edges, SwingVerifier), sized(pattern, edges, Verifier))
 
 
@@ -88,8 +90,12 @@ def main():
     parser.add_argument("--count", type=int, default=4000)
     parser.add_argument("--first-seed", type=int, default=1000)
     parser.add_argument("--other", type=int, default=3, help="the single search's swing in sixteenths of R(0)")
+    parser.add_argument("--largest-lag", action="store_true",
+                        help="compare with the rule that reads each peak at its first largest lag, not the single search")
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
+    if arguments.largest_lag:
+        arguments.other = None
     jobs = [(seed, arguments.other) for seed in range(arguments.first_seed, arguments.first_seed + arguments.count)]
     with Pool(arguments.jobs) as pool:
         results = pool.map(judge, jobs, chunksize=8)
@@ -103,11 +109,13 @@ def main():
         tally[(other, quarter)] += 1
         if other != quarter:
             changed.append((seed, quarter))
-    print(f"{arguments.count} symbols from seed {arguments.first_seed}, the period rule against one search with a "
-          f"swing of {arguments.other}/16 R(0); {tally['larger than the bins']} skipped as larger than {LARGEST_SIDE} px")
+    other = ("the rule read at each peak's largest lag" if arguments.largest_lag
+             else f"one search with a swing of {arguments.other}/16 R(0)")
+    print(f"{arguments.count} symbols from seed {arguments.first_seed}, the period rule against {other}; "
+          f"{tally['larger than the bins']} skipped as larger than {LARGEST_SIDE} px")
     print(f"  sized right by both: {tally[(True, True)]}, by neither: {tally[(False, False)]}")
-    print(f"  gained (right only under the rule): {tally[(False, True)]}, lost (right only under the single "
-          f"search): {tally[(True, False)]}")
+    print(f"  gained (right only under the rule): {tally[(False, True)]}, lost (right only under the other): "
+          f"{tally[(True, False)]}")
     for seed, quarter in changed:
         pattern = sample_symbol(seed)
         print(f"  {'gained' if quarter else 'lost  '} seed {seed}: {pattern.rows}x{pattern.cols}, "
