@@ -32,7 +32,8 @@ from model.pattern import (FinderPattern, LatticePattern, line_edges, noise_edge
                            raster_order)
 from model.tracker import SegmentTracker  # noqa: E402
 from model.verifier import Verifier  # noqa: E402
-from tests.cases.thin_drawing import PERIOD_TOLERANCE, SPLIT_PEAK_SYMBOLS, ThinSymbol  # noqa: E402
+from tests.cases.thin_drawing import (PERIOD_TOLERANCE, RIPPLE_SYMBOLS, SPLIT_PEAK_SYMBOLS, WIDE_PEAK_SYMBOLS,  # noqa: E402
+                                      ThinSymbol)
 
 CASES = REPOSITORY / "tests" / "cases"
 SCAN_CYCLES = 1200
@@ -572,6 +573,16 @@ def periods_set():
                           "major-axis step, middle on the reset centre, solid_frac 11: split peaks of R",
                           FrameConfig(solid_frac=11), symbol.edges(), symbols=[symbol],
                           period_tolerance=PERIOD_TOLERANCE))
+
+    # Thin symbols whose sides take the wide search's later peak, or its first peak alone at twice p0 or beyond.
+    # Their periods read up to a bin off (304 for 320), so they keep a tolerance of a bin.
+    for size, module, angle in RIPPLE_SYMBOLS + WIDE_PEAK_SYMBOLS:
+        symbol = ThinSymbol(size, module, angle)
+        path = "ripple peak, later wide peak" if (size, module, angle) in RIPPLE_SYMBOLS else "wide peak past 2 p0"
+        cases.append(Case(f"thin_{size}x{size}_m{module}_{angle}deg",
+                          f"{size}x{size} at {angle} degrees with {module}-pixel modules, thin edges one hit a "
+                          f"major-axis step, middle on the reset centre, solid_frac 11: {path}",
+                          FrameConfig(solid_frac=11), symbol.edges(), symbols=[symbol], period_tolerance=16))
     return cases
 
 

@@ -15,6 +15,13 @@ SET_ANGLES = (20, 30, 45, 60)
 SPLIT_PEAK_SYMBOLS = [(22, 8, 45), (16, 8, 45), (22, 9, 45), (36, 9, 45), (20, 6, 45), (52, 6, 45), (20, 6, 30),
                       (22, 10, 30), (18, 10, 60), (22, 10, 60)]
 
+# Symbols of the set with a dashed side whose first peak in both searches is a ripple peak of R at lag 2 or 3
+# with no multiple, sized through a later peak of the wide search since R(1) reaches the wide swing
+RIPPLE_SYMBOLS = [(10, 6, 45), (12, 10, 60)]
+
+# A symbol of the set whose wide search's first peak, at twice p0 or beyond, stands without a multiple
+WIDE_PEAK_SYMBOLS = [(10, 7, 60)]
+
 # The model reads their periods at most 10 sixteenths of a bin from the drawing's 32 w (310 for 320), while the
 # largest-lag reading put at least one side of each a bin or more off, so the tolerance is three quarters of a bin
 PERIOD_TOLERANCE = 12

@@ -2,7 +2,7 @@
 
 import pytest
 
-from tests.cases.thin_drawing import PERIOD_TOLERANCE, SPLIT_PEAK_SYMBOLS, ThinSymbol, thin_set
+from tests.cases.thin_drawing import PERIOD_TOLERANCE, RIPPLE_SYMBOLS, SPLIT_PEAK_SYMBOLS, ThinSymbol, thin_set
 
 from helpers import corner_candidates
 from thin_set import describe, judge, outcome, thin_frame
@@ -12,9 +12,6 @@ LISTED_MISSES = {
     (10, 5, 45): "its dashed sides hold 16 hits each, so no accumulator cell passes the floor of 16, and with "
                  "no dashed line there is no period",
 }
-
-# Symbols with a dashed side whose first peak in both searches is a ripple peak of R at lag 3 or 2 with no multiple
-RIPPLE_SYMBOLS = [(10, 6, 45), (12, 10, 60)]
 
 
 def symbol_id(key):
