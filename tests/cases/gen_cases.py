@@ -583,6 +583,14 @@ def periods_set():
                           f"{size}x{size} at {angle} degrees with {module}-pixel modules, thin edges one hit a "
                           f"major-axis step, middle on the reset centre, solid_frac 11: {path}",
                           FrameConfig(solid_frac=11), symbol.edges(), symbols=[symbol], period_tolerance=16))
+
+    # A thin short period whose p0 of 3 bins, for 3.24, has no multiple and stands: R(1) stays under the wide
+    # swing, since each dark module holds one hit, so the wide search's later peaks at multiples of the period
+    # are not tried (seed 3224 of tests/unit/swing_sample.py, its angle and corner rounded)
+    pattern = FinderPattern(52, 52, 1.62, 304.706, (1990.38, 2037.724))
+    cases.append(Case("thin_52x52_m162", "52x52 at 304.7 degrees with 1.62-pixel modules and thin edges, solid_frac 11: "
+                      "p0 of 3 bins kept without a multiple, R(1) under the wide swing", FrameConfig(solid_frac=11),
+                      raster_order(pattern.edges()), symbols=[pattern], period_tolerance=16))
     return cases
 
 
