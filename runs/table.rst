@@ -161,8 +161,8 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 151   vote_tile   sign-off 1.4: PASS          +19.4     0         +6.3       .            0      .             ``release_1_4``
 152   verifier    sign-off 1.4: PASS          +33.8     0         +2.0       .            0      .             ``release_1_4``
 153   vote_tile   ECO, 1.4: PASS              +10.7     0         +6.3       .            0      .             ``release_1_4``
-154   top         sign-off 1.4: TOP154        T154S     0         T154H      .            0      .             ``release_1_4``
-155   top         ECO, 1.4: TOP155            T155S     0         T155H      .            0      .             ``release_1_4``
+154   top         sign-off 1.4: OPEN          +51.0     0         +2.6       .            0      .             ``release_1_4``
+155   top         ECO, 1.4: OPEN              +51.0     0         +2.6       .            0      .             ``release_1_4``
 95    top         final stage, budgets 15/30  .         .         .          .            .      .             ``h10_input_check``
 96    top         final stage, tile 35: stop  .         .         .          .            .      .             ``h10_input_check``
 97    top         final stage: input stop     .         .         .          .            .      .             ``h10_input_check``

@@ -134,7 +134,9 @@ Yices for the proofs, Python 3 with pytest and NumPy, and the sign-off command `
 | `make checks` | utilization, channel widths, SLVT share of the synthesized netlists, channel nets and the floorplan targets |
 | `make slvt-final` | the SLVT share of each level's routed netlist and of the chip (`make eco-slvt-final` with the ECO tile) |
 | `python3 tests/cases/gen_cases.py` | regenerates the test frames and the model's expected outputs |
-| `python3 tests/unit/swing_sample.py --count 16000 --first-seed 1000` | sizes a seeded sample of symbols under the period rule and under a single search with one swing, and lists the symbols that either sizes alone |
+| `python3 tests/unit/swing_sample.py --count 16000 --first-seed 1000` | sizes a seeded sample of symbols under the period rule and under a single search with one swing (`--largest-lag`: the rule that reads each peak at its largest lag), and lists the symbols that either sizes alone |
+| `python3 tests/unit/thin_set.py` | sizes the thin set, 308 square symbols drawn one hit a major-axis step at 5 to 10 px modules and 20, 30, 45 and 60 degrees, and lists those sized wrong |
+| `python3 tests/cases/period_sides.py FILE` | writes the sides that the period unit's comparison bench (`verifier_period_model_tb`, in `make unit-benches-verifier`) checks against the model |
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level |
 
 ## Repository
