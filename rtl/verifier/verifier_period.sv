@@ -94,8 +94,7 @@ module verifier_period (
   logic [10:0]   found16;
   logic [12:0]   advance;
   logic [30:0]   weight;
-  logic [36:0]   moment;
-  logic [37:0]   remainder;
+  logic [37:0]   moment;
   logic [38:0]   remainder_less;
   logic [10:0]   offset32;
   logic [3:0]    offset_bits;
@@ -138,7 +137,7 @@ module verifier_period (
 
   // Centroid weight R - thr + 1, and one step of the centroid's division
   assign excess = value_q - threshold + 25'd1;
-  assign remainder_less = {1'b0, remainder} - {3'd0, weight, 5'd0};
+  assign remainder_less = {1'b0, moment} - {3'd0, weight, 5'd0};
 
   always_ff @(posedge clk) begin
     value_q <= lag_value;
@@ -280,7 +279,7 @@ module verifier_period (
           index <= lag + lobe_clipped;
           window_low <= lag - lobe_clipped;
           weight <= 31'd0;
-          moment <= 36'd0;
+          moment <= 38'd0;
         end
 
         // Centroid of R - thr + 1 over the window's lags with R >= thr, read from the top lag down. Each lag adds
@@ -289,7 +288,7 @@ module verifier_period (
           state <= PERIOD_CENTROID;
         end
         PERIOD_CENTROID: begin
-          moment <= moment + {6'd0, weight};
+          moment <= moment + {7'd0, weight};
           if (!below) begin
             weight <= weight + {6'd0, excess};
           end
@@ -302,10 +301,10 @@ module verifier_period (
           end
         end
 
-        // floor(32 moment / weight) in 11 steps, since the offset of the centroid is at most 32 lags
+        // floor(32 moment / weight) in 11 steps, since the centroid lies at most 48 lags above the window's
+        // low end. The division works in place on the moment, which it no longer needs.
         PERIOD_CENTROID_DIVIDE: begin
           if (offset_bits == 4'd0) begin
-            remainder <= {1'b0, moment};
             offset32 <= 11'd0;
             offset_bits <= 4'd1;
             if (weight == 31'd0) begin
@@ -313,10 +312,10 @@ module verifier_period (
             end
           end else begin
             if (!remainder_less[38]) begin
-              remainder <= {remainder_less[36:0], 1'b0};
+              moment <= {remainder_less[36:0], 1'b0};
               offset32 <= {offset32[9:0], 1'b1};
             end else begin
-              remainder <= {remainder[36:0], 1'b0};
+              moment <= {moment[36:0], 1'b0};
               offset32 <= {offset32[9:0], 1'b0};
             end
             offset_bits <= offset_bits + 4'd1;
@@ -375,7 +374,7 @@ module verifier_period (
             index <= 7'(centre + {3'd0, half});
             window_low <= 7'(centre - {3'd0, half});
             weight <= 31'd0;
-            moment <= 36'd0;
+            moment <= 38'd0;
           end
         end
 
