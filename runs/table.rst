@@ -163,6 +163,32 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 153   vote_tile   ECO, 1.4: PASS              +10.7     0         +6.3       .            0      .             ``release_1_4``
 154   top         sign-off 1.4: OPEN          +51.0     0         +2.6       .            0      .             ``release_1_4``
 155   top         ECO, 1.4: OPEN              +51.0     0         +2.6       .            0      .             ``release_1_4``
+156   verifier    centroid, p0/4: stopped     .         .         .          .            .      .             ``release_1_5``
+157   verifier    M = 31 stop: stopped        .         .         .          .            .      .             ``release_1_5``
+158   verifier    release 1.5 RTL: 6_final    +24.6     0         +5.6       0            0      .             ``release_1_5``
+159   top         release 1.5: 6_final        +47.1     0         +3.4       0            0      .             ``release_1_5``
+160   vote_tile   sign-off: PASS, superseded  +19.4     0         +6.3       .            0      .             ``release_1_5``
+161   verifier    sign-off: FAIL (mutants)    .         .         .          .            0      .             ``release_1_5``
+162   vote_tile   ECO: PASS, superseded       +10.7     0         +6.3       .            0      .             ``release_1_5``
+163   top         sign-off: stopped           .         .         .          .            .      .             ``release_1_5``
+164   top         ECO: stopped                .         .         .          .            .      .             ``release_1_5``
+165   vote_tile   sign-off: PASS, superseded  +19.4     0         +6.3       .            0      .             ``release_1_5``
+166   verifier    sign-off: PASS, superseded  +48.8     0         +4.7       .            0      .             ``release_1_5``
+167   vote_tile   ECO: PASS, superseded       +10.7     0         +6.3       .            0      .             ``release_1_5``
+168   top         sign-off: OPEN, superseded  +51.7     0         +3.1       .            0      .             ``release_1_5``
+169   top         ECO: stopped                .         .         .          .            .      .             ``release_1_5``
+170   vote_tile   sign-off: stopped           .         .         .          .            .      .             ``release_1_5``
+171   verifier    sign-off: stopped           .         .         .          .            .      .             ``release_1_5``
+172   vote_tile   ECO: stopped                .         .         .          .            .      .             ``release_1_5``
+173   top         sign-off: not started       .         .         .          .            .      .             ``release_1_5``
+174   top         ECO: not started            .         .         .          .            .      .             ``release_1_5``
+175   verifier    release 1.5 RTL: 6_final    +26.8     0         +5.3       0            0      .             ``release_1_5``
+176   top         release 1.5: 6_final        +22.6     0         +3.4       0            0      .             ``release_1_5``
+177   vote_tile   sign-off 1.5: PASS          +19.4     0         +6.3       .            0      .             ``release_1_5``
+178   verifier    sign-off 1.5: FAIL          +33.4     0         +3.8       .            0      .             ``release_1_5``
+179   vote_tile   ECO, 1.5: PASS              +10.7     0         +6.3       .            0      .             ``release_1_5``
+180   top         sign-off 1.5: FAIL          +22.8     0         +3.3       .            0      .             ``release_1_5``
+181   top         ECO, 1.5: not ended         .         .         .          .            .      .             ``release_1_5``
 95    top         final stage, budgets 15/30  .         .         .          .            .      .             ``h10_input_check``
 96    top         final stage, tile 35: stop  .         .         .          .            .      .             ``h10_input_check``
 97    top         final stage: input stop     .         .         .          .            .      .             ``h10_input_check``
@@ -270,3 +296,11 @@ on it. Runs 147 to 150 are whole sign-off runs that a change of the bench supers
 that the machine's stop ended. Runs 151 to 155 are the release build of release 1.4, one call of
 ``make signoff`` from an empty folder at commit ``91b7294``, whose layouts give the final figures of
 runs 127, 131, 145 and 146.
+
+Runs 156 to 181 belong to release 1.5 (``release_1_5``): the verifier's layouts of the centroid rule's
+versions and of its final RTL, built stage by stage in release 1.4's build folder, and the top's layouts on
+them. Runs 160 to 174 are whole sign-off runs that a change of the bench or of the verifier superseded or
+stopped: in run 161 the verifier failed on its mutants, frames for its survivors joined ``test=periods``
+twice, and runs 170 to 174 stopped when CI's floorplan check found run 158's verifier over its starting
+utilization. Runs 177 to 181 are the whole sign-off runs of the release, one call of
+``make -k -j4 signoff`` at commit ``376718c`` (the tops with the pending list of ``2ed903f``) on the layouts of runs 127, 131, 175 and 176.

@@ -10,16 +10,13 @@ candidate record per L.
 
 The design is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) in three levels: the top
 `eggplant_fpd`, four instances of the hardened partition `vote_tile` and one hardened `verifier`, with
-40 SRAMs. Release 1.0 is commit `45557fb`, release 1.1 commit `986ac1d` and release 1.2 commit
-`97a2a1d`, and release 1.3 commit `5665d82` (`runs/release_1_3.rst`). Release 1.4 changes the
-verifier's period rule after RTL freeze, so that thin symbols at 45 degrees are sized at every
-placement of the design review's case (`runs/release_1_4.rst`). The tile does not change. The release
-build is one call of `make -k -j4 signoff` from an empty folder at commit `91b7294` (runs 151 to 155):
-it laid out every level from the committed files, with the same final figures as the stage-by-stage
-layouts of runs 127 (tile), 131 (ECO tile), 145 (verifier) and 146 (top), and judged each level by a
-whole sign-off run. The tile, the verifier and the ECO tile are signed off (SIGNOFF PASS). Both tops
-pass every check but mutants, which stay open on the `tool:` rows of earlier releases (SIGNOFF OPEN),
-so the chip is not signed off.
+40 SRAMs. Release 1.0 is commit `45557fb`, release 1.1 commit `986ac1d`, release 1.2 commit
+`97a2a1d`, release 1.3 commit `5665d82` and release 1.4 commit `6fd4262`. Release 1.5 changes the
+verifier's period rule after RTL freeze, so that clean thin symbols at 20 to 60 degrees are sized
+right: each peak of the autocorrelation is read as the centroid of a window and not at its largest
+lag (`runs/release_1_5.rst`). The tile does not change. The verifier and the top were laid out again
+(runs 175 and 176), and every level was judged by a whole sign-off run, one call of
+`make -k -j4 signoff` at commit `376718c` (runs 177 to 181). The tile and the ECO tile are signed off (SIGNOFF PASS). The verifier fails one electrical item, a port buffer that the setup repair removed (SIGNOFF FAIL), and the top fails its check of the levels on that verdict and is open on its mutants, so the chip is not signed off. The ECO top's run had not ended when the release landed.
 
 ![Top-level layout](runs/eggplant_fpd_final.png)
 
@@ -27,75 +24,83 @@ The die is an L whose notch, the northeast quarter of the bounding box, holds th
 The four tiles stand in a row over a band of top logic along the south edge, and the verifier sits
 above tiles 0 and 1.
 
-## Targets and results of release 1.4
+## Targets and results of release 1.5
 
-"Tile", "verifier", "ECO tile", "top" and "ECO top" are the whole sign-off runs 151, 152, 153, 154 and
-155 of the release build; "flat" is `make flat-timing` in the same build. Power and IR drop rest on the SRAMs' typical-only
+"Tile", "verifier", "ECO tile", "top" and "ECO top" are the whole sign-off runs 177, 178, 179, 180 and
+181; "flat" is `make flat-timing` on the same layouts. Power and IR drop rest on the SRAMs' typical-only
 views and stated power, so they are estimates. The project's own goals are marked.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps setup uncertainty, memories' access and checks derated 10% | slack >= 0 | tile +19.4 ps, verifier +33.8 ps, ECO tile +10.7 ps, top +51.0 ps, ECO top +51.0 ps; flat: +15.1 ps, with the ECO tile +5.9 ps | 151 to 155, `make flat-timing` |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +6.3 ps, verifier +2.0 ps, ECO tile +6.3 ps, top +2.6 ps, ECO top +2.6 ps; flat: +2.5 ps, with the ECO tile +2.5 ps | 151 to 155, `make flat-timing` |
-| Sustained edge rate, slower pass, all edges in one tile | <= 3.0 cycles per edge | 3.000 | 154 (bench) |
-| Static IR drop | 2% per partition, 1% top, 3% per rail | top 0.70%, tile 0.28%, verifier 0.43%; stacked 0.98% over a tile and 1.12% over the verifier, also with the ECO tile | 151 to 155, `make ir-budget` |
-| SLVT share, final netlists | <= 28% of cells | tile 5.80%, verifier 8.24%, top 5.56%, chip 6.28%; ECO tile 6.86%, chip with it 7.02% | release build (`make slvt-final`, `make eco-slvt-final`) |
-| Changed instances of the ECO | < 5% of the tile's cells | 3.80% of the tile's 38,430 placed cells | 153 |
-| Coverage | 90% lines and branches | passed at every level | 151 to 155 |
-| Mutants | 26 of 30, 14 of 20 in control | tile, verifier (27 of 30, 15 of 20 in control) and ECO tile passed; both tops 25 of 30 (19 of 20 in control), open on the `tool:` rows. The top's five survivors are proved unreachable by `make formal`; of the ECO top's, four are, and the fifth, a tile bank's saturating count, is reachable, missed by the project's bench and caught by the tile's unit benches | 151 to 155 |
-| Workload power (own goal) | release 1.1's figures | tile 25.617 mW against 25.625 mW, verifier 34.608 against 34.889 mW, ECO tile 25.625 against 25.666 mW, top 145.76 mW against 145.992 mW, ECO top 145.80 mW against 146.154 mW | 151 to 155 |
-| Partitions' clock gap at FF and SS | budgets hold at FF | FF: tiles -3.8 to -0.3 ps, verifier -1.3 ps; SS: tiles +10.7 to +20.1 ps, verifier +1.4 ps | 146 |
-| Earliest register-driven input change after the reference clock at FF | budget + 5 ps (25 and 40 ps) | tiles 31.0 ps (tile 2) and more, verifier 47.8 ps | 146 |
-| Hold buffers (own goal) | top <= 450, chip <= 1,500 | top 97 met; chip 1,887 missed, with four tiles of 276 and the verifier's 686 (release 1.2: 150 and 402) | release build (`make cell-counts`) |
-| Spare cells | 1% of placed cells, reach | tile 380 (21.1 um), verifier 437 (24.5 um), top 323 (17 groups within 52.0 um along the axes) | 127, 145, 146 |
+| Core clock at SS, 5% OCV, 30 ps setup uncertainty, memories' access and checks derated 10% | slack >= 0 | tile +19.4 ps, verifier +33.4 ps, ECO tile +10.7 ps, top +22.8 ps, ECO top not ended; flat: +15.1 ps, with the ECO tile +5.9 ps | 177 to 181, `make flat-timing` |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | tile +6.3 ps, verifier +3.8 ps, ECO tile +6.3 ps, top +3.3 ps, ECO top not ended; flat: +3.6 ps, with the ECO tile +5.1 ps | 177 to 181, `make flat-timing` |
+| Sustained edge rate, slower pass, all edges in one tile | <= 3.0 cycles per edge | 3.000 | 180 (bench) |
+| Static IR drop | 2% per partition, 1% top, 3% per rail | top 0.70%, tile 0.28%, verifier 0.43%; stacked 0.99% over a tile and 1.14% over the verifier, summed from the runs (`make ir-budget` had not run when the release landed) | 177 to 181, `make ir-budget` |
+| SLVT share, final netlists | <= 28% of cells | tile 5.80%, verifier 7.47%, top 8.21%, chip 6.38%; ECO tile 6.86%, chip with it 7.12% | `make slvt-final`, `make eco-slvt-final` |
+| Changed instances of the ECO | < 5% of the tile's cells | 3.80% of the tile's 38,430 placed cells | 179 |
+| Starting utilization (floorplan target) | tile 54%, verifier 52%, within 1 point | tile 53.91%, verifier 52.95% on the cores fixed at freeze | 175, `make checks` |
+| Coverage | 90% lines and branches | passed at every level | 177 to 181 |
+| Mutants | 26 of 30, 14 of 20 in control | tile, verifier (27 of 30, 15 of 20 in control) and ECO tile passed; the top 25 of 30 (19 of 20 in control), open on its `tool:` row. Four of the top's five survivors are proved unreachable by `make formal`; the fifth, a tile bank's saturating count, is reachable, missed by the project's bench and caught by the tile's unit benches | 177 to 181 |
+| Workload power (own goal) | release 1.1's figures | tile 25.611 mW against 25.625 mW, verifier 34.849 against 34.889 mW, ECO tile 25.619 against 25.666 mW, top 145.982 mW against 145.992 mW; ECO top: its run had not ended | 177 to 181 |
+| Partitions' clock gap at FF and SS | budgets hold at FF | FF: tiles -3.8 to -3.6 ps, verifier -0.0 ps; SS: tiles +20.8 to +31.4 ps, verifier -18.1 ps | 176 |
+| Earliest register-driven input change after the reference clock at FF | budget + 5 ps (25 and 40 ps) | tiles 34.4 ps (tile 0) and more, verifier 45.8 ps | 176 |
+| Hold buffers (own goal) | top <= 450, chip <= 1,500 | top 129 met; chip 1,842 missed, with four tiles of 276 and the verifier's 609 (release 1.2: 150 and 402) | `make cell-counts` |
+| Spare cells | 1% of placed cells, reach | tile 380 (21.1 um), verifier 437 (24.4 um), top 323 (17 groups within 55.0 um along the axes) | 127, 175, 176 |
 
 ## Releases compared
 
-| Figure | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 |
-|---|---|---|---|---|
-| Setup / hold, top | +52.5 / +16.6 ps | +21.9 / +3.3 ps | +57.4 / +3.2 ps (run 138) | +51.0 / +2.6 ps (run 154) |
-| Setup / hold, tile and verifier | +16.0 / +12.3, +13.6 / +11.2 ps | +17.5 / +3.9, +31.8 / +4.2 ps | +19.4 / +6.3, +40.8 / +4.1 ps | +19.4 / +6.3, +33.8 / +2.0 ps |
-| Workload power: tile, verifier, top with partitions | 25.63, 34.89, 145.99 mW | 25.63, 34.89, 146.08 mW | 25.62, 34.66, 145.82 mW | 25.62, 34.61, 145.76 mW |
-| Hold buffers: tile, verifier, top; chip | 150, 402, 910; 1,912 | 150, 402, 150; 1,152 | 276, 580, 116; 1,800 | 276, 686, 97; 1,887 |
-| Verdicts | tile, verifier, ECO tile PASS; tops open on mutants | the same, the tops also open on their power goals | tile, verifier, ECO tile PASS; tops open on mutants | the same as release 1.3 |
+| Figure | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 1.5 |
+|---|---|---|---|---|---|
+| Setup / hold, top | +52.5 / +16.6 ps | +21.9 / +3.3 ps | +57.4 / +3.2 ps (run 138) | +51.0 / +2.6 ps (run 154) | +22.8 / +3.3 ps (run 180) |
+| Setup / hold, tile and verifier | +16.0 / +12.3, +13.6 / +11.2 ps | +17.5 / +3.9, +31.8 / +4.2 ps | +19.4 / +6.3, +40.8 / +4.1 ps | +19.4 / +6.3, +33.8 / +2.0 ps | +19.4 / +6.3, +33.4 / +3.8 ps |
+| Workload power: tile, verifier, top with partitions | 25.63, 34.89, 145.99 mW | 25.63, 34.89, 146.08 mW | 25.62, 34.66, 145.82 mW | 25.62, 34.61, 145.76 mW | 25.61, 34.85, 145.98 mW |
+| Hold buffers: tile, verifier, top; chip | 150, 402, 910; 1,912 | 150, 402, 150; 1,152 | 276, 580, 116; 1,800 | 276, 686, 97; 1,887 | 276, 609, 129; 1,842 |
+| Verdicts | tile, verifier, ECO tile PASS; tops open on mutants | the same, the tops also open on their power goals | tile, verifier, ECO tile PASS; tops open on mutants | the same as release 1.3 | tile, ECO tile PASS; verifier FAIL (electrical); top FAIL (levels, from the verifier) and open on mutants |
 
 ## Status
 
 RTL freeze is declared (`doc/plan.rst`, section RTL freeze), with the outlines fixed from the
 utilization targets: the tile is 83.754 x 182.520 um, the verifier 134.676 x 182.520 um, and the
 L-shaped die has a bounding box of 350.568 x 448.740 um with the northeast quarter as its notch
-(117,985 um2). The floorplan takes the partitions' frozen cores as given. Release 1.3's changes to
-the top's and the verifier's RTL after freeze each come with a testbench run that fails on release
-1.2's RTL (`core_reset` sweeps in `test=reset_core`, `test=line_update`, `test=periods`), and release
-1.4's change to the period unit with `test=periods`, whose eight lattice placements of the review's thin
-case fail on release 1.3's RTL. The verifier synthesizes to 40,025 cells.
+(117,985 um2). The floorplan takes the partitions' frozen cores as given. Each change to the RTL after
+freeze comes with a testbench run that fails on the RTL before it: release 1.3's `core_reset` sweeps in
+`test=reset_core`, `test=line_update` and `test=periods`, release 1.4's lattice placements of the
+review's thin case in `test=periods`, and release 1.5's thin symbols in `test=periods`, which fail at
+the design's ports on release 1.4's RTL. The verifier synthesizes to 41,716 cells and starts at a
+utilization of 52.95% on its frozen core, 0.05 points inside the floorplan target's tolerance.
+
+Failed, and so the verifier is not signed off in release 1.5: one item of its electrical group (run
+178, `port_buffers`). The port `rst_n` drives the D pin of the reset synchronizer's first flop with no
+buffer between, because the setup repair at placement removed the buffer that `buffer_ports` had put
+there; run 158's placement of the same RTL had kept it, and its sign-off passed the item. The repair,
+holding the port buffers out of the setup repair's removal in `flow/partition/place.tcl` and laying out
+the verifier and the top again, is not in this release (`runs/release_1_5.rst`).
 
 Open, each with its figure in `signoff/pending`:
 
-- Mutants at the top, with the frozen tile and with the ECO tile (`tool:` rows of earlier releases). Tried again in the release build (runs 154 and 155): 25 of 30 caught against a bar of 26. The top's five survivors are proved unreachable (`make formal`). The ECO top's draw has four of them and a fifth that an input can reach: the saturating count of a tile bank's forwarded byte (`forward_count`, bit 6 inverted in its all-ones test). It changes a count only where a forwarded byte reaches 191 votes or saturates, and the project's bench misses it; the tile's unit benches catch it (four of five fail on that faulty copy).
-- Thin symbols: a thin arm at 45 degrees is not solid at the reset `solid_frac` of 12. At `solid_frac` 11 the 10 x 10 symbol at 45 degrees with 10 px modules is sized right at all 64 quarter-pixel placements of the design review's case and at 256 eighth-pixel placements of the model's drawing, but its period reads up to a bin long (328 or 336 sixteenths for 320), and `tests/unit/size_sweep.py` sizes 41 of 576 thin symbols at 20 to 60 degrees wrong (design review rows S7, S8).
+- Mutants at the top (`tool:` row of earlier releases). Tried again in run 180: 25 of 30 caught against a bar of 26. Four of the five survivors are proved unreachable (`make formal`); the fifth, the saturating count of a tile bank's forwarded byte (`forward_count`, bit 6 inverted in its all-ones test), can be reached by an input: the project's bench misses it and the tile's unit benches catch it (four of five fail on that faulty copy). The ECO top's row stands as in release 1.4; its run of this release had not ended.
+- Thin symbols: a thin arm at 45 degrees is not solid at the reset `solid_frac` of 12. At `solid_frac` 11 the period rule sizes 307 of the 308 square symbols of the thin set (`tests/unit/thin_set.py`: every square size under 336 px at 5 to 10 px modules and 20, 30, 45 and 60 degrees, drawn one hit a major-axis step). The one left, 10 x 10 with 5 px modules at 45 degrees, has dashed sides of 16 hits that pass no accumulator floor, so it has no dashed line and no period, and it remains a failure of the requirement. Some thin symbols that are sized right read a period up to a bin off (328 for 320 on the review's thin diagonal, 304 for 320 at 12 x 12 with 10 px modules at 60 degrees) (design review rows S7, S8).
 
 Missed, and not in the pending list because the sign-off does not judge it: the own goal of 1,500 hold
-buffers in the chip. The partitions' hold buffers rose from release 1.2's 150 and 402 to 276 and 580 in
-release 1.3 (291 in the tile of its first layout), and the verifier of release 1.4 has 686, which with
-the top's 97 gives 1,887. Tiles laid out without the
-memories' check derates, the scan enable's limit repairs or the spare move have 289, 298 and 256
-(runs 140 to 142), so no one of these changes is the cause; the cause was not traced. The tile meets
-its power goal by 0.008 mW, and its clock buffer count moves with the placement (175 in run 127, 195
-to 198 in runs 140 to 142), so a new placement of the tile can miss that goal again.
+buffers in the chip (1,842). The partitions' hold buffers rose from release 1.2's 150 and 402
+to 276 and 580 in release 1.3; tiles laid out without the memories' check derates, the scan enable's
+limit repairs or the spare move have 289, 298 and 256 (runs 140 to 142), so no one of these changes is
+the cause; the cause was not traced. The tile meets its power goal by 0.014 mW and the
+verifier by 0.040 mW, and a new placement can miss either goal.
 
-The weak points of release 1.4, among them the mutant survivors that no test of the project's bench
-answers yet, are listed in `runs/release_1_4.rst`.
+The weak points of release 1.5, among them the mutant survivors that no test of the project's bench
+answers yet, are listed in `runs/release_1_5.rst`.
 
-Not run in release 1.4, and so not claimed:
+Not run in release 1.5, and so not claimed:
 
-- A release build at the release bars (`SIGNOFF_FLAGS=--release`) against the figures that runs 151 to 155 recorded.
-- `make handoff` in full: the release build wrote the timing models and constraints that the own checks read, not the hand-off folder's merged GDS, netlists and SPEF.
-- CI on the landing commit. CI (`bash .ci/run`) passed on `fcadf68`, which differs from it in documents alone, in a fresh clone with an empty HOME: 8 passed, 0 failed, in 682 s.
+- A build from an empty folder: the layouts were built stage by stage in release 1.4's build folder, from the stages whose inputs changed.
+- A release build at the release bars (`SIGNOFF_FLAGS=--release`), and `make handoff` in full.
+- CI on the landing commit. CI (`bash .ci/run`) passed on `2ed903f`, which differs from it in documents and run records alone, in a fresh clone with an empty HOME and four threads: 8 passed, 0 failed, in 1,706 s beside the release's sign-off runs, over its aim of 20 minutes on a loaded machine.
 
 The suppression ECO is built on the routed tile by `make eco` (`eco/`, `runs/vote_tile_eco.rst`).
 On the tile it changes 3.80% of the tile's 38,430 placed cells, with the outline, pins, pin
-order, every SRAM and every spare cell where the frozen tile has them (run 153).
+order, every SRAM and every spare cell where the frozen tile has them (run 179). It is the project's
+only ECO, and the tile did not change in release 1.5, so no ECO or metal-change script became obsolete.
 
 Own checks that stand beside the sign-off: scan shift through every chain (`make scan-sim`),
 the four-state run (`make fourstate`), flat timing (`make flat-timing`), the floorplan targets
@@ -116,7 +121,7 @@ Yices for the proofs, Python 3 with pytest and NumPy, and the sign-off command `
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command (682 s on this machine's 15 cores at commit `fcadf68`): sign-off function checks (lock, design, bench, coverage, mutants), model unit tests, the tile through placement, equivalence of that netlist with the RTL, early sign-off checks of every level, the floorplan and scan targets, and the proofs behind unreachable mutants |
+| `bash .ci/run` | the test command (682 s on this machine's 15 cores at commit `fcadf68`; 1,706 s at `2ed903f` with four threads beside other runs): sign-off function checks (lock, design, bench, coverage, mutants), model unit tests, the tile through placement, equivalence of that netlist with the RTL, early sign-off checks of every level, the floorplan and scan targets, and the proofs behind unreachable mutants |
 | `make place` | synthesis, scan swap, floorplan, power grid and placement of both partitions |
 | `make layout-eggplant_fpd` | every level to its routed database and the merged GDS |
 | `make views` | each partition's abstract, Liberty per corner, netlist and SPEF |
