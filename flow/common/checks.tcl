@@ -55,3 +55,90 @@ proc check_constrained {} {
   }
   puts "checks: every endpoint is constrained"
 }
+
+# Return the input and output ports that carry a signal, leaving out the clock sources, the supplies and the
+# ports that meet no cell
+proc signal_ports {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    lappend ports $bterm
+  }
+  return $ports
+}
+
+# Return the instance that buffers a port: the one cell that the port's net meets, if it is a buffer
+proc port_buffer {bterm} {
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] != 1} {
+    return ""
+  }
+  set inst [[lindex $iterms 0] getInst]
+  set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+  if {$cell eq "" || ![[lindex $cell 0] is_buffer]} {
+    return ""
+  }
+  return $inst
+}
+
+# Return the port directions that buffer_ports buffers under the given flags
+proc port_buffer_directions {flags} {
+  set directions {}
+  if {"-inputs" in $flags || "-outputs" ni $flags} {
+    lappend directions INPUT
+  }
+  if {"-outputs" in $flags || "-inputs" ni $flags} {
+    lappend directions OUTPUT
+  }
+  return $directions
+}
+
+# Hold each port buffer that buffer_ports put in out of the later repairs, which would otherwise remove
+# one where that gains setup slack and leave the port on logic. Only the ports of the given directions
+# are buffered, so only those are held.
+proc hold_port_buffers {directions} {
+  set held 0
+  foreach bterm [signal_ports] {
+    if {[$bterm getIoType] ni $directions} {
+      continue
+    }
+    set inst [port_buffer $bterm]
+    if {$inst ne ""} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "checks: $held port buffers held out of the repairs"
+}
+
+# Fail on a port of the given directions that meets anything but one held buffer
+proc check_port_buffers {directions} {
+  set bare {}
+  set count 0
+  foreach bterm [signal_ports] {
+    if {[$bterm getIoType] ni $directions} {
+      continue
+    }
+    incr count
+    set inst [port_buffer $bterm]
+    if {$inst eq "" || ![$inst isDoNotTouch]} {
+      lappend bare [$bterm getName]
+    }
+  }
+  if {[llength $bare]} {
+    error "checks: [llength $bare] of $count ports meet no held buffer, such as [lrange $bare 0 4]"
+  }
+  puts "checks: each of $count ports meets its held buffer"
+}

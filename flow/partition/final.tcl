@@ -38,3 +38,4 @@ report_checks -path_delay max -digits 1 -fields {fanout cap slew}
 report_checks -path_delay min -digits 1 -fields {fanout cap slew}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_constrained
+check_port_buffers [port_buffer_directions $::env(PORT_BUFFERS)]

@@ -21,9 +21,15 @@ source flow/common/scan_stitch.tcl
 # fix that takes one into use changes no chain.
 source flow/common/spares.tcl
 
-# Put a buffer on the ports, so that no port meets logic directly
+# Put a buffer on the ports, so that no port meets logic directly. buffer_ports leaves out an input under
+# case analysis, so the scan enable is released for it. The buffers are held out of the later repairs.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 buffer_ports {*}$::env(PORT_BUFFERS) -buffer_cell BUFx2_ASAP7_75t_R
+read_constraints func
+set port_directions [port_buffer_directions $::env(PORT_BUFFERS)]
+hold_port_buffers $port_directions
+check_port_buffers $port_directions
 
 # Repair slew, load and fanout, the scan enable included, then setup
 repair_design {*}$::env(LAYOUT_REPAIR_DESIGN_OPTIONS)
@@ -42,4 +48,5 @@ check_placement
 check_supplies
 check_macros
 check_constrained
+check_port_buffers $port_directions
 save_stage 3_place

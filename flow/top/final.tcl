@@ -31,6 +31,7 @@ report_checks -path_delay max -digits 1 -fields {fanout cap slew}
 report_checks -path_delay min -digits 1 -fields {fanout cap slew}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_constrained
+check_port_buffers {INPUT OUTPUT}
 
 # The partition budgets rest on the balance: a top whose partition stands further ahead of its boundary
 # registers than the outputs' budget allows, or whose inputs change too soon for a partition's minimum

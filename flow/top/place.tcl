@@ -1,6 +1,7 @@
 # Top placement
 
 source flow/common/settings.tcl
+source flow/common/checks.tcl
 
 read_views
 read_libraries ss
@@ -11,8 +12,13 @@ source $platform_dir/setRC.tcl
 set_opt_config {*}$::env(LAYOUT_TOP_OPT_CONFIG)
 run_hook place
 
-# Buffer the ports, so that every port meets a buffer before any logic
+# Buffer the ports, so that every port meets a buffer before any logic, and hold the buffers out of the
+# repairs. buffer_ports leaves out an input under case analysis, so the scan enable is released for it.
+unset_case_analysis [get_ports scan_en]
 buffer_ports
+read_constraints func
+hold_port_buffers {INPUT OUTPUT}
+check_port_buffers {INPUT OUTPUT}
 
 # Place globally with the timing of the functional mode
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
@@ -35,4 +41,5 @@ detailed_placement
 # Count the spares and their reach, then check
 source flow/common/spare_report.tcl
 check_placement
+check_port_buffers {INPUT OUTPUT}
 save_stage 3_place
