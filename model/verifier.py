@@ -9,6 +9,7 @@ LINES = 32
 MAX_CANDIDATES = 8
 MAX_LAG = 64
 MAX_MULTIPLE = 31
+SHORT_LAG = 4
 HIST_MAX = 255
 
 SQUARE_SIZES = [10, 12, 14, 16, 18, 20, 22, 24, 26, 32, 36, 40, 44, 48, 52, 64, 72, 80, 88, 96, 104, 120, 132, 144]
@@ -111,12 +112,37 @@ def centroid(correlation, threshold, low, high):
     return 16 * low + (((32 * moment) // weight + 1) >> 1)
 
 
+def refine_short(correlation, threshold, lag):
+    """Return the Period of a short p0 = lag (SHORT_LAG or less) refined through its multiples at their largest R.
+
+    At a period of 2 to 4 bins a peak of R is one or two lags wide, so a centroid over three lags takes in the
+    valley or the next multiple's peak. Each multiple is read at the first largest R of c - 1 .. c + 1 instead,
+    and stands only if the period stays at 2 bins or more, the shortest lag of the search: a shorter one is the
+    comb of one-pixel hits along a thin tilted edge, not a module pitch.
+    """
+    multiple = 1
+    while multiple < MAX_MULTIPLE:
+        period_q4 = (16 * lag) // multiple
+        centre = (16 * lag + period_q4 + 8) >> 4
+        if centre + 1 > MAX_LAG or centre - 1 <= lag:
+            break
+        best = first_largest(correlation, range(centre - 1, centre + 2))
+        if correlation[best] < threshold or best < 2 * (multiple + 1):
+            break
+        multiple += 1
+        lag = best
+    return Period(multiple, 16 * lag)
+
+
 def refine_period(correlation, threshold, lag):
     """Return the Period refined through the multiples of p0 = lag.
 
-    The peak of R at a multiple is measured as the centroid of its window and not as its largest lag, since the
-    hits of a thin tilted edge sample R on a comb that splits every peak and can put its largest R a bin off.
+    A short p0 is refined by refine_short. Otherwise the peak of R at a multiple is measured as the centroid of
+    its window and not as its largest lag, since the hits of a thin tilted edge sample R on a comb that splits
+    every peak and can put its largest R a bin off.
     """
+    if lag <= SHORT_LAG:
+        return refine_short(correlation, threshold, lag)
     half = window_half(lag)
     lag16 = centroid(correlation, threshold, lag - half, lag + half)
     multiple = 1
@@ -163,7 +189,7 @@ def find_period(correlation, fall_frac):
         wide_period = refine_period(correlation, threshold, wide_lag)
         if wide_period.multiple > 1 or (index == 0 and wide_lag >= 2 * lag):
             return wide_period
-        if correlation[1] < swing:
+        if correlation[1] <= 2 * narrow_swing(correlation):
             break
     return period
 

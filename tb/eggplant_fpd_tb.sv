@@ -2579,6 +2579,11 @@ module eggplant_fpd_tb;
         if (record[126] || dx < -4 || dx > 4 || dy < -4 || dy > 4) begin
           continue;
         end
+
+        // Bit 59 lets L's without a size stand at the corner beside the sized one
+        if (truth[59] && !record[120]) begin
+          continue;
+        end
         found++;
         error_a = int'(record[108:98]) - int'(truth[50:40]);
         error_b = int'(record[119:109]) - int'(truth[50:40]);

@@ -80,6 +80,7 @@ module verifier_period (
   logic [16:0]   length_product;
 
   logic          lobe;
+  logic          short;
   logic [6:0]    region_end;
   logic          region_closed;
   logic          later_region;
@@ -226,8 +227,8 @@ module verifier_period (
         PERIOD_SCAN: begin
           state <= PERIOD_SCAN_READ;
           index <= index + 7'd1;
-          if (index == 7'd1) begin
-            ripple_reach <= value_q >= {2'd0, swing};
+          if (index == 7'd1 && !wide) begin
+            ripple_reach <= value_q > {1'd0, swing, 1'b0};
           end
           case (phase)
             SCAN_FALL: begin
@@ -270,16 +271,24 @@ module verifier_period (
           end
         end
 
-        // Window around p0, clipped on both sides to stay in lags 1 to 64
+        // Window around p0, clipped on both sides to stay in lags 1 to 64. A short p0 (4 or less) is taken as it
+        // is, L = 16 p0, and its multiples are read at their largest R.
         PERIOD_LOBE: begin
-          state <= PERIOD_CENTROID_READ;
-          lobe <= 1'b1;
+          short <= lag <= 7'd4;
           multiple <= 7'd1;
           half <= 5'(lobe_clipped);
-          index <= lag + lobe_clipped;
-          window_low <= lag - lobe_clipped;
-          weight <= 31'd0;
-          moment <= 38'd0;
+          if (lag <= 7'd4) begin
+            state <= PERIOD_DIVIDE_START;
+            lobe <= 1'b0;
+            lag16 <= {lag, 4'd0};
+          end else begin
+            state <= PERIOD_CENTROID_READ;
+            lobe <= 1'b1;
+            index <= lag + lobe_clipped;
+            window_low <= lag - lobe_clipped;
+            weight <= 31'd0;
+            moment <= 38'd0;
+          end
         end
 
         // Centroid of R - thr + 1 over the window's lags with R >= thr, read from the top lag down. Each lag adds
@@ -292,8 +301,14 @@ module verifier_period (
           if (!below) begin
             weight <= weight + {6'd0, excess};
           end
+
+          // The first largest R of a short window, read downwards, so that the lowest of equal lags stays
+          if (value_q >= best_value) begin
+            best_value <= value_q;
+            best_lag <= index;
+          end
           if (index == window_low) begin
-            state <= PERIOD_CENTROID_DIVIDE;
+            state <= short ? PERIOD_CENTROID_END : PERIOD_CENTROID_DIVIDE;
             offset_bits <= 4'd0;
           end else begin
             state <= PERIOD_CENTROID_READ;
@@ -329,7 +344,18 @@ module verifier_period (
         // half a period past L, since nearer it is the same peak.
         PERIOD_CENTROID_END: begin
           lobe <= 1'b0;
-          if (lobe) begin
+          if (short) begin
+
+            // A short window's multiple stands where some R reaches the threshold, which the weight shows, and
+            // the period stays at 2 bins or more
+            if (weight == 31'd0 || {1'b0, best_lag} < {multiple, 1'b0} + 8'd2) begin
+              state <= PERIOD_REFINE_END;
+            end else begin
+              state <= PERIOD_DIVIDE_START;
+              multiple <= multiple + 7'd1;
+              lag16 <= {best_lag, 4'd0};
+            end
+          end else if (lobe) begin
             state <= PERIOD_DIVIDE_START;
             lag16 <= {window_low, 4'd0} + 11'(({1'b0, offset32} + 12'd1) >> 1);
           end else begin
@@ -356,7 +382,7 @@ module verifier_period (
         end
 
         // Take a passed window, or place the next one near L + P. Stop at M = 31, past lag 64, or when the window
-        // would not move past L.
+        // would not move past L (for a short p0, when its low lag would not).
         PERIOD_STEP: begin
           if (window_reached) begin
             if (advance[12] || advance == 13'd0) begin
@@ -367,7 +393,7 @@ module verifier_period (
               lag16 <= found16;
             end
           end else if (multiple == 7'd31 || centre + {3'd0, half} > 8'd64
-                       || centre <= 8'(({1'b0, lag16} + 12'd8) >> 4)) begin
+                       || centre <= 8'(({1'b0, lag16} + 12'd8) >> 4) + {7'd0, short}) begin
             state <= PERIOD_REFINE_END;
           end else begin
             state <= PERIOD_CENTROID_READ;
@@ -375,13 +401,14 @@ module verifier_period (
             window_low <= 7'(centre - {3'd0, half});
             weight <= 31'd0;
             moment <= 38'd0;
+            best_value <= 25'd0;
           end
         end
 
         // With a multiple the period stands. When the first search's p0 has none, look at 2 p0 + 2, just past the
         // first window, and search again with the wide swing. The wide search's first peak stands with a multiple
-        // or at twice the first p0 or beyond; where R(1) reaches the wide swing, its later peaks are tried in
-        // turn, resuming the scan at the lag that ended the last region, and stand with a multiple.
+        // or at twice the first p0 or beyond; where R(1) lies above twice the narrow swing, its later peaks are
+        // tried in turn, resuming the scan at the lag that ended the last region, and stand with a multiple.
         PERIOD_REFINE_END: begin
           if (multiple != 7'd1 || (!wide && lag >= 7'd32) || (wide && !later_region && beyond_first)) begin
             state <= PERIOD_COUNT_MULTIPLY;

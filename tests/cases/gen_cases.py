@@ -11,7 +11,8 @@ window (SUPPRESS = 2). frames_s2.hex has the layout of frames.hex and is written
 candidate count of a frame can differ between the two windows. The periods set also holds
 truth.hex, written from the drawn symbols and not from the model: one word a frame with the corner
 x in bits 11:0 and y in 23:12, rows in 31:24, cols in 39:32, the period in sixteenths of a bin
-in 50:40 and the tolerance on it in 58:51.
+in 50:40, the tolerance on it in 58:51, and in bit 59 a one where candidates without a size may stand at
+the corner beside the sized one.
 """
 
 import argparse
@@ -32,6 +33,8 @@ from model.pattern import (FinderPattern, LatticePattern, line_edges, noise_edge
                            raster_order)
 from model.tracker import SegmentTracker  # noqa: E402
 from model.verifier import Verifier  # noqa: E402
+from tests.cases.short_period_drawing import TABLE as SHORT_PERIOD_TABLE  # noqa: E402
+from tests.cases.short_period_drawing import ShortSymbol  # noqa: E402
 from tests.cases.thin_drawing import (PERIOD_TOLERANCE, RIPPLE_SYMBOLS, SPLIT_PEAK_SYMBOLS, WIDE_PEAK_SYMBOLS,  # noqa: E402
                                       ThinSymbol)
 
@@ -57,6 +60,7 @@ class Case:
     pass_two: list = None
     symbols: list = field(default_factory=list)
     period_tolerance: int = 0
+    sizeless_at_corner: bool = False
 
     def second_pass(self):
         return self.pass_one if self.pass_two is None else self.pass_two
@@ -589,8 +593,22 @@ def periods_set():
     # are not tried (seed 3224 of tests/unit/swing_sample.py, its angle and corner rounded)
     pattern = FinderPattern(52, 52, 1.62, 304.706, (1990.38, 2037.724))
     cases.append(Case("thin_52x52_m162", "52x52 at 304.7 degrees with 1.62-pixel modules and thin edges, solid_frac 11: "
-                      "p0 of 3 bins kept without a multiple, R(1) under the wide swing", FrameConfig(solid_frac=11),
-                      raster_order(pattern.edges()), symbols=[pattern], period_tolerance=16))
+                      "p0 of 3 bins kept without a multiple, R(1) not above twice the narrow swing",
+                      FrameConfig(solid_frac=11), raster_order(pattern.edges()), symbols=[pattern],
+                      period_tolerance=16))
+
+    # Clean symbols with short periods of 2.25 and 4 bins, one hit a pixel of length, at the reset configuration
+    # with the pos_shift named. The largest-lag rule sized them right and the centroid rule wrong; each side's
+    # period now lies within an eighth of a bin of the drawing's. At 104x104 and 68 degrees four more L's at the
+    # corner pair an arm with a line that has no dashed side, and so have no size.
+    for key, _, _, _ in SHORT_PERIOD_TABLE:
+        symbol = ShortSymbol(*key)
+        size, module, angle, pos_shift = key
+        cases.append(Case(f"short_{size}x{size}_m{module:g}_{angle}deg_ps{pos_shift}".replace(".", "p"),
+                          f"{size}x{size} at {angle} degrees with {module:g}-pixel modules, one hit a pixel of length, "
+                          f"pos_shift {pos_shift}: a short period of {symbol.true_period16 / 16:g} bins",
+                          FrameConfig(pos_shift=pos_shift), symbol.edges(), symbols=[symbol], period_tolerance=2,
+                          sizeless_at_corner=(key == (104, 2, 68, 0))))
     return cases
 
 
@@ -615,6 +633,8 @@ def period_misses(case, result):
     for index, candidate in enumerate(result.candidates):
         if candidate.empty or not near(candidate.corner, (round(symbol.corner[0]), round(symbol.corner[1]))):
             continue
+        if case.sizeless_at_corner and not candidate.size_valid:
+            continue
         for period in (candidate.period_a, candidate.period_b):
             if abs(period - drawn) > case.period_tolerance:
                 misses.append(f"{case.name}: candidate {index} has period {period}, drawn {drawn} +- "
@@ -634,7 +654,8 @@ def truth_words(cases):
         symbol = case.symbols[0]
         corner = (round(symbol.corner[0]), round(symbol.corner[1]))
         words.append(corner[0] | (corner[1] << 12) | (symbol.rows << 24) | (symbol.cols << 32)
-                     | (true_period(symbol, case.config) << 40) | (case.period_tolerance << 51))
+                     | (true_period(symbol, case.config) << 40) | (case.period_tolerance << 51)
+                     | (int(case.sizeless_at_corner) << 59))
     return words
 
 
@@ -685,6 +706,8 @@ def judge(case, result):
             candidate = candidates[index]
             arm_a = nearest_arm(result.segments[candidate.line_a].angle_bin, symbol)
             truth = (symbol.rows, symbol.cols) if arm_a == "column" else (symbol.cols, symbol.rows)
+            if not candidate.size_valid and case.sizeless_at_corner:
+                continue
             if not candidate.size_valid:
                 misses.append(f"{case.name}: candidate {index} has no size, expected {truth[0]}x{truth[1]}")
             elif (candidate.rows, candidate.cols) != truth:

@@ -3,7 +3,8 @@
 
 Each case is one autocorrelation R(0..64) with fall_frac and an arm length, and the model's has_period,
 period field and module count. The sides come from the lines of centred square symbols with 5 to 10 px
-modules at 20, 30, 45 and 60 degrees, from a seeded sample of symbols, and from seeded random R arrays
+modules at 20, 30, 45 and 60 degrees, from the short-period symbols of tests/cases/short_period_drawing.py
+(its table and every fourth symbol of its two families), from a seeded sample of symbols, and from seeded random R arrays
 that reach the corners of the rule: plateaus over the threshold, values on it, and sums near 25 bits.
 The file is written into the bench's build folder at every run and is not kept.
 """
@@ -25,6 +26,7 @@ from model.pattern import raster_order  # noqa: E402
 from model.verifier import MAX_LAG, SQUARE_SIZES, autocorrelation, find_period, module_count  # noqa: E402
 
 from size_sweep import centred_pattern, pos_shift_for  # noqa: E402
+from tests.cases.short_period_drawing import table_symbols, two_pixel_family, untilted_family  # noqa: E402
 from swing_sample import sample_symbol  # noqa: E402
 from swing_sample import pos_shift_for as sample_pos_shift  # noqa: E402
 
@@ -38,9 +40,9 @@ def expected(correlation, fall_frac, length):
     return (fall_frac, length, 1, period.q4, min(module_count(length, period), 4095), correlation)
 
 
-def frame_sides(pattern, pos_shift):
-    config = FrameConfig(solid_frac=11, pos_shift=pos_shift)
-    result = run_frame(config, raster_order(pattern.edges()))
+def frame_sides(pattern, pos_shift, solid_frac=11, ordered=False):
+    config = FrameConfig(solid_frac=solid_frac, pos_shift=pos_shift)
+    result = run_frame(config, pattern.edges() if ordered else raster_order(pattern.edges()))
     cases = []
     for line, histogram in enumerate(result.histograms):
         if any(histogram):
@@ -53,6 +55,10 @@ def frame_sides(pattern, pos_shift):
 def sweep_job(job):
     size, module, angle = job
     return frame_sides(centred_pattern(size, module, angle), pos_shift_for(size, module))
+
+
+def short_job(symbol):
+    return frame_sides(symbol, symbol.pos_shift, solid_frac=12, ordered=True)
 
 
 def sample_job(seed):
@@ -89,6 +95,10 @@ def main():
     with Pool(arguments.jobs) as pool:
         cases = [case for sides in pool.map(sweep_job, sweep) for case in sides]
         print(f"period sides: {len(cases)} sides of {len(sweep)} centred thin symbols")
+        before = len(cases)
+        short = table_symbols() + (untilted_family() + two_pixel_family())[::4]
+        cases += [case for sides in pool.map(short_job, short) for case in sides]
+        print(f"period sides: {len(cases) - before} sides of {len(short)} short-period symbols")
         before = len(cases)
         cases += [case for sides in pool.map(sample_job, range(1000, 1000 + arguments.samples)) for case in sides]
         print(f"period sides: {len(cases) - before} sides of {arguments.samples} sample symbols")

@@ -13,6 +13,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from model.config import FrameConfig  # noqa: E402
 from model.verifier import MAX_LAG, Verifier, autocorrelation, find_period, module_count  # noqa: E402
+from model.frame import run_frame  # noqa: E402
+from tests.cases.short_period_drawing import ShortSymbol  # noqa: E402
 from tests.cases.thin_drawing import SPLIT_PEAK_SYMBOLS, ThinSymbol  # noqa: E402
 
 from helpers import corner_candidates  # noqa: E402
@@ -28,6 +30,11 @@ DIGITS_PER_LINE = 90
 # largest R lies furthest from the drawing's period
 THIN_SIDES = {(22, 8, 45): "a", (16, 8, 45): "a", (22, 9, 45): "a", (36, 9, 45): "a", (20, 6, 45): "b",
               (52, 6, 45): "a", (20, 6, 30): "a", (22, 10, 30): "a", (18, 10, 60): "a", (22, 10, 60): "a"}
+
+# Dashed side of each short-period symbol on the bench, (size, module, angle, pos_shift): a multiple counted
+# once too often by a three-lag centroid, a p0 read off by its centroid, and a true p0 of 4 bins that the wide
+# search's later peaks replaced
+SHORT_SIDES = {(18, 4.5, 90, 2): "a", (20, 2, 37, 0): "a", (44, 2, 70, 0): "a"}
 
 
 @dataclass
@@ -123,12 +130,21 @@ def bench_cases():
     correlation[19], correlation[20], correlation[35] = 40, 60, 70
     add("wide peak past lag 32, short of 2 p0", 8, 99)
 
+    # R(0) = 160, so twice the narrow swing is 60: p0 = 3 has no multiple, and the later peak at lag 12 with its
+    # multiple at 24 is tried only when R(1) lies above 60
+    correlation[:] = [160] + [20] * MAX_LAG
+    correlation[1], correlation[3], correlation[12], correlation[24] = 60, 100, 120, 110
+    add("later peak, R(1) at twice the narrow swing", 8, 99)
+    correlation[1] = 61
+    add("later peak, R(1) above twice the narrow swing", 8, 99)
+
     histogram = [(1 if n % 3 == 0 else 2 if n % 3 == 1 else 0) if 100 <= n < 400 else 0 for n in range(512)]
     add("period 3", 8, 100, correlate(histogram))
     histogram = [1 if 100 <= n < 400 and n % 2 == 0 else 0 for n in range(512)]
     add("period 2", 8, 100, correlate(histogram))
 
     cases += thin_cases()
+    cases += short_cases()
     return cases
 
 
@@ -156,6 +172,35 @@ def thin_cases():
         used = [index for index, count in enumerate(histogram) if count]
         digits = "".join(str(count) for count in histogram[used[0]:used[-1] + 1])
         cases.append(BenchCase(thin_name(key), FrameConfig().fall_frac, result.segments[arm].length,
+                               correlate(digit_histogram(digits, used[0])), used[0], digits))
+    return cases
+
+
+def short_name(key):
+    size, module, angle, pos_shift = key
+    return f"short {size}x{size} m{module:g} {angle}deg ps{pos_shift}"
+
+
+def short_cases():
+    """Return one dashed side of each short-period symbol, its histogram taken from the model's frame."""
+    cases = []
+    for key, arm_name in SHORT_SIDES.items():
+        symbol = ShortSymbol(*key)
+        config = FrameConfig(pos_shift=symbol.pos_shift)
+        result = run_frame(config, symbol.edges())
+        candidate = corner_candidates(result, symbol.corner)[0]
+        verifier = Verifier(config)
+        verifier.set_lines(result.segments)
+        if arm_name == "a":
+            arm, line = candidate.line_a, verifier.dashed_side(candidate.line_a, candidate.line_b, candidate.far_b)
+        else:
+            arm, line = candidate.line_b, verifier.dashed_side(candidate.line_b, candidate.line_a, candidate.far_a)
+        histogram = result.histograms[line]
+        if max(histogram) > 9:
+            raise ValueError(f"{short_name(key)}: a count of {max(histogram)} does not fit one digit")
+        used = [index for index, count in enumerate(histogram) if count]
+        digits = "".join(str(count) for count in histogram[used[0]:used[-1] + 1])
+        cases.append(BenchCase(short_name(key), config.fall_frac, result.segments[arm].length,
                                correlate(digit_histogram(digits, used[0])), used[0], digits))
     return cases
 

@@ -171,7 +171,8 @@ module verifier_period_tb;
     end
     check_period("region at 64", 8, 1023, 1'b1, 1024, 512);
 
-    // R at the threshold from lag 4 on: every window passes, up to lag 63 at M = 31
+    // R at the threshold from lag 4 on. p0 = 2 is short: lag 4 stands at M = 2, and the next window's first
+    // largest R, lag 5, would make a period of 5/3 bins, under the 2-bin floor, so M = 2 stands
     correlation[0] = 100;
     correlation[1] = 10;
     correlation[2] = 60;
@@ -179,7 +180,7 @@ module verifier_period_tb;
     for (int lag = 4; lag <= LAGS; lag++) begin
       correlation[lag] = 60;
     end
-    check_period("flat from lag 4", 8, 100, 1'b1, 32, 1590);
+    check_period("flat from lag 4", 8, 100, 1'b1, 32, 1616);
 
     // Saturated counts every 11 bins, sums near the 25-bit range
     for (int n = 0; n < 512; n++) begin
@@ -194,8 +195,8 @@ module verifier_period_tb;
     correlate(histogram);
     check_period("saturated", 12, 1023, 1'b1, 176, 2978);
 
-    // Equal maxima in the region: the first lag is p0, its window 1..3 weighs lags 2 and 3 alike and reads
-    // 2.5 bins, and the next window 4..6 holds no R at the threshold
+    // Equal maxima in the region: the first lag is p0 = 2, short, so L = 2 bins. The next window's first
+    // largest R is lag 3, a period of 1.5 bins under the 2-bin floor, so p0 stands alone
     correlation[0] = 1000;
     correlation[1] = 100;
     correlation[2] = 600;
@@ -203,7 +204,7 @@ module verifier_period_tb;
     for (int lag = 4; lag <= LAGS; lag++) begin
       correlation[lag] = 100;
     end
-    check_period("tie in region", 8, 77, 1'b1, 40, 998);
+    check_period("tie in region", 8, 77, 1'b1, 32, 1248);
 
     // Short dashed side: ten periods of 4 bins, so R is zero past lag 39
     for (int n = 0; n < 512; n++) begin
@@ -305,6 +306,20 @@ module verifier_period_tb;
     correlation[35] = 70;
     check_period("wide peak past lag 32, short of 2 p0", 8, 99, 1'b1, 280, 182);
 
+    // R(0) = 160, so twice the narrow swing is 60: p0 = 3 has no multiple, and the wide search's later peak at
+    // lag 12, with its multiple at 24, is tried only when R(1) lies above 60
+    correlation[0] = 160;
+    for (int lag = 1; lag <= LAGS; lag++) begin
+      correlation[lag] = 20;
+    end
+    correlation[1] = 60;
+    correlation[3] = 100;
+    correlation[12] = 120;
+    correlation[24] = 110;
+    check_period("later peak, R(1) at twice the narrow swing", 8, 99, 1'b1, 48, 1066);
+    correlation[1] = 61;
+    check_period("later peak, R(1) above twice the narrow swing", 8, 99, 1'b1, 192, 266);
+
     // Short periods of 3 and 2 bins keep their first peak
     for (int n = 0; n < 512; n++) begin
       histogram[n] = (n >= 100 && n < 400) ? (n % 3 == 0 ? 1 : (n % 3 == 1 ? 2 : 0)) : 0;
@@ -386,6 +401,26 @@ module verifier_period_tb;
     counts = {counts, "1011111020100000000000201111101"};
     correlate_digits(counts, 147);
     check_period("thin 22x22 m10 60deg", 8, 219, 1'b1, 314, 358);
+
+    // Dashed sides of clean symbols with short periods, one hit a pixel of length. The histograms are the
+    // reference model's for these symbols at the reset configuration and the pos_shift named, one digit a bin.
+
+    // 18x18 at 90 degrees with 4.5 px modules at pos_shift 2, the dashed side of arm A: a period of 2.25 bins,
+    // p0 = 2 and its multiples read at their largest R, lags 5, 7 and 9
+    counts = "41322314041322314041";
+    correlate_digits(counts, 246);
+    check_period("short 18x18 m4.5 90deg ps2", 8, 20, 1'b1, 36, 298);
+
+    // 20x20 at 37 degrees with 2 px modules, the dashed side of arm A: p0 = 4 with no multiple, taken as it is
+    counts = "11010101100020001100110101011000200011";
+    correlate_digits(counts, 238);
+    check_period("short 20x20 m2 37deg ps0", 8, 38, 1'b1, 64, 312);
+
+    // 44x44 at 70 degrees with 2 px modules, the dashed side of arm A: p0 = 4 with no multiple, R(1) under twice
+    // the narrow swing, so the wide search's later peaks are not tried
+    counts = "1101100110001100110110001100110011011001100101001101100110002000110020011001010011002";
+    correlate_digits(counts, 215);
+    check_period("short 44x44 m2 70deg ps0", 8, 86, 1'b1, 64, 696);
 
     // Size snap, ties to the first entry in table order
     check_snap(384, 384, 24, 24);
