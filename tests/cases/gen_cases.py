@@ -558,14 +558,14 @@ def periods_set():
                           f"({dx}, {dy}) px from the centred drawing, solid_frac 11",
                           FrameConfig(solid_frac=11), pattern.edges(), symbols=[pattern], period_tolerance=16))
 
-    # A first p0 of 3 bins a bin short of the period of 3.9 bins. Its window takes in lag 4 and reads 3.31 bins,
-    # so the multiples at lags 8 and 11 pass and no second search is made.
+    # A first p0 of 3 bins, short, for a period of 3.9 bins: its next window, 5..7, holds no R at the threshold,
+    # and R reaches it at 2 p0 + 2 = 8, so p0 stands and no second search is made.
     right, up = FinderPattern(22, 22, 1.95, 61.0, (0, 0)).directions()
     side = 22 * 1.95
     pattern = FinderPattern(22, 22, 1.95, 61.0, (2048.5 - side * (right[0] + up[0]) / 2,
                                                  2048.5 - side * (right[1] + up[1]) / 2))
     cases.append(Case("thin_22x22_m195", "22x22 at 61 degrees with 1.95-pixel modules and thin edges, solid_frac 11: "
-                      "p0 of 3 bins refined through its multiples at lags 8 and 11", FrameConfig(solid_frac=11),
+                      "p0 of 3 bins kept by the look at 2 p0 + 2", FrameConfig(solid_frac=11),
                       raster_order(pattern.edges()), symbols=[pattern], period_tolerance=16))
 
     # Thin tilted symbols whose hits sample R on a comb that splits its peaks, drawn one hit a major-axis step

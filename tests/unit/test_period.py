@@ -53,24 +53,31 @@ def test_no_period_for_solid_or_empty():
     assert find_period(autocorrelation(solid), 8) is None
 
 
-def test_refinement_stops_on_the_same_peak():
-    # p0 = 2 has its centroid at 2.19 bins, and the next window, 3..5, reads its shoulder at lag 3, which lies
-    # within half a period of it
+def test_short_multiple_under_two_bins_does_not_stand():
+    # p0 = 2 is short and taken as it is. The next window, 3..5, has its first largest R at lag 3, p0's own
+    # shoulder, which would make a period of 1.5 bins, under the 2-bin floor
     correlation = [100, 10, 90, 60, 0] + [0] * 60
-    assert find_period(correlation, 8) == Period(1, 35)
+    assert find_period(correlation, 8) == Period(1, 32)
 
 
-def test_refinement_stops_past_a_region_at_the_threshold():
-    # R holds the threshold over lags 2 to 4: p0's window 1..3 reads 2.375 bins, the next window 4..6 reads
-    # lag 4, and the window 5..7 after it holds no R at the threshold
+def test_short_refinement_reads_the_first_largest_lag():
+    # R holds the threshold over lags 2 to 4. p0 = 2 is short, and the next window, 3..5, takes lag 3, its first
+    # largest R, which lies under the 2-bin floor, though lag 4 also reaches the threshold
     correlation = [100, 10, 60, 55, 50, 0] + [0] * 59
+    assert find_period(correlation, 8) == Period(1, 32)
+
+
+def test_short_refinement_ends_at_the_floor_on_a_flat_correlation():
+    # R holds the threshold from lag 4 on. p0 = 2 is short: lag 4 stands at M = 2, and the next window's first
+    # largest R, lag 5, would make a period of 5/3 bins, under the 2-bin floor
+    correlation = [100, 10, 60, 40] + [60] * 61
     assert find_period(correlation, 8) == Period(2, 64)
 
 
-def test_refinement_ends_at_lag_64_on_a_flat_correlation():
-    # Every window from lag 4 on passes, so the multiples run until the next window would end past lag 64
-    correlation = [100, 10, 60, 40] + [60] * 61
-    assert find_period(correlation, 8) == Period(31, 1008)
+def test_refinement_ends_at_multiple_31():
+    # One hit every 2 bins over 300 bins: the multiples of p0 = 2 pass up to M = 31 at lag 62
+    histogram = [1 if 100 <= n < 400 and n % 2 == 0 else 0 for n in range(512)]
+    assert find_period(autocorrelation(histogram), 8) == Period(31, 992)
 
 
 def test_refinement_stops_past_the_end_of_a_short_side():

@@ -398,12 +398,12 @@ def sizes_with(pattern, verifier_class=Verifier):
     return {(c.rows, c.cols) for c in corner_candidates(result, corner) if c.size_valid}
 
 
-def test_thin_22x22_sizes_with_and_without_the_look():
-    # p0 = 3 has its centroid at 3.31 bins on one dashed side, so its multiples at lags 8 and 11 pass and the
-    # look is not reached
+def test_thin_22x22_sizes_through_the_look():
+    # On one dashed side p0 = 3 is short, for a period of 3.9 bins: its next window, 5..7, holds no R at the
+    # threshold, and R reaches it at 2 p0 + 2 = 8, so p0 stands. Without the look the wide search replaces it.
     pattern = thin_22x22()
     assert sizes_with(pattern) == {(22, 22)}
-    assert sizes_with(pattern, NoLookVerifier) == {(22, 22)}
+    assert sizes_with(pattern, NoLookVerifier) == {(18, 8)}
 
 
 def test_look_past_the_window_keeps_a_short_period():

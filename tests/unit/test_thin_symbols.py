@@ -78,8 +78,8 @@ def test_thin_set_misses_only_the_listed_symbols():
 
 @pytest.mark.parametrize("key", RIPPLE_SYMBOLS, ids=[symbol_id(key) for key in RIPPLE_SYMBOLS])
 def test_ripple_symbol_sizes(key):
-    # R(1) reaches the wide swing, so the wide search goes on to its next peak, lag 11 or 22, whose multiple
-    # confirms it
+    # R(1) lies above twice the narrow swing, so the wide search goes on to its next peak, lag 11 or 22, whose
+    # multiple confirms it
     size, module, angle = key
     assert sizes_at_corner(ThinSymbol(size, module, angle)) == {(size, size)}
 
