@@ -142,3 +142,48 @@ proc check_port_buffers {directions} {
   }
   puts "checks: each of $count ports meets a buffer"
 }
+
+# Return the held buffers of the ports of the given directions
+proc held_port_buffers {directions} {
+  set buffers {}
+  foreach bterm [signal_ports] {
+    if {[$bterm getIoType] ni $directions} {
+      continue
+    }
+    set inst [port_buffer $bterm]
+    if {$inst ne "" && [$inst isDoNotTouch]} {
+      lappend buffers $inst
+    }
+  }
+  return $buffers
+}
+
+# Size the held port buffers for setup, each setup repair's removal being barred from them. Every other
+# cell is held for this pass, which only sizes, so that it changes the port buffers and nothing else.
+proc size_port_buffers {directions args} {
+  set buffers [held_port_buffers $directions]
+  set released {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend released $inst
+    }
+  }
+  set masters {}
+  foreach inst $buffers {
+    lappend masters [[$inst getMaster] getName]
+    $inst setDoNotTouch 0
+  }
+  repair_timing -setup -sequence size {*}$args
+  set resized 0
+  foreach inst $buffers master $masters {
+    $inst setDoNotTouch 1
+    if {[[$inst getMaster] getName] ne $master} {
+      incr resized
+    }
+  }
+  foreach inst $released {
+    $inst setDoNotTouch 0
+  }
+  puts "checks: $resized of [llength $buffers] port buffers resized for setup"
+}

@@ -39,6 +39,7 @@ global_route -start_incremental
 repair_design {*}$::env(LAYOUT_REPAIR_DESIGN_OPTIONS)
 repair_limits_released {read_scenes {func shift} {ss ff}}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+size_port_buffers [port_buffer_directions $::env(PORT_BUFFERS)] -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_GRT) {*}$::env(LAYOUT_HOLD_OPTIONS)
 detailed_placement
 global_connect

@@ -35,6 +35,7 @@ check_port_buffers $port_directions
 repair_design {*}$::env(LAYOUT_REPAIR_DESIGN_OPTIONS)
 repair_limits_released {read_constraints func}
 repair_timing -setup
+size_port_buffers $port_directions
 
 # Legalize and join the new cells to the grid
 detailed_placement

@@ -19,6 +19,7 @@ report_summary "global route, before repair"
 repair_design_with_scan_enable
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+size_port_buffers {INPUT OUTPUT} -setup_margin $::env(SETUP_MARGIN)
 leave_partition_hold_to_routing
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_GRT) {*}$::env(LAYOUT_HOLD_OPTIONS)
 detailed_placement

@@ -12,13 +12,11 @@ source $platform_dir/setRC.tcl
 set_opt_config {*}$::env(LAYOUT_TOP_OPT_CONFIG)
 run_hook place
 
-# Buffer the ports, so that every port meets a buffer before any logic, and hold the buffers out of the
-# repairs. buffer_ports leaves out an input under case analysis, so the scan enable is released for it.
+# Buffer the ports, so that every port meets a buffer before any logic. buffer_ports leaves out an input
+# under case analysis, so the scan enable is released for it.
 unset_case_analysis [get_ports scan_en]
 buffer_ports
 read_constraints func
-hold_port_buffers {INPUT OUTPUT}
-check_port_buffers {INPUT OUTPUT}
 
 # Place globally with the timing of the functional mode
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
@@ -30,10 +28,15 @@ source flow/top/scan_stitch.tcl
 # fix that takes one into use changes no chain.
 source flow/common/spares.tcl
 
+# Hold the port buffers out of the repairs, once the stitch has put its own on the scan outputs
+hold_port_buffers {INPUT OUTPUT}
+check_port_buffers {INPUT OUTPUT}
+
 # Repair slew, load and fanout, the scan enable included, then setup
 estimate_parasitics -placement
 repair_design {*}$::env(LAYOUT_REPAIR_DESIGN_OPTIONS)
 repair_timing -setup
+size_port_buffers {INPUT OUTPUT}
 
 # Legalize
 detailed_placement

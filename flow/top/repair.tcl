@@ -12,6 +12,7 @@ report_summary "timing repair, before"
 repair_design_with_scan_enable
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+size_port_buffers {INPUT OUTPUT} -setup_margin $::env(SETUP_MARGIN)
 
 # Legalize and join the new cells to the grid
 detailed_placement

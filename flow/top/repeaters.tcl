@@ -225,7 +225,12 @@ proc plan_long_nets {limit reach repeater_cell strong_drive strong_buffer} {
     }
     incr strong
     if {$drive < $strong_drive} {
-      [$object getInst] swapMaster [[ord::get_db] findMaster ${strong_buffer}_ASAP7_75t_$flavour]
+      # A port buffer is held against the repairs' removal, not against this choice of its drive
+      set inst [$object getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster ${strong_buffer}_ASAP7_75t_$flavour]
+      $inst setDoNotTouch $held
       incr made_strong
     }
   }

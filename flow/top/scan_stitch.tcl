@@ -77,6 +77,24 @@ proc drive_scan_output {name source} {
   $buffer setPlacementStatus PLACED
 }
 
+# Take a scan input port, which synthesis leaves open, through a buffer at the port, so that the port meets
+# a buffer and not the chain's first flop. Return the net that the buffer drives.
+proc receive_scan_input {name} {
+  set net [port_net $name]
+  if {[llength [$net getITerms]]} {
+    error "scan stitch: scan input $name already meets [llength [$net getITerms]] pins"
+  }
+  set suffix [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create [ord::get_db_block] $::buffer_master "scan_buffer_$suffix"]
+  set out [odb::dbNet_create [ord::get_db_block] "scan_buffer_${suffix}_out"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $out
+}
+
 foreach entry $::env(SCAN_CHAINS) {
   set clock [lindex $entry 0]
   set ports [lrange $entry 1 end]
@@ -114,7 +132,7 @@ foreach entry $::env(SCAN_CHAINS) {
   for {set chain 0} {$chain < $count} {incr chain} {
     lassign [lindex $ports $chain] scan_in scan_out
     set members [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-    set previous [port_net $scan_in]
+    set previous [receive_scan_input $scan_in]
     foreach inst $members {
       [$inst findITerm SI] connect $previous
       set previous [pin_net $inst QN]
