@@ -146,9 +146,9 @@ The status names the check that passed, or says why the row is still open.
    * - S7
      - At one-pixel position bins (``pos_shift`` 0) a thin edge tilted by t from the nearest axis gives one hit per step of its major axis, so its hits lie 1/cos(t) bins apart (1.15 at 30 degrees, 1.41 at 45) and leave empty bins inside every dark module. R falls below the threshold at lag 1 and is back above it at lag 2 (30 degrees, 9.3/16 against 8/16) or lag 3 (45 degrees, 9.4/16). A 14 x 14 symbol with 6 px modules reads as 16 x 48 or 120 x 120, and 16 x 16 and 24 x 24 with 10 px modules read as 144 x 144.
      - high
-     - Every crossing of the fall threshold must also move R by a swing (plan, section Autocorrelation and period), so that the ripple neither ends a peak region nor starts one. The first search's swing is 3/16 of R(0). When its p0 lies under lag 32, has no multiple and R is under the threshold at 2 p0 + 2 too, a second search with a swing of R(0) / 4 is made, and its first peak stands with a multiple of its own or at twice p0 or beyond; where R(1) reaches R(0) / 4 its later peaks are tried in turn and the first with a multiple stands. Every peak is read as the centroid of R - thr + 1 over a window of 3/8 of p0 either side, not at its largest R, because the comb of the hits splits each peak of R and puts its largest R up to a bin from the true lag (plan, section Refinement through multiples). Three attempts missed before the single swing of 3/16: a reset ``fall_frac`` of 5, 6 or 7 sizes these cases but each loses thin symbols that 8 sizes right, and 9 or 10 is worse, because the shoulder's revival reaches the true peak's height. Two-bin sums at every position shift remove periods of 2 and 3 bins. Two-bin sums at one-pixel bins alone size all four cases and 178 of 225 thin symbols against 148, but the review of the sums below shows untilted symbols with modules under 2 px losing their size (row T1), so they are not in the RTL. The single swing of 3/16 sized the second review's case 2 (the 10 x 10 symbol at 45 degrees drawn on the pixel lattice) at 26 of its 64 quarter-pixel placements, and three attempts missed before the second search: a single swing of R(0) / 4 lost clean short periods of low contrast (the 40 x 40 symbol with 1.75 px modules at 5 degrees), a second search whose peak needs a multiple left 41 of 256 placements of the model's drawing wrong, and the second search without the look at 2 p0 + 2 lost a 22 x 22 symbol with 1.95 px modules at 61 degrees. Windows of a quarter of p0 either side missed the top of flat peaks (18 x 18 with 6 px modules at 45 degrees), and two ripple symbols needed the wide search's later peaks.
-     - tests/unit (test_r2_thin_thirty_degree_sizes, test_diagonal_at_reset_fall_fraction, test_thin_diagonal_10x10_sizes, test_thin_lattice_review_case_as_given, test_thin_lattice_sizes_at_every_quarter_pixel, test_thin_drawing_sizes_at_every_eighth_pixel, test_review_sides_find_the_true_period, test_look_past_the_window_keeps_a_short_period, test_thin_symbols.py with the thin set of 308 square symbols under 336 px at 5 to 10 px modules and 20, 30, 45 and 60 degrees, the ripple and attempt tests, show_ripple.py, size_sweep.py, swing_sample.py, thin_set.py), test=periods (eight lattice placements, the 22 x 22 symbol with 1.95 px modules at 61 degrees, ten split-peak symbols, two ripple symbols and one wide-peak symbol of the thin set), verifier_period_tb (thin diagonal, the review's two thin sides, the second search's cases, periods of 2 and 3 bins, the ten split-peak sides), verifier_period_model_tb (8,977 sides against the model)
-     - passed for the four cases, at ``solid_frac`` 11 for the 10 x 10 symbol at 45 degrees at all 64 quarter-pixel placements of case 2 and all 256 eighth-pixel placements of the model's drawing, and for 307 of the 308 symbols of the thin set (release 1.4: 274). Open: 10 x 10 with 5 px modules at 45 degrees, whose dashed sides hold 16 hits each and pass no accumulator floor, so no dashed line and no period (a strict expected failure); the thin diagonal's period reads up to a bin long (328 for 320, a strict expected failure), and some thin symbols sized right read a period up to a bin off (304 for 320 at 12 x 12 with 10 px modules at 60 degrees). size_sweep.py at 5 to 10 px modules and tilts of 20, 30, 45 and 60 degrees with ``solid_frac`` 11 sizes 546 of 576 symbols (release 1.4: 535, none lost), and the untilted and slightly tilted sets keep their sizes. On swing_sample.py's 16,000 symbols from seed 1000 the rule sizes 122 more right than the rule that reads each peak at its largest lag and 2 fewer (seeds 9700 and 16685, short periods of few modules). The rule was chosen on the thin set, the review's case and these samples, so they are not a fair judge of it.
+     - Every crossing of the fall threshold must also move R by a swing (plan, section Autocorrelation and period), so that the ripple neither ends a peak region nor starts one. The first search's swing is 3/16 of R(0). When its p0 lies under lag 32, has no multiple and R is under the threshold at 2 p0 + 2 too, a second search with a swing of R(0) / 4 is made, and its first peak stands with a multiple of its own or at twice p0 or beyond; where R(1) lies above twice the narrow swing its later peaks are tried in turn and the first with a multiple stands. A peak at p0 of 5 or more is read as the centroid of R - thr + 1 over a window of 3/8 of p0 either side, not at its largest R, because the comb of the hits splits each peak of R and puts its largest R up to a bin from the true lag; a p0 of 4 or less, whose peaks are one or two lags wide, is read at its largest R with the period held at 2 bins or more (plan, section Refinement through multiples). Three attempts missed before the single swing of 3/16: a reset ``fall_frac`` of 5, 6 or 7 sizes these cases but each loses thin symbols that 8 sizes right, and 9 or 10 is worse, because the shoulder's revival reaches the true peak's height. Two-bin sums at every position shift remove periods of 2 and 3 bins. Two-bin sums at one-pixel bins alone size all four cases and 178 of 225 thin symbols against 148, but the review of the sums below shows untilted symbols with modules under 2 px losing their size (row T1), so they are not in the RTL. The single swing of 3/16 sized the second review's case 2 (the 10 x 10 symbol at 45 degrees drawn on the pixel lattice) at 26 of its 64 quarter-pixel placements, and three attempts missed before the second search: a single swing of R(0) / 4 lost clean short periods of low contrast (the 40 x 40 symbol with 1.75 px modules at 5 degrees), a second search whose peak needs a multiple left 41 of 256 placements of the model's drawing wrong, and the second search without the look at 2 p0 + 2 lost a 22 x 22 symbol with 1.95 px modules at 61 degrees. Windows of a quarter of p0 either side missed the top of flat peaks (18 x 18 with 6 px modules at 45 degrees), and two ripple symbols needed the wide search's later peaks. Centroids at every p0, with later peaks wherever R(1) reached R(0) / 4 (release 1.5), sized wrong clean symbols with periods of 2 to 4 bins that the largest-lag rule sized right: 66 of the untilted family and 30 of the 2 px family below.
+     - tests/unit (test_r2_thin_thirty_degree_sizes, test_diagonal_at_reset_fall_fraction, test_thin_diagonal_10x10_sizes, test_thin_lattice_review_case_as_given, test_thin_lattice_sizes_at_every_quarter_pixel, test_thin_drawing_sizes_at_every_eighth_pixel, test_review_sides_find_the_true_period, test_look_past_the_window_keeps_a_short_period, test_thin_22x22_sizes_through_the_look, test_short_periods.py with the twelve short-period symbols of the table in tests/cases/short_period_drawing.py and its two families, test_thin_symbols.py with the thin set of 308 square symbols under 336 px at 5 to 10 px modules and 20, 30, 45 and 60 degrees, the ripple and attempt tests, show_ripple.py, size_sweep.py, swing_sample.py, thin_set.py, short_periods.py), test=periods (eight lattice placements, the 22 x 22 symbol with 1.95 px modules at 61 degrees, ten split-peak symbols, two ripple symbols and one wide-peak symbol of the thin set, the twelve short-period symbols), verifier_period_tb (thin diagonal, the review's two thin sides, the second search's cases, the gate on R(1), periods of 2 and 3 bins, the ten split-peak sides, three short-period sides), verifier_period_model_tb (14,181 sides against the model, 5,204 of them from the short-period symbols)
+     - passed for the four cases, at ``solid_frac`` 11 for the 10 x 10 symbol at 45 degrees at all 64 quarter-pixel placements of case 2 and all 256 eighth-pixel placements of the model's drawing, and for 307 of the 308 symbols of the thin set (release 1.4: 274). Open: 10 x 10 with 5 px modules at 45 degrees, whose dashed sides hold 16 hits each and pass no accumulator floor, so no dashed line and no period (a strict expected failure); the thin diagonal's period reads up to a bin long (328 for 320, a strict expected failure), and some thin symbols sized right read a period up to a bin off (304 for 320 at 12 x 12 with 10 px modules at 60 degrees). size_sweep.py at 5 to 10 px modules and tilts of 20, 30, 45 and 60 degrees with ``solid_frac`` 11 sizes 546 of 576 symbols (release 1.4: 535, none lost), and the untilted and slightly tilted sets keep their sizes. Of the short-period families, one hit a pixel of length at the reset configuration, the untilted family (4.0 to 5.0 px modules at ``pos_shift`` 2, every square size, at 0, 90, 180 and 270 degrees) has 392 of 1,056 sized right and the 2 px family (``pos_shift`` 0, every square size, 0 to 89 degrees) 1,489 of 2,160; the largest-lag rule sized 383 and 1,480, and none of those is lost. The other 664 and 671 symbols of the two families are sized wrong and remain a failure of the requirement; ``short_periods.py --wrong`` lists them. On swing_sample.py's 16,000 symbols from seed 1000 the rule sizes 12,553 right, 115 more than the largest-lag rule and none fewer. The rule was chosen on the thin set, the review's case, the two families and these samples, so they are not a fair judge of it; the bound on R(1) in particular lies 0.02 of R(0) from the nearest side of each kind.
    * - S8
      - A thin arm at 45 degrees holds 0.71 edges per position bin (run x 16 / length = 11.4), under the reset ``solid_frac`` of 12, so no L is found at the reset configuration.
      - medium

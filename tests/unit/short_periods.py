@@ -74,6 +74,7 @@ def main():
     parser = argparse.ArgumentParser(description="Size the short-period families under both rules")
     parser.add_argument("families", nargs="*", help=f"any of {', '.join(FAMILIES)}; all when none is named")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--wrong", action="store_true", help="list every symbol that the rule sizes wrong")
     arguments = parser.parse_args()
     for name in arguments.families or list(FAMILIES):
         if name not in FAMILIES:
@@ -88,6 +89,10 @@ def main():
               f"by the largest-lag rule {sum(largest)}; lost {len(lost)}, gained {len(gained)}")
         for symbol, found in lost:
             print(f"  lost {describe(symbol)}: {outcome(found)}")
+        if arguments.wrong:
+            for (symbol, found, _), now in zip(results, rule):
+                if not now:
+                    print(f"  wrong {describe(symbol)}: {outcome(found)}")
 
 
 if __name__ == "__main__":
