@@ -123,3 +123,52 @@ proc report_block_input_change {clock allowance} {
   }
   return $misses
 }
+
+# Return the register-driven partition inputs whose earliest change at FF, counted as in
+# report_block_input_change, comes less than an allowance after the partition's minimum input delay, as
+# {pin change least} lists
+proc early_block_inputs {clock allowance} {
+  set early {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set file [lsearch -inline -glob $::env(BLOCK_REFERENCES) "*/${master}_reference.txt"]
+    if {$file eq ""} {
+      error "input change: no reference file of $master in BLOCK_REFERENCES"
+    }
+    set clock_pin [get_pins $name/clk]
+    lassign [reference_latency $file [clock_slew $clock_pin func_ff]] register latency
+    set pin_late [clock_arrival $clock $clock_pin func_ff]
+    set least [expr {$::env(TOP_BLOCK_INPUT_MIN_$master) + $allowance}]
+    foreach pin [get_pins $name/*] {
+      set port [get_property $pin lib_pin_name]
+      if {[get_property $pin direction] ne "input" || $port eq "clk" || [string match scan_* $port]} {
+        continue
+      }
+      set driven 0
+      foreach cell [get_fanin -to $pin -startpoints_only -only_cells] {
+        if {[get_pins -quiet [get_full_name $cell]/CLK] ne ""} {
+          set driven 1
+        }
+      }
+      if {!$driven} {
+        continue
+      }
+      set change {}
+      foreach transition {rise fall} {
+        lassign [input_hold_path $pin $transition] start arrival credit
+        set value [expr {$arrival - ($pin_late - $credit) - $latency}]
+        if {$change eq "" || $value < $change} {
+          set change $value
+        }
+      }
+      if {$change < $least} {
+        lappend early [list [get_full_name $pin] $change $least]
+      }
+    }
+  }
+  return $early
+}

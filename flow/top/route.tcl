@@ -1,6 +1,7 @@
 # Top detailed route
 
 source flow/top/settings.tcl
+source flow/top/input_change.tcl
 
 open_top_stage 5_1_grt
 run_hook route
@@ -68,7 +69,13 @@ for {set round 1} {1} {incr round} {
   set setup [worst_slack max $setup_scenes]
   puts [format "extracted: round %d, setup %.1f ps against %.1f ps, hold %.1f ps against %.1f ps" \
     $round $setup $::env(TOP_SETUP_MARGIN_EXTRACTED) $hold $::env(TOP_HOLD_MARGIN_EXTRACTED)]
-  if {$hold >= $::env(TOP_HOLD_MARGIN_EXTRACTED) && $setup >= $::env(TOP_SETUP_MARGIN_EXTRACTED)} {
+
+  # The partition inputs whose earliest change comes too soon for the final stage's check, with a margin
+  set early [early_block_inputs clk [expr {$::env(TOP_INPUT_ALLOWANCE) + $::env(TOP_INPUT_PAD_MARGIN)}]]
+  foreach entry $early {
+    puts [format "extracted: %s changes %.1f ps after its reference clock, least %.1f ps with the margin" {*}$entry]
+  }
+  if {$hold >= $::env(TOP_HOLD_MARGIN_EXTRACTED) && $setup >= $::env(TOP_SETUP_MARGIN_EXTRACTED) && ![llength $early]} {
     break
   }
   if {$round > $::env(TOP_EXTRACTED_ROUNDS)} {
@@ -81,6 +88,18 @@ for {set round 1} {1} {incr round} {
     repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_EXTRACTED)
   }
   repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_EXTRACTED) {*}$::env(LAYOUT_HOLD_OPTIONS)
+
+  # Delay each early partition input by a buffer ahead of its pin, which the hold repair does not add,
+  # since the partition's view asks less of that pin than its budget
+  foreach entry $early {
+    set pin [get_pins [lindex $entry 0]]
+    insert_buffer -load_pins $pin -buffer_cell $::env(TOP_INPUT_PAD_CELL) -buffer_name input_pad -net_name input_pad
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match input_pad* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
   detailed_placement
   global_route -end_incremental
   puts "extracted: round $round added [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells"

@@ -141,6 +141,18 @@ $(TOP_DIR)/6_final.odb: private export TOP_BLOCK_INPUT_MIN_verifier := $(TOP_BLO
 $(TOP_DIR)/6_final.odb: private export TOP_INPUT_ALLOWANCE := $(TOP_INPUT_ALLOWANCE)
 $(TOP_DIR)/6_final.odb: private export BLOCK_REFERENCES = $(TOP_BLOCK_REFERENCES)
 
+# The routed rounds delay a partition input whose earliest change comes less than this margin past the
+# final stage's least, by one buffer of this cell ahead of its pin
+TOP_INPUT_PAD_MARGIN := 2
+TOP_INPUT_PAD_CELL := BUFx2_ASAP7_75t_R
+$(TOP_DIR)/5_2_route.key: $(TOP_BLOCK_REFERENCES) flow/top/input_change.tcl
+$(TOP_DIR)/5_2_route.odb: private export TOP_BLOCK_INPUT_MIN_vote_tile := $(TOP_BLOCK_INPUT_MIN_vote_tile)
+$(TOP_DIR)/5_2_route.odb: private export TOP_BLOCK_INPUT_MIN_verifier := $(TOP_BLOCK_INPUT_MIN_verifier)
+$(TOP_DIR)/5_2_route.odb: private export TOP_INPUT_ALLOWANCE := $(TOP_INPUT_ALLOWANCE)
+$(TOP_DIR)/5_2_route.odb: private export BLOCK_REFERENCES = $(TOP_BLOCK_REFERENCES)
+$(TOP_DIR)/5_2_route.odb: private export TOP_INPUT_PAD_MARGIN := $(TOP_INPUT_PAD_MARGIN)
+$(TOP_DIR)/5_2_route.odb: private export TOP_INPUT_PAD_CELL := $(TOP_INPUT_PAD_CELL)
+
 # Clock alignment of the partitions: the lead in ps by which the tree clocks each partition early at SS and
 # FF, the gap to aim for at FF on the placement's estimate for each partition, the delay of one whole
 # stage there, the window around the target in which the gap must end, the buffers among which the last
@@ -210,7 +222,7 @@ $(eval $(call top_stage,4_1_cts,cts.tcl,4_0_tree,$(TOP_ALIGN_SETTINGS),cts))
 $(eval $(call top_stage,4_2_repair,repair.tcl,4_1_cts,$(TOP_SETUP_MARGIN) $$(LAYOUT_REPAIR_DESIGN_OPTIONS) $(TOP_SLEW_MARGIN),repair))
 $(eval $(call top_stage,4_3_hold,hold.tcl,4_2_repair,$$(HOLD_MARGIN_PLACED) $$(LAYOUT_HOLD_OPTIONS),hold))
 $(eval $(call top_stage,5_1_grt,grt.tcl,4_3_hold,$(TOP_GRT_ADJUSTMENTS) $(TOP_SETUP_MARGIN) $$(HOLD_MARGIN_GRT_eggplant_fpd) $$(LAYOUT_HOLD_OPTIONS) $(TOP_SLEW_MARGIN),grt))
-$(eval $(call top_stage,5_2_route,route.tcl,5_1_grt,$(TOP_SETUP_MARGIN) $$(HOLD_MARGIN_ROUTED_eggplant_fpd) $$(LAYOUT_HOLD_OPTIONS) $(TOP_LONG_NET_SETTINGS) $(TOP_EXTRACT_SETTINGS) $(TOP_HOLD_MARGIN_EXTRACTED) $(TOP_SETUP_MARGIN_EXTRACTED) $(TOP_EXTRACTED_ROUNDS) $(TOP_TRIM_SETTINGS) $$(LAYOUT_REPAIR_DESIGN_OPTIONS),route route_repair))
+$(eval $(call top_stage,5_2_route,route.tcl,5_1_grt,$(TOP_SETUP_MARGIN) $$(HOLD_MARGIN_ROUTED_eggplant_fpd) $$(LAYOUT_HOLD_OPTIONS) $(TOP_LONG_NET_SETTINGS) $(TOP_EXTRACT_SETTINGS) $(TOP_HOLD_MARGIN_EXTRACTED) $(TOP_SETUP_MARGIN_EXTRACTED) $(TOP_EXTRACTED_ROUNDS) $(TOP_TRIM_SETTINGS) $$(LAYOUT_REPAIR_DESIGN_OPTIONS) $(TOP_BLOCK_INPUT_MIN_vote_tile) $(TOP_BLOCK_INPUT_MIN_verifier) $(TOP_INPUT_ALLOWANCE) $(TOP_INPUT_PAD_MARGIN) $(TOP_INPUT_PAD_CELL),route route_repair))
 $(eval $(call top_stage,5_3_fill,fill.tcl,5_2_route,$$(FILL_CELLS),fill))
 $(eval $(call top_stage,6_final,final.tcl,5_3_fill,$(TOP_EXTRACT_SETTINGS) $(TOP_BLOCK_BALANCE) $(TOP_BLOCK_INPUT_MIN_vote_tile) $(TOP_BLOCK_INPUT_MIN_verifier) $(TOP_INPUT_ALLOWANCE),final))
 
