@@ -7,8 +7,8 @@ It contains four ``vote_tile`` partitions, one ``verifier`` partition and 40 SRA
 You place it, feed its supplies from bumps, drive its two clocks and two resets, and time it with the views that ``make handoff`` writes.
 What the ports carry is given in the Eggplant-FPD interface specification, and the design itself in the Eggplant-FPD plan.
 
-Unless a figure names another run or release, it comes from release 1.5 (``runs/release_1_5.rst``): the layouts of runs 127 (tile), 131 (ECO tile), 175 (verifier) and 176 (top), their whole sign-off runs 177 (tile), 178 (verifier), 179 (ECO tile), 180 (top) and 181 (top with the ECO tile), the own checks on those layouts, and the top's timing models and constraints that the own checks wrote. ``make handoff`` was not run in full for this release.
-The tile, the verifier and the ECO tile pass their whole sign-off runs; both tops pass every check but mutants, which stay open on a ``tool:`` row of ``signoff/pending`` for the reasons that it and the README give, so the chip is not signed off.
+Unless a figure names another run or release, it comes from release 1.6 (``runs/release_1_6.rst``): the layouts of runs 192 (tile), 193 (ECO tile), 194 (verifier) and 196 (top), their whole sign-off runs 199 (ECO tile), 200 (tile), 201 (verifier), 202 (top) and 203 (top with the ECO tile), the own checks on those layouts, and the hand-off views that ``make handoff`` wrote from them for both hierarchies.
+The ECO tile passes its whole sign-off run. The tile, the verifier and the tops are open on release 1.1's power figures, an own goal, and the tops also on their mutants, a ``tool:`` row; ``signoff/pending`` and the README give the reasons, and the chip is not signed off.
 The times that the hand-off targets took were not measured again and keep their earlier builds.
 
 
@@ -109,10 +109,10 @@ The points are written by ``scripts/power_sources.py`` into the top's sign-off c
 Your bumps must be at least this dense over the block, or the drop below no longer holds.
 
 The static IR drop limit is 3% per rail, shared as 1% for the top and 2% for each partition.
-The top's whole run of run 180 read 0.70% with the partitions' power from their own runs, 146.0 mW in all.
-Stacked on the partitions' own drops, 0.283% in the tile (run 177) and 0.433% in the verifier (run 178), this reaches 0.99% over a tile and 1.14% over the verifier (summed from the runs; ``make ir-budget`` was not run on them).
+The top's whole run of run 202 read 0.70% with the partitions' power from their own runs, 146.2 mW in all.
+Stacked on the partitions' own drops, 0.357% in the tile (run 200) and 0.397% in the verifier (run 201), this reaches 1.06% over a tile and 1.10% over the verifier (``make ir-budget``).
 The drop is counted from the bumps, so your package and bump network are outside it.
-Of the 3% per rail, 1.86 points are not used inside the block.
+Of the 3% per rail, 1.90 points are not used inside the block.
 
 
 Clocks
@@ -130,17 +130,17 @@ Clocks
    * - ``clk``
      - 1.0 ns
      - 10 ns
-     - 579.2, 440.7, 364.6 (min 484.8, 381.0, 320.9)
+     - 571.0, 435.8, 361.0 (min 508.0, 393.1, 327.0)
      - core clock
    * - ``reg_clk``
      - 5.0 ns
      - 10 ns
-     - 50.0, 38.3, 32.1 (min 46.2, 35.1, 29.1)
+     - 54.4, 41.1, 33.8 (min 50.6, 38.1, 31.2)
      - asynchronous to ``clk``
 
-The latencies are the rising ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the timing models at zero input slew, written by the hand-off's view step (``build/handoff/frozen``) on the top of run 176.
-Sign-off read a mean clock arrival at the top's port registers of 543.0, 426.0 and 358.4 ps for ``clk`` and 66.7, 48.9 and 39.0 ps for ``reg_clk`` at SS, TT and FF (run 180).
-The final stage of run 176 clocked no partition's registers more than 3.8 ps ahead of their boundary registers at FF, against the flow's limit of 10 ps.
+The latencies are the rising ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the timing models at zero input slew, written by the hand-off's view step (``build/handoff/frozen``) on the top of run 196.
+Sign-off read a mean clock arrival at the top's port registers of 541.5, 423.7 and 355.1 ps for ``clk`` and 68.0, 49.9 and 39.6 ps for ``reg_clk`` at SS, TT and FF (run 202).
+The final stage of run 196 clocked no partition's registers more than 3.5 ps ahead of their boundary registers at FF, against the flow's limit of 10 ps.
 The port budgets count from the mean clock arrival at the block's registers, so clock your own flops on these ports with the same arrival.
 Every picosecond by which your clock arrives earlier is taken from the outside budget of a setup check.
 
@@ -189,7 +189,7 @@ If you time the block flat, keep them, and add no crossing of your own between `
 Scan
 ====
 
-The block has 12 scan chains with 44,699 flops, shifted by the scan-shift simulation (``make scan-sim``) through every chain on the layouts of runs 127, 175 and 176.
+The block has 12 scan chains with 44,700 flops, shifted by the scan-shift simulation (``make scan-sim``) through every chain on the layouts of runs 192, 194 and 196.
 ``scan_en`` is the shift enable and the test enable of every clock gate.
 In ``shift`` mode ``scan_en`` is held at 1 and both clocks run at 10 ns.
 
@@ -216,7 +216,7 @@ In ``shift`` mode ``scan_en`` is held at 1 and both clocks run at 10 ns.
 The kit's scan flops have only an inverted output, so whether a chain inverts depends on how its flops were stitched in layout.
 Take each chain's inversion from the routed netlist when you write the patterns.
 No chain ends on a synchronizer's first stage, and the reset synchronizers are not in scan.
-Flat timing (``make flat-timing`` on the layouts of runs 127, 175 and 176) met shift with +783.2 ps of setup and +3.6 ps of hold.
+Flat timing (``make flat-timing`` on the layouts of runs 192, 194 and 196) met shift with +790.6 ps of setup and +3.7 ps of hold.
 
 
 Spare cells
@@ -241,14 +241,14 @@ The mix, the counts and the reasons are given in the Eggplant-FPD plan, section 
    * - ``verifier``
      - 23
      - 437
-     - 24.4 um (limit 30 um)
+     - 26.3 um (limit 30 um)
    * - ``eggplant_fpd`` (own logic)
      - 17
      - 323
-     - 55.0 um along the axes (limit 80 um along the axes)
+     - 54.0 um along the axes (limit 80 um along the axes)
 
 The whole block holds 4 x 380 + 437 + 323 = 2,280 spare cells.
-The figures come from the placement logs of runs 127, 175 and 176, and the centres below from their final DEFs, rounded to the micron and counted from the level's southwest corner.
+The figures come from the placement logs of runs 192, 194 and 196, and the centres below from their final DEFs, rounded to the micron and counted from the level's southwest corner.
 A group's centre is the mean of the centres of its cells, ties included, as the flow's spare report takes it.
 
 Each spare is named ``spare_GROUP_N`` and its ties ``spare_GROUP_tiehi`` and ``spare_GROUP_tielo``, on the nets ``spare_GROUP_high`` and ``spare_GROUP_low``.
@@ -288,35 +288,35 @@ In a flat netlist of the whole block the partitions' spares are under their inst
    * - ``verifier``
      - ``pairing``
      - pairing, ``u_pairing``
-     - (89, 79)
+     - (106, 43)
    * - ``verifier``
      - ``period``
      - period, ``u_period``
-     - (92, 118)
+     - (93, 119)
    * - ``verifier``
      - ``size_snap``
      - size snap, ``u_size_snap``
-     - (102, 94)
+     - (102, 93)
    * - ``verifier``
      - ``grid0`` to ``grid19``
      - spread over the core, in this order
-     - (21, 15), (30, 163), (119, 10), (34, 109), (66, 17), (102, 164), (36, 48), (66, 149), (95, 38), (37, 138), (57, 79), (58, 117), (67, 52), (93, 142), (93, 13), (35, 16), (97, 63), (31, 76), (52, 164), (78, 165)
+     - (2, 2), (21, 180), (21, 82), (113, 180), (61, 1), (41, 132), (132, 2), (57, 51), (66, 173), (60, 93), (21, 37), (96, 9), (113, 146), (71, 142), (84, 67), (30, 8), (21, 112), (21, 151), (75, 27), (91, 162)
    * - ``eggplant_fpd``
      - ``sequencer``
      - sequencer, ``u_sequencer``
-     - (138, 19)
+     - (130, 15)
    * - ``eggplant_fpd``
      - ``distributor``
      - distributor, ``u_distributor``
-     - (173, 10)
+     - (160, 10)
    * - ``eggplant_fpd``
      - ``register_file``
      - register file, ``u_register_file``
-     - (149, 11)
+     - (145, 11)
    * - ``eggplant_fpd``
      - ``grid0`` to ``grid13``
      - spread over the core, in this order
-     - (29, 424), (318, 215), (156, 342), (40, 210), (313, 11), (190, 218), (26, 12), (152, 414), (90, 430), (122, 214), (243, 11), (81, 7), (257, 215), (155, 276)
+     - (26, 429), (324, 216), (157, 317), (36, 210), (317, 13), (203, 212), (42, 9), (143, 432), (81, 417), (245, 8), (114, 211), (270, 215), (157, 253), (149, 383)
 
 NAND and OAI inputs are tied high and every other input low, and every output is open.
 The spare flops and clock gates are clocked by ``clk`` from a leaf of the clock tree, with ``D``, ``SI``, ``SE`` and ``ENA`` held low, so they hold no state that matters and the clock gates' outputs stay low.
@@ -367,8 +367,8 @@ The values stand in ``constraints/eggplant_fpd.sdc``.
      - 5 fF
 
 Every input is driven by ``BUFx2_ASAP7_75t_R`` in the sign-off constraints.
-With that driver the top's whole run of run 180 met setup by +22.8 ps and hold by +3.3 ps, with 11.2 ps of port skew against a limit of 50 ps.
-The timing models are written without the driver, and with ideal input transitions the FF model's session read its worst hold at +2.1 ps.
+With that driver the top's whole run of run 202 met setup by +45.5 ps and hold by +3.6 ps, with 6.4 ps of port skew against a limit of 50 ps.
+The timing models are written without the driver, and with ideal input transitions the FF model's session read its worst hold at -1.6 ps, so time the block with your own driver on every input.
 Flat timing finds the block's worst hold at FF from ``edge_data`` into the edge input stage.
 Keep the minimum delay of the edge inputs at or above 0 ps against the block's clock arrival.
 
@@ -426,7 +426,7 @@ Every other partition port is registered inside its partition.
      - about 35 ps
 
 The derivation is the one in the Eggplant-FPD plan, section Sizes and margins.
-Flat timing of the layouts of runs 127, 175 and 176 (``make flat-timing``) meets setup by +15.1 ps at SS and hold by +3.6 ps at FF across all levels with the frozen tile, and by +5.9 ps and +5.1 ps with the ECO tile of run 131, counting the port budgets from the top's hand-off constraints.
+Flat timing of the layouts of runs 192, 194 and 196 (``make flat-timing``) meets setup by +13.3 ps at SS and hold by +3.7 ps at FF across all levels with the frozen tile, and by +8.5 ps and +3.7 ps with the ECO tile of run 193, counting the port budgets from the top's hand-off constraints.
 
 
 Resolved partition budgets
@@ -606,12 +606,12 @@ ECO hierarchy
 =============
 
 The suppression ECO widens the tiles' peak suppression to two distance bins on the routed tile database (``runs/vote_tile_eco.rst``).
-On the tile it changed 1,459 instances (1,130 added, 253 removed, 37 resized and 39 moved), 3.80% of the tile's 38,430 placed cells with its 380 spares, and kept the tile's outline, pins, pin order, SRAMs and spare cells (run 179).
+On the tile it changed 1,451 instances (1,138 added, 250 removed, 34 resized and 29 moved), 3.79% of the tile's 38,291 placed cells with its 380 spares, and kept the tile's outline, pins, pin order, SRAMs and spare cells (run 199).
 ``make handoff HANDOFF=eco`` writes the same views into ``build/handoff/eco/``, with the ECO tile's views in every model, netlist and SPEF.
 Its GDS is the top's own layout merged again with the ECO tile's layout by ``make eco-top-gds``.
 On built databases it took about 90 s, half of it in the GDS merge.
 
 The top's own layout is the frozen one, so the abstract and the constraints are the same as in the frozen hierarchy.
-The ECO tile adds about 9.5 ps to the ``clk`` latency at SS (539.6 ps against 530.1 ps).
-Flat timing, the scan shift and the four-state run pass on the ECO hierarchy on the layouts of runs 131, 145 and 146. The state of the ECO's sign-off runs is in the README.
+The ECO tile adds about 4.9 ps to the ``clk`` tree latency at SS (575.9 ps against 571.0 ps in the timing models).
+Flat timing, the scan shift and the four-state run pass on the ECO hierarchy on the layouts of runs 193, 194 and 196. The state of the ECO's sign-off runs is in the README.
 The ECO shortens chain 0 of each tile from 3,664 to 3,654 flops and keeps every chain's inversion, so patterns must be written again for it.

@@ -423,3 +423,27 @@ Run time, peak memory                  2,570 s, 6.5 GB
 .. code-block:: text
 
    SIGNOFF PASS vote_tile_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 lays the tile out again with its port buffers held and sized (run 192), and the ECO is made
+on that layout by the same scripts (run 193). The ``[frozen]`` exceptions were named anew by
+``scripts/eco/frozen_except.py``, 250 removed and 29 moved cells, and the share counts against the new
+tile's 38,291 placed cells. The first sign-off run, on the tile layout whose port buffers could not be
+sized, failed ``frozen`` on the last layout's names and setup by 2.5 ps on ``rst_n``.
+
+=====================================  ==================
+Figure                                 Run 199
+=====================================  ==================
+Setup slack, func at SS                +12.3 ps
+Hold slack                             +4.2 ps
+Changed cells (share of the tile)      3.79% of 38,291
+Added, removed, resized, moved         1,138, 250, 34, 29
+Power on the workload                  25.656 mW (goal 25.666 mW)
+Run time, peak memory                  2,438 s, 6.4 GB
+=====================================  ==================
+
+.. code-block:: text
+
+   SIGNOFF PASS vote_tile_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
