@@ -189,6 +189,28 @@ Run   Level       Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Ove
 179   vote_tile   ECO, 1.5: PASS              +10.7     0         +6.3       .            0      .             ``release_1_5``
 180   top         sign-off 1.5: FAIL          +22.8     0         +3.3       .            0      .             ``release_1_5``
 181   top         ECO, 1.5: not ended         .         .         .          .            .      .             ``release_1_5``
+182   vote_tile   held ports: final stop      .         .         .          0            0      .             ``release_1_6``
+183   vote_tile   held ports: 6_final         .         .         .          0            0      .             ``release_1_6``
+184   vote_tile   ECO on run 183              .         .         .          0            0      .             ``release_1_6``
+185   verifier    release 1.6 RTL: 6_final    +7.0      0         +5.3       0            0      .             ``release_1_6``
+186   top         place: stitch stop          .         .         .          .            .      .             ``release_1_6``
+187   top         place: port check stop      .         .         .          .            .      .             ``release_1_6``
+188   top         route: strong drive stop    .         .         .          .            .      .             ``release_1_6``
+189   vote_tile   sign-off of 183: stopped    +4.1      .         .          .            .      .             ``release_1_6``
+190   vote_tile   ECO of 184: FAIL            -2.5      .         .          .            .      .             ``release_1_6``
+191   verifier    sign-off of 185: stopped    .         .         .          .            .      .             ``release_1_6``
+192   vote_tile   sized ports: 6_final        +8.6      0         +5.3       0            0      .             ``release_1_6``
+193   vote_tile   ECO on run 192: final       +6.2      0         +5.3       0            0      .             ``release_1_6``
+194   verifier    sized ports: 6_final        +19.1     0         +6.1       0            0      .             ``release_1_6``
+195   top         6_final: input stop         +37.5     0         +3.5       0            0      .             ``release_1_6``
+196   top         padded inputs: 6_final      +37.5     0         +3.5       0            0      .             ``release_1_6``
+197   vote_tile   sign-off 1.6: FAIL goal     +17.5     0         +4.2       .            0      .             ``release_1_6``
+198   verifier    sign-off 1.6: FAIL goal     +27.4     0         +3.4       .            0      .             ``release_1_6``
+199   vote_tile   ECO, 1.6: PASS              +12.3     0         +4.2       .            0      .             ``release_1_6``
+200   vote_tile   sign-off 1.6: OPEN          +17.5     0         +4.2       .            0      .             ``release_1_6``
+201   verifier    sign-off 1.6: OPEN          +27.4     0         +3.4       .            0      .             ``release_1_6``
+202   top         sign-off 1.6: OPEN          +45.5     0         +3.6       .            0      .             ``release_1_6``
+203   top         ECO, 1.6: OPEN              +45.5     0         +3.6       .            0      .             ``release_1_6``
 95    top         final stage, budgets 15/30  .         .         .          .            .      .             ``h10_input_check``
 96    top         final stage, tile 35: stop  .         .         .          .            .      .             ``h10_input_check``
 97    top         final stage: input stop     .         .         .          .            .      .             ``h10_input_check``
@@ -304,3 +326,10 @@ stopped: in run 161 the verifier failed on its mutants, frames for its survivors
 twice, and runs 170 to 174 stopped when CI's floorplan check found run 158's verifier over its starting
 utilization. Runs 177 to 181 are the whole sign-off runs of the release, one call of
 ``make -k -j4 signoff`` at commit ``376718c`` (the tops with the pending list of ``2ed903f``) on the layouts of runs 127, 131, 175 and 176.
+
+Runs 182 to 203 belong to release 1.6 (``release_1_6``), built from an empty build folder stage by stage:
+the layouts that held the port buffers (runs 182 to 188, and the sign-off runs 189 to 191 that a change
+of the flow stopped), the layouts that also size them and pad the top's early partition inputs (runs
+192 to 196), and the whole sign-off runs 197 to 203. Runs 197 and 198 read the pending list before its
+power rows; runs 200 and 201 are the same layouts judged again with them.
+
